@@ -168,6 +168,12 @@ test-check-flow: place
 ci-flow: check-flow early check-floorplan test-floorplan-check test-check-flow
 
 # ------------------------------------------------------------------------------
+# Project checks beside the sign-off command
+# ------------------------------------------------------------------------------
+
+include flow/checks.mk
+
+# ------------------------------------------------------------------------------
 # Views and housekeeping
 # ------------------------------------------------------------------------------
 

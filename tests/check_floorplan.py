@@ -116,7 +116,7 @@ def extract(odb_path, json_path):
         return net.getName() if net else ""
 
     def chain_inputs(net):
-        """Chain pins that a net reaches, through repair buffers."""
+        """Chain pins that a net reaches, through repair and hold buffers."""
         found, nets = [], [net]
         while nets:
             for term in nets.pop().getITerms():
@@ -125,7 +125,7 @@ def extract(odb_path, json_path):
                 inst = term.getInst()
                 cell = inst.getMaster().getName()
                 pin = term.getMTerm().getName()
-                if re.match(r"sg13g2_buf_", cell):
+                if re.match(r"sg13g2_(buf|dlygate)", cell):
                     out = inst.findITerm("X").getNet()
                     if out:
                         nets.append(out)
