@@ -189,11 +189,14 @@ clean-flow:
 # ------------------------------------------------------------------------------
 
 # Each check runs even when an earlier one fails, and the last line counts them.
-CI_CHECKS := check-model check-bench check-fourstate ci-flow
+CI_CHECKS := check-model check-units check-bench check-fourstate ci-flow
 
-.PHONY: ci check-model check-bench check-fourstate
+.PHONY: ci check-model check-units check-bench check-fourstate
 check-model:
 	$(PYTHON) -m pytest tests/test_model.py -q
+
+check-units:
+	sh tests/run_units.sh
 
 check-bench:
 	$(SIGNOFF) run signoff/arneb_sru.toml --only lock,design,bench --out build/signoff/bench

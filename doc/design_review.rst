@@ -108,32 +108,41 @@ M8    minor     During a sample gap the ring slipped back every frame.  No slip 
 
 The specification with the fixes above was reviewed from the requirements, the
 specification and the interface alone. The findings are given in the following
-table. V1 and V4 are fixed. The other serious ones change the architecture
-again, so they and V6 stay open with the fix that the review suggests.
+table. V1, V4, V6, V7 and V8 are fixed and V5 in part. V2 and V3 change the
+architecture again, so they stay open with the reason.
 
 ====  ========  ======================================================  ==========================================================  ==========================================
 Case  Severity  Failing case                                            Fix                                                         Covered by
 ====  ========  ======================================================  ==========================================================  ==========================================
-V1    serious   A forced forward slip from 7.0 samples lands at 3.03,   A FORCE whose slip would leave 4.0 to 13.0 is dropped.      DPLL unit bench (not yet committed);
-                below 4.0, so the next tick re-centres back by one                                                                  bench run ``slips`` (near 8.0 only)
+V1    serious   A forced forward slip from 7.0 samples lands at 3.03,   A FORCE whose slip would leave 4.0 to 13.0 is dropped.      DPLL unit bench (model vectors); bench run
+                below 4.0, so the next tick re-centres back by one                                                                  ``slips`` (near 8.0 only)
                 symbol while the coefficients stay one tap off, and
                 the line never relocks.
-V2    serious   A re-centring by whole symbols after a receive reset    Open. Shift the coefficients by j taps where the stream is  bench runs ``recentre`` and ``resets``
-                can leave the DPLL pulling to the far-end phase a       unbroken, and start echo updates on a settled phase rather  (relock after a receive reset)
-                symbol away, with the coefficients unshifted.           than on the MSE.
-V3    serious   TRAIN with a silent far end trains the replica at an    Open. Acquire the far end first with the transmitter        not yet covered
-                arbitrary phase, which the DPLL then moves by up to     muted, then hold the DPLL and VCXO during TRAIN.
+V2    serious   A re-centring by whole symbols after a receive reset    Open. The line now relocks after a receive reset (the       bench run ``resets`` (relock after each
+                can leave the DPLL pulling to the far-end phase a       retrain from the relock rebuilds the replica), but the      receive reset); no test of the coefficient
+                symbol away, with the coefficients unshifted.           coefficients are not shifted by j taps. The pass reads      alignment yet
+                                                                        four words ahead, which covers a shift of a few taps but
+                                                                        not the j of a long stop, and the far-end phase after a
+                                                                        receive reset is known only modulo a symbol.
+V3    serious   TRAIN with a silent far end trains the replica at an    Open. The fix needs a transmit mute, which is outside the   not yet covered
+                arbitrary phase, which the DPLL then moves by up to     DPLL and the line, and a DPLL and VCXO hold during TRAIN.
                 T/2.
-V4    serious   The VCXO target does not follow a slip of line A, so    The target moves by the slip, and that tick's error         controller unit bench (not yet
-                u rails for about 9,600 frames and drags the phase at   drives neither term.                                        committed)
-                19 times the tracking limit.
-V5    serious   In lock only the proportional term is held to the       Open. Cap the integrator step in lock and lower KP so the   reference model run of the detector swap
-                tracking limit; a detector offset of 0.01 T at the      proportional term stays linear; check the detector swap.    (offsets of -0.066 to +0.057 T seen)
-                handover ramps the phase at 11 times the limit.
-V6    minor     A sample gap of 152 to 255 cycles still makes a false   Open. Block slips after 100 cycles without a sample.        not yet covered
-                back slip.
+V4    serious   The VCXO target does not follow a slip of line A, so u  The target moves by the slip, and that tick's error drives  controller unit bench (target moved by
+                rails for about 9,600 frames and drags the phase at 19  neither term.                                               1017 in ten slips, IV unchanged by a slip
+                times the tracking limit.                                                                                           step)
+V5    serious   In lock only the proportional term is held to the       Partly fixed. The integrator holds out of lock, so no       DPLL unit bench (integrator held out of
+                tracking limit; a detector offset of 0.01 T at the      Gardner error reaches it, its step in lock is held to A0    lock, step and bound in lock); no run of
+                handover ramps the phase at 11 times the limit.         >> 18 and its value to A0 >> 13 (122 ppm). Open: with KI =  the detector swap yet
+                                                                        10 an offset at the handover still winds the integrator up
+                                                                        while the proportional term sits at its limit. Keeping
+                                                                        that term linear needs KP near 8, and the loop is then
+                                                                        damped only with KI lowered by about 2^12, which stops
+                                                                        line B following a VCXO step.
+V6    minor     A sample gap of 152 to 255 cycles still makes a false   The fraction term of the occupancy runs on past one         DPLL unit bench (late samples of 44 to 254
+                back slip.                                              sample, up to 5.9 samples at F = 255, so a late sample      cycles, model vectors);
+                                                                        leaves O where the sample rate puts it.                     tests/test_model.py
 V7    minor     MU = 0 left the rounding term undefined.                No rounding term at a zero shift (specification section     unit benches (MU = 0 cases)
                                                                         4.2).
-V8    minor     FORCE against an automatic slip, a re-centring or a     Outcomes added to the interface's section 4.                DPLL unit bench
-                sample gap had no stated outcome.
+V8    minor     FORCE against an automatic slip, a re-centring or a     Outcomes added to the interface's section 4.                DPLL unit bench (model vectors);
+                sample gap had no stated outcome.                                                                                   controller unit bench
 ====  ========  ======================================================  ==========================================================  ==========================================

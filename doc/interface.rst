@@ -117,11 +117,11 @@ Address  Name            Type  Reset    Fields
 0x10     ECHO_STEP       RW L  0x10DF   [3:0] tracking MU (15), [7:4] retrain MU (13),
                                         [15:8] RETRAIN_LEN in units of 16 frames (16)
 0x11     FSE_STEP        RW L  0x0013   [4:0] FSE_MU (19)
-0x12     DPLL_GAIN       RW L  0x00A2   [3:0] KP (2), [7:4] KI (10)
+0x12     DPLL_GAIN       RW L  0x00A2   [3:0] KP (2), [7:4] KI (10), the DPLL's gains in lock
 0x13     LOCK_THR        RW L  0x1000   MSE threshold for lock, Q.16 levels squared
 0x14     MSE             RO L  0x0000   slicer mean square error, Q.16 levels squared
 0x15     OCCUPANCY       RO L  0x0000   ring occupancy at the last tick, Q8.8 samples
-0x16     DPLL_FREQ       RO L  0x0000   integrator I >>> 8, signed
+0x16     DPLL_FREQ       RO L  0x0000   integrator I >>> 8, signed, -32 to 31
 0x17     SLIP_COUNT      RC L  0x0000   [7:0] forward slips, [15:8] back slips, saturating; a write
                                         clears it
 0x18     RECENTRE_COUNT  RC L  0x0000   re-centrings, saturating; a write clears it

@@ -170,12 +170,15 @@ Counting at the pop keeps the write delay out of the occupancy measure, and the
 interpolator never reads a sample that new, because the occupancy stays above
 4. The occupancy at a frame tick, in Q8.8 samples, is ::
 
-    O = ((W << 8) + min(255, (F * 189) >> 5)) - (P >> 16)  (mod 2^16, signed)
+    O = ((W << 8) + ((F * 189) >> 5)) - (P >> 16)  (mod 2^16, signed)
 
-where P is the DPLL position (section 3.5). The second term is the fraction of
-a sample that has arrived since the last write (189/32 = 5.906 per cycle, 256
+where P is the DPLL position (section 3.5). The second term is the part of a
+sample that has arrived since the last write (189/32 = 5.906 per cycle, 256
 per 43.4 cycles), so the measure moves smoothly between writes instead of in
-whole-sample steps.
+whole-sample steps. The term is not clipped at one sample. A sample that comes
+late by less than 256 cycles therefore leaves O where the sample rate puts it,
+and makes no slip, and at F = 255 the term reaches 1,506 (5.9 samples), where
+the rule for missing samples below takes over.
 
 The nominal occupancy is 8.0 samples. At each tick:
 
@@ -199,11 +202,12 @@ that a back slip forced from up to 9.0 samples stays inside it. A FORCE whose
 slip would take the occupancy below 4.0 or above 13.0 (a forward slip from
 below 7.97 samples, a back slip from above 9.03) is dropped, because the
 re-centring that would follow moves the position back without moving the echo
-coefficients. No slip is
-made while no sample has been written for 256 core cycles, because the
-occupancy then falls by a symbol every frame and only a re-centring on the
-samples' return can restore it. The DPLL moves P by at
-most T/256 a frame, so O can leave the slip window only when samples stop.
+coefficients. No slip is made while no sample has been written for 256 core
+cycles, because the occupancy then falls by a symbol every frame and only a
+re-centring on the samples' return can restore it. Apart from the half-symbol
+hop after a re-centring, which moves O towards 8.0 (section 3.5), the DPLL
+moves P by at most T/256 a frame, so O can leave the slip window only when
+samples stop.
 
 Moving by whole symbols keeps the sampling phase against the far-end symbols
 wherever the sample stream itself is unbroken (a transmit-port reset, missing
@@ -249,21 +253,27 @@ symbol before it.
 
 The NCO position P is unsigned Q8.24 in ring samples. The nominal advance is
 A0 = 66,646,044 (3.9724138 samples a symbol, Q3.24). Each frame, after the
-slicer's decision of the frame:
+slicer's decision:
 
-* in lock the timing error is Mueller and Mueller's,
+* in lock the timing error is Mueller and Muller's,
   e = y[m] * d[m-1] - y[m-1] * d[m], where y is the equalizer output in Q.10
   and d the slicer's extended decision (an odd integer);
 * out of lock it is Gardner's, on the latest echo-cancelled pair (z0, z1 of
-  frame m-1) and the on-time sample before it (z1 of frame m-2),
-  e = (z0(m-1) * (z1(m-2) - z1(m-1))) >>> 10, which needs no decision;
+  frame m-1) and the on-time sample before it (z1 of frame m-2), with 19/32
+  of the two on-time samples taken off the middle one::
+
+      c = sat16(z0(m-1) - ((19 * (z1(m-2) + z1(m-1))) >>> 5))
+      e = (c * (z1(m-2) - z1(m-1))) >>> 10
+
 * the limit L is A0 >> 8 (T/256 a frame) while the line is not in lock, and
   A0 >> 18 (T/262,144 a frame) in lock;
-* the proportional term is Pc = clamp((e <<< 4) >>> KP, L), and the
-  integrator I = I + clamp((e <<< 4) >>> KI, A0 >> 14) (KP and KI from
+* out of lock the error is averaged, g = g + ((e - g) >>> 2), the
+  proportional term is Pc = clamp(g <<< 4, L), and the integrator I holds;
+* in lock g = 0, Pc = clamp((e <<< 4) >>> KP, L), and
+  I = clamp(I + clamp((e <<< 4) >>> KI, A0 >> 18), A0 >> 13) (KP and KI from
   DPLL_GAIN, so each gain spans 2^4 down to 2^-11);
 * the advance is Adv = A0 + I + Pc, and P[m+1] = P[m] + Adv, plus or minus A0
-  in a slip frame.
+  in a slip frame, or plus or minus A0 >> 1 in a hop frame.
 
 The decision-directed detector needs an open eye, so it acquires only from a
 phase near the on-time phase. Gardner's detector works on the raw T/2 samples
@@ -272,25 +282,67 @@ late sampling phase. Once the line is in lock, the equalizer has opened the
 eye and the decision-directed detector, which has far less self-noise, takes
 over with the tracking limit.
 
+Gardner's error carries a large pattern term. With a middle sample near
+p(T/2) (z1(m-2) + z1(m-1)), where p(T/2) is about 0.6 for the raised-cosine
+pulse, the product holds p(T/2) (z1(m-2)^2 - z1(m-1)^2), which has zero mean
+whatever the phase and is most of the error's variance. Taking 19/32 of the
+neighbours off the middle sample removes it without moving the detector's
+zero. The error is then still too noisy for the limit, which would clip its
+noise and with it most of the pull, so the proportional term works on an
+average over about four frames. The integrator is not driven by Gardner's
+error at all, because its sum over a few hundred frames is a random walk that
+reaches several hundred ppm, and the phase error that the proportional term
+then needs to hold against it keeps the MSE above LOCK_THR. The following
+table gives the detector's statistics in a run of the reference model on a
+flat channel with the DPLL held still (model/detector_noise.py).
+
+=================================  ============  ==================
+Statistic                          Plain middle  Compensated middle
+=================================  ============  ==================
+Standard deviation at the centre   64,600        20,700
+Mean over deviation at T/4 late    0.24          0.52
+=================================  ============  ==================
+
+Gardner's detector has no pull near half a symbol from the symbol centre, and
+a re-centring after a break in the stream can leave the phase there. Out of
+lock the DPLL therefore sums |z1| - |z0| over windows of 32 pairs, one pair
+each frame at the tick (the latest pair, latched in the frame before), and the
+on-time sample is the larger one on average. A re-centring starts a new
+window, and in lock no window runs. If a window's sum is negative, the update
+of the frame that closes it is a hop frame: P moves by an extra half symbol,
+forward if O is at least 8.0 and back otherwise, so that O moves towards 8.0.
+A hop waits for a frame without a slip, a re-centring cancels it, and it is
+dropped if the line is in lock after the frame's count. A phase within a
+quarter symbol of the centre gives a positive sum and no hop. In the run of
+the reference model above, one pair's |z1| - |z0| has a mean of 0.26 times its
+deviation at the centre and -0.26 times at half a symbol, so over 32 pairs the
+sum takes the wrong sign there in about one window in fourteen, and the next
+window corrects it.
+
+The integrator follows the ratio of the far end's symbol rate to the AFE's
+sample rate. The AFE crystals and the far end's clock are taken to lie within
+50 ppm of nominal, and line B's far end follows the VCXO, which the VCXO loop
+holds to line A's far end. A line's true offset is therefore at most 100 ppm
+(6,665 in units of A0), and the integrator is bounded to A0 >> 13 = 8,135
+(122 ppm), which leaves 22 ppm for the VCXO's swing while its loop settles.
+DPLL_FREQ then reads -32 to 31.
+
 The tracking limit follows from the echo canceller. In tracking, the echo
 coefficients have a time constant of about 1,500 frames (section 4.3). A
 sustained phase ramp of r T a frame then leaves the replica r x 1,500 T behind.
 At the band centre (1/4T) the residual echo is 2 sin(pi phi / 4) of the echo
 for a lag of phi T, so a residual of -38 dB allows phi = 0.0078 and r = 5.2e-6.
 T/262,144 = 3.8e-6 lies within it. T/256 serves acquisition only, while the
-echo replica is still being trained.
-
-Only the proportional term is held to the tracking limit. The integrator
-follows the ratio of the AFE's sample rate to the frame rate, and a change of
-that ratio (line B's far end follows every VCXO change) moves no phase against
-the transmit frame once the integrator has followed it, so its clamp stays at
-the acquisition size in lock.
+echo replica is still being trained. In lock the integrator step is held to
+the same A0 >> 18, so the ramp that the integrator adds grows by at most
+T/262,144 a frame.
 
 Lock is declared when the slicer's mean square error (MSE, section 5.2) has
 been strictly below LOCK_THR for 128 consecutive frames, and lost when it has
 been strictly above for 128 consecutive frames. A re-centring clears lock at
-once, so the line acquires again with the wide limit. The integrator is
-cleared by a reset of the line.
+once, so the line acquires again with the wide limit. The integrator and g
+are cleared by a reset of the line, and the integrator keeps its value through
+a loss of lock.
 
 4. Echo canceller
 =================
@@ -401,6 +453,11 @@ ended. A reset in mid-pass restarts them. The replica and every sample the
 interpolator can read are therefore defined after every reset; without the
 ring's pass, the first frames after a reset would read words that were never
 written.
+
+The ring pops nothing during its pass, so samples that arrive meanwhile wait
+in the receive FIFO. When the pass ends they are popped and dropped, without
+being counted, until the FIFO first runs empty. Counted, they would arrive as
+a burst just after the first re-centring and slip the line forward.
 
 5. Equalizer, slicer and decoder
 ================================

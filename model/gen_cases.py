@@ -112,9 +112,15 @@ def dpll_rows(rng):
     leave it, one of them at a tick where the occupancy slips the other way.
     Two starved spans follow, one with the write index still moving and a
     force request, one with it stopped until the occupancy leaves the
-    window. A reset of the line (request bit 4, applied before the tick)
+    window. From frame 640 the last sample is 44 to 254 cycles old at the
+    tick, W lags by the samples still to come and the fraction runs on past
+    one sample, so no slip follows. A reset of the line (request
+    bit 4, applied before the tick)
     then brings the re-centring against W back once, and a jump of W ends
-    with a re-centring by several symbols.
+    with a re-centring by several symbols. The pair of each row is latched
+    before the row's tick. For 32 frames after the re-centring at frame 400
+    z0 carries the on-time level and z1 the middle one, so that window ends
+    in a half-symbol hop.
     """
     dpll = unit.Dpll()
     rows = []
@@ -129,20 +135,33 @@ def dpll_rows(rng):
         starved = 618 <= n < 628 or 720 <= n < 725
         if not 720 <= n < 725:
             wr_index = (wr_index + (24 if n == 875 else 4)) & 0xFF
-        wr_frac = rng.randrange(256)
+        draw = rng.randrange(256)
+        index = wr_index
+        if starved:
+            wr_frac = unit.write_fraction(255)
+        elif 640 <= n < 660:
+            wr_frac = unit.write_fraction(44 + draw * 211 // 256)
+            index = (((wr_index << 8) + draw - wr_frac) >> 8) & 0xFF
+        else:
+            wr_frac = draw
         recentre = n in (0, 400, 850)
         force_fwd = n in (450, 540, 560, 561)
         force_back = n in (450, 529, 558, 580, 621)
-        occ, decision, pos_s0, pos_s1 = dpll.frame_start(
-            wr_index, wr_frac, recentre, force_fwd, force_back, starved)
 
         levels = [rng.choice(range(-15, 16, 2))] + levels[:-1]
         noise = 100 if 100 <= n < 700 else 700
         y = unit.sat(1024 * levels[0] + rng.randint(-noise, noise), 18)
         d = unit.slice_symbol(y)[0]
-        z1 = unit.sat(1024 * levels[1] + rng.randint(-noise, noise), 16)
-        z0 = unit.sat(512 * (levels[1] + levels[2]) + 60 * (levels[1] - levels[2])
-                      + rng.randint(-noise, noise), 16)
+        on_time = 1024 * levels[1] + rng.randint(-noise, noise)
+        middle = (512 * (levels[1] + levels[2]) + 60 * (levels[1] - levels[2])
+                  + rng.randint(-noise, noise))
+        if 400 < n <= 432:
+            on_time, middle = middle, on_time
+        z1 = unit.sat(on_time, 16)
+        z0 = unit.sat(middle, 16)
+
+        occ, decision, pos_s0, pos_s1 = dpll.frame_start(
+            index, wr_frac, recentre, force_fwd, force_back, starved, (z0, z1))
         acc = unit.mse_update(acc, unit.slice_symbol(y)[2])
         mse = unit.mse_value(acc)
         dpll.update(y, d, mse, 2, 10, 0x400, z0, z1)
@@ -150,7 +169,7 @@ def dpll_rows(rng):
         code = {'recentre': 1, 'fwd': 2, 'back': 3}.get(decision, 0)
         request = (int(recentre) | force_fwd << 1 | force_back << 2 | starved << 3
                    | reset << 4)
-        rows.append([wr_index, wr_frac, request, y, d, z0, z1, mse, occ, code,
+        rows.append([index, wr_frac, request, y, d, z0, z1, mse, occ, code,
                      pos_s0, pos_s1, dpll.position, dpll.frequency, int(dpll.lock)])
     return rows
 
@@ -279,7 +298,7 @@ def main(directory=DEFAULT_DIR):
                [('x_m1', 16), ('x_0', 16), ('x_1', 16), ('x_2', 16), ('mu', 12), ('y', 16)],
                interpolator_rows(rng))
     write_case(directory, 'dpll.hex',
-               [('wr_index', 8), ('wr_frac', 8), ('request', 5), ('y', 18), ('d', 8),
+               [('wr_index', 8), ('wr_frac', 11), ('request', 5), ('y', 18), ('d', 8),
                 ('z0', 16), ('z1', 16), ('mse', 16), ('occupancy', 16), ('decision', 2), ('pos_s0', 32),
                 ('pos_s1', 32), ('position_next', 32), ('freq', 16), ('lock', 1)],
                dpll_rows(rng))

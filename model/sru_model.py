@@ -93,8 +93,8 @@ OCC_SYMBOL = 1017
 
 
 def write_fraction(cycles):
-    """wr_frac[7:0] from F, the core cycles since the last ring write."""
-    return min(255, (min(cycles, 255) * 189) >> 5)
+    """wr_frac[10:0] from F, the core cycles since the last pop (F saturates at 255)."""
+    return (min(cycles, 255) * 189) >> 5
 
 
 def occupancy(wr_index, wr_frac, position):
@@ -161,20 +161,28 @@ def half_advance_position(position, advance):
 # ==============================================================================
 
 LOCK_FRAMES = 128
-INTEGRATOR_BITS = 24
 GAIN_SHIFT = 4
 ACQUIRE_LIMIT = A0 >> 8
 TRACK_LIMIT = A0 >> 18
-INTEGRATOR_STEP = A0 >> 14
+INTEGRATOR_BOUND = A0 >> 13
+HALF_SYMBOL = A0 >> 1
+HOP_PAIRS = 32
+
+
+def gardner_middle(z0, z1_before, z1):
+    """Gardner's middle sample less 19/32 of its two neighbours, 16-bit saturated."""
+    return sat(z0 - ((19 * (z1_before + z1)) >> 5), 16)
 
 
 class Dpll:
     """Timing error detector, limiter, PI filter and NCO of one line.
 
     State in the specification's formats: position P unsigned Q8.24,
-    integrator I signed Q24 (24 bits, saturating), advance Adv Q3.24.
+    integrator I signed, bounded to +-(A0 >> 13), advance Adv Q3.24.
     first_centre is set by the reset and cleared by the first re-centring,
-    which alone places P against W because P then holds no phase.
+    which alone places P against W because P then holds no phase. Out of
+    lock the hop windows sum |z1| - |z0| over HOP_PAIRS pairs each, and a
+    re-centring starts a new window.
     """
 
     def __init__(self):
@@ -192,9 +200,14 @@ class Dpll:
         self.lock_count = 0
         self.gained = False
         self.slip = None
+        self.occupancy = 0
+        self.average = 0
+        self.hop_count = HOP_PAIRS
+        self.balance = 0
+        self.hop_due = False
 
     def frame_start(self, wr_index, wr_frac, recentre_request=False,
-                    force_fwd=False, force_back=False, starved=False):
+                    force_fwd=False, force_back=False, starved=False, pair=(0, 0)):
         """Occupancy and decision at the tick.
 
         Returns (O in Q8.8, decision, pos_s0, pos_s1). A re-centre replaces
@@ -203,7 +216,9 @@ class Dpll:
         makes no slip, and a force request at that tick is lost. A forced
         slip that would leave 4.0 to 13.0 samples is dropped and the
         occupancy decides instead, because the re-centre that follows would
-        move P back without the echo taps.
+        move P back without the echo taps. pair is the latest echo-cancelled
+        pair (z0, z1), latched at the end of the previous frame; it enters
+        the hop window.
         """
         occ = occupancy(wr_index, wr_frac, self.position)
         decision = ring_decision(occ)
@@ -215,6 +230,22 @@ class Dpll:
             decision = 'fwd' if forced_fwd else 'back'
         if starved and decision != 'recentre':
             decision = None
+
+        self.occupancy = occ
+        if decision == 'recentre':
+            self.hop_count = HOP_PAIRS
+            self.balance = 0
+            self.hop_due = False
+        elif self.lock:
+            self.hop_count = HOP_PAIRS
+            self.balance = 0
+        else:
+            self.balance += abs(pair[1]) - abs(pair[0])
+            self.hop_count -= 1
+            if self.hop_count == 0:
+                self.hop_due = self.balance < 0
+                self.hop_count = HOP_PAIRS
+                self.balance = 0
 
         if decision == 'recentre':
             if self.first_centre:
@@ -236,11 +267,13 @@ class Dpll:
         """Mueller and Muller error in lock, Gardner's out of lock.
 
         y (Q6.10) and d (odd) are the slicer's of this frame, z0 and z1 the
-        echo-cancelled pair of the previous frame.
+        echo-cancelled pair of the previous frame. Gardner's middle sample
+        has 19/32 of its neighbours taken off.
         """
         if self.lock:
             return y * self.d_prev - self.y_prev * d
-        return (z0 * (self.z1_prev - z1)) >> 10
+        middle = gardner_middle(z0, self.z1_prev, z1)
+        return (middle * (self.z1_prev - z1)) >> 10
 
     def update_lock(self, mse, lock_threshold):
         """Lock counter of one frame. Returns True in the frame that gains lock."""
@@ -257,8 +290,11 @@ class Dpll:
     def update(self, y, d, mse, kp, ki, lock_threshold, z0=0, z1=0):
         """Frame update after the slicer's decision. Returns P of the next frame.
 
-        The lock state after this frame's count picks both the detector and
-        the limit.
+        The lock state after this frame's count picks the detector, the
+        limit and the gains. Out of lock the proportional term is 16 times
+        Gardner's error averaged over about four frames, and the integrator
+        holds. In lock KP and KI apply, and the integrator step is
+        held to the tracking limit.
         """
         self.gained = self.update_lock(mse, lock_threshold)
         limit = TRACK_LIMIT if self.lock else ACQUIRE_LIMIT
@@ -268,9 +304,14 @@ class Dpll:
         self.d_prev = d
         self.z1_prev = z1
 
-        proportional = clamp((error << GAIN_SHIFT) >> kp, limit)
-        step = clamp((error << GAIN_SHIFT) >> ki, INTEGRATOR_STEP)
-        self.integrator = sat(self.integrator + step, INTEGRATOR_BITS)
+        if self.lock:
+            self.average = 0
+            proportional = clamp((error << GAIN_SHIFT) >> kp, limit)
+            step = clamp((error << GAIN_SHIFT) >> ki, TRACK_LIMIT)
+            self.integrator = clamp(self.integrator + step, INTEGRATOR_BOUND)
+        else:
+            self.average += (error - self.average) >> 2
+            proportional = clamp(self.average << GAIN_SHIFT, limit)
         self.advance = A0 + self.integrator + proportional
 
         step = self.advance
@@ -278,6 +319,10 @@ class Dpll:
             step += A0
         elif self.slip == 'back':
             step -= A0
+        elif self.hop_due:
+            if not self.lock:
+                step += HALF_SYMBOL if self.occupancy >= OCC_NOMINAL else -HALF_SYMBOL
+            self.hop_due = False
         self.position = (self.position + step) & 0xFFFFFFFF
         self.slip = None
         return self.position

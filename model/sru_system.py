@@ -273,7 +273,7 @@ class Line:
         # Tick decisions
         occ, decision, pos_s0, pos_s1 = self.dpll.frame_start(
             self.wr_index, frac, self.recentre_request,
-            force == 'fwd', force == 'back', missing)
+            force == 'fwd', force == 'back', missing, self.z_pair)
         self.recentre_request = False
         recentre = decision == 'recentre'
         slip = decision if decision in ('fwd', 'back') else None

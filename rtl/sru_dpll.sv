@@ -7,7 +7,7 @@ module sru_dpll (
   input  logic               rst_n,
   input  logic               frame_start,
   input  logic [7:0]         wr_index,
-  input  logic [7:0]         wr_frac,
+  input  logic [10:0]        wr_frac,
   input  logic               recentre_req,
   input  logic               sample_missing,
   input  logic               force_fwd,
@@ -40,6 +40,7 @@ module sru_dpll (
 
   // Occupancy window and slip thresholds, Q8.8 samples
   localparam logic signed [15:0] OCC_MIN        = 16'sd1024;
+  localparam logic signed [15:0] OCC_NOMINAL    = 16'sd2048;
   localparam logic signed [15:0] OCC_SLIP_BACK  = 16'sd1408;
   localparam logic signed [15:0] OCC_SLIP_FWD   = 16'sd2688;
   localparam logic signed [15:0] OCC_MAX        = 16'sd3328;
@@ -48,31 +49,37 @@ module sru_dpll (
   localparam logic signed [15:0] FORCE_FWD_MIN  = 16'sd2041;
   localparam logic signed [15:0] FORCE_BACK_MAX = 16'sd2311;
 
-  // Phase step limits, T/256 out of lock and T/262144 in lock, and the
-  // integrator step limit, which stays at the acquisition size
+  // Phase step limits, T/256 out of lock and T/262144 in lock
   localparam logic signed [18:0] LIMIT_ACQUIRE  = 19'(A0 >> 8);
   localparam logic signed [18:0] LIMIT_TRACK    = 19'(A0 >> 18);
-  localparam logic signed [12:0] LIMIT_STEP     = 13'(A0 >> 14);
 
-  // Integrator range, 24-bit saturating
-  localparam logic signed [24:0] INTEGRAL_MAX   = 25'sd8388607;
-  localparam logic signed [24:0] INTEGRAL_MIN   = -25'sd8388608;
+  // Integrator bound, 122 ppm of A0
+  localparam logic signed [14:0] INTEGRAL_MAX   = 15'(A0 >> 13);
+
+  // Half a symbol, for the hop to the other T/2 phase
+  localparam logic [31:0]        HALF_SYMBOL    = A0 >> 1;
+  localparam logic [5:0]         HOP_PAIRS      = 6'd32;
 
   localparam logic [6:0]         LOCK_LAST      = 7'd127;
 
   // Update steps after a decision
-  localparam logic [3:0]         IDLE           = 4'd0;
-  localparam logic [3:0]         FIRST_BIT      = 4'd1;
-  localparam logic [3:0]         LAST_BIT       = 4'd8;
-  localparam logic [3:0]         CLAMP          = 4'd9;
-  localparam logic [3:0]         INTEGRATE      = 4'd10;
-  localparam logic [3:0]         ADVANCE        = 4'd11;
-  localparam logic [3:0]         MOVE           = 4'd12;
+  localparam logic [4:0]         IDLE           = 5'd0;
+  localparam logic [4:0]         FIRST_BIT      = 5'd1;
+  localparam logic [4:0]         LAST_BIT       = 5'd8;
+  localparam logic [4:0]         DIFFERENCE     = 5'd9;
+  localparam logic [4:0]         AVERAGE        = 5'd10;
+  localparam logic [4:0]         CLAMP          = 5'd11;
+  localparam logic [4:0]         INTEGRATE      = 5'd12;
+  localparam logic [4:0]         ADVANCE        = 5'd13;
+  localparam logic [4:0]         STRIDE         = 5'd14;
+  localparam logic [4:0]         MOVE           = 5'd15;
+  localparam logic [4:0]         CARRY          = 5'd16;
 
   logic [31:0]        position;
   logic [31:0]        advance;
-  logic signed [23:0] integral;
-  logic signed [24:0] integral_sum;
+  logic [31:0]        stride;
+  logic signed [13:0] integral;
+  logic signed [14:0] integral_sum;
 
   logic [7:0]         centre_index;
   logic               first_centre;
@@ -93,14 +100,37 @@ module sru_dpll (
   logic [31:0]        low_multiple;
   logic [31:0]        high_multiple;
   logic [31:0]        origin;
-  logic [31:0]        base;
   logic [31:0]        slip_offset;
+  logic               hop_up;
+  logic               hop_down;
+  logic [31:0]        centre_offset;
+  logic               centring;
+  logic               centring_high;
+  logic [31:0]        sum_base;
+  logic [31:0]        sum_step;
+  logic [16:0]        low_sum;
+  logic [15:0]        high_sum;
+  logic               position_carry;
+  logic [2:0]         settling;
+
+  logic [1:0]         pair_step;
+  logic signed [16:0] pair_sum;
+  logic signed [16:0] predicted;
+  logic signed [17:0] middle_full;
+  logic signed [15:0] middle;
+  logic signed [17:0] level_gap;
+  logic [5:0]         hop_count;
+  logic signed [22:0] balance;
+  logic signed [22:0] balance_next;
+  logic               hop_due;
 
   logic signed [17:0] y_now;
   logic signed [17:0] y_last;
   logic signed [7:0]  d_now;
   logic signed [7:0]  d_last;
-  logic [3:0]         update;
+  logic [4:0]         update;
+  logic               first_step;
+  logic               later_step;
   logic [2:0]         bit_index;
   logic signed [17:0] gained;
   logic signed [17:0] taken;
@@ -115,18 +145,21 @@ module sru_dpll (
   logic signed [18:0] minus;
   logic signed [31:0] error_sum;
   logic signed [25:0] error;
+  logic               frame_lock;
+  logic signed [25:0] average;
+  logic signed [25:0] average_step;
   logic signed [29:0] error_kp;
   logic signed [29:0] error_ki;
   logic signed [18:0] step_limit;
   logic signed [18:0] proportional;
-  logic signed [12:0] integral_step;
+  logic signed [8:0]  integral_step;
 
   logic [6:0]         lock_count;
   logic               lock_counts;
 
   // The NCO position itself is pos_s0, valid with pos_valid.
   assign pos_s0 = position;
-  assign freq   = integral[23:8];
+  assign freq   = 16'(integral >>> 8);
 
   // --------------------------------------------------------------------------
   // Occupancy at the tick
@@ -140,7 +173,7 @@ module sru_dpll (
     end else begin
       occ_valid <= frame_start;
       if (frame_start) begin
-        occupancy    <= {wr_index, wr_frac} - position[31:16];
+        occupancy    <= {wr_index, 8'd0} + 16'(wr_frac) - position[31:16];
         centre_index <= wr_index - NOMINAL;
         starved      <= sample_missing;
       end
@@ -222,8 +255,9 @@ module sru_dpll (
   // leaves this frame alone and moves the next one, because the echo taps
   // of a slip frame only shift on their way back to the SRAM.
   //
-  // The symbol count is split into two small tables of multiples of A0 to
-  // keep the re-centre within one cycle.
+  // The symbol count is split into two small tables of multiples of A0,
+  // whose sum is registered in the re-centre cycle and added to the origin
+  // over the next two, a half at a time, as the update adds the stride.
   always_comb begin
     low_multiple  = '0;
     high_multiple = '0;
@@ -240,26 +274,119 @@ module sru_dpll (
   end
 
   assign origin = first_centre ? {centre_index, 24'd0} : position;
-  assign base   = origin + low_multiple + high_multiple;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      first_centre <= 1'b1;
-    end else if (recentre) begin
-      first_centre <= 1'b0;
+  always_ff @(posedge clk) begin
+    if (recentre) begin
+      centre_offset <= low_multiple + high_multiple;
     end
   end
 
-  // pos_s1 is read only with pos_valid, before the update moves the
-  // position or the advance. It takes the advance of the last update, which
-  // brought the position to this frame.
-  assign pos_s1 = position + {1'b0, advance[31:1]};
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      centring      <= 1'b0;
+      centring_high <= 1'b0;
+      first_centre  <= 1'b1;
+    end else begin
+      centring      <= recentre;
+      centring_high <= centring;
+      if (centring_high) begin
+        first_centre <= 1'b0;
+      end
+    end
+  end
+
+  // pos_s1 is registered once a re-centre has placed the position, so the
+  // interpolator sees flops on both positions. It takes the advance of the
+  // last update, which brought the position to this frame.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      settling  <= '0;
+      pos_valid <= 1'b0;
+    end else begin
+      settling  <= {settling[1:0], decided};
+      pos_valid <= settling[2];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (settling[2]) begin
+      pos_s1 <= position + {1'b0, advance[31:1]};
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Pair preparation
+  // --------------------------------------------------------------------------
+  // Gardner's middle sample has 19/32 of its two neighbours taken off. That
+  // part carries no timing and is most of the detector's pattern noise. The
+  // middle sample is formed over three cycles after the pair, long before
+  // the next decision.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pair_step  <= '0;
+      z1_last    <= '0;
+      swing      <= '0;
+      pair_sum   <= '0;
+      predicted  <= '0;
+      middle     <= '0;
+      level_gap  <= '0;
+    end else begin
+      pair_step <= {pair_step[0], z_valid};
+      if (z_valid) begin
+        z1_last    <= z1;
+        swing      <= 17'(z1_last) - 17'(z1);
+        pair_sum   <= 17'(z1_last) + 17'(z1);
+        level_gap  <= (z1[15] ? -18'(z1) : 18'(z1)) - (z0[15] ? -18'(z0) : 18'(z0));
+      end
+      if (pair_step[0]) begin
+        predicted <= 17'(((22'(pair_sum) <<< 4) + (22'(pair_sum) <<< 1) + 22'(pair_sum)) >>> 5);
+      end
+      if (pair_step[1]) begin
+        if (middle_full > 18'sd32767) begin
+          middle <= 16'sd32767;
+        end else if (middle_full < -18'sd32768) begin
+          middle <= -16'sd32768;
+        end else begin
+          middle <= 16'(middle_full);
+        end
+      end
+    end
+  end
+
+  assign middle_full = 18'(z0) - 18'(predicted);
+
+  // --------------------------------------------------------------------------
+  // Half-symbol hop
+  // --------------------------------------------------------------------------
+  // Out of lock the DPLL sums |z1| - |z0| over windows of 32 pairs, one
+  // pair a frame at the tick, and a re-centring starts a new window. A
+  // negative sum means that s0 lies nearer the symbol centre than s1, so the
+  // position hops by half a symbol towards the nominal occupancy. Gardner's
+  // detector has no pull near half a symbol from the centre, where a
+  // re-centring can leave the phase.
+  assign balance_next = balance + 23'(level_gap);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pos_valid <= 1'b0;
-    end else begin
-      pos_valid <= decided;
+      hop_count <= HOP_PAIRS;
+      balance   <= '0;
+      hop_due   <= 1'b0;
+    end else if (occ_valid && centre_wanted) begin
+      hop_count <= HOP_PAIRS;
+      balance   <= '0;
+      hop_due   <= 1'b0;
+    end else if (occ_valid && lock) begin
+      hop_count <= HOP_PAIRS;
+      balance   <= '0;
+    end else if (occ_valid && (hop_count == 6'd1)) begin
+      hop_count <= HOP_PAIRS;
+      balance   <= '0;
+      hop_due   <= balance_next[22];
+    end else if (occ_valid) begin
+      hop_count <= hop_count - 6'd1;
+      balance   <= balance_next;
+    end else if (update == MOVE && !fwd_frame && !back_frame) begin
+      hop_due <= 1'b0;
     end
   end
 
@@ -269,36 +396,32 @@ module sru_dpll (
   // In lock the Mueller and Muller products are formed serially over the
   // decision bits, most significant first. The sign bit weighs -128, so its
   // terms swap sides. Out of lock the same steps form Gardner's product over
-  // radix-4 Booth digits of z0. The lock state after the frame's count
-  // chooses the detector, as it chooses the limit.
+  // radix-4 Booth digits of the middle sample. The lock state after the
+  // frame's count chooses the detector, as it chooses the limit. The first
+  // and later steps are flagged by flops, to keep the step decode out of the
+  // accumulator's path.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      z1_last <= '0;
-      swing   <= '0;
-    end else if (z_valid) begin
-      z1_last <= z1;
-      swing   <= 17'(z1_last) - 17'(z1);
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      y_now  <= '0;
-      y_last <= '0;
-      d_now  <= '0;
-      d_last <= '0;
-      update <= IDLE;
+      y_now      <= '0;
+      y_last     <= '0;
+      d_now      <= '0;
+      d_last     <= '0;
+      update     <= IDLE;
+      first_step <= 1'b0;
+      later_step <= 1'b0;
     end else begin
+      first_step <= dec_valid;
+      later_step <= !dec_valid && update >= FIRST_BIT && update < LAST_BIT;
       if (dec_valid) begin
         y_now  <= y;
         y_last <= y_now;
         d_now  <= d_ext;
         d_last <= d_now;
         update <= FIRST_BIT;
-      end else if (update == MOVE) begin
+      end else if (update == CARRY) begin
         update <= IDLE;
       end else if (update != IDLE) begin
-        update <= update + 4'd1;
+        update <= update + 5'd1;
       end
     end
   end
@@ -311,16 +434,16 @@ module sru_dpll (
     if (dec_valid) begin
       pick_now  <= d_now[7];
       pick_last <= d_ext[7];
-      booth     <= z0[15:13];
+      booth     <= middle[15:13];
     end else if (update >= FIRST_BIT && update < LAST_BIT) begin
       pick_now  <= d_last[next_bit];
       pick_last <= d_now[next_bit];
-      booth     <= 3'({z0, 1'b0} >> {next_bit, 1'b0});
+      booth     <= 3'({middle, 1'b0} >> {next_bit, 1'b0});
     end
   end
 
   always_comb begin
-    if (update == FIRST_BIT) begin
+    if (first_step) begin
       gained = pick_last ? y_last : '0;
       taken  = pick_now  ? y_now  : '0;
     end else begin
@@ -353,27 +476,62 @@ module sru_dpll (
   end
 
   always_ff @(posedge clk) begin
-    if (update == FIRST_BIT) begin
+    if (first_step) begin
       error_sum <= 32'(plus) - 32'(minus);
-    end else if (update > FIRST_BIT && update <= LAST_BIT) begin
+    end else if (later_step) begin
       error_sum <= (lock ? error_sum <<< 1 : error_sum <<< 2) + 32'(plus) - 32'(minus);
     end
   end
 
-  assign error = lock ? error_sum[25:0] : 26'($signed(error_sum[31:10]));
+  // The steps after the products take the lock state from a copy made at
+  // the first step, which keeps the load on the lock flop small.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_lock <= 1'b0;
+    end else if (update == FIRST_BIT) begin
+      frame_lock <= lock;
+    end
+  end
 
-  // The steps read z0 and the swing without a copy, so no new pair may
-  // arrive between the decision and the last step.
+  assign error = frame_lock ? error_sum[25:0] : 26'($signed(error_sum[31:10]));
+
+  // The steps read the middle sample and the swing without a copy, so no
+  // new pair may arrive between the decision and the last step.
   a_pair_steady: assert property (@(posedge clk) disable iff (!rst_n)
-    !(z_valid && (dec_valid || (update >= FIRST_BIT && update <= LAST_BIT))));
+    !((z_valid || pair_step != '0) && (dec_valid || (update >= FIRST_BIT && update <= LAST_BIT))));
 
   // --------------------------------------------------------------------------
   // Loop filter
   // --------------------------------------------------------------------------
-  // Both gains act on 16 e, so each spans 2^4 down to 2^-11.
-  assign step_limit = lock ? LIMIT_TRACK : LIMIT_ACQUIRE;
-  assign error_kp   = $signed({error, 4'd0}) >>> kp;
+  // Both gains act on 16 e, so each spans 2^4 down to 2^-11. Out of lock
+  // the proportional term is 16 times the average of Gardner's error, and
+  // the integrator holds, because that error is too noisy to integrate. In
+  // lock the integrator step is held to the tracking limit.
+  assign step_limit = frame_lock ? LIMIT_TRACK : LIMIT_ACQUIRE;
+  assign error_kp   = frame_lock ? $signed({error, 4'd0}) >>> kp : $signed({average, 4'd0});
   assign error_ki   = $signed({error, 4'd0}) >>> ki;
+
+  // Gardner's error is averaged over about four frames before the limit,
+  // which would otherwise clip its noise and with it most of the pull. The
+  // step takes Gardner's scaling whatever the lock state, because in lock
+  // the average is cleared.
+  always_ff @(posedge clk) begin
+    if (update == DIFFERENCE) begin
+      average_step <= (26'($signed(error_sum[31:10])) - average) >>> 2;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      average <= '0;
+    end else if (update == AVERAGE) begin
+      if (frame_lock) begin
+        average <= '0;
+      end else begin
+        average <= average + average_step;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (update == CLAMP) begin
@@ -384,12 +542,14 @@ module sru_dpll (
       end else begin
         proportional <= 19'(error_kp);
       end
-      if (error_ki > 30'(LIMIT_STEP)) begin
-        integral_step <= LIMIT_STEP;
-      end else if (error_ki < -30'(LIMIT_STEP)) begin
-        integral_step <= -LIMIT_STEP;
+      if (!frame_lock) begin
+        integral_step <= '0;
+      end else if (error_ki > 30'(LIMIT_TRACK)) begin
+        integral_step <= 9'(LIMIT_TRACK);
+      end else if (error_ki < -30'(LIMIT_TRACK)) begin
+        integral_step <= -9'(LIMIT_TRACK);
       end else begin
-        integral_step <= 13'(error_ki);
+        integral_step <= 9'(error_ki);
       end
     end
   end
@@ -397,45 +557,73 @@ module sru_dpll (
   // --------------------------------------------------------------------------
   // Integrator, advance and NCO
   // --------------------------------------------------------------------------
-  assign integral_sum = 25'(integral) + 25'(integral_step);
+  assign integral_sum = 15'(integral) + 15'(integral_step);
+
+  // The hop's direction is registered ahead of the stride's adder, to keep
+  // the lock state and the occupancy out of its carry path.
+  always_ff @(posedge clk) begin
+    if (update == CLAMP) begin
+      hop_up   <= hop_due && !frame_lock && $signed(occupancy) >= OCC_NOMINAL;
+      hop_down <= hop_due && !frame_lock && $signed(occupancy) < OCC_NOMINAL;
+    end
+  end
 
   always_comb begin
     if (fwd_frame) begin
       slip_offset = A0;
     end else if (back_frame) begin
       slip_offset = -A0;
+    end else if (hop_up) begin
+      slip_offset = HALF_SYMBOL;
+    end else if (hop_down) begin
+      slip_offset = -HALF_SYMBOL;
     end else begin
       slip_offset = '0;
     end
   end
 
+  // The position takes its sum a half at a time, low half first, in the
+  // re-centre's two cycles or the update's last two. A 32-bit carry in one
+  // cycle does not fit the period.
+  assign sum_base = (centring || centring_high) ? origin : position;
+  assign sum_step = (centring || centring_high) ? centre_offset : stride;
+  assign low_sum  = {1'b0, sum_base[15:0]} + {1'b0, sum_step[15:0]};
+  assign high_sum = sum_base[31:16] + sum_step[31:16] + 16'(position_carry);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      integral  <= '0;
-      advance   <= A0;
-      position  <= '0;
-      dpll_done <= 1'b1;
+      integral       <= '0;
+      advance        <= A0;
+      stride         <= A0;
+      position       <= '0;
+      position_carry <= 1'b0;
+      dpll_done      <= 1'b1;
     end else begin
       if (update == INTEGRATE) begin
         if (integral_sum > INTEGRAL_MAX) begin
-          integral <= 24'(INTEGRAL_MAX);
-        end else if (integral_sum < INTEGRAL_MIN) begin
-          integral <= 24'(INTEGRAL_MIN);
+          integral <= 14'(INTEGRAL_MAX);
+        end else if (integral_sum < -INTEGRAL_MAX) begin
+          integral <= -14'(INTEGRAL_MAX);
         end else begin
-          integral <= 24'(integral_sum);
+          integral <= 14'(integral_sum);
         end
       end
       if (update == ADVANCE) begin
         advance <= A0 + 32'(integral) + 32'(proportional);
       end
-      if (recentre) begin
-        position <= base;
-      end else if (update == MOVE) begin
-        position <= position + advance + slip_offset;
+      if (update == STRIDE) begin
+        stride <= advance + slip_offset;
+      end
+      if (centring || update == MOVE) begin
+        position[15:0] <= low_sum[15:0];
+        position_carry <= low_sum[16];
+      end
+      if (centring_high || update == CARRY) begin
+        position[31:16] <= high_sum;
       end
       if (frame_start) begin
         dpll_done <= 1'b0;
-      end else if (update == MOVE) begin
+      end else if (update == CARRY) begin
         dpll_done <= 1'b1;
       end
     end

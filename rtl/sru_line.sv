@@ -81,7 +81,7 @@ module sru_line
   logic [7:0]         ring_rd_addr;
   logic [15:0]        ring_rd_data;
   logic [7:0]         wr_index;
-  logic [7:0]         wr_frac;
+  logic [10:0]        wr_frac;
 
   logic               pos_valid;
   logic [31:0]        pos_s0;

@@ -12,7 +12,7 @@ module sru_ring (
   input  logic [7:0]  rd_addr,
   output logic [15:0] rd_data,
   output logic [7:0]  wr_index,
-  output logic [7:0]  wr_frac,
+  output logic [10:0] wr_frac,
   output logic        sample_missing,
   output logic        clearing
 );
@@ -21,11 +21,12 @@ module sru_ring (
 
   logic [15:0] held_sample;
   logic        held;
+  logic        draining;
   logic        write;
   logic        read;
   logic [7:0]  idle_cycles;
   logic [7:0]  idle_next;
-  logic [15:0] frac_scaled;
+  logic [10:0] frac_scaled;
   logic [15:0] upper_unused;
 
   // --------------------------------------------------------------------------
@@ -52,12 +53,25 @@ module sru_ring (
   // a pop in the cycle that writes the held sample refills the register.
   assign read     = rd_en && !clearing;
   assign write    = clearing || (held && !rd_en);
-  assign fifo_pop = !fifo_empty && !clearing && (!held || write);
+  assign fifo_pop = !fifo_empty && !clearing && (draining || !held || write);
+
+  // Samples that queued in the FIFO during the clearing pass are popped and
+  // dropped until it first runs empty. Counted, they would land as a burst
+  // after the first re-centring and slip the line forward.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      draining <= 1'b1;
+    end else if (clearing) begin
+      draining <= 1'b1;
+    end else if (fifo_empty) begin
+      draining <= 1'b0;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       held <= 1'b0;
-    end else if (fifo_pop) begin
+    end else if (fifo_pop && !draining) begin
       held <= 1'b1;
     end else if (write) begin
       held <= 1'b0;
@@ -69,7 +83,7 @@ module sru_ring (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       held_sample <= '0;
-    end else if (fifo_pop) begin
+    end else if (fifo_pop && !draining) begin
       held_sample <= fifo_data;
     end
   end
@@ -88,9 +102,11 @@ module sru_ring (
   // --------------------------------------------------------------------------
   // wr_frac is registered from the next count so that it always matches
   // idle_cycles and wr_index in the same cycle. F is held at 0 through the
-  // clearing pass, so both counts start from 0 when it ends.
-  assign idle_next   = (fifo_pop || clearing) ? 8'd0 : (idle_cycles == IDLE_LIMIT) ? IDLE_LIMIT : idle_cycles + 8'd1;
-  assign frac_scaled = (16'(idle_next) * 16'd189) >> 5;
+  // clearing pass, so both counts start from 0 when it ends. The fraction
+  // runs on past one sample, up to 5.9 samples at F = 255, so a late sample
+  // does not pull the occupancy down.
+  assign idle_next   = ((fifo_pop && !draining) || clearing) ? 8'd0 : (idle_cycles == IDLE_LIMIT) ? IDLE_LIMIT : idle_cycles + 8'd1;
+  assign frac_scaled = 11'((16'(idle_next) * 16'd189) >> 5);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -98,11 +114,11 @@ module sru_ring (
       idle_cycles <= '0;
       wr_frac     <= '0;
     end else begin
-      if (fifo_pop || clearing) begin
+      if ((fifo_pop && !draining) || clearing) begin
         wr_index <= wr_index + 8'd1;
       end
       idle_cycles <= idle_next;
-      wr_frac     <= (frac_scaled > 16'd255) ? 8'd255 : frac_scaled[7:0];
+      wr_frac     <= frac_scaled;
     end
   end
 

@@ -142,7 +142,8 @@ def test_force_dropped_outside_window():
 def test_detector_follows_lock():
     dpll = unit.Dpll()
     dpll.y_prev, dpll.d_prev, dpll.z1_prev = 1000, 3, -2000
-    assert dpll.timing_error(5000, 7, 3000, 1000) == (3000 * -3000) >> 10
+    middle = 3000 - ((19 * (-2000 + 1000)) >> 5)
+    assert dpll.timing_error(5000, 7, 3000, 1000) == (middle * -3000) >> 10
     dpll.lock = True
     assert dpll.timing_error(5000, 7, 3000, 1000) == 5000 * 3 - 1000 * 7
 
@@ -150,7 +151,7 @@ def test_detector_follows_lock():
     dpll.z1_prev = 1024
     dpll.update(0, 1, 0, 0, 0, 0x400, 600, -1024)
     assert dpll.z1_prev == -1024
-    assert dpll.advance - unit.A0 - dpll.integrator == (600 * 2048 >> 10) << 4
+    assert dpll.advance - unit.A0 - dpll.integrator == ((600 * 2048 >> 10) >> 2) << 4
 
 
 def test_detectors_agree_on_a_late_phase():
@@ -169,13 +170,80 @@ def test_dpll_limiter():
     dpll.z1_prev = 32767
     dpll.update(0, 1, 0xFFFF, 0, 0, 0x400, 32767, -32768)
     assert dpll.advance - unit.A0 - dpll.integrator == unit.A0 >> 8
-    assert dpll.integrator == unit.A0 >> 14
+    assert dpll.integrator == 0
 
     dpll.lock = True
     dpll.y_prev, dpll.d_prev = 0, 15
     dpll.update(131071, 1, 0, 0, 0, 0x400)
     assert dpll.advance - unit.A0 - dpll.integrator == unit.A0 >> 18
-    assert dpll.integrator == 2 * (unit.A0 >> 14)
+    assert dpll.integrator == unit.A0 >> 18
+
+
+def test_gardner_middle_removes_neighbours():
+    assert unit.gardner_middle(0, 1024, 1024) == -1216
+    assert unit.gardner_middle(32767, -32768, -32768) == 32767
+    assert unit.gardner_middle(-32768, 32767, 32767) == -32768
+    # On-time neighbours of one sign and the middle on the pulse leave little
+    pulse_middle = (608 * (7 + 5))
+    assert abs(unit.gardner_middle(pulse_middle, 7 * 1024, 5 * 1024)) < 64
+
+
+def test_integrator_holds_out_of_lock_and_is_bounded():
+    dpll = unit.Dpll()
+    dpll.z1_prev = 20000
+    for frame in range(50):
+        dpll.update(0, 1, 0xFFFF, 2, 0, 0x400, 30000, -20000)
+        dpll.z1_prev = 20000
+    assert dpll.integrator == 0
+
+    dpll.lock = True
+    for frame in range(40):
+        dpll.y_prev, dpll.d_prev = 0, 15
+        dpll.update(100000, 1, 0, 2, 0, 0x400)
+    assert dpll.integrator == unit.A0 >> 13
+    assert dpll.frequency == (unit.A0 >> 13) >> 8
+    for frame in range(80):
+        dpll.y_prev, dpll.d_prev = 0, -15
+        dpll.update(100000, 1, 0, 2, 0, 0x400)
+    assert dpll.integrator == -(unit.A0 >> 13)
+
+
+def test_hop_after_recentre_when_middle_is_stronger():
+    for nudge, direction in ((0, 1), (1 << 16, -1)):
+        dpll = unit.Dpll()
+        dpll.frame_start(100, 0, recentre_request=True)
+        dpll.frame_start(100, 0, recentre_request=True)
+        moves = []
+        for frame in range(unit.HOP_PAIRS):
+            dpll.update(0, 1, 0xFFFF, 2, 10, 0x400)
+            dpll.position = (dpll.position - dpll.advance + nudge * (frame == unit.HOP_PAIRS - 1)) & 0xFFFFFFFF
+            dpll.frame_start(100, 0, pair=(9000, -3000))
+            moves.append(dpll.hop_due)
+        assert moves == [False] * (unit.HOP_PAIRS - 1) + [True]
+        assert (dpll.occupancy >= 2048) == (direction > 0)
+        before = dpll.position
+        dpll.update(0, 1, 0xFFFF, 2, 15, 0x400)
+        step = (dpll.position - before - dpll.advance) & 0xFFFFFFFF
+        assert step == (unit.HALF_SYMBOL * direction) & 0xFFFFFFFF
+        assert not dpll.hop_due
+
+    dpll = unit.Dpll()
+    dpll.frame_start(100, 0, recentre_request=True)
+    for frame in range(2 * unit.HOP_PAIRS):
+        dpll.frame_start(100, 0, pair=(3000, -9000))
+        assert not dpll.hop_due
+
+
+def test_write_fraction_runs_on_past_one_sample():
+    assert unit.write_fraction(43) == 253
+    assert unit.write_fraction(44) == 259
+    assert unit.write_fraction(255) == 1506
+    assert unit.write_fraction(1000) == 1506
+    # A late sample leaves the occupancy where the arrival rate puts it
+    position = 100 << 24
+    for cycles in range(44, 256):
+        occ = unit.occupancy(108, unit.write_fraction(cycles), position)
+        assert occ == 8 * 256 + ((cycles * 189) >> 5)
 
 
 def test_lock_needs_128_frames_strictly_below():

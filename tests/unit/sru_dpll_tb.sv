@@ -1,0 +1,396 @@
+// ============================================================================
+// sru_dpll_tb.sv      DPLL unit testbench against the model's vectors
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module sru_dpll_tb;
+
+  localparam int  FRAME     = 172;
+  localparam int  DECISION  = 20;
+  localparam int  PAIR      = 160;
+  localparam int  FIELDS    = 15;
+  localparam int  ROWS      = 900;
+  localparam int  A0        = 66646044;
+  localparam int  TRACK     = A0 >> 18;
+  localparam int  ACQUIRE   = A0 >> 8;
+
+  // +define+BREAK_BOUND expects the integrator one step past its bound, and
+  // +define+CLIP_FRACTION clips the write fraction at one sample as the ring
+  // did before. Either must make the testbench fail.
+`ifdef BREAK_BOUND
+  localparam int  BOUND     = (A0 >> 13) + 1;
+`else
+  localparam int  BOUND     = A0 >> 13;
+`endif
+
+  // --------------------------------------------------------------------------
+  // Design
+  // --------------------------------------------------------------------------
+  logic               clk = 1'b0;
+  logic               rst_n = 1'b0;
+  logic               frame_start = 1'b0;
+  logic [7:0]         wr_index = '0;
+  logic [10:0]        wr_frac = '0;
+  logic               recentre_req = 1'b0;
+  logic               sample_missing = 1'b0;
+  logic               force_fwd = 1'b0;
+  logic               force_back = 1'b0;
+  logic [3:0]         kp = 4'd2;
+  logic [3:0]         ki = 4'd10;
+  logic [15:0]        lock_thr = 16'h0400;
+  logic               dec_valid = 1'b0;
+  logic signed [17:0] y = '0;
+  logic signed [7:0]  d_ext = 8'sd1;
+  logic [15:0]        mse = '0;
+  logic signed [15:0] z0 = '0;
+  logic signed [15:0] z1 = '0;
+  logic               z_valid = 1'b0;
+  logic               pos_valid;
+  logic [31:0]        pos_s0;
+  logic [31:0]        pos_s1;
+  logic               slip_fwd;
+  logic               slip_back;
+  logic               recentre;
+  logic [15:0]        occupancy;
+  logic               occ_valid;
+  logic               lock;
+  logic [15:0]        freq;
+  logic               dpll_done;
+
+  sru_dpll dut (.*);
+
+  always #3.75 clk = ~clk;
+
+  // --------------------------------------------------------------------------
+  // Checks
+  // --------------------------------------------------------------------------
+  int errors = 0;
+  int frame = 0;
+  int cycle = 0;
+
+  task automatic check(string what, longint got, longint expected);
+    if (got != expected) begin
+      errors++;
+      if (errors <= 20)
+        $display("FAIL frame %0d: %s is %0d, expected %0d", frame, what, got, expected);
+    end
+  endtask
+
+  function automatic longint signed_field(longint value, int bits);
+    return (value >= (longint'(1) << (bits - 1))) ? value - (longint'(1) << bits) : value;
+  endfunction
+
+  // Frame events, sampled on the falling edge
+  int  decision_seen;
+  int  occupancy_seen;
+  int  done_cycle;
+  int  latency;
+  int  latency_max = 0;
+  int  decision_cycle_abs = -1;
+  int  cycle_abs = 0;
+  logic done_last = 1'b1;
+  logic [31:0] s0_seen;
+  logic [31:0] s1_seen;
+  int  pos_cycle;
+
+  always @(negedge clk) begin
+    cycle_abs++;
+    if (occ_valid) begin
+      occupancy_seen = int'(signed_field(occupancy, 16));
+      if (cycle != 1)
+        check("occ_valid cycle", cycle, 1);
+    end
+    if (slip_fwd || slip_back || recentre) begin
+      decision_seen = recentre ? 1 : slip_fwd ? 2 : 3;
+      if (cycle != 2)
+        check("decision cycle", cycle, 2);
+    end
+    if (pos_valid) begin
+      s0_seen = pos_s0;
+      s1_seen = pos_s1;
+      pos_cycle = cycle;
+      if (decision_cycle_abs >= 0) begin
+        latency = cycle_abs - decision_cycle_abs;
+        if (latency > latency_max)
+          latency_max = latency;
+        decision_cycle_abs = -1;
+      end
+    end
+    if (dec_valid)
+      decision_cycle_abs = cycle_abs;
+    if (dpll_done && !done_last)
+      done_cycle = cycle;
+    if (cycle == 0 && dpll_done !== 1'b1)
+      check("dpll_done at the tick", dpll_done, 1);
+    done_last = dpll_done;
+  end
+
+  // --------------------------------------------------------------------------
+  // Frame driver
+  // --------------------------------------------------------------------------
+  // One frame from its tick: the pair for the next frame is latched at cycle
+  // PAIR, force pulses follow it, and the decision comes at cycle DECISION.
+  task automatic tick();
+    @(posedge clk);
+    #1;
+    cycle++;
+  endtask
+
+  task automatic run_frame(input logic [7:0] index, input logic [10:0] fraction,
+                           input logic centre, input logic starved,
+                           input logic signed [17:0] y_in, input logic signed [7:0] d_in,
+                           input logic [15:0] mse_in,
+                           input logic has_next, input logic signed [15:0] z0_next,
+                           input logic signed [15:0] z1_next,
+                           input logic fwd_next, input logic back_next);
+    decision_seen = 0;
+    occupancy_seen = 32'h7FFF_FFFF;
+    done_cycle = -1;
+    pos_cycle = -1;
+    wr_index = index;
+    wr_frac = fraction;
+    recentre_req = centre;
+    sample_missing = starved;
+    frame_start = 1'b1;
+    cycle = 0;
+    for (int c = 0; c < FRAME; c++) begin
+      if (c == 1)
+        frame_start = 1'b0;
+      if (c == 4)
+        recentre_req = 1'b0;
+      dec_valid = (c == DECISION);
+      if (c == DECISION) begin
+        y = y_in;
+        d_ext = d_in;
+        mse = mse_in;
+      end
+      z_valid = has_next && (c == PAIR);
+      if (c == PAIR) begin
+        z0 = z0_next;
+        z1 = z1_next;
+      end
+      force_fwd = has_next && fwd_next && (c == PAIR + 2);
+      force_back = has_next && back_next && (c == PAIR + 2);
+      @(posedge clk);
+      #1;
+      cycle++;
+    end
+    dec_valid = 1'b0;
+    z_valid = 1'b0;
+    force_fwd = 1'b0;
+    force_back = 1'b0;
+  endtask
+
+  task automatic line_reset();
+    rst_n = 1'b0;
+    repeat (3) @(posedge clk);
+    #1;
+    rst_n = 1'b1;
+    @(posedge clk);
+    #1;
+  endtask
+
+  // Latches a pair outside the frame loop, before the first tick
+  task automatic latch_pair(input logic signed [15:0] z0_in, input logic signed [15:0] z1_in,
+                            input logic fwd, input logic back);
+    z0 = z0_in;
+    z1 = z1_in;
+    z_valid = 1'b1;
+    @(posedge clk);
+    #1;
+    z_valid = 1'b0;
+    force_fwd = fwd;
+    force_back = back;
+    @(posedge clk);
+    #1;
+    force_fwd = 1'b0;
+    force_back = 1'b0;
+    repeat (4) @(posedge clk);
+    #1;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Model vectors
+  // --------------------------------------------------------------------------
+  // Each row of the case file gives one frame's inputs and the model's
+  // occupancy, decision, positions, frequency and lock (model/gen_cases.py).
+  logic [31:0] vectors [ROWS * FIELDS];
+
+  function automatic longint field_of(int row, int index);
+    return longint'(vectors[row * FIELDS + index]);
+  endfunction
+
+  task automatic run_vectors();
+    logic [4:0] request;
+    logic [4:0] request_next;
+    longint     expected_position;
+    $readmemh("tests/cases/dpll.hex", vectors);
+    kp = 4'd2;
+    ki = 4'd10;
+    lock_thr = 16'h0400;
+    line_reset();
+    latch_pair(16'(field_of(0, 5)), 16'(field_of(0, 6)),
+               field_of(0, 2) >> 1 & 1, field_of(0, 2) >> 2 & 1);
+    for (int row = 0; row < ROWS; row++) begin
+      frame = row;
+      request = 5'(field_of(row, 2));
+      if (request[4]) begin
+        // The model resets before the tick; the pair of the row follows it.
+        line_reset();
+        latch_pair(16'(field_of(row, 5)), 16'(field_of(row, 6)), 1'b0, 1'b0);
+      end
+      request_next = (row + 1 < ROWS) ? 5'(field_of(row + 1, 2)) : 5'd0;
+      run_frame(8'(field_of(row, 0)), 11'(field_of(row, 1)), request[0], request[3],
+                18'(field_of(row, 3)), 8'(field_of(row, 4)), 16'(field_of(row, 7)),
+                (row + 1 < ROWS) && !request_next[4],
+                16'(field_of(row + 1 < ROWS ? row + 1 : row, 5)),
+                16'(field_of(row + 1 < ROWS ? row + 1 : row, 6)),
+                request_next[1], request_next[2]);
+      check("occupancy", occupancy_seen, signed_field(field_of(row, 8), 16));
+      check("decision", decision_seen, field_of(row, 9));
+      check("pos_valid cycle", pos_cycle, 6);
+      check("pos_s0", s0_seen, field_of(row, 10));
+      check("pos_s1", s1_seen, field_of(row, 11));
+      check("update cycles", done_cycle - DECISION, 17);
+      expected_position = field_of(row, 12);
+      check("next position", pos_s0, expected_position);
+      check("freq", freq, field_of(row, 13));
+      check("lock", lock, field_of(row, 14));
+    end
+    $display("vectors: %0d frames, decision to position at most %0d cycles", ROWS, latency_max);
+    check("decision to next position within the loop budget", latency_max <= 344, 1);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Integrator: held out of lock, step and bound in lock
+  // --------------------------------------------------------------------------
+  // The write index follows the position, so the occupancy stays at 8.0 and
+  // no slip interferes. Decisions in the pattern ++-- with a tail of b on the
+  // last decision give a Mueller and Muller error of 2 b 225 in every frame.
+  logic signed [7:0]  pattern [4] = '{8'sd15, 8'sd15, -8'sd15, -8'sd15};
+
+  task automatic tracking_frame(input int k, input int tail, input logic signed [15:0] z0_in,
+                                input logic signed [15:0] z1_in);
+    logic signed [7:0]  d_now;
+    logic signed [7:0]  d_before;
+    logic signed [17:0] y_now;
+    d_now = pattern[k % 4];
+    d_before = pattern[(k + 3) % 4];
+    y_now = 18'(1024 * d_now + tail * d_before);
+    run_frame(pos_s0[31:24] + 8'd8, {3'd0, pos_s0[23:16]}, 1'b0, 1'b0, y_now, d_now, 16'd0,
+              1'b1, z0_in, z1_in, 1'b0, 1'b0);
+  endtask
+
+  task automatic run_integrator();
+    longint position_before;
+    longint step;
+    longint integral;
+    kp = 4'd2;
+    ki = 4'd0;
+    lock_thr = 16'h1000;
+    frame = 2000;
+    line_reset();
+    latch_pair(16'sd30000, -16'sd20000, 1'b0, 1'b0);
+    run_frame(8'd108, 11'd0, 1'b1, 1'b0, 18'sd0, 8'sd1, 16'hFFFF, 1'b1, 16'sd30000, 16'sd20000,
+              1'b0, 1'b0);
+
+    // Out of lock Gardner's error is large, the proportional term sits at
+    // T/256 and the integrator holds.
+    for (int k = 0; k < 20; k++) begin
+      frame = 2001 + k;
+      position_before = pos_s0;
+      tracking_frame(k, 0, 16'sd30000, (k % 2) ? 16'sd20000 : -16'sd20000);
+      step = (longint'(pos_s0) - position_before) & 64'hFFFF_FFFF;
+      check("integrator out of lock", freq, 0);
+      check("step out of lock within T/256", (step - A0 <= ACQUIRE) && (A0 - step <= ACQUIRE), 1);
+    end
+
+    // 128 frames below LOCK_THR gain lock
+    for (int k = 0; k < 128; k++) begin
+      frame = 2100 + k;
+      tracking_frame(k, 0, 16'sd0, 16'sd0);
+    end
+    check("lock after 128 frames", lock, 1);
+
+    // In lock each integrator step is held to the tracking limit and the sum
+    // to the bound.
+    integral = 0;
+    for (int k = 0; k < 40; k++) begin
+      frame = 2300 + k;
+      position_before = pos_s0;
+      tracking_frame(k, 100, 16'sd0, 16'sd0);
+      step = (longint'(pos_s0) - position_before) & 64'hFFFF_FFFF;
+      integral = (integral + TRACK > BOUND) ? BOUND : integral + TRACK;
+      check("advance in lock", step, longint'(A0) + integral + TRACK);
+    end
+    check("DPLL_FREQ at the upper bound", signed_field(freq, 16), BOUND >>> 8);
+    for (int k = 0; k < 80; k++) begin
+      frame = 2400 + k;
+      position_before = pos_s0;
+      tracking_frame(k, -100, 16'sd0, 16'sd0);
+      step = (longint'(pos_s0) - position_before) & 64'hFFFF_FFFF;
+      // The first frame of the falling tail has no error.
+      if (k == 0) begin
+        check("advance in lock, turning", step, longint'(A0) + integral);
+      end else begin
+        integral = (integral - TRACK < -BOUND) ? -BOUND : integral - TRACK;
+        check("advance in lock, falling", step, longint'(A0) + integral - TRACK);
+      end
+    end
+    check("DPLL_FREQ at the lower bound", signed_field(freq, 16), (-BOUND) >>> 8);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Late samples
+  // --------------------------------------------------------------------------
+  // A tick that falls 152 to 255 cycles after the last sample sees W short by
+  // the samples still to come and the fraction running on past one sample,
+  // so the occupancy stays near 8.0 and no slip is made.
+  task automatic run_late_samples();
+    longint writer;
+    int     late [6] = '{44, 100, 152, 200, 240, 254};
+    int     fraction;
+    frame = 3000;
+    kp = 4'd2;
+    ki = 4'd10;
+    line_reset();
+    latch_pair(16'sd0, 16'sd0, 1'b0, 1'b0);
+    run_frame(8'd108, 11'd0, 1'b1, 1'b0, 18'sd0, 8'sd1, 16'hFFFF, 1'b1, 16'sd0, 16'sd0,
+              1'b0, 1'b0);
+    for (int k = 0; k < 6; k++) begin
+      frame = 3001 + k;
+      fraction = (late[k] * 189) >> 5;
+`ifdef CLIP_FRACTION
+      fraction = (fraction > 255) ? 255 : fraction;
+`endif
+      writer = (longint'(pos_s0) >> 16) + 2048 - ((late[k] * 189) >> 5);
+      run_frame(8'(writer >> 8), 11'(fraction), 1'b0, 1'b0, 18'sd0, 8'sd1, 16'hFFFF,
+                1'b1, 16'sd0, 16'sd0, 1'b0, 1'b0);
+      check($sformatf("slip or re-centre %0d cycles after the last sample", late[k]),
+            decision_seen, 0);
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Sequence and watchdog
+  // --------------------------------------------------------------------------
+  initial begin
+    repeat (2) @(posedge clk);
+    run_vectors();
+    run_integrator();
+    run_late_samples();
+    if (errors == 0)
+      $display("PASS sru_dpll_tb");
+    else
+      $display("FAIL sru_dpll_tb: %0d errors", errors);
+    $finish;
+  end
+
+  initial begin
+    #(2.0e7);
+    $display("FAIL sru_dpll_tb: watchdog");
+    $finish;
+  end
+
+endmodule
