@@ -305,7 +305,7 @@ Mean over deviation at T/4 late    0.24          0.52
 
 Gardner's detector has no pull near half a symbol from the symbol centre, and
 a re-centring after a break in the stream can leave the phase there. Out of
-lock the DPLL therefore sums |z1| - |z0| over windows of 32 pairs, one pair
+lock the DPLL therefore sums ``abs(z1) - abs(z0)`` over windows of 32 pairs, one pair
 each frame at the tick (the latest pair, latched in the frame before), and the
 on-time sample is the larger one on average. A re-centring starts a new
 window, and in lock no window runs. If a window's sum is negative, the update
@@ -314,7 +314,7 @@ forward if O is at least 8.0 and back otherwise, so that O moves towards 8.0.
 A hop waits for a frame without a slip, a re-centring cancels it, and it is
 dropped if the line is in lock after the frame's count. A phase within a
 quarter symbol of the centre gives a positive sum and no hop. In the run of
-the reference model above, one pair's |z1| - |z0| has a mean of 0.26 times its
+the reference model above, one pair's ``abs(z1) - abs(z0)`` has a mean of 0.26 times its
 deviation at the centre and -0.26 times at half a symbol, so over 32 pairs the
 sum takes the wrong sign there in about one window in fourteen, and the next
 window corrects it.
