@@ -138,6 +138,29 @@ foreach {name line} {rx_capture_a rxa rx_capture_b rxb} {
 }
 
 # ------------------------------------------------------------------------------
+# Receive lane delay
+# ------------------------------------------------------------------------------
+
+# A lane reaches its capture register straight from the pad, while the capture
+# clock also passes the test mux and the tree, about 1.3 ns more at slow. Data
+# minus clock then sits near -1.4 ns at slow against the 1.5 ns window. One
+# delay cell in front of each capture register (0.7 ns at slow, 0.3 ns at
+# fast) centres the window at both corners.
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+foreach line {rxa rxb} {
+  foreach lane {data0 data1 frame} {
+    foreach inst [capture_registers u_pad_${line}_$lane] {
+      lassign [$inst getLocation] x y
+      set delay [insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 \
+        -load_pins [get_pins [odb::dbITerm_getName [$inst findITerm D]]] \
+        -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
+        -buffer_name rx_lane_delay -net_name rx_lane_delay_net]
+      set_dont_touch $delay
+    }
+  }
+}
+
+# ------------------------------------------------------------------------------
 # core_clk balance
 # ------------------------------------------------------------------------------
 
@@ -216,7 +239,6 @@ foreach inst [$block getInsts] {
 }
 
 # One stage at a time, while the next stage still lands within half a stage
-set dbu    [expr {double([$block getDbUnitsPerMicron])}]
 set stages 0
 foreach {iterm sinks} $early {
   set name  [odb::dbITerm_getName $iterm]

@@ -75,6 +75,17 @@ input_ns  = [0.0, 16.0]
 output_ns = [0.0, 16.0]
 load_ff   = 10000.0
 
+# ------------------------------------------------------------------ pads
+# Every output drives the board's 10 pF, above the Liberty limit of the pad
+# cells (2.1 pF for the 4 mA cell, 2.6 pF for the 16 mA ones), while their
+# delay tables reach 10 pF and beyond.
+[[timing.macro_pin]]
+name = ["u_pad_txa_clk/pad", "u_pad_txa_data0/pad", "u_pad_txa_data1/pad", "u_pad_txa_frame/pad",
+        "u_pad_txb_clk/pad", "u_pad_txb_data0/pad", "u_pad_txb_data1/pad", "u_pad_txb_frame/pad",
+        "u_pad_spi_miso/pad", "u_pad_vcxo_ctrl/pad",
+        "u_pad_scan_out0/pad", "u_pad_scan_out1/pad", "u_pad_scan_out2/pad", "u_pad_scan_out3/pad"]
+reason = "board load of 10 pF on each output pad, inside the pad's delay tables but above its Liberty max_capacitance"
+
 # ------------------------------------------------------------------ scan
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }
