@@ -204,10 +204,21 @@ check-bench:
 check-fourstate:
 	sh tests/run_fourstate.sh
 
+# The checks run side by side, since the flow alone takes most of the time.
+# Each log is printed whole once all have ended.
+CI_LOGS := build/ci
+
 ci:
-	@passed=0; failed=0; \
+	@mkdir -p $(CI_LOGS); \
 	for check in $(CI_CHECKS); do \
-	  if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
+	  { if $(MAKE) --no-print-directory $$check > $(CI_LOGS)/$$check.log 2>&1; \
+	    then echo pass; else echo fail; fi > $(CI_LOGS)/$$check.result; } & \
+	done; \
+	wait; \
+	passed=0; failed=0; \
+	for check in $(CI_CHECKS); do \
+	  echo "=== $$check"; cat $(CI_LOGS)/$$check.log; \
+	  if grep -qx pass $(CI_LOGS)/$$check.result 2>/dev/null; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "FAILED: $$check"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
