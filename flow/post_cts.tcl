@@ -145,7 +145,9 @@ foreach {name line} {rx_capture_a rxa rx_capture_b rxb} {
 # clock also passes the test mux and the tree, about 1.3 ns more at slow. Data
 # minus clock then sits near -1.4 ns at slow against the 1.5 ns window. One
 # delay cell in front of each capture register (0.7 ns at slow, 0.3 ns at
-# fast) centres the window at both corners.
+# fast) centres the window at both corners. The port branches above were
+# made in odb, so the parasitics are estimated again first.
+estimate_parasitics -placement
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 foreach line {rxa rxb} {
   foreach lane {data0 data1 frame} {
