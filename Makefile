@@ -37,7 +37,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # file is rewritten only when the hash differs, so its date moves with its
 # content, and each hash takes in the previous stage's.
 
-SYNTH_INPUTS     := $(wildcard design.json) $(VERILOG_FILES) flow/config.mk flow/synth_keep.tcl
+# design.json counts only through its file list, so that bench edits keep the netlist.
+SYNTH_INPUTS     := $(VERILOG_FILES) flow/config.mk flow/synth_keep.tcl
 OUTLINE_INPUTS   := $(STAMPS)/synth.hash flow/outline.tcl
 FLOORPLAN_INPUTS := $(STAMPS)/outline.hash flow/config.mk constraints/func.sdc \
   flow/floorplan_keep.tcl flow/pads.tcl flow/tracks.tcl flow/fastroute.tcl \
