@@ -14,8 +14,16 @@
 set_case_analysis 0 [get_pins u_pad_test_mode/p2c]
 
 # Scan enable is low in functional mode, so SCD and the clock gates' test
-# enable are idle.
-set_case_analysis 0 [get_pins u_pad_scan_en/p2c]
+# enable are idle. The flow leaves it free (FLOW_SCAN_FREE), because a
+# constant net gets no buffer tree and scan_en reaches every flop, and
+# because the shift paths then get hold repair.
+# The port itself is static in both modes, so its own paths stay out of the
+# flow's repair.
+if {![info exists ::env(FLOW_SCAN_FREE)]} {
+  set_case_analysis 0 [get_pins u_pad_scan_en/p2c]
+} else {
+  set_false_path -from [get_ports scan_en]
+}
 
 # ------------------------------------------------------------------------------
 # Clocks

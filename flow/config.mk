@@ -20,6 +20,10 @@ export NUM_CORES       = 6
 # VERILOG_FILES comes from design.json through the top-level Makefile.
 # FUNC_SDC outlives SDC_FILE, which the flow unsets before the clock tree.
 export FUNC_SDC = $(PROJECT_DIR)/constraints/func.sdc
+
+# scan_en stays free in the flow's timing (see the SDC), so that its net is
+# buffered like any other and shift paths get hold repair.
+export FLOW_SCAN_FREE = 1
 export SDC_FILE = $(FUNC_SDC)
 
 SRAM_MACROS = RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
