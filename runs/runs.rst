@@ -15,6 +15,9 @@ r01    2e4be31   synthesis       not timed    not timed     not timed     n/a   
 r02    8f3d65e   placement       -0.35 (1)    -35.1 (2)     not judged    n/a    n/a       54.3%  die 2,546 x 2,397 um
 r03    75e428a   placement       -0.47 (1)    -58.2 (2)     not judged    n/a    n/a       54.3%  die 2,548 x 2,401 um
 r04    d7b3402   placement       -0.34 (1)    -21.0 (2)     not judged    n/a    n/a       54.2%  die 2,552 x 2,404 um
+r05    b0724f2   global route    +0.97 (3)    0.00 (3)      +0.03 (3)     0      n/a       54.5%  die 2,552 x 2,404 um
 =====  ========  ==============  ===========  ============  ============  =====  ========  =====  ==================
 
 (1) core_clk register paths. (2) All groups, ports included; see r02.
+(3) After the clock tree, timed one corner at a time with parasitics
+estimated from placement; hold at the fast corner.
