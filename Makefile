@@ -200,7 +200,7 @@ check-units:
 	sh tests/run_units.sh
 
 check-bench:
-	$(SIGNOFF) run signoff/arneb_sru.toml --only lock,design,bench --out build/signoff/bench
+	$(SIGNOFF) run signoff/arneb_sru.toml --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
 check-fourstate:
 	sh tests/run_fourstate.sh

@@ -58,7 +58,8 @@
       "+test=recentre",
       "+test=resets",
       "+test=minresets +cold +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=regmap"
+      "+test=regmap",
+      "+test=loops"
     ]
   },
   "spec": "doc/spec.rst",

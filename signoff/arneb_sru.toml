@@ -5,10 +5,14 @@ include = "signoff/arneb_sru.limits.toml"
 design = "design.json"
 patience = 4
 
+# The flow's build folder; another run is judged with -D flow=build/NAME.
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/orfs/results/ihp-sg13g2/arneb_sru/base/1_2_yosys.v"
-odb   = "build/flow/orfs/results/ihp-sg13g2/arneb_sru/base/6_final.odb"
-gds   = "build/flow/orfs/results/ihp-sg13g2/arneb_sru/base/6_final.gds"
+synth = "$flow/orfs/results/ihp-sg13g2/arneb_sru/base/1_2_yosys.v"
+odb   = "$flow/orfs/results/ihp-sg13g2/arneb_sru/base/6_final.odb"
+gds   = "$flow/orfs/results/ihp-sg13g2/arneb_sru/base/6_final_filled.gds"
 
 # ------------------------------------------------------------------ corners
 # The pad cells' Liberty joins each locked corner.
@@ -92,3 +96,9 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops, chains and lockup latches are added after synthesis"
+
+# ------------------------------------------------------------------ coverage
+[[coverage.exclude]]
+module = "sru_echo_engine"
+text   = ["error_fresh ? {z_history[2], 15'd0} : '0"]
+reason = "every frame that starts the echo pass also starts the equalizer, whose decision comes before cycle 66, and both far-end errors are taken within 101 cycles, so error_fresh is always set when the error is taken in cycle 167"

@@ -281,6 +281,7 @@ module arneb_sru_tb;
   endtask
 
   task automatic finish_run();
+    shaping_check();
     note($sformatf("run %s ends after %0.2f ms of simulated time, %0d failures",
                    test, $realtime / 1.0e6, errors));
     if (errors == 0)
@@ -288,6 +289,18 @@ module arneb_sru_tb;
     else
       $display("BENCH FAIL %s: %0d failures", test, errors);
     $finish;
+  endtask
+
+  // Every transmitted word, all eight phases, against the shaping filter
+  task automatic shaping_check();
+    note($sformatf("shaping filter: %0d and %0d symbols checked, %0d and %0d wrong",
+                   monitor_a.shape_checked, monitor_b.shape_checked,
+                   monitor_a.shape_errors, monitor_b.shape_errors));
+    if (monitor_a.shape_errors != 0 || monitor_b.shape_errors != 0)
+      fail($sformatf("transmit words differ from the shaping filter in %0d and %0d symbols",
+                     monitor_a.shape_errors, monitor_b.shape_errors));
+    if (monitor_a.shape_checked == 0 || monitor_b.shape_checked == 0)
+      fail("transmit words never checked against the shaping filter");
   endtask
 
   initial begin
@@ -663,7 +676,7 @@ module arneb_sru_tb;
   // In lock u moves by thousands a frame, so one VCXO_U read says little
   // about a 1,024-cycle average. A receive port A reset holds u, and the
   // first-order modulator then sends exactly u ones in every 65,536 cycles.
-  task automatic held_density(string what);
+  task automatic held_density(string what, real needed_ppm);
     int  first;
     int  second;
     real error;
@@ -681,6 +694,12 @@ module arneb_sru_tb;
     if (error > 2.0 / vcxo.WINDOW || error < -2.0 / vcxo.WINDOW)
       fail($sformatf("%s: vcxo_ctrl density %0.5f against a held VCXO_U 0x%04h", what,
                      vcxo.density, first));
+
+    // By then IV carries part of the pull, and the held u is a saved IV, so
+    // it must lie on the pull's side of 0x8000 by at least 1/16 of the pull.
+    if ((first - 32768) * needed_ppm < needed_ppm * needed_ppm / 200.0 * 65536.0 / 16.0)
+      fail($sformatf("%s: held VCXO_U 0x%04h is no saved IV for a pull of %0.1f ppm", what,
+                     first, needed_ppm));
   endtask
 
   task automatic run_offsets();
@@ -735,7 +754,7 @@ module arneb_sru_tb;
       if (vcxo.pull_ppm * needed_ppm < 0.3 * needed_ppm * needed_ppm)
         fail($sformatf("offsets: VCXO pulled %0.1f ppm where %0.1f ppm is needed",
                        vcxo.pull_ppm, needed_ppm));
-      held_density("offsets");
+      held_density("offsets", needed_ppm);
     end
   endtask
 
@@ -1193,6 +1212,7 @@ module arneb_sru_tb;
 
   task automatic run_regmap();
     real here;
+    real aim;
     int unlisted [9] = '{'h08, 'h0F, 'h1C, 'h20, 'h29, 'h2F, 'h3C, 'h50, 'h7F};
     int value;
     int first;
@@ -1300,6 +1320,7 @@ module arneb_sru_tb;
     reg_expect(LINE_B + ECHO_CTRL, 1, 'h0001, "ECHO_CTRL line B");
     reg_write(REG_RESET, RESET_LINE_B);
     reg_expect(LINE_B + ECHO_CTRL, 0, 'h0001, "ECHO_CTRL in line B reset");
+    reg_expect(LINE_B + DPLL_FREQ, 0, 'hFFFF, "DPLL_FREQ in line B reset");
     reg_write(LINE_B + FORCE, 1);
     reg_write(LINE_B + LOCK_THR, 'h0222);
     reg_expect(LINE_B + LOCK_THR, LOCK_THR_RESET, 'hFFFF, "write to a line in reset");
@@ -1308,19 +1329,205 @@ module arneb_sru_tb;
     symbols(4);
     reg_expect(LINE_B + SLIP_COUNT, 0, 'hFFFF, "FORCE in reset");
     reg_expect(LINE_B + LOCK_THR, LOCK_THR_RESET, 'hFFFF, "write lost in reset");
+    reg_expect(LINE_B + PAYLOAD, 0, 'h8000, "PAYLOAD valid before the traceback has filled");
 
     // Ticks faster than frames
+    // The frames fall behind the ticks until each word is written before
+    // the previous one is popped. The transmit FIFO then holds two words at
+    // most, so TXOVF must stay clear.
     reg_write(REG_EVENTS, 'hFFFF);
     vcxo.offset_ppm = 30000.0;
-    symbols(30);
+    symbols(50);
     vcxo.offset_ppm = 0.0;
     symbols(10);
-    expect_events("ticks faster than frames", OVERRUN_A | OVERRUN_B, 0);
+    expect_events("ticks faster than frames", OVERRUN_A | OVERRUN_B, TXOVF_A | TXOVF_B);
     reg_write(REG_FRAME_MAX, 0);
     symbols(4);
     reg_read(REG_FRAME_MAX, value);
     if (value < 162 || value > 172)
       fail($sformatf("FRAME_MAX reads %0d after overrun", value));
+
+    // FRAME_MAX cleared in the cycle of a frame end
+    // The tick toggles 23.5 tx_clk periods after the forwarded clock takes
+    // the frame strobe of a phase-0 word, and the frame ends about 172 core
+    // cycles later. Writes two frames apart, whose 24th spi_sck edge comes
+    // 1,175 ns after they start, step one core cycle at a time across that
+    // point and so meet the frame end once.
+    @(sym_toggle_a);
+    aim = real'(sym_time_a) / 1000.0 + 23.5 * vcxo.period_ns + 172.0 * core_period_ns - 1175.0;
+    while (aim < $realtime + 200.0)
+      aim += 64.0 * vcxo.period_ns;
+    for (int step = -16; step <= 16; step++) begin
+      #(aim + step * core_period_ns - $realtime);
+      reg_write(REG_FRAME_MAX, 0);
+      aim += 128.0 * vcxo.period_ns;
+    end
+    symbols(2);
+    reg_read(REG_FRAME_MAX, value);
+    if (value < 162 || value > 172)
+      fail($sformatf("FRAME_MAX reads %0d after clears across the frame", value));
+
+    // Equalizer in saturation
+    // With FSE_MU at zero each update outgrows the taps, so taps and output
+    // run into their limits and the MSE must rise above LOCK_THR.
+    reg_write(LINE_A + FSE_STEP, 0);
+    line_a.level_gain = 2.0;
+    symbols(40);
+    line_a.level_gain = 1.0;
+    reg_read(LINE_A + MSE, value);
+    if (value <= LOCK_THR_RESET)
+      fail($sformatf("FSE_MU 0: line A MSE %0d not above LOCK_THR", value));
+
+    // Echo training at the largest step
+    // TRAIN updates every frame whatever the lock state, and with a retrain
+    // MU of zero the coefficients and both replicas run into saturation, so
+    // the MSE must rise above LOCK_THR.
+    reg_write(LINE_B + ECHO_STEP, 'h100F);
+    reg_write(LINE_B + ECHO_CTRL, 1);
+    symbols(30);
+    reg_read(LINE_B + MSE, value);
+    if (value <= LOCK_THR_RESET)
+      fail($sformatf("TRAIN with MU 0: line B MSE %0d not above LOCK_THR", value));
+    soft_reset(RESET_LINE_B, 0.0);
+    reg_expect(LINE_B + ECHO_CTRL, 0, 'h0001, "ECHO_CTRL after line B reset");
+
+    // Receive FIFO overflow
+    // The ring pops nothing during its clearing pass, and line A's AFE at
+    // twice its rate delivers about 12 samples in those 256 cycles.
+    reg_write(REG_EVENTS, 'hFFFF);
+    line_a.afe_ppm = 1.0e6;
+    soft_reset(RESET_LINE_A, 0.0);
+    symbols(2);
+    line_a.afe_ppm = 0.0;
+    reg_expect(LINE_A + FSE_STEP, FSE_STEP_RESET, 'h001F, "FSE_STEP after line A reset");
+    expect_events("receive FIFO full", RXOVF_A, RXOVF_B | TXOVF_A | TXOVF_B);
+
+    // Clipped AFE samples on line B
+    line_b.level_gain = 3.0;
+    symbols(12);
+    line_b.level_gain = 1.0;
+
+    // Test mode: every clock from the core_clk pad
+    monitor_a.enable = 1'b0;
+    monitor_b.enable = 1'b0;
+    test_mode = 1'b1;
+    repeat (4)
+      @(posedge core_clk);
+    value = 0;
+    for (int edge_count = 0; edge_count < 64; edge_count++) begin
+      @(core_clk);
+      #(core_period_ns / 4.0);
+      if (txa_clk !== ~core_clk || txb_clk !== ~core_clk)
+        value++;
+    end
+    test_mode = 1'b0;
+    if (value != 0)
+      fail($sformatf("test mode: forwarded clocks off core_clk in %0d of 64 half periods", value));
+  endtask
+
+  // ==========================================================================
+  // Lock loss, VCXO loop limit and retrain length
+  // ==========================================================================
+
+  task automatic run_loops();
+    int  value;
+    int  direction;
+    int  freq_a;
+    int  freq_b;
+    int  reached;
+    real waited;
+    real start;
+    watchdog_ns = 3.0e6;
+    power_up(1000.0);
+    wait_lock();
+
+    // Retrain cut to zero length while it runs
+    // The ECHO_STEP write leaves the running count alone, and the slip then
+    // restarts it at RETRAIN_LEN 0, which ends it.
+    reg_read(REG_STATUS, value);
+    if ((value & RETRAIN_B) == 0)
+      fail($sformatf("loops: STATUS 0x%04h, no retrain after line B's lock", value));
+    reg_write(LINE_B + ECHO_STEP, ECHO_STEP_RESET & 'h00FF);
+    symbols(10);
+    reg_read(REG_STATUS, value);
+    if ((value & RETRAIN_B) == 0)
+      fail("loops: writing RETRAIN_LEN 0 ended line B's retrain");
+    safe_slip(LINE_B, direction);
+    symbols(4);
+    reg_read(REG_STATUS, value);
+    if ((value & RETRAIN_B) != 0)
+      fail("loops: line B still retrains after a slip with RETRAIN_LEN 0");
+    reg_write(LINE_B + ECHO_STEP, ECHO_STEP_RESET);
+
+    // Lock lost and regained on the MSE
+    // With LOCK_THR at zero the MSE is above it in every frame, so line A
+    // drops lock after 128 frames and the modulator is held until relock.
+    reg_write(LINE_A + LOCK_THR, 0);
+    wait_status(LOCK_A, 0, 136, "loops: lock kept with LOCK_THR 0", waited);
+    note($sformatf("loops: line A lost lock %0.1f symbols after LOCK_THR 0", waited));
+    if (waited < 124.0)
+      fail($sformatf("loops: line A lost lock after %0.1f symbols", waited));
+    reg_read(REG_STATUS, value);
+    if ((value & (VCXO_HOLD | LOCK_B)) != (VCXO_HOLD | LOCK_B))
+      fail($sformatf("loops: STATUS 0x%04h after line A lost lock", value));
+    reg_write(LINE_A + LOCK_THR, LOCK_THR_RESET);
+    wait_status(LOCK_A, LOCK_A, 136, "loops: no relock with LOCK_THR back", waited);
+    note($sformatf("loops: line A locked again %0.1f symbols after LOCK_THR 0x1000", waited));
+    if (waited < 124.0)
+      fail($sformatf("loops: line A locked again after %0.1f symbols", waited));
+    symbols(2);
+    reg_read(REG_STATUS, value);
+    if ((value & (RETRAIN_A | VCXO_HOLD)) != RETRAIN_A)
+      fail($sformatf("loops: STATUS 0x%04h after line A's relock", value));
+
+    // VCXO loop integrator at its limit
+    // KI at 15 and KP at 0, with line A's occupancy raised by a quarter
+    // sample, drive IV into its clamp, so u must stay at 0xFFFF.
+    reg_write(REG_VCXO_CFG, 'h0F01);
+    line_a.path_target_ns = line_a.path_ns - 0.25 * SAMPLE_NS;
+    wait (line_a.path_ns == line_a.path_target_ns);
+    symbols(8);
+    for (int attempt = 0; attempt < 4; attempt++) begin
+      reg_read(REG_VCXO_U, value);
+      if (value != 'hFFFF)
+        fail($sformatf("loops: VCXO_U 0x%04h with IV at its limit", value));
+      symbols(4);
+    end
+    vcxo.settle(1);
+    if (vcxo.density < 1.0 - 1.0 / vcxo.WINDOW)
+      fail($sformatf("loops: vcxo_ctrl density %0.5f with VCXO_U at 0xFFFF", vcxo.density));
+
+    // DPLL integrators at their bound
+    // Each AFE is moved 300 ppm from its far end's rate, beyond the 122 ppm
+    // that an integrator may hold, and KI at 0 makes every step in lock the
+    // largest one. DPLL_FREQ must reach 31 on line A and -32 on line B and
+    // never pass them. A noisy step can take it one LSB back inside.
+    reg_write(LINE_A + DPLL_GAIN, 'h0002);
+    reg_write(LINE_B + DPLL_GAIN, 'h0002);
+    line_a.afe_ppm = 300.0;
+    line_b.afe_ppm = -300.0;
+    start = $realtime;
+    reached = 0;
+    while (reached != 3 && $realtime - start < 200 * SYMBOL_NS) begin
+      reg_read(LINE_A + DPLL_FREQ, freq_a);
+      reg_read(LINE_B + DPLL_FREQ, freq_b);
+      if (freq_a == 31)
+        reached |= 1;
+      if (freq_b == 'hFFE0)
+        reached |= 2;
+    end
+    note($sformatf("loops: DPLL_FREQ bounds reached (%0d of 3) after %0.0f symbols", reached,
+                   ($realtime - start) / SYMBOL_NS));
+    if (reached != 3)
+      fail($sformatf("loops: DPLL_FREQ reads %0d and %0d after 200 symbols of 300 ppm",
+                     signed'(16'(freq_a)), signed'(16'(freq_b))));
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      reg_read(LINE_A + DPLL_FREQ, freq_a);
+      reg_read(LINE_B + DPLL_FREQ, freq_b);
+      if (signed'(16'(freq_a)) > 31 || signed'(16'(freq_b)) < -32)
+        fail($sformatf("loops: DPLL_FREQ reads %0d and %0d, beyond its bound",
+                       signed'(16'(freq_a)), signed'(16'(freq_b))));
+    end
   endtask
 
   // ==========================================================================
@@ -1349,6 +1556,7 @@ module arneb_sru_tb;
       "resets":     run_resets();
       "minresets":  run_min_resets();
       "regmap":     run_regmap();
+      "loops":      run_loops();
       default:      fail($sformatf("unknown test %s", test));
     endcase
     finish_run();

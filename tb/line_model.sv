@@ -44,6 +44,7 @@ module line_model #(
   real far_delay_ns = 6.0 * SYMBOL_NS;
   real jitter_ns    = 0.0;
   real echo_gain    = 0.01;
+  real level_gain   = 1.0;
   bit  words_off    = 1'b0;
   bit  clock_off    = 1'b0;
   bit  running      = 1'b0;
@@ -229,7 +230,7 @@ module line_model #(
           acc += real'(level[slot]) * pulse_at(dt);
       end
     end
-    acc = acc * LEVEL_SCALE + echo_at(t_ns);
+    acc = acc * LEVEL_SCALE * level_gain + echo_at(t_ns);
     if (acc > 32767.0)
       acc = 32767.0;
     if (acc < -32768.0)

@@ -28,6 +28,8 @@ module tx_monitor (
   longint parity_errors  = 0;
   longint quiet_faults   = 0;
   longint quiet_clocks   = 0;
+  longint shape_checked  = 0;
+  longint shape_errors   = 0;
   int     relocks        = 0;
   bit     locked         = 1'b0;
 
@@ -47,6 +49,10 @@ module tx_monitor (
   int      history_fill = 0;
   bit [3:0] u_history  = 4'h0;
   int      valid_run   = 0;
+  int      shape_x [4];
+  int      shape_words [3][8];
+  int      shape_fill  = 0;
+  int      shape_q     = 0;
 
   initial begin
     word        = '0;
@@ -62,6 +68,63 @@ module tx_monitor (
     for (int q = 0; q < 8; q++)
       runs[q] = 0;
   end
+
+  // ---------------------------------------------------------------- shaping
+  // Every word of symbol j is the filter over x[j] .. x[j-3]. The phase-0
+  // word gives x[j-2], so a symbol is judged two symbols after it is sent.
+  localparam int SHAPE [32] = '{
+        0,  -415,  -944, -1503, -1967, -2186, -2007, -1303,
+        0,  1899,  4301,  7028,  9834, 12431, 14536, 15908,
+    16384, 15908, 14536, 12431,  9834,  7028,  4301,  1899,
+        0, -1303, -2007, -2186, -1967, -1503,  -944,     0};
+
+  function automatic int shaped_word(int q);
+    int sum;
+    sum = 0;
+    for (int m = 0; m < 4; m++)
+      sum += SHAPE[8 * m + q] * shape_x[m];
+    sum = sum >>> 9;
+    if (sum > 32767)
+      sum = 32767;
+    if (sum < -32768)
+      sum = -32768;
+    return sum;
+  endfunction
+
+  task automatic shape_restart();
+    shape_fill = 0;
+    shape_q = 0;
+  endtask
+
+  task automatic shape_word(logic signed [15:0] value, bit first);
+    int expected;
+    if (first) begin
+      for (int k = 2; k > 0; k--)
+        shape_words[k] = shape_words[k - 1];
+      for (int m = 3; m > 0; m--)
+        shape_x[m] = shape_x[m - 1];
+      shape_x[0] = int'(value) >>> 5;
+      shape_q = 0;
+      if (shape_fill < 8)
+        shape_fill++;
+    end
+    shape_words[0][shape_q] = int'(value);
+    shape_q = (shape_q + 1) % 8;
+
+    // Symbol j - 2 has all four of its x once the phase-0 word of j is in
+    if (first && shape_fill >= 7) begin
+      for (int q = 0; q < 8; q++) begin
+        expected = shaped_word(q);
+        if (shape_words[2][q] != expected) begin
+          if (shape_errors < 5)
+            $display("[%9.1f us] %m: phase %0d word %0d, shaping filter gives %0d",
+                     $realtime / 1000.0, q, shape_words[2][q], expected);
+          shape_errors++;
+        end
+      end
+      shape_checked++;
+    end
+  endtask
 
   // ---------------------------------------------------------------- decoder
   // The phase-0 word is 32 times the precoder output, and the precoder is
@@ -157,6 +220,10 @@ module tx_monitor (
         decode(value);
       end
     end
+    if (locked && enable)
+      shape_word(value, slot == phase);
+    else
+      shape_restart();
     slot = (slot + 1) % 8;
   endtask
 
