@@ -10,8 +10,9 @@ requirements and the plan alone, by reviewers who had no part in it. The
 reviews worked concrete cases through the plan and reported only faults with a
 failing case. The plan was then fixed, and the specification carries the
 fixes. The reference model then found faults in the revised arithmetic, and the
-specification as revised again was reviewed once more in the same way. Every
-finding below names the test or run that covers it. A covering bench run that
+specification as revised again was reviewed once more in the same way, and
+the change to the DPLL's acquisition was reviewed with the reference model.
+Every finding below names the test or run that covers it. A covering bench run that
 still fails stands in ``tb/pending``; where no test is in place yet, the row
 says so.
 
@@ -108,8 +109,8 @@ M8    minor     During a sample gap the ring slipped back every frame.  No slip 
 
 The specification with the fixes above was reviewed from the requirements, the
 specification and the interface alone. The findings are given in the following
-table. V1, V4, V6, V7 and V8 are fixed and V5 in part. V2 and V3 change the
-architecture again, so they stay open with the reason.
+table. V1, V4, V5, V6, V7 and V8 are fixed and V3 in part. V2 and the rest of
+V3 change the architecture again, so they stay open with the reason.
 
 ====  ========  ======================================================  ==========================================================  ==========================================
 Case  Severity  Failing case                                            Fix                                                         Covered by
@@ -124,20 +125,24 @@ V2    serious   A re-centring by whole symbols after a receive reset    Open. Th
                                                                         four words ahead, which covers a shift of a few taps but
                                                                         not the j of a long stop, and the far-end phase after a
                                                                         receive reset is known only modulo a symbol.
-V3    serious   TRAIN with a silent far end trains the replica at an    Open. The fix needs a transmit mute, which is outside the   not yet covered
-                arbitrary phase, which the DPLL then moves by up to     DPLL and the line, and a DPLL and VCXO hold during TRAIN.
-                T/2.
+V3    serious   TRAIN with a silent far end trains the replica at an    Partly fixed. No hop window runs while TRAIN is set (see    tests/test_model.py (no hop in 600 frames
+                arbitrary phase, which the DPLL then moves by up to     F3), so the DPLL no longer hops the phase at which the      of TRAIN with a silent far end); DPLL unit
+                T/2.                                                    replica trains. Open: the replica still trains at an        bench (window discarded under TRAIN, model
+                                                                        arbitrary phase, which the DPLL can move by up to T/2 when  vectors)
+                                                                        the far end starts. The rest needs a transmit mute, which
+                                                                        is outside the DPLL and the line, and a DPLL and VCXO hold
+                                                                        during TRAIN.
 V4    serious   The VCXO target does not follow a slip of line A, so u  The target moves by the slip, and that tick's error drives  controller unit bench (target moved by
                 rails for about 9,600 frames and drags the phase at 19  neither term.                                               1017 in ten slips, IV unchanged by a slip
                 times the tracking limit.                                                                                           step)
-V5    serious   In lock only the proportional term is held to the       Partly fixed. The integrator holds out of lock, so no       DPLL unit bench (integrator held out of
-                tracking limit; a detector offset of 0.01 T at the      Gardner error reaches it, its step in lock is held to A0    lock, step and bound in lock); no run of
-                handover ramps the phase at 11 times the limit.         >> 18 and its value to A0 >> 13 (122 ppm). Open: with KI =  the detector swap yet
-                                                                        10 an offset at the handover still winds the integrator up
-                                                                        while the proportional term sits at its limit. Keeping
-                                                                        that term linear needs KP near 8, and the loop is then
-                                                                        damped only with KI lowered by about 2^12, which stops
-                                                                        line B following a VCXO step.
+V5    serious   In lock only the proportional term is held to the       Fixed with F2. The integrator holds out of lock, so no      DPLL unit bench (integrator held, loaded
+                tracking limit; a detector offset of 0.01 T at the      Gardner error reaches it. The frame that gains lock adds    at lock, pull-in step and bound, tracking
+                handover ramps the phase at 11 times the limit.         the mean proportional term of the lock count to it, and     after a quiet window); tests/test_model.py
+                                                                        the loop pulls in with the acquisition limit and            (first lock at +100 and -100 ppm)
+                                                                        integrator steps of up to A0 >> 14 until a 128-frame
+                                                                        window of proportional terms has a mean within A0 >> 18.
+                                                                        Only then do the tracking limits apply, and the integrator
+                                                                        stays bounded to A0 >> 13 (122 ppm).
 V6    minor     A sample gap of 152 to 255 cycles still makes a false   The fraction term of the occupancy runs on past one         DPLL unit bench (late samples of 44 to 254
                 back slip.                                              sample, up to 5.9 samples at F = 255, so a late sample      cycles, model vectors);
                                                                         leaves O where the sample rate puts it.                     tests/test_model.py
@@ -145,4 +150,43 @@ V7    minor     MU = 0 left the rounding term undefined.                No round
                                                                         4.2).
 V8    minor     FORCE against an automatic slip, a re-centring or a     Outcomes added to the interface's section 4.                DPLL unit bench (model vectors);
                 sample gap had no stated outcome.                                                                                   controller unit bench
+====  ========  ======================================================  ==========================================================  ==========================================
+
+6. Review of the revised acquisition
+====================================
+
+The change to the DPLL's acquisition (compensated Gardner detector, half-symbol
+hop, bounded integrator) was reviewed with the reference model. The findings
+are given in the following table, and all four are fixed.
+
+====  ========  ======================================================  ==========================================================  ==========================================
+Case  Severity  Failing case                                            Fix                                                         Covered by
+====  ========  ======================================================  ==========================================================  ==========================================
+F1    serious   A hop window that closes at the symbol centre is        A window is kept only in frames out of lock whose lock      tests/test_model.py (hop at frame 323
+                negative in about 7% of windows (0.26 x sqrt(32) =      count is zero after the update and with TRAIN clear. Every  forced in the model run, no hop with the
+                1.47 deviations). Model at 0 ppm, seed 1: a window      other frame discards it and any hop due, so a hop is made   count running); DPLL unit bench (model
+                closing at frame 323 with a lock count of 123 hops (O   only with the lock count at zero (specification section     vectors, a negative window after the
+                8.09 to 6.13, phase +0.060 T to -0.444 T), lock is      3.5).                                                       re-centring at frame 700)
+                declared at frame 327 on the stale MSE, echo and VCXO
+                adapt on random decisions, lock is lost at frame 462
+                and the line never relocks.
+F2    serious   After a line reset the integrator is 0. At a true       The frame that gains lock adds the mean proportional term   tests/test_model.py (first lock at +100
+                offset of 100 ppm the frame that gains lock holds the   of the lock count to the integrator. The loop then pulls    and -100 ppm, lag within 0.0078 T, no VCXO
+                proportional term and each integrator step to 254,      in with T/256 and integrator steps of up to A0 >> 14 until  rail); DPLL unit bench (load at lock,
+                leaving 6,411 a frame uncorrected (25 times the         the mean proportional term of a 128-frame window lies       pull-in, tracking, model vectors)
+                tracking limit). With KI = 10 the integrator needs      within A0 >> 18. The retrain and the VCXO loop still start
+                over 1,000 frames, the VCXO loop pulls the VCXO to its  at lock, because the loaded frequency holds the phase.
+                rail for about 900 frames, and the echo phase moves by  Largest replica lag after the first retrain at +100 and
+                0.025 T (line A) and 0.016 T (line B) after lock.       -100 ppm: 0.0065 T (was 0.0161 T) against 0.0078 T.
+F3    serious   Hops toggle the phase during TRAIN with a silent far    No hop window runs while TRAIN is set.                      tests/test_model.py (600 frames of TRAIN,
+                end (model: 16 hops in 1,200 frames, O toggling                                                                     O within one sample); DPLL unit bench
+                between 8.45 and 6.45).                                                                                             (model vectors, the window closing at
+                                                                                                                                    frame 64 has TRAIN set)
+F4    minor     The specification gave "a phase within a quarter        Hop text rewritten, hops out of lock stated in section      tests/test_model.py (cases current); DPLL
+                symbol gives no hop", which F1 contradicts, and         3.3, the missing sample defined once in section 3.3 as      and equalizer vectors
+                limited hops to the one after a re-centring. It         built (F at 255, from the 255th cycle after the last pop),
+                counted a missing sample as 256 cycles since the last   and the model follows the RTL with EQ_TAPS = 8 and 255
+                write, while the ring flags it at F = 255, counted      cycles. Cases regenerated.
+                from the pop. The model still had EQ_TAPS = 12 against
+                8 in the RTL.
 ====  ========  ======================================================  ==========================================================  ==========================================

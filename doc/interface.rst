@@ -129,7 +129,8 @@ Address  Name            Type  Reset    Fields
                                         tick; self-clearing, reads 0
 0x1A     PAYLOAD         RO L  0x0000   [2:0] last decoded payload symbol, [15] valid
 0x1B     ECHO_CTRL       RW L  0x0000   [0] TRAIN: update the echo canceller from z alone, for
-                                        activation while the far end is silent
+                                        activation while the far end is silent (the DPLL makes no
+                                        half-symbol hop while it is set)
 0x20+k   PRECODER k      RW L  0x0000   k = 1..8 at 0x21..0x28: [11:0] p[k], signed Q3.8
 =======  ==============  ====  =======  ===============================================================
 
@@ -156,7 +157,7 @@ Slip or re-centre during a retrain                            The retrain count 
 FORCE with both bits set                                      No forced slip is made; the occupancy rules apply as usual.
 FORCE at a tick that re-centres                               The re-centring is made and the FORCE is dropped.
 FORCE at a tick where an automatic slip is due                The forced slip is made instead of the automatic one.
-FORCE while no sample has been written for 256 cycles         The FORCE is dropped and no slip is made.
+FORCE while the ring flags a missing sample                   The FORCE is dropped and no slip is made.
 FORCE whose slip would leave 4.0 to 13.0 samples              The FORCE is dropped; the occupancy rules apply as usual.
 FORCE during a line's clearing pass or reset                  Ignored.
 Soft reset asserted during an SPI transaction                 The transaction completes; a read of the reset line's registers
@@ -165,8 +166,9 @@ Soft reset asserted during an SPI transaction                 The transaction co
 RESET write releasing a domain                                The domain leaves reset within 3 cycles of its own clock after
                                                               the write; the next frame tick re-centres the line.
 Receive FIFO full                                             The new sample is dropped and RXOVF is set.
-Receive FIFO empty                                            The ring reads nothing; after 256 core cycles without a sample
-                                                              the line re-centres when samples resume.
+Receive FIFO empty                                            The ring reads nothing. Once it flags a missing sample
+                                                              (specification section 3.3), the line re-centres when samples
+                                                              resume.
 Transmit FIFO full                                            The new word is dropped and TXOVF is set.
 Transmit FIFO empty at the pop                                The port sends x = 0 for that symbol and sets TXUNF.
 Frame tick before the previous frame ended                    OVERRUN is set, and the frame starts once the previous ends.

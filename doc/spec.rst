@@ -164,21 +164,22 @@ The ring is the single-port 256 x 32 SRAM. Word a holds a decimated sample in
 bits 15:0, bits 31:16 are written as zero. The ring pops the receive FIFO in
 the first cycle in which it is not empty, and counts the sample at that pop:
 the write index W increments modulo 256 and a count F of core cycles since the
-pop restarts at 0 (saturating at 255). The sample waits in a holding register
-until a cycle without an interpolator read, and is then written at its index.
-Counting at the pop keeps the write delay out of the occupancy measure, and the
-interpolator never reads a sample that new, because the occupancy stays above
-4. The occupancy at a frame tick, in Q8.8 samples, is ::
+pop restarts at 0 (saturating at 255). A sample is missing while F stands at
+255, which is from the 255th cycle after the last pop. The sample waits in a
+holding register until a cycle without an interpolator read, and is then
+written at its index. Counting at the pop keeps the write delay out of the
+occupancy measure, and the interpolator never reads a sample that new, because
+the occupancy stays above 4. The occupancy at a frame tick, in Q8.8 samples, is ::
 
     O = ((W << 8) + ((F * 189) >> 5)) - (P >> 16)  (mod 2^16, signed)
 
 where P is the DPLL position (section 3.5). The second term is the part of a
 sample that has arrived since the last write (189/32 = 5.906 per cycle, 256
 per 43.4 cycles), so the measure moves smoothly between writes instead of in
-whole-sample steps. The term is not clipped at one sample. A sample that comes
-late by less than 256 cycles therefore leaves O where the sample rate puts it,
-and makes no slip, and at F = 255 the term reaches 1,506 (5.9 samples), where
-the rule for missing samples below takes over.
+whole-sample steps. The term is not clipped at one sample. A late sample
+therefore leaves O where the sample rate puts it, and makes no slip, until F
+reaches 255. The term is then 1,506 (5.9 samples), and the rule for missing
+samples below takes over.
 
 The nominal occupancy is 8.0 samples. At each tick:
 
@@ -202,12 +203,11 @@ that a back slip forced from up to 9.0 samples stays inside it. A FORCE whose
 slip would take the occupancy below 4.0 or above 13.0 (a forward slip from
 below 7.97 samples, a back slip from above 9.03) is dropped, because the
 re-centring that would follow moves the position back without moving the echo
-coefficients. No slip is made while no sample has been written for 256 core
-cycles, because the occupancy then falls by a symbol every frame and only a
-re-centring on the samples' return can restore it. Apart from the half-symbol
-hop after a re-centring, which moves O towards 8.0 (section 3.5), the DPLL
-moves P by at most T/256 a frame, so O can leave the slip window only when
-samples stop.
+coefficients. No slip is made while a sample is missing, because the
+occupancy then falls by a symbol every frame and only a re-centring on the
+samples' return can restore it. Apart from the half-symbol hops out of lock,
+each of which moves O towards 8.0 (section 3.5), the DPLL moves P by at most
+T/256 a frame, so O can leave the slip window only when samples stop.
 
 Moving by whole symbols keeps the sampling phase against the far-end symbols
 wherever the sample stream itself is unbroken (a transmit-port reset, missing
@@ -217,10 +217,9 @@ P = ((W - 8) mod 256) << 24 instead.
 
 The line also re-centres on the first frame after a reset of the line, its
 receive port or the transmit ports, when no tick has come for 512 core cycles,
-and when no sample has been written for 256 core cycles (the next frame after
-samples resume). The lower re-centre limit of 4 samples keeps the
-interpolator's look-ahead (up to sample P+4 of the second output) behind the
-writer.
+and after a sample has been missing (the next frame after samples resume). The
+lower re-centre limit of 4 samples keeps the interpolator's look-ahead (up to
+sample P+4 of the second output) behind the writer.
 
 After a receive-port reset or a gap in the samples, and after a reset of the
 line, the phase is arbitrary, and the line must acquire it again (section
@@ -265,13 +264,17 @@ slicer's decision:
       c = sat16(z0(m-1) - ((19 * (z1(m-2) + z1(m-1))) >>> 5))
       e = (c * (z1(m-2) - z1(m-1))) >>> 10
 
-* the limit L is A0 >> 8 (T/256 a frame) while the line is not in lock, and
-  A0 >> 18 (T/262,144 a frame) in lock;
+* the limit L is A0 >> 8 (T/256 a frame) until the loop tracks, and
+  A0 >> 18 (T/262,144 a frame) while it tracks;
+* the integrator step limit Li is A0 >> 14 until the loop tracks, and
+  A0 >> 18 while it tracks;
 * out of lock the error is averaged, g = g + ((e - g) >>> 2), the
   proportional term is Pc = clamp(g <<< 4, L), and the integrator I holds;
-* in lock g = 0, Pc = clamp((e <<< 4) >>> KP, L), and
-  I = clamp(I + clamp((e <<< 4) >>> KI, A0 >> 18), A0 >> 13) (KP and KI from
+* in lock g = 0 and Pc = clamp((e <<< 4) >>> KP, L) (KP and KI from
   DPLL_GAIN, so each gain spans 2^4 down to 2^-11);
+* in the frame that gains lock I = clamp(I + (S >>> 7), A0 >> 13), where S
+  is the sum of the proportional terms of the lock count (see below), and in
+  every other frame in lock I = clamp(I + clamp((e <<< 4) >>> KI, Li), A0 >> 13);
 * the advance is Adv = A0 + I + Pc, and P[m+1] = P[m] + Adv, plus or minus A0
   in a slip frame, or plus or minus A0 >> 1 in a hop frame.
 
@@ -280,7 +283,7 @@ phase near the on-time phase. Gardner's detector works on the raw T/2 samples
 and pulls in from any phase, with the same sign as Mueller and Mueller's for a
 late sampling phase. Once the line is in lock, the equalizer has opened the
 eye and the decision-directed detector, which has far less self-noise, takes
-over with the tracking limit.
+over.
 
 Gardner's error carries a large pattern term. With a middle sample near
 p(T/2) (z1(m-2) + z1(m-1)), where p(T/2) is about 0.6 for the raised-cosine
@@ -305,19 +308,52 @@ Mean over deviation at T/4 late    0.24          0.52
 
 Gardner's detector has no pull near half a symbol from the symbol centre, and
 a re-centring after a break in the stream can leave the phase there. Out of
-lock the DPLL therefore sums ``abs(z1) - abs(z0)`` over windows of 32 pairs, one pair
-each frame at the tick (the latest pair, latched in the frame before), and the
-on-time sample is the larger one on average. A re-centring starts a new
-window, and in lock no window runs. If a window's sum is negative, the update
-of the frame that closes it is a hop frame: P moves by an extra half symbol,
-forward if O is at least 8.0 and back otherwise, so that O moves towards 8.0.
-A hop waits for a frame without a slip, a re-centring cancels it, and it is
-dropped if the line is in lock after the frame's count. A phase within a
-quarter symbol of the centre gives a positive sum and no hop. In the run of
-the reference model above, one pair's ``abs(z1) - abs(z0)`` has a mean of 0.26 times its
-deviation at the centre and -0.26 times at half a symbol, so over 32 pairs the
-sum takes the wrong sign there in about one window in fourteen, and the next
-window corrects it.
+lock the DPLL therefore sums ``abs(z1) - abs(z0)`` over windows of 32 pairs,
+one pair each frame at the tick (the latest pair, latched in the frame
+before), and the on-time sample is the larger one on average. If a window's
+sum is negative, the update of the frame that closes it is a hop frame: P
+moves by an extra half symbol, forward if O is at least 8.0 and back
+otherwise, so that O moves towards 8.0. A hop waits for a frame without a
+slip, and a re-centring cancels it.
+
+In the run of the reference model above, one pair's ``abs(z1) - abs(z0)`` has
+a mean of 0.26 times its deviation at the centre and -0.26 times at half a
+symbol, so over 32 pairs the sum takes the wrong sign in about one window in
+fourteen at either phase. At half a symbol the next window corrects it. At the
+centre a false hop moves a line that is about to lock to the dead phase, where
+the MSE, which lags by tens of frames, can still let it lock. A window is
+therefore kept only in frames out of lock whose lock count is zero after the
+frame's update (an MSE not below LOCK_THR) and in which ECHO_CTRL.TRAIN is
+clear. Every other frame discards the window and any hop due, and a new window
+starts at the next tick, as it does after a re-centring. A hop is thus made
+only with the lock count at zero. While TRAIN is set the far end is silent, so
+the sums carry no timing, and a hop would only move the phase at which the
+replica is being trained.
+
+Lock is declared when the slicer's mean square error (MSE, section 5.2) has
+been strictly below LOCK_THR for 128 consecutive frames, and lost when it has
+been strictly above for 128 consecutive frames. A re-centring clears lock at
+once, so the line acquires again with the wide limit. The integrator and g
+are cleared by a reset of the line. The integrator keeps its value through a
+loss of lock and a re-centring, and the next gain of lock adds to it.
+
+The integrator holds out of lock, so while Gardner's detector holds the phase
+the mean of Pc is the part of the line's frequency offset that I does not
+carry. The DPLL sums the proportional terms while the lock count runs: S = S +
+Pc in each frame out of lock whose count is non-zero after the frame's update,
+and S = 0 in every other frame out of lock. The frame that gains lock adds the
+mean of those 127 frames, S >>> 7, to the integrator. The loop then pulls in:
+Pc keeps the limit of T/256 and the integrator steps by up to A0 >> 14, so the
+phase holds while the integrator settles. Held to the tracking limit from the
+frame of lock, the proportional term would leave up to 6,411 of a 100 ppm
+offset uncorrected in every frame and ramp the phase at 25 times the tracking
+limit. The pull-in runs in windows of 128 frames from the frame after the
+gain, with S cleared at the gain and at the start of each window and S = S +
+Pc in each frame. The loop tracks from the frame after a window whose mean,
+S >>> 7, lies within -(A0 >> 18) to A0 >> 18. Loss of lock and a re-centring
+end tracking and clear S. The echo retrain and the VCXO loop start in the
+frame that gains lock (sections 4.2 and 8.2), because the frequency added at
+lock already holds the phase within the canceller's budget (below).
 
 The integrator follows the ratio of the far end's symbol rate to the AFE's
 sample rate. The AFE crystals and the far end's clock are taken to lie within
@@ -332,17 +368,24 @@ coefficients have a time constant of about 1,500 frames (section 4.3). A
 sustained phase ramp of r T a frame then leaves the replica r x 1,500 T behind.
 At the band centre (1/4T) the residual echo is 2 sin(pi phi / 4) of the echo
 for a lag of phi T, so a residual of -38 dB allows phi = 0.0078 and r = 5.2e-6.
-T/262,144 = 3.8e-6 lies within it. T/256 serves acquisition only, while the
-echo replica is still being trained. In lock the integrator step is held to
-the same A0 >> 18, so the ramp that the integrator adds grows by at most
-T/262,144 a frame.
+T/262,144 = 3.8e-6 lies within it. T/256 serves acquisition and the pull-in.
+While the loop tracks, the integrator step is held to the same A0 >> 18, so
+the ramp that the integrator adds grows by at most T/262,144 a frame.
 
-Lock is declared when the slicer's mean square error (MSE, section 5.2) has
-been strictly below LOCK_THR for 128 consecutive frames, and lost when it has
-been strictly above for 128 consecutive frames. A re-centring clears lock at
-once, so the line acquires again with the wide limit. The integrator and g
-are cleared by a reset of the line, and the integrator keeps its value through
-a loss of lock.
+A first lock at the largest offset must keep the replica within that budget.
+The following table gives the largest lag of the replica behind the sampling
+phase after the first retrain, from a reset of both lines with both AFEs at
++100 or -100 ppm and the VCXO at nominal, in a run of the reference model over
+1,600 frames (tests/test_model.py). The replica is taken to follow the phase
+as a first-order loop with the canceller's time constant.
+
+========  ===========  ===========  ======================
+Offset    Line A lag   Line B lag   Tracking from (A, B)
+========  ===========  ===========  ======================
++100 ppm  0.0057 T     0.0034 T     frames 460 and 889
+-100 ppm  0.0031 T     0.0065 T     frames 837 and 515
+========  ===========  ===========  ======================
+
 
 4. Echo canceller
 =================

@@ -107,55 +107,67 @@ def dpll_rows(rng):
     """Frames of one DPLL with KP = 2, KI = 10, LOCK_THR = 0x0400.
 
     The noise drops so that lock is gained, a re-centring clears it, and the
-    noise rises again so that lock is lost. FORCE requests cover both bits
-    set, slips that stay within 4.0 to 13.0 samples and slips that would
-    leave it, one of them at a tick where the occupancy slips the other way.
-    Two starved spans follow, one with the write index still moving and a
-    force request, one with it stopped until the occupancy leaves the
-    window. From frame 640 the last sample is 44 to 254 cycles old at the
-    tick, W lags by the samples still to come and the fraction runs on past
-    one sample, so no slip follows. A reset of the line (request
-    bit 4, applied before the tick)
-    then brings the re-centring against W back once, and a jump of W ends
-    with a re-centring by several symbols. The pair of each row is latched
-    before the row's tick. For 32 frames after the re-centring at frame 400
-    z0 carries the on-time level and z1 the middle one, so that window ends
-    in a half-symbol hop.
+    noise rises again so that lock is lost. While the noise is high, z0
+    carries the on-time level and z1 the middle one in frames 33 to 96. The
+    window closing at frame 64 has TRAIN set, so it is discarded, and the
+    one closing at frame 96 ends in a half-symbol hop. The same swap after
+    the re-centring at frame 700 meets a running lock count and makes no
+    hop. The first lock adds the mean proportional term of the count to the
+    integrator, which reaches its bound, and the lower noise that follows
+    lets the pull-in end in tracking. The middle sample's slope is turned
+    before the second lock, so that lock leaves the integrator inside the
+    bound.
+    FORCE requests cover both bits set, slips that stay within 4.0 to 13.0
+    samples and slips that would leave it, one of them at a tick where the
+    occupancy slips the other way. Two starved spans follow, one with the
+    write index still moving and a force request, one with it stopped until
+    the occupancy leaves the window. From frame 940 the last sample is 44 to
+    254 cycles old at the tick, W lags by the samples still to come and the
+    fraction runs on past one sample, so no slip follows. A reset of the
+    line (request bit 4, applied before the tick) then brings the
+    re-centring against W back once, and a jump of W ends with a re-centring
+    by several symbols. The pair of each row is latched before the row's
+    tick.
     """
     dpll = unit.Dpll()
     rows = []
     wr_index = 0
     acc = 0
     levels = [1, 1, 1]
-    for n in range(900):
-        reset = n == 850
+    for n in range(1200):
+        reset = n == 1150
         if reset:
             dpll.reset()
             acc = 0
-        starved = 618 <= n < 628 or 720 <= n < 725
-        if not 720 <= n < 725:
-            wr_index = (wr_index + (24 if n == 875 else 4)) & 0xFF
+        starved = 918 <= n < 928 or 1020 <= n < 1025
+        if not 1020 <= n < 1025:
+            wr_index = (wr_index + (24 if n == 1175 else 4)) & 0xFF
         draw = rng.randrange(256)
         index = wr_index
         if starved:
             wr_frac = unit.write_fraction(255)
-        elif 640 <= n < 660:
+        elif 940 <= n < 960:
             wr_frac = unit.write_fraction(44 + draw * 211 // 256)
             index = (((wr_index << 8) + draw - wr_frac) >> 8) & 0xFF
         else:
             wr_frac = draw
-        recentre = n in (0, 400, 850)
-        force_fwd = n in (450, 540, 560, 561)
-        force_back = n in (450, 529, 558, 580, 621)
+        recentre = n in (0, 700, 1150)
+        force_fwd = n in (750, 840, 860, 861)
+        force_back = n in (750, 829, 858, 880, 921)
+        train = 33 <= n <= 64
 
         levels = [rng.choice(range(-15, 16, 2))] + levels[:-1]
-        noise = 100 if 100 <= n < 700 else 700
+        if 100 <= n < 1000:
+            noise = 30 if 370 <= n < 700 else 100
+        else:
+            noise = 700
         y = unit.sat(1024 * levels[0] + rng.randint(-noise, noise), 18)
         d = unit.slice_symbol(y)[0]
         on_time = 1024 * levels[1] + rng.randint(-noise, noise)
-        middle = (512 * (levels[1] + levels[2]) + 60 * (levels[1] - levels[2])
+        slope = -37 if 700 <= n < 900 else 60
+        middle = (512 * (levels[1] + levels[2]) + slope * (levels[1] - levels[2])
                   + rng.randint(-noise, noise))
-        if 400 < n <= 432:
+        if 32 < n <= 96 or 700 < n <= 732:
             on_time, middle = middle, on_time
         z1 = unit.sat(on_time, 16)
         z0 = unit.sat(middle, 16)
@@ -164,13 +176,14 @@ def dpll_rows(rng):
             index, wr_frac, recentre, force_fwd, force_back, starved, (z0, z1))
         acc = unit.mse_update(acc, unit.slice_symbol(y)[2])
         mse = unit.mse_value(acc)
-        dpll.update(y, d, mse, 2, 10, 0x400, z0, z1)
+        dpll.update(y, d, mse, 2, 10, 0x400, z0, z1, train)
 
         code = {'recentre': 1, 'fwd': 2, 'back': 3}.get(decision, 0)
         request = (int(recentre) | force_fwd << 1 | force_back << 2 | starved << 3
-                   | reset << 4)
+                   | reset << 4 | train << 5)
         rows.append([index, wr_frac, request, y, d, z0, z1, mse, occ, code,
-                     pos_s0, pos_s1, dpll.position, dpll.frequency, int(dpll.lock)])
+                     pos_s0, pos_s1, dpll.position, dpll.frequency, int(dpll.lock),
+                     int(dpll.tracking)])
     return rows
 
 
@@ -298,9 +311,10 @@ def main(directory=DEFAULT_DIR):
                [('x_m1', 16), ('x_0', 16), ('x_1', 16), ('x_2', 16), ('mu', 12), ('y', 16)],
                interpolator_rows(rng))
     write_case(directory, 'dpll.hex',
-               [('wr_index', 8), ('wr_frac', 11), ('request', 5), ('y', 18), ('d', 8),
+               [('wr_index', 8), ('wr_frac', 11), ('request', 6), ('y', 18), ('d', 8),
                 ('z0', 16), ('z1', 16), ('mse', 16), ('occupancy', 16), ('decision', 2), ('pos_s0', 32),
-                ('pos_s1', 32), ('position_next', 32), ('freq', 16), ('lock', 1)],
+                ('pos_s1', 32), ('position_next', 32), ('freq', 16), ('lock', 1),
+                ('tracking', 1)],
                dpll_rows(rng))
     frames, words = echo_rows(rng)
     write_case(directory, 'echo_frames.hex',

@@ -6,7 +6,7 @@ from collections import deque
 
 import numpy as np
 
-EQ_TAPS = 12
+EQ_TAPS = 8
 ECHO_TAPS = 160
 TRACEBACK = 20
 PRECODER_TAPS = 8
@@ -164,6 +164,8 @@ LOCK_FRAMES = 128
 GAIN_SHIFT = 4
 ACQUIRE_LIMIT = A0 >> 8
 TRACK_LIMIT = A0 >> 18
+PULL_IN_STEP = A0 >> 14
+PULL_SHIFT = 7
 INTEGRATOR_BOUND = A0 >> 13
 HALF_SYMBOL = A0 >> 1
 HOP_PAIRS = 32
@@ -182,7 +184,10 @@ class Dpll:
     first_centre is set by the reset and cleared by the first re-centring,
     which alone places P against W because P then holds no phase. Out of
     lock the hop windows sum |z1| - |z0| over HOP_PAIRS pairs each, and a
-    re-centring starts a new window.
+    re-centring starts a new window. The frame that gains lock adds the mean
+    proportional term of the lock count to I. The loop then pulls in with
+    the acquisition limit until the mean proportional term of a window of
+    LOCK_FRAMES frames lies within the tracking limit, and tracks after that.
     """
 
     def __init__(self):
@@ -199,6 +204,9 @@ class Dpll:
         self.lock = False
         self.lock_count = 0
         self.gained = False
+        self.tracking = False
+        self.settle_count = 0
+        self.pull_sum = 0
         self.slip = None
         self.occupancy = 0
         self.average = 0
@@ -256,6 +264,9 @@ class Dpll:
             self.slip = None
             self.lock = False
             self.lock_count = 0
+            self.tracking = False
+            self.settle_count = 0
+            self.pull_sum = 0
         else:
             self.slip = decision
 
@@ -287,17 +298,25 @@ class Dpll:
             return self.lock
         return False
 
-    def update(self, y, d, mse, kp, ki, lock_threshold, z0=0, z1=0):
+    def update(self, y, d, mse, kp, ki, lock_threshold, z0=0, z1=0, train=False):
         """Frame update after the slicer's decision. Returns P of the next frame.
 
         The lock state after this frame's count picks the detector, the
         limit and the gains. Out of lock the proportional term is 16 times
         Gardner's error averaged over about four frames, and the integrator
-        holds. In lock KP and KI apply, and the integrator step is
-        held to the tracking limit.
+        holds. In lock KP and KI apply. While the loop pulls in, the
+        proportional term keeps the acquisition limit and the integrator
+        step is held to A0 >> 14; in tracking both are held to the tracking
+        limit. A frame out of lock with a non-zero lock count, or with TRAIN
+        set, discards the hop window and any hop due, because the phase is
+        then either good or not being acquired.
         """
         self.gained = self.update_lock(mse, lock_threshold)
-        limit = TRACK_LIMIT if self.lock else ACQUIRE_LIMIT
+        if not self.lock:
+            self.tracking = False
+            self.settle_count = 0
+        limit = TRACK_LIMIT if self.tracking else ACQUIRE_LIMIT
+        step_limit = TRACK_LIMIT if self.tracking else PULL_IN_STEP
 
         error = self.timing_error(y, d, z0, z1)
         self.y_prev = y
@@ -307,12 +326,25 @@ class Dpll:
         if self.lock:
             self.average = 0
             proportional = clamp((error << GAIN_SHIFT) >> kp, limit)
-            step = clamp((error << GAIN_SHIFT) >> ki, TRACK_LIMIT)
-            self.integrator = clamp(self.integrator + step, INTEGRATOR_BOUND)
+            if self.gained:
+                self.integrator = clamp(self.integrator + (self.pull_sum >> PULL_SHIFT),
+                                        INTEGRATOR_BOUND)
+                self.pull_sum = 0
+            else:
+                step = clamp((error << GAIN_SHIFT) >> ki, step_limit)
+                self.integrator = clamp(self.integrator + step, INTEGRATOR_BOUND)
+                if not self.tracking:
+                    self.settle(proportional)
         else:
             self.average += (error - self.average) >> 2
             proportional = clamp(self.average << GAIN_SHIFT, limit)
+            self.pull_sum = self.pull_sum + proportional if self.lock_count else 0
         self.advance = A0 + self.integrator + proportional
+
+        if train or (not self.lock and self.lock_count != 0):
+            self.hop_count = HOP_PAIRS
+            self.balance = 0
+            self.hop_due = False
 
         step = self.advance
         if self.slip == 'fwd':
@@ -326,6 +358,16 @@ class Dpll:
         self.position = (self.position + step) & 0xFFFFFFFF
         self.slip = None
         return self.position
+
+    def settle(self, proportional):
+        """Pull-in windows of LOCK_FRAMES frames: tracking once a window's mean
+        proportional term lies within the tracking limit."""
+        self.pull_sum += proportional
+        self.settle_count += 1
+        if self.settle_count == LOCK_FRAMES:
+            self.tracking = abs(self.pull_sum >> PULL_SHIFT) <= TRACK_LIMIT
+            self.settle_count = 0
+            self.pull_sum = 0
 
     @property
     def frequency(self):

@@ -14,7 +14,7 @@ AFE_WORD_RATE = 12.288e6
 WORD_TIME = 8 / (8 * AFE_WORD_RATE)
 SYNC_CYCLES = 3
 POP_LATENCY = 4 * CORE_PERIOD
-MISSING_CYCLES = 256
+MISSING_CYCLES = 255
 TX_DEPARTURE = 3.625
 ROLL_OFF = 0.5
 PULSE_SPAN = 8
@@ -301,7 +301,7 @@ class Line:
         mse = unit.mse_value(self.mse_acc)
         payload = self.decoder.symbol(y)
         self.dpll.update(y, d, mse, regs.dpll_kp, regs.dpll_ki, regs.lock_thr,
-                         *self.z_pair)
+                         *self.z_pair, train=train)
         if self.dpll.gained:
             self.retrain = regs.retrain_frames
         self.z_pair = z_pair
@@ -316,6 +316,7 @@ class Line:
                              error=error, mse=mse, lock=self.dpll.lock, payload=payload,
                              x=x, s1_time=self.position_time(pos_s1),
                              freq=self.dpll.integrator, retrain=self.retrain,
+                             tracking=self.dpll.tracking, advance=self.dpll.advance,
                              replica=tuple(self.echo.replica), echo=echo_true,
                              s=(s0, s1), errors=tuple(self.echo.errors), train=train,
                              reset=False))

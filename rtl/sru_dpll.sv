@@ -15,6 +15,7 @@ module sru_dpll (
   input  logic [3:0]         kp,
   input  logic [3:0]         ki,
   input  logic [15:0]        lock_thr,
+  input  logic               train,
   input  logic               dec_valid,
   input  logic signed [17:0] y,
   input  logic signed [7:0]  d_ext,
@@ -49,12 +50,20 @@ module sru_dpll (
   localparam logic signed [15:0] FORCE_FWD_MIN  = 16'sd2041;
   localparam logic signed [15:0] FORCE_BACK_MAX = 16'sd2311;
 
-  // Phase step limits, T/256 out of lock and T/262144 in lock
+  // Phase step limits, T/256 until tracking and T/262144 after
   localparam logic signed [18:0] LIMIT_ACQUIRE  = 19'(A0 >> 8);
   localparam logic signed [18:0] LIMIT_TRACK    = 19'(A0 >> 18);
 
-  // Integrator bound, 122 ppm of A0
+  // Integrator step limit while pulling in
+  localparam logic signed [12:0] LIMIT_PULL     = 13'(A0 >> 14);
+
+  // Pull-in window mean within the tracking limit, as a bound on its sum
+  localparam logic signed [25:0] SETTLE_LOW     = -26'sd32512;
+  localparam logic signed [25:0] SETTLE_HIGH    = 26'sd32639;
+
+  // Integrator bound, 122 ppm of A0, and twice it for the step at lock
   localparam logic signed [14:0] INTEGRAL_MAX   = 15'(A0 >> 13);
+  localparam logic signed [15:0] TRANSFER_MAX   = 16'(A0 >> 12);
 
   // Half a symbol, for the hop to the other T/2 phase
   localparam logic [31:0]        HALF_SYMBOL    = A0 >> 1;
@@ -79,7 +88,7 @@ module sru_dpll (
   logic [31:0]        advance;
   logic [31:0]        stride;
   logic signed [13:0] integral;
-  logic signed [14:0] integral_sum;
+  logic signed [16:0] integral_sum;
 
   logic [7:0]         centre_index;
   logic               first_centre;
@@ -152,10 +161,18 @@ module sru_dpll (
   logic signed [29:0] error_ki;
   logic signed [18:0] step_limit;
   logic signed [18:0] proportional;
-  logic signed [8:0]  integral_step;
+  logic signed [15:0] integral_step;
+  logic signed [12:0] integral_limit;
 
   logic [6:0]         lock_count;
   logic               lock_counts;
+  logic               gaining;
+  logic               tracking;
+  logic [6:0]         settle_count;
+  logic signed [25:0] pull_sum;
+  logic signed [18:0] pull_mean;
+  logic signed [15:0] transfer;
+  logic               discard;
 
   // The NCO position itself is pos_s0, valid with pos_valid.
   assign pos_s0 = position;
@@ -366,6 +383,11 @@ module sru_dpll (
   // re-centring can leave the phase.
   assign balance_next = balance + 23'(level_gap);
 
+  // The window and any hop due are dropped in a frame whose count runs, or
+  // while TRAIN is set. A window that closes at the centre can read
+  // negative, and a hop then would throw a line that is about to lock.
+  assign discard = update == FIRST_BIT && (train || (!lock && lock_count != '0));
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       hop_count <= HOP_PAIRS;
@@ -385,6 +407,10 @@ module sru_dpll (
     end else if (occ_valid) begin
       hop_count <= hop_count - 6'd1;
       balance   <= balance_next;
+    end else if (discard) begin
+      hop_count <= HOP_PAIRS;
+      balance   <= '0;
+      hop_due   <= 1'b0;
     end else if (update == MOVE && !fwd_frame && !back_frame) begin
       hop_due <= 1'b0;
     end
@@ -505,11 +531,12 @@ module sru_dpll (
   // --------------------------------------------------------------------------
   // Both gains act on 16 e, so each spans 2^4 down to 2^-11. Out of lock
   // the proportional term is 16 times the average of Gardner's error, and
-  // the integrator holds, because that error is too noisy to integrate. In
-  // lock the integrator step is held to the tracking limit.
-  assign step_limit = frame_lock ? LIMIT_TRACK : LIMIT_ACQUIRE;
-  assign error_kp   = frame_lock ? $signed({error, 4'd0}) >>> kp : $signed({average, 4'd0});
-  assign error_ki   = $signed({error, 4'd0}) >>> ki;
+  // the integrator holds, because that error is too noisy to integrate.
+  // Tracking is only ever set in lock.
+  assign step_limit     = tracking ? LIMIT_TRACK : LIMIT_ACQUIRE;
+  assign integral_limit = tracking ? 13'(LIMIT_TRACK) : LIMIT_PULL;
+  assign error_kp       = frame_lock ? $signed({error, 4'd0}) >>> kp : $signed({average, 4'd0});
+  assign error_ki       = $signed({error, 4'd0}) >>> ki;
 
   // Gardner's error is averaged over about four frames before the limit,
   // which would otherwise clip its noise and with it most of the pull. The
@@ -544,12 +571,14 @@ module sru_dpll (
       end
       if (!frame_lock) begin
         integral_step <= '0;
-      end else if (error_ki > 30'(LIMIT_TRACK)) begin
-        integral_step <= 9'(LIMIT_TRACK);
-      end else if (error_ki < -30'(LIMIT_TRACK)) begin
-        integral_step <= -9'(LIMIT_TRACK);
+      end else if (gaining) begin
+        integral_step <= transfer;
+      end else if (error_ki > 30'(integral_limit)) begin
+        integral_step <= 16'(integral_limit);
+      end else if (error_ki < -30'(integral_limit)) begin
+        integral_step <= -16'(integral_limit);
       end else begin
-        integral_step <= 9'(error_ki);
+        integral_step <= 16'(error_ki);
       end
     end
   end
@@ -557,7 +586,7 @@ module sru_dpll (
   // --------------------------------------------------------------------------
   // Integrator, advance and NCO
   // --------------------------------------------------------------------------
-  assign integral_sum = 15'(integral) + 15'(integral_step);
+  assign integral_sum = 17'(integral) + 17'(integral_step);
 
   // The hop's direction is registered ahead of the stride's adder, to keep
   // the lock state and the occupancy out of its carry path.
@@ -600,9 +629,9 @@ module sru_dpll (
       dpll_done      <= 1'b1;
     end else begin
       if (update == INTEGRATE) begin
-        if (integral_sum > INTEGRAL_MAX) begin
+        if (integral_sum > 17'(INTEGRAL_MAX)) begin
           integral <= 14'(INTEGRAL_MAX);
-        end else if (integral_sum < -INTEGRAL_MAX) begin
+        end else if (integral_sum < -17'(INTEGRAL_MAX)) begin
           integral <= -14'(INTEGRAL_MAX);
         end else begin
           integral <= 14'(integral_sum);
@@ -638,6 +667,14 @@ module sru_dpll (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      gaining <= 1'b0;
+    end else if (dec_valid) begin
+      gaining <= !lock && lock_counts && lock_count == LOCK_LAST;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       lock       <= 1'b0;
       lock_count <= '0;
     end else if (occ_valid && centre_wanted) begin
@@ -652,6 +689,54 @@ module sru_dpll (
       end else begin
         lock_count <= lock_count + 7'd1;
       end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Frequency transfer and pull-in
+  // --------------------------------------------------------------------------
+  // The step at lock is limited to twice the bound, which leaves the
+  // bounded integrator as the full mean would. It is registered well ahead
+  // of its use to keep the 26-bit sum out of the integrator's path.
+  assign pull_mean = 19'(pull_sum >>> 7);
+
+  always_ff @(posedge clk) begin
+    if (update == DIFFERENCE) begin
+      if (pull_mean > 19'(TRANSFER_MAX)) begin
+        transfer <= TRANSFER_MAX;
+      end else if (pull_mean < -19'(TRANSFER_MAX)) begin
+        transfer <= -TRANSFER_MAX;
+      end else begin
+        transfer <= 16'(pull_mean);
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pull_sum     <= '0;
+      settle_count <= '0;
+      tracking     <= 1'b0;
+    end else if (occ_valid && centre_wanted) begin
+      pull_sum     <= '0;
+      settle_count <= '0;
+      tracking     <= 1'b0;
+    end else if (!lock) begin
+      settle_count <= '0;
+      tracking     <= 1'b0;
+      if (update == ADVANCE) begin
+        pull_sum <= (lock_count != '0) ? pull_sum + 26'(proportional) : '0;
+      end
+    end else if (update == ADVANCE) begin
+      if (gaining) begin
+        pull_sum <= '0;
+      end else if (!tracking) begin
+        pull_sum     <= pull_sum + 26'(proportional);
+        settle_count <= settle_count + 7'd1;
+      end
+    end else if (update == STRIDE && !tracking && settle_count == '0 && !gaining) begin
+      tracking <= pull_sum >= SETTLE_LOW && pull_sum <= SETTLE_HIGH;
+      pull_sum <= '0;
     end
   end
 

@@ -203,6 +203,7 @@ module sru_line
     .kp             (dpll_gain[3:0]),
     .ki             (dpll_gain[7:4]),
     .lock_thr       (lock_thr),
+    .train          (echo_train),
     .dec_valid      (dec_valid),
     .y              (y),
     .d_ext          (d_ext),

@@ -11,8 +11,11 @@ import tempfile
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, os.path.join(ROOT, 'model'))
 
+import numpy as np
+
 import gen_cases
 import sru_model as unit
+import sru_system as system
 
 
 # ==============================================================================
@@ -172,7 +175,15 @@ def test_dpll_limiter():
     assert dpll.advance - unit.A0 - dpll.integrator == unit.A0 >> 8
     assert dpll.integrator == 0
 
+    # Pull-in keeps the acquisition limit, with the wider integrator step
     dpll.lock = True
+    dpll.y_prev, dpll.d_prev = 0, 15
+    dpll.update(131071, 1, 0, 0, 0, 0x400)
+    assert dpll.advance - unit.A0 - dpll.integrator == unit.A0 >> 8
+    assert dpll.integrator == unit.A0 >> 14
+
+    dpll.integrator = 0
+    dpll.tracking = True
     dpll.y_prev, dpll.d_prev = 0, 15
     dpll.update(131071, 1, 0, 0, 0, 0x400)
     assert dpll.advance - unit.A0 - dpll.integrator == unit.A0 >> 18
@@ -273,6 +284,129 @@ def test_recentre_clears_lock():
     dpll.position = unit.recentre_position(100)
     _, decision, _, _ = dpll.frame_start(100, 0, force_fwd=True)
     assert decision == 'fwd' and dpll.lock
+
+
+def test_no_hop_while_the_lock_count_runs():
+    for mse, hop in ((0x3FF, False), (0x400, True)):
+        dpll = unit.Dpll()
+        dpll.frame_start(100, 0, recentre_request=True)
+        dpll.frame_start(100, 0, recentre_request=True)
+        for frame in range(unit.HOP_PAIRS):
+            dpll.update(0, 1, mse, 2, 10, 0x400)
+            dpll.position = (dpll.position - dpll.advance) & 0xFFFFFFFF
+            dpll.frame_start(100, 0, pair=(9000, -3000))
+        before = dpll.position
+        dpll.update(0, 1, mse, 2, 10, 0x400)
+        step = (dpll.position - before - dpll.advance) & 0xFFFFFFFF
+        assert (step == unit.HALF_SYMBOL) == hop
+        assert dpll.lock_count == (33 if not hop else 0)
+
+
+def test_no_hop_window_in_train():
+    dpll = unit.Dpll()
+    dpll.frame_start(100, 0, recentre_request=True)
+    dpll.frame_start(100, 0, recentre_request=True)
+    for frame in range(3 * unit.HOP_PAIRS):
+        before = dpll.position
+        dpll.update(0, 1, 0xFFFF, 2, 10, 0x400, train=True)
+        assert (dpll.position - before - dpll.advance) & 0xFFFFFFFF == 0
+        dpll.position = (dpll.position - dpll.advance) & 0xFFFFFFFF
+        dpll.frame_start(100, 0, pair=(9000, -3000))
+
+
+def test_lock_loads_integrator_and_pull_in_ends_in_tracking():
+    dpll = unit.Dpll()
+    dpll.z1_prev = -1024
+    proportional = []
+    for frame in range(128):
+        z1 = 1024 if frame % 2 == 0 else -1024
+        z0 = -100 if z1 > 0 else 100
+        dpll.update(0, 1, 0, 2, 10, 0x400, z0, z1)
+        proportional.append(dpll.advance - unit.A0 - dpll.integrator)
+    assert dpll.gained and not dpll.tracking
+    assert dpll.integrator == sum(proportional[:127]) >> unit.PULL_SHIFT != 0
+
+    # Mean within the tracking limit after one window of 128 frames
+    for frame in range(128):
+        assert not dpll.tracking
+        dpll.y_prev, dpll.d_prev = 0, 1
+        dpll.update(0, 1, 0, 2, 10, 0x400)
+    assert dpll.tracking
+
+    # A re-centring drops tracking with lock
+    dpll.position = unit.recentre_position(100)
+    dpll.frame_start(100, 0, recentre_request=True)
+    assert not dpll.lock and not dpll.tracking and dpll.pull_sum == 0
+
+
+ECHO_PHASE_LIMIT = 0.0078
+
+
+def echo_phase_lag(regenerator, line):
+    """Largest lag of the echo replica behind the line's echo phase, in T.
+
+    The replica follows the sampling phase against the transmit frame as a
+    first-order loop with the canceller's time constant, 385 frames during a
+    retrain and 1,540 after it. Only frames after the first retrain count.
+    """
+    log = regenerator.lines[line].log
+    phase = [(entry['s1_time'] - tick) / system.SYMBOL_PERIOD
+             for entry, tick in zip(log, regenerator.tick_times)]
+    first = next(n for n, entry in enumerate(log) if entry['lock'])
+    follower = phase[first]
+    worst = 0.0
+    for n in range(first, len(log)):
+        follower += (phase[n] - follower) / (385 if log[n]['retrain'] else 1540)
+        if not log[n]['retrain']:
+            worst = max(worst, abs(phase[n] - follower))
+    return worst
+
+
+def test_first_lock_at_100_ppm_keeps_the_echo_phase():
+    for ppm in (100.0, -100.0):
+        regenerator = system.Regenerator(afe_ppm=(ppm, ppm), vcxo_ppm=0.0, seed=1)
+        regenerator.run(1600)
+        for line in range(2):
+            log = regenerator.lines[line].log
+            assert any(entry['tracking'] for entry in log)
+            assert echo_phase_lag(regenerator, line) <= ECHO_PHASE_LIMIT
+        u = np.array([entry['u'] for entry in regenerator.vcxo_log])
+        assert not np.any((u == 0) | (u == 65535))
+
+
+def test_negative_window_before_lock_makes_no_hop():
+    original = unit.Dpll.frame_start
+    calls = []
+
+    def frame_start(self, *args, **kwargs):
+        result = original(self, *args, **kwargs)
+        if self is regenerator.lines[0].dpll:
+            calls.append(self.lock_count)
+            if len(calls) == 324:
+                self.hop_due = True
+        return result
+
+    unit.Dpll.frame_start = frame_start
+    try:
+        regenerator = system.Regenerator(afe_ppm=(0.0, 0.0), vcxo_ppm=0.0, seed=1)
+        regenerator.run(700)
+    finally:
+        unit.Dpll.frame_start = original
+    log = regenerator.lines[0].log
+    assert calls[323] != 0
+    lock = [entry['lock'] for entry in log]
+    first = lock.index(True)
+    assert first <= 330 and all(lock[first:])
+    assert all(abs(entry['occ'] - 2048) < 128 for entry in log[1:])
+
+
+def test_train_with_silent_far_end_makes_no_hop():
+    regenerator = system.Regenerator(registers=system.Registers(echo_ctrl=1),
+                                     afe_ppm=(0.0, 0.0), vcxo_ppm=0.0, echo_db=0.0,
+                                     silent_frames=600, seed=1)
+    regenerator.run(600)
+    occupancy = [entry['occ'] for entry in regenerator.lines[0].log[1:]]
+    assert max(occupancy) - min(occupancy) < 256
 
 
 # ==============================================================================

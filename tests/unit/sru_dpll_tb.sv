@@ -9,15 +9,17 @@ module sru_dpll_tb;
   localparam int  FRAME     = 172;
   localparam int  DECISION  = 20;
   localparam int  PAIR      = 160;
-  localparam int  FIELDS    = 15;
-  localparam int  ROWS      = 900;
+  localparam int  FIELDS    = 16;
+  localparam int  ROWS      = 1200;
   localparam int  A0        = 66646044;
   localparam int  TRACK     = A0 >> 18;
+  localparam int  PULL      = A0 >> 14;
   localparam int  ACQUIRE   = A0 >> 8;
 
-  // +define+BREAK_BOUND expects the integrator one step past its bound, and
+  // +define+BREAK_BOUND expects the integrator one step past its bound,
   // +define+CLIP_FRACTION clips the write fraction at one sample as the ring
-  // did before. Either must make the testbench fail.
+  // did before, and +define+NO_TRANSFER expects the integrator to start from
+  // zero at lock. Each must make the testbench fail.
 `ifdef BREAK_BOUND
   localparam int  BOUND     = (A0 >> 13) + 1;
 `else
@@ -39,6 +41,7 @@ module sru_dpll_tb;
   logic [3:0]         kp = 4'd2;
   logic [3:0]         ki = 4'd10;
   logic [15:0]        lock_thr = 16'h0400;
+  logic               train = 1'b0;
   logic               dec_valid = 1'b0;
   logic signed [17:0] y = '0;
   logic signed [7:0]  d_ext = 8'sd1;
@@ -214,7 +217,8 @@ module sru_dpll_tb;
   // Model vectors
   // --------------------------------------------------------------------------
   // Each row of the case file gives one frame's inputs and the model's
-  // occupancy, decision, positions, frequency and lock (model/gen_cases.py).
+  // occupancy, decision, positions, frequency, lock and tracking state
+  // (model/gen_cases.py).
   logic [31:0] vectors [ROWS * FIELDS];
 
   function automatic longint field_of(int row, int index);
@@ -222,8 +226,8 @@ module sru_dpll_tb;
   endfunction
 
   task automatic run_vectors();
-    logic [4:0] request;
-    logic [4:0] request_next;
+    logic [5:0] request;
+    logic [5:0] request_next;
     longint     expected_position;
     $readmemh("tests/cases/dpll.hex", vectors);
     kp = 4'd2;
@@ -234,13 +238,14 @@ module sru_dpll_tb;
                field_of(0, 2) >> 1 & 1, field_of(0, 2) >> 2 & 1);
     for (int row = 0; row < ROWS; row++) begin
       frame = row;
-      request = 5'(field_of(row, 2));
+      request = 6'(field_of(row, 2));
+      train = request[5];
       if (request[4]) begin
         // The model resets before the tick; the pair of the row follows it.
         line_reset();
         latch_pair(16'(field_of(row, 5)), 16'(field_of(row, 6)), 1'b0, 1'b0);
       end
-      request_next = (row + 1 < ROWS) ? 5'(field_of(row + 1, 2)) : 5'd0;
+      request_next = (row + 1 < ROWS) ? 6'(field_of(row + 1, 2)) : 6'd0;
       run_frame(8'(field_of(row, 0)), 11'(field_of(row, 1)), request[0], request[3],
                 18'(field_of(row, 3)), 8'(field_of(row, 4)), 16'(field_of(row, 7)),
                 (row + 1 < ROWS) && !request_next[4],
@@ -257,35 +262,61 @@ module sru_dpll_tb;
       check("next position", pos_s0, expected_position);
       check("freq", freq, field_of(row, 13));
       check("lock", lock, field_of(row, 14));
+      check("tracking", dut.tracking, field_of(row, 15));
     end
+    train = 1'b0;
     $display("vectors: %0d frames, decision to position at most %0d cycles", ROWS, latency_max);
     check("decision to next position within the loop budget", latency_max <= 344, 1);
   endtask
 
   // --------------------------------------------------------------------------
-  // Integrator: held out of lock, step and bound in lock
+  // Integrator: held, loaded at lock, pulled in, then tracking
   // --------------------------------------------------------------------------
   // The write index follows the position, so the occupancy stays at 8.0 and
   // no slip interferes. Decisions in the pattern ++-- with a tail of b on the
-  // last decision give a Mueller and Muller error of 2 b 225 in every frame.
+  // last decision give a Mueller and Muller error of 225 (b + b') in every
+  // frame, where b' is the tail of the frame before.
   logic signed [7:0]  pattern [4] = '{8'sd15, 8'sd15, -8'sd15, -8'sd15};
 
-  task automatic tracking_frame(input int k, input int tail, input logic signed [15:0] z0_in,
-                                input logic signed [15:0] z1_in);
+  task automatic tracking_frame(input int k, input int tail, input logic [15:0] mse_in,
+                                input logic signed [15:0] z0_in, input logic signed [15:0] z1_in);
     logic signed [7:0]  d_now;
     logic signed [7:0]  d_before;
     logic signed [17:0] y_now;
     d_now = pattern[k % 4];
     d_before = pattern[(k + 3) % 4];
     y_now = 18'(1024 * d_now + tail * d_before);
-    run_frame(pos_s0[31:24] + 8'd8, {3'd0, pos_s0[23:16]}, 1'b0, 1'b0, y_now, d_now, 16'd0,
+    run_frame(pos_s0[31:24] + 8'd8, {3'd0, pos_s0[23:16]}, 1'b0, 1'b0, y_now, d_now, mse_in,
               1'b1, z0_in, z1_in, 1'b0, 1'b0);
+  endtask
+
+  function automatic longint clamp(longint value, longint limit);
+    return (value > limit) ? limit : (value < -limit) ? -limit : value;
+  endfunction
+
+  // One frame in lock with ki = 0 and kp = 2: the integrator steps by 16 e
+  // within its limit and the proportional term is 4 e within its own.
+  task automatic lock_frame(input int k, input int tail, inout int tail_last,
+                            inout longint integral, input longint limit,
+                            input longint step_limit, input string what);
+    longint position_before;
+    longint step;
+    longint error;
+    position_before = pos_s0;
+    tracking_frame(k, tail, 16'd0, 16'sd0, 16'sd0);
+    step = (longint'(pos_s0) - position_before) & 64'hFFFF_FFFF;
+    error = 225 * (tail + tail_last);
+    tail_last = tail;
+    integral = clamp(integral + clamp(16 * error, step_limit), BOUND);
+    check(what, step, longint'(A0) + integral + clamp(4 * error, limit));
   endtask
 
   task automatic run_integrator();
     longint position_before;
     longint step;
     longint integral;
+    longint sum;
+    int     tail_last;
     kp = 4'd2;
     ki = 4'd0;
     lock_thr = 16'h1000;
@@ -300,43 +331,64 @@ module sru_dpll_tb;
     for (int k = 0; k < 20; k++) begin
       frame = 2001 + k;
       position_before = pos_s0;
-      tracking_frame(k, 0, 16'sd30000, (k % 2) ? 16'sd20000 : -16'sd20000);
+      tracking_frame(k, 0, 16'hFFFF, 16'sd30000, (k % 2) ? 16'sd20000 : -16'sd20000);
       step = (longint'(pos_s0) - position_before) & 64'hFFFF_FFFF;
       check("integrator out of lock", freq, 0);
       check("step out of lock within T/256", (step - A0 <= ACQUIRE) && (A0 - step <= ACQUIRE), 1);
     end
 
-    // 128 frames below LOCK_THR gain lock
+    // Quiet pairs let the average decay. Then 128 frames below LOCK_THR,
+    // with a small steady Gardner error, gain lock. The proportional terms
+    // of the first 127, read from the steps, load the integrator in the
+    // 128th.
+    for (int k = 0; k < 60; k++) begin
+      frame = 2030 + k;
+      tracking_frame(k, 0, 16'hFFFF, 16'sd0, 16'sd0);
+    end
+    sum = 0;
     for (int k = 0; k < 128; k++) begin
       frame = 2100 + k;
-      tracking_frame(k, 0, 16'sd0, 16'sd0);
+      position_before = pos_s0;
+      tracking_frame(k, 0, 16'd0, (k % 2) ? -16'sd100 : 16'sd100, (k % 2) ? 16'sd1024 : -16'sd1024);
+      step = (longint'(pos_s0) - position_before) & 64'hFFFF_FFFF;
+      if (k < 127)
+        sum += step - A0;
     end
     check("lock after 128 frames", lock, 1);
-
-    // In lock each integrator step is held to the tracking limit and the sum
-    // to the bound.
+`ifdef NO_TRANSFER
     integral = 0;
-    for (int k = 0; k < 40; k++) begin
+`else
+    integral = clamp(sum >>> 7, BOUND);
+`endif
+    check("integrator loaded at lock", step, longint'(A0) + integral);
+    check("integrator loaded inside its bound", integral != BOUND && integral != -BOUND, 1);
+    check("integrator loaded with a non-zero mean", integral != 0, 1);
+
+    // Pulling in, each integrator step is held to A0 >> 14 and the sum to
+    // the bound, and the proportional term keeps T/256.
+    tail_last = 0;
+    for (int k = 0; k < 12; k++) begin
       frame = 2300 + k;
-      position_before = pos_s0;
-      tracking_frame(k, 100, 16'sd0, 16'sd0);
-      step = (longint'(pos_s0) - position_before) & 64'hFFFF_FFFF;
-      integral = (integral + TRACK > BOUND) ? BOUND : integral + TRACK;
-      check("advance in lock", step, longint'(A0) + integral + TRACK);
+      lock_frame(k, 100, tail_last, integral, ACQUIRE, PULL, "advance pulling in");
     end
     check("DPLL_FREQ at the upper bound", signed_field(freq, 16), BOUND >>> 8);
-    for (int k = 0; k < 80; k++) begin
-      frame = 2400 + k;
-      position_before = pos_s0;
-      tracking_frame(k, -100, 16'sd0, 16'sd0);
-      step = (longint'(pos_s0) - position_before) & 64'hFFFF_FFFF;
-      // The first frame of the falling tail has no error.
-      if (k == 0) begin
-        check("advance in lock, turning", step, longint'(A0) + integral);
-      end else begin
-        integral = (integral - TRACK < -BOUND) ? -BOUND : integral - TRACK;
-        check("advance in lock, falling", step, longint'(A0) + integral - TRACK);
-      end
+    check("still pulling in", dut.tracking, 0);
+
+    // The first window's mean is far outside the tracking limit, and a
+    // quiet second window ends the pull-in.
+    for (int k = 12; k < 256; k++) begin
+      frame = 2300 + k;
+      lock_frame(k, 0, tail_last, integral, ACQUIRE, PULL, "advance pulling in, quiet");
+      if (k == 127)
+        check("pulling in after a window with a large mean", dut.tracking, 0);
+    end
+    check("tracking after a quiet window", dut.tracking, 1);
+
+    // Tracking holds each integrator step and the proportional term to the
+    // tracking limit.
+    for (int k = 256; k < 336; k++) begin
+      frame = 2300 + k;
+      lock_frame(k, -100, tail_last, integral, TRACK, TRACK, "advance tracking");
     end
     check("DPLL_FREQ at the lower bound", signed_field(freq, 16), (-BOUND) >>> 8);
   endtask
