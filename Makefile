@@ -175,6 +175,22 @@ ci-flow: check-flow early check-floorplan test-floorplan-check test-check-flow
 include flow/checks.mk
 
 # ------------------------------------------------------------------------------
+# Final database, sealed and filled GDS, hand-off views, sign-off
+# ------------------------------------------------------------------------------
+
+include flow/finish.mk
+
+# make signoff rebuilds the die to its sealed, filled GDS, runs every check of
+# the sign-off command in both modes and at every corner, then the project's
+# own checks, and fails at the end if either part failed.
+.PHONY: signoff
+signoff: seal-fill
+	@status=0; \
+	$(SIGNOFF) run signoff/arneb_sru.toml -D flow=$(BUILD) || status=1; \
+	$(MAKE) --no-print-directory own-signoff || status=1; \
+	exit $$status
+
+# ------------------------------------------------------------------------------
 # Views and housekeeping
 # ------------------------------------------------------------------------------
 

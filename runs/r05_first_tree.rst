@@ -28,11 +28,11 @@ not extracted) gave the following insertion and skew.
 ========  ===================  ===================  =====================
 Clock     Slow insertion (ns)  Fast insertion (ns)  Skew slow / fast (ns)
 ========  ===================  ===================  =====================
-core_clk  2.893               1.615               0.357 / 0.337
-rxa_clk   1.692               0.880               0.250 / 0.158
-rxb_clk   1.614               0.808               0.155 / 0.078
-tx_clk    1.798               0.912               0.291 / 0.204
-spi_sck   1.063               0.506               0.009 / 0.012
+core_clk  2.893                1.615                0.357 / 0.337
+rxa_clk   1.692                0.880                0.250 / 0.158
+rxb_clk   1.614                0.808                0.155 / 0.078
+tx_clk    1.798                0.912                0.291 / 0.204
+spi_sck   1.063                0.506                0.009 / 0.012
 ========  ===================  ===================  =====================
 
 Timing after the tree
