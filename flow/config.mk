@@ -124,3 +124,9 @@ export HOLD_SLACK_MARGIN = 0.03
 # Layers and capacity come from FASTROUTE_TCL. The congestion picture is
 # written while the router's grid is still in memory.
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_grt.tcl
+
+# ------------------------------------------------------------------------------
+# Detailed route
+# ------------------------------------------------------------------------------
+
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/pre_route.tcl
