@@ -96,9 +96,10 @@ set_output_delay -clock spi_sck -min  0.0 [get_ports spi_miso]
 set_output_delay -clock spi_sck -max 25.0 [get_ports spi_miso]
 
 # spi_miso's output enable follows spi_cs_n through logic and two pads, which
-# the 20 ns input and 25 ns output delays leave 5 ns for. The host first
-# samples spi_miso in the dummy byte, many spi_sck periods after spi_cs_n
-# falls (the bench asserts at least two), so the enable gets two periods.
+# the 20 ns input and 25 ns output delays leave 5 ns for. The host takes
+# read data from the 17th rising edge of spi_sck, and the interface leaves
+# spi_miso undefined at the first (the bench asserts that the host takes no
+# bit there), so the enable gets two periods.
 set_multicycle_path -setup 2 -from [get_ports spi_cs_n] -to [get_ports spi_miso]
 set_multicycle_path -hold  1 -from [get_ports spi_cs_n] -to [get_ports spi_miso]
 

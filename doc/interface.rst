@@ -82,8 +82,11 @@ register A.
 * A read sends one dummy byte after the first byte, during which the register
   is read in core_clk. spi_miso then carries D15 after the 16th rising edge of
   spi_sck, and each next bit after each next rising edge, so the host samples
-  D15 on the 17th rising edge and D0 on the 32nd. spi_miso is 0 during the
-  first two bytes and after D0, and high impedance while spi_cs_n is high.
+  D15 on the 17th rising edge and D0 on the 32nd. spi_miso is 0 from the
+  second rising edge of spi_sck to D15 and after D0, and high impedance while
+  spi_cs_n is high. Its value at the first rising edge is undefined, because
+  the output is enabled within two spi_sck periods of spi_cs_n falling, and
+  it is released within two periods of spi_cs_n rising.
 
 spi_cs_n must stay high for at least 4 spi_sck periods (200 ns) between
 transactions, and spi_sck must be low when spi_cs_n falls.
