@@ -1198,6 +1198,23 @@ module arneb_sru_tb;
   // Register map
   // ==========================================================================
 
+  // Line A's transmit payload while line B is silent
+  bit silent_watch  = 1'b0;
+  int silent_zeros  = 0;
+  int silent_fours  = 0;
+  int silent_others = 0;
+
+  always @(sym_toggle_a) begin
+    if (silent_watch) begin
+      if (sym_ok_a && sym_payload_a == 3'd0 && silent_fours == 0)
+        silent_zeros++;
+      else if (sym_ok_a && sym_payload_a == 3'd4)
+        silent_fours++;
+      else
+        silent_others++;
+    end
+  end
+
   task automatic line_defaults(int line, string what);
     reg_expect(line + ECHO_STEP, ECHO_STEP_RESET, 'hFFFF, {what, " ECHO_STEP"});
     reg_expect(line + FSE_STEP, FSE_STEP_RESET, 'h001F, {what, " FSE_STEP"});
@@ -1407,7 +1424,32 @@ module arneb_sru_tb;
     symbols(12);
     line_b.level_gain = 1.0;
 
+    // Silent line from a line reset
+    // With no far end and no echo every sample is zero, so a delay line
+    // cleared by the reset gives y = 0 in every frame, which the decoder
+    // turns into payload 4 in every symbol. Line A sends zeros until then.
+    check_ba.excused = 1'b1;
+    line_b.level_gain = 0.0;
+    line_b.echo_gain = 0.0;
+    reg_write(REG_RESET, RESET_LINE_B);
+    reg_write(REG_RESET, 0);
+    symbols(6);
+    silent_zeros = 0;
+    silent_fours = 0;
+    silent_others = 0;
+    silent_watch = 1'b1;
+    symbols(40);
+    silent_watch = 1'b0;
+    note($sformatf("silent line B: line A sent %0d zeros, then %0d fours and %0d others",
+                   silent_zeros, silent_fours, silent_others));
+    if (silent_zeros < 10 || silent_fours < 10 || silent_others != 0)
+      fail($sformatf("silent line B: %0d zeros, %0d fours and %0d others on line A",
+                     silent_zeros, silent_fours, silent_others));
+    line_b.level_gain = 1.0;
+    line_b.echo_gain = 0.01;
+
     // Test mode: every clock from the core_clk pad
+    reg_write(REG_EVENTS, 'hFFFF);
     monitor_a.enable = 1'b0;
     monitor_b.enable = 1'b0;
     test_mode = 1'b1;
@@ -1420,9 +1462,15 @@ module arneb_sru_tb;
       if (txa_clk !== ~core_clk || txb_clk !== ~core_clk)
         value++;
     end
+
+    // The receive ports run on core_clk too, one word for each frame strobe,
+    // so both lines keep their samples and neither re-centres.
+    #(3000.0);
     test_mode = 1'b0;
     if (value != 0)
       fail($sformatf("test mode: forwarded clocks off core_clk in %0d of 64 half periods", value));
+    symbols(4);
+    expect_events("test mode", 0, RECENTRE_A | RECENTRE_B | RXOVF_A | RXOVF_B);
   endtask
 
   // ==========================================================================
