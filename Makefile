@@ -10,7 +10,7 @@ FLOW_HOME  ?= /opt/orfs/flow
 PYTHON     ?= python3
 OPENROAD   ?= openroad
 SIGNOFF    ?= signoff
-NUM_CORES  := 6
+NUM_CORES  ?= 6
 
 BUILD      ?= build/flow
 WORK       := $(abspath $(BUILD)/orfs)

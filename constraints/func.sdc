@@ -10,19 +10,18 @@
 # is held on its pad's core-side pin.
 
 # Functional mode holds test_mode low: the clock muxes select the functional
-# clocks and the reset synchronizers are in use.
-set_case_analysis 0 [get_pins u_pad_test_mode/p2c]
-
-# Scan enable is low in functional mode, so SCD and the clock gates' test
-# enable are idle. The flow leaves it free (FLOW_SCAN_FREE), because a
-# constant net gets no buffer tree and scan_en reaches every flop, and
-# because the shift paths then get hold repair.
-# The port itself is static in both modes, so its own paths stay out of the
+# clocks and the reset synchronizers are in use. Scan enable is low, so SCD
+# and the clock gates' test enable are idle.
+# The flow leaves both free (FLOW_SCAN_FREE), because a constant net gets no
+# buffers: scan_en reaches every flop, and the test_mode reset bypass nets
+# reach every reset synchronizer. The shift paths then also get hold repair.
+# Both ports are static in both modes, so their own paths stay out of the
 # flow's repair.
 if {![info exists ::env(FLOW_SCAN_FREE)]} {
+  set_case_analysis 0 [get_pins u_pad_test_mode/p2c]
   set_case_analysis 0 [get_pins u_pad_scan_en/p2c]
 } else {
-  set_false_path -from [get_ports scan_en]
+  set_false_path -from [get_ports {test_mode scan_en}]
 }
 
 # ------------------------------------------------------------------------------
@@ -61,6 +60,9 @@ set_timing_derate -late  1.05 -net_delay
 
 set_input_transition 1.0 [all_inputs]
 set_load 10.0 [all_outputs]
+
+# The SPI host is one pin on a short trace, lighter than the AFE loads.
+set_load 5.0 [get_ports spi_miso]
 
 source /opt/signoff/sdc.tcl
 
@@ -108,10 +110,9 @@ set_multicycle_path -hold  1 -from [get_ports spi_cs_n] -to [get_ports spi_miso]
 # ------------------------------------------------------------------------------
 
 # The density stream feeds the board's loop filter, so one period from the
-# mean register arrival to the pin is enough.
-set core_outside [at_mean_arrival core_clk]
-set_output_delay {*}$core_outside -min 0.0 [get_ports vcxo_ctrl]
-set_output_delay {*}$core_outside -max 0.0 [get_ports vcxo_ctrl]
+# clock pin to the output pin is enough.
+set_output_delay -clock core_clk -min 0.0 [get_ports vcxo_ctrl]
+set_output_delay -clock core_clk -max 0.0 [get_ports vcxo_ctrl]
 
 # ------------------------------------------------------------------------------
 # Reset (rst_n)

@@ -26,6 +26,13 @@ set_case_analysis 1 [get_pins u_pad_rst_n/p2c]
 
 create_clock -name core_clk -period 40.0 [get_ports core_clk]
 
+# The forwarded clock pins carry the inverted shift clock, as in functional
+# mode they carry tx_clk inverted.
+create_generated_clock -name txa_clk -source [get_ports core_clk] -divide_by 1 -invert \
+  [get_ports txa_clk]
+create_generated_clock -name txb_clk -source [get_ports core_clk] -divide_by 1 -invert \
+  [get_ports txb_clk]
+
 set_clock_uncertainty -setup 0.225 [all_clocks]
 set_clock_uncertainty -hold  0.050 [all_clocks]
 
@@ -42,6 +49,9 @@ set_timing_derate -late  1.05 -net_delay
 set_input_transition 1.0 [all_inputs]
 set_load 10.0 [all_outputs]
 
+# The SPI host is one pin on a short trace, lighter than the AFE loads.
+set_load 5.0 [get_ports spi_miso]
+
 source /opt/signoff/sdc.tcl
 
 # ------------------------------------------------------------------------------
@@ -49,14 +59,12 @@ source /opt/signoff/sdc.tcl
 # ------------------------------------------------------------------------------
 
 # The tester drives inputs and strobes outputs within 40% of the period of
-# the mean register arrival. The forwarded clock pins carry the shift clock
-# here and are strobed like the other outputs.
-set tester [at_mean_arrival core_clk]
+# the clock's edge at the core_clk pin.
 set tester_inputs [get_ports {scan_in[*] rxa_data[*] rxa_frame rxb_data[*] rxb_frame
   spi_mosi spi_cs_n test_mode scan_en}]
 set tester_outputs [get_ports {scan_out[*] txa_data[*] txa_frame txb_data[*] txb_frame
-  txa_clk txb_clk spi_miso vcxo_ctrl}]
-set_input_delay  {*}$tester -min  0.0 $tester_inputs
-set_input_delay  {*}$tester -max 16.0 $tester_inputs
-set_output_delay {*}$tester -min  0.0 $tester_outputs
-set_output_delay {*}$tester -max 16.0 $tester_outputs
+  spi_miso vcxo_ctrl}]
+set_input_delay  -clock core_clk -min  0.0 $tester_inputs
+set_input_delay  -clock core_clk -max 16.0 $tester_inputs
+set_output_delay -clock core_clk -min  0.0 $tester_outputs
+set_output_delay -clock core_clk -max 16.0 $tester_outputs

@@ -521,7 +521,9 @@ nearest::
 
     w'[i] = sat16(w[i] - ((e * s[i] + 2^(FSE_MU-1)) >>> FSE_MU))
 
-One multiplier serves the filter and one the update, for all taps.
+One multiplier serves the filter and one the update, for all taps. FSE_MU is
+taken with the error at the start of the update pass, so one pass uses one
+step size.
 
 5.2 Slicer
 ----------

@@ -74,7 +74,6 @@ if {$parasitics eq "placement"} {
 # Constraints
 # ------------------------------------------------------------------------------
 
-set ::clock_tree_built 1
 source $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 set_operating_conditions -analysis_type on_chip_variation

@@ -32,8 +32,7 @@ read_spef $out/${design}_$corner.spef
 # ------------------------------------------------------------------------------
 
 # The functional SDC has no set_driving_cell, so no driver is folded into the
-# arcs. Its budgets measure the built tree only when told that it exists.
-set ::clock_tree_built 1
+# arcs.
 read_sdc $::env(FUNC_SDC)
 
 write_timing_model -library_name ${design}_$corner -cell_name $design \

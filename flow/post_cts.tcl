@@ -21,6 +21,81 @@ proc pad_net {pad pin} {
 }
 
 # ------------------------------------------------------------------------------
+# Clock fanout
+# ------------------------------------------------------------------------------
+
+# The tree builder can leave a root driving 16 branches (the equalizer's
+# delay-line gates do), over the fanout limit of 8. Such a buffer gets a
+# copy, and each drives the half of the loads on its side, from the
+# centre of that half.
+proc clock_loads {inst} {
+  set out [[$inst findITerm X] getNet]
+  if {$out eq "NULL" || [$out getSigType] ne "CLOCK"} { return {} }
+  set loads {}
+  foreach iterm [$out getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend loads [list $x $y $iterm]
+    }
+  }
+  return $loads
+}
+
+proc split_clock_buffer {inst loads} {
+  set block [ord::get_db_block]
+  set loads [lsort -integer -index 0 $loads]
+  set half  [expr {[llength $loads] / 2}]
+  set near  [lrange $loads 0 [expr {$half - 1}]]
+  set far   [lrange $loads $half end]
+
+  set name  [$inst getName]_split[incr ::clock_splits]
+  set net   [odb::dbNet_create $block clknet_$name]
+  $net setSigType CLOCK
+  set copy  [odb::dbInst_create $block [$inst getMaster] $name]
+  [$copy findITerm A] connect [[$inst findITerm A] getNet]
+  [$copy findITerm X] connect $net
+  foreach load $far {
+    set iterm [lindex $load 2]
+    $iterm disconnect
+    $iterm connect $net
+  }
+
+  foreach {cell group} [list $inst $near $copy $far] {
+    set sum_x 0
+    set sum_y 0
+    foreach load $group {
+      incr sum_x [lindex $load 0]
+      incr sum_y [lindex $load 1]
+    }
+    $cell setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $cell setPlacementStatus PLACED
+  }
+  utl::info FLW 960 "[$inst getName]: [llength $loads] loads shared with $name"
+}
+
+set clock_splits 0
+
+proc split_clock_fanout {limit} {
+  set total 0
+  while {1} {
+    set over {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} { continue }
+      set loads [clock_loads $inst]
+      if {[llength $loads] > $limit} {
+        lappend over $inst $loads
+      }
+    }
+    if {![llength $over]} { break }
+    foreach {inst loads} $over {
+      split_clock_buffer $inst $loads
+      incr total
+    }
+  }
+  utl::info FLW 961 "$total clock buffers over a fanout of $limit split"
+}
+
+# ------------------------------------------------------------------------------
 # Port sinks by query
 # ------------------------------------------------------------------------------
 
@@ -137,6 +212,10 @@ foreach {name line} {rx_capture_a rxa rx_capture_b rxb} {
   share_branch $name $pins
 }
 
+# The port branches above can add a load to a feed net, so the limit is
+# applied after them.
+split_clock_fanout 8
+
 # ------------------------------------------------------------------------------
 # Receive lane delay
 # ------------------------------------------------------------------------------
@@ -149,17 +228,24 @@ foreach {name line} {rx_capture_a rxa rx_capture_b rxb} {
 # made in odb, so the parasitics are estimated again first.
 estimate_parasitics -placement
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set lane_delays {}
 foreach line {rxa rxb} {
   foreach lane {data0 data1 frame} {
     foreach inst [capture_registers u_pad_${line}_$lane] {
       lassign [$inst getLocation] x y
-      set delay [insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 \
+      lappend lane_delays [insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 \
         -load_pins [get_pins [odb::dbITerm_getName [$inst findITerm D]]] \
         -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
         -buffer_name rx_lane_delay -net_name rx_lane_delay_net]
-      set_dont_touch $delay
     }
   }
+}
+
+# A dont-touch cell's pins can no longer be connected, so the supplies are
+# tied before the delay cells are fixed.
+global_connect
+foreach delay $lane_delays {
+  set_dont_touch $delay
 }
 
 # ------------------------------------------------------------------------------
@@ -274,9 +360,7 @@ global_connect
 detailed_placement
 estimate_parasitics -placement
 
-# Port budgets count from the registers' mean clock arrival, which the SDC
-# finds only once it knows that the tree is built.
-set ::clock_tree_built 1
+# The SDC is read again, now against the built tree.
 source $::env(FUNC_SDC)
 
 repair_timing_helper

@@ -48,9 +48,9 @@ module sru_fse #(
   logic signed [SUM_WIDTH-15:0] sum_scaled;
 
   logic signed [10:0]           error;
+  logic [4:0]                   update_mu;
   logic signed [26:0]           update_product;
   logic [31:0]                  rounding;
-  logic signed [31:0]           biased;
   logic signed [26:0]           delta;
   logic signed [15:0]           tap_staged;
   logic signed [15:0]           tap_held;
@@ -174,27 +174,31 @@ module sru_fse #(
   // --------------------------------------------------------------------------
   // Tap update
   // --------------------------------------------------------------------------
+  // The step size is taken with the error at the start of the update pass.
+  // The controller's register is then only a start point of this one local
+  // register, and a pass never mixes two step sizes.
   always_ff @(posedge clk) begin
     if (err_valid) begin
-      error <= err;
+      error     <= err;
+      update_mu <= mu;
     end
   end
 
   // Half an LSB of the shifted step rounds it to nearest, and none is added
   // for a shift of zero.
-  assign rounding = (32'd1 << mu) >> 1;
+  assign rounding = (32'd1 << update_mu) >> 1;
 
   always_ff @(posedge clk) begin
     update_product <= 27'(error) * 27'(sample_operand);
     tap_staged     <= tap_operand;
   end
 
+  // The shift shares a cycle with the rounding add, so that the tap write
+  // cycle holds only the subtract and the clamp.
   always_ff @(posedge clk) begin
-    biased   <= 32'(update_product) + $signed(rounding);
+    delta    <= 27'((32'(update_product) + $signed(rounding)) >>> update_mu);
     tap_held <= tap_staged;
   end
-
-  assign delta = 27'(biased >>> mu);
 
   always_comb begin
     tap_sum = 28'(tap_held) - 28'(delta);
