@@ -97,6 +97,13 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/post_place.tcl
 # Cells fill the free core at about two thirds; the engine channels stay loose.
 export PLACE_DENSITY = 0.62
 
+# Routed wires load their drivers more than the placement estimate: after
+# detailed routing 29 pins were up to 30% over the Liberty slew limit (the
+# SRAM data pins' 0.6 ns among them). Buffering therefore works to 80% of
+# the slew and capacitance limits.
+export SLEW_MARGIN = 20
+export CAP_MARGIN  = 20
+
 # The stock metrics reports cost about half a minute a stage; the project's
 # own checks report timing after placement.
 export SKIP_REPORT_METRICS = 1
