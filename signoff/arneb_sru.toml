@@ -102,3 +102,58 @@ reason = "scan flops, chains and lockup latches are added after synthesis"
 module = "sru_echo_engine"
 text   = ["error_fresh ? {z_history[2], 15'd0} : '0"]
 reason = "every frame that starts the echo pass also starts the equalizer, whose decision comes before cycle 66, and both far-end errors are taken within 101 cycles, so error_fresh is always set when the error is taken in cycle 167"
+
+# ------------------------------------------------------------------ structure
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock tree to the next"
+
+# ------------------------------------------------------------------ crossings
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_clk_rst.tick_toggle", "u_core.u_ctrl.ack_toggle", "u_core.u_spi.req_toggle",
+          "u_core.u_line_a.rxovf_toggle", "u_core.u_line_a.txunf_toggle",
+          "u_core.u_line_b.rxovf_toggle", "u_core.u_line_b.txunf_toggle",
+          "u_core.u_line_a.u_rx_fifo.rd_gray", "u_core.u_line_a.u_rx_fifo.wr_gray",
+          "u_core.u_line_a.u_tx_fifo.rd_gray", "u_core.u_line_a.u_tx_fifo.wr_gray",
+          "u_core.u_line_b.u_rx_fifo.rd_gray", "u_core.u_line_b.u_rx_fifo.wr_gray",
+          "u_core.u_line_b.u_tx_fifo.rd_gray", "u_core.u_line_b.u_tx_fifo.wr_gray"]
+reason = "event toggles and Gray FIFO pointers, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_core.u_clk_rst.u_core_rst.u_sync.q", "u_core.u_clk_rst.u_line_a_rst.u_sync.q",
+          "u_core.u_clk_rst.u_line_b_rst.u_sync.q", "u_core.u_clk_rst.u_rxa_chip_rst.u_sync.q",
+          "u_core.u_clk_rst.u_rxa_rst.u_sync.q", "u_core.u_clk_rst.u_rxb_chip_rst.u_sync.q",
+          "u_core.u_clk_rst.u_rxb_rst.u_sync.q", "u_core.u_clk_rst.u_tx_chip_rst.u_sync.q",
+          "u_core.u_clk_rst.u_tx_rst.u_sync.q", "u_core.u_ctrl.soft_reset"]
+reason = "a domain's reset, or a soft reset bit, asserts the far side's reset synchronizer and is released through its stages"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core.u_clk_rst.u_core_rst.u_sync.*", "u_core.u_clk_rst.u_line_a_rst.u_sync.*",
+          "u_core.u_clk_rst.u_line_b_rst.u_sync.*", "u_core.u_clk_rst.u_rxa_chip_rst.u_sync.*",
+          "u_core.u_clk_rst.u_rxa_rst.u_sync.*", "u_core.u_clk_rst.u_rxb_chip_rst.u_sync.*",
+          "u_core.u_clk_rst.u_rxb_rst.u_sync.*", "u_core.u_clk_rst.u_tx_chip_rst.u_sync.*",
+          "u_core.u_clk_rst.u_tx_rst.u_sync.*"]
+reason = "the chip reset asserts every reset synchronizer at once and is released through its stages"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+to     = ["u_core.u_spi.*"]
+reason = "the SPI registers are reset by rst_n directly, and a frame that clocks a bit while rst_n is low is disarmed and makes no request, so a release that meets an spi_sck edge loses only that frame"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.u_line_a.u_rx_fifo.mem", "u_core.u_line_b.u_rx_fifo.mem",
+          "u_core.u_line_a.u_tx_fifo.mem", "u_core.u_line_b.u_tx_fifo.mem"]
+reason = "FIFO words, read only once the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.u_spi.req_addr", "u_core.u_spi.req_wdata", "u_core.u_spi.req_write",
+          "u_core.u_ctrl.rd_data"]
+reason = "SPI request and read data, held while their toggle crosses and read only after the synchronized toggle"
