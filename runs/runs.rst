@@ -16,8 +16,12 @@ r02    8f3d65e   placement       -0.35 (1)    -35.1 (2)     not judged    n/a   
 r03    75e428a   placement       -0.47 (1)    -58.2 (2)     not judged    n/a    n/a       54.3%  die 2,548 x 2,401 um
 r04    d7b3402   placement       -0.34 (1)    -21.0 (2)     not judged    n/a    n/a       54.2%  die 2,552 x 2,404 um
 r05    b0724f2   global route    +0.97 (3)    0.00 (3)      +0.03 (3)     0      n/a       54.5%  die 2,552 x 2,404 um
+r06    b49baa9   sign-off        -1.006 (4)   -32.2 (4)     +0.05 (4)     0      0 (5)     59.0%  die 2,583 x 2,431 um
 =====  ========  ==============  ===========  ============  ============  =====  ========  =====  ==================
 
 (1) core_clk register paths. (2) All groups, ports included; see r02.
 (3) After the clock tree, timed one corner at a time with parasitics
 estimated from placement; hold at the fast corner.
+(4) Sign-off timing with extracted parasitics, func mode; shift mode read
+-2.36 ns setup and -0.33 ns hold (see r06). (5) Router violations; the kit's
+DRC deck was not run.
