@@ -47,6 +47,7 @@ PLACE_INPUTS     := $(STAMPS)/floorplan.hash flow/scan_stitch.tcl flow/post_plac
 CTS_INPUTS       := $(STAMPS)/place.hash flow/post_cts.tcl
 GRT_INPUTS       := $(STAMPS)/cts.hash flow/post_grt.tcl
 ROUTE_INPUTS     := $(STAMPS)/grt.hash flow/pre_route.tcl
+ECO_INPUTS       := $(STAMPS)/route.hash flow/eco.tcl constraints/shift.sdc
 
 define content_hash
 $(STAMPS)/$(1).hash: FORCE $(filter %.hash,$(2))
@@ -62,6 +63,7 @@ $(eval $(call content_hash,place,$(PLACE_INPUTS)))
 $(eval $(call content_hash,cts,$(CTS_INPUTS)))
 $(eval $(call content_hash,grt,$(GRT_INPUTS)))
 $(eval $(call content_hash,route,$(ROUTE_INPUTS)))
+$(eval $(call content_hash,eco,$(ECO_INPUTS)))
 
 .PHONY: FORCE
 FORCE:
@@ -71,10 +73,10 @@ FORCE:
 # ------------------------------------------------------------------------------
 
 # Each stage saves its database (1_synth.odb, 2_floorplan.odb, 3_place.odb,
-# 4_cts.odb, 5_1_grt.odb, 5_route.odb) and logs its run time in
-# $(BUILD)/stamps/STAGE.done.
+# 4_cts.odb, 5_1_grt.odb, 5_route.odb, and 5_route.odb again after the ECO)
+# and logs its run time in $(BUILD)/stamps/STAGE.done.
 
-.PHONY: all synth outline floorplan place cts grt route
+.PHONY: all synth outline floorplan place cts grt route eco
 all: place
 synth:     $(STAMPS)/synth.done
 outline:   $(STAMPS)/outline.done
@@ -83,6 +85,7 @@ place:     $(STAMPS)/place.done
 cts:       $(STAMPS)/cts.done
 grt:       $(STAMPS)/grt.done
 route:     $(STAMPS)/route.done
+eco:       $(STAMPS)/eco.done
 
 $(STAMPS)/synth.done: $(STAMPS)/synth.hash
 	@start=$$(date +%s); \
@@ -121,7 +124,16 @@ $(STAMPS)/grt.done: $(STAMPS)/grt.hash | $(STAMPS)/cts.done
 $(STAMPS)/route.done: $(STAMPS)/route.hash | $(STAMPS)/grt.done
 	@start=$$(date +%s); \
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && \
+	cp $(RESULTS)/5_route.odb $(RESULTS)/5_route_base.odb && \
 	echo "route $$(( $$(date +%s) - start )) s" | tee $@
+
+# The ECO starts from the routed database's copy, so that it can run again,
+# and leaves its result as 5_route.odb for the final stage.
+$(STAMPS)/eco.done: $(STAMPS)/eco.hash | $(STAMPS)/route.done
+	@start=$$(date +%s); \
+	SHIFT_SDC=$(abspath constraints/shift.sdc) \
+	  $(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco && \
+	echo "eco $$(( $$(date +%s) - start )) s" | tee $@
 
 # ------------------------------------------------------------------------------
 # Checks on the placed design

@@ -18,7 +18,7 @@ HANDOFF     := $(BUILD)/handoff
 # Stage inputs
 # ------------------------------------------------------------------------------
 
-FINAL_INPUTS     := $(STAMPS)/route.hash
+FINAL_INPUTS     := $(STAMPS)/eco.hash
 SEAL_FILL_INPUTS := $(STAMPS)/final.hash flow/fill.py
 HANDOFF_INPUTS   := $(STAMPS)/seal_fill.hash flow/handoff.tcl \
   constraints/func.sdc constraints/shift.sdc
@@ -37,7 +37,7 @@ seal-fill: $(STAMPS)/seal_fill.done
 handoff:   $(STAMPS)/handoff.done
 
 # 6_final.odb, .def, .v and .spef, and the merged 6_final.gds
-$(STAMPS)/final.done: $(STAMPS)/final.hash $(STAMPS)/route.done
+$(STAMPS)/final.done: $(STAMPS)/final.hash $(STAMPS)/eco.done
 	@start=$$(date +%s); \
 	$(ORFS) do-finish do-gds && \
 	echo "final $$(( $$(date +%s) - start )) s" | tee $@

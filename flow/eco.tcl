@@ -1,0 +1,125 @@
+# ==============================================================================
+# eco.tcl -- shift-mode hold repair on the routed database
+# ==============================================================================
+
+# The flow times functional mode only. Scan shift runs every register from
+# the core_clk pad through the test muxes, so its trees differ, and its hold
+# misses (synchronizer first stages, chain inputs) are mended here on the
+# routed wires, with the shift SDC and both corners loaded.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+file copy -force $::env(SHIFT_SDC) $::env(RESULTS_DIR)/5_4_eco_shift.sdc
+load_design 5_route_base.odb 5_4_eco_shift.sdc
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+
+# ------------------------------------------------------------------------------
+# Parasitics of the routed wires
+# ------------------------------------------------------------------------------
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(RESULTS_DIR)/5_4_eco_before.spef
+write_spef $spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
+
+puts "shift mode before the ECO:"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -min -digits 3
+
+# ------------------------------------------------------------------------------
+# Hold repair
+# ------------------------------------------------------------------------------
+
+# Every cell in place is locked, so that legalization moves only the new
+# buffers and the cells that repair resized.
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] \
+    [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+}
+
+remove_fillers
+global_route -start_incremental
+
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} { continue }
+  lassign [dict get $before $name] master location status
+  if {[[$inst getMaster] getName] eq $master && [$inst isPlaced] && ![$inst isFixed]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+
+# Nets of new, resized or moved cells lose their wires and are routed again.
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name]} {
+    lassign [dict get $before $name] master location status
+    $inst setPlacementStatus $status
+    if {[[$inst getMaster] getName] eq $master && [$inst getLocation] eq $location} {
+      continue
+    }
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      dict set changed [$net getName] $net
+    }
+  }
+}
+set rerouted 0
+dict for {name net} $changed {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr rerouted
+}
+utl::info FLW 970 "ECO: $rerouted nets to route again"
+
+global_route -end_incremental
+global_connect
+
+# ------------------------------------------------------------------------------
+# Detailed route, antennas, fill
+# ------------------------------------------------------------------------------
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
+  -droute_end_iter 64 -verbose 1]
+detailed_route {*}$route_args
+
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  repair_antennas
+  detailed_route {*}$route_args
+}
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# ------------------------------------------------------------------------------
+# Result
+# ------------------------------------------------------------------------------
+
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(RESULTS_DIR)/5_4_eco_after.spef
+write_spef $spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
+puts "shift mode after the ECO:"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -min -digits 3
+
+write_db $::env(RESULTS_DIR)/5_route.odb

@@ -10,30 +10,47 @@ equalizer, a modulo slicer, a 16-state trellis decoder, and a transmitter with
 a Tomlinson-Harashima precoder and an 8x shaping filter. The core runs at
 133.33 MHz, and the die holds six SRAMs and a pad ring.
 
-The design is **not signed off**. It has been taken through placement in the
-checks of every landing. The flow has clock-tree and global-route stages, which
-are not yet verified end to end; detailed routing, the seal ring and fill, GDS
-and the whole sign-off run are the next work.
+The design is **not signed off**. It has been routed, sealed and filled once
+(r06), and that layout's sign-off run failed on the misses listed below. The
+design is flat, so its sign-off timing is already flat timing.
 
-![Placed layout (r04): SRAMs red, flip-flops dark blue, logic light blue, pad ring grey](runs/r04_placed.png)
+![Routed layout (r06): SRAMs red, flip-flops dark blue, logic light blue, pad ring grey](runs/r06_routed.png)
+
+## RTL freeze
+
+The RTL is frozen at commit 169bd26. Synthesis of that commit (r07) gives
+78,124 logic cells of 1,098,138 um2 (9,560 flip-flops before scan), 77,695
+buffers of 773,412 um2, six SRAM macros of 484,043 um2 and 58 pad cells of
+835,200 um2. A later RTL change needs a reason from a report, a review or a
+failing test.
 
 ## Targets
 
 The specification's targets and the measured results are given in the
-following table. The runs are listed in [runs/runs.rst](runs/runs.rst), and
-bench figures come from `signoff run signoff/arneb_sru.toml --only
-lock,design,bench`.
+following table. The runs are listed in [runs/runs.rst](runs/runs.rst). Bench
+figures come from `signoff run signoff/arneb_sru.toml --only
+lock,design,bench,coverage`. The r06 layout was built from RTL before the
+freeze (b49baa9), so its figures show the state of the flow, not of the frozen
+design.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| core_clk register paths, placed, slow corner, OCV, 225 ps uncertainty | WNS >= -0.375 ns | -0.34 ns | r04, d7b3402 |
-| Port paths on core_clk, spi_sck, txa_clk, txb_clk (placed, ideal clocks) | slack >= 0 | vcxo_ctrl met; -3.13 ns txa/txb data (forwarded clocks ideal); -1.58 ns spi_miso | r04, d7b3402 |
-| Frame length (FIGURE symbol_cycles) | at most 172 core cycles | 171 | bench workload run, 8f3d65e |
-| Regeneration latency (FIGURE regen_symbols) | at most 36 symbols | 28.51 | bench workload run, 8f3d65e |
-| DPLL loop latency | at most 344 core cycles | 157 by the frame schedule; the assertion at 344 holds in every bench run | bench, 8f3d65e |
-| Starting utilization | 52% | 52% at the floorplan, 54.2% after global placement | r04, d7b3402 |
-| Cell count | about 33,000 (plan estimate) | 74,450 logic cells at EQ_TAPS = 8; the plan's size is corrected | r01, 2e4be31 |
-| Setup and hold at slow and fast after routing, port windows, insertion delay 3.5 ns and skew, IR drop 3%, DRC, LVS | the specification's | not yet run | |
+| Frame length (FIGURE symbol_cycles) | at most 172 core cycles | 171 | bench, 169bd26 |
+| Regeneration latency (FIGURE regen_symbols) | at most 36 symbols | 28.51 | bench, 169bd26 |
+| DPLL loop latency | at most 344 core cycles | 157 by the frame schedule; the assertion at 344 holds in every bench run | bench, 169bd26 |
+| Coverage | 90% of lines and branches | 100% lines, 99.87% branches (one reasoned exclusion) | bench, 169bd26 |
+| Mutants | 26 of 30, 14 of 20 in control | 18 of 30, 17 of 20 | CI run, 49c7538 |
+| Setup, func, slow corner, OCV, 225 ps | slack >= 0 | -1.006 ns (147 endpoints into the equalizer taps) | r06, b49baa9 |
+| Hold, func, fast corner, 50 ps | slack >= 0 | +0.05 ns | r06, b49baa9 |
+| Setup and hold, shift, 25 MHz | slack >= 0 | setup -2.36 ns (forwarded clocks), hold -0.33 ns | r06, b49baa9 |
+| Slew, capacitance, fanout | Liberty's and the SDC's | 32 slew pins, spi_miso pad 10.25 pF, fanout 16 on two tree roots | r06, b49baa9 |
+| Routing on Metal1 to Metal5, no overflow | 0 overflow, 0 violations | 0 and 0; 34 pad nets touch TopMetal2 at their bond pads | r06, b49baa9 |
+| Per-lane windows (receive +-1.5 ns, 0.4 ns between lanes; transmit +-1.5 ns) | the specification's | not yet run on a routed layout | |
+| Insertion delay 3.5 ns, skew 0.6 ns core, 0.5 ns others | the specification's | clock latency 2.46 ns in sign-off's clocks check; own report not yet run on a routed layout | r06, b49baa9 |
+| Static IR drop | 3% per rail | not judged by sign-off (12 unconnected supply pins); the flow's own analysis read 5.37% VDD, 2.83% VSS | r06, b49baa9 |
+| Starting utilization | 52% | 52% at the floorplan, 59.0% after routing | r06, b49baa9 |
+| Cell count | about 33,000 (plan estimate) | 78,124 logic cells at EQ_TAPS = 8; the plan's size is corrected | r07, 169bd26 |
+| DRC, LVS | no error | not yet run on a routed layout | |
 
 ## Status
 
@@ -41,46 +58,49 @@ Closed:
 - The specification (doc/spec.rst), the interface (doc/interface.rst) and the
   review table (doc/design_review.rst).
 - A bit-true reference model (model/) with its tests and generated cases.
-- Full-size RTL of every unit. EQ_TAPS is 8.
-- A self-checking testbench written from the specification. The workload,
-  offsets (+50 and -50 ppm), slips and register-map runs pass, and the Icarus
-  four-state check passes.
+- Full-size RTL of every unit, frozen at 169bd26. EQ_TAPS is 8.
+- A self-checking testbench written from the specification: all eight runs
+  pass, and the Icarus four-state check passes. Coverage runs in CI.
 - Constraints for both modes, and the flow through synthesis, floorplan, pad
-  ring, power grid, scan insertion and placement, with the placed-design and
-  floorplan checks and the early sign-off run.
+  ring, power grid, scan insertion, placement, clock trees, global and
+  detailed routing, the final database, the kit's seal ring and a tiled metal
+  fill, with the placed-design and floorplan checks and the early sign-off.
 
 Open:
-- Three bench runs fail on a design fault and stand in `tb/pending`: after a
-  re-centring or a reset in traffic, a line often does not lock again within
-  400 symbols, because acquisition from an arbitrary phase is not yet reliable.
-- The review of the revised specification found five serious faults. Two are
-  fixed (V1, V4); V2, V3 and V5 stay open with the minor V6
-  (doc/design_review.rst, section 5).
-- Mutants and coverage are not run yet, because the bench does not pass in
-  full.
-- The spi_miso enable path from spi_cs_n is not yet constrained as the
-  protocol allows, and the core_clk register paths still end 0.34 ns short
-  (within the 5% target) on the echo's far-end accumulator.
-- Clock trees, routing, GDS, the per-lane window report, the insertion and skew
-  report and the whole sign-off.
+- Sign-off of the frozen design: r07 is the first full run of it; its misses
+  are listed in `signoff/pending` once it has run.
+- Mutants: 18 of 30 caught where 26 are needed (`tb/pending`).
+- The review findings V2 and part of V3 (doc/design_review.rst), and a
+  training run with a realistic echo that does not lock.
+- Shift-mode hold misses are mended by the ECO stage (`make eco`), which is
+  written but has not yet passed a sign-off run.
+- The routing check counts the bond pads' own TopMetal2 shapes on the 34 pad
+  nets; the router itself is held to Metal5.
+- The hand-off views have not yet been built from a routed layout.
 
 ## Tools
 
 The project needs the `signoff` command (the project's sign-off),
 OpenROAD with OpenROAD-flow-scripts, Yosys with `read_slang`, Verilator, Icarus
-Verilog, KLayout, and the IHP SG13G2 kit in `$PDK_ROOT`. The Python checks need
-`pytest`.
+Verilog, KLayout with its Python module, and the IHP SG13G2 kit in
+`$PDK_ROOT`. The Python checks need `pytest`.
 
 ## Use
 
-The commands are given in the following table.
+The commands are given in the following table. Every stage reruns when the
+content of its inputs changes, and writes into `build/flow/` unless `BUILD` is
+given. Physical runs use `NUM_CORES` threads (6 unless given; r07 used 12).
 
 | Command | Result |
 |---|---|
-| `make ci` | the checks of every landing: model tests, bench, four-state simulation, and the flow through placement with its checks and the early sign-off |
-| `make place` | synthesis, floorplan and placement in `build/flow/` |
-| `make cts`, `make grt` | the clock trees with repair against them, and global route with its congestion picture (not yet verified end to end) |
-| `make check-bench` | `signoff run signoff/arneb_sru.toml --only lock,design,bench` |
+| `make ci` | the checks of every landing: model tests, unit benches, bench with coverage and mutants, four-state simulation, and the flow through placement with its checks and the early sign-off |
+| `make place` | synthesis, floorplan and placement |
+| `make cts`, `make grt`, `make route` | the clock trees with repair against them, global route with its congestion picture, detailed route with fill cells |
+| `make eco` | shift-mode hold repair on the routed database |
+| `make final`, `make seal-fill` | the final database and GDS, then the kit's seal ring and the metal fill |
+| `make signoff` | everything above, then `signoff run signoff/arneb_sru.toml` and the project's own checks (`make own-signoff`: lane windows, clock trees, scan shift, four-state) |
+| `make handoff` | GDS, netlist, LEF, Liberty and SPEF of each corner, and both SDCs, in `build/flow/handoff/` |
+| `make check-bench` | `signoff run signoff/arneb_sru.toml --only lock,design,bench,coverage,mutants` |
 | `openroad -python -exit flow/layout_picture.py DB PNG` | the layout picture of a saved database |
 
 The test command is `make ci`.
