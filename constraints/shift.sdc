@@ -20,6 +20,13 @@ set_case_analysis 1 [get_pins u_pad_scan_en/p2c]
 # bypassed it would otherwise reach every register directly.
 set_case_analysis 1 [get_pins u_pad_rst_n/p2c]
 
+# The AFE lanes carry no test data, and the tester holds them low while it
+# shifts. Their capture flops take SCD then, but the scan flop's Liberty
+# keeps the D checks, which the lane delay cells could not meet at the
+# tester's window without leaving the functional one.
+set_case_analysis 0 [get_pins {u_pad_rxa_data0/p2c u_pad_rxa_data1/p2c u_pad_rxa_frame/p2c}]
+set_case_analysis 0 [get_pins {u_pad_rxb_data0/p2c u_pad_rxb_data1/p2c u_pad_rxb_frame/p2c}]
+
 # ------------------------------------------------------------------------------
 # Clocks
 # ------------------------------------------------------------------------------

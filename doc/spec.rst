@@ -694,6 +694,10 @@ scan_en are held at 1, every register is clocked from the core_clk pad at
 Every register but a synchronizer's first stage is a scan flop. Four chains
 run from scan_in[3:0] to scan_out[3:0], ordered by location, with a lockup
 latch wherever a chain passes from one functional clock tree to another.
+The tester drives scan_in, spi_mosi, spi_cs_n and the test controls, and
+strobes scan_out and the other outputs, within 16 ns (40% of the period) of
+the core_clk edge at the pin. It holds rst_n high and the AFE receive lanes
+and frame strobes low while it shifts.
 
 8. Controller
 =============

@@ -30,6 +30,7 @@ puts "shift mode before the ECO:"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -min -digits 3
+report_checks -path_delay min -format end -group_path_count 100 -slack_max 0 -digits 3
 
 # ------------------------------------------------------------------------------
 # Hold repair
@@ -42,6 +43,10 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] \
     [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
 }
+
+# The receive lanes keep their delay cells and pad nets as placed, since
+# they set the functional capture windows.
+set_dont_touch [get_nets -of_objects [get_pins {u_pad_rxa_*/p2c u_pad_rxb_*/p2c}]]
 
 remove_fillers
 global_route -start_incremental
