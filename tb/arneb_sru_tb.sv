@@ -1399,10 +1399,12 @@ module arneb_sru_tb;
     // TRAIN updates every frame whatever the lock state, and with a retrain
     // MU of zero the coefficients and both replicas run into saturation, so
     // the MSE must rise above LOCK_THR.
+    reg_read(LINE_B + MSE, first);
     reg_write(LINE_B + ECHO_STEP, 'h100F);
     reg_write(LINE_B + ECHO_CTRL, 1);
     symbols(30);
     reg_read(LINE_B + MSE, value);
+    note($sformatf("TRAIN with MU 0: line B MSE %0d before, %0d after", first, value));
     if (value <= LOCK_THR_RESET)
       fail($sformatf("TRAIN with MU 0: line B MSE %0d not above LOCK_THR", value));
     soft_reset(RESET_LINE_B, 0.0);
