@@ -47,7 +47,7 @@ PLACE_INPUTS     := $(STAMPS)/floorplan.hash flow/scan_stitch.tcl flow/post_plac
 CTS_INPUTS       := $(STAMPS)/place.hash flow/post_cts.tcl
 GRT_INPUTS       := $(STAMPS)/cts.hash flow/post_grt.tcl
 ROUTE_INPUTS     := $(STAMPS)/grt.hash flow/pre_route.tcl
-ECO_INPUTS       := $(STAMPS)/route.hash flow/eco.tcl constraints/shift.sdc
+ECO_INPUTS       := $(STAMPS)/route.hash flow/extract.tcl flow/eco.tcl constraints/shift.sdc
 
 define content_hash
 $(STAMPS)/$(1).hash: FORCE $(filter %.hash,$(2))
@@ -131,6 +131,8 @@ $(STAMPS)/route.done: $(STAMPS)/route.hash | $(STAMPS)/grt.done
 # and leaves its result as 5_route.odb for the final stage.
 $(STAMPS)/eco.done: $(STAMPS)/eco.hash | $(STAMPS)/route.done
 	@start=$$(date +%s); \
+	EXTRACT_ODB=5_route_base.odb EXTRACT_SPEF=5_4_eco_before.spef \
+	  $(ORFS) run RUN_SCRIPT=$(abspath flow/extract.tcl) RUN_LOG_NAME_STEM=5_4_eco_extract && \
 	SHIFT_SDC=$(abspath constraints/shift.sdc) \
 	  $(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco && \
 	echo "eco $$(( $$(date +%s) - start )) s" | tee $@

@@ -18,12 +18,9 @@ set block [ord::get_db_block]
 # Parasitics of the routed wires
 # ------------------------------------------------------------------------------
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(RESULTS_DIR)/5_4_eco_before.spef
-write_spef $spef
+# Extracted beforehand by extract.tcl, which leaves the wires untouched here
 foreach corner {slow fast} {
-  read_spef -corner $corner $spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_before.spef
 }
 
 puts "shift mode before the ECO:"
@@ -116,6 +113,10 @@ check_placement -verbose
 # Result
 # ------------------------------------------------------------------------------
 
+# The database is written before extraction, which would change its wires.
+write_db $::env(RESULTS_DIR)/5_route.odb
+
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 set spef $::env(RESULTS_DIR)/5_4_eco_after.spef
 write_spef $spef
@@ -126,5 +127,3 @@ puts "shift mode after the ECO:"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -min -digits 3
-
-write_db $::env(RESULTS_DIR)/5_route.odb
