@@ -87,6 +87,16 @@ set_output_delay -clock txa_clk -min -3.0 [get_ports {txa_data[*] txa_frame}]
 set_output_delay -clock txb_clk -max  8.0 [get_ports {txb_data[*] txb_frame}]
 set_output_delay -clock txb_clk -min -3.0 [get_ports {txb_data[*] txb_frame}]
 
+# The flow times both corners in one session, where the forwarded clock's
+# latency mixes them (slow lane data against a fast clock edge), and repair
+# then spends its time on paths that are met one corner at a time. In the
+# flow these outputs are left to the lane window report and sign-off, which
+# load one corner each. The lane registers and the forwarded clock share one
+# leaf (POST_CTS_TCL), so no repair is needed there.
+if {[info exists ::env(FLOW_SCAN_FREE)]} {
+  set_false_path -to [get_ports {txa_data[*] txa_frame txb_data[*] txb_frame}]
+}
+
 # ------------------------------------------------------------------------------
 # SPI (spi_sck)
 # ------------------------------------------------------------------------------

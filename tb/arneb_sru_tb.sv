@@ -709,6 +709,7 @@ module arneb_sru_tb;
     real    held;
     real    needed_ppm;
     int     value;
+    int     mse_before;
     int     forward;
     int     back;
     watchdog_ns = 4.0e6;
@@ -756,6 +757,24 @@ module arneb_sru_tb;
                        vcxo.pull_ppm, needed_ppm));
       held_density("offsets", needed_ppm);
     end
+
+    // Echo training at the largest step, from lock
+    // TRAIN updates the canceller from z alone whatever the lock state, and
+    // with a retrain MU of zero the coefficients and the replica saturate
+    // within a frame or two, so the decisions turn random and line B's MSE,
+    // low in lock, must rise above LOCK_THR within 30 frames (it moves
+    // 1/64 of the way to about 21,800 each frame).
+    reg_read(LINE_B + MSE, mse_before);
+    reg_write(LINE_B + ECHO_STEP, 'h100F);
+    reg_write(LINE_B + ECHO_CTRL, 1);
+    symbols(30);
+    reg_read(LINE_B + MSE, value);
+    note($sformatf("offsets: TRAIN with MU 0 from lock, line B MSE %0d before, %0d after", mse_before,
+                   value));
+    if (mse_before >= LOCK_THR_RESET / 4)
+      fail($sformatf("offsets: line B MSE %0d in lock before TRAIN", mse_before));
+    if (value <= LOCK_THR_RESET)
+      fail($sformatf("offsets: TRAIN with MU 0 from lock, line B MSE %0d not above LOCK_THR", value));
   endtask
 
   // ==========================================================================
@@ -939,6 +958,10 @@ module arneb_sru_tb;
   endtask
 
   task automatic run_recentre();
+    real here_a;
+    real here_b;
+    real after_a;
+    real after_b;
     watchdog_ns = 9.0e6;
     start_traffic();
 
@@ -975,6 +998,29 @@ module arneb_sru_tb;
     vcxo.stopped = 1'b0;
     symbols(4);
     recover("occupancy above 12", RECENTRE_A | RECENTRE_B);
+
+    // Tick time-out alone
+    // tx_clk stops for 2.8 us, so the ticks are about 4.1 us apart, past the
+    // time-out of 512 core cycles (3.84 us). Both AFEs run at 30% of their
+    // rate meanwhile, a sample every 145 core cycles, so no sample goes
+    // missing and the occupancy rises by only 2.6 samples, inside the
+    // re-centre limits: only the time-out can re-centre the lines.
+    clear_counts();
+    occupancy(LINE_A, here_a);
+    occupancy(LINE_B, here_b);
+    line_a.afe_ppm = -700000.0;
+    line_b.afe_ppm = -700000.0;
+    vcxo.stopped = 1'b1;
+    #(2800.0);
+    vcxo.stopped = 1'b0;
+    line_a.afe_ppm = 0.0;
+    line_b.afe_ppm = 0.0;
+    symbols(4);
+    occupancy(LINE_A, after_a);
+    occupancy(LINE_B, after_b);
+    note($sformatf("tick time-out: occupancy %0.3f and %0.3f before, %0.3f and %0.3f after",
+                   here_a, here_b, after_a, after_b));
+    expect_events("tick time-out", RECENTRE_A | RECENTRE_B, RXOVF_A | RXOVF_B);
   endtask
 
   // ==========================================================================
@@ -1354,7 +1400,9 @@ module arneb_sru_tb;
     // most, so TXOVF must stay clear.
     reg_write(REG_EVENTS, 'hFFFF);
     vcxo.offset_ppm = 30000.0;
-    symbols(50);
+    symbols(17);
+    vcxo.offset_ppm = 13000.0;
+    symbols(25);
     vcxo.offset_ppm = 0.0;
     symbols(10);
     expect_events("ticks faster than frames", OVERRUN_A | OVERRUN_B, TXOVF_A | TXOVF_B);
