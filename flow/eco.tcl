@@ -48,7 +48,10 @@ set_dont_touch [get_nets -of_objects [get_pins {u_pad_rxa_*/p2c u_pad_rxb_*/p2c}
 remove_fillers
 global_route -start_incremental
 
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+# The repair judges new wires by estimate; on a trial database one endpoint
+# repaired to +0.03 ns read -0.13 ns once routed and extracted, so the margin
+# here is wider than the flow's.
+repair_timing -hold -hold_margin 0.15 -verbose
 
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -127,3 +130,4 @@ puts "shift mode after the ECO:"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -min -digits 3
+report_checks -path_delay min -format end -group_path_count 100 -slack_max 0 -digits 3
