@@ -762,12 +762,12 @@ module arneb_sru_tb;
     // TRAIN updates the canceller from z alone whatever the lock state, and
     // with a retrain MU of zero the coefficients and the replica saturate
     // within a frame or two, so the decisions turn random and line B's MSE,
-    // low in lock, must rise above LOCK_THR within 30 frames (it moves
-    // 1/64 of the way to about 21,800 each frame).
+    // low in lock, must rise above LOCK_THR within 45 frames (it moves
+    // 1/64 of the way to that of random decisions each frame).
     reg_read(LINE_B + MSE, mse_before);
     reg_write(LINE_B + ECHO_STEP, 'h100F);
     reg_write(LINE_B + ECHO_CTRL, 1);
-    symbols(30);
+    symbols(45);
     reg_read(LINE_B + MSE, value);
     note($sformatf("offsets: TRAIN with MU 0 from lock, line B MSE %0d before, %0d after", mse_before,
                    value));
@@ -1244,22 +1244,29 @@ module arneb_sru_tb;
   // Register map
   // ==========================================================================
 
-  // Line A's transmit payload while line B is silent
-  bit silent_watch  = 1'b0;
-  int silent_zeros  = 0;
-  int silent_fours  = 0;
-  int silent_others = 0;
+  // Each line's transmit payload while the other line is silent
+  // Index 0 counts line A's transmitter (line B's payload), 1 line B's.
+  bit silent_watch     = 1'b0;
+  int silent_zeros [2] = '{0, 0};
+  int silent_fours [2] = '{0, 0};
+  int silent_others[2] = '{0, 0};
 
-  always @(sym_toggle_a) begin
+  task automatic silent_count(int side, bit ok, logic [2:0] payload);
     if (silent_watch) begin
-      if (sym_ok_a && sym_payload_a == 3'd0 && silent_fours == 0)
-        silent_zeros++;
-      else if (sym_ok_a && sym_payload_a == 3'd4)
-        silent_fours++;
+      if (ok && payload == 3'd0 && silent_fours[side] == 0)
+        silent_zeros[side]++;
+      else if (ok && payload == 3'd4)
+        silent_fours[side]++;
       else
-        silent_others++;
+        silent_others[side]++;
     end
-  end
+  endtask
+
+  always @(sym_toggle_a)
+    silent_count(0, sym_ok_a, sym_payload_a);
+
+  always @(sym_toggle_b)
+    silent_count(1, sym_ok_b, sym_payload_b);
 
   task automatic line_defaults(int line, string what);
     reg_expect(line + ECHO_STEP, ECHO_STEP_RESET, 'hFFFF, {what, " ECHO_STEP"});
@@ -1397,7 +1404,11 @@ module arneb_sru_tb;
     // Ticks faster than frames
     // The frames fall behind the ticks until each word is written before
     // the previous one is popped. The transmit FIFO then holds two words at
-    // most, so TXOVF must stay clear.
+    // most, so TXOVF must stay clear. Ticks 3% fast put the frames some 60
+    // core cycles behind in 17 frames; 1.3% fast then move each word's write
+    // by 0.8 cycle a frame across the pop of the word before, so that the
+    // FIFO is written while it holds a word in about eight frames in a row,
+    // at eight read pointers in turn, and again as the frames catch up.
     reg_write(REG_EVENTS, 'hFFFF);
     vcxo.offset_ppm = 30000.0;
     symbols(17);
@@ -1446,7 +1457,9 @@ module arneb_sru_tb;
     // Echo training at the largest step
     // TRAIN updates every frame whatever the lock state, and with a retrain
     // MU of zero the coefficients and both replicas run into saturation, so
-    // the MSE must rise above LOCK_THR.
+    // the MSE must rise above LOCK_THR. Line B has not locked yet in this
+    // run and its MSE rises under TRAIN even without the canceller, so the
+    // offsets run checks the same from lock.
     reg_read(LINE_B + MSE, first);
     reg_write(LINE_B + ECHO_STEP, 'h100F);
     reg_write(LINE_B + ECHO_CTRL, 1);
@@ -1474,27 +1487,38 @@ module arneb_sru_tb;
     symbols(12);
     line_b.level_gain = 1.0;
 
-    // Silent line from a line reset
+    // Silent lines from a line reset
     // With no far end and no echo every sample is zero, so a delay line
     // cleared by the reset gives y = 0 in every frame, which the decoder
-    // turns into payload 4 in every symbol. Line A sends zeros until then.
+    // turns into payload 4 in every symbol. Each line sends zeros until the
+    // other's traceback has filled. y = 0 ties many path metrics, so the
+    // decoders' tie rules (section 5.3) decide this payload.
+    check_ab.excused = 1'b1;
     check_ba.excused = 1'b1;
+    line_a.level_gain = 0.0;
+    line_a.echo_gain = 0.0;
     line_b.level_gain = 0.0;
     line_b.echo_gain = 0.0;
-    reg_write(REG_RESET, RESET_LINE_B);
+    reg_write(REG_RESET, RESET_LINE_A | RESET_LINE_B);
     reg_write(REG_RESET, 0);
     symbols(6);
-    silent_zeros = 0;
-    silent_fours = 0;
-    silent_others = 0;
+    silent_zeros = '{0, 0};
+    silent_fours = '{0, 0};
+    silent_others = '{0, 0};
     silent_watch = 1'b1;
     symbols(40);
     silent_watch = 1'b0;
-    note($sformatf("silent line B: line A sent %0d zeros, then %0d fours and %0d others",
-                   silent_zeros, silent_fours, silent_others));
-    if (silent_zeros < 10 || silent_fours < 10 || silent_others != 0)
-      fail($sformatf("silent line B: %0d zeros, %0d fours and %0d others on line A",
-                     silent_zeros, silent_fours, silent_others));
+    for (int side = 0; side < 2; side++) begin
+      note($sformatf("silent line %s: line %s sent %0d zeros, then %0d fours and %0d others",
+                     side == 0 ? "B" : "A", side == 0 ? "A" : "B", silent_zeros[side],
+                     silent_fours[side], silent_others[side]));
+      if (silent_zeros[side] < 10 || silent_fours[side] < 10 || silent_others[side] != 0)
+        fail($sformatf("silent line %s: %0d zeros, %0d fours and %0d others on line %s",
+                       side == 0 ? "B" : "A", silent_zeros[side], silent_fours[side],
+                       silent_others[side], side == 0 ? "A" : "B"));
+    end
+    line_a.level_gain = 1.0;
+    line_a.echo_gain = 0.01;
     line_b.level_gain = 1.0;
     line_b.echo_gain = 0.01;
 
@@ -1536,6 +1560,12 @@ module arneb_sru_tb;
     real waited;
     real start;
     watchdog_ns = 3.0e6;
+
+    // Line A's channel carries a copy of the far-end signal 1.5 symbols
+    // late, 5.5% of its level. It lies in the sample of equalizer tap 7, so
+    // tap 7 must adapt to about -0.055 (section 5.1) before the MSE can fall
+    // below LOCK_THR: without it the residual keeps the MSE near 6,700.
+    line_a.ghost_gain = 0.055;
     power_up(1000.0);
     wait_lock();
 

@@ -45,6 +45,11 @@ module line_model #(
   real jitter_ns    = 0.0;
   real echo_gain    = 0.01;
   real level_gain   = 1.0;
+
+  // A copy of the far-end signal, delayed by ghost_delay_ns, for a channel
+  // whose equalizer needs a tap away from the cursor
+  real ghost_gain     = 0.0;
+  real ghost_delay_ns = 1.5 * SYMBOL_NS;
   bit  words_off    = 1'b0;
   bit  clock_off    = 1'b0;
   bit  running      = 1'b0;
@@ -228,6 +233,8 @@ module line_model #(
         dt = t_ns - delay_ns - peak_ns[slot];
         if (dt > -SPAN * SYMBOL_NS && dt < SPAN * SYMBOL_NS)
           acc += real'(level[slot]) * pulse_at(dt);
+        if (ghost_gain != 0.0)
+          acc += ghost_gain * real'(level[slot]) * pulse_at(dt - ghost_delay_ns);
       end
     end
     acc = acc * LEVEL_SCALE * level_gain + echo_at(t_ns);
