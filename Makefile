@@ -46,7 +46,7 @@ FLOORPLAN_INPUTS := $(STAMPS)/outline.hash flow/config.mk constraints/func.sdc \
 PLACE_INPUTS     := $(STAMPS)/floorplan.hash flow/scan_stitch.tcl flow/post_place.tcl
 CTS_INPUTS       := $(STAMPS)/place.hash flow/post_cts.tcl
 GRT_INPUTS       := $(STAMPS)/cts.hash flow/post_grt.tcl
-ROUTE_INPUTS     := $(STAMPS)/grt.hash flow/pre_route.tcl
+ROUTE_INPUTS     := $(STAMPS)/grt.hash flow/pre_route.tcl flow/post_route.tcl
 ECO_INPUTS       := $(STAMPS)/route.hash flow/extract.tcl flow/eco.tcl constraints/shift.sdc
 
 define content_hash

@@ -137,3 +137,8 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_grt.tcl
 # ------------------------------------------------------------------------------
 
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/pre_route.tcl
+
+# Antenna repair after routing runs in POST_DETAIL_ROUTE_TCL, which makes
+# room for the diodes among the fill cells.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+export POST_DETAIL_ROUTE_TCL        = $(FLOW_DIR)/post_route.tcl
