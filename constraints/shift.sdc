@@ -56,10 +56,6 @@ set_timing_derate -late  1.05 -net_delay
 set_input_transition 1.0 [all_inputs]
 set_load 10.0 [all_outputs]
 
-# The SPI host's pin and the VCXO loop filter's input are each one load on
-# a short trace, lighter than the AFE loads.
-set_load 5.0 [get_ports {spi_miso vcxo_ctrl}]
-
 source /opt/signoff/sdc.tcl
 
 # ------------------------------------------------------------------------------

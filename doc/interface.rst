@@ -5,9 +5,7 @@ Arneb-SRU Interface
 1. Ports
 ========
 
-Every signal passes through a kit I/O cell. Outputs drive 10 pF, except spi_miso
-and vcxo_ctrl, which drive 5 pF (the SPI host and the VCXO loop filter). The
-ports are
+Every signal passes through a kit I/O cell. Outputs drive 10 pF. The ports are
 given in the following table.
 
 =============  =====  ====  ==============================================================

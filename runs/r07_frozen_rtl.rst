@@ -47,3 +47,48 @@ Global route had no overflow, with 15.8% of the derated resources used
 txa_data[0] with 117 endpoints short by the global-route estimate; the
 transmit lane paths are the artefact of two corners in one session, and the
 flow now leaves them to sign-off. Antenna repair ended with no violation.
+
+Detailed route
+==============
+
+The first detailed route converged to no violation in 3,472 s, and then
+stopped in the stock antenna repair after it:
+
+::
+
+   [INFO GRT-0012] Found 5 antenna violations.
+   [WARNING DPL-0037] Use remove_fillers before detailed placement.
+   [ERROR DPL-0036] Detailed placement failed.
+
+The fill and decap cells, placed before detailed routing since r07, left no
+room for the diodes. The repair now runs in flow/post_route.tcl, which takes
+the fill out around each round (commit b10bd2b). The route stage was run
+again on the same global-route database with that change.
+
+ECO trial on the r06 database
+=============================
+
+The shift-mode hold ECO (flow/eco.tcl) was tried on a copy of r06's routed
+database, with 3 threads. Its first version extracted the parasitics in the
+same session, which rewrote the wires, and detailed routing then stopped on
+them:
+
+::
+
+   [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(1558.08, 1950.06) end=(1559.02, 1950.61), layer Metal2 on net net4149
+
+With the extraction in a session of its own (flow/extract.tcl), the repair
+inserted 25 hold buffers, 169 nets were routed again to no violation, and an
+antenna round added 5 diodes. The figures of the shift mode, with the AFE
+lanes held low, are given in the following table.
+
+================  ==============  ==============
+Shift mode        Before the ECO  After the ECO
+================  ==============  ==============
+Setup WNS (ns)    +2.293          +2.300
+Hold WNS (ns)     -2.175          -0.132
+Hold TNS (ns)     -8.605          -0.132
+================  ==============  ==============
+
+The one endpoint left had been repaired to +0.03 ns by the estimate, so the
+ECO's hold margin is now 0.15 ns. The trial was not taken on to a GDS.
