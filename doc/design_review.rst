@@ -13,7 +13,7 @@ fixes. The reference model then found faults in the revised arithmetic, and the
 specification as revised again was reviewed once more in the same way, and
 the change to the DPLL's acquisition was reviewed with the reference model.
 Every finding below names the test or run that covers it. A covering bench run that
-still fails stands in ``tb/pending``; where no test is in place yet, the row
+still fails stands in ``signoff/pending``; where no test is in place yet, the row
 says so.
 
 2. First review
