@@ -63,7 +63,68 @@ stopped in the stock antenna repair after it:
 The fill and decap cells, placed before detailed routing since r07, left no
 room for the diodes. The repair now runs in flow/post_route.tcl, which takes
 the fill out around each round (commit b10bd2b). The route stage was run
-again on the same global-route database with that change.
+again on the same global-route database with that change, whose stamps were
+set by hand so that the earlier stages were kept. It took 4,525 s: the
+router converged to no violation, one antenna round placed 8 diodes, and the
+second route ended with no violation and no antenna violation. The final
+stage took 781 s and the seal ring and fill 149 s.
+
+.. image:: r07_routed.png
+
+The flow's own final report read a static drop of 3.31% on VDD and 2.22% on
+VSS at its vectorless 393 mW, with the grid fed by the flow's default
+sources.
+
+Sign-off
+========
+
+The sign-off command was run from commit f463959's configuration and
+constraints on this layout (``-D flow=build/full4``), in parts that fit the
+time left: the timing and logic checks, the grid and power checks, and lvs.
+The project's lane window, clock tree and scan shift checks were run on the
+same layout with the sign-off's extracted parasitics. The results are given
+in the following table.
+
+============  =======  ===========================================================
+Check         Verdict  Figure
+============  =======  ===========================================================
+slack         fail     setup func slow -0.569 ns (45 endpoints); vcxo_ctrl output
+                       -0.299 ns; hold shift -2.30 ns slow (13 endpoints)
+electrical    fail     11 slew pins (ring SRAM A_ADDR[1] 0.785 ns against 0.595);
+                       echo acc_high[0] Q 343 fF; spi_miso pad 10.25 pF
+clocks        fail     one clock pin at 226 ps against 150 ps at typical
+structure     pass     10 lockup latches listed
+crossings     pass     every crossing listed by scheme
+sdc           pass     port budgets against the pin edge
+constrained   pass
+exceptions    pass
+corners       pass
+parasitics    pass
+placement     pass
+macros        pass
+size          pass
+grid          pass     the lane delay cells' supplies are tied
+antenna       pass
+power         pass
+lane windows  pass     receive -0.60 to +1.11 ns slow, -0.25 to +0.88 ns fast;
+                       transmit -0.07 to +1.10 ns; lanes within 0.22 ns
+clock trees   pass     core_clk 2.246 to 2.744 ns at slow (skew 0.498 ns); every
+                       other clock within 1.54 ns and 0.22 ns
+scan shift    pass     four chains of 2,375 to 2,376 flops shifted through
+============  =======  ===========================================================
+
+The setup miss lies on a chain of about 30 rebuffer cells (sg13g2_buf_1)
+that repair_timing strung on the echo engine's multiply path and then could
+not mend; the next run removes such chains after each repair. The shift hold
+misses are those that the ECO stage mends, which r07 did not run. The
+vcxo_ctrl and spi_miso misses come from the 10 pF board load on a 16 mA pad
+(4.5 ns at slow); the 30 mA pad cells are the next step for both.
+
+The project's own reports read 1,201 drivers of the layout without
+parasitics in the sign-off SPEF (those were timed with no wire load), which
+is not yet explained. Not run on this layout: drc, gatesim, equiv, rtl,
+routing, bench, coverage and mutants (the last three run in CI on the same
+RTL), the ECO stage, and the hand-off views.
 
 ECO trial on the r06 database
 =============================

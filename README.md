@@ -10,11 +10,12 @@ equalizer, a modulo slicer, a 16-state trellis decoder, and a transmitter with
 a Tomlinson-Harashima precoder and an 8x shaping filter. The core runs at
 133.33 MHz, and the die holds six SRAMs and a pad ring.
 
-The design is **not signed off**. It has been routed, sealed and filled once
-(r06), and that layout's sign-off run failed on the misses listed below. The
-design is flat, so its sign-off timing is already flat timing.
+The design is **not signed off**. The frozen RTL has been routed, sealed and
+filled (r07), and most of the sign-off run passes on that layout; its misses
+are listed below and in `signoff/pending`. The design is flat, so its
+sign-off timing is already flat timing.
 
-![Routed layout (r06): SRAMs red, flip-flops dark blue, logic light blue, pad ring grey](runs/r06_routed.png)
+![Routed layout (r07): SRAMs red, flip-flops dark blue, logic light blue, pad ring grey](runs/r07_routed.png)
 
 ## RTL freeze
 
@@ -29,28 +30,29 @@ failing test.
 The specification's targets and the measured results are given in the
 following table. The runs are listed in [runs/runs.rst](runs/runs.rst). Bench
 figures come from `signoff run signoff/arneb_sru.toml --only
-lock,design,bench,coverage`. The r06 layout was built from RTL before the
-freeze (b49baa9), so its figures show the state of the flow, not of the frozen
-design.
+lock,design,bench,coverage,mutants`. Layout figures of r07 come from the
+sign-off command on that layout, run in parts (runs/r07_frozen_rtl.rst).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Frame length (FIGURE symbol_cycles) | at most 172 core cycles | 171 | bench, 169bd26 |
-| Regeneration latency (FIGURE regen_symbols) | at most 36 symbols | 28.51 | bench, 169bd26 |
-| DPLL loop latency | at most 344 core cycles | 157 by the frame schedule; the assertion at 344 holds in every bench run | bench, 169bd26 |
-| Coverage | 90% of lines and branches | 100% lines, 99.87% branches (one reasoned exclusion) | bench, 169bd26 |
-| Mutants | 26 of 30, 14 of 20 in control | 18 of 30, 17 of 20 | CI run, 49c7538 |
-| Setup, func, slow corner, OCV, 225 ps | slack >= 0 | -1.006 ns (147 endpoints into the equalizer taps) | r06, b49baa9 |
-| Hold, func, fast corner, 50 ps | slack >= 0 | +0.05 ns | r06, b49baa9 |
-| Setup and hold, shift, 25 MHz | slack >= 0 | setup -2.36 ns (forwarded clocks), hold -0.33 ns | r06, b49baa9 |
-| Slew, capacitance, fanout | Liberty's and the SDC's | 32 slew pins, spi_miso pad 10.25 pF, fanout 16 on two tree roots | r06, b49baa9 |
-| Routing on Metal1 to Metal5, no overflow | 0 overflow, 0 violations | 0 and 0; 34 pad nets touch TopMetal2 at their bond pads | r06, b49baa9 |
-| Per-lane windows (receive +-1.5 ns, 0.4 ns between lanes; transmit +-1.5 ns) | the specification's | not yet run on a routed layout | |
-| Insertion delay 3.5 ns, skew 0.6 ns core, 0.5 ns others | the specification's | clock latency 2.46 ns in sign-off's clocks check; own report not yet run on a routed layout | r06, b49baa9 |
-| Static IR drop | 3% per rail | not judged by sign-off (12 unconnected supply pins); the flow's own analysis read 5.37% VDD, 2.83% VSS | r06, b49baa9 |
-| Starting utilization | 52% | 52% at the floorplan, 59.0% after routing | r06, b49baa9 |
+| Frame length (FIGURE symbol_cycles) | at most 172 core cycles | 171 | bench, 89215c9 |
+| Regeneration latency (FIGURE regen_symbols) | at most 36 symbols | 28.51 | bench, 89215c9 |
+| DPLL loop latency | at most 344 core cycles | 157 by the frame schedule; the assertion at 344 holds in every bench run | bench, 89215c9 |
+| Coverage | 90% of lines and branches | 100% lines, 100% branches (one reasoned exclusion) | bench, 89215c9 |
+| Mutants | 26 of 30, 14 of 20 in control | 22 of 30 (open), 18 of 20 | bench, 89215c9 |
+| Setup, func, slow corner, OCV, 225 ps | slack >= 0 | -0.569 ns (45 endpoints, a rebuffer chain in the echo engine); vcxo_ctrl output -0.299 ns | r07, 0afec14 |
+| Hold, func, fast corner, 50 ps | slack >= 0 | +0.030 ns | r07, 0afec14 |
+| Setup and hold, shift, 25 MHz | slack >= 0 | setup +1.39 ns; hold -2.30 ns (the ECO stage was not run) | r07, 0afec14 |
+| Slew, capacitance, fanout | Liberty's and the SDC's | 11 slew pins (ring SRAM address 0.785 ns against 0.595), 5 capacitance pins at slow (spi_miso pad 10.25 pF, echo acc_high 343 fF against 300), fanout met | r07, 0afec14 |
+| Clock pin slew at typical | 150 ps | one pin at 226 ps | r07, 0afec14 |
+| Routing on Metal1 to Metal5, no overflow | 0 overflow, 0 violations | 0 overflow, 0 router violations, 0 antenna violations | r07, 0afec14 |
+| Per-lane windows (receive +-1.5 ns, 0.4 ns between lanes; transmit +-1.5 ns) | the specification's | receive -0.60 to +1.11 ns, transmit -0.07 to +1.10 ns, lanes within 0.22 ns, both corners | r07, 0afec14 |
+| Insertion delay 3.5 ns, skew 0.6 ns core, 0.5 ns others | the specification's | core_clk 2.744 ns, skew 0.498 ns; others at most 1.535 ns and 0.215 ns | r07, 0afec14 |
+| Static IR drop | 3% per rail | see runs/r07_frozen_rtl.rst; the flow's own vectorless analysis read 3.31% VDD, 2.22% VSS | r07, 0afec14 |
+| Utilization | 52% at the start | 52% at the floorplan, 59.4% after routing | r07, 0afec14 |
 | Cell count | about 33,000 (plan estimate) | 78,124 logic cells at EQ_TAPS = 8; the plan's size is corrected | r07, 169bd26 |
-| DRC, LVS | no error | not yet run on a routed layout | |
+| Scan chains | four, shifted through | four chains of 2,375 to 2,376 flops shift through on the routed netlist | r07, 0afec14 |
+| DRC, LVS | no error | not yet run to the end on a routed layout | |
 
 ## Status
 
@@ -60,23 +62,28 @@ Closed:
 - A bit-true reference model (model/) with its tests and generated cases.
 - Full-size RTL of every unit, frozen at 169bd26. EQ_TAPS is 8.
 - A self-checking testbench written from the specification: all eight runs
-  pass, and the Icarus four-state check passes. Coverage runs in CI.
+  pass, and the Icarus four-state check passes. Coverage and mutants run in
+  CI.
 - Constraints for both modes, and the flow through synthesis, floorplan, pad
   ring, power grid, scan insertion, placement, clock trees, global and
   detailed routing, the final database, the kit's seal ring and a tiled metal
   fill, with the placed-design and floorplan checks and the early sign-off.
 
 Open:
-- Sign-off of the frozen design: r07 is the first full run of it; its misses
-  are listed in `signoff/pending` once it has run.
-- Mutants: 18 of 30 caught where 26 are needed (`tb/pending`).
+- Sign-off of the frozen design. r07's misses (`signoff/pending`): setup on a
+  rebuffer chain in the echo engine, vcxo_ctrl and spi_miso against the 10 pF
+  load on 16 mA pads, shift-mode hold (the ECO stage, `make eco`, is written
+  and was tried on r06's database, but not yet run on r07), slew at the ring
+  SRAM address pins, one clock pin's slew at typical.
+- drc, gatesim and a whole `make signoff` run on one layout, the `--record`
+  run, and the hand-off views from a routed layout.
+- Mutants: 22 of 30 caught where 26 are needed; the survivors are reasoned
+  in `signoff/pending`.
 - The review findings V2 and part of V3 (doc/design_review.rst), and a
   training run with a realistic echo that does not lock.
-- Shift-mode hold misses are mended by the ECO stage (`make eco`), which is
-  written but has not yet passed a sign-off run.
 - The routing check counts the bond pads' own TopMetal2 shapes on the 34 pad
   nets; the router itself is held to Metal5.
-- The hand-off views have not yet been built from a routed layout.
+- The bench takes about 50 s over its eight runs, against a guideline of 40 s.
 
 ## Tools
 
@@ -96,7 +103,7 @@ given. Physical runs use `NUM_CORES` threads (6 unless given; r07 used 12).
 | `make ci` | the checks of every landing: model tests, unit benches, bench with coverage and mutants, four-state simulation, and the flow through placement with its checks and the early sign-off |
 | `make place` | synthesis, floorplan and placement |
 | `make cts`, `make grt`, `make route` | the clock trees with repair against them, global route with its congestion picture, detailed route with fill cells |
-| `make eco` | shift-mode hold repair on the routed database |
+| `make eco` | shift-mode hold repair on the routed database (flow/eco.tcl) |
 | `make final`, `make seal-fill` | the final database and GDS, then the kit's seal ring and the metal fill |
 | `make signoff` | everything above, then `signoff run signoff/arneb_sru.toml` and the project's own checks (`make own-signoff`: lane windows, clock trees, scan shift, four-state) |
 | `make handoff` | GDS, netlist, LEF, Liberty and SPEF of each corner, and both SDCs, in `build/flow/handoff/` |
