@@ -79,8 +79,9 @@ Sign-off
 ========
 
 The sign-off command was run from commit f463959's configuration and
-constraints on this layout (``-D flow=build/full4``), in parts that fit the
-time left: the timing and logic checks, the grid and power checks, and lvs.
+constraints on this layout (``-D flow=build/full4``), in parts: the timing
+and logic checks, the grid, power and drop checks, equivalence, routing and
+lvs.
 The project's lane window, clock tree and scan shift checks were run on the
 same layout with the sign-off's extracted parasitics. The results are given
 in the following table.
@@ -105,7 +106,10 @@ macros        pass
 size          pass
 grid          pass     the lane delay cells' supplies are tied
 antenna       pass
-power         pass
+power         pass     180.3 mW on the workload run
+ir            pass     1.18% on VDD (14.2 mV), 0.92% on VSS, fed from the pads
+equiv         pass
+rtl           pass     the layout is the frozen RTL's
 lane windows  pass     receive -0.60 to +1.11 ns slow, -0.25 to +0.88 ns fast;
                        transmit -0.07 to +1.10 ns; lanes within 0.22 ns
 clock trees   pass     core_clk 2.246 to 2.744 ns at slow (skew 0.498 ns); every
@@ -122,9 +126,15 @@ vcxo_ctrl and spi_miso misses come from the 10 pF board load on a 16 mA pad
 
 The project's own reports read 1,201 drivers of the layout without
 parasitics in the sign-off SPEF (those were timed with no wire load), which
-is not yet explained. Not run on this layout: drc, gatesim, equiv, rtl,
-routing, bench, coverage and mutants (the last three run in CI on the same
-RTL), the ECO stage, and the hand-off views.
+is not yet explained.
+
+``make handoff BUILD=build/full4`` then wrote the GDS, netlist, abstract LEF,
+the Liberty and SPEF of each corner and both SDCs in 230 s. The views were
+not read back or checked.
+
+Not run on this layout: drc, gatesim, bench, coverage and mutants (the last
+three run in CI on the same RTL), and the ECO stage. The routing check and
+lvs were started and had not ended when this record was written.
 
 ECO trial on the r06 database
 =============================

@@ -48,7 +48,7 @@ sign-off command on that layout, run in parts (runs/r07_frozen_rtl.rst).
 | Routing on Metal1 to Metal5, no overflow | 0 overflow, 0 violations | 0 overflow, 0 router violations, 0 antenna violations | r07, 0afec14 |
 | Per-lane windows (receive +-1.5 ns, 0.4 ns between lanes; transmit +-1.5 ns) | the specification's | receive -0.60 to +1.11 ns, transmit -0.07 to +1.10 ns, lanes within 0.22 ns, both corners | r07, 0afec14 |
 | Insertion delay 3.5 ns, skew 0.6 ns core, 0.5 ns others | the specification's | core_clk 2.744 ns, skew 0.498 ns; others at most 1.535 ns and 0.215 ns | r07, 0afec14 |
-| Static IR drop | 3% per rail | see runs/r07_frozen_rtl.rst; the flow's own vectorless analysis read 3.31% VDD, 2.22% VSS | r07, 0afec14 |
+| Static IR drop | 3% per rail | 1.18% VDD, 0.92% VSS at 180.3 mW, fed from the supply pads | r07, 0afec14 |
 | Utilization | 52% at the start | 52% at the floorplan, 59.4% after routing | r07, 0afec14 |
 | Cell count | about 33,000 (plan estimate) | 78,124 logic cells at EQ_TAPS = 8; the plan's size is corrected | r07, 169bd26 |
 | Scan chains | four, shifted through | four chains of 2,375 to 2,376 flops shift through on the routed netlist | r07, 0afec14 |
@@ -75,8 +75,8 @@ Open:
   load on 16 mA pads, shift-mode hold (the ECO stage, `make eco`, is written
   and was tried on r06's database, but not yet run on r07), slew at the ring
   SRAM address pins, one clock pin's slew at typical.
-- drc, gatesim and a whole `make signoff` run on one layout, the `--record`
-  run, and the hand-off views from a routed layout.
+- drc, gatesim and a whole `make signoff` run on one layout, and the
+  `--record` run. The hand-off views were written from r07 but not checked.
 - Mutants: 22 of 30 caught where 26 are needed; the survivors are reasoned
   in `signoff/pending`.
 - The review findings V2 and part of V3 (doc/design_review.rst), and a
