@@ -110,6 +110,9 @@ power         pass     180.3 mW on the workload run
 ir            pass     1.18% on VDD (14.2 mV), 0.92% on VSS, fed from the pads
 equiv         pass
 rtl           pass     the layout is the frozen RTL's
+routing       open     rules, opens, shorts pass; top_layer counts the 34 bond pads'
+                       TopMetal2 shapes (listed with a 'tool:' reason)
+lvs           pass     27 of 27 items, 2,796 s
 lane windows  pass     receive -0.60 to +1.11 ns slow, -0.25 to +0.88 ns fast;
                        transmit -0.07 to +1.10 ns; lanes within 0.22 ns
 clock trees   pass     core_clk 2.246 to 2.744 ns at slow (skew 0.498 ns); every
@@ -133,8 +136,7 @@ the Liberty and SPEF of each corner and both SDCs in 230 s. The views were
 not read back or checked.
 
 Not run on this layout: drc, gatesim, bench, coverage and mutants (the last
-three run in CI on the same RTL), and the ECO stage. The routing check and
-lvs were started and had not ended when this record was written.
+three run in CI on the same RTL), and the ECO stage.
 
 ECO trial on the r06 database
 =============================

@@ -45,14 +45,14 @@ sign-off command on that layout, run in parts (runs/r07_frozen_rtl.rst).
 | Setup and hold, shift, 25 MHz | slack >= 0 | setup +1.39 ns; hold -2.30 ns (the ECO stage was not run) | r07, 0afec14 |
 | Slew, capacitance, fanout | Liberty's and the SDC's | 11 slew pins (ring SRAM address 0.785 ns against 0.595), 5 capacitance pins at slow (spi_miso pad 10.25 pF, echo acc_high 343 fF against 300), fanout met | r07, 0afec14 |
 | Clock pin slew at typical | 150 ps | one pin at 226 ps | r07, 0afec14 |
-| Routing on Metal1 to Metal5, no overflow | 0 overflow, 0 violations | 0 overflow, 0 router violations, 0 antenna violations | r07, 0afec14 |
+| Routing on Metal1 to Metal5, no overflow | 0 overflow, 0 violations | 0 overflow; sign-off's routing rules, opens and shorts pass; 0 antenna violations; the bond pads' TopMetal2 shapes are counted above Metal5 | r07, 0afec14 |
 | Per-lane windows (receive +-1.5 ns, 0.4 ns between lanes; transmit +-1.5 ns) | the specification's | receive -0.60 to +1.11 ns, transmit -0.07 to +1.10 ns, lanes within 0.22 ns, both corners | r07, 0afec14 |
 | Insertion delay 3.5 ns, skew 0.6 ns core, 0.5 ns others | the specification's | core_clk 2.744 ns, skew 0.498 ns; others at most 1.535 ns and 0.215 ns | r07, 0afec14 |
 | Static IR drop | 3% per rail | 1.18% VDD, 0.92% VSS at 180.3 mW, fed from the supply pads | r07, 0afec14 |
 | Utilization | 52% at the start | 52% at the floorplan, 59.4% after routing | r07, 0afec14 |
 | Cell count | about 33,000 (plan estimate) | 78,124 logic cells at EQ_TAPS = 8; the plan's size is corrected | r07, 169bd26 |
 | Scan chains | four, shifted through | four chains of 2,375 to 2,376 flops shift through on the routed netlist | r07, 0afec14 |
-| DRC, LVS | no error | not yet run to the end on a routed layout | |
+| DRC, LVS | no error | LVS 27 of 27 items pass; DRC not yet run on a routed layout | r07, 0afec14 |
 
 ## Status
 
