@@ -165,3 +165,24 @@ Hold TNS (ns)     -8.605          -0.132
 
 The one endpoint left had been repaired to +0.03 ns by the estimate, so the
 ECO's hold margin is now 0.15 ns. The trial was not taken on to a GDS.
+
+Worst paths
+===========
+
+The sign-off's slack items for setup and hold in each mode and at each
+corner:
+
+::
+
+   setup/func/slow_1p08V_125C: -0.56909 ns (at least 0), u_core.u_line_b.u_echo.pair_digits[4]$_DFFE_PP_/Q to u_core.u_line_b.u_echo.u_engine_ph1.mac_product[7]$_DFF_P_/D; 45 of 193
+   hold/func/slow_1p08V_125C: 0.1217 ns (at least 0), u_core.u_line_b.u_ring.held_sample[12]$_DFFE_PN0P_/Q to u_core.u_line_b.u_ring.u_sram.u_macro/A_DIN[12]
+   setup/func/typ_1p20V_25C: 2.4736 ns (at least 0), u_core.u_line_b.u_echo.pair_digits[4]$_DFFE_PP_/Q to u_core.u_line_b.u_echo.u_engine_ph1.mac_product[7]$_DFF_P_/D
+   hold/func/typ_1p20V_25C: 0.080305 ns (at least 0), u_core.u_line_b.u_ring.held_sample[12]$_DFFE_PN0P_/Q to u_core.u_line_b.u_ring.u_sram.u_macro/A_DIN[12]
+   setup/func/fast_1p32V_m40C: 3.3358 ns (at least 0), rxa_frame to u_core.u_line_a.u_rx_port.cap_frame$_DFF_P_/D
+   hold/func/fast_1p32V_m40C: 0.029892 ns (at least 0), u_core.u_line_a.u_echo.u_engine_ph1.low_carry$_SDFF_PP0_/Q to u_core.u_line_a.u_echo.u_engine_ph1.acc_high[0]$_SDFF_PP0_/D
+   setup/shift/slow_1p08V_125C: 15.561 ns (at least 0), scan_lockup_1_3/Q to u_core.u_line_a.u_rx_fifo.mem[0][0]$_DFFE_PP_/SCD
+   hold/shift/slow_1p08V_125C: -2.3009 ns (at least 0), scan_in[1] to u_core.u_line_a.u_fse.g_tap[4].tap[15]$_DFF_PN0_/SCD; 13 of 19329 endpoints miss, by 8.253 ns in all
+   setup/shift/typ_1p20V_25C: 16.905 ns (at least 0), scan_lockup_1_3/Q to u_core.u_line_a.u_rx_fifo.mem[0][0]$_DFFE_PP_/SCD
+   hold/shift/typ_1p20V_25C: -1.5271 ns (at least 0), scan_in[1] to u_core.u_line_a.u_fse.g_tap[4].tap[15]$_DFF_PN0_/SCD; 22 of 19329 endpoints miss, by 6.277 ns in all
+   setup/shift/fast_1p32V_m40C: 17.711 ns (at least 0), scan_lockup_1_3/Q to u_core.u_line_a.u_rx_fifo.mem[0][0]$_DFFE_PP_/SCD
+   hold/shift/fast_1p32V_m40C: -1.089 ns (at least 0), scan_in[1] to u_core.u_line_a.u_fse.g_tap[4].tap[15]$_DFF_PN0_/SCD; 58 of 19329 endpoints miss, by 6.876 ns in all
