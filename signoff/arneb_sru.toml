@@ -14,6 +14,12 @@ synth = "$flow/orfs/results/ihp-sg13g2/arneb_sru/base/1_2_yosys.v"
 odb   = "$flow/orfs/results/ihp-sg13g2/arneb_sru/base/6_final.odb"
 gds   = "$flow/orfs/results/ihp-sg13g2/arneb_sru/base/6_final_filled.gds"
 
+# ------------------------------------------------------------------ decks
+# The kit's extra rule set is left out, as a release of this size does. On the
+# r07 layout one of its six parts alone ran for 3.2 hours.
+[decks]
+extra_rules = false
+
 # ------------------------------------------------------------------ corners
 # The pad cells' Liberty joins each locked corner.
 [[corner]]
