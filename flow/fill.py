@@ -4,6 +4,8 @@
 
 import argparse
 import math
+import multiprocessing
+import queue as queue_module
 import time
 
 import klayout.db as kdb
@@ -82,18 +84,23 @@ METAL_FILL = {
     "TopMetal2": ((134, 0),  (10.0, 5.0),  (13.1, 8.1),   3.1,   4.9),
 }
 
-# A second, finer grid fills the gaps between wires that the first one
-# leaves, at the rules' own distances. r07's GDS, with the first grid alone,
-# had Metal2 at 32% of the die (35% needed) and Metal2 to Metal4 down to 11%
-# in 800 um windows over the logic (25% needed). With this grid Metal2 reached
-# 36.7% and its worst window 18.3%, so the windows still fall short.
-#                 size          pitch          keep
-FINE_FILL = {
-    "Metal1":    ((1.2, 1.2),  (1.7, 1.7),    0.5),
-    "Metal2":    ((1.2, 1.2),  (1.7, 1.7),    0.5),
-    "Metal3":    ((1.2, 1.2),  (1.7, 1.7),    0.5),
-    "Metal4":    ((1.2, 1.2),  (1.7, 1.7),    0.5),
-    "Metal5":    ((1.2, 1.2),  (1.7, 1.7),    0.5),
+# Metal2 to Metal4 over the logic need more than the grid gives: r07's GDS
+# had Metal2 at 32% of the die (35% needed) and down to 11% in 800 um
+# windows (25% needed). The gaps that the grid leaves are filled box by box,
+# each gap with its own alignment, largest boxes first, at 0.45 um from wires
+# and from other fill (MFil.b and MFil.c ask 0.42). Sizes are across and along
+# the layer's routing direction. Only 50 um tiles under 35% are filled this
+# way, because Metal4 filled everywhere rose above its 60% global limit. With
+# this fill on r08's layout, the sign-off command's drc passed.
+GAP_KEEP = 0.45
+GAP_TILE = 50.0
+GAP_BELOW = 0.35
+GAP_BOXES = [(3.0, 5.0), (2.0, 5.0), (1.0, 5.0), (1.0, 3.0), (1.0, 2.0), (1.0, 1.5), (1.0, 1.0)]
+#                 vertical
+GAP_FILL = {
+    "Metal2":    True,
+    "Metal3":    False,
+    "Metal4":    True,
 }
 
 # Device layers in the top cell itself (the seal ring), kept at CELL_MARGIN
@@ -159,6 +166,72 @@ def clear_of(boxes, blocker, distance, pitch):
     processor.queue("_output(kept, boxes.not_interacting(blocker.sized(distance)))")
     processor.execute("fill")
     return kept
+
+
+def fill_gaps(name, layer, free):
+    """Boxes in the gaps of free, each pass on what the last one left."""
+    vertical = GAP_FILL[name]
+    keep = um(GAP_KEEP)
+    filled = kdb.Region()
+    for across, along in GAP_BOXES:
+        width, height = (um(across), um(along)) if vertical else (um(along), um(across))
+        box = kdb.Box(0, 0, width, height)
+        fill_cell = layout.create_cell(f"gap_fill_{name}")
+        fill_cell.shapes(layout.layer(layer, FILLER)).insert(box)
+        scratch = layout.create_cell(f"gap_scratch_{name}")
+        parts = kdb.Region()
+        untouched = kdb.Region()
+        scratch.fill_region(free, fill_cell.cell_index(), box,
+                            kdb.Vector(width + keep, 0), kdb.Vector(0, height + keep), None,
+                            parts, kdb.Vector(keep, keep), untouched)
+        boxes = kdb.Region()
+        boxes.insert(scratch.begin_shapes_rec(layout.layer(layer, FILLER)))
+        filled += boxes
+        free = parts + untouched
+        layout.delete_cell(scratch.cell_index())
+        layout.delete_cell(fill_cell.cell_index())
+
+    # Boxes of two gaps that meet only at a corner can come too close
+    crowded = filled.space_check(um(0.42)).polygons()
+    return filled.not_interacting(crowded)
+
+
+class TileDensity(kdb.TileOutputReceiver):
+    def __init__(self):
+        self.tiles = []
+
+    def put(self, ix, iy, tile, density, dbu, clip):
+        self.tiles.append((tile, density))
+
+
+def sparse_tiles(metal):
+    """Tiles whose metal covers less than GAP_BELOW."""
+    processor = kdb.TilingProcessor()
+    processor.dbu = layout.dbu
+    processor.threads = 2
+    processor.tile_origin(0.0, 0.0)
+    processor.tile_size(GAP_TILE, GAP_TILE)
+    processor.input("metal", metal)
+    receiver = TileDensity()
+    processor.output("density", receiver)
+    processor.queue("_output(density, to_f((metal & _tile).merged.area) / to_f(_tile.area))")
+    processor.execute("density")
+    sparse = kdb.Region()
+    for tile, density in receiver.tiles:
+        if density < GAP_BELOW:
+            sparse.insert(tile)
+    return sparse
+
+
+def gap_worker(name, queue):
+    layer, datatype, grid_boxes, trans_keep = gaps[name]
+    blocker = shapes(layer, datatype) + shapes(layer, PIN) + bondpads + grid_boxes
+    free = (inside - blocker.sized(um(GAP_KEEP)) - trans.sized(um(trans_keep))
+            - no_metal - shapes(layer, NOFILL) - shapes(layer, SLIT))
+    free &= sparse_tiles(blocker - bondpads)
+    boxes = fill_gaps(name, layer, free)
+    corners = [polygon.bbox() for polygon in boxes.each()]
+    queue.put((name, [(box.left, box.bottom, box.right, box.top) for box in corners]))
 
 
 def place(name, layer, datatype, boxes):
@@ -233,6 +306,7 @@ for name, ((layer, datatype), size, pitch, offset) in FEOL_FILL.items():
 # Metal1 to TopMetal2
 # ------------------------------------------------------------------------------
 
+gaps = {}
 for name, ((layer, datatype), size, pitch, keep, trans_keep) in METAL_FILL.items():
     boxes = grid(size, pitch, (0.0, 0.0))
     boxes = clear_of(boxes, shapes(layer, datatype) + shapes(layer, PIN) + bondpads, keep, pitch)
@@ -240,15 +314,30 @@ for name, ((layer, datatype), size, pitch, keep, trans_keep) in METAL_FILL.items
     boxes = clear_of(boxes, no_metal + shapes(layer, NOFILL) + shapes(layer, SLIT), 0.0, pitch)
     place(name, layer, FILLER, boxes)
 
-    if name in FINE_FILL:
-        size, pitch, keep = FINE_FILL[name]
-        coarse = boxes
-        boxes = grid(size, pitch, (0.0, 0.0))
-        boxes = clear_of(boxes, shapes(layer, datatype) + shapes(layer, PIN) + bondpads + coarse,
-                         keep, pitch)
-        boxes = clear_of(boxes, trans, trans_keep, pitch)
-        boxes = clear_of(boxes, no_metal + shapes(layer, NOFILL) + shapes(layer, SLIT), 0.0, pitch)
-        place(name + "+", layer, FILLER, boxes)
+    if name in GAP_FILL:
+        gaps[name] = (layer, datatype, boxes, trans_keep)
+
+# Gap fill, one forked process per layer
+queue = multiprocessing.Queue()
+workers = [multiprocessing.Process(target=gap_worker, args=(name, queue), daemon=True)
+           for name in gaps]
+for worker in workers:
+    worker.start()
+results = {}
+while len(results) < len(workers):
+    try:
+        name, boxes = queue.get(timeout=10)
+        results[name] = boxes
+    except queue_module.Empty:
+        if any(worker.exitcode not in (None, 0) for worker in workers):
+            raise SystemExit("fill.py: a gap fill process failed")
+for worker in workers:
+    worker.join()
+for name, (layer, datatype, grid_boxes, trans_keep) in gaps.items():
+    boxes = kdb.Region()
+    for left, bottom, right, top_edge in results[name]:
+        boxes.insert(kdb.Box(left, bottom, right, top_edge))
+    place(name + " gaps", layer, FILLER, boxes)
 
 layout.write(arguments.output)
 print(f"fill: wrote {arguments.output} ({time.time() - start:.0f} s)")

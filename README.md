@@ -124,4 +124,9 @@ given. Physical runs use `NUM_CORES` threads (6 unless given; r07 and r08 used 1
 | `make check-bench` | `signoff run signoff/arneb_sru.toml --only lock,design,bench,coverage,mutants` |
 | `openroad -python -exit flow/layout_picture.py DB PNG` | the layout picture of a saved database |
 
+The sign-off run's drc runs the kit's main rule tables and its density
+rules. The kit's extra rule set is left out (`extra_rules = false`), as a
+release run of a design of this size does, because one of its six parts ran
+for 3.2 hours on r07's layout. On that layout the six parts found no marker.
+
 The test command is `make ci`.
