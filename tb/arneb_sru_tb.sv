@@ -81,6 +81,15 @@ module arneb_sru_tb;
   // lock within 400 symbols, and a run ends at the first lock that is late.
   localparam int LOCK_SYMBOLS = 400;
 
+  // Line B's far end is loop-timed, so a stop of tx_clk stops its symbols as
+  // well and line B must find a new phase. Near a quarter symbol from the
+  // centre both samples of a pair are about as good, the hop windows read
+  // either sign, and the line can hop back and forth for several windows of
+  // 32 frames before Gardner's pull takes it clear. Eight such windows add
+  // 256 frames to the 366 above, so after a stop of tx_clk line B must lock
+  // within 640 symbols.
+  localparam int REACQUIRE_SYMBOLS = 640;
+
   localparam real A0 = 66646044.0;
 
   // ==========================================================================
@@ -459,11 +468,26 @@ module arneb_sru_tb;
                    occupancy_a, occupancy_b));
   endtask
 
-  task automatic wait_lock();
+  // Line A's far end runs on its own clock, so line A keeps its phase through
+  // a stop of tx_clk and must still lock within LOCK_SYMBOLS where line B is
+  // given longer.
+  task automatic wait_lock(int limit_symbols = LOCK_SYMBOLS);
+    real waited_a;
     real waited;
-    wait_status(LOCK_A | LOCK_B, LOCK_A | LOCK_B, LOCK_SYMBOLS, "lock", waited);
-    if (waited < LOCK_SYMBOLS) begin
-      note($sformatf("both lines in lock after %0.0f symbols", waited));
+    bit  late;
+    waited_a = 0.0;
+    if (limit_symbols > LOCK_SYMBOLS) begin
+      wait_status(LOCK_A, LOCK_A, LOCK_SYMBOLS, "lock", waited_a);
+      late = waited_a >= LOCK_SYMBOLS;
+    end else begin
+      late = 1'b0;
+    end
+    if (!late) begin
+      wait_status(LOCK_A | LOCK_B, LOCK_A | LOCK_B, limit_symbols - int'(waited_a), "lock", waited);
+      late = waited >= limit_symbols - int'(waited_a);
+    end
+    if (!late) begin
+      note($sformatf("both lines in lock after %0.0f symbols", waited_a + waited));
     end else begin
       line_states();
       finish_run();
@@ -972,9 +996,9 @@ module arneb_sru_tb;
   // Re-centring
   // ==========================================================================
 
-  task automatic recover(string what, int events);
+  task automatic recover(string what, int events, int limit_symbols = LOCK_SYMBOLS);
     expect_events(what, events, OVERRUN_A | OVERRUN_B | RXOVF_A | RXOVF_B);
-    wait_lock();
+    wait_lock(limit_symbols);
     realign_both(300, what);
     clear_counts();
     check_ab.measure = 1'b1;
@@ -1004,7 +1028,7 @@ module arneb_sru_tb;
     #(8000.0);
     vcxo.stopped = 1'b0;
     symbols(4);
-    recover("tx_clk stopped", RECENTRE_A | RECENTRE_B);
+    recover("tx_clk stopped", RECENTRE_A | RECENTRE_B, REACQUIRE_SYMBOLS);
 
     // Missing samples, line A words and line B clock
     clear_counts();
@@ -1030,7 +1054,7 @@ module arneb_sru_tb;
     #(2200.0);
     vcxo.stopped = 1'b0;
     symbols(4);
-    recover("occupancy above 12", RECENTRE_A | RECENTRE_B);
+    recover("occupancy above 12", RECENTRE_A | RECENTRE_B, REACQUIRE_SYMBOLS);
 
     // Tick time-out alone
     // tx_clk stops for 2.8 us, so the ticks are about 4.1 us apart, past the
