@@ -439,12 +439,12 @@ module arneb_sru_tb;
     start = $realtime;
     forever begin
       reg_read(REG_STATUS, status);
-      if ((status & mask) == value)
-        break;
       if ($realtime - start > limit_symbols * SYMBOL_NS) begin
         fail($sformatf("%s: STATUS 0x%04h after %0d symbols", what, status, limit_symbols));
         break;
       end
+      if ((status & mask) == value)
+        break;
     end
     waited = ($realtime - start) / SYMBOL_NS;
   endtask
