@@ -97,11 +97,21 @@ dict for {name unused} $touched_nets {
 remove_fillers
 global_route -start_incremental
 
-# Reconnecting a pin marks its net as changed for the router.
+# A merged net has no guides, so the incremental router does not know it,
+# and reconnecting its pins left 46 of them unrouted on r09. Its pins move to
+# a new net instead, which the router takes up as a new net and routes.
 foreach net $merged {
-  set iterm [lindex [$net getITerms] 0]
-  $iterm disconnect
-  $iterm connect $net
+  set fresh [odb::dbNet_create $block "[$net getName]_merged"]
+  $fresh setSigType [$net getSigType]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $fresh
+  }
+  foreach bterm [$net getBTerms] {
+    $bterm disconnect
+    $bterm connect $fresh
+  }
+  odb::dbNet_destroy $net
 }
 
 # ------------------------------------------------------------------------------
