@@ -19,6 +19,7 @@ r05    b0724f2   global route    +0.97 (3)    0.00 (3)      +0.03 (3)     0     
 r06    b49baa9   sign-off        -1.006 (4)   -32.2 (4)     +0.05 (4)     0      0 (5)     59.0%  die 2,583 x 2,431 um
 r07    0afec14   sign-off        -0.569 (4)   -8.12 (4)     +0.03 (6)     0      0 (5)     59.4%  die 2,587 x 2,435 um
 r08    2bf4b38   sign-off (7)    -0.281 (4)   -1.14 (4)     met (8)       0      0 (5)     n/r    die 2,587 x 2,435 um
+r09    971b110   verdict (9)     -0.088 (4)   -0.14 (4)     met (10)      0      0 (11)    n/r    die 2,587 x 2,435 um
 =====  ========  ==============  ===========  ============  ============  =====  ========  =====  ==================
 
 (1) core_clk register paths. (2) All groups, ports included; see r02.
@@ -33,3 +34,8 @@ which r07 did not run.
 (7) Clean rebuild by ``make signoff``; every check but drc finished.
 (8) Func hold met at fast; shift hold -0.253 ns after the ECO stage. The
 utilization after routing was not read for r08.
+(9) ``make signoff`` from a clean clone of b3d53d5, moved to 971b110 before
+seal-fill; SIGNOFF FAIL with 22 checks passed. (10) Func hold at fast and
+shift hold met. (11) Router violations; the kit's deck (main rules and
+density) passed. 46 nets were left without wires by the functional ECO
+round (see r09).

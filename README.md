@@ -10,14 +10,18 @@ equalizer, a modulo slicer, a 16-state trellis decoder, and a transmitter with
 a Tomlinson-Harashima precoder and an 8x shaping filter. The core runs at
 133.33 MHz, and the die holds six SRAMs and a pad ring.
 
-The design is **not signed off**. The frozen RTL has been rebuilt from a
-clean checkout by `make signoff`, routed, sealed and filled (r08), and every
-check of the sign-off run but drc finished on that layout; drc was cut off
-by time, and fails metal density on r07's layout. The misses are listed
-below and in `signoff/pending`. The design is flat, so its sign-off timing
-is already flat timing.
+The design is **not signed off**. `make signoff` rebuilt the frozen RTL from a
+clean checkout to a sealed, filled GDS and ran the whole sign-off to its
+verdict (r09): SIGNOFF FAIL, with 22 checks passed, drc among them. It
+failed on 46 nets that the functional ECO round left without wires (opens
+in routing and lvs, and no parasitics), which the round no longer leaves
+since f61ca27, and stays open on one setup path, the spi_miso load, the
+vcxo_ctrl register's port skew and the record. Of the project's own checks,
+the transmit lane windows at slow and the core_clk skew fail. The misses are
+listed below and in `signoff/pending`. The design is flat, so its sign-off
+timing is already flat timing.
 
-![Routed layout (r08): SRAMs red, flip-flops dark blue, logic light blue, pad ring grey](runs/r08_routed.png)
+![Routed layout (r09): SRAMs red, flip-flops dark blue, logic light blue, pad ring grey](runs/r09_routed.png)
 
 ## RTL freeze
 
@@ -32,10 +36,9 @@ failing test.
 The specification's targets and the measured results are given in the
 following table. The runs are listed in [runs/runs.rst](runs/runs.rst). Bench
 figures come from `signoff run signoff/arneb_sru.toml --only
-lock,design,bench,coverage,mutants`. Layout figures of r08 come from the
-sign-off command in `make signoff` on a clean clone of 2bf4b38
-(runs/r08_clean_rebuild.rst); its own checks (lane windows, clock trees,
-scan shift) did not run, so those rows stay at r07.
+lock,design,bench,coverage,mutants`. Layout figures of r09 come from `make
+signoff` on a clean clone of b3d53d5, moved to 971b110 before its seal-fill
+stage (runs/r09_release_run.rst).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -43,21 +46,22 @@ scan shift) did not run, so those rows stay at r07.
 | Regeneration latency (FIGURE regen_symbols) | at most 36 symbols | 28.51 | bench, 89215c9 |
 | DPLL loop latency | at most 344 core cycles | 157 by the frame schedule; the assertion at 344 holds in every bench run | bench, 89215c9 |
 | Coverage | 90% of lines and branches | 100% lines, 100% branches (one reasoned exclusion) | bench, 89215c9 |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | bench, 06e6b3c |
-| Setup, func, slow corner, OCV, 225 ps | slack >= 0 | -0.281 ns (14 endpoints in the echo engines); vcxo_ctrl output -0.318 ns | r08, 2bf4b38 |
-| Hold, func, fast corner, 50 ps | slack >= 0 | met | r08, 2bf4b38 |
-| Setup and hold, shift, 25 MHz | slack >= 0 | setup met; hold -0.253 ns at slow, -0.227 ns at fast after the ECO stage (from -2.30 ns on r07) | r08, 2bf4b38 |
-| Slew, capacitance, fanout | Liberty's and the SDC's | 5 slew pins (echo mac_product D 2.64 ns against 2.507), capacitance of a ring SRAM output (94 fF against 64) and the spi_miso pad (10.25 pF against its tables' 10 pF), fanout met | r08, 2bf4b38 |
-| Clock pin slew at typical | 150 ps | 3 pins over, worst 208 ps | r08, 2bf4b38 |
-| Routing on Metal1 to Metal5, no overflow | 0 overflow, 0 violations | 0 router violations after route and ECO; sign-off's routing rules, opens and shorts pass; antenna passes; the bond pads' TopMetal2 shapes are counted above Metal5 | r08, 2bf4b38 |
-| Per-lane windows (receive +-1.5 ns, 0.4 ns between lanes; transmit +-1.5 ns) | the specification's | receive -0.60 to +1.11 ns, transmit -0.07 to +1.10 ns, lanes within 0.22 ns, both corners | r07, 0afec14 |
-| Insertion delay 3.5 ns, skew 0.6 ns core, 0.5 ns others | the specification's | core_clk 2.744 ns, skew 0.498 ns; others at most 1.535 ns and 0.215 ns | r07, 0afec14 |
-| Static IR drop | 3% per rail | passes, fed from the supply pads (r07: 1.18% VDD, 0.92% VSS at 180.3 mW) | r08, 2bf4b38 |
-| Utilization | 52% at the start | 52% at the floorplan, 59.4% after routing | r07, 0afec14 |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | bench, 971b110 |
+| Setup, func, slow corner, OCV, 225 ps | slack >= 0 | -0.088 ns (2 endpoints, line B echo_ph0 rd_data to its SRAM's B_DIN); vcxo_ctrl output met. 46 nets had no wires, so the figure is optimistic there | r09, 971b110 |
+| Hold, func, fast corner, 50 ps | slack >= 0 | met | r09, 971b110 |
+| Setup and hold, shift, 25 MHz | slack >= 0 | met (hold +0.064 ns in the flow after the ECO stage) | r09, 971b110 |
+| Slew, capacitance, fanout | Liberty's and the SDC's | met but the spi_miso pad (10.25 pF against its tables' 10 pF) | r09, 971b110 |
+| Clock pin slew at typical | 150 ps | met | r09, 971b110 |
+| Port skew at port registers | the specification's skew | vcxo_ctrl's launch register 1.70 ns ahead of the tree's mean at slow (0.5 ns allowed) | r09, 971b110 |
+| Routing on Metal1 to Metal5, no overflow | 0 overflow, 0 violations | 0 router violations; 46 nets left without wires by the functional ECO round (opens); the bond pads' TopMetal2 shapes are counted above Metal5 | r09, 971b110 |
+| Per-lane windows (receive +-1.5 ns, 0.4 ns between lanes; transmit +-1.5 ns) | the specification's | receive -0.83 to +1.01 ns; transmit at fast +0.04 to +0.94 ns, at slow up to +1.894 ns (5 of 6 lanes over 1.5); lanes within 0.365 ns | r09, 971b110 |
+| Insertion delay 3.5 ns, skew 0.6 ns core, 0.5 ns others | the specification's | insertion at most 2.818 ns (core_clk, slow); core_clk skew 2.028 ns at slow, 0.911 ns at fast, from the vcxo_ctrl leaf; other clocks at most 0.170 ns | r09, 971b110 |
+| Static IR drop | 3% per rail | passes, fed from the supply pads, at 181.5 mW | r09, 971b110 |
+| Utilization | 52% at the start | 52.8% at the floorplan, 54.9% placed; after routing not read | r09, 971b110 |
 | Cell count | about 33,000 (plan estimate) | 78,124 logic cells at EQ_TAPS = 8; the plan's size is corrected | r07, 169bd26 |
-| Scan chains | four, shifted through | four chains of 2,375 to 2,376 flops shift through on the routed netlist | r07, 0afec14 |
-| Gate-level simulation | every bench run on both netlists | 14 of 16 pass; recentre fails from an all-ones start | r08, 2bf4b38 |
-| DRC, LVS | no error | LVS 27 of 27 items pass (r08); drc on r07 fails metal density only: Metal2 32.1% of the die against 35%, Metal2 to Metal4 under 25% in 24 windows of 800 um | r08, 2bf4b38; r07, 0afec14 |
+| Scan chains | four, shifted through | four chains of 2,375 to 2,376 flops shift through on the routed netlist | r09, 971b110 |
+| Gate-level simulation | every bench run on both netlists | 16 of 16 pass | r09, 971b110 |
+| DRC, LVS | no error | drc passes (the kit's main rules and density; the extra rule set left out); LVS 26 of 27 items, 46 opens on the nets without wires | r09, 971b110 |
 
 ## Status
 
@@ -71,33 +75,60 @@ Closed:
   CI.
 - Constraints for both modes, and the flow through synthesis, floorplan, pad
   ring, power grid, scan insertion, placement, clock trees, global and
-  detailed routing, the final database, the kit's seal ring and a tiled metal
-  fill, with the placed-design and floorplan checks and the early sign-off.
-- The 1,201 drivers that the own reports read without parasitics in the
+  detailed routing, two ECO rounds, the final database, the kit's seal ring
+  and a metal fill that follows the gaps between wires, with the
+  placed-design and floorplan checks and the early sign-off.
+- A `make signoff` run from a clean checkout to its verdict (r09, 4.4 h for
+  the flow and the sign-off command, then the project's own checks).
+- drc, with metal density, since the gap fill (r09). gatesim on both
+  netlists from every start (r09): r08's recentre miss was the testbench's
+  budget for line B's re-acquisition, not a missing reset.
+- The 1,201 drivers that the own reports read without parasitics in r08's
   sign-off SPEF are 1,007 clock tree dummy loads, 160 unused SRAM B_DOUT
   pins, 20 input ports and 14 output pad pins, none of which drives a routed
-  wire.
+  wire. r09 read 1,283, of which 46 are the nets without wires below.
 
 Open:
-- Sign-off of the frozen design. r08's misses (`signoff/pending`): setup in
-  the echo engines and at vcxo_ctrl, a few shift-mode hold paths left by the
-  ECO, slew and capacitance on a handful of pins, spi_miso against the 10 pF
-  load, three clock pins' slew at typical, the gatesim recentre run, and
-  metal density (drc on r07). The functional ECO round, the scaled corner
-  SPEF, the vcxo_ctrl launch leaf, the branch-net rule and the finer fill
-  (04b5f99) came after r08 and were tried on r07's database only.
-- A `make signoff` run to its verdict: r08 ran every check but drc, which
-  takes about 3.4 h on this die; the project's own checks then did not run
-  on r08. The `--record` run. The hand-off views were written from r07 but
-  not checked.
+- Sign-off of the frozen design. r09's misses (`signoff/pending`):
+  - 46 nets without wires after the functional ECO round (parasitics,
+    routing opens, lvs opens). The round moves such a net to a new net since
+    f61ca27; on r09's database that left none unrouted, and the flow then
+    read -0.293 ns of setup with their wires in, so setup is open again
+    until the next clean run.
+  - func setup -0.088 ns on two paths into line B's echo_ph0 SRAM.
+  - the spi_miso pad at 10.25 pF, beyond its tables.
+  - the vcxo_ctrl launch leaf: it met the output budget but puts its register
+    1.70 ns ahead of the tree (port skew, and the core_clk skew of 2.028 ns in
+    the clock report). The output budget and the skew limit are not met
+    together by the clock alone.
+  - the transmit lane windows at slow, up to +1.894 ns against 1.5 ns (r07
+    read at most +1.10 ns); the cause is not yet found.
+  - the `--record` run.
+- The hand-off views were written from r07 but not checked.
 - The review findings V2 and part of V3 (doc/design_review.rst), and a
   training run with a realistic echo that does not lock.
 - The routing check counts the bond pads' own TopMetal2 shapes on the 34 pad
   nets; the router itself is held to Metal5.
-- The bench takes about 50 s over its eight runs, against a guideline of 40 s.
-- Three mutant survivors (27 of 30 caught): a receive FIFO synchronizer's first
-  stage without reset, the VCXO loop's in-frame fault flag and the decoder's
-  value tie rule, none of which a port or register shows in the bench.
+- The bench takes 44 to 51 s over its eight runs, against a guideline of
+  40 s.
+- Four mutant survivors: a receive FIFO synchronizer's first stage without
+  reset, the VCXO loop's in-frame fault flag and the decoder's value tie rule
+  (27 of 30 caught), none of which a port or register shows in the bench, and
+  in the control draw line A's DPLL sum for the lock-gain transfer (107, 17
+  of 20). The transfer is not a better frequency estimate than zero at the
+  bench's 30 ppm: in the offsets run line A's DPLL_FREQ read -8 and -3 just
+  after lock, where the true offsets are about +30 and -30 ppm, so no founded
+  register check separates it. A twin-line check that waits for lock catches
+  it but adds about 300 symbols to the bench.
+- Weaknesses found by probes and not yet mended. Started from a random state
+  without `+cold`, the RTL bench stops at 5 ns, before the first reset, on
+  the assertions a_pair_steady and a_loop_latency (the sign-off command runs
+  no such start). The first lock after reset came within 392 of its 400
+  symbols in a sweep of line B's far-end delay. A change in the order of the
+  bench's status reads once made the resets run fail on seven shaping-filter
+  words a line around a transmit reset. In a long offsets run line A began to
+  track 1,921 frames after lock, against the specification's figures of 460
+  and 889 frames.
 
 ## Tools
 
@@ -110,7 +141,7 @@ Verilog, KLayout with its Python module, and the IHP SG13G2 kit in
 
 The commands are given in the following table. Every stage reruns when the
 content of its inputs changes, and writes into `build/flow/` unless `BUILD` is
-given. Physical runs use `NUM_CORES` threads (6 unless given; r07 and r08 used 12).
+given. Physical runs use `NUM_CORES` threads (6 unless given; r07 to r09 used 12).
 
 | Command | Result |
 |---|---|
