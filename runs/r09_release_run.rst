@@ -146,6 +146,18 @@ Not run or not judged
 =====================
 
 The kit's extra DRC rule set was not run. Utilization after routing was not
-read. The sign-off run was not made with ``--record``. The hand-off views
+read. The hand-off views
 were not written from r09. The fixed ECO round was tried on r09's database
 only, not through a clean run.
+
+Record
+======
+
+The sign-off command was run again on r09's build with ``--record``, from
+the project's own folder, and wrote runs/signoff.csv (16 figures, setup
+slack -0.0876 ns, power 181.49 mW). With the pending rows of 36acec3 every
+failure of that run stood under a row but the record row itself, which has
+been removed::
+
+   SIGNOFF FAIL arneb_sru (not signed off): 23 passed; failed: record; open:
+   routing, lvs, parasitics, slack, clocks, electrical

@@ -39,3 +39,6 @@ seal-fill; SIGNOFF FAIL with 22 checks passed. (10) Func hold at fast and
 shift hold met. (11) Router violations; the kit's deck (main rules and
 density) passed. 46 nets were left without wires by the functional ECO
 round (see r09).
+
+runs/signoff.csv is written by the sign-off command (``signoff run
+signoff/arneb_sru.toml -D flow=BUILD --record``), here from r09's build.

@@ -15,8 +15,8 @@ clean checkout to a sealed, filled GDS and ran the whole sign-off to its
 verdict (r09): SIGNOFF FAIL, with 22 checks passed, drc among them. It
 failed on 46 nets that the functional ECO round left without wires (opens
 in routing and lvs, and no parasitics), which the round no longer leaves
-since f61ca27, and stays open on one setup path, the spi_miso load, the
-vcxo_ctrl register's port skew and the record. Of the project's own checks,
+since f61ca27, and stays open on one setup path, the spi_miso load and the
+vcxo_ctrl register's port skew. Of the project's own checks,
 the transmit lane windows at slow and the core_clk skew fail. The misses are
 listed below and in `signoff/pending`. The design is flat, so its sign-off
 timing is already flat timing.
@@ -103,8 +103,11 @@ Open:
     together by the clock alone.
   - the transmit lane windows at slow, up to +1.894 ns against 1.5 ns (r07
     read at most +1.10 ns); the cause is not yet found.
-  - the `--record` run.
 - The hand-off views were written from r07 but not checked.
+- runs/signoff.csv holds r09's main figures, written by `signoff run
+  signoff/arneb_sru.toml -D flow=BUILD --record` on r09's build, and each
+  later sign-off run is held within 2% of them. That run on r09 gave every
+  failure under a pending row except the record row itself, now removed.
 - The review findings V2 and part of V3 (doc/design_review.rst), and a
   training run with a realistic echo that does not lock.
 - The routing check counts the bond pads' own TopMetal2 shapes on the 34 pad
