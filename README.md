@@ -14,8 +14,8 @@ The design is **not signed off**. `make signoff` rebuilt the frozen RTL from a
 clean checkout to a sealed, filled GDS and ran the whole sign-off to its
 verdict (r09): SIGNOFF FAIL, with 22 checks passed, drc among them. It
 failed on 46 nets that the functional ECO round left without wires (opens
-in routing and lvs, and no parasitics), which the round no longer leaves
-since f61ca27, and stays open on one setup path, the spi_miso load and the
+in routing and lvs, and no parasitics). Changed in f61ca27, the round left
+none when run again on r09's database. The run stays open on one setup path, the spi_miso load and the
 vcxo_ctrl register's port skew. Of the project's own checks,
 the transmit lane windows at slow and the core_clk skew fail. The misses are
 listed below and in `signoff/pending`. The design is flat, so its sign-off
