@@ -61,6 +61,10 @@ set_timing_derate -late  1.05 -net_delay
 set_input_transition 1.0 [all_inputs]
 set_load 10.0 [all_outputs]
 
+# The tri-state pad's tables end at 10 pF on its pin, of which the pad itself
+# takes 0.25 pF, so spi_miso is characterized for a board load of 9.74 pF.
+set_load 9.74 [get_ports spi_miso]
+
 source /opt/signoff/sdc.tcl
 
 # ------------------------------------------------------------------------------
@@ -116,10 +120,15 @@ set_multicycle_path -hold  1 -from [get_ports spi_cs_n] -to [get_ports spi_miso]
 # VCXO control (core_clk)
 # ------------------------------------------------------------------------------
 
-# The density stream feeds the board's loop filter, so one period from the
-# clock pin to the output pin is enough.
-set_output_delay -clock core_clk -min 0.0 [get_ports vcxo_ctrl]
-set_output_delay -clock core_clk -max 0.0 [get_ports vcxo_ctrl]
+# The density stream feeds the board's loop filter, which no clock samples,
+# and the tree's latency is common to every bit. Each bit must only settle at
+# the pin within its own period, so the budget counts from the mean clock
+# arrival at the registers, as the core's own paths do. The reference is the
+# register nearest the mean, a few ps off it at some corners, so each side of
+# the window is tightened by 50 ps to keep the budget no easier than the mean.
+set vcxo_outside [at_mean_arrival core_clk]
+set_output_delay {*}$vcxo_outside -min -0.05 [get_ports vcxo_ctrl]
+set_output_delay {*}$vcxo_outside -max  0.05 [get_ports vcxo_ctrl]
 
 # ------------------------------------------------------------------------------
 # Reset (rst_n)

@@ -56,6 +56,10 @@ set_timing_derate -late  1.05 -net_delay
 set_input_transition 1.0 [all_inputs]
 set_load 10.0 [all_outputs]
 
+# The tri-state pad's tables end at 10 pF on its pin, of which the pad itself
+# takes 0.25 pF, so spi_miso is characterized for a board load of 9.74 pF.
+set_load 9.74 [get_ports spi_miso]
+
 source /opt/signoff/sdc.tcl
 
 # ------------------------------------------------------------------------------

@@ -5,8 +5,10 @@ Arneb-SRU Interface
 1. Ports
 ========
 
-Every signal passes through a kit I/O cell. Outputs drive 10 pF. The ports are
-given in the following table.
+Every signal passes through a kit I/O cell. Outputs drive 10 pF, except
+spi_miso, whose tri-state pad is characterized up to 10 pF on its pin. The pad
+itself adds 0.25 pF there, so spi_miso drives a board load of at most 9.74 pF.
+The ports are given in the following table.
 
 =============  =====  ====  ==============================================================
 Port           Dir    Edge  Function

@@ -811,7 +811,11 @@ On core_clk, the SRAM clock pins and the clock gates that the tree feeds
 directly get a chain of the tree's own buffer, up to the median arrival of
 the core_clk registers. A register that the tree builder hangs on a branch
 net more than 100 um from its driver joins the nearest leaf buffer of the
-same tree. The vcxo_ctrl launch register is clocked from the root of the
-register tree, because the output pad takes 4.5 ns at slow into the board's
-10 pF, and the full tree's insertion would leave no margin in the 7.5 ns
-period. No buffer on a clock net drives more than eight pins.
+same tree. No buffer on a clock net drives more than eight pins.
+
+The vcxo_ctrl launch register is placed next to its pad and clocked by the
+register tree like any other core_clk register. The density stream feeds the
+board's loop filter, which no clock samples, and the tree's latency is common
+to every bit, so its output budget counts from the mean clock arrival at the
+registers. Each bit must settle at the pin within its own 7.5 ns period, and
+the pad takes about 4.5 ns at slow into the board's 10 pF.

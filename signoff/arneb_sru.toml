@@ -51,19 +51,23 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 # ------------------------------------------------------------------ ports
-# The VCXO control feeds the board's loop filter: only its density counts, so
-# each bit must settle at the pin within its own core_clk period.
+# The VCXO control feeds the board's loop filter, which no clock samples: only
+# its density counts, and the tree's latency is common to every bit. Each bit
+# must settle at the pin within its own core_clk period, counted from the
+# mean clock arrival at the registers.
 [[timing.port]]
 name      = ["vcxo_ctrl"]
 modes     = ["func"]
 output_ns = [0.0, 0.0]
 load_ff   = 10000.0
+against   = "mean"
 
-# The SPI host's data input, on the same board as the AFE ports.
+# The SPI host's data input. The tri-state pad's tables end at 10 pF on its
+# pin, 0.25 pF of which is the pad's own, so the board load is 9.74 pF.
 [[timing.port]]
 name    = ["spi_miso"]
-modes   = ["func"]
-load_ff = 10000.0
+modes   = ["func", "shift"]
+load_ff = 9740.0
 
 # Test controls are static in operation and set by the tester before a shift.
 [[timing.port]]
