@@ -57,6 +57,12 @@ the forwarded clock's rising edge. Output delay is 8.0 ns max and -3.0 ns min
 against the forwarded clock at its pin. While the TX reset is asserted the
 lanes and the frame strobe are low and the forwarded clock keeps running.
 
+The TX reset and rst_n clear the serializer as they assert, so the word on the
+lanes at that moment is cut. Its remaining bits are sent as 0, and no frame
+strobe follows it until the port has left reset. A word is therefore whole
+only when the next frame strobe comes eight clocks after its own, and the AFE
+must discard the last word before a gap in the frame strobes.
+
 The receive samples must carry about 1,024 LSB per constellation level at the
 on-time sample (within 10%), because the equalizer starts from a unit cursor
 tap and decides from the first frame.

@@ -685,6 +685,11 @@ No port accepts a transfer while the logic behind it is in reset: the receive
 port drops words, the transmit port sends zeros with the frame strobe low, and
 the SPI slave ignores a transaction started while rst_n is low.
 
+The serializer takes its reset asynchronously, so a TX reset or rst_n cuts the
+transmit word that is on the lanes when it asserts (Arneb-SRU Interface,
+section 2.2). A cut phase-0 word taken as whole would give the AFE a false
+level.
+
 7.4 Modes
 ---------
 

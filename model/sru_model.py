@@ -729,6 +729,27 @@ class ShapingFilter:
 
 
 # ==============================================================================
+# Serializer
+# ==============================================================================
+
+def lane_bits(word):
+    """(lane 0, lane 1) for each of a word's eight clocks, first sent first."""
+    value = word & 0xFFFF
+    return [((value >> (15 - i)) & 1, (value >> (7 - i)) & 1) for i in range(8)]
+
+
+def cut_word(word, bits_sent):
+    """The word that the AFE takes when a reset clears the lanes after bits_sent bits."""
+    high = 0
+    low = 0
+    for i, (lane0, lane1) in enumerate(lane_bits(word)):
+        kept = i < bits_sent
+        high = (high << 1) | (lane0 if kept else 0)
+        low = (low << 1) | (lane1 if kept else 0)
+    return wrap((high << 8) | low, 16)
+
+
+# ==============================================================================
 # VCXO loop and density modulator
 # ==============================================================================
 

@@ -521,9 +521,21 @@ module sru_dpll (
 
   assign error = frame_lock ? error_sum[25:0] : 26'($signed(error_sum[31:10]));
 
+  // The checks wait for the first reset, because a random start leaves the
+  // frame state random until then.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end else begin
+      reset_seen <= reset_seen;
+    end
+  end
+
   // The steps read the middle sample and the swing without a copy, so no
   // new pair may arrive between the decision and the last step.
-  a_pair_steady: assert property (@(posedge clk) disable iff (!rst_n)
+  a_pair_steady: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !((z_valid || pair_step != '0) && (dec_valid || (update >= FIRST_BIT && update <= LAST_BIT))));
 
   // --------------------------------------------------------------------------

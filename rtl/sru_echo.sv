@@ -239,9 +239,21 @@ module sru_echo (
     end
   end
 
+  // The checks wait for the first reset, because a random start leaves the
+  // frame state random until then.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end else begin
+      reset_seen <= reset_seen;
+    end
+  end
+
   // A back slip moves the first write to cycle 6 and the update gate is
   // taken in cycle 5, so slips and re-centres must come by cycle 4.
-  a_event_window: assert property (@(posedge clk) disable iff (!rst_n)
+  a_event_window: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(slip_fwd || slip_back || recentre) || (cycle <= 8'd4 && (cycle != '0 || start)));
 
   // --------------------------------------------------------------------------
@@ -411,7 +423,7 @@ module sru_echo (
 
   // The second phase's error is taken 101 cycles after the decision, and it
   // must be in place before the end of the pass.
-  a_decision_window: assert property (@(posedge clk) disable iff (!rst_n)
+  a_decision_window: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !dec_valid || (far_state == FAR_IDLE && cycle != '0 && cycle < ERROR_CYCLE - FAR_TAKE_LAST));
 
   // --------------------------------------------------------------------------

@@ -556,8 +556,20 @@ module sru_line
     end
   end
 
+  // The checks wait for the first reset, because a random start leaves the
+  // frame state random until then.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge core_clk or negedge line_rst_n) begin
+    if (!line_rst_n) begin
+      reset_seen <= 1'b1;
+    end else begin
+      reset_seen <= reset_seen;
+    end
+  end
+
   /* verilator lint_off SYNCASYNCNET */
-  a_loop_latency: assert property (@(posedge core_clk) disable iff (!line_rst_n)
+  a_loop_latency: assert property (@(posedge core_clk) disable iff (!line_rst_n || !reset_seen)
     !loop_open || (loop_cycles <= 10'(LOOP_LATENCY_MAX)));
   /* verilator lint_on SYNCASYNCNET */
 

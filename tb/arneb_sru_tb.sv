@@ -1092,7 +1092,26 @@ module arneb_sru_tb;
       note($sformatf("RESET 0x%02h held for %0.0f symbols and released", bits, hold_symbols));
   endtask
 
+  // Waits so that a write started now sets its register about offset_ns
+  // after the start of a phase-0 word on the transmit lanes. Both ports
+  // count from the same reset, so their phase-0 words start together.
+  localparam real WRITE_EDGE_NS = 23.0 * 50.0 + 25.0;
+
+  task automatic aim_at_phase0(real offset_ns);
+    real symbol_ns;
+    real target;
+    symbol_ns = 64.0 * vcxo.period_ns;
+    if (!monitor_a.locked)
+      fail("transmit reset: line A transmit words not locked before the aimed reset");
+    target = monitor_a.phase0_ns + offset_ns;
+    while (target - $realtime < WRITE_EDGE_NS + 50.0)
+      target += symbol_ns;
+    #(target - WRITE_EDGE_NS - $realtime);
+  endtask
+
   task automatic run_resets();
+    longint cut_a;
+    longint cut_b;
     int  ticks_before;
     int  ticks_after;
     real count_start;
@@ -1172,11 +1191,17 @@ module arneb_sru_tb;
     recover("receive port B reset", 0);
 
     // Transmit ports: lanes low, no false frame tick
+    // The reset is aimed into a phase-0 word, which it cuts. Taken as whole,
+    // that word would give the shaping check a false x for the symbol two
+    // back, and all seven of its other words would fail.
     clear_counts();
     check_ab.excused = 1'b1;
     check_ba.excused = 1'b1;
+    cut_a = monitor_a.cut_words;
+    cut_b = monitor_b.cut_words;
     reg_read(REG_TICK_COUNT, ticks_before);
     count_start = $realtime;
+    aim_at_phase0(20.0);
     reg_write(REG_RESET, RESET_TX);
     reset_start = $realtime;
     #(300.0);
@@ -1193,6 +1218,15 @@ module arneb_sru_tb;
     reset_end = $realtime - 200.0;
     reg_expect(REG_ID, 'hA5B1, 'hFFFF, "transmit reset: access after release");
     symbols(4);
+    note($sformatf("transmit reset: %0d and %0d words cut, at phase %0d and %0d",
+                   monitor_a.cut_words - cut_a, monitor_b.cut_words - cut_b,
+                   monitor_a.cut_phase, monitor_b.cut_phase));
+    if (monitor_a.cut_words != cut_a + 1 || monitor_b.cut_words != cut_b + 1)
+      fail($sformatf("transmit reset: %0d and %0d words cut, where one a line was expected",
+                     monitor_a.cut_words - cut_a, monitor_b.cut_words - cut_b));
+    if (monitor_a.cut_phase != 0 || monitor_b.cut_phase != 0)
+      fail($sformatf("transmit reset: words of phase %0d and %0d cut, not the phase-0 words aimed at",
+                     monitor_a.cut_phase, monitor_b.cut_phase));
     reg_read(REG_TICK_COUNT, ticks_after);
     ticks_after = (ticks_after - ticks_before) & 'hFFFF;
     allowed = ($realtime - count_start - (reset_end - reset_start)) / (64.0 * vcxo.period_ns) + 2.0;

@@ -30,6 +30,9 @@ module tx_monitor (
   longint quiet_clocks   = 0;
   longint shape_checked  = 0;
   longint shape_errors   = 0;
+  longint cut_words      = 0;
+  int     cut_phase      = -1;
+  real    phase0_ns      = 0.0;
   int     relocks        = 0;
   bit     locked         = 1'b0;
 
@@ -53,6 +56,9 @@ module tx_monitor (
   int      shape_words [3][8];
   int      shape_fill  = 0;
   int      shape_q     = 0;
+  bit      held        = 1'b0;
+  logic signed [15:0] held_word;
+  longint  held_clock  = 0;
 
   initial begin
     word        = '0;
@@ -207,6 +213,7 @@ module tx_monitor (
         valid_run = 0;
       end
     end else if (slot == phase && enable) begin
+      phase0_ns = word_ns;
       if (value % 32 != 0)
         misses++;
       else
@@ -227,14 +234,30 @@ module tx_monitor (
     slot = (slot + 1) % 8;
   endtask
 
+  // A reset clears the lanes as it asserts, and the word in flight has no
+  // frame strobe after it. It is counted with its phase and never judged.
+  task automatic word_cut();
+    cut_words++;
+    cut_phase = locked ? (slot - phase + 8) % 8 : -1;
+    shape_restart();
+  endtask
+
   // ---------------------------------------------------------------- capture
   // Lanes are taken on the forwarded clock's rising edge, as the AFE does.
+  // A word is judged only once the next frame strobe follows it.
   always @(posedge tx_fwd_clk) begin
     clocks++;
     if (quiet) begin
       quiet_clocks++;
       if (tx_frame !== 1'b0 || tx_data !== 2'b00)
         quiet_faults++;
+    end
+    if (held) begin
+      held = 1'b0;
+      if (tx_frame === 1'b1)
+        word_done(held_word, held_clock);
+      else
+        word_cut();
     end
     if (tx_frame === 1'b1) begin
       high_lane = {7'd0, tx_data[0] === 1'b1};
@@ -252,7 +275,9 @@ module tx_monitor (
       words++;
       word = {high_lane, low_lane};
       word_toggle = ~word_toggle;
-      word_done({high_lane, low_lane}, word_clock);
+      held = 1'b1;
+      held_word = {high_lane, low_lane};
+      held_clock = word_clock;
     end
   end
 

@@ -627,6 +627,20 @@ def test_shaping_peak_and_zero_crossings():
     assert outputs[1][0] == 0 and outputs[3][0] == 0
 
 
+def test_transmit_word_cut_by_reset():
+    # Phase-0 word of x = -480, cut two bits in by the TX reset, from the
+    # resets run with every lock wait split
+    assert unit.cut_word(-15360, 8) == -15360
+    assert unit.cut_word(-15360, 2) == -16384
+    assert unit.cut_word(-15360, 0) == 0
+    sent = unit.shape([-480, -352, 96, 480])
+    taken = unit.shape([unit.cut_word(-15360, 2) >> 5, -352, 96, 480])
+    assert sent[1:6] == [844, -1228, -3142, -4917, -6589]
+    assert taken[1:6] == [870, -1169, -3048, -4795, -6452]
+    assert sent[0] == taken[0]
+    assert all(a != b for a, b in zip(sent[1:], taken[1:]))
+
+
 def test_vcxo_sign_and_modulator_density():
     loop = unit.VcxoLoop()
     assert loop.tick(2048, 10, 8) == 32768

@@ -31,6 +31,13 @@ buffers of 773,412 um2, six SRAM macros of 484,043 um2 and 58 pad cells of
 835,200 um2. A later RTL change needs a reason from a report, a review or a
 failing test.
 
+The one change since is in the assertions. Each module with assertions
+(sru_dpll, sru_echo, sru_line) holds them off with a flag that its first
+reset sets, because from a random start without `+cold` they fired at 5 ns on
+state that no reset had set. Yosys reads sru_line, with its DPLL and echo
+canceller, as 1,769 generic cells before and after the change once `chformal
+-remove` has taken out the assertions, as the synthesis script does.
+
 ## Targets
 
 The specification's targets and the measured results are given in the
@@ -83,6 +90,22 @@ Closed:
 - drc, with metal density, since the gap fill (r09). gatesim on both
   netlists from every start (r09): r08's recentre miss was the testbench's
   budget for line B's re-acquisition, not a missing reset.
+- The resets run's miss on seven shaping-filter words a line. The TX reset
+  holds the lanes low from the moment it asserts, as the specification
+  gives, so it cuts the word on them. When the order of the status reads put
+  the reset into a phase-0 word, the testbench took the cut word (-15360
+  sent, -16384 taken) as the level of a new symbol and judged the symbol two
+  back against it. The testbench now judges a word only once the next frame strobe
+  follows it, and the resets run aims its transmit reset into a phase-0 word
+  and expects one cut word a line. With the old rule that run fails on seven
+  words a line.
+- Runs from a random start without `+cold`. The RTL assertions wait for the
+  first reset, and synthesis removes their flags with them. From such a start
+  the minresets run passes with seeds 1, 2, 3, 6, 7, 9, 11, 21, 22, 23 and
+  26 (1, 2, 3 and 6 stopped at 5 ns before), and each other run passes with
+  one seed. A loop latency limit lowered to 120 cycles in a copy of the RTL
+  still makes a_loop_latency fire after the first reset. No listed run starts
+  this way.
 - The 1,201 drivers that the own reports read without parasitics in r08's
   sign-off SPEF are 1,007 clock tree dummy loads, 160 unused SRAM B_DOUT
   pins, 20 input ports and 14 output pad pins, none of which drives a routed
@@ -123,13 +146,12 @@ Open:
   after lock, where the true offsets are about +30 and -30 ppm, so no founded
   register check separates it. A twin-line check that waits for lock catches
   it but adds about 300 symbols to the bench.
-- Weaknesses found by probes and not yet mended. Started from a random state
-  without `+cold`, the RTL bench stops at 5 ns, before the first reset, on
-  the assertions a_pair_steady and a_loop_latency (the sign-off command runs
-  no such start). The first lock after reset came within 392 of its 400
-  symbols in a sweep of line B's far-end delay. A change in the order of the
-  bench's status reads once made the resets run fail on seven shaping-filter
-  words a line around a transmit reset. In a long offsets run line A began to
+- Weaknesses found by probes and not yet mended. The first lock after reset
+  came within 392 of its 400 symbols in a sweep of line B's far-end delay.
+  With every lock wait split (line A first, as line B's re-acquisition
+  does), the resets run passes its transmit reset but then fails because
+  line A had not locked 400 symbols after the pad reset (MSE 988 against
+  LOCK_THR 4096, both retrain bits set). In a long offsets run line A began to
   track 1,921 frames after lock, against the specification's figures of 460
   and 889 frames.
 
