@@ -110,7 +110,9 @@ M8    minor     During a sample gap the ring slipped back every frame.  No slip 
 The specification with the fixes above was reviewed from the requirements, the
 specification and the interface alone. The findings are given in the following
 table. V1, V4, V5, V6, V7 and V8 are fixed and V3 in part. V2 and the rest of
-V3 change the architecture again, so they stay open with the reason.
+V3 stay open, because each needs echo coefficients that do not follow the
+DPLL's phase, which changes the architecture again. Their rows give the model
+runs that show what the design does meanwhile.
 
 ====  ========  ======================================================  ==========================================================  ==========================================
 Case  Severity  Failing case                                            Fix                                                         Covered by
@@ -119,19 +121,43 @@ V1    serious   A forced forward slip from 7.0 samples lands at 3.03,   A FORCE 
                 below 4.0, so the next tick re-centres back by one                                                                  ``slips`` (near 8.0 only)
                 symbol while the coefficients stay one tap off, and
                 the line never relocks.
-V2    serious   A re-centring by whole symbols after a receive reset    Open. The line now relocks after a receive reset (the       bench run ``resets`` (relock after each
-                can leave the DPLL pulling to the far-end phase a       retrain from the relock rebuilds the replica), but the      receive reset); no test of the coefficient
-                symbol away, with the coefficients unshifted.           coefficients are not shifted by j taps. The pass reads      alignment yet
-                                                                        four words ahead, which covers a shift of a few taps but
-                                                                        not the j of a long stop, and the far-end phase after a
-                                                                        receive reset is known only modulo a symbol.
+V2    serious   A re-centring by whole symbols after a receive reset    Open. The line relocks after a receive reset, and the       bench run ``resets`` (relock after each
+                can leave the DPLL pulling to the far-end phase a       retrain from the relock rebuilds the replica, but the       receive reset); model/echo_phase.py
+                symbol away, with the coefficients unshifted.           coefficients are not shifted by the j symbols by which the  rx-reset (one-symbol move, residual echo
+                                                                        relock lies from the old phase. The pass reads four words   until the retrain); no test of the
+                                                                        ahead, which covers a shift of a few taps but not the j of  coefficient alignment yet
+                                                                        a long stop, and the far-end phase after a receive reset
+                                                                        is known only modulo a symbol. In the model run, line B
+                                                                        rested at 9.91 samples, a receive reset of 40 frames left
+                                                                        it at 5.93 samples, one symbol from its old phase, and the
+                                                                        residual echo rose from about -1 dB to +2.5 dB of the echo
+                                                                        until the retrain. At the model's echo of -35 dB the line
+                                                                        relocked 296 frames after the re-centring. By reasoning,
+                                                                        an echo within about 3 dB of the level that alone keeps
+                                                                        the MSE above LOCK_THR (about -31 dB) would hold the line
+                                                                        out of lock, because the canceller does not update out of
+                                                                        lock.
 V3    serious   TRAIN with a silent far end trains the replica at an    Partly fixed. No hop window runs while TRAIN is set (see    tests/test_model.py (no hop in 600 frames
                 arbitrary phase, which the DPLL then moves by up to     F3), so the DPLL no longer hops the phase at which the      of TRAIN with a silent far end); DPLL unit
-                T/2.                                                    replica trains. Open: the replica still trains at an        bench (window discarded under TRAIN, model
-                                                                        arbitrary phase, which the DPLL can move by up to T/2 when  vectors)
-                                                                        the far end starts. The rest needs a transmit mute, which
-                                                                        is outside the DPLL and the line, and a DPLL and VCXO hold
-                                                                        during TRAIN.
+                T/2.                                                    replica trains. Open: TRAIN does not bring an echo as       bench (window discarded under TRAIN, model
+                                                                        strong as the far-end signal within reach of lock. In the   vectors); model/echo_phase.py train, with
+                                                                        model run, with both far ends silent for 1,500 frames, the  and without --hold --prbs (no lock after
+                                                                        replica reached only -4.6 dB of the echo, because each      TRAIN)
+                                                                        line transmits the other line's payload, which decisions
+                                                                        on a silent line's samples turn into low levels (the echo
+                                                                        fell from 6,255 to about 1,600 rms). When the far ends
+                                                                        started, the DPLL moved the phase, and no line locked in
+                                                                        the next 1,000 frames. With the phase held during TRAIN
+                                                                        and an independent PRBS transmitted (changes made in the
+                                                                        model only), the replica reached -29 dB, but the far-end
+                                                                        phase lay 0.08 T from the trained one, the residual echo
+                                                                        rose to -17 dB, and the line still did not lock, because
+                                                                        the canceller updates only in lock. A fix needs a training
+                                                                        transmit source, a DPLL and VCXO hold during TRAIN, and a
+                                                                        canceller whose phase does not follow the DPLL
+                                                                        (cancellation at a fixed phase against the transmit frame,
+                                                                        ahead of the interpolator), which changes the
+                                                                        architecture.
 V4    serious   The VCXO target does not follow a slip of line A, so u  The target moves by the slip, and that tick's error drives  controller unit bench (target moved by
                 rails for about 9,600 frames and drags the phase at 19  neither term.                                               1017 in ten slips, IV unchanged by a slip
                 times the tracking limit.                                                                                           step)

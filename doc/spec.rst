@@ -386,6 +386,52 @@ Offset    Line A lag   Line B lag   Tracking from (A, B)
 -100 ppm  0.0031 T     0.0065 T     frames 837 and 515
 ========  ===========  ===========  ======================
 
+The length of the pull-in depends on the frequency added at lock. The mean of
+127 Gardner terms is a noisy estimate of the line's offset. Over seeds 1 to 13
+of the reference model with line A's AFE at +30 ppm against its far end, the
+error of the added frequency on line A has an rms value of about 1,800 (27 ppm)
+and reaches -4,115 (seed 9). The integrator then steps by 1/256 of the
+proportional term with the default gains. The equalizer also takes up part of
+the phase error, so each window's mean carries only part of the integrator's
+error, and the means approach the tracking limit over several windows. In the
+lengthened offsets run of the testbench (below), the window means of line A
+were about half of the integrator's remaining error (744 against 1,759 in the
+window that ended 640 frames after lock, 395 against 887 at 1,280 frames), and
+the line tracked 1,920 frames after lock.
+
+Line B's far end follows the VCXO. While the VCXO loop pulls, line B's own
+frequency moves, and the integrator, stepping by 1/256 of the proportional
+term, follows a drift of D a frame only with a mean proportional term of about
+256 D. Line B therefore tracks once the VCXO's frequency moves by less than
+about one unit of A0 a frame, which after a pull of 70 ppm can take thousands
+of frames. The line stays in lock meanwhile, with the limits of the pull-in.
+
+The following table gives the pull-in at the offsets of the testbench's offsets
+run, where the AFEs lie 30 ppm from line A's far end and the VCXO 70 ppm from
+it. Frames are counted from lock. The model runs start from a reset of both
+lines and last 2,600 frames (2,400 for seed 1), and tests/test_model.py checks
+line A's frames of seed 9 exactly. The testbench runs are the offsets run
+lengthened to 2,400 symbols a pass, with a monitor on the DPLL's tracking flag,
+which is not part of the testbench. The lag is the largest lag of the replica
+after the first retrain, as in the table above.
+
+=====================  ============  ===============  ============  ============  ==========  ==========
+Offsets (AFE, VCXO)    Run           Added frequency  Line A        Line B        Line A lag  Line B lag
+                                     error, line A    tracks after  tracks after
+=====================  ============  ===============  ============  ============  ==========  ==========
++30 ppm, -70 ppm       model seed 1  -1,113           128 frames    256 frames    0.0105 T    0.0231 T
++30 ppm, -70 ppm       model seed 9  -4,115           512 frames    1,792 frames  0.0158 T    0.0182 T
+-30 ppm, +70 ppm       model seed 9  -4,563           512 frames    not in 2,309  0.0082 T    0.0236 T
++30 ppm, -70 ppm       testbench     -3,912           1,920 frames  256 frames    not read    not read
+-30 ppm, +70 ppm       testbench     -2,643           896 frames    not in 2,432  not read    not read
+=====================  ============  ===============  ============  ============  ==========  ==========
+
+At these offsets the lag exceeds the budget of 0.0078 T on both lines, because
+the VCXO's pull of 70 ppm moves line A's sampling phase against the transmit
+frame while the VCXO loop settles, and line B's far end moves with the VCXO.
+With the VCXO at nominal and line A's AFE at +30 ppm (seed 1, 1,600 frames) the
+lags are 0.0062 T and 0.0045 T.
+
 
 4. Echo canceller
 =================
@@ -738,7 +784,10 @@ the VCXO pull: at +/-100 ppm over the density range, one unit of u moves the
 occupancy by 3.1e-6 LSB a frame. The defaults KP = 10 and KI = 8 then give a
 natural frequency of 1.8e-3 rad a frame with a damping of about 0.9, and a
 100 ppm frequency step moves the occupancy by at most about 0.22 sample, well
-inside the slip window. The loop is enabled by VCXO_CFG; disabled, u is 32768.
+inside the slip window. That excursion also moves line A's sampling phase
+against the transmit frame by up to 0.055 T, far beyond the echo canceller's
+budget of 0.0078 T, so a first lock that needs a large pull of the VCXO
+leaves the replica behind on both lines (section 3.5). The loop is enabled by VCXO_CFG; disabled, u is 32768.
 While line A is in reset, and from a loss of lock until its DPLL reports lock
 again, the modulator input is 32768 + (IV >>> 8), without the proportional
 term, which would otherwise hold a single frame's error.

@@ -362,16 +362,33 @@ def echo_phase_lag(regenerator, line):
     return worst
 
 
+def first_frame(log, key):
+    return next(n for n, entry in enumerate(log) if entry[key])
+
+
 def test_first_lock_at_100_ppm_keeps_the_echo_phase():
-    for ppm in (100.0, -100.0):
+    for ppm, tracking in ((100.0, (460, 889)), (-100.0, (837, 515))):
         regenerator = system.Regenerator(afe_ppm=(ppm, ppm), vcxo_ppm=0.0, seed=1)
         regenerator.run(1600)
         for line in range(2):
             log = regenerator.lines[line].log
-            assert any(entry['tracking'] for entry in log)
+            assert first_frame(log, 'tracking') == tracking[line]
             assert echo_phase_lag(regenerator, line) <= ECHO_PHASE_LIMIT
         u = np.array([entry['u'] for entry in regenerator.vcxo_log])
         assert not np.any((u == 0) | (u == 65535))
+
+
+def test_pull_in_after_a_poor_transfer_at_the_bench_offsets():
+    # Seed 9 adds about 4,100 and 4,600 less than the line's offset at lock, as
+    # the bench's offsets run added 3,912 less at +30 ppm.
+    for ppm, vcxo, transfer, lock, tracking in ((30.0, -70.0, -2116, 336, 848),
+                                                (-30.0, 70.0, -6562, 335, 847)):
+        regenerator = system.Regenerator(afe_ppm=(ppm, ppm), vcxo_ppm=vcxo, seed=9)
+        regenerator.run(900)
+        log = regenerator.lines[0].log
+        assert first_frame(log, 'lock') == lock
+        assert log[lock]['freq'] == transfer
+        assert first_frame(log, 'tracking') == tracking
 
 
 def test_negative_window_before_lock_makes_no_hop():

@@ -1,0 +1,104 @@
+#!/usr/bin/env python3
+# ==============================================================================
+# echo_phase.py  Echo replica against the sampling phase, TRAIN and resets
+# ==============================================================================
+"""Residual echo, sampling phase and lock of one line after TRAIN or after a
+receive reset, every 100 or 50 frames."""
+
+import math
+import sys
+
+import numpy as np
+
+import sru_model as unit
+import sru_system as system
+
+TRAIN_ECHO_DB = 0.0
+TRAIN_FRAMES = 1500
+TRAIN_RUN = 2500
+RESET_FRAME = 800
+RESET_FRAMES = 40
+RESET_RUN = 2000
+
+
+def held_in_train(update):
+    def held(self, *args, train=False, **kwargs):
+        update(self, *args, train=train, **kwargs)
+        if train:
+            proportional = self.advance - unit.A0 - self.integrator
+            self.advance -= proportional
+            self.average = 0
+            self.position = (self.position - proportional) & 0xFFFFFFFF
+        return self.position
+    return held
+
+
+def independent_payload(word):
+    source = system.Prbs(0x2A5C0F)
+
+    def transmit(self, payload, precoder=(0,) * unit.PRECODER_TAPS):
+        return word(self, source.bits(3), precoder)
+    return transmit
+
+
+def report(regenerator, line, step):
+    log = regenerator.lines[line].log
+    phase = np.array([(entry['s1_time'] - tick) / system.SYMBOL_PERIOD
+                      for entry, tick in zip(log, regenerator.tick_times)])
+    replica = np.array([entry['replica'] for entry in log], dtype=float)
+    echo = np.array([entry['echo'] for entry in log], dtype=float)
+    for n, entry in enumerate(log):
+        if entry['decision'] == 'recentre' and n > 0 and log[n - 1]['decision'] != 'recentre':
+            print(f"re-centring at frame {n}, occupancy {entry['occ'] / 256:.2f}")
+    print(f"line {'AB'[line]}   frames   echo rms   residual echo   phase     occupancy    MSE   lock")
+    for start in range(0, len(log), step):
+        part = slice(start, start + step)
+        residual = np.mean((echo[part] - replica[part]) ** 2) / max(np.mean(echo[part] ** 2), 1e-9)
+        mse = np.mean([entry['mse'] for entry in log[part]])
+        lock = sum(entry['lock'] for entry in log[part])
+        occupancy = np.median([entry['occ'] for entry in log[part]]) / 256
+        print(f"        {start:6d}   {math.sqrt(np.mean(echo[part] ** 2)):8.0f}   "
+              f"{10 * math.log10(max(residual, 1e-12)):8.1f} dB   {np.median(phase[part]):+.3f} T   "
+              f"{occupancy:6.2f}     {mse:6.0f}   {lock:4d}")
+
+
+def run_train(hold, prbs):
+    if hold:
+        unit.Dpll.update = held_in_train(unit.Dpll.update)
+    if prbs:
+        unit.Transmitter.word = independent_payload(unit.Transmitter.word)
+    registers = system.Registers(echo_ctrl=1)
+    regenerator = system.Regenerator(registers=registers, afe_ppm=(0.0, 0.0), vcxo_ppm=0.0,
+                                     echo_db=TRAIN_ECHO_DB, silent_frames=TRAIN_FRAMES, seed=1)
+    regenerator.run(TRAIN_FRAMES)
+    registers.echo_train = False
+    regenerator.run(TRAIN_RUN - TRAIN_FRAMES)
+    report(regenerator, 0, 100)
+
+
+def run_rx_reset():
+    regenerator = system.Regenerator(phase_b=-0.15, seed=1)
+    regenerator.run(RESET_FRAME)
+    regenerator.outage(1, RESET_FRAME, RESET_FRAMES)
+    regenerator.run(RESET_RUN - RESET_FRAME)
+    report(regenerator, 1, 50)
+
+
+USAGE = """usage: echo_phase.py train [--hold] [--prbs] | rx-reset
+
+train     TRAIN with an echo as strong as the far-end signal, far ends silent
+          for 1,500 frames, then running
+--hold    drops the DPLL's proportional term while TRAIN is set
+--prbs    each line transmits an independent PRBS, not the other line's payload
+rx-reset  line B resting near 9.9 samples, receive port B in reset for 40 frames
+
+Neither --hold nor --prbs is in the RTL."""
+
+
+if __name__ == '__main__':
+    if sys.argv[1:2] == ['train']:
+        run_train('--hold' in sys.argv[2:], '--prbs' in sys.argv[2:])
+    elif sys.argv[1:2] == ['rx-reset']:
+        run_rx_reset()
+    else:
+        sys.exit(USAGE)

@@ -80,6 +80,11 @@ Closed:
   placed-design and floorplan checks and the early sign-off.
 - A `make signoff` run from a clean checkout to its verdict (r09, 4.4 h for
   the flow and the sign-off command, then the project's own checks).
+- The late start of tracking in a lengthened offsets run (line A 1,920 frames
+  after lock). The frequency added at lock was 3,912 short, and the equalizer
+  takes up part of the phase error during the pull-in, so the window means
+  fall slowly. The specification (section 3.5) gives the pull-in at the
+  bench's offsets, and a model test checks its frames.
 - drc, with metal density, since the gap fill (r09). gatesim on both
   netlists from every start (r09): r08's recentre miss was the testbench's
   budget for line B's re-acquisition, not a missing reset.
@@ -108,8 +113,15 @@ Open:
   signoff/arneb_sru.toml -D flow=BUILD --record` on r09's build, and each
   later sign-off run is held within 2% of them. That run on r09 gave every
   failure under a pending row except the record row itself, now removed.
-- The review findings V2 and part of V3 (doc/design_review.rst), and a
-  training run with a realistic echo that does not lock.
+- The review findings V2 and the rest of V3 (Arneb-SRU Design Review, section
+  5), which need echo coefficients that do not follow the DPLL's phase. In the
+  model (`model/echo_phase.py`), a receive reset moved line B by one symbol
+  and left the replica 2.5 dB above the echo until the retrain. TRAIN with an
+  echo as strong as the far-end signal brought the replica only to -4.6 dB,
+  because each line then transmits the other line's low-level decisions, and
+  no line locked after it. With the phase held and a PRBS sent, which the RTL
+  does not do, the replica reached -29 dB, but the far end's phase lay 0.08 T
+  away, the residual rose to -17 dB and the line still did not lock.
 - The routing check counts the bond pads' own TopMetal2 shapes on the 34 pad
   nets; the router itself is held to Metal5.
 - The bench takes 44 to 51 s over its eight runs, against a guideline of
@@ -129,9 +141,17 @@ Open:
   no such start). The first lock after reset came within 392 of its 400
   symbols in a sweep of line B's far-end delay. A change in the order of the
   bench's status reads once made the resets run fail on seven shaping-filter
-  words a line around a transmit reset. In a long offsets run line A began to
-  track 1,921 frames after lock, against the specification's figures of 460
-  and 889 frames.
+  words a line around a transmit reset.
+- At the bench's offsets (AFEs 30 ppm from line A's far end, VCXO 70 ppm from
+  it) the replica's lag after the first retrain exceeds the budget of 0.0078 T
+  in the model (0.0082 to 0.0158 T on line A, 0.0182 to 0.0236 T on line B),
+  because the VCXO's pull moves the sampling phase against the transmit frame.
+  No test checks the lag at these offsets. Line B stays in pull-in while the
+  VCXO pulls, in the lengthened offsets run for more than 2,432 frames after
+  lock. In that run and in the model, line A's integrator ended at 1,600 to
+  1,700 after 2,400 frames against a line offset of 1,999, and the equalizer
+  takes up the rest as a slow phase drift. Whether its taps stay in range
+  over hours is not run.
 
 ## Tools
 
