@@ -92,6 +92,12 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 # Chains are stitched by location once the cells have a first placement.
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 
+# The forwarded-clock delay cells are held through the placer's buffer
+# removal, and the transmit and VCXO launch cells are moved to their pads
+# before legalization.
+export PRE_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/place_keep.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/port_cells.tcl
+
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/post_place.tcl
 
 # Cells fill the free core at about two thirds; the engine channels stay loose.

@@ -428,44 +428,19 @@ foreach {iterm sinks} $early {
 utl::info FLW 959 "core_clk: $stages balance buffers on [expr {[llength $early] / 2}] pins"
 
 # ------------------------------------------------------------------------------
-# VCXO control launch
-# ------------------------------------------------------------------------------
-
-# vcxo_ctrl leaves through its pad into the board's 10 pF (4.5 ns at slow),
-# and r07's 2.5 ns of register tree then left it 0.30 ns short of the period.
-# Its launch register takes a leaf of its own from the net that the root
-# buffer of the register tree drives. Its D input had 2.6 ns to spare, and
-# hold on the paths that it starts is repaired below.
-set vcxo_register [launch_register u_pad_vcxo_ctrl]
-set vcxo_clock    [$vcxo_register findITerm CLK]
-set root          [$vcxo_clock getNet]
-while {1} {
-  set driver [[$root getFirstOutput] getInst]
-  set input  [[$driver findITerm A] getNet]
-  set above  [$input getFirstOutput]
-  if {$above eq "NULL" || ![is_buffer [$above getInst]]} { break }
-  set root $input
-}
-
-set leaf [[[$vcxo_clock getNet] getFirstOutput] getInst]
-set vcxo_leaf [odb::dbInst_create $block [$leaf getMaster] clkbuf_vcxo_launch]
-set vcxo_net  [odb::dbNet_create $block clknet_vcxo_launch]
-$vcxo_net setSigType CLOCK
-[$vcxo_leaf findITerm A] connect $root
-[$vcxo_leaf findITerm X] connect $vcxo_net
-$vcxo_clock disconnect
-$vcxo_clock connect $vcxo_net
-$vcxo_leaf setLocation {*}[$vcxo_register getLocation]
-$vcxo_leaf setPlacementStatus PLACED
-utl::info FLW 962 "vcxo_ctrl: [$vcxo_register getName] clocked from [$root getName]"
-
-# ------------------------------------------------------------------------------
 # Repair against the tree
 # ------------------------------------------------------------------------------
 
 global_connect
 detailed_placement
 estimate_parasitics -placement
+
+# The transmit lanes and forwarded clocks are left to the lane windows, which
+# the flow's repair does not see (the SDC false-paths the lanes here), so
+# their nets keep the short wires from their pads as placed.
+set_dont_touch [get_nets -of_objects [get_pins {u_pad_txa_*/c2p u_pad_txb_*/c2p}]]
+set_dont_touch [get_nets -of_objects [get_pins -of_objects \
+  [get_cells -hierarchical *u_fwd_clk.u_delay] -filter "direction==input"]]
 
 # The SDC is read again, now against the built tree.
 source $::env(FUNC_SDC)

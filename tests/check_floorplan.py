@@ -3,6 +3,7 @@
 # check_floorplan.py -- placed design against the floorplan and scan plan
 # ==============================================================================
 """Usage: check_floorplan.py PLACED.odb | FACTS.json
+       check_floorplan.py --routed FINAL.odb
 
 An .odb is read in OpenROAD's Python, its facts are written beside it as
 JSON, and then judged; a .json of facts is judged directly."""
@@ -23,6 +24,12 @@ HALO = 40.0
 CHANNEL_OPEN = 290.0
 NARROW_GAP = 200.0
 CHAINS = 4
+# A pad's core-side pin lies 24 um outside the core, and legalization moves a
+# launch cell a few rows, so a cell beside its pad is within 80 um of the pin.
+PORT_CELL_REACH = 80.0
+PORT_CELL_PADS = ["u_pad_txa_data0", "u_pad_txa_data1", "u_pad_txa_frame", "u_pad_txa_clk",
+                  "u_pad_txb_data0", "u_pad_txb_data1", "u_pad_txb_frame", "u_pad_txb_clk",
+                  "u_pad_vcxo_ctrl"]
 
 # Pad edges by port, from the plan
 PLAN_EDGES = [
@@ -170,6 +177,24 @@ def extract(odb_path, json_path):
             net = inst.findITerm("Q").getNet()
         facts["chains"].append(chain)
 
+    # Cells that drive the transmit and VCXO pads
+    facts["port_cells"] = []
+    for pad in PORT_CELL_PADS:
+        inst = block.findInst(pad)
+        term = inst.findITerm("c2p") if inst else None
+        driver = term.getNet().getFirstOutput() if term and term.getNet() else None
+        if not driver:
+            facts["port_cells"].append({"pad": pad, "driver": "", "master": "", "distance": -1.0})
+            continue
+        found, pin_x, pin_y = term.getAvgXY()
+        cell = driver.getInst()
+        box_ = cell.getBBox()
+        centre_x = (box_.xMin() + box_.xMax()) / 2
+        centre_y = (box_.yMin() + box_.yMax()) / 2
+        facts["port_cells"].append({
+            "pad": pad, "driver": cell.getName(), "master": cell.getMaster().getName(),
+            "distance": (abs(centre_x - pin_x) + abs(centre_y - pin_y)) / dbu})
+
     facts["settings"] = read_settings()
     with open(json_path, "w") as out:
         json.dump(facts, out, indent=1)
@@ -234,6 +259,21 @@ def judge(facts):
             fail(f"starting utilization {start:.3f}, target {UTILIZATION}")
     if utilization > PLACED_UTILIZATION_MAX:
         fail(f"placed utilization {utilization:.3f} above {PLACED_UTILIZATION_MAX}")
+
+    # Transmit and VCXO launch cells beside their pads
+    port_cells = facts.get("port_cells")
+    if not port_cells:
+        fail("no transmit or VCXO pad drivers read")
+    for entry in port_cells or []:
+        pad, driver = entry["pad"], entry["driver"]
+        if pad.endswith("_clk"):
+            if not driver.endswith("u_fwd_clk.u_delay"):
+                fail(f"{pad} is driven by {driver or 'nothing'}, not its forwarded-clock delay cell")
+        elif not re.match(r"sg13g2_s?dfrbp", entry["master"]):
+            fail(f"{pad} is driven by {driver or 'nothing'} ({entry['master']}), not its launch register")
+        if entry["distance"] < 0 or entry["distance"] > PORT_CELL_REACH:
+            fail(f"{pad} driver {driver} is {entry['distance']:.0f} um from its pad pin, "
+                 f"not beside its pad (limit {PORT_CELL_REACH:.0f} um)")
 
     # Outline margins
     margins = [core[0] - die[0], core[1] - die[1], die[2] - core[2], die[3] - core[3]]
@@ -363,7 +403,25 @@ def judge(facts):
     return failures
 
 
+def report_routed(odb_path):
+    facts_path = os.path.splitext(odb_path)[0] + ".floorplan.json"
+    command = ["openroad", "-python", "-exit", "-no_splash", os.path.abspath(__file__),
+               "--extract", odb_path, facts_path]
+    subprocess.run(command, check=True, stdout=subprocess.DEVNULL)
+    with open(facts_path) as source:
+        facts = json.load(source)
+    core = facts["core"]
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    utilization = (facts["cell_area"] + facts["macro_area"]) / core_area
+    print(f"utilization after routing {utilization:.3f} (cells {facts['cell_area']:.0f} um2, "
+          f"macros {facts['macro_area']:.0f} um2, core {core_area:.0f} um2; "
+          f"fill and decap cells left out) of {odb_path}")
+
+
 def main():
+    if len(sys.argv) == 3 and sys.argv[1] == "--routed":
+        report_routed(sys.argv[2])
+        return
     if len(sys.argv) != 2:
         sys.exit(__doc__)
     path = sys.argv[1]
