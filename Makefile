@@ -43,12 +43,14 @@ OUTLINE_INPUTS   := $(STAMPS)/synth.hash flow/outline.tcl
 FLOORPLAN_INPUTS := $(STAMPS)/outline.hash flow/config.mk constraints/func.sdc \
   flow/floorplan_keep.tcl flow/pads.tcl flow/tracks.tcl flow/fastroute.tcl \
   flow/scan_replace.tcl flow/macros.tcl flow/pdn.tcl
-PLACE_INPUTS     := $(STAMPS)/floorplan.hash flow/scan_stitch.tcl flow/post_place.tcl
+PLACE_INPUTS     := $(STAMPS)/floorplan.hash flow/scan_stitch.tcl flow/place_keep.tcl \
+  flow/port_cells.tcl flow/post_place.tcl
 CTS_INPUTS       := $(STAMPS)/place.hash flow/post_cts.tcl
 GRT_INPUTS       := $(STAMPS)/cts.hash flow/post_grt.tcl
-ROUTE_INPUTS     := $(STAMPS)/grt.hash flow/pre_route.tcl flow/post_route.tcl
+ROUTE_INPUTS     := $(STAMPS)/grt.hash flow/pre_route.tcl flow/post_route.tcl flow/route_check.tcl
 ECO_INPUTS       := $(STAMPS)/route.hash flow/extract.tcl flow/spef_corners.tcl \
-  flow/eco_func.tcl flow/eco.tcl constraints/func.sdc constraints/shift.sdc
+  flow/eco_func.tcl flow/eco.tcl flow/route_check.tcl flow/eco_pins.tcl \
+  constraints/func.sdc constraints/shift.sdc
 
 define content_hash
 $(STAMPS)/$(1).hash: FORCE $(filter %.hash,$(2))
@@ -116,11 +118,13 @@ $(STAMPS)/cts.done: $(STAMPS)/cts.hash | $(STAMPS)/place.done
 	@start=$$(date +%s); \
 	$(ORFS) do-cts && \
 	echo "cts $$(( $$(date +%s) - start )) s" | tee $@
+	@$(call stage_windows,cts,4_cts.odb,placement)
 
 $(STAMPS)/grt.done: $(STAMPS)/grt.hash | $(STAMPS)/cts.done
 	@start=$$(date +%s); \
 	$(ORFS) do-5_1_grt && \
 	echo "grt $$(( $$(date +%s) - start )) s" | tee $@
+	@$(call stage_windows,grt,5_1_grt.odb,placement)
 
 $(STAMPS)/route.done: $(STAMPS)/route.hash | $(STAMPS)/grt.done
 	@start=$$(date +%s); \
@@ -128,19 +132,47 @@ $(STAMPS)/route.done: $(STAMPS)/route.hash | $(STAMPS)/grt.done
 	cp $(RESULTS)/5_route.odb $(RESULTS)/5_route_base.odb && \
 	echo "route $$(( $$(date +%s) - start )) s" | tee $@
 
+# $(call stage_windows,STAGE,ODB,PARASITICS) writes the lane windows of one
+# stage's database at each corner to $(BUILD)/windows, each corner in a
+# session of its own as sign-off loads them. PARASITICS is 'placement' or
+# the stem of a SPEF whose _slow and _fast copies the stage extracted. The
+# transmit rows show at once which stage moved a window. own-signoff judges
+# the final layout, so a miss here stops no stage.
+define stage_windows
+mkdir -p $(BUILD)/windows; \
+for corner in slow fast; do \
+  spef=$(3); [ "$(3)" = placement ] || spef=$(RESULTS)/$(3)_$$corner.spef; \
+  LAYOUT_ODB=$(RESULTS)/$(2) CORNER=$$corner PARASITICS=$$spef FUNC_SDC=constraints/func.sdc \
+    REPORT=$(BUILD)/windows/$(1)_$$corner.rpt FLOW_HOME=$(FLOW_HOME) \
+    $(OPENROAD) -no_init -no_splash -exit -threads $(NUM_CORES) flow/report_windows.tcl \
+    > $(BUILD)/windows/$(1)_$$corner.log 2>&1; \
+  grep -hE '^(FAIL|Error|lane windows)' $(BUILD)/windows/$(1)_$$corner.log | sed 's/^/$(1): /'; \
+  grep -hE '^tx' $(BUILD)/windows/$(1)_$$corner.rpt 2>/dev/null | sed 's/^/$(1): /'; \
+done; true
+endef
+
 # The ECO starts from the routed database's copy, so that it can run again,
-# and leaves its result as 5_route.odb for the final stage. The functional
-# round (setup, slew, capacitance) comes first, then shift-mode hold.
+# and leaves its result as 5_route.odb for the final stage. Two functional
+# rounds (setup, slew, capacitance) come first, then shift-mode hold.
 $(STAMPS)/eco.done: $(STAMPS)/eco.hash | $(STAMPS)/route.done
 	@start=$$(date +%s); \
 	EXTRACT_ODB=5_route_base.odb EXTRACT_SPEF=5_4_eco_before.spef \
 	  $(ORFS) run RUN_SCRIPT=$(abspath flow/extract.tcl) RUN_LOG_NAME_STEM=5_4_eco_extract && \
+	{ $(call stage_windows,route,5_route_base.odb,5_4_eco_before); } && \
 	FUNC_SDC=$(abspath constraints/func.sdc) ECO_IN_ODB=5_route_base.odb \
-	  ECO_IN_SPEF=5_4_eco_before.spef ECO_OUT_ODB=5_4_eco_func.odb \
+	  ECO_IN_SPEF=5_4_eco_before.spef ECO_OUT_ODB=5_4_eco_func1.odb \
+	  ECO_STEM=5_4_eco_func1 ECO_REMOVE_CHAINS=1 \
+	  $(ORFS) run RUN_SCRIPT=$(abspath flow/eco_func.tcl) RUN_LOG_NAME_STEM=5_4_eco_func1 && \
+	{ $(call stage_windows,eco_func1,5_4_eco_func1.odb,5_4_eco_func1_after); } && \
+	FUNC_SDC=$(abspath constraints/func.sdc) ECO_IN_ODB=5_4_eco_func1.odb \
+	  ECO_IN_SPEF=5_4_eco_func1_after.spef ECO_OUT_ODB=5_4_eco_func.odb \
+	  ECO_STEM=5_4_eco_func ECO_REMOVE_CHAINS=0 \
 	  $(ORFS) run RUN_SCRIPT=$(abspath flow/eco_func.tcl) RUN_LOG_NAME_STEM=5_4_eco_func && \
+	{ $(call stage_windows,eco_func,5_4_eco_func.odb,5_4_eco_func_after); } && \
 	SHIFT_SDC=$(abspath constraints/shift.sdc) ECO_IN_ODB=5_4_eco_func.odb \
 	  ECO_IN_SPEF=5_4_eco_func_after.spef \
 	  $(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco && \
+	{ $(call stage_windows,eco_shift,5_route.odb,5_4_eco_after); } && \
 	echo "eco $$(( $$(date +%s) - start )) s" | tee $@
 
 # ------------------------------------------------------------------------------
@@ -164,7 +196,8 @@ check-floorplan: place
 # The checker must reject a known bad floorplan, for the faults it holds.
 BAD_FLOORPLAN_FAULTS := "plan wants MX" "not on the west edge" "echo channel has" \
   "carries a blockage" "without a lockup latch" "not a synchronizer" "north margin" \
-  "starting utilization" "MACRO_PLACE_HALO"
+  "starting utilization" "MACRO_PLACE_HALO" "not beside its pad" "not its forwarded-clock delay cell" \
+  "not its launch register"
 
 test-floorplan-check:
 	@if $(PYTHON) tests/check_floorplan.py tests/cases/bad_floorplan.json \

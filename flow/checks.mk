@@ -123,12 +123,23 @@ test-scan-shift:
 	@echo "run_scan_shift.sh rejected the open chain and the flop out of shift"
 
 # ------------------------------------------------------------------------------
+# Utilization after routing
+# ------------------------------------------------------------------------------
+
+# Read and recorded, not judged: the limit is the starting utilization, which
+# check-floorplan holds. Fill and decap cells are left out.
+.PHONY: report-utilization
+report-utilization:
+	$(PYTHON) tests/check_floorplan.py --routed $(LAYOUT_ODB)
+
+# ------------------------------------------------------------------------------
 # All project checks
 # ------------------------------------------------------------------------------
 
 # Utilization and the floorplan are judged by check-floorplan, and the
 # four-state outputs after reset by check-fourstate, both from the Makefile.
-OWN_CHECKS := check-windows check-clocks check-floorplan check-scan check-fourstate
+OWN_CHECKS := check-windows check-clocks check-floorplan check-scan check-fourstate \
+  report-utilization
 OWN_TESTS  := test-windows test-clocks test-floorplan-check test-scan-shift
 
 .PHONY: own-signoff test-own-signoff

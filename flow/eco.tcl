@@ -20,6 +20,8 @@ set block [ord::get_db_block]
 
 # Extracted beforehand, so that the wires stay untouched here
 source [file dirname [info script]]/spef_corners.tcl
+source [file dirname [info script]]/route_check.tcl
+source [file dirname [info script]]/eco_pins.tcl
 read_corner_spefs $::env(RESULTS_DIR)/$::env(ECO_IN_SPEF)
 
 puts "shift mode before the ECO:"
@@ -40,9 +42,12 @@ foreach inst [$block getInsts] {
     [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
 }
 
-# The receive lanes keep their delay cells and pad nets as placed, since
-# they set the functional capture windows.
+# The lane and forwarded-clock nets of every AFE port keep their wires and
+# delay cells as placed, since they set the functional windows.
 set_dont_touch [get_nets -of_objects [get_pins {u_pad_rxa_*/p2c u_pad_rxb_*/p2c}]]
+set_dont_touch [get_nets -of_objects [get_pins {u_pad_txa_*/c2p u_pad_txb_*/c2p}]]
+set_dont_touch [get_nets -of_objects [get_pins -of_objects \
+  [get_cells -hierarchical *u_fwd_clk.u_delay] -filter "direction==input"]]
 
 remove_fillers
 global_route -start_incremental
@@ -50,7 +55,53 @@ global_route -start_incremental
 # The repair judges new wires by estimate; on a trial database one endpoint
 # repaired to +0.03 ns read -0.13 ns once routed and extracted, so the margin
 # here is wider than the flow's.
-repair_timing -hold -hold_margin 0.15 -verbose
+set hold_margin 0.15
+
+# repair_timing puts its delay at the driver, ahead of every load, and this
+# session times shift mode only. On r09 a 0.68 ns delay cell so placed on
+# line B's echo_ph0 rd_data[1] made the only functional setup miss. Each
+# failing endpoint therefore gets its own chain of delay cells at its pin,
+# which no other path passes. The stock repair takes what is left (ports).
+proc hold_endpoints {margin} {
+  set file $::env(REPORTS_DIR)/5_4_eco_hold_endpoints.rpt
+  report_checks -path_delay min -format end -slack_max $margin \
+    -group_path_count 100000 -endpoint_path_count 1 -digits 3 > $file
+  set stream [open $file r]
+  set found {}
+  while {[gets $stream line] >= 0} {
+    if {[regexp {^(\S+/\S+) \(\S+\)\s+\S+\s+\S+\s+(-?[0-9.]+) \((VIOLATED|MET)\)} $line -> pin slack]} {
+      lappend found [list $pin $slack]
+    }
+  }
+  close $stream
+  return [lsort -real -index 1 $found]
+}
+
+set dbu      [expr {double([$block getDbUnitsPerMicron])}]
+set chained  0
+set repaired 0
+foreach endpoint [hold_endpoints $hold_margin] {
+  lassign $endpoint name slack
+  set pin [find_pin $name]
+  if {![llength $pin]} {
+    utl::warn FLW 971 "ECO: hold endpoint $name not found"
+    continue
+  }
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  lassign [$inst getLocation] x y
+  set stages 0
+  while {[get_property $pin slack_min] < $hold_margin && $stages < 12} {
+    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pin \
+      -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
+      -buffer_name hold_pin -net_name hold_pin_net
+    incr stages
+  }
+  incr chained $stages
+  incr repaired
+}
+utl::info FLW 972 "ECO: $chained delay cells at $repaired hold endpoints"
+
+repair_timing -hold -hold_margin $hold_margin -verbose
 
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -106,6 +157,7 @@ for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   detailed_route {*}$route_args
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+require_wires "shift ECO"
 
 filler_placement $::env(FILL_CELLS)
 global_connect

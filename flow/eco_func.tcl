@@ -4,8 +4,13 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 set ::clock_tree_built 1
-file copy -force $::env(FUNC_SDC) $::env(RESULTS_DIR)/5_4_eco_func.sdc
-load_design $::env(ECO_IN_ODB) 5_4_eco_func.sdc
+# Two rounds run: the first removes the rebuffer chains, which leaves the
+# merged nets without extracted parasitics while it repairs (r09's ECO then
+# read -0.29 ns once they were routed), and the second repairs again on the
+# extracted wires of the first, with no chain removed.
+set stem $::env(ECO_STEM)
+file copy -force $::env(FUNC_SDC) $::env(RESULTS_DIR)/$stem.sdc
+load_design $::env(ECO_IN_ODB) $stem.sdc
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
@@ -17,6 +22,8 @@ set dbu   [expr {double([$block getDbUnitsPerMicron])}]
 
 # Extracted beforehand, so that the wires stay untouched here
 source [file dirname [info script]]/spef_corners.tcl
+source [file dirname [info script]]/route_check.tcl
+source [file dirname [info script]]/eco_pins.tcl
 read_corner_spefs $::env(RESULTS_DIR)/$::env(ECO_IN_SPEF)
 
 proc report_state {when} {
@@ -47,6 +54,7 @@ proc rebuffer_driver {inst} {
 set chained [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
+  if {!$::env(ECO_REMOVE_CHAINS)} { break }
   if {![string match rebuffer* $name] || [$inst isDoNotTouch]} { continue }
   set driver [rebuffer_driver $inst]
   if {[string match rebuffer* $driver]} {
@@ -74,6 +82,9 @@ foreach inst [$block getInsts] {
 }
 
 set_dont_touch [get_nets -of_objects [get_pins {u_pad_rxa_*/p2c u_pad_rxb_*/p2c}]]
+set_dont_touch [get_nets -of_objects [get_pins {u_pad_txa_*/c2p u_pad_txb_*/c2p}]]
+set_dont_touch [get_nets -of_objects [get_pins -of_objects \
+  [get_cells -hierarchical *u_fwd_clk.u_delay] -filter "direction==input"]]
 
 # The chains go before the incremental router starts: it cannot join the
 # routed halves of a net across a removed buffer (GRT-0703). The merged nets
@@ -123,7 +134,7 @@ foreach net $merged {
 # from the report instead. A macro pin over its limit gets a buffer beside
 # it, and any other pin over its limit has its driver sized up.
 proc violations {} {
-  set file $::env(REPORTS_DIR)/5_4_eco_func_limits.rpt
+  set file $::env(REPORTS_DIR)/$::env(ECO_STEM)_limits.rpt
   report_check_types -max_slew -max_capacitance -violators > $file
   set stream [open $file r]
   set pins {}
@@ -134,15 +145,6 @@ proc violations {} {
   }
   close $stream
   return [lsort -unique $pins]
-}
-
-# Instance names hold brackets, which the report prints bare.
-proc find_pin {name} {
-  set pin [get_pins -quiet $name]
-  if {[llength $pin]} { return $pin }
-  set slash [string last / $name]
-  set inst  [string map {[ \\[ ] \\]} [string range $name 0 [expr {$slash - 1}]]]
-  return [get_pins -quiet $inst[string range $name $slash end]]
 }
 
 proc larger_cell {master} {
@@ -246,7 +248,7 @@ global_connect
 # Detailed route, antennas, fill
 # ------------------------------------------------------------------------------
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_func_drc.rpt \
+set route_args [list -output_drc $::env(REPORTS_DIR)/${stem}_drc.rpt \
   -droute_end_iter 64 -verbose 1]
 detailed_route {*}$route_args
 
@@ -254,7 +256,8 @@ for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   repair_antennas
   detailed_route {*}$route_args
 }
-check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_func_antennas.log
+check_antennas -report_file $::env(REPORTS_DIR)/${stem}_antennas.log
+require_wires "functional ECO ($stem)"
 
 filler_placement $::env(FILL_CELLS)
 global_connect
@@ -269,7 +272,7 @@ write_db $::env(RESULTS_DIR)/$::env(ECO_OUT_ODB)
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(RESULTS_DIR)/5_4_eco_func_after.spef
+set spef $::env(RESULTS_DIR)/${stem}_after.spef
 write_spef $spef
 write_corner_spefs $spef
 read_corner_spefs $spef

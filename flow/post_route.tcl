@@ -14,3 +14,6 @@ for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   global_connect
   detailed_route {*}$route_args
 }
+
+source [file dirname [info script]]/route_check.tcl
+require_wires "detailed route"
