@@ -22,14 +22,15 @@ CLOCK_SDCS    ?= constraints/func.sdc constraints/shift.sdc
 # $(call corner_sessions,SCRIPT,NAME,SDC,SDCS) runs one OpenROAD session for
 # each corner on its extracted SPEF and joins their reports in
 # $(CHECKS)/NAME.rpt. Both corners run even when the first fails, and only
-# FAIL, error and verdict lines reach the terminal.
+# FAIL, error and verdict lines reach the terminal. SPEF_SLOW=placement and
+# SPEF_FAST=placement estimate the parasitics from the placement instead.
 define corner_sessions
 mkdir -p $(CHECKS); \
 failed=0; \
 for corner in slow fast; do \
   spef=$$(case $$corner in slow) echo $(SPEF_SLOW);; fast) echo $(SPEF_FAST);; esac); \
   rm -f $(CHECKS)/$(2)_$$corner.rpt; \
-  if [ ! -f "$$spef" ]; then \
+  if [ "$$spef" != placement ] && [ ! -f "$$spef" ]; then \
     echo "FAIL: $(2) $$corner: no extracted parasitics $$spef"; failed=1; continue; fi; \
   LAYOUT_ODB=$(LAYOUT_ODB) CORNER=$$corner PARASITICS=$$spef FUNC_SDC=$(3) \
   CLOCK_SDCS="$(4)" REPORT=$(CHECKS)/$(2)_$$corner.rpt FLOW_HOME=$(FLOW_HOME) \
@@ -53,11 +54,13 @@ endef
 # Lane windows and clock trees
 # ------------------------------------------------------------------------------
 
-.PHONY: check-windows check-clocks test-windows test-clocks
+.PHONY: check-windows lane-report check-clocks test-windows test-windows-layout test-clocks
 
 # The window report, lane_windows.rpt, is handed over with the die.
 check-windows:
 	@$(call corner_sessions,flow/report_windows.tcl,lane_windows,$(FUNC_SDC),)
+
+lane-report: check-windows
 
 check-clocks:
 	@$(call corner_sessions,flow/report_clocks.tcl,clock_trees,$(FUNC_SDC),$(CLOCK_SDCS))
@@ -87,6 +90,24 @@ test-clocks:
 	@$(call expect_failures,check-clocks,bad_clocks.log,$(BAD_CLOCKS),\
 	  FUNC_SDC=tests/cases/slow_clock_tree.sdc \
 	  CLOCK_SDCS="$(CLOCK_SDCS) tests/cases/slow_clock_tree.sdc")
+
+# The window report must also fail on a layout copy whose txa data1 wire
+# takes a 2,400 um detour, and at the fast corner, where every lane of the
+# final layout passes, on that lane alone.
+LONG_LANE_ODB := $(CHECKS)/long_lane/6_final.odb
+
+test-windows-layout:
+	@mkdir -p $(CHECKS)/long_lane
+	@LAYOUT_ODB=$(LAYOUT_ODB) LONG_LANE_ODB=$(LONG_LANE_ODB) \
+	  $(OPENROAD) -no_init -no_splash -exit -threads $(NUM_CORES) tests/cases/long_lane.tcl \
+	  > $(CHECKS)/long_lane/copy.log 2>&1 && grep '^long lane' $(CHECKS)/long_lane/copy.log || \
+	  { echo "FAIL: long lane copy not written, log $(CHECKS)/long_lane/copy.log"; exit 1; }
+	@$(call expect_failures,check-windows,bad_layout.log,"lane window txa data1 fast",\
+	  LAYOUT_ODB=$(LONG_LANE_ODB) SPEF_SLOW=placement SPEF_FAST=placement)
+	@grep '^FAIL: lane window txa data1' $(CHECKS)/bad_layout.log
+	@if grep '^FAIL: lane window .* fast' $(CHECKS)/bad_layout.log | grep -v 'txa data1 fast'; then \
+	  echo "check-windows failed other lanes of the long lane copy at fast"; exit 1; fi
+	@rm -f $(LONG_LANE_ODB)
 
 # ------------------------------------------------------------------------------
 # Scan shift
@@ -129,7 +150,7 @@ test-scan-shift:
 # Utilization and the floorplan are judged by check-floorplan, and the
 # four-state outputs after reset by check-fourstate, both from the Makefile.
 OWN_CHECKS := check-windows check-clocks check-floorplan check-scan check-fourstate
-OWN_TESTS  := test-windows test-clocks test-floorplan-check test-scan-shift
+OWN_TESTS  := test-windows test-windows-layout test-clocks test-floorplan-check test-scan-shift
 
 .PHONY: own-signoff test-own-signoff
 

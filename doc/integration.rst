@@ -1,0 +1,358 @@
+==============================
+Arneb-SRU Integration
+==============================
+
+1. Die
+======
+
+Arneb-SRU is a two-line SHDSL regenerator on a standalone IHP SG13G2 die. The
+die carries 58 pad cells in a ring, each with its 70 x 70 um bond pad outside
+it, and the kit's seal ring around the edge. The outline is frozen, and the
+figures below are read from the final database of r09 (commit 971b110).
+
+The outline is given in the following table.
+
+======================  ============================================  =============
+Quantity                Value                                         Run
+======================  ============================================  =============
+Die                     2,587 x 2,435 um (6.299 mm2), origin at 0, 0  r09, 971b110
+Core                    340.32 to 2,246.88 um in x, 340.20 to         r09, 971b110
+                        2,094.12 um in y (1,906.56 x 1,753.92 um)
+Bond pads               70 to 140 um from each die edge               r09, 971b110
+I/O cells               140 to 320 um from each die edge              r09, 971b110
+Bond pad pitch          90 um                                         r09, 971b110
+======================  ============================================  =============
+
+The seal ring follows the die outline, and the metal fill lies inside it.
+The signal pins of the abstract are the bond pads on TopMetal2.
+
+2. Pads
+=======
+
+2.1 Signal pads
+---------------
+
+Every signal passes through a kit I/O cell. The inputs use sg13g2_IOPadIn,
+the transmit ports and vcxo_ctrl the 16 mA output cell, the scan outputs the
+4 mA output cell and spi_miso the 16 mA tri-state cell. Every output was
+timed into a board load of 10 pF, which the delay tables of each output
+cell cover. That load lies above the cells' own Liberty limit (2.1 pF for
+the 4 mA cell, 2.6 pF for the 16 mA cells), so the board must not add
+more than 10 pF to any output.
+
+The board load of spi_miso is not yet settled (see the Arneb-SRU Interface, section 1).
+
+The pads are given by edge in the following tables, west and east from
+bottom to top, south and north from left to right. The bond pad centre is
+in um from the die origin (r09, 971b110).
+
+The west edge carries line A.
+
+===========  =======================  =========  ======  ==========  ============
+Pad          Cell                     Direction  Drive   Board load  Bond pad
+===========  =======================  =========  ======  ==========  ============
+vdd_w0       sg13g2_IOPadVdd          supply     \-      \-          105, 633
+vss_w0       sg13g2_IOPadVss          supply     \-      \-          105, 723
+txa_frame    sg13g2_IOPadOut16mA      out        16 mA   10 pF       105, 813
+txa_data[1]  sg13g2_IOPadOut16mA      out        16 mA   10 pF       105, 903
+txa_clk      sg13g2_IOPadOut16mA      out        16 mA   10 pF       105, 993
+txa_data[0]  sg13g2_IOPadOut16mA      out        16 mA   10 pF       105, 1083
+iovdd_w      sg13g2_IOPadIOVdd        supply     \-      \-          105, 1173
+iovss_w      sg13g2_IOPadIOVss        supply     \-      \-          105, 1263
+rxa_data[0]  sg13g2_IOPadIn           in         \-      \-          105, 1353
+rxa_clk      sg13g2_IOPadIn           in         \-      \-          105, 1443
+rxa_data[1]  sg13g2_IOPadIn           in         \-      \-          105, 1533
+rxa_frame    sg13g2_IOPadIn           in         \-      \-          105, 1623
+vss_w1       sg13g2_IOPadVss          supply     \-      \-          105, 1713
+vdd_w1       sg13g2_IOPadVdd          supply     \-      \-          105, 1803
+===========  =======================  =========  ======  ==========  ============
+
+The east edge carries line B in the same order.
+
+===========  =======================  =========  ======  ==========  ============
+Pad          Cell                     Direction  Drive   Board load  Bond pad
+===========  =======================  =========  ======  ==========  ============
+vdd_e0       sg13g2_IOPadVdd          supply     \-      \-          2482, 633
+vss_e0       sg13g2_IOPadVss          supply     \-      \-          2482, 723
+txb_frame    sg13g2_IOPadOut16mA      out        16 mA   10 pF       2482, 813
+txb_data[1]  sg13g2_IOPadOut16mA      out        16 mA   10 pF       2482, 903
+txb_clk      sg13g2_IOPadOut16mA      out        16 mA   10 pF       2482, 993
+txb_data[0]  sg13g2_IOPadOut16mA      out        16 mA   10 pF       2482, 1083
+iovdd_e      sg13g2_IOPadIOVdd        supply     \-      \-          2482, 1173
+iovss_e      sg13g2_IOPadIOVss        supply     \-      \-          2482, 1263
+rxb_data[0]  sg13g2_IOPadIn           in         \-      \-          2482, 1353
+rxb_clk      sg13g2_IOPadIn           in         \-      \-          2482, 1443
+rxb_data[1]  sg13g2_IOPadIn           in         \-      \-          2482, 1533
+rxb_frame    sg13g2_IOPadIn           in         \-      \-          2482, 1623
+vss_e1       sg13g2_IOPadVss          supply     \-      \-          2482, 1713
+vdd_e1       sg13g2_IOPadVdd          supply     \-      \-          2482, 1803
+===========  =======================  =========  ======  ==========  ============
+
+The south edge carries the clocks, the reset, SPI and the VCXO control.
+
+===========  =======================  =========  ======  ==========  ============
+Pad          Cell                     Direction  Drive   Board load  Bond pad
+===========  =======================  =========  ======  ==========  ============
+vdd_s0       sg13g2_IOPadVdd          supply     \-      \-          709, 105
+vss_s0       sg13g2_IOPadVss          supply     \-      \-          799, 105
+spi_sck      sg13g2_IOPadIn           in         \-      \-          889, 105
+spi_cs_n     sg13g2_IOPadIn           in         \-      \-          979, 105
+spi_mosi     sg13g2_IOPadIn           in         \-      \-          1069, 105
+spi_miso     sg13g2_IOPadTriOut16mA   out, tri   16 mA   see above   1159, 105
+iovdd_s      sg13g2_IOPadIOVdd        supply     \-      \-          1249, 105
+core_clk     sg13g2_IOPadIn           in         \-      \-          1339, 105
+tx_clk       sg13g2_IOPadIn           in         \-      \-          1429, 105
+iovss_s      sg13g2_IOPadIOVss        supply     \-      \-          1519, 105
+rst_n        sg13g2_IOPadIn           in         \-      \-          1609, 105
+vcxo_ctrl    sg13g2_IOPadOut16mA      out        16 mA   10 pF       1699, 105
+vss_s1       sg13g2_IOPadVss          supply     \-      \-          1789, 105
+vdd_s1       sg13g2_IOPadVdd          supply     \-      \-          1879, 105
+===========  =======================  =========  ======  ==========  ============
+
+The north edge carries the test ports.
+
+===========  =======================  =========  ======  ==========  ============
+Pad          Cell                     Direction  Drive   Board load  Bond pad
+===========  =======================  =========  ======  ==========  ============
+vdd_n0       sg13g2_IOPadVdd          supply     \-      \-          619, 2330
+vss_n0       sg13g2_IOPadVss          supply     \-      \-          709, 2330
+scan_in[0]   sg13g2_IOPadIn           in         \-      \-          799, 2330
+scan_in[1]   sg13g2_IOPadIn           in         \-      \-          889, 2330
+scan_in[2]   sg13g2_IOPadIn           in         \-      \-          979, 2330
+scan_in[3]   sg13g2_IOPadIn           in         \-      \-          1069, 2330
+test_mode    sg13g2_IOPadIn           in         \-      \-          1159, 2330
+iovdd_n      sg13g2_IOPadIOVdd        supply     \-      \-          1249, 2330
+iovss_n      sg13g2_IOPadIOVss        supply     \-      \-          1339, 2330
+scan_en      sg13g2_IOPadIn           in         \-      \-          1429, 2330
+scan_out[0]  sg13g2_IOPadOut4mA       out        4 mA    10 pF       1519, 2330
+scan_out[1]  sg13g2_IOPadOut4mA       out        4 mA    10 pF       1609, 2330
+scan_out[2]  sg13g2_IOPadOut4mA       out        4 mA    10 pF       1699, 2330
+scan_out[3]  sg13g2_IOPadOut4mA       out        4 mA    10 pF       1789, 2330
+vss_n1       sg13g2_IOPadVss          supply     \-      \-          1879, 2330
+vdd_n1       sg13g2_IOPadVdd          supply     \-      \-          1969, 2330
+===========  =======================  =========  ======  ==========  ============
+
+2.2 Supplies
+------------
+
+The core runs from VDD at 1.2 V and the I/O cells from IOVDD at 3.3 V. Each
+edge carries two VDD, two VSS, one IOVDD and one IOVSS pad, and every supply
+pad feeds the core ring, from which the TopMetal1 and TopMetal2 grid runs.
+The timing corners take VDD from 1.08 to 1.32 V and IOVDD from 3.0 to 3.6 V.
+
+The static drop of r09 (commit 971b110) is given in the following table. It
+was computed from the supply pads with the power of the bench's workload,
+181.5 mW for the die, of which 155 mW without the pad cells.
+
+======  ====  ==========  ==========  ============  ===========  =======
+Rail    Pads  Worst (mV)  Worst (%)   Average (mV)  Limit (%)    Verdict
+======  ====  ==========  ==========  ============  ===========  =======
+VDD     8     14.2        1.19        11.0          3            pass
+VSS     8     11.1        0.92        8.3           3            pass
+======  ====  ==========  ==========  ============  ===========  =======
+
+IOVDD and IOVSS feed only the pad cells and were not part of the drop
+analysis.
+
+3. Clocks
+=========
+
+Each clock enters through its own input pad and gets its own tree. The
+clocks are given in the following table.
+
+=========  ================================  ==========  ==========  ==========================
+Clock      Source                            Frequency   Period      Pad
+=========  ================================  ==========  ==========  ==========================
+core_clk   board                             133.33 MHz  7.5 ns      core_clk, south
+rxa_clk    line A AFE, forwarded with lanes  98.304 MHz  10.1725 ns  rxa_clk, west
+rxb_clk    line B AFE, forwarded with lanes  98.304 MHz  10.1725 ns  rxb_clk, east
+tx_clk     board VCXO                        49.49 MHz   20.206 ns   tx_clk, south
+spi_sck    SPI host, mode 0                  20 MHz max  50 ns       spi_sck, south
+txa_clk    tx_clk inverted, to line A AFE    49.49 MHz   20.206 ns   txa_clk, west (output)
+txb_clk    tx_clk inverted, to line B AFE    49.49 MHz   20.206 ns   txb_clk, east (output)
+=========  ================================  ==========  ==========  ==========================
+
+Every clock was timed with an uncertainty of 225 ps for setup and 50 ps for
+hold, and every input with a transition of 1.0 ns at its pad. The
+uncertainty stands for the source's jitter and the margin of the tree
+together, so a source whose cycle-to-cycle jitter approaches 225 ps leaves
+no margin for the rest. Insertion delay from each pad is at most 3.5 ns.
+In r09 (commit 971b110) the latest sink of core_clk was at 2.818 ns at the
+slow corner, and the other trees at most 1.607 ns. The windows of the AFE
+lanes against their clocks are given in the Arneb-SRU Lane Windows,
+section 3.
+
+4. Resets
+=========
+
+The pad reset rst_n is active low and asynchronous. It asserts every
+domain's reset at once and is released through a synchronizer in each
+domain, so each domain leaves reset on its own clock after rst_n rises, and
+its clock must run for the release to take effect. The SPI logic is reset by
+rst_n directly, and a transaction started while rst_n is low is ignored.
+
+Each soft reset is a bit of the RESET register, set and released by SPI
+writes. The minimum length of each reset is given in the following table.
+
+==============  ==============================================  =============
+Reset           Domain                                          Minimum
+==============  ==============================================  =============
+rst_n           every domain, then the clearing passes          1 us
+LINE_A, LINE_B  core_clk part of the line                       16 core_clk
+RX_A, RX_B      the receive port                                16 core_clk
+TX              both transmit ports and the tick counter        16 core_clk
+==============  ==============================================  =============
+
+A soft reset takes at least 24 spi_sck periods (1.2 us) between the write
+that sets it and the write that releases it, so every soft reset meets its
+minimum. While the TX reset is asserted the transmit lanes and frame strobes
+are low and the forwarded clocks keep running. After a reset of receive port
+A, the VCXO loop freezes and drives the modulator from an integrator value
+saved before the reset, until line A's DPLL reports lock again.
+
+5. VCXO control
+===============
+
+vcxo_ctrl is a density stream at core_clk from a first-order modulator,
+whose 16-bit input u comes from the loop on line A's ring occupancy. A
+higher density raises the VCXO frequency. The loop was designed for a VCXO
+whose pull spans +/-100 ppm over the density range from 0 to 1, with u =
+32768 at the centre, and its defaults (KP = 10, KI = 8) then give a natural
+frequency of 1.8e-3 rad a frame (about 220 Hz at 773.333 kbaud) with a
+damping of about 0.9. A different pull changes the loop gain in proportion.
+
+The board filters the stream into the VCXO's control voltage. The
+specification gives no values for this filter. It must remove the
+modulator's noise, which rises towards half the core_clk frequency, and add
+little phase at the loop's natural frequency, so that the damping holds.
+Each bit of vcxo_ctrl must settle at the pin within its own core_clk period
+into the board's 10 pF, which r09 (commit 971b110) met at every corner.
+
+6. SPI
+======
+
+The SPI slave works in mode 0, MSB first, at up to 20 MHz. The timing at the
+pins is given in the following table, against the rising edge of spi_sck at
+its pin.
+
+==================================================  ====================
+Parameter                                           Value
+==================================================  ====================
+spi_sck period                                      at least 50 ns
+spi_mosi and spi_cs_n change after the rising edge  0 to 20 ns
+spi_miso changes after the rising edge              0 to 25 ns
+spi_miso enabled after spi_cs_n falls               within two periods
+spi_miso released after spi_cs_n rises              within two periods
+spi_cs_n high between transactions                  at least 4 periods
+spi_sck while spi_cs_n falls                        low
+Register written after the 24th rising edge         within 8 core_clk
+==================================================  ====================
+
+A read returns D15 after the 16th rising edge, so the host samples D15 on
+the 17th rising edge and D0 on the 32nd. spi_miso is high impedance while
+spi_cs_n is high.
+
+7. Test mode and scan
+=====================
+
+In operation test_mode and scan_en are held low. For a scan shift the tester
+holds test_mode and scan_en high, holds rst_n high and the AFE receive lanes
+and frame strobes low, and clocks every register from the core_clk pad at
+25 MHz. It drives scan_in, spi_mosi, spi_cs_n and the test controls, and
+strobes scan_out and the other outputs, within 16 ns of the core_clk edge at
+the pin. Every register but a synchronizer's first stage is a scan flop, and
+a lockup latch sits wherever a chain passes from one clock tree to another.
+
+The chains of r09 (commit 971b110) are given in the following table. Each
+was shifted through on the routed netlist in simulation, with 257 or 258
+bits a chain.
+
+=====  ==========  ===========  ======  ==============
+Chain  Input       Output       Flops   Lockup latches
+=====  ==========  ===========  ======  ==============
+0      scan_in[0]  scan_out[0]  2,375   3
+1      scan_in[1]  scan_out[1]  2,376   2
+2      scan_in[2]  scan_out[2]  2,376   2
+3      scan_in[3]  scan_out[3]  2,376   3
+=====  ==========  ===========  ======  ==============
+
+8. Hand-off views
+=================
+
+``make handoff`` writes the views from the final database, and each view is
+read back by the tool that takes it. The read-back compares each view with
+the final database's outline, ports and cells, and the target fails if any
+read-back fails. It is a read-back of the views, not a second sign-off.
+``make test-handoff`` runs the read-back on an abstract whose txa_clk pin
+has moved off its bond pad and on constraints with a query that matches
+nothing, and requires the LEF, GDS and SDC read-backs to fail on them.
+
+The views and their read-back on r09 (commit 971b110) are given in the
+following table.
+
+=================================  ============================================  =======================================================
+View                               Written by                                    Read back on r09
+=================================  ============================================  =======================================================
+arneb_sru.gds                      the flow's seal ring and metal fill stage     KLayout: one top cell, 2,587 x 2,435 um inside the
+                                                                                 abstract's outline, 34 signal pins drawn on TopMetal2
+                                                                                 and labelled at the abstract's shapes
+arneb_sru.v                        OpenROAD, without supply pins                 OpenROAD: linked, 98,824 instances as in the database
+arneb_sru.pg.v                     OpenROAD, with supply pins                    OpenROAD: linked, 38 ports, 197,606 of 197,606 supply
+                                                                                 pins connected
+arneb_sru.lef                      OpenROAD abstract                             OpenROAD: 2,587 x 2,435 um, 38 pins, 34 signal pins at
+                                                                                 the database's shapes
+arneb_sru_slow_1p08V_125C.lib,     OpenSTA timing model, one session a corner    OpenSTA: fails. Cell arneb_sru with its 34 signal pins
+typ_1p20V_25C, fast_1p32V_m40C                                                   at the corner's voltage and temperature, but the four
+                                                                                 timing groups of txa_clk and txb_clk are dropped
+arneb_sru_slow_1p08V_125C.spef,    OpenRCX with the kit's rules, capacitance     OpenSTA on arneb_sru.v: no net partly annotated,
+typ_1p20V_25C, fast_1p32V_m40C     at 1.12, 1 and 0.88 times nominal             1,283 drivers without parasitics, C_UNIT 1.12, 1 and
+                                                                                 0.88 pF
+func.sdc, shift.sdc                the project's constraints, unchanged          OpenSTA on arneb_sru.v: read without warnings, with
+                                                                                 every clock that each file creates
+=================================  ============================================  =======================================================
+
+The timing models give the forwarded clock pins txa_clk and txb_clk timing
+groups related to themselves, because the functional constraints create the
+forwarded clocks on those ports. The reader drops those groups (a group from
+an output port), so the models carry no arc from tx_clk to either forwarded
+clock, and the Liberty read-back and ``make handoff`` fail on r09. Written
+with the two generated clocks removed, the slow model gives an arc from
+tx_clk with a falling delay of 5.74 ns into 10 pF, as the lane window report
+finds (5.44 to 6.03 ns with derates), but also a negative delay on the
+falling edge of tx_clk, so that form is not usable either.
+
+The netlists leave out the cells without a signal pin (fillers, decaps,
+taps, I/O fillers and corners). Each SPEF is the same extraction as the
+sign-off's for its corner, and on r09 the three files equal the sign-off's
+apart from their date line. The abstract's supply pins are the core grid's
+TopMetal1 and TopMetal2 stripes.
+
+Both constraint files source the sign-off command's SDC procedures
+(/opt/signoff/sdc.tcl), which are installed with that command. Neither file
+calls one of them, so a receiving tool without that file can drop the line.
+
+9. Open items
+=============
+
+The design is not signed off. The open items of r09 (commit 971b110) are
+given in the following table.
+
+===========================  ==============================================================
+Item                         r09
+===========================  ==============================================================
+Setup in func at slow        -0.088 ns on two paths into line B's echo_ph0 SRAM (B_DIN),
+                             and -0.293 ns with the 46 nets below routed on r09's database
+Nets without wires           46 nets left without wires by the functional ECO round, so
+                             opens in routing and LVS and no parasitics on them
+spi_miso load                10.25 pF at the pad against its tables' 10 pF
+vcxo_ctrl port skew          launch register clocked 1.70 ns ahead of the tree's mean at
+                             slow, against 0.5 ns
+core_clk skew                2.028 ns at slow and 0.911 ns at fast, against 0.6 ns, from
+                             the vcxo_ctrl launch leaf
+Transmit lane windows        5 of 6 lanes late at slow, worst txb data0 +1.894 ns after the
+                             forwarded clock's falling edge, against 1.5 ns
+Kit's extra DRC rule set     not run
+Timing models                the arcs of txa_clk and txb_clk are dropped by the reader
+VCXO loop filter             no values given by the specification
+spi_miso board load          not yet settled
+===========================  ==============================================================
