@@ -36,11 +36,13 @@ Every signal passes through a kit I/O cell. The inputs use sg13g2_IOPadIn,
 the transmit ports and vcxo_ctrl the 16 mA output cell, the scan outputs the
 4 mA output cell and spi_miso the 16 mA tri-state cell. Every output was
 timed into a board load of 10 pF, which the delay tables of each output
-cell cover. That load lies above the cells' own Liberty limit (2.1 pF for
-the 4 mA cell, 2.6 pF for the 16 mA cells), so the board must not add
-more than 10 pF to any output.
+cell cover, except spi_miso. That load lies above the cells' own Liberty
+limit (2.1 pF for the 4 mA cell, 2.6 pF for the 16 mA cells), so the board
+must not add more than 10 pF to any output.
 
-The board load of spi_miso is not yet settled (see the Arneb-SRU Interface, section 1).
+The tri-state cell's tables end at 10 pF on its pin, of which the cell itself
+takes 0.25 pF, so spi_miso is characterized for a board load of at most
+9.74 pF (Arneb-SRU Interface, section 1).
 
 The pads are given by edge in the following tables, west and east from
 bottom to top, south and north from left to right. The bond pad centre is
@@ -98,7 +100,7 @@ vss_s0       sg13g2_IOPadVss          supply     \-      \-          799, 105
 spi_sck      sg13g2_IOPadIn           in         \-      \-          889, 105
 spi_cs_n     sg13g2_IOPadIn           in         \-      \-          979, 105
 spi_mosi     sg13g2_IOPadIn           in         \-      \-          1069, 105
-spi_miso     sg13g2_IOPadTriOut16mA   out, tri   16 mA   see above   1159, 105
+spi_miso     sg13g2_IOPadTriOut16mA   out, tri   16 mA   9.74 pF     1159, 105
 iovdd_s      sg13g2_IOPadIOVdd        supply     \-      \-          1249, 105
 core_clk     sg13g2_IOPadIn           in         \-      \-          1339, 105
 tx_clk       sg13g2_IOPadIn           in         \-      \-          1429, 105
@@ -354,5 +356,4 @@ Transmit lane windows        5 of 6 lanes late at slow, worst txb data0 +1.894 n
 Kit's extra DRC rule set     not run
 Timing models                the arcs of txa_clk and txb_clk are dropped by the reader
 VCXO loop filter             no values given by the specification
-spi_miso board load          not yet settled
 ===========================  ==============================================================
