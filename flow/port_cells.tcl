@@ -78,6 +78,23 @@ proc place_beside {inst pad depth} {
     [$inst getName] $pad [expr {$x / $dbu}] [expr {$y / $dbu}]]
 }
 
+# The scan chain was stitched before the move, so a launch register's Q can
+# also drive a chain input hundreds of um away (r10 trial: txa_frame's Q ran
+# 600 um to the next flop's SCD, and its lane was 0.8 ns later than the
+# others at slow). A buffer beside the register takes every load but the pad.
+proc split_pad_load {register pad} {
+  set pins {}
+  foreach iterm [[[$register findITerm Q] getNet] getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getInst] getName] eq $pad} { continue }
+    lappend pins [get_pins [odb::dbITerm_getName $iterm]]
+  }
+  if {![llength $pins]} { return }
+  lassign [$register getLocation] x y
+  insert_buffer -buffer_cell sg13g2_buf_1 -load_pins $pins \
+    -location [list [expr {$x / $::dbu}] [expr {$y / $::dbu}]] \
+    -buffer_name pad_load_split -net_name pad_load_split_net
+}
+
 # ------------------------------------------------------------------------------
 # Transmit lanes and forwarded clocks
 # ------------------------------------------------------------------------------
@@ -88,7 +105,9 @@ proc place_beside {inst pad depth} {
 # them lands among them.
 foreach line {txa txb} {
   foreach lane {data0 data1 frame} {
-    place_beside [pad_register u_pad_${line}_$lane] u_pad_${line}_$lane 0
+    set register [pad_register u_pad_${line}_$lane]
+    place_beside $register u_pad_${line}_$lane 0
+    split_pad_load $register u_pad_${line}_$lane
   }
   set delay [pad_driver u_pad_${line}_clk]
   if {![string match *u_fwd_clk.u_delay [$delay getName]]} {
@@ -105,4 +124,6 @@ foreach line {txa txb} {
 
 # The pad takes 4.5 ns of the 7.5 ns period at slow, so the launch register
 # sits at the pad rather than among the controller's cells.
-place_beside [pad_register u_pad_vcxo_ctrl] u_pad_vcxo_ctrl 0
+set register [pad_register u_pad_vcxo_ctrl]
+place_beside $register u_pad_vcxo_ctrl 0
+split_pad_load $register u_pad_vcxo_ctrl
