@@ -849,6 +849,13 @@ clocks, reset, SPI and the VCXO control on the south, and the test ports on the
 north. Each edge also carries two VDD, two VSS, one IOVDD and one IOVSS pad,
 with an I/O filler between every pair of pads.
 
+The cells that drive the transmit and VCXO pads are placed beside their pads
+once global placement has run: each lane's launch register, the forwarded
+clock's delay cell and inverter, and the vcxo_ctrl register, within 80 um of
+the pad's core-side pin. Lane and forwarded clock then leave the core on wires
+of the same short length. The scan chain is stitched before that move, so a
+buffer beside each such register takes every load other than its pad.
+
 9.3 Power
 ---------
 
@@ -866,6 +873,16 @@ do the capture registers of each receive port, so that the lanes of a port
 see one clock arrival. One delay cell in front of each receive capture
 register (about 0.7 ns at slow and 0.3 ns at fast) centres the receive
 window at both corners.
+
+A transmit lane reaches its pin through the launch register's clock-to-output
+and the pad, and the forwarded clock through the inverter, the delay cell and
+an identical pad. The delay cell (sg13g2_dlygate4sd3_1, about 0.7 ns at slow
+and 0.3 ns at fast) stands in for the clock-to-output, so each lane sits near
+the centre of its window at both corners. The window's width comes from the
+pads: 5% on-chip variation on a 4.5 ns pad delay, early on one side and late
+on the other, and the pad's rise and fall difference spread a lane over about
+1.5 ns at slow and 0.8 ns at fast. The lane and forwarded-clock nets are kept
+out of every repair from the clock tree on.
 
 On core_clk, the SRAM clock pins and the clock gates that the tree feeds
 directly get a chain of the tree's own buffer, up to the median arrival of
