@@ -1,5 +1,5 @@
 # ==============================================================================
-# outline.tcl -- die and core outline from the synthesized netlist
+# outline.tcl -- frozen die and core outline, and its utilization
 # ==============================================================================
 
 set utilization 0.52
@@ -49,16 +49,22 @@ foreach inst [$block getInsts] {
 }
 
 # Core and die
-# The core's corner sits on the site and track grid (tracks start at the die's
-# origin), and the core is never narrower than the two echo SRAMs of the top row with their halos.
+# The outline was frozen with the RTL: the netlist of commit 169bd26 (r07)
+# gave a core of 1,906.56 x 1,753.92 um at 52% and a die of 2,587 x 2,435 um.
+# A later netlist keeps that outline, so that a change that moves synthesis
+# by a few hundred cells cannot move the die, and its starting utilization is
+# reported and judged by check-floorplan against the 52%. The derivation
+# from the netlist is kept beside it for the record.
 set site_width  0.48
 set row_height  3.78
 set sram_width  [[$db findMaster RM_IHPSG13_2P_256x32_c2_bm_bist] getWidth]
 set row_width   [expr {2 * $sram_width / $dbu + 4 * 40}]
 set core_area   [expr {($cell_area + $macro_area) / $utilization}]
-set core_width  [expr {max(sqrt($core_area / $aspect), $row_width)}]
-set core_width  [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
+set derived_width  [expr {max(sqrt($core_area / $aspect), $row_width)}]
+set derived_width  [expr {ceil($derived_width / $site_width) * $site_width}]
+set derived_height [expr {ceil($core_area / $derived_width / $row_height) * $row_height}]
+set core_width  1906.56
+set core_height 1753.92
 set core_left   [expr {ceil($edge_band / $site_width) * $site_width}]
 set core_bottom [expr {ceil($edge_band / $row_height) * $row_height}]
 set core_right  [expr {$core_left + $core_width}]
@@ -68,8 +74,10 @@ set die_height  [expr {int(ceil($core_top + $edge_band))}]
 
 set out [open $::env(OUTLINE_MK) w]
 puts $out "# Written by flow/outline.tcl"
-puts $out [format "# cells %.0f um2 (%d flops at scan area), macros %.0f um2, utilization %.2f" \
-  $cell_area $flops $macro_area $utilization]
+puts $out [format "# cells %.0f um2 (%d flops at scan area), macros %.0f um2, utilization %.4f" \
+  $cell_area $flops $macro_area [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]]
+puts $out [format "# the netlist alone would give a core of %.2f x %.2f um at %.2f" \
+  $derived_width $derived_height $utilization]
 puts $out "export DIE_AREA  = 0 0 $die_width $die_height"
 puts $out [format "export CORE_AREA = %.2f %.2f %.2f %.2f" $core_left $core_bottom $core_right $core_top]
 close $out
