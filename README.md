@@ -36,7 +36,12 @@ The one change since is in the assertions. Each module with assertions
 reset sets, because from a random start without `+cold` they fired at 5 ns on
 state that no reset had set. Yosys reads sru_line, with its DPLL and echo
 canceller, as 1,769 generic cells before and after the change once `chformal
--remove` has taken out the assertions, as the synthesis script does.
+-remove` has taken out the assertions, as the synthesis script does. The
+mapped netlist still came out 3,620 um2 (0.3%) larger than r09's, as ABC's
+mapping moves with any change of its input, and the outline derived from it
+grew to 2,589 x 2,438 um, over the locked die area. The outline is therefore
+frozen at the RTL freeze's 2,587 x 2,435 um (flow/outline.tcl), and the
+starting utilization is 52.09%.
 
 ## Targets
 
@@ -64,7 +69,7 @@ stage (runs/r09_release_run.rst).
 | Per-lane windows (receive +-1.5 ns, 0.4 ns between lanes; transmit +-1.5 ns) | the specification's | receive -0.83 to +1.01 ns; transmit at fast +0.04 to +0.94 ns, at slow up to +1.894 ns (5 of 6 lanes over 1.5); lanes within 0.365 ns | r09, 971b110 |
 | Insertion delay 3.5 ns, skew 0.6 ns core, 0.5 ns others | the specification's | insertion at most 2.818 ns (core_clk, slow); core_clk skew 2.028 ns at slow, 0.911 ns at fast, from the vcxo_ctrl leaf; other clocks at most 0.170 ns | r09, 971b110 |
 | Static IR drop | 3% per rail | passes, fed from the supply pads, at 181.5 mW | r09, 971b110 |
-| Utilization | 52% at the start | 52.8% at the floorplan, 54.9% placed; after routing not read | r09, 971b110 |
+| Utilization | 52% at the start | 52.8% at the floorplan, 54.9% placed, 59.6% after routing (fill and decap left out, `make report-utilization`) | r09, 971b110 |
 | Cell count | about 33,000 (plan estimate) | 78,124 logic cells at EQ_TAPS = 8; the plan's size is corrected | r07, 169bd26 |
 | Scan chains | four, shifted through | four chains of 2,375 to 2,376 flops shift through on the routed netlist | r09, 971b110 |
 | Gate-level simulation | every bench run on both netlists | 16 of 16 pass | r09, 971b110 |
@@ -116,22 +121,36 @@ Closed:
   pins, 20 input ports and 14 output pad pins, none of which drives a routed
   wire. r09 read 1,283, of which 46 are the nets without wires below.
 
+- The causes of r09's misses, found and fixed in the flow or the
+  constraints, each with a run record (r10 takes them through a clean run):
+  - the transmit lanes (runs/r10_lane_windows.rst): the launch registers
+    had drifted 250 to 670 um from their pads once the flow stopped timing
+    the lanes, and global placement had removed the forwarded clock's delay
+    cell in r07 and r09 alike. The cells are now placed beside their pads,
+    the delay cell is kept, and CI's floorplan check fails a placement that
+    loses either (r09's fails it on 11 items).
+  - the only setup miss (runs/r10_eco_rounds.rst): a 0.681 ns delay cell that
+    the shift-mode hold round put at line B's echo_ph0 rd_data[1], ahead of
+    its functional loads. Shift hold delays now go at each endpoint's pin.
+  - the 46 nets without wires: each ECO round and the detailed route now
+    stop on a signal net without wires, and a second functional round
+    repairs on the extracted wires of the first.
+  - vcxo_ctrl (runs/r10_vcxo_clock.rst): its budget counts from the mean
+    clock arrival, as for any other register of the core, and its launch
+    leaf is gone; the sdc check passes on r09's layout with it.
+  - spi_miso (runs/r10_spi_miso.rst): its board load is 9.74 pF, the most
+    that the tri-state pad's tables cover; electrical passes on r09's layout
+    with it.
+
 Open:
-- Sign-off of the frozen design. r09's misses (`signoff/pending`):
-  - 46 nets without wires after the functional ECO round (parasitics,
-    routing opens, lvs opens). The round moves such a net to a new net since
-    f61ca27; on r09's database that left none unrouted, and the flow then
-    read -0.293 ns of setup with their wires in, so setup is open again
-    until the next clean run.
-  - func setup -0.088 ns on two paths into line B's echo_ph0 SRAM.
-  - the spi_miso pad at 10.25 pF, beyond its tables.
-  - the vcxo_ctrl launch leaf: it met the output budget but puts its register
-    1.70 ns ahead of the tree (port skew, and the core_clk skew of 2.028 ns in
-    the clock report). The output budget and the skew limit are not met
-    together by the clock alone.
-  - the transmit lane windows at slow, up to +1.894 ns against 1.5 ns (r07
-    read at most +1.10 ns); the cause is not yet found.
-- The hand-off views were written from r07 but not checked.
+- Sign-off of the frozen design. r09's misses stay in `signoff/pending`
+  until a clean run shows them closed; r10 runs the fixes above.
+- Hand-off views (`make handoff`): the Liberty models that write_timing_model
+  gives carry timing groups of txa_clk and txb_clk related to themselves,
+  because the forwarded clocks are generated clocks on those output ports,
+  and OpenSTA drops them on reading (four warnings a corner), so the
+  read-back fails on r09. The LEF, both netlists, the SPEF of each corner,
+  both SDCs and the GDS read back.
 - runs/signoff.csv holds r09's main figures, written by `signoff run
   signoff/arneb_sru.toml -D flow=BUILD --record` on r09's build, and each
   later sign-off run is held within 2% of them. That run on r09 gave every
@@ -145,15 +164,18 @@ Open:
   no line locked after it. With the phase held and a PRBS sent, which the RTL
   does not do, the replica reached -29 dB, but the far end's phase lay 0.08 T
   away, the residual rose to -17 dB and the line still did not lock.
-- The routing check counts the bond pads' own TopMetal2 shapes on the 34 pad
-  nets; the router itself is held to Metal5.
+- The routing check counts the 34 signal ports' terminals, which the pad
+  flow draws on TopMetal2 over their bond pads, as nets above Metal5, and
+  has no setting for a pad ring (runs/r10_top_layer.rst); the router itself
+  is held to Metal5 and wrote no signal wire above it.
 - The bench takes 44 to 51 s over its eight runs, against a guideline of
   40 s.
-- Four mutant survivors: a receive FIFO synchronizer's first stage without
+- Six mutant survivors: a receive FIFO synchronizer's first stage without
   reset, the VCXO loop's in-frame fault flag and the decoder's value tie rule
   (27 of 30 caught), none of which a port or register shows in the bench, and
-  in the control draw line A's DPLL sum for the lock-gain transfer (107, 17
-  of 20). The transfer is not a better frequency estimate than zero at the
+  in the control draw the decoder's vit_done (99), the DPLL's hop_count held
+  constant (103) and line A's DPLL sum for the lock-gain transfer (107, 17
+  of 20). 99 and 103 have not been studied yet. The transfer is not a better frequency estimate than zero at the
   bench's 30 ppm: in the offsets run line A's DPLL_FREQ read -8 and -3 just
   after lock, where the true offsets are about +30 and -30 ppm, so no founded
   register check separates it. A twin-line check that waits for lock catches
