@@ -6,7 +6,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 set ::clock_tree_built 1
 # Two rounds run: the first removes the rebuffer chains, which leaves the
 # merged nets without extracted parasitics while it repairs (r09's ECO then
-# read -0.29 ns once they were routed), and the second repairs again on the
+# read -0.29 ns once they were routed), and the second sizes again on the
 # extracted wires of the first, with no chain removed.
 set stem $::env(ECO_STEM)
 file copy -force $::env(FUNC_SDC) $::env(RESULTS_DIR)/$stem.sdc
@@ -198,8 +198,16 @@ foreach round {1 2} {
 }
 utl::info FLW 983 "ECO: [llength $sized] drivers sized up for slew or capacitance"
 
-repair_design -slew_margin 20 -cap_margin 20 -verbose
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
+# The second round only sizes. Its input carries the first round's global
+# routes for the nets that it routed again, and the repair's buffering
+# stopped on one of them (RSZ-0074: found route to 1 pins, expected 4).
+if {$::env(ECO_REMOVE_CHAINS)} {
+  repair_design -slew_margin 20 -cap_margin 20 -verbose
+  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
+} else {
+  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering \
+    -skip_gate_cloning -verbose
+}
 
 foreach inst [$block getInsts] {
   set name [$inst getName]
