@@ -215,10 +215,12 @@ given. Physical runs use `NUM_CORES` threads (6 unless given; r07 to r09 used 12
 | `make ci` | the checks of every landing: model tests, unit benches, bench with coverage and mutants, four-state simulation, and the flow through placement with its checks and the early sign-off |
 | `make place` | synthesis, floorplan and placement |
 | `make cts`, `make grt`, `make route` | the clock trees with repair against them, global route with its congestion picture, detailed route with fill cells |
-| `make eco` | the ECO rounds on the routed database: functional setup, slew and capacitance (flow/eco_func.tcl), then shift-mode hold (flow/eco.tcl) |
+| `make eco` | the ECO rounds on the routed database: two functional rounds for setup, slew and capacitance (flow/eco_func.tcl), then shift-mode hold (flow/eco.tcl); the lane windows of each stage go to `build/flow/windows/` |
 | `make final`, `make seal-fill` | the final database and GDS, then the kit's seal ring and the metal fill |
-| `make signoff` | everything above, then `signoff run signoff/arneb_sru.toml` and the project's own checks (`make own-signoff`: lane windows, clock trees, scan shift, four-state) |
-| `make handoff` | GDS, netlist, LEF, Liberty and SPEF of each corner, and both SDCs, in `build/flow/handoff/` |
+| `make signoff` | everything above, then `signoff run signoff/arneb_sru.toml` and the project's own checks (`make own-signoff`: lane windows, clock trees, floorplan, scan shift, four-state, and the utilization after routing) |
+| `make lane-report` | the per-lane window report of the final layout at both corners (doc/lane_windows.rst) |
+| `make handoff` | GDS, netlists with and without supplies, LEF, Liberty and SPEF of each corner, and both SDCs, in `build/flow/handoff/`, each read back by the tool that consumes it (`make check-handoff`) |
+| `make test-own-signoff` | each project check run on its bad input, which it must fail |
 | `make check-bench` | `signoff run signoff/arneb_sru.toml --only lock,design,bench,coverage,mutants` |
 | `openroad -python -exit flow/layout_picture.py DB PNG` | the layout picture of a saved database |
 
