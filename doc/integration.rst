@@ -337,7 +337,9 @@ calls one of them, so a receiving tool without that file can drop the line.
 =============
 
 The design is not signed off. The open items of r09 (commit 971b110) are
-given in the following table.
+given in the following table. The causes of the first six are found and
+fixed in the flow and constraints since, each with a run record (r10), and
+they stay open until a clean run shows them closed.
 
 ===========================  ==============================================================
 Item                         r09
