@@ -74,6 +74,9 @@ if {$parasitics eq "placement"} {
 # Constraints
 # ------------------------------------------------------------------------------
 
+# Every layout read here has its clock trees, so port budgets that count
+# from the mean clock arrival take their reference register.
+set ::clock_tree_built 1
 source $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 set_operating_conditions -analysis_type on_chip_variation

@@ -442,7 +442,11 @@ set_dont_touch [get_nets -of_objects [get_pins {u_pad_txa_*/c2p u_pad_txb_*/c2p}
 set_dont_touch [get_nets -of_objects [get_pins -of_objects \
   [get_cells -hierarchical *u_fwd_clk.u_delay] -filter "direction==input"]]
 
-# The SDC is read again, now against the built tree.
+# The SDC is read again, now against the built tree. The vcxo_ctrl budget
+# counts from the registers' mean clock arrival only once the tree is marked
+# as built; without it r10's repair after the tree and at global route saw a
+# -0.45 ns miss there that sign-off does not.
+set ::clock_tree_built 1
 source $::env(FUNC_SDC)
 
 repair_timing_helper
