@@ -70,6 +70,21 @@ Step                                r09's ECO stage         trial on r09's route
 functional round 1, before          -0.370 ns               -0.370 ns
 functional round 1, after           +0.057 ns (46 nets      -0.293 ns (every net
                                     without wires)          routed)
-functional round 2, after           not run                 see below
-shift hold, before and after        -2.352 / +0.064 ns      see below
+functional round 2, after           not run                 -0.135 ns, TNS -0.165
+shift hold, before                  -2.352 ns               -2.350 ns
+shift hold, after                   +0.064 ns               +0.097 ns, TNS 0
+shift hold cells                    460 (at drivers)        562 at 532 endpoint
+                                                            pins, 4 at ports
+nets without wires after the stage  46                      0
 ==================================  ======================  ======================
+
+The trial's second round sized 9 cells and swapped 19 pin pairs, and its
+estimate read +0.051 ns before routing. Two paths stay after it, line A's
+echo engine acc_low[2] to low_carry (-0.135 ns) and line A's echo_ph0
+B_DIN[13] (-0.030 ns). Both run through long nets that the first round left
+unbuffered (a nand2_2 into 202 fF and an a21oi_2 into 166 fF on the first),
+which a round that only sizes cannot mend. Line B's B_DIN[28], r09's miss,
+reads +0.038 ns. Buffering in the second round needs global routes that the
+first round's incremental router leaves whole, which is not solved here.
+
+r10 runs the same stage from a clean checkout; its record gives the figures.
