@@ -198,15 +198,16 @@ foreach round {1 2} {
 }
 utl::info FLW 983 "ECO: [llength $sized] drivers sized up for slew or capacitance"
 
-# The second round only sizes. Its input carries the first round's global
-# routes for the nets that it routed again, and the repair's buffering
-# stopped on one of them (RSZ-0074: found route to 1 pins, expected 4).
+# The second round only sizes and swaps pins. Its input carries the first
+# round's global routes for the nets that it routed again, and both
+# buffering and buffer removal stopped on one of them (RSZ-0074: found route
+# to 1 pins, expected 4).
 if {$::env(ECO_REMOVE_CHAINS)} {
   repair_design -slew_margin 20 -cap_margin 20 -verbose
   repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
 } else {
   repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering \
-    -skip_gate_cloning -verbose
+    -skip_buffer_removal -skip_gate_cloning -verbose
 }
 
 foreach inst [$block getInsts] {
