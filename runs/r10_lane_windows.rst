@@ -103,7 +103,28 @@ txb data1  +0.179 to +1.749    -0.731 to +0.728    +0.072 to +0.896    -0.297 to
 txb frame  +0.196 to +1.789    -0.392 to +1.498    +0.078 to +0.907    -0.174 to +0.790
 =========  ==================  ==================  ==================  ==================
 
-The data lanes sit within 0.1 ns of the window's centre at slow and 0.15 ns
+The data lanes sat within 0.1 ns of the window's centre at slow and 0.15 ns
 at fast. The frame lanes were late because of the chain wire above, which
-the load buffer removes. r10 repeats the comparison on the routed layout.
-Shift mode and hold are not judged at the clock tree; see r10's record.
+the load buffer removes.
+
+r10, from a clean checkout with every fix above, reported the windows after
+each stage. The transmit rows at slow and fast are given in the following
+table (ns, early to late, worst lane of each port, and the margin to the
+nearer edge). After the route the figures are on the flow's extracted SPEF,
+scaled as sign-off scales it; before it, on placement parasitics. The
+transmit lane and clock nets were untouched from the tree on, so the route's
+figures held through the first functional ECO round exactly.
+
+=========  ====  ==================  ======  ==================  ======
+Stage      Port  slow                margin  fast                margin
+=========  ====  ==================  ======  ==================  ======
+cts, grt   txa   -0.807 to +0.598    +0.693  -0.328 to +0.470    +1.030
+cts, grt   txb   -0.808 to +0.583    +0.692  -0.328 to +0.463    +1.037
+route      txa   -0.807 to +0.573    +0.693  -0.330 to +0.454    +1.046
+route      txb   -0.810 to +0.562    +0.690  -0.330 to +0.450    +1.050
+ECO 1      both  as route            as      as route            as
+=========  ====  ==================  ======  ==================  ======
+
+Each lane now sits within 0.13 ns of the window's centre at slow and 0.07 ns
+at fast, and the lanes of one port within 0.03 ns of each other. The
+receive windows were not changed.
