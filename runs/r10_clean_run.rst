@@ -1,0 +1,70 @@
+==================================================
+r10: make signoff with the closure fixes
+==================================================
+
+``make signoff NUM_CORES=11`` started on a fresh clone of commit af594de with
+an empty build folder. It carries every fix of the r10 records: the
+transmit and vcxo_ctrl pad drivers beside their pads with the forwarded
+clocks' delay cells kept (r10_lane_windows), vcxo_ctrl budgeted from the
+mean clock arrival and its launch leaf gone (r10_vcxo_clock), spi_miso at
+9.74 pF (r10_spi_miso), and the reworked ECO stage (r10_eco_rounds).
+
+A first start from commit a4286b9 was stopped in placement: the assertion
+change had moved synthesis by 3,620 um2, and the outline derived from it
+(2,589 x 2,438 um) lay over the locked die area. The outline is frozen since
+af594de at the RTL freeze's 2,587 x 2,435 um.
+
+Before its eco stage the clone was moved on to e55708c, which changes only
+flow/eco_func.tcl among the stage inputs (the second functional round only
+sizes). That round still stopped on a partial global route
+(``[ERROR RSZ-0074] Failed to build tree from global routes for pin
+'_262695_/Y' and net '_039624_' ... found route to 1 pins, expected 2``),
+because buffer removal needs the routes too. flow/eco_func.tcl was changed
+again to skip it, and the stage was resumed from its second functional round
+by hand, with the recipe's own commands and variables, on the first round's
+database. Everything before that round is what a clean checkout builds.
+
+Stage times
+===========
+
+The stage times are given in the following table, beside r09's (r09 ran at
+12 threads, r10 at 11).
+
+==========  ==========  ==========
+Stage       r09 (s)     r10 (s)
+==========  ==========  ==========
+synth       197         232
+floorplan   39          35
+place       920         790
+cts         284         334
+grt         2,629       2,425
+route       4,670       4,766
+==========  ==========  ==========
+
+Flow figures
+============
+
+Global route ended with no overflow. The detailed route ended with no
+violation, and its check found every signal net routed. The flow's own
+figures at slow, on the flow's extraction scaled as sign-off scales it, are
+given in the following table.
+
+===================================  =================  =================
+Step                                 r09                r10
+===================================  =================  =================
+setup before the ECO                 -0.370 ns          -0.781 ns, TNS -8.37
+after functional round 1             +0.057 ns (46      -0.501 ns, TNS -3.46,
+                                     nets unrouted)     every net routed
+after functional round 2             not run            see below
+shift hold before and after          -2.352 / +0.064    see below
+===================================  =================  =================
+
+Before the ECO the worst paths were line A's echo engine mac_product[16]
+(-0.781 ns), line A's interpolator c2[19], acc[19] and c1[19] (-0.535 to
+-0.442 ns), and vcxo_ctrl (-0.447 ns, a figure of the own session, which read
+the SDC before marking the tree built; fixed since in flow/corner_session.tcl
+and flow/post_cts.tcl, and sign-off reads the budget from the mean).
+
+The transmit lane windows are in r10_lane_windows.rst: every lane within
+0.13 ns of the window's centre at slow and 0.07 ns at fast, from the clock
+tree to the first ECO round.

@@ -10,16 +10,20 @@ equalizer, a modulo slicer, a 16-state trellis decoder, and a transmitter with
 a Tomlinson-Harashima precoder and an 8x shaping filter. The core runs at
 133.33 MHz, and the die holds six SRAMs and a pad ring.
 
-The design is **not signed off**. `make signoff` rebuilt the frozen RTL from a
-clean checkout to a sealed, filled GDS and ran the whole sign-off to its
-verdict (r09): SIGNOFF FAIL, with 22 checks passed, drc among them. It
-failed on 46 nets that the functional ECO round left without wires (opens
-in routing and lvs, and no parasitics). Changed in f61ca27, the round left
-none when run again on r09's database. The run stays open on one setup path, the spi_miso load and the
-vcxo_ctrl register's port skew. Of the project's own checks,
-the transmit lane windows at slow and the core_clk skew fail. The misses are
-listed below and in `signoff/pending`. The design is flat, so its sign-off
-timing is already flat timing.
+The design is **not signed off**. The last complete sign-off run is r09:
+`make signoff` from a clean checkout to a sealed, filled GDS and the whole
+sign-off, SIGNOFF FAIL with 22 checks passed, drc among them. Each of its
+misses has since been traced to its cause and fixed in the flow or the
+constraints (runs/r10_*.rst): the transmit lane windows, the vcxo_ctrl
+clock, the spi_miso load, the 46 nets without wires and r09's one setup
+miss. r10, a new `make signoff` from a clean checkout with those fixes, ran
+through the ECO stage in the time available. Its transmit lanes sit within
+0.13 ns of their window's centre at both corners, every net is routed, and
+shift hold is repaired, but functional setup at slow is still missed on line
+A's interpolator and echo engine paths (-0.50 ns after the first functional
+ECO round, -0.65 ns after the second). The misses are listed below and in
+`signoff/pending`. The design is flat, so its sign-off timing is already
+flat timing.
 
 ![Routed layout (r09): SRAMs red, flip-flops dark blue, logic light blue, pad ring grey](runs/r09_routed.png)
 
@@ -144,7 +148,18 @@ Closed:
 
 Open:
 - Sign-off of the frozen design. r09's misses stay in `signoff/pending`
-  until a clean run shows them closed; r10 runs the fixes above.
+  until a clean run's sign-off shows them closed; r10 reached the ECO stage
+  but not the sign-off command in the time available.
+- Functional setup at slow (r10, flow figures on its extracted wires): -0.781
+  ns after the route, -0.501 ns after the first functional ECO round and
+  -0.645 ns after the second, whose sizing read -0.303 ns by estimate but
+  moved other paths once routed. The worst paths are line A's interpolator
+  (acc[19], c1[19], c2[19]) and echo engine ph1 (mac_product, low_carry).
+  The first round removes chained rebuffer cells and leaves long nets that
+  only buffering mends, and the second round cannot buffer on the first
+  round's partial global routes (RSZ-0074). The ECO must keep a round only
+  when it improves the slack, and buffer in the second round on whole
+  routes.
 - Hand-off views (`make handoff`): the Liberty models that write_timing_model
   gives carry timing groups of txa_clk and txb_clk related to themselves,
   because the forwarded clocks are generated clocks on those output ports,
