@@ -20,6 +20,7 @@ r06    b49baa9   sign-off        -1.006 (4)   -32.2 (4)     +0.05 (4)     0     
 r07    0afec14   sign-off        -0.569 (4)   -8.12 (4)     +0.03 (6)     0      0 (5)     59.4%  die 2,587 x 2,435 um
 r08    2bf4b38   sign-off (7)    -0.281 (4)   -1.14 (4)     met (8)       0      0 (5)     n/r    die 2,587 x 2,435 um
 r09    971b110   verdict (9)     -0.088 (4)   -0.14 (4)     met (10)      0      0 (11)    n/r    die 2,587 x 2,435 um
+r10    af594de   ECO (12)        -0.645 (13)  -3.94 (13)    +0.031 (14)   0      0 (5)     n/r    die 2,587 x 2,435 um
 =====  ========  ==============  ===========  ============  ============  =====  ========  =====  ==================
 
 (1) core_clk register paths. (2) All groups, ports included; see r02.
@@ -39,6 +40,12 @@ seal-fill; SIGNOFF FAIL with 22 checks passed. (10) Func hold at fast and
 shift hold met. (11) Router violations; the kit's deck (main rules and
 density) passed. 46 nets were left without wires by the functional ECO
 round (see r09).
+(12) ``make signoff`` from a clean clone of af594de, moved to e55708c before
+the eco stage, which was resumed by hand from its second functional round
+after a fix (see r10_clean_run). The sign-off command was not run.
+(13) The flow's own figures after the ECO's functional rounds, on its
+extraction scaled as sign-off scales it; -0.501 ns after the first round.
+(14) Func hold at fast in the flow; shift hold see r10_clean_run.
 
 runs/signoff.csv is written by the sign-off command (``signoff run
 signoff/arneb_sru.toml -D flow=BUILD --record``), here from r09's build.
