@@ -39,6 +39,8 @@ place       920         790
 cts         284         334
 grt         2,629       2,425
 route       4,670       4,766
+eco         3,482       about 1,450 to the failed second round,
+                        then 2,219 from it by hand
 ==========  ==========  ==========
 
 Flow figures
@@ -55,9 +57,24 @@ Step                                 r09                r10
 setup before the ECO                 -0.370 ns          -0.781 ns, TNS -8.37
 after functional round 1             +0.057 ns (46      -0.501 ns, TNS -3.46,
                                      nets unrouted)     every net routed
-after functional round 2             not run            see below
-shift hold before and after          -2.352 / +0.064    see below
+after functional round 2             not run            -0.645 ns, TNS -3.94
+shift hold before and after          -2.352 / +0.064    -2.192 / +0.145 ns
+shift hold cells                     460 at drivers     608 at 577 endpoint
+                                                        pins, 3 at ports
+func hold after the ECO (fast)       met                +0.031 ns
+nets without wires                   46                 0 after every round
 ===================================  =================  =================
+
+The second round sized 8 cells and swapped 53 pin pairs. Its estimate read
+-0.303 ns before routing, but once its 14 nets were routed again and the
+layout extracted, the worst path read -0.645 ns, worse than the first
+round's -0.501 ns. The stage keeps the second round's result all the same,
+which it must not: a round has to be kept only when it improves the slack.
+
+The lane windows were read again on the shift round's result with its
+extraction: every receive and transmit lane passes at both corners, the
+receive lanes from -0.54 to +1.10 ns at slow and -0.25 to +0.88 ns at fast,
+the transmit lanes as before.
 
 Before the ECO the worst paths were line A's echo engine mac_product[16]
 (-0.781 ns), line A's interpolator c2[19], acc[19] and c1[19] (-0.535 to

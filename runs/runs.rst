@@ -45,7 +45,7 @@ the eco stage, which was resumed by hand from its second functional round
 after a fix (see r10_clean_run). The sign-off command was not run.
 (13) The flow's own figures after the ECO's functional rounds, on its
 extraction scaled as sign-off scales it; -0.501 ns after the first round.
-(14) Func hold at fast in the flow; shift hold see r10_clean_run.
+(14) Func hold at fast in the flow; shift hold +0.145 ns after the ECO.
 
 runs/signoff.csv is written by the sign-off command (``signoff run
 signoff/arneb_sru.toml -D flow=BUILD --record``), here from r09's build.

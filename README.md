@@ -25,7 +25,7 @@ ECO round, -0.65 ns after the second). The misses are listed below and in
 `signoff/pending`. The design is flat, so its sign-off timing is already
 flat timing.
 
-![Routed layout (r09): SRAMs red, flip-flops dark blue, logic light blue, pad ring grey](runs/r09_routed.png)
+![Routed layout (r10, after the ECO stage): SRAMs red, flip-flops dark blue, logic light blue, pad ring grey](runs/r10_routed.png)
 
 ## RTL freeze
 
