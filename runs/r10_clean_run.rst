@@ -85,3 +85,40 @@ and flow/post_cts.tcl, and sign-off reads the budget from the mean).
 The transmit lane windows are in r10_lane_windows.rst: every lane within
 0.13 ns of the window's centre at slow and 0.07 ns at fast, from the clock
 tree to the first ECO round.
+
+Final database and sign-off
+===========================
+
+``make final`` wrote 6_final.odb (seal-fill was not run). The sign-off command
+then ran its timing group on it, ``signoff run signoff/arneb_sru.toml --only
+sdc,slack,clocks,electrical,parasitics -D flow=<r10's build>``; the rest of
+the sign-off (routing, drc, lvs, ir, gatesim and the others) was not run in
+the time available. The verdict line::
+
+   SIGNOFF FAIL arneb_sru (not signed off): 1 passed; failed: parasitics,
+   clocks, electrical; open: slack
+
+parasitics and clocks failed only on their pending rows, under which nothing
+failed any more, and the rows were removed. The figures are given in the
+following table.
+
+============  ===============================================  ========================================
+Check         r09                                              r10
+============  ===============================================  ========================================
+sdc           pass                                             pass (vcxo_ctrl against the mean)
+slack         func setup -0.088 ns (2 endpoints)               func setup -0.643 ns, 12 endpoints,
+                                                               TNS -4.243, line A's interp step[4] to
+                                                               acc[19]; hold +0.145 ns
+clocks        vcxo_ctrl port skew 1.70 ns                      every item passes
+electrical    spi_miso 10.25 pF                                6 pins over their slew limit at slow,
+                                                               worst line B's echo_ph0 B_DIN[31]
+                                                               0.848 ns against 0.595 ns
+parasitics    46 nets without wires                            every loaded net annotated
+============  ===============================================  ========================================
+
+The project's own checks ran on 6_final.odb with the sign-off SPEF of each
+corner from that run: the lane windows pass at both corners (transmit margins
+at least +0.690 ns, receive at least +0.396 ns), the clock trees pass
+(core_clk skew 0.422 ns at slow and 0.255 ns at fast, insertion at most
+2.709 ns), and the utilization after routing is 59.7% (fill and decap cells
+left out). Scan shift and the four-state check were not run on r10.

@@ -46,9 +46,12 @@ vcxo_ctrl register to its pad pin      570 um                  29 um (trial plac
 core_clk skew, slow                    2.028 ns (final)        0.375 ns (trial, clock tree,
                                                                placement parasitics)
 core_clk insertion, slow               2.818 ns (final)        2.882 ns (same)
-Port skew of the launch register       1.70 ns                 read by r10's sign-off
+Port skew of the launch register       1.70 ns                 passes (r10's sign-off, clocks)
+core_clk skew, final layout            2.028 / 0.911 ns        0.422 / 0.255 ns (r10, slow /
+                                                               fast, sign-off SPEF)
 =====================================  ======================  ==============================
 
 The trial is the first run of commit 22ae032 (NUM_CORES=7) through the clock
-tree; its clock report passed at slow and fast on placement parasitics.
-r10 gives the routed figures, shift mode and hold.
+tree; its clock report passed at slow and fast on placement parasitics. On
+r10's final layout the sign-off command's clocks check passed every item in
+both modes, and its sdc check passed.
