@@ -14,16 +14,16 @@ The design is **not signed off**. The last complete sign-off run is r09:
 `make signoff` from a clean checkout to a sealed, filled GDS and the whole
 sign-off, SIGNOFF FAIL with 22 checks passed, drc among them. Each of its
 misses has since been traced to its cause and fixed in the flow or the
-constraints (runs/r10_*.rst): the transmit lane windows, the vcxo_ctrl
-clock, the spi_miso load, the 46 nets without wires and r09's one setup
-miss. r10, a new `make signoff` from a clean checkout with those fixes, ran
-through the ECO stage in the time available. Its transmit lanes sit within
-0.13 ns of their window's centre at both corners, every net is routed, and
-shift hold is repaired, but functional setup at slow is still missed on line
-A's interpolator and echo engine paths (-0.50 ns after the first functional
-ECO round, -0.65 ns after the second). The misses are listed below and in
-`signoff/pending`. The design is flat, so its sign-off timing is already
-flat timing.
+constraints (runs/r10_*.rst). r10, a new `make signoff` from a clean
+checkout with those fixes, reached the final database in the time
+available, and the sign-off command's timing group ran on it: sdc, clocks
+(vcxo_ctrl's port skew among them) and parasitics (every net routed and
+annotated) pass. Its transmit lanes sit within 0.13 ns of their window's
+centre at both corners, and the project's lane window and clock tree checks
+pass. Functional setup at slow is still missed on line A's interpolator and
+echo engine paths (-0.643 ns), and six pins exceed their slew limit after the
+ECO. The misses are listed below and in `signoff/pending`. The design is
+flat, so its sign-off timing is already flat timing.
 
 ![Routed layout (r10, after the ECO stage): SRAMs red, flip-flops dark blue, logic light blue, pad ring grey](runs/r10_routed.png)
 
@@ -54,7 +54,10 @@ following table. The runs are listed in [runs/runs.rst](runs/runs.rst). Bench
 figures come from `signoff run signoff/arneb_sru.toml --only
 lock,design,bench,coverage,mutants`. Layout figures of r09 come from `make
 signoff` on a clean clone of b3d53d5, moved to 971b110 before its seal-fill
-stage (runs/r09_release_run.rst).
+stage (runs/r09_release_run.rst). Figures of r10 come from the sign-off
+command's timing group and the project's own checks on r10's final database
+(runs/r10_clean_run.rst); routing, drc, lvs, IR, scan and gate-level
+simulation were not run on r10, so their rows give r09.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -63,17 +66,17 @@ stage (runs/r09_release_run.rst).
 | DPLL loop latency | at most 344 core cycles | 157 by the frame schedule; the assertion at 344 holds in every bench run | bench, 89215c9 |
 | Coverage | 90% of lines and branches | 100% lines, 100% branches (one reasoned exclusion) | bench, 89215c9 |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | bench, 971b110 |
-| Setup, func, slow corner, OCV, 225 ps | slack >= 0 | -0.088 ns (2 endpoints, line B echo_ph0 rd_data to its SRAM's B_DIN); vcxo_ctrl output met. 46 nets had no wires, so the figure is optimistic there | r09, 971b110 |
-| Hold, func, fast corner, 50 ps | slack >= 0 | met | r09, 971b110 |
-| Setup and hold, shift, 25 MHz | slack >= 0 | met (hold +0.064 ns in the flow after the ECO stage) | r09, 971b110 |
-| Slew, capacitance, fanout | Liberty's and the SDC's | met but the spi_miso pad (10.25 pF against its tables' 10 pF) | r09, 971b110 |
-| Clock pin slew at typical | 150 ps | met | r09, 971b110 |
-| Port skew at port registers | the specification's skew | vcxo_ctrl's launch register 1.70 ns ahead of the tree's mean at slow (0.5 ns allowed) | r09, 971b110 |
-| Routing on Metal1 to Metal5, no overflow | 0 overflow, 0 violations | 0 router violations; 46 nets left without wires by the functional ECO round (opens); the bond pads' TopMetal2 shapes are counted above Metal5 | r09, 971b110 |
-| Per-lane windows (receive +-1.5 ns, 0.4 ns between lanes; transmit +-1.5 ns) | the specification's | receive -0.83 to +1.01 ns; transmit at fast +0.04 to +0.94 ns, at slow up to +1.894 ns (5 of 6 lanes over 1.5); lanes within 0.365 ns | r09, 971b110 |
-| Insertion delay 3.5 ns, skew 0.6 ns core, 0.5 ns others | the specification's | insertion at most 2.818 ns (core_clk, slow); core_clk skew 2.028 ns at slow, 0.911 ns at fast, from the vcxo_ctrl leaf; other clocks at most 0.170 ns | r09, 971b110 |
+| Setup, func, slow corner, OCV, 225 ps | slack >= 0 | -0.643 ns (12 endpoints, TNS -4.243; line A's interpolator step[4] to acc[19]) | r10, af594de |
+| Hold, func, fast corner, 50 ps | slack >= 0 | met (worst hold +0.145 ns over both modes) | r10, af594de |
+| Setup and hold, shift, 25 MHz | slack >= 0 | met (shift hold -2.192 -> +0.145 ns in the flow's ECO, delays at endpoint pins) | r10, af594de |
+| Slew, capacitance, fanout | Liberty's and the SDC's | 6 pins over their slew limit at slow (worst line B's echo_ph0 B_DIN[31], 0.848 ns against 0.595 ns); capacitance and fanout met, spi_miso within its pad's tables at 9.74 pF | r10, af594de |
+| Clock pin slew at typical | 150 ps | met | r10, af594de |
+| Port skew at port registers | the specification's skew | met (vcxo_ctrl's register on the core tree, budget from the mean arrival) | r10, af594de |
+| Routing on Metal1 to Metal5, no overflow | 0 overflow, 0 violations | r09: 0 router violations, 46 nets left without wires by the functional ECO round; r10: no overflow, 0 router violations, every signal net routed by the flow's own check (the sign-off routing check not run); the ports' TopMetal2 terminals are counted above Metal5 | r09, 971b110; r10, af594de |
+| Per-lane windows (receive +-1.5 ns, 0.4 ns between lanes; transmit +-1.5 ns) | the specification's | transmit -0.810 to +0.574 ns at slow, -0.330 to +0.454 ns at fast (margins at least 0.690 ns); receive -0.54 to +1.10 ns (margin 0.396 ns); lanes of a port within 0.085 ns | r10, af594de |
+| Insertion delay 3.5 ns, skew 0.6 ns core, 0.5 ns others | the specification's | insertion at most 2.709 ns (core_clk, slow); core_clk skew 0.422 ns at slow, 0.255 ns at fast; other clocks at most 0.163 ns | r10, af594de |
 | Static IR drop | 3% per rail | passes, fed from the supply pads, at 181.5 mW | r09, 971b110 |
-| Utilization | 52% at the start | 52.8% at the floorplan, 54.9% placed, 59.6% after routing (fill and decap left out, `make report-utilization`) | r09, 971b110 |
+| Utilization | 52% at the start | 52.1% by the frozen outline, 59.7% after routing (fill and decap left out, `make report-utilization`) | r10, af594de |
 | Cell count | about 33,000 (plan estimate) | 78,124 logic cells at EQ_TAPS = 8; the plan's size is corrected | r07, 169bd26 |
 | Scan chains | four, shifted through | four chains of 2,375 to 2,376 flops shift through on the routed netlist | r09, 971b110 |
 | Gate-level simulation | every bench run on both netlists | 16 of 16 pass | r09, 971b110 |
@@ -147,9 +150,10 @@ Closed:
     with it.
 
 Open:
-- Sign-off of the frozen design. r09's misses stay in `signoff/pending`
-  until a clean run's sign-off shows them closed; r10 reached the ECO stage
-  but not the sign-off command in the time available.
+- Sign-off of the frozen design. r10 ran only the sign-off command's timing
+  group; routing, lvs, drc, IR, gate-level simulation and the rest wait for
+  a complete run. `signoff/pending` holds r10's setup and slew misses and
+  r09's opens, which r10's own route check no longer finds.
 - Functional setup at slow (r10, flow figures on its extracted wires): -0.781
   ns after the route, -0.501 ns after the first functional ECO round and
   -0.645 ns after the second, whose sizing read -0.303 ns by estimate but
