@@ -77,7 +77,10 @@ a port.
 ==========
 
 The tables below are from r09 at commit 971b110, on the sign-off
-parasitics of that run. The release run will replace them. Arrivals and
+parasitics of that run. The release run will replace them. On r10 (commit
+af594de), whose transmit cells sit beside their pads, every row passes at both
+corners, with transmit margins of at least 0.690 ns and receive margins of at
+least 0.396 ns (Arneb-SRU run record r10, lane windows). Arrivals and
 differences are in ns.
 
 3.1 Slow corner
