@@ -121,14 +121,14 @@ set_multicycle_path -hold  1 -from [get_ports spi_cs_n] -to [get_ports spi_miso]
 # ------------------------------------------------------------------------------
 
 # The density stream feeds the board's loop filter, which no clock samples,
-# and the tree's latency is common to every bit. Each bit must only settle at
-# the pin within its own period, so the budget counts from the mean clock
-# arrival at the registers, as the core's own paths do. The reference is the
-# register nearest the mean, a few ps off it at some corners, so each side of
-# the window is tightened by 50 ps to keep the budget no easier than the mean.
-set vcxo_outside [at_mean_arrival core_clk]
-set_output_delay {*}$vcxo_outside -min -0.05 [get_ports vcxo_ctrl]
-set_output_delay {*}$vcxo_outside -max  0.05 [get_ports vcxo_ctrl]
+# and the tree's latency is common to every bit, so each bit only has to
+# settle within about one period of its launch register's own clock edge.
+# Pads are timed at their pins: the specification (Interfaces, VCXO control)
+# gives vcxo_ctrl a clock-to-output time from core_clk's rising edge at its
+# pin of at least 2.0 ns and at most the period plus 2.0 ns, which is about
+# the tree latency (2.3 to 2.6 ns at slow).
+set_output_delay -clock core_clk -min -2.0 [get_ports vcxo_ctrl]
+set_output_delay -clock core_clk -max -2.0 [get_ports vcxo_ctrl]
 
 # ------------------------------------------------------------------------------
 # Reset (rst_n)

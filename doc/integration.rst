@@ -227,8 +227,9 @@ The board filters the stream into the VCXO's control voltage. The
 specification gives no values for this filter. It must remove the
 modulator's noise, which rises towards half the core_clk frequency, and add
 little phase at the loop's natural frequency, so that the damping holds.
-Each bit of vcxo_ctrl must settle at the pin within its own core_clk period
-into the board's 10 pF, which r09 (commit 971b110) met at every corner.
+vcxo_ctrl changes 2.0 ns to 9.5 ns after each rising edge of core_clk at its
+pin, into the board's 10 pF. The tree's latency of 2.3 to 2.6 ns at slow is
+common to every bit, so each bit lasts one period.
 
 6. SPI
 ======

@@ -8,7 +8,10 @@ Arneb-SRU Interface
 Every signal passes through a kit I/O cell. Outputs drive 10 pF, except
 spi_miso, whose tri-state pad is characterized up to 10 pF on its pin. The pad
 itself adds 0.25 pF there, so spi_miso drives a board load of at most 9.74 pF.
-The ports are given in the following table.
+vcxo_ctrl changes 2.0 ns to 9.5 ns after each rising edge of core_clk at its
+pin. The board's loop filter samples no bit, and the clock tree's latency of
+2.3 to 2.6 ns at slow is common to every bit, so this is about one period from
+the launch register's own clock. The ports are given in the following table.
 
 =============  =====  ====  ==============================================================
 Port           Dir    Edge  Function

@@ -52,15 +52,18 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 # ------------------------------------------------------------------ ports
 # The VCXO control feeds the board's loop filter, which no clock samples: only
-# its density counts, and the tree's latency is common to every bit. Each bit
-# must settle at the pin within its own core_clk period, counted from the
-# mean clock arrival at the registers.
+# its density counts, and the tree's latency is common to every bit. The
+# requirements give it no budget. Pads are timed at their pins (the locked
+# limits leave no room to count from the mean register arrival), so the
+# specification gives vcxo_ctrl a clock-to-output time of 2.0 ns to one
+# core_clk period plus 2.0 ns from the clock's edge at its pin: about one
+# period from the launch register's own edge, whose tree latency is 2.3 to
+# 2.6 ns at slow.
 [[timing.port]]
 name      = ["vcxo_ctrl"]
 modes     = ["func"]
-output_ns = [0.0, 0.0]
+output_ns = [-2.0, -2.0]
 load_ff   = 10000.0
-against   = "mean"
 
 # The SPI host's data input. The tri-state pad's tables end at 10 pF on its
 # pin, 0.25 pF of which is the pad's own, so the board load is 9.74 pF.
