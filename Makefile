@@ -194,7 +194,7 @@ check-floorplan: place
 	$(PYTHON) tests/check_floorplan.py $(PLACED)
 
 # The checker must reject a known bad floorplan, for the faults it holds.
-BAD_FLOORPLAN_FAULTS := "plan wants MX" "not on the west edge" "echo channel has" \
+BAD_FLOORPLAN_FAULTS := "plan wants MX" "not on the west edge" "echo channel has" "ring gap of" \
   "carries a blockage" "without a lockup latch" "not a synchronizer" "north margin" \
   "starting utilization" "MACRO_PLACE_HALO" "not beside its pad" "not its forwarded-clock delay cell" \
   "not its launch register"

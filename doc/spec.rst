@@ -840,8 +840,10 @@ receive and transmit logic sits next to its own pins and only the regenerated
 payload crosses the die. Each line's echo SRAM pair lies at the north edge:
 ph0 in R0 with its pins down at the top, ph1 in MX with its pins up below it,
 and the engine channel of at least 290 um between them open for placement. The
-ring SRAMs lie in MX below the pairs, line A's at the west edge and line B's at
-the east edge. Macros keep a 40 um halo, and only narrow gaps, such as the one
+ring SRAMs lie in R0 with their pins down, halo to halo under ph1, line A's at
+the west edge and line B's at the east edge. No cell fits between a ring and
+its ph1, because a net between cells on either side of an SRAM must route
+around it. Macros keep a 40 um halo, and only narrow gaps, such as the one
 between the two ph0 SRAMs, carry soft placement blockages.
 
 The pads are placed by edge: line A's ports on the west, line B's on the east,
@@ -893,6 +895,7 @@ same tree. No buffer on a clock net drives more than eight pins.
 The vcxo_ctrl launch register is placed next to its pad and clocked by the
 register tree like any other core_clk register. The density stream feeds the
 board's loop filter, which no clock samples, and the tree's latency is common
-to every bit, so its output budget counts from the mean clock arrival at the
-registers. Each bit must settle at the pin within its own 7.5 ns period, and
-the pad takes about 4.5 ns at slow into the board's 10 pF.
+to every bit. Pads are timed at their pins, so the output budget is one
+period plus 2.0 ns from the rising edge of core_clk at its pin, which is about
+one period from the register's own clock. The pad takes about 4.3 ns at slow
+into the board's 10 pF.

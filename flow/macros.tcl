@@ -8,12 +8,14 @@ set core  [$block getCoreArea]
 
 set halo        40.0
 set channel     370.0
-set ring_gap    160.0
 set site_width  0.48
 set row_height  3.78
 
 # The echo channel holds both phase engines: 290 um stay open between the
-# halos. The ring gap leaves room above the ring's pins for its registers.
+# halos. The ring sits halo to halo under phase 1, with its pins down, so no
+# logic lands between them. In r10 a 160 um gap there held interpolator and
+# echo cells whose nets then ran around the SRAMs (a 238 um net routed at
+# 112 fF, 1.38 ns on line A's worst path).
 # place_macro moves a macro up to a track pitch to the right to put its pins
 # on tracks, so macros on the east edge stand back by the track shift.
 set track_shift 1.0
@@ -51,7 +53,7 @@ set core_top    [expr {[$core yMax] / double($dbu)}]
 # Placement by line
 # Line A takes the west half and line B the east half. Phase 0 stands on the
 # core's top edge with its pins down, phase 1 below the channel with its pins
-# up, and the ring below phase 1 at the outer edge.
+# up, and the ring below phase 1 at the outer edge with its pins down.
 foreach line {u_line_a u_line_b} {
   set ph0  [find_macro $line u_echo_ph0]
   set ph1  [find_macro $line u_echo_ph1]
@@ -72,11 +74,11 @@ foreach line {u_line_a u_line_b} {
 
   set ph0_y  [snap [expr {$core_top - $echo_height}] $row_height $core_bottom]
   set ph1_y  [snap [expr {$ph0_y - $channel - $echo_height}] $row_height $core_bottom]
-  set ring_y [snap [expr {$ph1_y - $ring_gap - $ring_height}] $row_height $core_bottom]
+  set ring_y [snap [expr {$ph1_y - 2 * $halo - $ring_height}] $row_height $core_bottom]
 
   place_macro -macro_name [$ph0 getName]  -location [list $echo_x $ph0_y]  -orientation R0
   place_macro -macro_name [$ph1 getName]  -location [list $echo_x $ph1_y]  -orientation MX
-  place_macro -macro_name [$ring getName] -location [list $ring_x $ring_y] -orientation MX
+  place_macro -macro_name [$ring getName] -location [list $ring_x $ring_y] -orientation R0
 }
 
 # Halos

@@ -23,6 +23,7 @@ EDGE_BAND = (335.0, 360.0)
 HALO = 40.0
 CHANNEL_OPEN = 290.0
 NARROW_GAP = 200.0
+ROW_HEIGHT = 3.78
 CHAINS = 4
 # A pad's core-side pin lies 24 um outside the core, and legalization moves a
 # launch cell a few rows, so a cell beside its pad is within 80 um of the pin.
@@ -290,7 +291,7 @@ def judge(facts):
                     macros[(line, role)] = macro
     if len(macros) != 6 or len(facts["macros"]) != 6:
         fail(f"expected six SRAMs by line and role, found {len(facts['macros'])}")
-    wanted = {"u_echo_ph0": "R0", "u_echo_ph1": "MX", "u_ring": "MX"}
+    wanted = {"u_echo_ph0": "R0", "u_echo_ph1": "MX", "u_ring": "R0"}
     for (line, role), macro in macros.items():
         if macro["orient"] != wanted[role]:
             fail(f"{macro['name']} is {macro['orient']}, plan wants {wanted[role]}")
@@ -320,6 +321,13 @@ def judge(facts):
         for b in hard + soft:
             if overlap(b, channel):
                 fail(f"{line} echo channel carries a blockage at {b}")
+        # Ring under phase 1, halo to halo
+        ring = macros.get((line, "u_ring"))
+        if ring:
+            ring_gap = ph1["box"][1] - ring["box"][3] - 2 * HALO
+            print(f"{line} ring gap: {ring_gap:.1f} um open")
+            if not 0.0 <= ring_gap < ROW_HEIGHT:
+                fail(f"{line} ring gap of {ring_gap:.1f} um between the halos can hold cells")
     for b in soft:
         if min(b[2] - b[0], b[3] - b[1]) > NARROW_GAP:
             fail(f"soft blockage {b} is wider than a narrow gap")
