@@ -88,13 +88,25 @@ foreach endpoint [hold_endpoints $hold_margin] {
     continue
   }
   set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-  lassign [$inst getLocation] x y
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  if {!$found} {
+    lassign [$inst getLocation] x y
+  }
   set stages 0
   while {[get_property $pin slack_min] < $hold_margin && $stages < 12} {
     insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pin \
       -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
       -buffer_name hold_pin -net_name hold_pin_net
     incr stages
+  }
+
+  # An SRAM input takes 0.6 ns of slew at most, beyond what a delay cell
+  # gives at slow (r10: 0.85 ns at line B's echo_ph0 B_DIN[31]), so a buffer
+  # at the pin drives it.
+  if {$stages && [[$inst getMaster] isBlock]} {
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin \
+      -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
+      -buffer_name hold_drive -net_name hold_drive_net
   }
   incr chained $stages
   incr repaired

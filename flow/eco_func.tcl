@@ -34,6 +34,7 @@ proc report_state {when} {
   report_check_types -max_slew -max_capacitance -violators
 }
 report_state before
+set slack_before [sta::worst_slack -max]
 
 # ------------------------------------------------------------------------------
 # Rebuffer chains
@@ -286,3 +287,21 @@ write_spef $spef
 write_corner_spefs $spef
 read_corner_spefs $spef
 report_state after
+
+# Round kept only if it helps
+# r10's second round read -0.303 ns before routing and -0.645 ns after it,
+# against -0.501 ns from the first. A round that ends with worse setup
+# hands its input on unchanged.
+set slack_after [sta::worst_slack -max]
+if {$slack_after < $slack_before} {
+  utl::warn FLW 985 [format "ECO: %s ends at %.3f ns against %.3f ns before, so its input is kept" \
+    $stem $slack_after $slack_before]
+  file copy -force $::env(RESULTS_DIR)/$::env(ECO_IN_ODB) $::env(RESULTS_DIR)/$::env(ECO_OUT_ODB)
+  set input_spef [file rootname $::env(RESULTS_DIR)/$::env(ECO_IN_SPEF)]
+  foreach suffix {"" _slow _fast} {
+    file copy -force $input_spef$suffix.spef [file rootname $spef]$suffix.spef
+  }
+} else {
+  utl::info FLW 986 [format "ECO: %s ends at %.3f ns against %.3f ns before" \
+    $stem $slack_after $slack_before]
+}

@@ -442,13 +442,16 @@ set_dont_touch [get_nets -of_objects [get_pins {u_pad_txa_*/c2p u_pad_txb_*/c2p}
 set_dont_touch [get_nets -of_objects [get_pins -of_objects \
   [get_cells -hierarchical *u_fwd_clk.u_delay] -filter "direction==input"]]
 
-# The SDC is read again, now against the built tree. The vcxo_ctrl budget
-# counts from the registers' mean clock arrival only once the tree is marked
-# as built; without it r10's repair after the tree and at global route saw a
-# -0.45 ns miss there that sign-off does not.
+# SDC against the built tree
 set ::clock_tree_built 1
 source $::env(FUNC_SDC)
 
+# Setup read 0.60 ns worse at global route than here in r10 (+0.004 after
+# this repair, -0.598 after the global-route repair), where the placement
+# estimate misses the routed detours and coupling. Repair here aims 0.5 ns
+# above zero, so that global route starts near closure.
+set ::env(SETUP_SLACK_MARGIN) 0.5
 repair_timing_helper
+set ::env(SETUP_SLACK_MARGIN) 0
 detailed_placement
 check_placement -verbose
