@@ -128,3 +128,98 @@ set_propagated_clock [all_clocks]
 # the arcs.
 write_timing_model -library_name ${design}_$cells -cell_name $design \
   $out/${design}_$cells.lib
+
+# ------------------------------------------------------------------------------
+# Forwarded clocks
+# ------------------------------------------------------------------------------
+
+# write_timing_model relates txa_clk and txb_clk to themselves, since each is
+# a generated clock on its own output port, and OpenSTA drops such arcs when
+# it reads the model. Each pin gets an inverting arc from tx_clk instead,
+# timed with the generated clocks removed at the model's own load points.
+set model $out/${design}_$cells.lib
+set text  [read [set channel [open $model]]]
+close $channel
+
+set tx_clk    [get_clocks tx_clk]
+set fall_edge [expr {[get_property $tx_clk period] * [lindex [$tx_clk waveform] 1] / [$tx_clk period]}]
+foreach port {txa_clk txb_clk} {
+  delete_generated_clock [get_clocks $port]
+}
+
+proc late_arrival {port edge} {
+  sta::redirect_string_begin
+  report_arrival -digits 5 [get_ports $port]
+  set report [sta::redirect_string_end]
+  set source [expr {$edge eq "fall" ? "\\^" : "v"}]
+  set field  [expr {$edge eq "fall" ? "f" : "r"}]
+  if {![regexp "\\(tx_clk $source\\)\[^\n\]* $field \[-0-9.\]+:(\[-0-9.\]+)" $report -> arrival]} {
+    fail_step "no $edge arrival of tx_clk at $port:\n$report"
+  }
+  return $arrival
+}
+
+proc pin_group {text port} {
+  set start [string first "pin(\"$port\") \{" $text]
+  if {$start < 0} {
+    fail_step "no pin $port in the model"
+  }
+  set depth 0
+  for {set i [string first "\{" $text $start]} {$i < [string length $text]} {incr i} {
+    switch -- [string index $text $i] {
+      "\{" { incr depth }
+      "\}" { if {[incr depth -1] == 0} { return [list $start $i] } }
+    }
+  }
+  fail_step "pin $port has no end in the model"
+}
+
+foreach port {txa_clk txb_clk} {
+  lassign [pin_group $text $port] start end
+  set group [string range $text $start $end]
+  if {![regexp {index_1\(("[^"]*")\)} $group -> index]
+      || ![regexp {rise_transition\(template_1\) \{\s*index_1\([^)]*\);\s*values\(("[^"]*")\);} $group -> rise_slew]
+      || ![regexp {fall_transition\(template_1\) \{\s*index_1\([^)]*\);\s*values\(("[^"]*")\);} $group -> fall_slew]} {
+    fail_step "pin $port: no load index or transitions in the model"
+  }
+
+  set rise_delays {}
+  set fall_delays {}
+  foreach load [split [string trim $index \"] ,] {
+    set_load -pin_load [string trim $load] [get_ports $port]
+    lappend rise_delays [format %.5f [expr {[late_arrival $port rise] - $fall_edge}]]
+    lappend fall_delays [format %.5f [late_arrival $port fall]]
+  }
+
+  set arc "pin(\"$port\") \{
+      direction : output;
+      capacitance : 0.0000;
+      timing() \{
+        related_pin : \"tx_clk\";
+        timing_sense : negative_unate;
+        timing_type : combinational;
+        cell_rise(template_1) \{
+          index_1($index);
+          values(\"[join $rise_delays ,]\");
+        \}
+        rise_transition(template_1) \{
+          index_1($index);
+          values($rise_slew);
+        \}
+        cell_fall(template_1) \{
+          index_1($index);
+          values(\"[join $fall_delays ,]\");
+        \}
+        fall_transition(template_1) \{
+          index_1($index);
+          values($fall_slew);
+        \}
+      \}
+    \}"
+  set text [string replace $text $start $end $arc]
+  puts "forwarded clock $port: tx_clk to $port, rise [lindex $rise_delays 0] to [lindex $rise_delays end] ns, fall [lindex $fall_delays 0] to [lindex $fall_delays end] ns"
+}
+
+set channel [open $model w]
+puts -nonewline $channel $text
+close $channel

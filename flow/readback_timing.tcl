@@ -81,6 +81,16 @@ if {$view eq "liberty"} {
     if {$voltage != $want_voltage || $temperature != $want_temperature} {
       fail_readback "$file is at $voltage V and $temperature C, corner $corner"
     }
+
+    # Forwarded clocks carry tx_clk through an inverting arc.
+    foreach port {txa_clk txb_clk} {
+      set start [string first "pin(\"$port\")" $text]
+      set head  [string range $text $start [expr {$start + 200}]]
+      if {$start < 0 || ![regexp {related_pin : "tx_clk";\s*timing_sense : negative_unate;} $head]} {
+        puts "FAIL: readback liberty: $corner pin $port has no inverting arc from tx_clk"
+        incr warned
+      }
+    }
     if {!$warnings} {
       puts "readback liberty: ${design}_$corner cell $design, $found signal pins, $voltage V, $temperature C"
     } else {
