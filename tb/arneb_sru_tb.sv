@@ -1706,11 +1706,22 @@ module arneb_sru_tb;
     twin_faults = 0;
     twin_watch = 1'b1;
 
-    // Pad reset with core_clk held
+    // Pad reset with core_clk held, then hop windows
+    // With LOCK_THR at 0 no window reaches lock, so every 32-pair window is
+    // kept. Half a symbol more far-end delay leaves Gardner's detector without
+    // pull, so a later window ends in a hop, which both twins must take in the
+    // same frame.
     power_up(1000.0, 1'b1);
-    symbols(100);
     twin_freeze();
-    twin_compare("twin lines after a pad reset with core_clk held");
+    reg_write(LINE_A + LOCK_THR, 0);
+    reg_write(LINE_B + LOCK_THR, 0);
+    vcxo.stopped = 1'b0;
+    symbols(34);
+    line_a.far_delay_ns += 0.5 * SYMBOL_NS;
+    symbols(66);
+    twin_freeze();
+    twin_compare("twin lines after a pad reset with core_clk held, across hop windows");
+    line_a.far_delay_ns -= 0.5 * SYMBOL_NS;
 
     // Echo training
     reg_write(LINE_A + ECHO_CTRL, 1);

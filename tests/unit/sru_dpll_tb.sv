@@ -425,6 +425,37 @@ module sru_dpll_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Hop windows
+  // --------------------------------------------------------------------------
+  // Out of lock every window is kept. With abs(z1) below abs(z0) in every
+  // pair each window sums negative, so frames 32, 64 and 96 after the
+  // re-centring hop half a symbol and the others move P by A0 alone.
+  task automatic run_hop_windows();
+    longint position_before;
+    longint step;
+    longint expected;
+    bit     hop;
+    frame = 4000;
+    kp = 4'd2;
+    ki = 4'd10;
+    lock_thr = 16'h0400;
+    line_reset();
+    latch_pair(16'sd2000, 16'sd1000, 1'b0, 1'b0);
+    run_frame(8'd108, 11'd0, 1'b1, 1'b0, 18'sd0, 8'sd1, 16'hFFFF, 1'b1, 16'sd2000, 16'sd1000,
+              1'b0, 1'b0);
+    for (int k = 1; k <= 100; k++) begin
+      frame = 4000 + k;
+      position_before = pos_s0;
+      tracking_frame(k, 0, 16'hFFFF, 16'sd2000, 16'sd1000);
+      step = (longint'(pos_s0) - position_before) & 64'hFFFF_FFFF;
+      hop = (k % 32 == 0);
+      expected = longint'(A0) + (hop ? longint'(A0 >> 1) : 0);
+      check(hop ? "half-symbol hop at the close of a window" : "no hop inside a window",
+            (step - expected <= ACQUIRE) && (expected - step <= ACQUIRE), 1);
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
   // Sequence and watchdog
   // --------------------------------------------------------------------------
   initial begin
@@ -432,6 +463,7 @@ module sru_dpll_tb;
     run_vectors();
     run_integrator();
     run_late_samples();
+    run_hop_windows();
     if (errors == 0)
       $display("PASS sru_dpll_tb");
     else

@@ -189,16 +189,27 @@ Open:
   is held to Metal5 and wrote no signal wire above it.
 - The bench takes 44 to 51 s over its eight runs, against a guideline of
   40 s.
-- Six mutant survivors: a receive FIFO synchronizer's first stage without
+- Five mutant survivors: a receive FIFO synchronizer's first stage without
   reset, the VCXO loop's in-frame fault flag and the decoder's value tie rule
   (27 of 30 caught), none of which a port or register shows in the bench, and
-  in the control draw the decoder's vit_done (99), the DPLL's hop_count held
-  constant (103) and line A's DPLL sum for the lock-gain transfer (107, 17
-  of 20). 99 and 103 have not been studied yet. The transfer is not a better frequency estimate than zero at the
-  bench's 30 ppm: in the offsets run line A's DPLL_FREQ read -8 and -3 just
-  after lock, where the true offsets are about +30 and -30 ppm, so no founded
-  register check separates it. A twin-line check that waits for lock catches
-  it but adds about 300 symbols to the bench.
+  in the control draw the decoder's vit_done held at 1 (99) and line A's DPLL
+  sum for the lock-gain transfer (107, 18 of 20).
+  - 99 changes no output. vit_done is low only from 14 to 37 cycles after an
+    echo pass starts, while the echo engine's own done flag is low from 1 to
+    at least 168 cycles after it, and the line's done is the AND of both, so
+    the frame end never moves. The command's proof does not decide it within
+    its minute. A probe over all eight bench runs never saw vit_done low
+    while the echo pass was done.
+  - 107: the DPLL unit bench catches it, which the command does not count.
+    The transfer is not a better frequency estimate than zero at the bench's
+    30 ppm: in the offsets run line A's DPLL_FREQ read -8 and -3 just after
+    lock, where the true offsets are about +30 and -30 ppm, so no founded
+    register check separates it. A twin-line check that waits for lock
+    catches it but adds about 300 symbols to the bench.
+  - 103 (the 32-pair hop window reloaded as 48 after a normal close) is caught
+    since the regmap run's twin block keeps every window out of lock and
+    steps line A's far-end delay by half a symbol, and the DPLL unit bench
+    checks the hop frames 32, 64 and 96 after a re-centring.
 - Weaknesses found by probes and not yet mended. The first lock after reset
   came within 392 of its 400 symbols in a sweep of line B's far-end delay.
   With every lock wait split (line A first, as line B's re-acquisition
