@@ -44,23 +44,11 @@ set slack_before [sta::worst_slack -max]
 # that it then cannot mend (r07: about 30 buf_1 cells on the echo engine's
 # multiply path). A buffer that drives or is driven by another such buffer
 # goes, so that the repair below starts again from the plain net.
-proc rebuffer_driver {inst} {
-  set net [[$inst findITerm A] getNet]
-  if {$net eq "NULL"} { return "" }
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} { return "" }
-  return [[$driver getInst] getName]
-}
-
+source [file join [file dirname [info script]] rebuffer_chains.tcl]
 set chained [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {!$::env(ECO_REMOVE_CHAINS)} { break }
-  if {![string match rebuffer* $name] || [$inst isDoNotTouch]} { continue }
-  set driver [rebuffer_driver $inst]
-  if {[string match rebuffer* $driver]} {
+if {$::env(ECO_REMOVE_CHAINS)} {
+  foreach name [chained_rebuffers] {
     dict set chained $name 1
-    dict set chained $driver 1
   }
 }
 

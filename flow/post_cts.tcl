@@ -453,5 +453,18 @@ source $::env(FUNC_SDC)
 set ::env(SETUP_SLACK_MARGIN) 0.5
 repair_timing_helper
 set ::env(SETUP_SLACK_MARGIN) 0
+
+# Rebuffer chains
+# Their removal and a repair that only sizes took r11's database after this
+# step from -0.589 to +0.013 ns, and to -0.793 from -1.221 ns at global route.
+source [file join [file dirname [info script]] rebuffer_chains.tcl]
+set chained [chained_rebuffers]
+utl::info FLW 987 "post-CTS repair: [llength $chained] chained rebuffer cells removed"
+if {[llength $chained]} {
+  remove_buffers {*}$chained
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin 0.5 -repair_tns 100 -match_cell_footprint \
+    -skip_buffering -verbose
+}
 detailed_placement
 check_placement -verbose
