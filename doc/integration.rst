@@ -314,15 +314,14 @@ func.sdc, shift.sdc                the project's constraints, unchanged         
                                                                                  every clock that each file creates
 =================================  ============================================  =======================================================
 
-The timing models give the forwarded clock pins txa_clk and txb_clk timing
-groups related to themselves, because the functional constraints create the
-forwarded clocks on those ports. The reader drops those groups (a group from
-an output port), so the models carry no arc from tx_clk to either forwarded
-clock, and the Liberty read-back and ``make handoff`` fail on r09. Written
-with the two generated clocks removed, the slow model gives an arc from
-tx_clk with a falling delay of 5.74 ns into 10 pF, as the lane window report
-finds (5.44 to 6.03 ns with derates), but also a negative delay on the
-falling edge of tx_clk, so that form is not usable either.
+The functional constraints create the forwarded clocks on the ports txa_clk
+and txb_clk, so OpenSTA's model writer relates those two pins to themselves,
+and its reader drops such groups. After each model is written, the two
+generated clocks are therefore removed, and each pin's timing is replaced by
+an inverting arc from tx_clk. Its delays are the late arrivals of tx_clk's
+edges at the pin, with the derates, at each of the model's load points, and
+the transitions are the writer's own. The Liberty read-back requires that arc
+on both pins at every corner.
 
 The netlists leave out the cells without a signal pin (fillers, decaps,
 taps, I/O fillers and corners). Each SPEF is the same extraction as the
