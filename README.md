@@ -65,7 +65,7 @@ simulation were not run on r10, so their rows give r09.
 | Regeneration latency (FIGURE regen_symbols) | at most 36 symbols | 28.51 | bench, 89215c9 |
 | DPLL loop latency | at most 344 core cycles | 157 by the frame schedule; the assertion at 344 holds in every bench run | bench, 89215c9 |
 | Coverage | 90% of lines and branches | 100% lines, 100% branches (one reasoned exclusion) | bench, 89215c9 |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | bench, 971b110 |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | bench, 4dcd69e |
 | Setup, func, slow corner, OCV, 225 ps | slack >= 0 | -0.643 ns (12 endpoints, TNS -4.243; line A's interpolator step[4] to acc[19]) | r10, af594de |
 | Hold, func, fast corner, 50 ps | slack >= 0 | met (worst hold +0.145 ns over both modes) | r10, af594de |
 | Setup and hold, shift, 25 MHz | slack >= 0 | met (shift hold -2.192 -> +0.145 ns in the flow's ECO, delays at endpoint pins) | r10, af594de |
