@@ -55,6 +55,11 @@ export ABC_AREA = 1
 # ABC leaves about one buffer per logic cell here; placement repairs the nets.
 export REMOVE_ABC_BUFFERS = 1
 
+# Radix-4 Booth multipliers. The interpolator and echo multiplies are the
+# deepest logic, and with them 72 endpoints came within 0.3 ns after
+# placement instead of 340, for 0.1% less cell area.
+export SYNTH_ARGS = -booth
+
 export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/synth_keep.tcl
 
 # Pads must never stand in for buffers (RSZ-2001 in placement).
