@@ -46,8 +46,11 @@ set slack_before [sta::worst_slack -max]
 # goes, so that the repair below starts again from the plain net.
 source [file join [file dirname [info script]] rebuffer_chains.tcl]
 set chained [dict create]
+# Only chains on paths within 0.05 ns of a miss go. r11's first round took
+# all 470 and ended at -0.198 ns against -0.070 ns before, so it was dropped,
+# and the worst path kept its 11 chained cells (1.1 ns).
 if {$::env(ECO_REMOVE_CHAINS)} {
-  foreach name [chained_rebuffers] {
+  foreach name [chained_rebuffers 0.05] {
     dict set chained $name 1
   }
 }

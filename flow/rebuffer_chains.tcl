@@ -6,7 +6,8 @@
 # then cannot mend (r11 after the tree: 40 buf_1 cells, 5 ns, on line B's
 # echo engine). Each such cell that drives or is driven by another one is
 # returned, so that the caller can remove them and repair the plain net.
-proc chained_rebuffers {} {
+# With a slack given, only cells on paths below it are returned.
+proc chained_rebuffers {{slack_below ""}} {
   set chained [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
@@ -21,5 +22,15 @@ proc chained_rebuffers {} {
       dict set chained $driver_name 1
     }
   }
-  return [dict keys $chained]
+  if {$slack_below eq ""} {
+    return [dict keys $chained]
+  }
+  set critical {}
+  foreach name [dict keys $chained] {
+    set slack [get_property [get_pins $name/X] slack_max]
+    if {$slack < $slack_below} {
+      lappend critical $name
+    }
+  }
+  return $critical
 }
