@@ -290,25 +290,26 @@ read-back fails. It is a read-back of the views, not a second sign-off.
 has moved off its bond pad and on constraints with a query that matches
 nothing, and requires the LEF, GDS and SDC read-backs to fail on them.
 
-The views and their read-back on r09 (commit 971b110) are given in the
-following table.
+The views of r11's final database (commit f30fe41, written by the hand-off
+scripts of commit 30dbc30) and their read-back are given in the following
+table.
 
 =================================  ============================================  =======================================================
-View                               Written by                                    Read back on r09
+View                               Written by                                    Read back on r11
 =================================  ============================================  =======================================================
 arneb_sru.gds                      the flow's seal ring and metal fill stage     KLayout: one top cell, 2,587 x 2,435 um inside the
                                                                                  abstract's outline, 34 signal pins drawn on TopMetal2
                                                                                  and labelled at the abstract's shapes
-arneb_sru.v                        OpenROAD, without supply pins                 OpenROAD: linked, 98,824 instances as in the database
-arneb_sru.pg.v                     OpenROAD, with supply pins                    OpenROAD: linked, 38 ports, 197,606 of 197,606 supply
+arneb_sru.v                        OpenROAD, without supply pins                 OpenROAD: linked, 99,995 instances as in the database
+arneb_sru.pg.v                     OpenROAD, with supply pins                    OpenROAD: linked, 38 ports, 199,948 of 199,948 supply
                                                                                  pins connected
 arneb_sru.lef                      OpenROAD abstract                             OpenROAD: 2,587 x 2,435 um, 38 pins, 34 signal pins at
                                                                                  the database's shapes
-arneb_sru_slow_1p08V_125C.lib,     OpenSTA timing model, one session a corner    OpenSTA: fails. Cell arneb_sru with its 34 signal pins
-typ_1p20V_25C, fast_1p32V_m40C                                                   at the corner's voltage and temperature, but the four
-                                                                                 timing groups of txa_clk and txb_clk are dropped
+arneb_sru_slow_1p08V_125C.lib,     OpenSTA timing model, one session a corner    OpenSTA: cell arneb_sru with its 34 signal pins at
+typ_1p20V_25C, fast_1p32V_m40C                                                   the corner's voltage and temperature, no warning, and
+                                                                                 an inverting arc from tx_clk on txa_clk and txb_clk
 arneb_sru_slow_1p08V_125C.spef,    OpenRCX with the kit's rules, capacitance     OpenSTA on arneb_sru.v: no net partly annotated,
-typ_1p20V_25C, fast_1p32V_m40C     at 1.12, 1 and 0.88 times nominal             1,283 drivers without parasitics, C_UNIT 1.12, 1 and
+typ_1p20V_25C, fast_1p32V_m40C     at 1.12, 1 and 0.88 times nominal             1,260 drivers without parasitics, C_UNIT 1.12, 1 and
                                                                                  0.88 pF
 func.sdc, shift.sdc                the project's constraints, unchanged          OpenSTA on arneb_sru.v: read without warnings, with
                                                                                  every clock that each file creates
@@ -336,26 +337,16 @@ calls one of them, so a receiving tool without that file can drop the line.
 9. Open items
 =============
 
-The design is not signed off. The open items of r09 (commit 971b110) are
-given in the following table. The causes of the first six are found and
-fixed in the flow and constraints since, each with a run record (r10), and
-they stay open until a clean run shows them closed.
+The design is not signed off. The open items of r11 (commit f30fe41), the
+last complete ``make signoff``, are given in the following table.
 
 ===========================  ==============================================================
-Item                         r09
+Item                         r11
 ===========================  ==============================================================
-Setup in func at slow        -0.088 ns on two paths into line B's echo_ph0 SRAM (B_DIN),
-                             and -0.293 ns with the 46 nets below routed on r09's database
-Nets without wires           46 nets left without wires by the functional ECO round, so
-                             opens in routing and LVS and no parasitics on them
-spi_miso load                10.25 pF at the pad against its tables' 10 pF
-vcxo_ctrl port skew          launch register clocked 1.70 ns ahead of the tree's mean at
-                             slow, against 0.5 ns
-core_clk skew                2.028 ns at slow and 0.911 ns at fast, against 0.6 ns, from
-                             the vcxo_ctrl launch leaf
-Transmit lane windows        5 of 6 lanes late at slow, worst txb data0 +1.894 ns after the
-                             forwarded clock's falling edge, against 1.5 ns
+Setup in func at slow        -0.070 ns on three endpoints of line A's echo engine ph1
+                             (mac_product[17]), TNS -0.081 ns
+Routing check, top layer     the 34 ports' TopMetal2 terminals over their bond pads are
+                             counted as nets above Metal5, a fault of the check
 Kit's extra DRC rule set     not run
-Timing models                the arcs of txa_clk and txb_clk are dropped by the reader
 VCXO loop filter             no values given by the specification
 ===========================  ==============================================================

@@ -76,12 +76,11 @@ a port.
 3. Results
 ==========
 
-The tables below are from r09 at commit 971b110, on the sign-off
-parasitics of that run. The release run will replace them. On r10 (commit
-af594de), whose transmit cells sit beside their pads, every row passes at both
-corners, with transmit margins of at least 0.690 ns and receive margins of at
-least 0.396 ns (Arneb-SRU run record r10, lane windows). Arrivals and
-differences are in ns.
+The tables below are from r11 at commit f30fe41, the last complete
+``make signoff``, on the sign-off parasitics of that run (Arneb-SRU run
+record r11, clean run). Every row passes at both corners, with receive
+margins of at least 0.579 ns and transmit margins of at least 0.689 ns.
+Arrivals and differences are in ns.
 
 3.1 Slow corner
 ---------------
@@ -92,18 +91,18 @@ The slow corner's rows are given in the following table.
 Port  Lane   Data    Data    Clock   Clock   Credit  Diff.   Diff.   Margin  Verdict
              early   late    early   late            early   late
 ====  =====  ======  ======  ======  ======  ======  ======  ======  ======  =======
-rxa   data0  +0.845  +2.194  +1.296  +1.440  0.000   -0.596  +0.898  +0.602  pass
-rxa   data1  +0.907  +2.265  +1.296  +1.440  0.000   -0.533  +0.968  +0.532  pass
-rxa   frame  +0.949  +2.307  +1.296  +1.440  0.000   -0.491  +1.011  +0.489  pass
-rxb   data0  +0.754  +2.089  +1.425  +1.584  0.000   -0.830  +0.663  +0.670  pass
-rxb   data1  +0.812  +2.157  +1.426  +1.585  0.000   -0.773  +0.732  +0.727  pass
-rxb   frame  +0.846  +2.195  +1.426  +1.585  0.000   -0.738  +0.769  +0.731  pass
-txa   data0  +6.103  +7.456  +5.443  +6.031  0.158   +0.230  +1.854  -0.354  FAIL
-txa   data1  +5.934  +7.091  +5.443  +6.031  0.158   +0.061  +1.489  +0.011  pass
-txa   frame  +6.095  +7.445  +5.443  +6.031  0.158   +0.222  +1.844  -0.344  FAIL
-txb   data0  +6.138  +7.516  +5.463  +6.052  0.159   +0.245  +1.894  -0.394  FAIL
-txb   data1  +6.072  +7.371  +5.463  +6.052  0.159   +0.179  +1.749  -0.249  FAIL
-txb   frame  +6.089  +7.411  +5.463  +6.052  0.159   +0.196  +1.789  -0.289  FAIL
+rxa   data0  +0.767  +2.103  +1.295  +1.437  0.000   -0.669  +0.808  +0.692  pass
+rxa   data1  +0.861  +2.213  +1.295  +1.437  0.000   -0.576  +0.918  +0.582  pass
+rxa   frame  +0.840  +2.191  +1.294  +1.436  0.000   -0.596  +0.896  +0.604  pass
+rxb   data0  +0.766  +2.101  +1.232  +1.370  0.000   -0.605  +0.869  +0.631  pass
+rxb   data1  +0.809  +2.153  +1.232  +1.370  0.000   -0.562  +0.921  +0.579  pass
+rxb   frame  +0.806  +2.150  +1.232  +1.370  0.000   -0.564  +0.918  +0.582  pass
+txa   data0  +5.765  +6.773  +6.062  +6.734  0.160   -0.808  +0.551  +0.692  pass
+txa   data1  +5.767  +6.778  +6.062  +6.734  0.160   -0.806  +0.556  +0.694  pass
+txa   frame  +5.762  +6.767  +6.062  +6.734  0.160   -0.811  +0.545  +0.689  pass
+txb   data0  +5.775  +6.781  +6.070  +6.743  0.162   -0.806  +0.550  +0.694  pass
+txb   data1  +5.785  +6.805  +6.070  +6.743  0.162   -0.796  +0.574  +0.704  pass
+txb   frame  +5.783  +6.800  +6.070  +6.743  0.162   -0.797  +0.568  +0.703  pass
 ====  =====  ======  ======  ======  ======  ======  ======  ======  ======  =======
 
 3.2 Fast corner
@@ -115,18 +114,18 @@ The fast corner's rows are given in the following table.
 Port  Lane   Data    Data    Clock   Clock   Credit  Diff.   Diff.   Margin  Verdict
              early   late    early   late            early   late
 ====  =====  ======  ======  ======  ======  ======  ======  ======  ======  =======
-rxa   data0  +0.352  +1.330  +0.551  +0.613  0.000   -0.261  +0.779  +0.721  pass
-rxa   data1  +0.376  +1.359  +0.551  +0.613  0.000   -0.237  +0.808  +0.692  pass
-rxa   frame  +0.391  +1.378  +0.551  +0.613  0.000   -0.221  +0.827  +0.673  pass
-rxb   data0  +0.316  +1.286  +0.607  +0.673  0.000   -0.357  +0.679  +0.821  pass
-rxb   data1  +0.338  +1.314  +0.607  +0.673  0.000   -0.335  +0.707  +0.793  pass
-rxb   frame  +0.351  +1.329  +0.607  +0.673  0.000   -0.323  +0.722  +0.778  pass
-txa   data0  +2.367  +3.111  +2.110  +2.343  0.069   +0.093  +0.932  +0.568  pass
-txa   data1  +2.310  +2.999  +2.110  +2.343  0.069   +0.036  +0.819  +0.681  pass
-txa   frame  +2.360  +3.101  +2.110  +2.343  0.069   +0.086  +0.921  +0.579  pass
-txb   data0  +2.377  +3.128  +2.117  +2.350  0.069   +0.096  +0.942  +0.558  pass
-txb   data1  +2.354  +3.082  +2.117  +2.350  0.069   +0.072  +0.896  +0.604  pass
-txb   frame  +2.359  +3.093  +2.117  +2.350  0.069   +0.078  +0.907  +0.593  pass
+rxa   data0  +0.322  +1.293  +0.544  +0.603  0.000   -0.282  +0.749  +0.751  pass
+rxa   data1  +0.359  +1.339  +0.544  +0.603  0.000   -0.244  +0.795  +0.705  pass
+rxa   frame  +0.350  +1.328  +0.544  +0.603  0.000   -0.253  +0.785  +0.715  pass
+rxb   data0  +0.321  +1.293  +0.530  +0.588  0.000   -0.267  +0.762  +0.738  pass
+rxb   data1  +0.338  +1.315  +0.530  +0.588  0.000   -0.250  +0.784  +0.716  pass
+rxb   frame  +0.336  +1.312  +0.530  +0.588  0.000   -0.252  +0.782  +0.718  pass
+txa   data0  +2.251  +2.895  +2.380  +2.649  0.068   -0.330  +0.447  +1.053  pass
+txa   data1  +2.252  +2.896  +2.380  +2.649  0.068   -0.329  +0.449  +1.051  pass
+txa   frame  +2.251  +2.894  +2.380  +2.649  0.068   -0.330  +0.446  +1.054  pass
+txb   data0  +2.257  +2.900  +2.385  +2.655  0.069   -0.329  +0.447  +1.053  pass
+txb   data1  +2.261  +2.907  +2.385  +2.655  0.069   -0.325  +0.454  +1.046  pass
+txb   frame  +2.261  +2.907  +2.385  +2.655  0.069   -0.325  +0.453  +1.047  pass
 ====  =====  ======  ======  ======  ======  ======  ======  ======  ======  =======
 
 3.3 Spread between lanes
@@ -138,23 +137,17 @@ in ns, against 0.4 ns.
 ====  =============  =============  ============  =============  =============  ============
 Port  Slow early     Slow late      Slow margin   Fast early     Fast late      Fast margin
 ====  =============  =============  ============  =============  =============  ============
-rxa   0.104          0.113          +0.287        0.040          0.048          +0.352
-rxb   0.092          0.106          +0.294        0.034          0.042          +0.358
-txa   0.169          0.365          +0.035        0.057          0.113          +0.287
-txb   0.066          0.145          +0.255        0.024          0.046          +0.354
+rxa   0.094          0.110          +0.290        0.037          0.046          +0.354
+rxb   0.043          0.052          +0.348        0.018          0.022          +0.378
+txa   0.005          0.011          +0.389        0.001          0.003          +0.397
+txb   0.011          0.024          +0.376        0.003          0.007          +0.393
 ====  =============  =============  ============  =============  =============  ============
 
-3.4 Misses
-----------
-
-Five of the six transmit rows at the slow corner miss the window, the worst
-being txb data0 at +1.894 ns against +1.5 ns. At that corner a lane's late
-arrival at its pin lies 1.16 to 1.38 ns after its early arrival, against
-0.59 ns for the forwarded clock's falling edge, so the late difference sets
-the margin. The cause is not yet found (r07 read at most +1.10 ns). The
-receive rows, the spreads and the fast corner pass. The sign-off parasitics
-of r09 leave 1,283 drivers without parasitics, among them the 46 nets that
-the functional ECO round left without wires.
+The transmit lanes of r09 missed the window at slow by up to 0.394 ns
+(txb data0 at +1.894 ns), because their launch registers had drifted from
+their pads and the forwarded clocks' delay cells were gone (Arneb-SRU run
+record r10, lane windows). Since r10 every transmit row sits within 0.12 ns
+of the window's centre.
 
 4. Check of the report
 ======================

@@ -21,6 +21,7 @@ r07    0afec14   sign-off        -0.569 (4)   -8.12 (4)     +0.03 (6)     0     
 r08    2bf4b38   sign-off (7)    -0.281 (4)   -1.14 (4)     met (8)       0      0 (5)     n/r    die 2,587 x 2,435 um
 r09    971b110   verdict (9)     -0.088 (4)   -0.14 (4)     met (10)      0      0 (11)    n/r    die 2,587 x 2,435 um
 r10    af594de   ECO (12)        -0.645 (13)  -3.94 (13)    +0.031 (14)   0      0 (5)     n/r    die 2,587 x 2,435 um
+r11    f30fe41   verdict (15)    -0.070 (4)   -0.08 (4)     +0.145 (16)   0      0 (5)     60.0%  die 2,587 x 2,435 um
 =====  ========  ==============  ===========  ============  ============  =====  ========  =====  ==================
 
 (1) core_clk register paths. (2) All groups, ports included; see r02.
@@ -46,6 +47,10 @@ after a fix (see r10_clean_run). The sign-off command was not run.
 (13) The flow's own figures after the ECO's functional rounds, on its
 extraction scaled as sign-off scales it; -0.501 ns after the first round.
 (14) Func hold at fast in the flow; shift hold +0.145 ns after the ECO.
+(15) ``make signoff`` from a clean clone of f30fe41 to its verdict and the
+own checks, without a stop; SIGNOFF FAIL with 24 checks passed, every
+failure a stale pending row, the record or the open setup miss (see
+r11_clean_run). (16) Func hold at fast and shift hold, sign-off.
 
 runs/signoff.csv is written by the sign-off command (``signoff run
-signoff/arneb_sru.toml -D flow=BUILD --record``), here from r09's build.
+signoff/arneb_sru.toml -D flow=BUILD --record``), here from r11's build.

@@ -10,22 +10,21 @@ equalizer, a modulo slicer, a 16-state trellis decoder, and a transmitter with
 a Tomlinson-Harashima precoder and an 8x shaping filter. The core runs at
 133.33 MHz, and the die holds six SRAMs and a pad ring.
 
-The design is **not signed off**. The last complete sign-off run is r09:
-`make signoff` from a clean checkout to a sealed, filled GDS and the whole
-sign-off, SIGNOFF FAIL with 22 checks passed, drc among them. Each of its
-misses has since been traced to its cause and fixed in the flow or the
-constraints (runs/r10_*.rst). r10, a new `make signoff` from a clean
-checkout with those fixes, reached the final database in the time
-available, and the sign-off command's timing group ran on it: sdc, clocks
-(vcxo_ctrl's port skew among them) and parasitics (every net routed and
-annotated) pass. Its transmit lanes sit within 0.13 ns of their window's
-centre at both corners, and the project's lane window and clock tree checks
-pass. Functional setup at slow is still missed on line A's interpolator and
-echo engine paths (-0.643 ns), and six pins exceed their slew limit after the
-ECO. The misses are listed below and in `signoff/pending`. The design is
-flat, so its sign-off timing is already flat timing.
+The design is **not signed off**. The last complete run is r11: `make
+signoff` from a clean checkout of f30fe41 to a sealed, filled GDS, the whole
+sign-off and the project's own checks, without a stop (runs/r11_clean_run.rst).
+Its verdict is SIGNOFF FAIL with 24 checks passed, drc, lvs, ir, gatesim,
+electrical, clocks and sdc among them. Functional setup at slow misses by
+0.070 ns on three endpoints of line A's echo engine, and the routing check
+counts the ports' TopMetal2 terminals over their bond pads, a fault of the
+check listed as 'tool:'. Every other failure was a stale pending row or the
+record, since renewed. Every project check passes. The flow has since taken
+radix-4 Booth multipliers and the removal of rebuffer chains after the tree,
+which in a trial to global route left 4 endpoints at -0.060 ns against r11's
+137 at -0.673 ns (runs/r11_booth_trial.rst); no clean run has them yet. The
+design is flat, so its sign-off timing is already flat timing.
 
-![Routed layout (r10, after the ECO stage): SRAMs red, flip-flops dark blue, logic light blue, pad ring grey](runs/r10_routed.png)
+![Routed layout (r11, final database): SRAMs red, flip-flops dark blue, logic light blue, pad ring grey](runs/r11_routed.png)
 
 ## RTL freeze
 
@@ -52,12 +51,9 @@ starting utilization is 52.09%.
 The specification's targets and the measured results are given in the
 following table. The runs are listed in [runs/runs.rst](runs/runs.rst). Bench
 figures come from `signoff run signoff/arneb_sru.toml --only
-lock,design,bench,coverage,mutants`. Layout figures of r09 come from `make
-signoff` on a clean clone of b3d53d5, moved to 971b110 before its seal-fill
-stage (runs/r09_release_run.rst). Figures of r10 come from the sign-off
-command's timing group and the project's own checks on r10's final database
-(runs/r10_clean_run.rst); routing, drc, lvs, IR, scan and gate-level
-simulation were not run on r10, so their rows give r09.
+lock,design,bench,coverage,mutants`. Layout figures come from r11, `make signoff` on a clean clone of f30fe41
+(runs/r11_clean_run.rst): the sign-off command's checks and the project's own
+checks on r11's final database.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -66,21 +62,21 @@ simulation were not run on r10, so their rows give r09.
 | DPLL loop latency | at most 344 core cycles | 157 by the frame schedule; the assertion at 344 holds in every bench run | bench, 89215c9 |
 | Coverage | 90% of lines and branches | 100% lines, 100% branches (one reasoned exclusion) | bench, 89215c9 |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | bench, 4dcd69e |
-| Setup, func, slow corner, OCV, 225 ps | slack >= 0 | -0.643 ns (12 endpoints, TNS -4.243; line A's interpolator step[4] to acc[19]) | r10, af594de |
-| Hold, func, fast corner, 50 ps | slack >= 0 | met (worst hold +0.145 ns over both modes) | r10, af594de |
-| Setup and hold, shift, 25 MHz | slack >= 0 | met (shift hold -2.192 -> +0.145 ns in the flow's ECO, delays at endpoint pins) | r10, af594de |
-| Slew, capacitance, fanout | Liberty's and the SDC's | 6 pins over their slew limit at slow (worst line B's echo_ph0 B_DIN[31], 0.848 ns against 0.595 ns); capacitance and fanout met, spi_miso within its pad's tables at 9.74 pF | r10, af594de |
-| Clock pin slew at typical | 150 ps | met | r10, af594de |
-| Port skew at port registers | the specification's skew | met (vcxo_ctrl's register on the core tree, budget from the mean arrival) | r10, af594de |
-| Routing on Metal1 to Metal5, no overflow | 0 overflow, 0 violations | r09: 0 router violations, 46 nets left without wires by the functional ECO round; r10: no overflow, 0 router violations, every signal net routed by the flow's own check (the sign-off routing check not run); the ports' TopMetal2 terminals are counted above Metal5 | r09, 971b110; r10, af594de |
-| Per-lane windows (receive +-1.5 ns, 0.4 ns between lanes; transmit +-1.5 ns) | the specification's | transmit -0.810 to +0.574 ns at slow, -0.330 to +0.454 ns at fast (margins at least 0.690 ns); receive -0.54 to +1.10 ns (margin 0.396 ns); lanes of a port within 0.085 ns | r10, af594de |
-| Insertion delay 3.5 ns, skew 0.6 ns core, 0.5 ns others | the specification's | insertion at most 2.709 ns (core_clk, slow); core_clk skew 0.422 ns at slow, 0.255 ns at fast; other clocks at most 0.163 ns | r10, af594de |
-| Static IR drop | 3% per rail | passes, fed from the supply pads, at 181.5 mW | r09, 971b110 |
-| Utilization | 52% at the start | 52.1% by the frozen outline, 59.7% after routing (fill and decap left out, `make report-utilization`) | r10, af594de |
+| Setup, func, slow corner, OCV, 225 ps | slack >= 0 | -0.070 ns (3 endpoints, TNS -0.081; line A's echo pair_digits[7] to engine_ph1 mac_product[17]) | r11, f30fe41 |
+| Hold, func, fast corner, 50 ps | slack >= 0 | met (worst hold +0.145 ns over both modes) | r11, f30fe41 |
+| Setup and hold, shift, 25 MHz | slack >= 0 | met (shift hold -2.299 -> +0.145 ns in the flow's ECO, delays at endpoint pins, buffers at SRAM pins) | r11, f30fe41 |
+| Slew, capacitance, fanout | Liberty's and the SDC's | met; spi_miso within its pad's tables at 9.74 pF | r11, f30fe41 |
+| Clock pin slew at typical | 150 ps | met | r11, f30fe41 |
+| Port skew at port registers | the specification's skew | met (vcxo_ctrl budgeted at its pin, 2.0 to 9.5 ns after core_clk's edge) | r11, f30fe41 |
+| Routing on Metal1 to Metal5, no overflow | 0 overflow, 0 violations | no overflow, 0 router violations, no open; the check counts the 34 ports' TopMetal2 terminals over their bond pads above Metal5 (tool row) | r11, f30fe41 |
+| Per-lane windows (receive +-1.5 ns, 0.4 ns between lanes; transmit +-1.5 ns) | the specification's | transmit -0.811 to +0.574 ns at slow, -0.330 to +0.454 ns at fast (margins at least 0.689 ns); receive -0.669 to +0.921 ns at slow, -0.282 to +0.795 ns at fast (margins at least 0.579 ns); lanes of a port within 0.110 ns | r11, f30fe41 |
+| Insertion delay 3.5 ns, skew 0.6 ns core, 0.5 ns others | the specification's | insertion at most 2.666 ns (core_clk, slow); core_clk skew 0.457 ns at slow, 0.301 ns at fast; other clocks at most 0.236 ns | r11, f30fe41 |
+| Static IR drop | 3% per rail | passes, fed from the supply pads, at 182.4 mW | r11, f30fe41 |
+| Utilization | 52% at the start | 52.1% by the frozen outline, 60.0% after routing (fill and decap left out, `make report-utilization`) | r11, f30fe41 |
 | Cell count | about 33,000 (plan estimate) | 78,124 logic cells at EQ_TAPS = 8; the plan's size is corrected | r07, 169bd26 |
-| Scan chains | four, shifted through | four chains of 2,375 to 2,376 flops shift through on the routed netlist | r09, 971b110 |
-| Gate-level simulation | every bench run on both netlists | 16 of 16 pass | r09, 971b110 |
-| DRC, LVS | no error | drc passes (the kit's main rules and density; the extra rule set left out); LVS 26 of 27 items, 46 opens on the nets without wires | r09, 971b110 |
+| Scan chains | four, shifted through | four chains shift through on the routed netlist | r11, f30fe41 |
+| Gate-level simulation | every bench run on both netlists | 16 of 16 pass | r11, f30fe41 |
+| DRC, LVS | no error | drc passes (the kit's main rules and density; the extra rule set left out); every LVS item passes | r11, f30fe41 |
 
 ## Status
 
@@ -97,8 +93,16 @@ Closed:
   detailed routing, two ECO rounds, the final database, the kit's seal ring
   and a metal fill that follows the gaps between wires, with the
   placed-design and floorplan checks and the early sign-off.
-- A `make signoff` run from a clean checkout to its verdict (r09, 4.4 h for
-  the flow and the sign-off command, then the project's own checks).
+- A `make signoff` run from a clean checkout to its verdict and the own
+  checks without a stop (r11, 5.4 h at 11 threads).
+- The misses of r09 and r10 by class, each with a run record: opens (none in
+  r11), the transmit lane windows (every lane within 0.12 ns of its window's
+  centre), vcxo_ctrl's budget and port skew, spi_miso's load, the slew misses
+  (a detour round line A's ring, and the shift-hold delay cells at SRAM
+  pins), and the ECO rounds that made setup worse (now dropped).
+- Hand-off views (`make handoff`) with every read-back passing on r11's final
+  database, the Liberty models with an inverting arc from tx_clk on each
+  forwarded clock.
 - The late start of tracking in a lengthened offsets run (line A 1,920 frames
   after lock). The frequency added at lock was 3,912 short, and the equalizer
   takes up part of the phase error during the pull-in, so the window means
@@ -128,52 +132,26 @@ Closed:
   pins, 20 input ports and 14 output pad pins, none of which drives a routed
   wire. r09 read 1,283, of which 46 are the nets without wires below.
 
-- The causes of r09's misses, found and fixed in the flow or the
-  constraints, each with a run record (r10 takes them through a clean run):
-  - the transmit lanes (runs/r10_lane_windows.rst): the launch registers
-    had drifted 250 to 670 um from their pads once the flow stopped timing
-    the lanes, and global placement had removed the forwarded clock's delay
-    cell in r07 and r09 alike. The cells are now placed beside their pads,
-    the delay cell is kept, and CI's floorplan check fails a placement that
-    loses either (r09's fails it on 11 items).
-  - the only setup miss (runs/r10_eco_rounds.rst): a 0.681 ns delay cell that
-    the shift-mode hold round put at line B's echo_ph0 rd_data[1], ahead of
-    its functional loads. Shift hold delays now go at each endpoint's pin.
-  - the 46 nets without wires: each ECO round and the detailed route now
-    stop on a signal net without wires, and a second functional round
-    repairs on the extracted wires of the first.
-  - vcxo_ctrl (runs/r10_vcxo_clock.rst): its budget counts from the mean
-    clock arrival, as for any other register of the core, and its launch
-    leaf is gone; the sdc check passes on r09's layout with it.
-  - spi_miso (runs/r10_spi_miso.rst): its board load is 9.74 pF, the most
-    that the tri-state pad's tables cover; electrical passes on r09's layout
-    with it.
-
 Open:
-- Sign-off of the frozen design. r10 ran only the sign-off command's timing
-  group; routing, lvs, drc, IR, gate-level simulation and the rest wait for
-  a complete run. `signoff/pending` holds r10's setup and slew misses and
-  r09's opens, which r10's own route check no longer finds.
-- Functional setup at slow (r10, flow figures on its extracted wires): -0.781
-  ns after the route, -0.501 ns after the first functional ECO round and
-  -0.645 ns after the second, whose sizing read -0.303 ns by estimate but
-  moved other paths once routed. The worst paths are line A's interpolator
-  (acc[19], c1[19], c2[19]) and echo engine ph1 (mac_product, low_carry).
-  The first round removes chained rebuffer cells and leaves long nets that
-  only buffering mends, and the second round cannot buffer on the first
-  round's partial global routes (RSZ-0074). The ECO must keep a round only
-  when it improves the slack, and buffer in the second round on whole
-  routes.
-- Hand-off views (`make handoff`): the Liberty models that write_timing_model
-  gives carry timing groups of txa_clk and txb_clk related to themselves,
-  because the forwarded clocks are generated clocks on those output ports,
-  and OpenSTA drops them on reading (four warnings a corner), so the
-  read-back fails on r09. The LEF, both netlists, the SPEF of each corner,
-  both SDCs and the GDS read back.
-- runs/signoff.csv holds r09's main figures, written by `signoff run
-  signoff/arneb_sru.toml -D flow=BUILD --record` on r09's build, and each
-  later sign-off run is held within 2% of them. That run on r09 gave every
-  failure under a pending row except the record row itself, now removed.
+- Sign-off of the frozen design. r11 misses functional setup at slow by
+  0.070 ns on three endpoints of line A's echo engine ph1 (mac_product[17]),
+  through 11 chained rebuffer cells (1.1 ns) that the repair at global route
+  left and a 164 fF net into the register. Both functional ECO rounds ended
+  worse and were dropped, and so was a trial that removed only the chains on
+  failing paths (-0.074 ns). The flow now removes the chains after the tree
+  and maps the multiplies to Booth form (trial: -0.060 ns after the
+  global-route repair, 4 endpoints); the removal after the global-route
+  repair stopped openroad in GlobalRouter::removeNet and is not in the flow.
+- The routing check's top_layer item (`signoff/pending`, a 'tool:' row): it
+  counts the 34 ports' TopMetal2 terminals over their bond pads as nets above
+  Metal5 (runs/r10_top_layer.rst), and read the same on r11.
+- Release 1.0 is not made, since the die is not signed off. r11's hand-off
+  views read back, but main has moved on from r11's commit (Booth, chain
+  removal, tests), so a release needs a clean run of its own commit.
+- runs/signoff.csv holds r11's main figures, written by `signoff run
+  signoff/arneb_sru.toml -D flow=BUILD --only sdc,constrained,exceptions,slack,record
+  --record` on r11's build over r09's record, and each later sign-off run is
+  held within 2% of them.
 - The review findings V2 and the rest of V3 (Arneb-SRU Design Review, section
   5), which need echo coefficients that do not follow the DPLL's phase. In the
   model (`model/echo_phase.py`), a receive reset moved line B by one symbol
@@ -183,12 +161,8 @@ Open:
   no line locked after it. With the phase held and a PRBS sent, which the RTL
   does not do, the replica reached -29 dB, but the far end's phase lay 0.08 T
   away, the residual rose to -17 dB and the line still did not lock.
-- The routing check counts the 34 signal ports' terminals, which the pad
-  flow draws on TopMetal2 over their bond pads, as nets above Metal5, and
-  has no setting for a pad ring (runs/r10_top_layer.rst); the router itself
-  is held to Metal5 and wrote no signal wire above it.
-- The bench takes 44 to 51 s over its eight runs, against a guideline of
-  40 s.
+- The bench takes 44 to 57 s over its eight runs, against a guideline of
+  40 s; the time moves with the machine's load.
 - Five mutant survivors: a receive FIFO synchronizer's first stage without
   reset, the VCXO loop's in-frame fault flag and the decoder's value tie rule
   (27 of 30 caught), none of which a port or register shows in the bench, and
