@@ -148,10 +148,11 @@ Open:
 - Release 1.0 is not made, since the die is not signed off. r11's hand-off
   views read back, but main has moved on from r11's commit (Booth, chain
   removal, tests), so a release needs a clean run of its own commit.
-- runs/signoff.csv holds r11's main figures, written by `signoff run
-  signoff/arneb_sru.toml -D flow=BUILD --only sdc,constrained,exceptions,slack,record
-  --record` on r11's build over r09's record, and each later sign-off run is
-  held within 2% of them.
+- runs/signoff.csv holds r09's main figures with the timing ones renewed
+  from r11 (`signoff run signoff/arneb_sru.toml -D flow=BUILD --only
+  sdc,constrained,exceptions,slack,record --record` on r11's build). r11's
+  area, power, cell and wire figures lie within 2% of r09's, and each later
+  sign-off run is held within 2% of the file.
 - The review findings V2 and the rest of V3 (Arneb-SRU Design Review, section
   5), which need echo coefficients that do not follow the DPLL's phase. In the
   model (`model/echo_phase.py`), a receive reset moved line B by one symbol
