@@ -46,6 +46,11 @@ grew to 2,589 x 2,438 um, over the locked die area. The outline is therefore
 frozen at the RTL freeze's 2,587 x 2,435 um (flow/outline.tcl), and the
 starting utilization is 52.09%.
 
+Since commit 8ed0ba5 synthesis maps each multiply to radix-4 Booth form. The
+RTL is unchanged, and the netlist has 152,168 cells of 3,203,104 um2 against
+156,620 of 3,207,732 um2 before, pads and SRAMs included
+(runs/r11_booth_trial.rst).
+
 ## Targets
 
 The specification's targets and the measured results are given in the
@@ -220,7 +225,7 @@ given. Physical runs use `NUM_CORES` threads (6 unless given; r07 to r09 used 12
 | `make ci` | the checks of every landing: model tests, unit benches, bench with coverage and mutants, four-state simulation, and the flow through placement with its checks and the early sign-off |
 | `make place` | synthesis, floorplan and placement |
 | `make cts`, `make grt`, `make route` | the clock trees with repair against them, global route with its congestion picture, detailed route with fill cells |
-| `make eco` | the ECO rounds on the routed database: two functional rounds for setup, slew and capacitance (flow/eco_func.tcl), then shift-mode hold (flow/eco.tcl); the lane windows of each stage go to `build/flow/windows/` |
+| `make eco` | the ECO rounds on the routed database: two functional rounds for setup, slew and capacitance (flow/eco_func.tcl), each dropped when it ends worse than its input, then shift-mode hold (flow/eco.tcl); the lane windows of each stage go to `build/flow/windows/` |
 | `make final`, `make seal-fill` | the final database and GDS, then the kit's seal ring and the metal fill |
 | `make signoff` | everything above, then `signoff run signoff/arneb_sru.toml` and the project's own checks (`make own-signoff`: lane windows, clock trees, floorplan, scan shift, four-state, and the utilization after routing) |
 | `make lane-report` | the per-lane window report of the final layout at both corners (doc/lane_windows.rst) |
