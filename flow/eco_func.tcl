@@ -118,6 +118,89 @@ foreach net $merged {
 }
 
 # ------------------------------------------------------------------------------
+# Useful skew at failing registers
+# ------------------------------------------------------------------------------
+
+# A register that misses setup by a little while its own output paths have
+# time to spare gets its clock later by one buffer at its clock pin. r11's
+# two worst registers (multiplier products of line A's echo engine and
+# interpolator, -0.070 and -0.009 ns) had 3.9 to 5.5 ns on their output paths
+# and 1.8 ns of hold, and one sg13g2_buf_1 moved them by 0.08 ns. A buffer
+# stays only where the register's clock still arrives no later than its
+# clock's latest sink, so that insertion delay and skew do not grow, and
+# where the output paths and the hold keep their margins.
+set skew_margin   0.05
+set skew_output   0.3
+set skew_hold     0.2
+set skew_nets     {}
+
+proc latest_sink {clock} {
+  set latest 0.0
+  foreach pin [get_pins -quiet -of_objects [all_registers -clock $clock -edge_triggered] \
+                 -filter "name==CLK"] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne "" && $arrival > $latest} { set latest $arrival }
+  }
+  return $latest
+}
+
+set candidates {}
+foreach path [find_timing_paths -path_delay max -group_path_count 200 \
+                -endpoint_path_count 1 -slack_max $skew_margin] {
+  lappend candidates [list [get_full_name [get_property $path endpoint]] \
+    [get_name [get_property $path endpoint_clock]]]
+}
+
+set latest [dict create]
+set skewed 0
+foreach candidate $candidates {
+  lassign $candidate pin_name clock
+  set inst    [get_cells -of_objects [get_pins $pin_name]]
+  set db_inst [sta::sta_to_db_inst $inst]
+  set clock_iterm [$db_inst findITerm CLK]
+  if {[[$db_inst getMaster] isBlock] || $clock_iterm eq "NULL" || [$db_inst isDoNotTouch]} {
+    continue
+  }
+  if {![dict exists $latest $clock]} {
+    dict set latest $clock [latest_sink $clock]
+  }
+  set leaf [$clock_iterm getNet]
+  lassign [$db_inst getLocation] x y
+  insert_buffer -buffer_cell sg13g2_buf_1 -load_pins [get_pins [get_full_name $inst]/CLK] \
+    -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
+    -buffer_name useful_skew -net_name useful_skew_net
+  set net    [$clock_iterm getNet]
+  set buffer [[$net getFirstOutput] getInst]
+  $net setSigType CLOCK
+
+  set arrival [get_property [get_pins [get_full_name $inst]/CLK] arrival_max_rise]
+  set output_slack 1e9
+  set hold_slack   1e9
+  foreach pin [get_pins -of_objects $inst] {
+    if {[get_property $pin direction] eq "output"} {
+      set output_slack [expr {min($output_slack, [get_property $pin slack_max])}]
+    } elseif {[get_name $pin] ne "CLK"} {
+      set hold_slack [expr {min($hold_slack, [get_property $pin slack_min])}]
+    }
+  }
+  set slack [get_property [get_pins $pin_name] slack_max]
+  if {$arrival > [dict get $latest $clock] || $output_slack < $skew_output || $hold_slack < $skew_hold} {
+    $clock_iterm disconnect
+    $clock_iterm connect $leaf
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    utl::info FLW 996 [format "ECO: no useful skew at %s (clock %.3f ns, latest %.3f, output %.3f, hold %.3f)" \
+      $pin_name $arrival [dict get $latest $clock] $output_slack $hold_slack]
+    continue
+  }
+  lappend skew_nets [$leaf getName] [$net getName]
+  incr skewed
+  utl::info FLW 997 [format "ECO: useful skew at %s, setup %.3f ns, clock %.3f ns" \
+    $pin_name $slack $arrival]
+}
+utl::info FLW 998 "ECO: $skewed registers clocked later by a buffer"
+
+# ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
 
@@ -235,6 +318,14 @@ dict for {name unused} $touched_nets {
   set net [$block findNet $name]
   if {$net eq "NULL"} { continue }
   set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr rerouted
+}
+# The clock leaf nets of the skewed registers carry no SIGNAL type
+foreach name $skew_nets {
+  set wire [[$block findNet $name] getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
