@@ -204,6 +204,25 @@ utl::info FLW 998 "ECO: $skewed registers clocked later by a buffer"
 # Repair
 # ------------------------------------------------------------------------------
 
+proc larger_cell {master {factors {2 4}}} {
+  if {![regexp {^(.*_)([0-9]+)$} $master -> stem drive]} { return "" }
+  foreach factor $factors {
+    set cell [get_lib_cells -quiet */$stem[expr {$drive * $factor}]]
+    if {[llength $cell]} { return [get_name [lindex $cell 0]] }
+  }
+  return ""
+}
+
+proc buffer_driver {pin dbu} {
+  set net [get_nets -of_objects $pin]
+  if {[[sta::sta_to_db_net $net] isDoNotTouch]} { return }
+  set db_inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  lassign [$db_inst getLocation] x y
+  insert_buffer -buffer_cell sg13g2_buf_4 -net $net \
+    -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
+    -buffer_name wire_drive -net_name wire_drive_net
+}
+
 # repair_design reads a net that carries SPEF as a wire load, so it does
 # not see the routed nets' own slew and capacitance. Those misses are read
 # from the report instead. A macro pin over its limit gets a buffer beside
@@ -220,15 +239,6 @@ proc violations {} {
   }
   close $stream
   return [lsort -unique $pins]
-}
-
-proc larger_cell {master} {
-  if {![regexp {^(.*_)([0-9]+)$} $master -> stem drive]} { return "" }
-  foreach factor {2 4} {
-    set cell [get_lib_cells -quiet */$stem[expr {$drive * $factor}]]
-    if {[llength $cell]} { return [get_name [lindex $cell 0]] }
-  }
-  return ""
 }
 
 # A second round catches what the first one uncovered, such as an SRAM
@@ -257,17 +267,19 @@ foreach round {1 2} {
         -buffer_name macro_load -net_name macro_load_net
       continue
     }
+    set driver_pin $pin
     if {[get_property $pin direction] eq "input"} {
-      set inst [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]]
+      set driver_pin [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+      set inst [get_cells -of_objects $driver_pin]
     }
     set driver [get_full_name $inst]
     if {[lsearch $sized $driver] >= 0} { continue }
     set cell [larger_cell [get_name [get_lib_cells -of_objects $inst]]]
     if {$cell eq ""} {
-      utl::warn FLW 982 "ECO: no larger cell for $driver"
-      continue
+      buffer_driver $driver_pin $dbu
+    } else {
+      replace_cell $inst $cell
     }
-    replace_cell $inst $cell
     lappend sized $driver
   }
 }
@@ -284,6 +296,50 @@ if {$::env(ECO_REMOVE_CHAINS)} {
   repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering \
     -skip_buffer_removal -skip_gate_cloning -verbose
 }
+
+# ------------------------------------------------------------------------------
+# Weak drivers on failing paths
+# ------------------------------------------------------------------------------
+
+# repair_timing cannot buffer a routed net here (RSZ-0075), so a driver on a
+# failing path whose output slews over 0.6 ns at slow is made stronger by
+# hand. r12's two worst paths each had one: an o21ai_1 driving 181 fF over
+# 268 um (2.1 ns) and a nand2_1 driving 197 fF over 408 um (1.5 ns). The
+# driver becomes its cell at two or four times the drive, and a driver
+# without a larger cell gets a buffer beside it, which then drives the net.
+set weak_slew 0.6
+set weak_pins {}
+foreach path [find_timing_paths -path_delay max -group_path_count 200 \
+                -endpoint_path_count 1 -slack_max $skew_margin] {
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] eq "output" && [get_property $pin slew_max] > $weak_slew} {
+      lappend weak_pins [get_full_name $pin]
+    }
+  }
+}
+
+set strengthened 0
+foreach name [lsort -unique $weak_pins] {
+  set pin     [get_pins $name]
+  set inst    [get_cells -of_objects $pin]
+  set db_inst [sta::sta_to_db_inst $inst]
+  set db_net  [sta::sta_to_db_net [get_nets -of_objects $pin]]
+  if {[[$db_inst getMaster] isBlock] || [string match u_pad_* [$db_inst getName]] ||
+      [$db_inst isDoNotTouch] || [$db_net isDoNotTouch] || [$db_net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  utl::info FLW 999 [format "ECO: %s (%s) strengthened, slew %.3f ns" \
+    $name [get_name [get_lib_cells -of_objects $inst]] [get_property $pin slew_max]]
+  set cell [larger_cell [get_name [get_lib_cells -of_objects $inst]] {4 2}]
+  if {$cell ne ""} {
+    replace_cell $inst $cell
+  } else {
+    buffer_driver $pin $dbu
+  }
+  incr strengthened
+}
+utl::info FLW 979 "ECO: $strengthened weak drivers on failing paths strengthened"
 
 foreach inst [$block getInsts] {
   set name [$inst getName]
