@@ -290,18 +290,18 @@ read-back fails. It is a read-back of the views, not a second sign-off.
 has moved off its bond pad and on constraints with a query that matches
 nothing, and requires the LEF, GDS and SDC read-backs to fail on them.
 
-The views of r11's final database (commit f30fe41, written by the hand-off
-scripts of commit 30dbc30) and their read-back are given in the following
-table.
+The views of r12's final database (commit fa31a27, release 1.0, written by
+``make handoff`` in the same checkout) and their read-back are given in the
+following table.
 
 =================================  ============================================  =======================================================
-View                               Written by                                    Read back on r11
+View                               Written by                                    Read back on r12
 =================================  ============================================  =======================================================
 arneb_sru.gds                      the flow's seal ring and metal fill stage     KLayout: one top cell, 2,587 x 2,435 um inside the
                                                                                  abstract's outline, 34 signal pins drawn on TopMetal2
                                                                                  and labelled at the abstract's shapes
-arneb_sru.v                        OpenROAD, without supply pins                 OpenROAD: linked, 99,995 instances as in the database
-arneb_sru.pg.v                     OpenROAD, with supply pins                    OpenROAD: linked, 38 ports, 199,948 of 199,948 supply
+arneb_sru.v                        OpenROAD, without supply pins                 OpenROAD: linked, 95,559 instances as in the database
+arneb_sru.pg.v                     OpenROAD, with supply pins                    OpenROAD: linked, 38 ports, 191,076 of 191,076 supply
                                                                                  pins connected
 arneb_sru.lef                      OpenROAD abstract                             OpenROAD: 2,587 x 2,435 um, 38 pins, 34 signal pins at
                                                                                  the database's shapes
@@ -309,7 +309,7 @@ arneb_sru_slow_1p08V_125C.lib,     OpenSTA timing model, one session a corner   
 typ_1p20V_25C, fast_1p32V_m40C                                                   the corner's voltage and temperature, no warning, and
                                                                                  an inverting arc from tx_clk on txa_clk and txb_clk
 arneb_sru_slow_1p08V_125C.spef,    OpenRCX with the kit's rules, capacitance     OpenSTA on arneb_sru.v: no net partly annotated,
-typ_1p20V_25C, fast_1p32V_m40C     at 1.12, 1 and 0.88 times nominal             1,260 drivers without parasitics, C_UNIT 1.12, 1 and
+typ_1p20V_25C, fast_1p32V_m40C     at 1.12, 1 and 0.88 times nominal             1,251 drivers without parasitics, C_UNIT 1.12, 1 and
                                                                                  0.88 pF
 func.sdc, shift.sdc                the project's constraints, unchanged          OpenSTA on arneb_sru.v: read without warnings, with
                                                                                  every clock that each file creates
@@ -337,14 +337,19 @@ calls one of them, so a receiving tool without that file can drop the line.
 9. Open items
 =============
 
-The design is not signed off. The open items of r11 (commit f30fe41), the
-last complete ``make signoff``, are given in the following table.
+The design is not signed off. The open items of r12 (commit fa31a27, release
+1.0), the last clean ``make signoff``, are given in the following table.
 
 ===========================  ==============================================================
-Item                         r11
+Item                         r12
 ===========================  ==============================================================
-Setup in func at slow        -0.070 ns on three endpoints of line A's echo engine ph1
-                             (mac_product[17]), TNS -0.081 ns
+Setup in func at slow        -0.0074 ns on two endpoints of line B's echo engine_ph0 (z[2]),
+                             TNS -0.0079 ns
+Slew at slow                 27 pins over their limit (worst 2.76 ns against 2.507 ns),
+                             behind o21ai_1 drivers on long nets
+RTL against the netlist      112 registers of the Viterbi decoders' high_metric arrays read
+                             as different from the RTL since the Booth mapping; gatesim and
+                             the netlist-to-synthesis comparison pass
 Routing check, top layer     the 34 ports' TopMetal2 terminals over their bond pads are
                              counted as nets above Metal5, a fault of the check
 Kit's extra DRC rule set     not run

@@ -76,10 +76,10 @@ a port.
 3. Results
 ==========
 
-The tables below are from r11 at commit f30fe41, the last complete
-``make signoff``, on the sign-off parasitics of that run (Arneb-SRU run
-record r11, clean run). Every row passes at both corners, with receive
-margins of at least 0.579 ns and transmit margins of at least 0.689 ns.
+The tables below are from r12 at commit fa31a27, the clean ``make
+signoff`` of release 1.0, on the sign-off parasitics of that run (Arneb-SRU
+run record r12, clean run). Every row passes at both corners, with receive
+margins of at least 0.533 ns and transmit margins of at least 0.686 ns.
 Arrivals and differences are in ns.
 
 3.1 Slow corner
@@ -91,18 +91,18 @@ The slow corner's rows are given in the following table.
 Port  Lane   Data    Data    Clock   Clock   Credit  Diff.   Diff.   Margin  Verdict
              early   late    early   late            early   late
 ====  =====  ======  ======  ======  ======  ======  ======  ======  ======  =======
-rxa   data0  +0.767  +2.103  +1.295  +1.437  0.000   -0.669  +0.808  +0.692  pass
-rxa   data1  +0.861  +2.213  +1.295  +1.437  0.000   -0.576  +0.918  +0.582  pass
-rxa   frame  +0.840  +2.191  +1.294  +1.436  0.000   -0.596  +0.896  +0.604  pass
-rxb   data0  +0.766  +2.101  +1.232  +1.370  0.000   -0.605  +0.869  +0.631  pass
-rxb   data1  +0.809  +2.153  +1.232  +1.370  0.000   -0.562  +0.921  +0.579  pass
-rxb   frame  +0.806  +2.150  +1.232  +1.370  0.000   -0.564  +0.918  +0.582  pass
-txa   data0  +5.765  +6.773  +6.062  +6.734  0.160   -0.808  +0.551  +0.692  pass
-txa   data1  +5.767  +6.778  +6.062  +6.734  0.160   -0.806  +0.556  +0.694  pass
-txa   frame  +5.762  +6.767  +6.062  +6.734  0.160   -0.811  +0.545  +0.689  pass
-txb   data0  +5.775  +6.781  +6.070  +6.743  0.162   -0.806  +0.550  +0.694  pass
-txb   data1  +5.785  +6.805  +6.070  +6.743  0.162   -0.796  +0.574  +0.704  pass
-txb   frame  +5.783  +6.800  +6.070  +6.743  0.162   -0.797  +0.568  +0.703  pass
+rxa   data0  +0.806  +2.148  +1.372  +1.524  0.000   -0.718  +0.777  +0.723  pass
+rxa   data1  +0.829  +2.179  +1.372  +1.524  0.000   -0.695  +0.807  +0.693  pass
+rxa   frame  +0.833  +2.184  +1.372  +1.524  0.000   -0.691  +0.812  +0.688  pass
+rxb   data0  +0.771  +2.107  +1.211  +1.345  0.000   -0.574  +0.896  +0.604  pass
+rxb   data1  +0.829  +2.178  +1.211  +1.345  0.000   -0.516  +0.967  +0.533  pass
+rxb   frame  +0.829  +2.178  +1.211  +1.345  0.000   -0.516  +0.967  +0.533  pass
+txa   data0  +5.762  +6.769  +6.063  +6.735  0.161   -0.812  +0.546  +0.688  pass
+txa   data1  +5.769  +6.782  +6.063  +6.735  0.161   -0.805  +0.559  +0.695  pass
+txa   frame  +5.760  +6.764  +6.063  +6.735  0.161   -0.814  +0.541  +0.686  pass
+txb   data0  +5.792  +6.803  +6.081  +6.755  0.163   -0.800  +0.559  +0.700  pass
+txb   data1  +5.780  +6.780  +6.081  +6.755  0.163   -0.812  +0.536  +0.688  pass
+txb   frame  +5.789  +6.798  +6.081  +6.755  0.163   -0.803  +0.554  +0.697  pass
 ====  =====  ======  ======  ======  ======  ======  ======  ======  ======  =======
 
 3.2 Fast corner
@@ -114,18 +114,18 @@ The fast corner's rows are given in the following table.
 Port  Lane   Data    Data    Clock   Clock   Credit  Diff.   Diff.   Margin  Verdict
              early   late    early   late            early   late
 ====  =====  ======  ======  ======  ======  ======  ======  ======  ======  =======
-rxa   data0  +0.322  +1.293  +0.544  +0.603  0.000   -0.282  +0.749  +0.751  pass
-rxa   data1  +0.359  +1.339  +0.544  +0.603  0.000   -0.244  +0.795  +0.705  pass
-rxa   frame  +0.350  +1.328  +0.544  +0.603  0.000   -0.253  +0.785  +0.715  pass
-rxb   data0  +0.321  +1.293  +0.530  +0.588  0.000   -0.267  +0.762  +0.738  pass
-rxb   data1  +0.338  +1.315  +0.530  +0.588  0.000   -0.250  +0.784  +0.716  pass
-rxb   frame  +0.336  +1.312  +0.530  +0.588  0.000   -0.252  +0.782  +0.718  pass
-txa   data0  +2.251  +2.895  +2.380  +2.649  0.068   -0.330  +0.447  +1.053  pass
-txa   data1  +2.252  +2.896  +2.380  +2.649  0.068   -0.329  +0.449  +1.051  pass
-txa   frame  +2.251  +2.894  +2.380  +2.649  0.068   -0.330  +0.446  +1.054  pass
-txb   data0  +2.257  +2.900  +2.385  +2.655  0.069   -0.329  +0.447  +1.053  pass
-txb   data1  +2.261  +2.907  +2.385  +2.655  0.069   -0.325  +0.454  +1.046  pass
-txb   frame  +2.261  +2.907  +2.385  +2.655  0.069   -0.325  +0.453  +1.047  pass
+rxa   data0  +0.335  +1.310  +0.580  +0.643  0.000   -0.308  +0.730  +0.770  pass
+rxa   data1  +0.345  +1.322  +0.580  +0.643  0.000   -0.298  +0.742  +0.758  pass
+rxa   frame  +0.347  +1.324  +0.580  +0.643  0.000   -0.296  +0.745  +0.755  pass
+rxb   data0  +0.322  +1.294  +0.518  +0.575  0.000   -0.252  +0.776  +0.724  pass
+rxb   data1  +0.347  +1.324  +0.518  +0.575  0.000   -0.228  +0.806  +0.694  pass
+rxb   frame  +0.346  +1.323  +0.518  +0.575  0.000   -0.229  +0.805  +0.695  pass
+txa   data0  +2.249  +2.892  +2.379  +2.648  0.068   -0.331  +0.445  +1.055  pass
+txa   data1  +2.252  +2.897  +2.379  +2.648  0.068   -0.329  +0.450  +1.050  pass
+txa   frame  +2.249  +2.891  +2.379  +2.648  0.068   -0.332  +0.444  +1.056  pass
+txb   data0  +2.269  +2.915  +2.394  +2.665  0.070   -0.326  +0.451  +1.049  pass
+txb   data1  +2.264  +2.907  +2.394  +2.665  0.070   -0.331  +0.443  +1.057  pass
+txb   frame  +2.267  +2.912  +2.394  +2.665  0.070   -0.328  +0.448  +1.052  pass
 ====  =====  ======  ======  ======  ======  ======  ======  ======  ======  =======
 
 3.3 Spread between lanes
@@ -137,10 +137,10 @@ in ns, against 0.4 ns.
 ====  =============  =============  ============  =============  =============  ============
 Port  Slow early     Slow late      Slow margin   Fast early     Fast late      Fast margin
 ====  =============  =============  ============  =============  =============  ============
-rxa   0.094          0.110          +0.290        0.037          0.046          +0.354
-rxb   0.043          0.052          +0.348        0.018          0.022          +0.378
-txa   0.005          0.011          +0.389        0.001          0.003          +0.397
-txb   0.011          0.024          +0.376        0.003          0.007          +0.393
+rxa   0.027          0.035          +0.365        0.012          0.014          +0.386
+rxb   0.058          0.071          +0.329        0.024          0.030          +0.370
+txa   0.008          0.018          +0.382        0.003          0.006          +0.394
+txb   0.011          0.023          +0.377        0.005          0.008          +0.392
 ====  =============  =============  ============  =============  =============  ============
 
 The transmit lanes of r09 missed the window at slow by up to 0.394 ns

@@ -22,6 +22,7 @@ r08    2bf4b38   sign-off (7)    -0.281 (4)   -1.14 (4)     met (8)       0     
 r09    971b110   verdict (9)     -0.088 (4)   -0.14 (4)     met (10)      0      0 (11)    n/r    die 2,587 x 2,435 um
 r10    af594de   ECO (12)        -0.645 (13)  -3.94 (13)    +0.031 (14)   0      0 (5)     n/r    die 2,587 x 2,435 um
 r11    f30fe41   verdict (15)    -0.070 (4)   -0.08 (4)     +0.145 (16)   0      0 (5)     60.0%  die 2,587 x 2,435 um
+r12    fa31a27   verdict (17)    -0.007 (4)   -0.008 (4)    +0.148 (16)   0      0 (5)     58.8%  die 2,587 x 2,435 um
 =====  ========  ==============  ===========  ============  ============  =====  ========  =====  ==================
 
 (1) core_clk register paths. (2) All groups, ports included; see r02.
@@ -51,6 +52,11 @@ extraction scaled as sign-off scales it; -0.501 ns after the first round.
 own checks, without a stop; SIGNOFF FAIL with 24 checks passed, every
 failure a stale pending row, the record or the open setup miss (see
 r11_clean_run). (16) Func hold at fast and shift hold, sign-off.
+(17) ``make signoff`` from a clean clone of fa31a27 (Booth multipliers,
+chain removal after the tree) to its verdict and the own checks, without a
+stop; SIGNOFF FAIL with 24 checks passed, failing rtl, electrical (27 slew
+misses) and record, with setup and the top layer open (see r12_clean_run).
+Release 1.0.
 
 runs/signoff.csv is written by the sign-off command (``signoff run
 signoff/arneb_sru.toml -D flow=BUILD --record``), here from r11's build.
