@@ -26,6 +26,8 @@ set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] lo
 $buffer setLocation $detour_x $y
 $buffer setPlacementStatus PLACED
 
+# The flow keeps the lane nets dont_touch, which the copy must lift.
+$lane_net setDoNotTouch 0
 set detour_net [odb::dbNet_create $block long_lane_detour]
 $pad_pin disconnect
 [$buffer findITerm A] connect $lane_net
