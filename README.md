@@ -10,21 +10,23 @@ equalizer, a modulo slicer, a 16-state trellis decoder, and a transmitter with
 a Tomlinson-Harashima precoder and an 8x shaping filter. The core runs at
 133.33 MHz, and the die holds six SRAMs and a pad ring.
 
-The design is **not signed off**. The last complete run is r11: `make
-signoff` from a clean checkout of f30fe41 to a sealed, filled GDS, the whole
-sign-off and the project's own checks, without a stop (runs/r11_clean_run.rst).
-Its verdict is SIGNOFF FAIL with 24 checks passed, drc, lvs, ir, gatesim,
-electrical, clocks and sdc among them. Functional setup at slow misses by
-0.070 ns on three endpoints of line A's echo engine, and the routing check
-counts the ports' TopMetal2 terminals over their bond pads, a fault of the
-check listed as 'tool:'. Every other failure was a stale pending row or the
-record, since renewed. Every project check passes. The flow has since taken
-radix-4 Booth multipliers and the removal of rebuffer chains after the tree,
-which in a trial to global route left 4 endpoints at -0.060 ns against r11's
-137 at -0.673 ns (runs/r11_booth_trial.rst); no clean run has them yet. The
-design is flat, so its sign-off timing is already flat timing.
+The design is **not signed off**. Release 1.0 is commit fa31a27 with the
+views of run r12, a `make signoff` from a clean checkout of that commit to a
+sealed, filled GDS, the whole sign-off and the project's own checks, without
+a stop (runs/r12_clean_run.rst, runs/r12_release.rst). Its verdict is
+SIGNOFF FAIL with 24 checks passed, drc, lvs, ir, gatesim, equiv, clocks
+and sdc among them. Functional setup at slow misses by 0.0074 ns on two
+endpoints, 27 pins exceed their slew limit at slow, the comparison of the
+netlist with the RTL reads the Viterbi decoders' high_metric registers as
+different since the Booth mapping, and the routing check counts the ports'
+TopMetal2 terminals over their bond pads, a fault of the check listed as
+'tool:'. Every project check passes. The ECO of commit b5d7fbd (useful skew
+at failing registers, buffers beside weak drivers) took r12's routed
+database to +0.088 ns with no slew miss in the flow's own figures (r12b,
+runs/r12_eco_trial.rst). The design is flat, so its sign-off timing is
+already flat timing.
 
-![Routed layout (r11, final database): SRAMs red, flip-flops dark blue, logic light blue, pad ring grey](runs/r11_routed.png)
+![Routed layout (r12, final database): SRAMs red, flip-flops dark blue, logic light blue, pad ring grey](runs/r12_routed.png)
 
 ## RTL freeze
 
@@ -56,9 +58,10 @@ RTL is unchanged, and the netlist has 152,168 cells of 3,203,104 um2 against
 The specification's targets and the measured results are given in the
 following table. The runs are listed in [runs/runs.rst](runs/runs.rst). Bench
 figures come from `signoff run signoff/arneb_sru.toml --only
-lock,design,bench,coverage,mutants`. Layout figures come from r11, `make signoff` on a clean clone of f30fe41
-(runs/r11_clean_run.rst): the sign-off command's checks and the project's own
-checks on r11's final database.
+lock,design,bench,coverage,mutants`. Layout figures come from r12, `make signoff` on a clean clone of fa31a27
+(runs/r12_clean_run.rst): the sign-off command's checks and the project's own
+checks on r12's final database. r12b figures come from the ECO of b5d7fbd on
+r12's routed database (runs/r12_eco_trial.rst).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -67,21 +70,39 @@ checks on r11's final database.
 | DPLL loop latency | at most 344 core cycles | 157 by the frame schedule; the assertion at 344 holds in every bench run | bench, 89215c9 |
 | Coverage | 90% of lines and branches | 100% lines, 100% branches (one reasoned exclusion) | bench, 89215c9 |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | bench, 4dcd69e |
-| Setup, func, slow corner, OCV, 225 ps | slack >= 0 | -0.070 ns (3 endpoints, TNS -0.081; line A's echo pair_digits[7] to engine_ph1 mac_product[17]) | r11, f30fe41 |
-| Hold, func, fast corner, 50 ps | slack >= 0 | met (worst hold +0.145 ns over both modes) | r11, f30fe41 |
-| Setup and hold, shift, 25 MHz | slack >= 0 | met (shift hold -2.299 -> +0.145 ns in the flow's ECO, delays at endpoint pins, buffers at SRAM pins) | r11, f30fe41 |
-| Slew, capacitance, fanout | Liberty's and the SDC's | met; spi_miso within its pad's tables at 9.74 pF | r11, f30fe41 |
-| Clock pin slew at typical | 150 ps | met | r11, f30fe41 |
-| Port skew at port registers | the specification's skew | met (vcxo_ctrl budgeted at its pin, 2.0 to 9.5 ns after core_clk's edge) | r11, f30fe41 |
-| Routing on Metal1 to Metal5, no overflow | 0 overflow, 0 violations | no overflow, 0 router violations, no open; the check counts the 34 ports' TopMetal2 terminals over their bond pads above Metal5 (tool row) | r11, f30fe41 |
-| Per-lane windows (receive +-1.5 ns, 0.4 ns between lanes; transmit +-1.5 ns) | the specification's | transmit -0.811 to +0.574 ns at slow, -0.330 to +0.454 ns at fast (margins at least 0.689 ns); receive -0.669 to +0.921 ns at slow, -0.282 to +0.795 ns at fast (margins at least 0.579 ns); lanes of a port within 0.110 ns | r11, f30fe41 |
-| Insertion delay 3.5 ns, skew 0.6 ns core, 0.5 ns others | the specification's | insertion at most 2.666 ns (core_clk, slow); core_clk skew 0.457 ns at slow, 0.301 ns at fast; other clocks at most 0.236 ns | r11, f30fe41 |
-| Static IR drop | 3% per rail | passes, fed from the supply pads, at 182.4 mW | r11, f30fe41 |
-| Utilization | 52% at the start | 52.1% by the frozen outline, 60.0% after routing (fill and decap left out, `make report-utilization`) | r11, f30fe41 |
+| Setup, func, slow corner, OCV, 225 ps | slack >= 0 | -0.0074 ns (2 endpoints, TNS -0.0079; line B's echo engine_ph0 acc_high[16] to z[2]); +0.088 ns in the flow's figures after r12b's ECO | r12, fa31a27; r12b, b5d7fbd |
+| Hold, func, fast corner, 50 ps | slack >= 0 | met (worst hold +0.148 ns over both modes) | r12, fa31a27 |
+| Setup and hold, shift, 25 MHz | slack >= 0 | met (shift hold -2.270 -> +0.148 ns in the flow's ECO, delays at endpoint pins, buffers at SRAM pins) | r12, fa31a27 |
+| Slew, capacitance, fanout | Liberty's and the SDC's | 27 pins over their slew limit at slow (worst 2.76 ns against 2.507 ns) behind o21ai_1 drivers; none in the flow's figures after r12b's ECO; spi_miso within its pad's tables at 9.74 pF | r12, fa31a27; r12b, b5d7fbd |
+| Clock pin slew at typical | 150 ps | met | r12, fa31a27 |
+| Port skew at port registers | the specification's skew | met (vcxo_ctrl budgeted at its pin, 2.0 to 9.5 ns after core_clk's edge) | r12, fa31a27 |
+| Routing on Metal1 to Metal5, no overflow | 0 overflow, 0 violations | no overflow, 0 router violations, no open; the check counts the 34 ports' TopMetal2 terminals over their bond pads above Metal5 (tool row) | r12, fa31a27 |
+| Per-lane windows (receive +-1.5 ns, 0.4 ns between lanes; transmit +-1.5 ns) | the specification's | transmit -0.814 to +0.559 ns at slow, -0.332 to +0.451 ns at fast (margins at least 0.686 ns); receive -0.718 to +0.967 ns at slow, -0.308 to +0.806 ns at fast (margins at least 0.533 ns); lanes of a port within 0.071 ns | r12, fa31a27 |
+| Insertion delay 3.5 ns, skew 0.6 ns core, 0.5 ns others | the specification's | insertion at most 2.696 ns (core_clk, slow); core_clk skew 0.468 ns at slow, 0.241 ns at fast; other clocks at most 0.197 ns | r12, fa31a27 |
+| Static IR drop | 3% per rail | passes, fed from the supply pads, at 181.1 mW | r12, fa31a27 |
+| Utilization | 52% at the start | 52.1% by the frozen outline, 58.8% after routing (fill and decap left out, `make report-utilization`) | r12, fa31a27 |
 | Cell count | about 33,000 (plan estimate) | 78,124 logic cells at EQ_TAPS = 8; the plan's size is corrected | r07, 169bd26 |
-| Scan chains | four, shifted through | four chains shift through on the routed netlist | r11, f30fe41 |
-| Gate-level simulation | every bench run on both netlists | 16 of 16 pass | r11, f30fe41 |
-| DRC, LVS | no error | drc passes (the kit's main rules and density; the extra rule set left out); every LVS item passes | r11, f30fe41 |
+| Scan chains | four, shifted through | four chains shift through on the routed netlist | r12, fa31a27 |
+| Gate-level simulation | every bench run on both netlists | 16 of 16 pass | r12, fa31a27 |
+| DRC, LVS | no error | drc passes (the kit's main rules and density; the extra rule set left out); every LVS item passes | r12, fa31a27 |
+| Netlist against the RTL (rtl check) | every register | 112 of 9,666 registers, the Viterbi decoders' high_metric arrays, read as different since the Booth mapping; the netlist against synthesis (equiv) and gatesim pass | r12, fa31a27 |
+
+## Release 1.0
+
+Release 1.0 is commit fa31a27. It holds the RTL, testbench, model,
+constraints of both modes and the flow of that commit, and the views that
+`make handoff` wrote from run r12's final database: the GDS with the kit's
+seal ring and the metal fill, the netlist with and without supply pins, the
+LEF abstract, Liberty models and SPEF for the slow, typical and fast
+corners, and both SDC files. The per-lane window report is in
+doc/lane_windows.rst and the integration notes in doc/integration.rst.
+
+r12 ran `make signoff` from a clean checkout of fa31a27, then `make
+handoff`, whose read-back of every view passed, and both bad cases of the
+read-back and the window report. `signoff run --release` was not run: it
+allows nothing open, and signoff/pending holds rows for setup, slew, the
+rtl check and the routing check's top layer. The kit's extra DRC rule set
+was not run. The die is not signed off (runs/r12_release.rst).
 
 ## Status
 
@@ -99,15 +120,20 @@ Closed:
   and a metal fill that follows the gaps between wires, with the
   placed-design and floorplan checks and the early sign-off.
 - A `make signoff` run from a clean checkout to its verdict and the own
-  checks without a stop (r11, 5.4 h at 11 threads).
+  checks without a stop (r12, 4.1 h at 11 threads, sign-off and own checks
+  included).
+- Release 1.0: commit fa31a27 with r12's views and read-back, the lane
+  window tables and the integration notes (runs/r12_release.rst). It is not
+  signed off, and the release record names its open items.
 - The misses of r09 and r10 by class, each with a run record: opens (none in
   r11), the transmit lane windows (every lane within 0.12 ns of its window's
   centre), vcxo_ctrl's budget and port skew, spi_miso's load, the slew misses
   (a detour round line A's ring, and the shift-hold delay cells at SRAM
   pins), and the ECO rounds that made setup worse (now dropped).
-- Hand-off views (`make handoff`) with every read-back passing on r11's final
+- Hand-off views (`make handoff`) with every read-back passing on r12's final
   database, the Liberty models with an inverting arc from tx_clk on each
-  forwarded clock.
+  forwarded clock. Both bad cases (a moved pin, and a lane wire lengthened
+  in a copy of the database) fail their read-back and window report on r12.
 - The late start of tracking in a lengthened offsets run (line A 1,920 frames
   after lock). The frequency added at lock was 3,912 short, and the equalizer
   takes up part of the phase error during the pull-in, so the window means
@@ -138,21 +164,26 @@ Closed:
   wire. r09 read 1,283, of which 46 are the nets without wires below.
 
 Open:
-- Sign-off of the frozen design. r11 misses functional setup at slow by
-  0.070 ns on three endpoints of line A's echo engine ph1 (mac_product[17]),
-  through 11 chained rebuffer cells (1.1 ns) that the repair at global route
-  left and a 164 fF net into the register. Both functional ECO rounds ended
-  worse and were dropped, and so was a trial that removed only the chains on
-  failing paths (-0.074 ns). The flow now removes the chains after the tree
-  and maps the multiplies to Booth form (trial: -0.060 ns after the
-  global-route repair, 4 endpoints); the removal after the global-route
-  repair stopped openroad in GlobalRouter::removeNet and is not in the flow.
+- Sign-off of the frozen design. r12 misses functional setup at slow by
+  0.0074 ns on two endpoints of line B's echo engine_ph0 (z[2]) and leaves
+  27 slew misses behind o21ai_1 drivers on long nets, which the ECO could
+  neither size nor buffer (RSZ-0075 on routed nets). The ECO now clocks a
+  failing register later by one buffer where its output paths, its hold and
+  the clock's latest sink allow it, and puts a buffer beside a driver that
+  has no larger cell. On r12's routed database (r12b) it ended at +0.088 ns
+  with no slew miss in the flow's figures; no clean run has it yet.
+- The rtl check (netlist against the RTL) fails since the Booth mapping on
+  112 registers of the Viterbi decoders' high_metric arrays (8 words of 18
+  bits a line). The netlist names each array as two 72-bit vectors
+  (high_metric[0][0..71], high_metric[1][0..71]), so by their widths its
+  high_metric[1][k] and the RTL's name different bits, and the Booth squarer ahead of them
+  leaves the check without a proof to match them by. r11's netlist had the
+  same names and passed. A Yosys SAT miter of the squarer with and without
+  the Booth pass proved them equal, and equiv and gatesim pass. The netlist
+  must keep the RTL's register names before the next clean run.
 - The routing check's top_layer item (`signoff/pending`, a 'tool:' row): it
   counts the 34 ports' TopMetal2 terminals over their bond pads as nets above
-  Metal5 (runs/r10_top_layer.rst), and read the same on r11.
-- Release 1.0 is not made, since the die is not signed off. r11's hand-off
-  views read back, but main has moved on from r11's commit (Booth, chain
-  removal, tests), so a release needs a clean run of its own commit.
+  Metal5 (runs/r10_top_layer.rst), and read the same on r11 and r12.
 - runs/signoff.csv holds r09's main figures with the timing ones renewed
   from r11 (`signoff run signoff/arneb_sru.toml -D flow=BUILD --only
   sdc,constrained,exceptions,slack,record --record` on r11's build). r11's
@@ -225,7 +256,7 @@ given. Physical runs use `NUM_CORES` threads (6 unless given; r07 to r09 used 12
 | `make ci` | the checks of every landing: model tests, unit benches, bench with coverage and mutants, four-state simulation, and the flow through placement with its checks and the early sign-off |
 | `make place` | synthesis, floorplan and placement |
 | `make cts`, `make grt`, `make route` | the clock trees with repair against them, global route with its congestion picture, detailed route with fill cells |
-| `make eco` | the ECO rounds on the routed database: two functional rounds for setup, slew and capacitance (flow/eco_func.tcl), each dropped when it ends worse than its input, then shift-mode hold (flow/eco.tcl); the lane windows of each stage go to `build/flow/windows/` |
+| `make eco` | the ECO rounds on the routed database: two functional rounds for setup, slew and capacitance (flow/eco_func.tcl: useful skew at failing registers, larger cells or buffers beside weak drivers, sizing), each dropped when it ends worse than its input, then shift-mode hold (flow/eco.tcl); the lane windows of each stage go to `build/flow/windows/` |
 | `make final`, `make seal-fill` | the final database and GDS, then the kit's seal ring and the metal fill |
 | `make signoff` | everything above, then `signoff run signoff/arneb_sru.toml` and the project's own checks (`make own-signoff`: lane windows, clock trees, floorplan, scan shift, four-state, and the utilization after routing) |
 | `make lane-report` | the per-lane window report of the final layout at both corners (doc/lane_windows.rst) |
