@@ -892,6 +892,12 @@ the core_clk registers. A register that the tree builder hangs on a branch
 net more than 100 um from its driver joins the nearest leaf buffer of the
 same tree. No buffer on a clock net drives more than eight pins.
 
+After routing, a register that misses setup or comes within 0.05 ns of it
+while its own output paths keep 0.3 ns and its hold 0.2 ns can get one
+sg13g2_buf_1 at its clock pin. The buffer stays only where the register's
+clock still arrives no later than the latest sink of the same clock, so
+neither the insertion delay nor the skew grows.
+
 The vcxo_ctrl launch register is placed next to its pad and clocked by the
 register tree like any other core_clk register. The density stream feeds the
 board's loop filter, which no clock samples, and the tree's latency is common
