@@ -14,4 +14,4 @@ arneb_sru,power_mw,181.493
 arneb_sru,setup_slack_ns,-0.069996
 arneb_sru,synth_cells,152138
 arneb_sru,timed_endpoints,43373
-arneb_sru,wire_length_um,3.52598e+06
+arneb_sru,wire_length_um,3.41245e+06

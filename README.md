@@ -185,10 +185,9 @@ Open:
   counts the 34 ports' TopMetal2 terminals over their bond pads as nets above
   Metal5 (runs/r10_top_layer.rst), and read the same on r11 and r12.
 - runs/signoff.csv holds r09's main figures with the timing ones renewed
-  from r11 (`signoff run signoff/arneb_sru.toml -D flow=BUILD --only
-  sdc,constrained,exceptions,slack,record --record` on r11's build). r11's
-  area, power, cell and wire figures lie within 2% of r09's, and each later
-  sign-off run is held within 2% of the file.
+  from r11 and the cell, endpoint and wire figures from r12 (`signoff run
+  signoff/arneb_sru.toml -D flow=BUILD --only ... --record` on each build).
+  Each later sign-off run is held within 2% of the file.
 - The review findings V2 and the rest of V3 (Arneb-SRU Design Review, section
   5), which need echo coefficients that do not follow the DPLL's phase. In the
   model (`model/echo_phase.py`), a receive reset moved line B by one symbol
