@@ -355,3 +355,7 @@ Routing check, top layer     the 34 ports' TopMetal2 terminals over their bond p
 Kit's extra DRC rule set     not run
 VCXO loop filter             no values given by the specification
 ===========================  ==============================================================
+
+The ECO of commit b5d7fbd, run on r12's routed database, met setup at
+sign-off (+0.027 ns) and cleared the slew misses. The views above are
+r12's, without that ECO.

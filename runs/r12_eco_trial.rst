@@ -60,6 +60,26 @@ its hold at fast would have fallen to 0.100 ns, under the 0.2 ns kept
 The weak-driver step found no driver over 0.6 ns on a failing path in
 either round, because the slew step and the repair had already taken them.
 
+The sign-off command's timing and electrical checks on r12b's sealed and
+filled GDS gave the following.
+
+=====================================  ==================  ==================
+Check                                  r12                 r12b
+=====================================  ==================  ==================
+setup, func, slow                      -0.0074 ns, 2 endp  +0.027 ns (line A's echo
+                                                           cycle[6] to engine_ph1
+                                                           acc_high[18])
+hold, func, fast                       +0.148 ns (both     +0.226 ns
+                                       modes)
+hold, shift, fast                      met                 +0.149 ns
+electrical                             27 slew misses      19 of 19 items pass
+=====================================  ==================  ==================
+
+The slack check failed only on its pending row, under which nothing failed
+any more, and the row was removed, as was the electrical row. The rest of
+r12b's sign-off (rtl, routing, drc, lvs, gatesim, ir) and its own checks
+had not ended when these figures were recorded, and are not reported here.
+
 A trial of global route without its repair (SKIP_INCREMENTAL_REPAIR) on
 r12's tree database ran beside r12 with 4 threads and was stopped in its
 detailed route after 3.3 hours, once the ECO had closed r12's misses; it

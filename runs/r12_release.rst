@@ -70,9 +70,9 @@ r11 on; its copy now lifts the flag before it rewires the lane.
 What was not run
 ================
 
-- ``signoff run --release``, which allows nothing open. It cannot pass while
-  signoff/pending holds the rows for setup, slew, the rtl comparison and the
-  routing check's top layer.
+- ``signoff run --release``, which allows nothing open. It cannot pass on
+  r12, which leaves setup, slew and the rtl comparison open, and the
+  routing check's top layer as a 'tool:' row.
 - The kit's extra DRC rule set (decks.extra_rules is false, as the
   sign-off configuration gives for a design of this size).
 
@@ -91,5 +91,5 @@ Routing check, top layer   the ports' TopMetal2 terminals over their bond pads (
 =========================  ====================================================================
 
 The ECO of commit b5d7fbd, run on r12's routed database (r12b,
-r12_eco_trial), clears the setup and slew items. A release that is signed
+r12_eco_trial), clears the setup and slew items at sign-off (+0.027 ns). A release that is signed
 off needs a clean run of a commit that also passes the rtl comparison.

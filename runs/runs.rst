@@ -23,6 +23,7 @@ r09    971b110   verdict (9)     -0.088 (4)   -0.14 (4)     met (10)      0     
 r10    af594de   ECO (12)        -0.645 (13)  -3.94 (13)    +0.031 (14)   0      0 (5)     n/r    die 2,587 x 2,435 um
 r11    f30fe41   verdict (15)    -0.070 (4)   -0.08 (4)     +0.145 (16)   0      0 (5)     60.0%  die 2,587 x 2,435 um
 r12    fa31a27   verdict (17)    -0.007 (4)   -0.008 (4)    +0.148 (16)   0      0 (5)     58.8%  die 2,587 x 2,435 um
+r12b   b5d7fbd   sign-off (18)   +0.027 (4)   0.00 (4)      +0.149 (16)   0      n/r       n/r    die 2,587 x 2,435 um
 =====  ========  ==============  ===========  ============  ============  =====  ========  =====  ==================
 
 (1) core_clk register paths. (2) All groups, ports included; see r02.
@@ -57,6 +58,10 @@ chain removal after the tree) to its verdict and the own checks, without a
 stop; SIGNOFF FAIL with 24 checks passed, failing rtl, electrical (27 slew
 misses) and record, with setup and the top layer open (see r12_clean_run).
 Release 1.0.
+(18) The ECO of b5d7fbd on a copy of r12's build, whose earlier stages are
+the same by content, then ``make signoff NUM_CORES=11`` from there; only the
+timing and electrical checks were read before the records were written
+(see r12_eco_trial).
 
 runs/signoff.csv is written by the sign-off command (``signoff run
 signoff/arneb_sru.toml -D flow=BUILD --record``), here from r11's build.

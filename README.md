@@ -21,9 +21,10 @@ netlist with the RTL reads the Viterbi decoders' high_metric registers as
 different since the Booth mapping, and the routing check counts the ports'
 TopMetal2 terminals over their bond pads, a fault of the check listed as
 'tool:'. Every project check passes. The ECO of commit b5d7fbd (useful skew
-at failing registers, buffers beside weak drivers) took r12's routed
-database to +0.088 ns with no slew miss in the flow's own figures (r12b,
-runs/r12_eco_trial.rst). The design is flat, so its sign-off timing is
+at failing registers, buffers beside weak drivers), run on r12's routed
+database (r12b, runs/r12_eco_trial.rst), met setup at sign-off (+0.027 ns)
+and cleared every slew miss; no clean run has it yet, and the rtl check
+still needs a synthesis fix. The design is flat, so its sign-off timing is
 already flat timing.
 
 ![Routed layout (r12, final database): SRAMs red, flip-flops dark blue, logic light blue, pad ring grey](runs/r12_routed.png)
@@ -70,10 +71,10 @@ r12's routed database (runs/r12_eco_trial.rst).
 | DPLL loop latency | at most 344 core cycles | 157 by the frame schedule; the assertion at 344 holds in every bench run | bench, 89215c9 |
 | Coverage | 90% of lines and branches | 100% lines, 100% branches (one reasoned exclusion) | bench, 89215c9 |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | bench, 4dcd69e |
-| Setup, func, slow corner, OCV, 225 ps | slack >= 0 | -0.0074 ns (2 endpoints, TNS -0.0079; line B's echo engine_ph0 acc_high[16] to z[2]); +0.088 ns in the flow's figures after r12b's ECO | r12, fa31a27; r12b, b5d7fbd |
+| Setup, func, slow corner, OCV, 225 ps | slack >= 0 | -0.0074 ns (2 endpoints, TNS -0.0079; line B's echo engine_ph0 acc_high[16] to z[2]); +0.027 ns after the ECO of b5d7fbd on r12's routed database | r12, fa31a27; r12b, b5d7fbd |
 | Hold, func, fast corner, 50 ps | slack >= 0 | met (worst hold +0.148 ns over both modes) | r12, fa31a27 |
 | Setup and hold, shift, 25 MHz | slack >= 0 | met (shift hold -2.270 -> +0.148 ns in the flow's ECO, delays at endpoint pins, buffers at SRAM pins) | r12, fa31a27 |
-| Slew, capacitance, fanout | Liberty's and the SDC's | 27 pins over their slew limit at slow (worst 2.76 ns against 2.507 ns) behind o21ai_1 drivers; none in the flow's figures after r12b's ECO; spi_miso within its pad's tables at 9.74 pF | r12, fa31a27; r12b, b5d7fbd |
+| Slew, capacitance, fanout | Liberty's and the SDC's | 27 pins over their slew limit at slow (worst 2.76 ns against 2.507 ns) behind o21ai_1 drivers; met (19 of 19 items) after the ECO of b5d7fbd; spi_miso within its pad's tables at 9.74 pF | r12, fa31a27; r12b, b5d7fbd |
 | Clock pin slew at typical | 150 ps | met | r12, fa31a27 |
 | Port skew at port registers | the specification's skew | met (vcxo_ctrl budgeted at its pin, 2.0 to 9.5 ns after core_clk's edge) | r12, fa31a27 |
 | Routing on Metal1 to Metal5, no overflow | 0 overflow, 0 violations | no overflow, 0 router violations, no open; the check counts the 34 ports' TopMetal2 terminals over their bond pads above Metal5 (tool row) | r12, fa31a27 |
@@ -100,8 +101,9 @@ doc/lane_windows.rst and the integration notes in doc/integration.rst.
 r12 ran `make signoff` from a clean checkout of fa31a27, then `make
 handoff`, whose read-back of every view passed, and both bad cases of the
 read-back and the window report. `signoff run --release` was not run: it
-allows nothing open, and signoff/pending holds rows for setup, slew, the
-rtl check and the routing check's top layer. The kit's extra DRC rule set
+allows nothing open, and r12 leaves setup, slew and the rtl check open,
+with the routing check's top layer as a 'tool:' row. The setup and slew
+rows are gone from signoff/pending since r12b, whose ECO is in main. The kit's extra DRC rule set
 was not run. The die is not signed off (runs/r12_release.rst).
 
 ## Status
@@ -170,8 +172,9 @@ Open:
   neither size nor buffer (RSZ-0075 on routed nets). The ECO now clocks a
   failing register later by one buffer where its output paths, its hold and
   the clock's latest sink allow it, and puts a buffer beside a driver that
-  has no larger cell. On r12's routed database (r12b) it ended at +0.088 ns
-  with no slew miss in the flow's figures; no clean run has it yet.
+  has no larger cell. On r12's routed database (r12b) the sign-off command
+  read setup +0.027 ns and no slew miss, so both pending rows were removed;
+  no clean run has the change yet.
 - The rtl check (netlist against the RTL) fails since the Booth mapping on
   112 registers of the Viterbi decoders' high_metric arrays (8 words of 18
   bits a line). The netlist names each array as two 72-bit vectors
