@@ -895,8 +895,9 @@ same tree. No buffer on a clock net drives more than eight pins.
 After routing, a register that misses setup or comes within 0.05 ns of it
 while its own output paths keep 0.3 ns and its hold 0.2 ns can get one
 sg13g2_buf_1 at its clock pin. The buffer stays only where the register's
-clock still arrives no later than the latest sink of the same clock, so
-neither the insertion delay nor the skew grows.
+late clock arrival stays within the latest late arrival among the sinks of
+the same clock, which holds the tree's insertion delay and skew to within a
+few picoseconds of their values before.
 
 The vcxo_ctrl launch register is placed next to its pad and clocked by the
 register tree like any other core_clk register. The density stream feeds the

@@ -126,9 +126,11 @@ foreach net $merged {
 # two worst registers (multiplier products of line A's echo engine and
 # interpolator, -0.070 and -0.009 ns) had 3.9 to 5.5 ns on their output paths
 # and 1.8 ns of hold, and one sg13g2_buf_1 moved them by 0.08 ns. A buffer
-# stays only where the register's clock still arrives no later than its
-# clock's latest sink, so that insertion delay and skew do not grow, and
-# where the output paths and the hold keep their margins.
+# stays only where the register's late clock arrival stays within the
+# latest late arrival among its clock's sinks, and where the output paths
+# and the hold keep their margins. The clock tree report, which takes the
+# mean of early and late arrivals, read r12b's core_clk skew 0.013 ns above
+# r12's.
 set skew_margin   0.05
 set skew_output   0.3
 set skew_hold     0.2

@@ -16,8 +16,8 @@ flow/eco_func.tcl gained three steps (commits 6b15141 and b5d7fbd).
 
 - Useful skew. Each register within 0.05 ns of a setup miss gets an
   sg13g2_buf_1 at its clock pin. The buffer stays only where the register's
-  clock still arrives no later than its clock's latest sink (so insertion
-  delay and skew do not grow), where its output paths keep 0.3 ns and its
+  late clock arrival stays within its clock's latest late arrival, where
+  its output paths keep 0.3 ns and its
   hold 0.2 ns (both corners loaded). The clock nets that change lose their
   wires and are routed again.
 - Slew buffers. A driver over its slew or capacitance limit that has no
@@ -75,10 +75,17 @@ hold, shift, fast                      met                 +0.149 ns
 electrical                             27 slew misses      19 of 19 items pass
 =====================================  ==================  ==================
 
+The project's clock tree and lane window reports, run on r12b with the
+sign-off SPEF, passed at both corners: core_clk skew 0.481 ns at slow
+(r12: 0.468) and 0.239 ns at fast, insertion at most 2.708 ns (r12: 2.696).
+The report takes the mean of early and late arrivals, while the ECO's guard
+compares late arrivals, so the latest sink moved by 0.012 ns.
+
 The slack check failed only on its pending row, under which nothing failed
 any more, and the row was removed, as was the electrical row. The rest of
-r12b's sign-off (rtl, routing, drc, lvs, gatesim, ir) and its own checks
-had not ended when these figures were recorded, and are not reported here.
+r12b's sign-off (rtl, routing, drc, lvs, gatesim, ir) and its floorplan,
+scan, four-state and utilization checks had not ended when these figures
+were recorded, and are not reported here.
 
 A trial of global route without its repair (SKIP_INCREMENTAL_REPAIR) on
 r12's tree database ran beside r12 with 4 threads and was stopped in its
