@@ -82,10 +82,13 @@ The report takes the mean of early and late arrivals, while the ECO's guard
 compares late arrivals, so the latest sink moved by 0.012 ns.
 
 The slack check failed only on its pending row, under which nothing failed
-any more, and the row was removed, as was the electrical row. The rest of
-r12b's sign-off (rtl, routing, drc, lvs, gatesim, ir) and its floorplan,
-scan, four-state and utilization checks had not ended when these figures
-were recorded, and are not reported here.
+any more, and the row was removed, as was the electrical row. By then the
+checks design, placement, size, structure, bench, antenna, parasitics,
+corners, grid, equiv, macros, constrained, clocks, sdc and exceptions had
+passed too. The rest of r12b's sign-off (rtl, routing, drc, lvs, gatesim,
+power, ir, crossings, coverage, mutants) and its floorplan, scan,
+four-state and utilization checks had not ended when these figures were
+recorded, and are not reported here.
 
 A trial of global route without its repair (SKIP_INCREMENTAL_REPAIR) on
 r12's tree database ran beside r12 with 4 threads and was stopped in its
