@@ -84,9 +84,9 @@ compares late arrivals, so the latest sink moved by 0.012 ns.
 The slack check failed only on its pending row, under which nothing failed
 any more, and the row was removed, as was the electrical row. By then the
 checks design, placement, size, structure, bench, antenna, parasitics,
-corners, grid, equiv, macros, constrained, clocks, sdc and exceptions had
-passed too. The rest of r12b's sign-off (rtl, routing, drc, lvs, gatesim,
-power, ir, crossings, coverage, mutants) and its floorplan, scan,
+corners, grid, crossings, coverage, equiv, macros, constrained, clocks, sdc
+and exceptions had passed too. The rest of r12b's sign-off (rtl, routing,
+drc, lvs, gatesim, power, ir, mutants) and its floorplan, scan,
 four-state and utilization checks had not ended when these figures were
 recorded, and are not reported here.
 
