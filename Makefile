@@ -152,8 +152,10 @@ done; true
 endef
 
 # The ECO starts from the routed database's copy, so that it can run again,
-# and leaves its result as 5_route.odb for the final stage. Two functional
-# rounds (setup, slew, capacitance) come first, then shift-mode hold.
+# and leaves its result as 5_route.odb for the final stage. Three functional
+# rounds (setup, slew, capacitance) come first, then shift-mode hold. A round
+# that makes setup worse hands its input on, and a register clocked later by
+# one round can take a second buffer in the next.
 $(STAMPS)/eco.done: $(STAMPS)/eco.hash | $(STAMPS)/route.done
 	@start=$$(date +%s); \
 	EXTRACT_ODB=5_route_base.odb EXTRACT_SPEF=5_4_eco_before.spef \
@@ -165,7 +167,12 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.hash | $(STAMPS)/route.done
 	  $(ORFS) run RUN_SCRIPT=$(abspath flow/eco_func.tcl) RUN_LOG_NAME_STEM=5_4_eco_func1 && \
 	{ $(call stage_windows,eco_func1,5_4_eco_func1.odb,5_4_eco_func1_after); } && \
 	FUNC_SDC=$(abspath constraints/func.sdc) ECO_IN_ODB=5_4_eco_func1.odb \
-	  ECO_IN_SPEF=5_4_eco_func1_after.spef ECO_OUT_ODB=5_4_eco_func.odb \
+	  ECO_IN_SPEF=5_4_eco_func1_after.spef ECO_OUT_ODB=5_4_eco_func2.odb \
+	  ECO_STEM=5_4_eco_func2 ECO_REMOVE_CHAINS=0 \
+	  $(ORFS) run RUN_SCRIPT=$(abspath flow/eco_func.tcl) RUN_LOG_NAME_STEM=5_4_eco_func2 && \
+	{ $(call stage_windows,eco_func2,5_4_eco_func2.odb,5_4_eco_func2_after); } && \
+	FUNC_SDC=$(abspath constraints/func.sdc) ECO_IN_ODB=5_4_eco_func2.odb \
+	  ECO_IN_SPEF=5_4_eco_func2_after.spef ECO_OUT_ODB=5_4_eco_func.odb \
 	  ECO_STEM=5_4_eco_func ECO_REMOVE_CHAINS=0 \
 	  $(ORFS) run RUN_SCRIPT=$(abspath flow/eco_func.tcl) RUN_LOG_NAME_STEM=5_4_eco_func && \
 	{ $(call stage_windows,eco_func,5_4_eco_func.odb,5_4_eco_func_after); } && \

@@ -4,10 +4,10 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 set ::clock_tree_built 1
-# Two rounds run: the first removes the rebuffer chains, which leaves the
+# Three rounds run: the first removes the rebuffer chains, which leaves the
 # merged nets without extracted parasitics while it repairs (r09's ECO then
-# read -0.29 ns once they were routed), and the second sizes again on the
-# extracted wires of the first, with no chain removed.
+# read -0.29 ns once they were routed), and the others size again on the
+# extracted wires of the round before, with no chain removed.
 set stem $::env(ECO_STEM)
 file copy -force $::env(FUNC_SDC) $::env(RESULTS_DIR)/$stem.sdc
 load_design $::env(ECO_IN_ODB) $stem.sdc

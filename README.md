@@ -118,7 +118,7 @@ Closed:
   CI.
 - Constraints for both modes, and the flow through synthesis, floorplan, pad
   ring, power grid, scan insertion, placement, clock trees, global and
-  detailed routing, two ECO rounds, the final database, the kit's seal ring
+  detailed routing, the ECO rounds, the final database, the kit's seal ring
   and a metal fill that follows the gaps between wires, with the
   placed-design and floorplan checks and the early sign-off.
 - A `make signoff` run from a clean checkout to its verdict and the own
@@ -258,7 +258,7 @@ given. Physical runs use `NUM_CORES` threads (6 unless given; r07 to r09 used 12
 | `make ci` | the checks of every landing: model tests, unit benches, bench with coverage and mutants, four-state simulation, and the flow through placement with its checks and the early sign-off |
 | `make place` | synthesis, floorplan and placement |
 | `make cts`, `make grt`, `make route` | the clock trees with repair against them, global route with its congestion picture, detailed route with fill cells |
-| `make eco` | the ECO rounds on the routed database: two functional rounds for setup, slew and capacitance (flow/eco_func.tcl: useful skew at failing registers, larger cells or buffers beside weak drivers, sizing), each dropped when it ends worse than its input, then shift-mode hold (flow/eco.tcl); the lane windows of each stage go to `build/flow/windows/` |
+| `make eco` | the ECO rounds on the routed database: three functional rounds for setup, slew and capacitance (flow/eco_func.tcl: useful skew at failing registers, larger cells or buffers beside weak drivers, sizing), each dropped when it ends worse than its input, then shift-mode hold (flow/eco.tcl); the lane windows of each stage go to `build/flow/windows/` |
 | `make final`, `make seal-fill` | the final database and GDS, then the kit's seal ring and the metal fill |
 | `make signoff` | everything above, then `signoff run signoff/arneb_sru.toml` and the project's own checks (`make own-signoff`: lane windows, clock trees, floorplan, scan shift, four-state, and the utilization after routing) |
 | `make lane-report` | the per-lane window report of the final layout at both corners (doc/lane_windows.rst) |
