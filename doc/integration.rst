@@ -359,3 +359,10 @@ VCXO loop filter             no values given by the specification
 The ECO of commit b5d7fbd, run on r12's routed database, met setup at
 sign-off (+0.027 ns) and cleared the slew misses. The views above are
 r12's, without that ECO.
+
+r14, a later clean ``make signoff`` of commit 07c25ee, passes the comparison
+of the netlist with the RTL, since synthesis keeps the RTL's names for the
+Viterbi units' metric registers. It misses setup in func at slow by
+0.0593 ns on one endpoint of line A's interpolator and leaves 3 slew pins,
+which a third ECO round closed on a copy of its database. No views were
+written from r14.

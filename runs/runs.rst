@@ -24,6 +24,9 @@ r10    af594de   ECO (12)        -0.645 (13)  -3.94 (13)    +0.031 (14)   0     
 r11    f30fe41   verdict (15)    -0.070 (4)   -0.08 (4)     +0.145 (16)   0      0 (5)     60.0%  die 2,587 x 2,435 um
 r12    fa31a27   verdict (17)    -0.007 (4)   -0.008 (4)    +0.148 (16)   0      0 (5)     58.8%  die 2,587 x 2,435 um
 r12b   b5d7fbd   sign-off (18)   +0.027 (4)   0.00 (4)      +0.149 (16)   0      n/r       n/r    die 2,587 x 2,435 um
+r13    71a5df1   tree (19)       -0.398 (3)   -1.7 (3)      n/r           n/a    n/a       n/r    die 2,587 x 2,435 um
+r14    07c25ee   verdict (20)    -0.059 (4)   -0.059 (4)    +0.143 (16)   0      0 (5)     59.0%  die 2,587 x 2,435 um
+r14c   d33b7f8   ECO round (21)  +0.050 (4)   0.00 (4)      +0.006 (22)   0      n/r       n/r    die 2,587 x 2,435 um
 =====  ========  ==============  ===========  ============  ============  =====  ========  =====  ==================
 
 (1) core_clk register paths. (2) All groups, ports included; see r02.
@@ -62,6 +65,16 @@ Release 1.0.
 the same by content, then ``make signoff NUM_CORES=11`` from there; only the
 timing and electrical checks were read before the records were written
 (see r12_eco_trial).
+(19) ``make signoff`` from a clean clone of 71a5df1, stopped in global
+routing because that commit still carried the rtl pending row; the figures
+are the flow's after the tree. (20) ``make signoff`` from a clean clone of
+07c25ee (the RTL's register names in the Viterbi units) to its verdict and
+the own checks, without a stop; SIGNOFF FAIL with 25 checks passed, failing
+slack, electrical (3 slew pins) and record, with the top layer open (see
+r14_clean_run). (21) A third functional ECO round on a copy of r14's ECO
+result at 4 threads; only the slack and electrical checks were run, on that
+database without its shift-mode ECO, so shift hold was not met there
+(-2.227 ns). (22) Func hold at fast, sign-off.
 
 runs/signoff.csv is written by the sign-off command (``signoff run
-signoff/arneb_sru.toml -D flow=BUILD --record``), here from r11's build.
+signoff/arneb_sru.toml -D flow=BUILD --record``), here from the builds of r11, r12 and r14.

@@ -11,23 +11,22 @@ a Tomlinson-Harashima precoder and an 8x shaping filter. The core runs at
 133.33 MHz, and the die holds six SRAMs and a pad ring.
 
 The design is **not signed off**. Release 1.0 is commit fa31a27 with the
-views of run r12, a `make signoff` from a clean checkout of that commit to a
-sealed, filled GDS, the whole sign-off and the project's own checks, without
-a stop (runs/r12_clean_run.rst, runs/r12_release.rst). Its verdict is
-SIGNOFF FAIL with 24 checks passed, drc, lvs, ir, gatesim, equiv, clocks
-and sdc among them. Functional setup at slow misses by 0.0074 ns on two
-endpoints, 27 pins exceed their slew limit at slow, the comparison of the
-netlist with the RTL reads the Viterbi decoders' high_metric registers as
-different since the Booth mapping, and the routing check counts the ports'
-TopMetal2 terminals over their bond pads, a fault of the check listed as
-'tool:'. Every project check passes. The ECO of commit b5d7fbd (useful skew
-at failing registers, buffers beside weak drivers), run on r12's routed
-database (r12b, runs/r12_eco_trial.rst), met setup at sign-off (+0.027 ns)
-and cleared every slew miss; no clean run has it yet, and the rtl check
-still needs a synthesis fix. The design is flat, so its sign-off timing is
-already flat timing.
+views of run r12 (runs/r12_release.rst). The last clean run is r14, a `make
+signoff` from a clean checkout of 07c25ee to a sealed, filled GDS, the whole
+sign-off and the project's own checks, without a stop
+(runs/r14_clean_run.rst). Its verdict is SIGNOFF FAIL with 25 checks passed,
+rtl, drc, lvs, ir, gatesim, equiv, clocks and sdc among them. Functional
+setup at slow misses by 0.0593 ns on one endpoint (line A's interpolator
+multiply), 3 pins behind one driver exceed their slew limit at slow, and the
+routing check counts the ports' TopMetal2 terminals over their bond pads, a
+fault of the check listed as 'tool:'. Every project check passes. A third
+functional ECO round, run on r14's ECO result (r14c), read +0.0500 ns and no
+slew miss in the sign-off command's slack and electrical checks on that
+database; the ECO stage has it since d33b7f8, and no clean run
+has it yet. The design is flat, so its sign-off timing is already flat
+timing.
 
-![Routed layout (r12, final database): SRAMs red, flip-flops dark blue, logic light blue, pad ring grey](runs/r12_routed.png)
+![Routed layout (r14, final database): SRAMs red, flip-flops dark blue, logic light blue, pad ring grey](runs/r14_routed.png)
 
 ## RTL freeze
 
@@ -53,16 +52,21 @@ Since commit 8ed0ba5 synthesis maps each multiply to radix-4 Booth form. The
 RTL is unchanged, and the netlist has 152,168 cells of 3,203,104 um2 against
 156,620 of 3,207,732 um2 before, pads and SRAMs included
 (runs/r11_booth_trial.rst).
+Since commit 71a5df1 the Viterbi units' metric shift registers are mapped to
+registers before Yosys's memory passes, so that they keep the RTL's names,
+which the comparison of the netlist with the RTL needs (runs/r14_clean_run.rst).
+The netlist then has 151,749 cells of 3,154,838 um2.
 
 ## Targets
 
 The specification's targets and the measured results are given in the
 following table. The runs are listed in [runs/runs.rst](runs/runs.rst). Bench
 figures come from `signoff run signoff/arneb_sru.toml --only
-lock,design,bench,coverage,mutants`. Layout figures come from r12, `make signoff` on a clean clone of fa31a27
-(runs/r12_clean_run.rst): the sign-off command's checks and the project's own
-checks on r12's final database. r12b figures come from the ECO of b5d7fbd on
-r12's routed database (runs/r12_eco_trial.rst).
+lock,design,bench,coverage,mutants`. Layout figures come from r14, `make
+signoff` on a clean clone of 07c25ee (runs/r14_clean_run.rst): the sign-off
+command's checks and the project's own checks on r14's final database. r14c
+figures come from a third ECO round on r14's ECO result
+(runs/r14_clean_run.rst).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -71,22 +75,22 @@ r12's routed database (runs/r12_eco_trial.rst).
 | DPLL loop latency | at most 344 core cycles | 157 by the frame schedule; the assertion at 344 holds in every bench run | bench, 89215c9 |
 | Coverage | 90% of lines and branches | 100% lines, 100% branches (one reasoned exclusion) | bench, 89215c9 |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | bench, 4dcd69e |
-| Setup, func, slow corner, OCV, 225 ps | slack >= 0 | -0.0074 ns (2 endpoints, TNS -0.0079; line B's echo engine_ph0 acc_high[16] to z[2]); +0.027 ns after the ECO of b5d7fbd on r12's routed database | r12, fa31a27; r12b, b5d7fbd |
-| Hold, func, fast corner, 50 ps | slack >= 0 | met (worst hold +0.148 ns over both modes) | r12, fa31a27 |
-| Setup and hold, shift, 25 MHz | slack >= 0 | met (shift hold -2.270 -> +0.148 ns in the flow's ECO, delays at endpoint pins, buffers at SRAM pins) | r12, fa31a27 |
-| Slew, capacitance, fanout | Liberty's and the SDC's | 27 pins over their slew limit at slow (worst 2.76 ns against 2.507 ns) behind o21ai_1 drivers; met (19 of 19 items) after the ECO of b5d7fbd; spi_miso within its pad's tables at 9.74 pF | r12, fa31a27; r12b, b5d7fbd |
-| Clock pin slew at typical | 150 ps | met | r12, fa31a27 |
-| Port skew at port registers | the specification's skew | met (vcxo_ctrl budgeted at its pin, 2.0 to 9.5 ns after core_clk's edge) | r12, fa31a27 |
-| Routing on Metal1 to Metal5, no overflow | 0 overflow, 0 violations | no overflow, 0 router violations, no open; the check counts the 34 ports' TopMetal2 terminals over their bond pads above Metal5 (tool row) | r12, fa31a27 |
-| Per-lane windows (receive +-1.5 ns, 0.4 ns between lanes; transmit +-1.5 ns) | the specification's | transmit -0.814 to +0.559 ns at slow, -0.332 to +0.451 ns at fast (margins at least 0.686 ns); receive -0.718 to +0.967 ns at slow, -0.308 to +0.806 ns at fast (margins at least 0.533 ns); lanes of a port within 0.071 ns | r12, fa31a27 |
-| Insertion delay 3.5 ns, skew 0.6 ns core, 0.5 ns others | the specification's | insertion at most 2.696 ns (core_clk, slow); core_clk skew 0.468 ns at slow, 0.241 ns at fast; other clocks at most 0.197 ns | r12, fa31a27 |
-| Static IR drop | 3% per rail | passes, fed from the supply pads, at 181.1 mW | r12, fa31a27 |
-| Utilization | 52% at the start | 52.1% by the frozen outline, 58.8% after routing (fill and decap left out, `make report-utilization`) | r12, fa31a27 |
+| Setup, func, slow corner, OCV, 225 ps | slack >= 0 | -0.0593 ns (1 endpoint, line A's interpolator gain[3] to product[20]); +0.0500 ns after a third ECO round on r14's database, read there without its shift-mode ECO | r14, 07c25ee; r14c, d33b7f8 |
+| Hold, func, fast corner, 50 ps | slack >= 0 | met (worst hold +0.143 ns over both modes) | r14, 07c25ee |
+| Setup and hold, shift, 25 MHz | slack >= 0 | met (shift hold -2.227 -> +0.143 ns in the flow's ECO, delays at endpoint pins, buffers at SRAM pins) | r14, 07c25ee |
+| Slew, capacitance, fanout | Liberty's and the SDC's | 3 pins over their slew limit at slow behind one driver (worst 2.682 ns against 2.507 ns); met (19 of 19 items) after the third ECO round; spi_miso within its pad's tables | r14, 07c25ee; r14c, d33b7f8 |
+| Clock pin slew at typical | 150 ps | met | r14, 07c25ee |
+| Port skew at port registers | the specification's skew | met (vcxo_ctrl budgeted at its pin, 2.0 to 9.5 ns after core_clk's edge) | r14, 07c25ee |
+| Routing on Metal1 to Metal5, no overflow | 0 overflow, 0 violations | no overflow, 0 router violations, no open; the check counts the 34 ports' TopMetal2 terminals over their bond pads above Metal5 (tool row) | r14, 07c25ee |
+| Per-lane windows (receive +-1.5 ns, 0.4 ns between lanes; transmit +-1.5 ns) | the specification's | transmit -0.810 to +0.565 ns at slow, -0.330 to +0.452 ns at fast (margins at least 0.690 ns); receive -0.713 to +0.929 ns at slow, -0.311 to +0.790 ns at fast (margins at least 0.571 ns); lanes of a port within 0.122 ns | r14, 07c25ee |
+| Insertion delay 3.5 ns, skew 0.6 ns core, 0.5 ns others | the specification's | insertion at most 2.699 ns (core_clk, slow); core_clk skew 0.506 ns at slow, 0.301 ns at fast; other clocks at most 0.193 ns | r14, 07c25ee |
+| Static IR drop | 3% per rail | passes (1.20%), fed from the supply pads, at 182.6 mW | r14, 07c25ee |
+| Utilization | 52% at the start | 52.1% by the frozen outline, 59.0% after routing (fill and decap left out, `make report-utilization`) | r14, 07c25ee |
 | Cell count | about 33,000 (plan estimate) | 78,124 logic cells at EQ_TAPS = 8; the plan's size is corrected | r07, 169bd26 |
-| Scan chains | four, shifted through | four chains shift through on the routed netlist | r12, fa31a27 |
-| Gate-level simulation | every bench run on both netlists | 16 of 16 pass | r12, fa31a27 |
-| DRC, LVS | no error | drc passes (the kit's main rules and density; the extra rule set left out); every LVS item passes | r12, fa31a27 |
-| Netlist against the RTL (rtl check) | every register | 112 of 9,666 registers, the Viterbi decoders' high_metric arrays, read as different since the Booth mapping; the netlist against synthesis (equiv) and gatesim pass | r12, fa31a27 |
+| Scan chains | four, shifted through | four chains shift through on the routed netlist | r14, 07c25ee |
+| Gate-level simulation | every bench run on both netlists | 16 of 16 pass | r14, 07c25ee |
+| DRC, LVS | no error | drc passes (the kit's main rules and density; the extra rule set left out); every LVS item passes | r14, 07c25ee |
+| Netlist against the RTL (rtl check) | every register | 7 of 7 items pass, every register's next state equal to the RTL's | r14, 07c25ee |
 
 ## Release 1.0
 
@@ -102,9 +106,8 @@ r12 ran `make signoff` from a clean checkout of fa31a27, then `make
 handoff`, whose read-back of every view passed, and both bad cases of the
 read-back and the window report. `signoff run --release` was not run: it
 allows nothing open, and r12 leaves setup, slew and the rtl check open,
-with the routing check's top layer as a 'tool:' row. The setup and slew
-rows are gone from signoff/pending since r12b, whose ECO is in main. The kit's extra DRC rule set
-was not run. The die is not signed off (runs/r12_release.rst).
+with the routing check's top layer as a 'tool:' row. The kit's extra DRC
+rule set was not run. The die is not signed off (runs/r12_release.rst).
 
 ## Status
 
@@ -122,8 +125,13 @@ Closed:
   and a metal fill that follows the gaps between wires, with the
   placed-design and floorplan checks and the early sign-off.
 - A `make signoff` run from a clean checkout to its verdict and the own
-  checks without a stop (r12, 4.1 h at 11 threads, sign-off and own checks
+  checks without a stop (r14, 3.5 h at 11 threads, sign-off and own checks
   included).
+- The comparison of the netlist with the RTL (rtl check), which failed in
+  r12 on the Viterbi units' high_metric registers. Yosys had widened each
+  array to two 72-bit words, whose bits no longer carried the RTL's names.
+  Synthesis now maps those registers before its memory passes, and r14's rtl
+  check passes 7 of 7 items.
 - Release 1.0: commit fa31a27 with r12's views and read-back, the lane
   window tables and the integration notes (runs/r12_release.rst). It is not
   signed off, and the release record names its open items.
@@ -166,29 +174,23 @@ Closed:
   wire. r09 read 1,283, of which 46 are the nets without wires below.
 
 Open:
-- Sign-off of the frozen design. r12 misses functional setup at slow by
-  0.0074 ns on two endpoints of line B's echo engine_ph0 (z[2]) and leaves
-  27 slew misses behind o21ai_1 drivers on long nets, which the ECO could
-  neither size nor buffer (RSZ-0075 on routed nets). The ECO now clocks a
-  failing register later by one buffer where its output paths, its hold and
-  the clock's latest sink allow it, and puts a buffer beside a driver that
-  has no larger cell. On r12's routed database (r12b) the sign-off command
-  read setup +0.027 ns and no slew miss, so both pending rows were removed;
-  no clean run has the change yet.
-- The rtl check (netlist against the RTL) fails since the Booth mapping on
-  112 registers of the Viterbi decoders' high_metric arrays (8 words of 18
-  bits a line). The netlist names each array as two 72-bit vectors
-  (high_metric[0][0..71], high_metric[1][0..71]), so by their widths its
-  high_metric[1][k] and the RTL's name different bits, and the Booth squarer ahead of them
-  leaves the check without a proof to match them by. r11's netlist had the
-  same names and passed. A Yosys SAT miter of the squarer with and without
-  the Booth pass proved them equal, and equiv and gatesim pass. The netlist
-  must keep the RTL's register names before the next clean run.
+- Sign-off of the frozen design. r14 misses functional setup at slow by
+  0.0593 ns on one endpoint, line A's interpolator multiply (gain[3] to
+  product[20], a 20 by 14 bit product in one cycle), and leaves 3 slew pins
+  behind one driver. The new synthesis maps that multiply about 0.9 ns slower
+  after the tree than r12's did, and the ECO's first round ended worse and
+  was dropped, so one round acted. A third round on r14's ECO result (r14c)
+  clocked the capture register one buffer later again and sized the driver:
+  +0.0500 ns and 19 of 19 electrical items at sign-off on that database,
+  which had no shift-mode ECO. The ECO stage runs three rounds since d33b7f8;
+  no clean run has them yet, and the slack and electrical rows stand in
+  signoff/pending with r14's figures.
 - The routing check's top_layer item (`signoff/pending`, a 'tool:' row): it
   counts the 34 ports' TopMetal2 terminals over their bond pads as nets above
-  Metal5 (runs/r10_top_layer.rst), and read the same on r11 and r12.
-- runs/signoff.csv holds r09's main figures with the timing ones renewed
-  from r11 and the cell, endpoint and wire figures from r12 (`signoff run
+  Metal5 (runs/r10_top_layer.rst), and read the same on r11, r12 and r14.
+- runs/signoff.csv holds r09's figures for the bench, power and areas, the
+  wire length from r12, and the timing, synthesis cell and endpoint figures
+  from r14 (`signoff run
   signoff/arneb_sru.toml -D flow=BUILD --only ... --record` on each build).
   Each later sign-off run is held within 2% of the file.
 - The review findings V2 and the rest of V3 (Arneb-SRU Design Review, section
