@@ -287,7 +287,7 @@ foreach round {1 2} {
 }
 utl::info FLW 983 "ECO: [llength $sized] drivers sized up for slew or capacitance"
 
-# The second round only sizes and swaps pins. Its input carries the first
+# The later rounds only size and swap pins. Their input carries the first
 # round's global routes for the nets that it routed again, and both
 # buffering and buffer removal stopped on one of them (RSZ-0074: found route
 # to 1 pins, expected 4).
