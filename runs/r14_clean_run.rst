@@ -78,9 +78,10 @@ The worst path after the tree and at every later step is line A's
 interpolator multiply (``acc * gain``, 20 by 14 bits), from gain[3] to
 product[20]. Its data path is 6.96 ns on the routed database, with a final
 adder of about 20 NAND stages, and its capture register is clocked 0.13 ns
-before the launch register. The new netlist maps that multiply 0.9 ns slower
-after the tree than r12's did (r12 +0.534 ns at the same endpoint), so the
-miss comes with the new mapping rather than with the layout.
+before the launch register. The new netlist maps that multiply with other
+cells, and after the tree the endpoint read -0.398 ns against r12's
++0.534 ns. Placement differs as well, so the report does not split the
+0.93 ns between mapping and layout.
 
 The first functional round removed 6 chained rebuffer cells and ended worse,
 so its input was handed on, and only the second round acted. It clocked 13

@@ -177,8 +177,8 @@ Open:
 - Sign-off of the frozen design. r14 misses functional setup at slow by
   0.0593 ns on one endpoint, line A's interpolator multiply (gain[3] to
   product[20], a 20 by 14 bit product in one cycle), and leaves 3 slew pins
-  behind one driver. The new synthesis maps that multiply about 0.9 ns slower
-  after the tree than r12's did, and the ECO's first round ended worse and
+  behind one driver. After the tree that endpoint read 0.93 ns worse than in
+  r12, with a new mapping and placement, and the ECO's first round ended worse and
   was dropped, so one round acted. A third round on r14's ECO result (r14c)
   clocked the capture register one buffer later again and sized the driver:
   +0.0500 ns and 19 of 19 electrical items at sign-off on that database,
