@@ -169,4 +169,20 @@ as the final one, so without the shift-mode ECO, the final stage, seal ring
 or fill) read setup in func at slow +0.0500 ns (the same path), func hold at
 fast +0.006 ns, and 19 of 19 electrical items. Shift hold failed there
 (-2.227 ns) because the shift-mode ECO had not run on it. The ECO stage now
-has three functional rounds (d33b7f8). No clean run has them yet.
+has three functional rounds (d33b7f8).
+
+r14d took that database on through the shift-mode ECO (612 delay cells at
+585 hold endpoints, shift hold -2.227 to +0.143 ns), the final stage, seal
+ring and fill in a copy of r14's build at 11 threads, and then the whole
+sign-off command::
+
+   SIGNOFF FAIL arneb_sru (not signed off): 27 passed; failed: slack,
+   electrical; open: routing; not applicable: frozen, rebuilt, levels, faults
+
+slack and electrical failed only on their pending rows, under which nothing
+failed: setup in func at slow +0.0504 ns (the same path), hold +0.143 ns
+over both modes, and every electrical item met. rtl, drc, lvs (27
+of 27), ir, record and every other check passed, and routing kept only its
+'tool:' row. Both rows were therefore removed. r14d is not a clean run: its
+stages up to the second ECO round are r14's, and its third round ran at 4
+threads.

@@ -20,11 +20,11 @@ setup at slow misses by 0.0593 ns on one endpoint (line A's interpolator
 multiply), 3 pins behind one driver exceed their slew limit at slow, and the
 routing check counts the ports' TopMetal2 terminals over their bond pads, a
 fault of the check listed as 'tool:'. Every project check passes. A third
-functional ECO round, run on r14's ECO result (r14c), read +0.0500 ns and no
-slew miss in the sign-off command's slack and electrical checks on that
-database; the ECO stage has it since d33b7f8, and no clean run
-has it yet. The design is flat, so its sign-off timing is already flat
-timing.
+functional ECO round on r14's ECO result, taken on to a sealed, filled GDS in
+a copy of r14's build (r14d), met setup (+0.0504 ns) and every electrical
+item at sign-off, and only the 'tool:' row stayed open there. The ECO stage
+has that round since d33b7f8, and no clean run has it yet. The design is
+flat, so its sign-off timing is already flat timing.
 
 ![Routed layout (r14, final database): SRAMs red, flip-flops dark blue, logic light blue, pad ring grey](runs/r14_routed.png)
 
@@ -64,9 +64,9 @@ following table. The runs are listed in [runs/runs.rst](runs/runs.rst). Bench
 figures come from `signoff run signoff/arneb_sru.toml --only
 lock,design,bench,coverage,mutants`. Layout figures come from r14, `make
 signoff` on a clean clone of 07c25ee (runs/r14_clean_run.rst): the sign-off
-command's checks and the project's own checks on r14's final database. r14c
-figures come from a third ECO round on r14's ECO result
-(runs/r14_clean_run.rst).
+command's checks and the project's own checks on r14's final database. r14d
+figures come from the whole sign-off after a third ECO round on r14's ECO
+result (runs/r14_clean_run.rst).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -75,10 +75,10 @@ figures come from a third ECO round on r14's ECO result
 | DPLL loop latency | at most 344 core cycles | 157 by the frame schedule; the assertion at 344 holds in every bench run | bench, 89215c9 |
 | Coverage | 90% of lines and branches | 100% lines, 100% branches (one reasoned exclusion) | bench, 89215c9 |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | bench, 4dcd69e |
-| Setup, func, slow corner, OCV, 225 ps | slack >= 0 | -0.0593 ns (1 endpoint, line A's interpolator gain[3] to product[20]); +0.0500 ns after a third ECO round on r14's database, read there without its shift-mode ECO | r14, 07c25ee; r14c, d33b7f8 |
+| Setup, func, slow corner, OCV, 225 ps | slack >= 0 | -0.0593 ns (1 endpoint, line A's interpolator gain[3] to product[20]); +0.0504 ns after a third ECO round on r14's database | r14, 07c25ee; r14d, d33b7f8 |
 | Hold, func, fast corner, 50 ps | slack >= 0 | met (worst hold +0.143 ns over both modes) | r14, 07c25ee |
 | Setup and hold, shift, 25 MHz | slack >= 0 | met (shift hold -2.227 -> +0.143 ns in the flow's ECO, delays at endpoint pins, buffers at SRAM pins) | r14, 07c25ee |
-| Slew, capacitance, fanout | Liberty's and the SDC's | 3 pins over their slew limit at slow behind one driver (worst 2.682 ns against 2.507 ns); met (19 of 19 items) after the third ECO round; spi_miso within its pad's tables | r14, 07c25ee; r14c, d33b7f8 |
+| Slew, capacitance, fanout | Liberty's and the SDC's | 3 pins over their slew limit at slow behind one driver (worst 2.682 ns against 2.507 ns); met after the third ECO round; spi_miso within its pad's tables | r14, 07c25ee; r14d, d33b7f8 |
 | Clock pin slew at typical | 150 ps | met | r14, 07c25ee |
 | Port skew at port registers | the specification's skew | met (vcxo_ctrl budgeted at its pin, 2.0 to 9.5 ns after core_clk's edge) | r14, 07c25ee |
 | Routing on Metal1 to Metal5, no overflow | 0 overflow, 0 violations | no overflow, 0 router violations, no open; the check counts the 34 ports' TopMetal2 terminals over their bond pads above Metal5 (tool row) | r14, 07c25ee |
@@ -179,12 +179,12 @@ Open:
   product[20], a 20 by 14 bit product in one cycle), and leaves 3 slew pins
   behind one driver. After the tree that endpoint read 0.93 ns worse than in
   r12, with a new mapping and placement, and the ECO's first round ended worse and
-  was dropped, so one round acted. A third round on r14's ECO result (r14c)
-  clocked the capture register one buffer later again and sized the driver:
-  +0.0500 ns and 19 of 19 electrical items at sign-off on that database,
-  which had no shift-mode ECO. The ECO stage runs three rounds since d33b7f8;
-  no clean run has them yet, and the slack and electrical rows stand in
-  signoff/pending with r14's figures.
+  was dropped, so one round acted. A third round on r14's ECO result
+  clocked the capture register one buffer later again and sized the driver.
+  Taken on to a sealed, filled GDS (r14d), it met setup (+0.0504 ns), hold
+  and every electrical item at sign-off, so the slack and electrical rows
+  left signoff/pending. The ECO stage runs three rounds since d33b7f8; no
+  clean run has them yet.
 - The routing check's top_layer item (`signoff/pending`, a 'tool:' row): it
   counts the 34 ports' TopMetal2 terminals over their bond pads as nets above
   Metal5 (runs/r10_top_layer.rst), and read the same on r11, r12 and r14.
