@@ -1702,6 +1702,7 @@ module arneb_sru_tb;
   // samples ahead, so both lines re-centre by about 19 symbols.
   task automatic run_twins();
     int dc [4] = '{3072, 4096, -512, -2048};
+    int value;
     twin = 1'b1;
     twin_faults = 0;
     twin_watch = 1'b1;
@@ -1730,8 +1731,25 @@ module arneb_sru_tb;
     symbols(40);
     twin_freeze();
     twin_compare("twin lines in echo training");
-    reg_write(LINE_A + ECHO_CTRL, 0);
-    reg_write(LINE_B + ECHO_CTRL, 0);
+
+    // Lock gained during pull-in
+    // With LOCK_THR at its top every frame counts, so both lines gain lock
+    // 128 frames after their reset, while Gardner's detector still pulls,
+    // and each adds the mean of its proportional terms to its integrator.
+    reg_write(REG_RESET, RESET_LINE_A | RESET_LINE_B);
+    reg_write(REG_RESET, 0);
+    reg_write(LINE_A + LOCK_THR, 'hFFFF);
+    reg_write(LINE_B + LOCK_THR, 'hFFFF);
+    vcxo.stopped = 1'b0;
+    symbols(136);
+    twin_freeze();
+    reg_read(REG_STATUS, value);
+    if ((value & (LOCK_A | LOCK_B)) != (LOCK_A | LOCK_B))
+      fail($sformatf("twin lines: STATUS 0x%04h, no lock 136 frames after a reset with LOCK_THR 0xFFFF",
+                     value));
+    reg_read(LINE_A + DPLL_FREQ, value);
+    note($sformatf("twin lines: lock gained, line A DPLL_FREQ %0d", signed'(16'(value))));
+    twin_compare("twin lines gaining lock in pull-in");
     vcxo.stopped = 1'b0;
 
     // Constant samples
@@ -1761,6 +1779,9 @@ module arneb_sru_tb;
 
   task automatic run_loops();
     int  value;
+    real frame_ns;
+    real tick_ns;
+    real relock_ns;
     int  direction;
     int  freq_a;
     int  freq_b;
@@ -1806,11 +1827,57 @@ module arneb_sru_tb;
     reg_read(REG_STATUS, value);
     if ((value & (VCXO_HOLD | LOCK_B)) != (VCXO_HOLD | LOCK_B))
       fail($sformatf("loops: STATUS 0x%04h after line A lost lock", value));
+
+    // Relock in a frame with a missing sample
+    // LOCK_THR is written back 100 cycles into a frame, after its decision,
+    // so the 128th frame from there gains lock. Line A's words stop for 32
+    // AFE words so that a sample goes missing just before that frame's tick
+    // and returns inside the frame. Eight samples are 2.014 symbols, so the
+    // gap moves the phase by only 0.014 T. The modulator must stay frozen
+    // through this lock. tx_clk is stopped after the frame, so that STATUS
+    // is read before the re-centring that follows the gap.
+    frame_ns = 64.0 * vcxo.period_ns;
+    @(sym_toggle_a);
+    tick_ns = real'(sym_time_a) / 1000.0 + 23.5 * vcxo.period_ns;
+    while (tick_ns + 100.0 * core_period_ns - WRITE_EDGE_NS < $realtime + 20.0)
+      tick_ns += frame_ns;
+    #(tick_ns + 100.0 * core_period_ns - WRITE_EDGE_NS - $realtime);
     reg_write(LINE_A + LOCK_THR, LOCK_THR_RESET);
-    wait_status(LOCK_A, LOCK_A, 136, "loops: no relock with LOCK_THR back", waited);
-    note($sformatf("loops: line A locked again %0.1f symbols after LOCK_THR 0x1000", waited));
+    reg_write(REG_EVENTS, 'hFFFF);
+    tick_ns += 128.0 * frame_ns;
+    #(tick_ns - 4.0 * frame_ns - $realtime);
+    @(sym_toggle_a);
+    relock_ns = real'(sym_time_a) / 1000.0 + 23.5 * vcxo.period_ns;
+    relock_ns += $floor((tick_ns - relock_ns) / frame_ns + 0.5) * frame_ns;
+    // Words stop 2150 ns before the tick and resume 454 ns after it. tx_clk
+    // stops 650 ns after the tick, ahead of the next one, and the frame ends
+    // 1290 ns after it, inside the 800 ns wait.
+    #(relock_ns - 2150.0 - $realtime);
+    @(posedge rxa_clk);
+    line_a.words_off = 1'b1;
+    repeat (256)
+      @(posedge rxa_clk);
+    line_a.words_off = 1'b0;
+    #(relock_ns + 650.0 - $realtime);
+    vcxo.stopped = 1'b1;
+    #(800.0);
+    reg_read(REG_STATUS, value);
+    vcxo.stopped = 1'b0;
+    note($sformatf("loops: STATUS 0x%04h after the 128th frame below LOCK_THR, with a sample missing",
+                   value));
+    if ((value & LOCK_A) == 0)
+      fail($sformatf("loops: STATUS 0x%04h, no lock in the 128th frame below LOCK_THR", value));
+    if ((value & VCXO_HOLD) == 0)
+      fail($sformatf("loops: STATUS 0x%04h, modulator released by a lock in a frame with a missing sample",
+                     value));
+
+    // Relock after the re-centring
+    symbols(2);
+    wait_status(LOCK_A, LOCK_A, 136, "loops: no relock after the missing sample", waited);
+    note($sformatf("loops: line A locked again %0.1f symbols after the missing sample", waited));
     if (waited < 124.0)
       fail($sformatf("loops: line A locked again after %0.1f symbols", waited));
+    expect_events("loops: missing sample", RECENTRE_A, 0);
     symbols(2);
     reg_read(REG_STATUS, value);
     if ((value & (RETRAIN_A | VCXO_HOLD)) != RETRAIN_A)

@@ -74,7 +74,7 @@ result (runs/r14_clean_run.rst).
 | Regeneration latency (FIGURE regen_symbols) | at most 36 symbols | 28.51 | bench, 89215c9 |
 | DPLL loop latency | at most 344 core cycles | 157 by the frame schedule; the assertion at 344 holds in every bench run | bench, 89215c9 |
 | Coverage | 90% of lines and branches | 100% lines, 100% branches (one reasoned exclusion) | bench, 89215c9 |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | bench, 4dcd69e |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | bench |
 | Setup, func, slow corner, OCV, 225 ps | slack >= 0 | -0.0593 ns (1 endpoint, line A's interpolator gain[3] to product[20]); +0.0504 ns after a third ECO round on r14's database | r14, 07c25ee; r14d, d33b7f8 |
 | Hold, func, fast corner, 50 ps | slack >= 0 | met (worst hold +0.143 ns over both modes) | r14, 07c25ee |
 | Setup and hold, shift, 25 MHz | slack >= 0 | met (shift hold -2.227 -> +0.143 ns in the flow's ECO, delays at endpoint pins, buffers at SRAM pins) | r14, 07c25ee |
@@ -202,25 +202,60 @@ Open:
   no line locked after it. With the phase held and a PRBS sent, which the RTL
   does not do, the replica reached -29 dB, but the far end's phase lay 0.08 T
   away, the residual rose to -17 dB and the line still did not lock.
-- The bench takes 44 to 57 s over its eight runs, against a guideline of
-  40 s; the time moves with the machine's load.
-- Five mutant survivors: a receive FIFO synchronizer's first stage without
-  reset, the VCXO loop's in-frame fault flag and the decoder's value tie rule
-  (27 of 30 caught), none of which a port or register shows in the bench, and
-  in the control draw the decoder's vit_done held at 1 (99) and line A's DPLL
-  sum for the lock-gain transfer (107, 18 of 20).
-  - 99 changes no output. vit_done is low only from 14 to 37 cycles after an
-    echo pass starts, while the echo engine's own done flag is low from 1 to
-    at least 168 cycles after it, and the line's done is the AND of both, so
-    the frame end never moves. The command's proof does not decide it within
-    its minute. A probe over all eight bench runs never saw vit_done low
-    while the echo pass was done.
-  - 107: the DPLL unit bench catches it, which the command does not count.
-    The transfer is not a better frequency estimate than zero at the bench's
-    30 ppm: in the offsets run line A's DPLL_FREQ read -8 and -3 just after
-    lock, where the true offsets are about +30 and -30 ppm, so no founded
-    register check separates it. A twin-line check that waits for lock
-    catches it but adds about 300 symbols to the bench.
+- The bench takes 37 to 57 s over its eight runs, against a guideline of
+  40 s; the time moves with the machine's load. The checks that catch
+  mutants 27 and 107 add 0.38 ms of simulated time to the loops and regmap
+  runs, about 1 s.
+- Three mutant survivors, none of which changes an output, so no port or
+  register can show them: a receive FIFO reset synchronizer's first stage
+  without reset (11) and the decoder's best-state tie rule (30), 28 of 30
+  caught, and in the control draw the decoder's vit_done held at 1 (99), 19
+  of 20. The command's proof decides none of them within its minute.
+  - 11: rx_rst_n resets both sides of line A's receive FIFO, and without
+    the first stage's reset the read side leaves reset one core_clk edge
+    after the release instead of two. Its pointers and their synchronizer
+    hold zero either way, because the CIC gives its first sample only after
+    16 words (128 rx_clk cycles) from the release, so the first write comes
+    long after both releases. A probe over all eight runs found both pointers
+    and the synchronized one at zero in every such release.
+  - 30: butterfly f writes states f and f + 8, and each of its two
+    predecessors reaches them through subsets 0 and 3, or 1 and 2. For every
+    y the signs of bm0 - bm3 and bm1 - bm2 agree (all 32,768 values of y
+    modulo 32 levels, with the RTL's branch arithmetic), and the normalized
+    metrics stay within 4 x 16,384, far from the 18-bit wrap. In each symbol
+    the smaller new metric therefore lies in the low state of every
+    butterfly, or in the high state of every butterfly. The minimum search
+    takes the butterflies in order, so a later candidate never has the lower
+    index and the tie clause decides nothing, with or without the mutant. A
+    probe over all eight runs saw the mutated comparison differ in no ranking
+    cycle.
+  - 99: vit_done is low only from 14 to 37 cycles after an echo pass starts,
+    while the echo engine's own done flag is low from 1 to at least 168
+    cycles after it, and the line's done is the AND of both, so the frame
+    end never moves. A probe over all eight runs saw vit_done low while the
+    echo pass was done only at the first core_clk edge of the cold run,
+    before the pad reset had acted.
+  - 27 (the VCXO loop's in-frame fault flag) is caught by the loops run.
+    There LOCK_THR is written back after a frame's decision, line A's words
+    stop so that a sample goes missing just before the tick of the 128th
+    frame and returns within it, and STATUS, read with tx_clk stopped after
+    that frame, must show LOCK_A with VCXO_HOLD still set (Arneb-SRU
+    Specification, section 8.2). With the mutant the loop restarts in that
+    frame and VCXO_HOLD reads 0. The gap is timed from the transmit
+    monitor's symbol times. By the AFE word and CIC timing the sample is
+    flagged missing 0.2 to 0.5 us before the tick and returns 0.5 to 0.9 us
+    after it, while the frame ends at least 1.2 us after the tick. A gap
+    that ended after the frame would still pass without reaching the rule,
+    so only a mutant run shows that the check reaches it.
+  - 107 (line A's DPLL sum for the lock-gain transfer) is caught by the
+    regmap run. Its twin block resets both lines with LOCK_THR at 0xFFFF, so
+    both gain lock 128 frames later while Gardner's detector still pulls, and
+    then compares their registers. With the mutant line A's DPLL_FREQ read 1
+    against -31 on line B. The DPLL unit bench checks the transfer as well.
+    At the bench's 30 ppm the transfer is no better a frequency estimate
+    than zero (in the offsets run line A's DPLL_FREQ read -8 and -3 just
+    after lock, against about +30 and -30 ppm), so only the twin comparison
+    separates it at top level.
   - 103 (the 32-pair hop window reloaded as 48 after a normal close) is caught
     since the regmap run's twin block keeps every window out of lock and
     steps line A's far-end delay by half a symbol, and the DPLL unit bench
