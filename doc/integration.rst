@@ -290,18 +290,18 @@ read-back fails. It is a read-back of the views, not a second sign-off.
 has moved off its bond pad and on constraints with a query that matches
 nothing, and requires the LEF, GDS and SDC read-backs to fail on them.
 
-The views of r12's final database (commit fa31a27, release 1.0, written by
+The views of r15's final database (commit c0907c0, release 1.1, written by
 ``make handoff`` in the same checkout) and their read-back are given in the
 following table.
 
 =================================  ============================================  =======================================================
-View                               Written by                                    Read back on r12
+View                               Written by                                    Read back on r15
 =================================  ============================================  =======================================================
 arneb_sru.gds                      the flow's seal ring and metal fill stage     KLayout: one top cell, 2,587 x 2,435 um inside the
                                                                                  abstract's outline, 34 signal pins drawn on TopMetal2
                                                                                  and labelled at the abstract's shapes
-arneb_sru.v                        OpenROAD, without supply pins                 OpenROAD: linked, 95,559 instances as in the database
-arneb_sru.pg.v                     OpenROAD, with supply pins                    OpenROAD: linked, 38 ports, 191,076 of 191,076 supply
+arneb_sru.v                        OpenROAD, without supply pins                 OpenROAD: linked, 96,289 instances as in the database
+arneb_sru.pg.v                     OpenROAD, with supply pins                    OpenROAD: linked, 38 ports, 192,536 of 192,536 supply
                                                                                  pins connected
 arneb_sru.lef                      OpenROAD abstract                             OpenROAD: 2,587 x 2,435 um, 38 pins, 34 signal pins at
                                                                                  the database's shapes
@@ -309,7 +309,7 @@ arneb_sru_slow_1p08V_125C.lib,     OpenSTA timing model, one session a corner   
 typ_1p20V_25C, fast_1p32V_m40C                                                   the corner's voltage and temperature, no warning, and
                                                                                  an inverting arc from tx_clk on txa_clk and txb_clk
 arneb_sru_slow_1p08V_125C.spef,    OpenRCX with the kit's rules, capacitance     OpenSTA on arneb_sru.v: no net partly annotated,
-typ_1p20V_25C, fast_1p32V_m40C     at 1.12, 1 and 0.88 times nominal             1,251 drivers without parasitics, C_UNIT 1.12, 1 and
+typ_1p20V_25C, fast_1p32V_m40C     at 1.12, 1 and 0.88 times nominal             1,304 drivers without parasitics, C_UNIT 1.12, 1 and
                                                                                  0.88 pF
 func.sdc, shift.sdc                the project's constraints, unchanged          OpenSTA on arneb_sru.v: read without warnings, with
                                                                                  every clock that each file creates
@@ -337,32 +337,22 @@ calls one of them, so a receiving tool without that file can drop the line.
 9. Open items
 =============
 
-The design is not signed off. The open items of r12 (commit fa31a27, release
-1.0), the last clean ``make signoff``, are given in the following table.
+The design is not signed off. The open items of r15 (commit c0907c0, release
+1.1), the last clean ``make signoff``, are given in the following table.
 
 ===========================  ==============================================================
-Item                         r12
+Item                         r15
 ===========================  ==============================================================
-Setup in func at slow        -0.0074 ns on two endpoints of line B's echo engine_ph0 (z[2]),
-                             TNS -0.0079 ns
-Slew at slow                 27 pins over their limit (worst 2.76 ns against 2.507 ns),
-                             behind o21ai_1 drivers on long nets
-RTL against the netlist      112 registers of the Viterbi decoders' high_metric arrays read
-                             as different from the RTL since the Booth mapping; gatesim and
-                             the netlist-to-synthesis comparison pass
 Routing check, top layer     the 34 ports' TopMetal2 terminals over their bond pads are
                              counted as nets above Metal5, a fault of the check
 Kit's extra DRC rule set     not run
+Antennas at three inputs     a stricter antenna deck marked one input of each of line A's
+                             echo SRAMs (ratio 201.7) and one register input (200.3)
+                             against 200, with no diode
 VCXO loop filter             no values given by the specification
 ===========================  ==============================================================
 
-The ECO of commit b5d7fbd, run on r12's routed database, met setup at
-sign-off (+0.027 ns) and cleared the slew misses. The views above are
-r12's, without that ECO.
-
-r14, a later clean ``make signoff`` of commit 07c25ee, passes the comparison
-of the netlist with the RTL, since synthesis keeps the RTL's names for the
-Viterbi units' metric registers. It misses setup in func at slow by
-0.0593 ns on one endpoint of line A's interpolator and leaves 3 slew pins,
-which a third ECO round closed on a copy of its database. No views were
-written from r14.
+Setup in func at slow is met by +0.0504 ns, hold by +0.143 ns over both
+modes, and every electrical item, with the rtl, drc and lvs checks passing.
+Release 1.0 (commit fa31a27, r12's views) left setup, slew and the rtl
+check open.

@@ -76,10 +76,10 @@ a port.
 3. Results
 ==========
 
-The tables below are from r12 at commit fa31a27, the clean ``make
-signoff`` of release 1.0, on the sign-off parasitics of that run (Arneb-SRU
-run record r12, clean run). Every row passes at both corners, with receive
-margins of at least 0.533 ns and transmit margins of at least 0.686 ns.
+The tables below are from r15 at commit c0907c0, the clean ``make
+signoff`` of release 1.1, on the sign-off parasitics of that run (Arneb-SRU
+run record r15, clean run). Every row passes at both corners, with receive
+margins of at least 0.571 ns and transmit margins of at least 0.690 ns.
 Arrivals and differences are in ns.
 
 3.1 Slow corner
@@ -91,18 +91,18 @@ The slow corner's rows are given in the following table.
 Port  Lane   Data    Data    Clock   Clock   Credit  Diff.   Diff.   Margin  Verdict
              early   late    early   late            early   late
 ====  =====  ======  ======  ======  ======  ======  ======  ======  ======  =======
-rxa   data0  +0.806  +2.148  +1.372  +1.524  0.000   -0.718  +0.777  +0.723  pass
-rxa   data1  +0.829  +2.179  +1.372  +1.524  0.000   -0.695  +0.807  +0.693  pass
-rxa   frame  +0.833  +2.184  +1.372  +1.524  0.000   -0.691  +0.812  +0.688  pass
-rxb   data0  +0.771  +2.107  +1.211  +1.345  0.000   -0.574  +0.896  +0.604  pass
-rxb   data1  +0.829  +2.178  +1.211  +1.345  0.000   -0.516  +0.967  +0.533  pass
-rxb   frame  +0.829  +2.178  +1.211  +1.345  0.000   -0.516  +0.967  +0.533  pass
-txa   data0  +5.762  +6.769  +6.063  +6.735  0.161   -0.812  +0.546  +0.688  pass
-txa   data1  +5.769  +6.782  +6.063  +6.735  0.161   -0.805  +0.559  +0.695  pass
-txa   frame  +5.760  +6.764  +6.063  +6.735  0.161   -0.814  +0.541  +0.686  pass
-txb   data0  +5.792  +6.803  +6.081  +6.755  0.163   -0.800  +0.559  +0.700  pass
-txb   data1  +5.780  +6.780  +6.081  +6.755  0.163   -0.812  +0.536  +0.688  pass
-txb   frame  +5.789  +6.798  +6.081  +6.755  0.163   -0.803  +0.554  +0.697  pass
+rxa   data0  +0.802  +2.144  +1.359  +1.514  0.000   -0.713  +0.785  +0.715  pass
+rxa   data1  +0.848  +2.198  +1.359  +1.514  0.000   -0.666  +0.839  +0.661  pass
+rxa   frame  +0.908  +2.266  +1.359  +1.514  0.000   -0.607  +0.907  +0.593  pass
+rxb   data0  +0.747  +2.080  +1.207  +1.339  0.000   -0.592  +0.873  +0.627  pass
+rxb   data1  +0.779  +2.116  +1.207  +1.339  0.000   -0.559  +0.909  +0.591  pass
+rxb   frame  +0.795  +2.136  +1.206  +1.338  0.000   -0.543  +0.929  +0.571  pass
+txa   data0  +5.760  +6.769  +6.053  +6.722  0.157   -0.804  +0.558  +0.696  pass
+txa   data1  +5.756  +6.761  +6.053  +6.722  0.157   -0.809  +0.550  +0.691  pass
+txa   frame  +5.755  +6.758  +6.053  +6.722  0.157   -0.810  +0.548  +0.690  pass
+txb   data0  +5.761  +6.760  +6.059  +6.728  0.159   -0.808  +0.543  +0.692  pass
+txb   data1  +5.760  +6.759  +6.059  +6.728  0.159   -0.809  +0.542  +0.691  pass
+txb   frame  +5.772  +6.782  +6.059  +6.728  0.159   -0.798  +0.565  +0.702  pass
 ====  =====  ======  ======  ======  ======  ======  ======  ======  ======  =======
 
 3.2 Fast corner
@@ -114,18 +114,18 @@ The fast corner's rows are given in the following table.
 Port  Lane   Data    Data    Clock   Clock   Credit  Diff.   Diff.   Margin  Verdict
              early   late    early   late            early   late
 ====  =====  ======  ======  ======  ======  ======  ======  ======  ======  =======
-rxa   data0  +0.335  +1.310  +0.580  +0.643  0.000   -0.308  +0.730  +0.770  pass
-rxa   data1  +0.345  +1.322  +0.580  +0.643  0.000   -0.298  +0.742  +0.758  pass
-rxa   frame  +0.347  +1.324  +0.580  +0.643  0.000   -0.296  +0.745  +0.755  pass
-rxb   data0  +0.322  +1.294  +0.518  +0.575  0.000   -0.252  +0.776  +0.724  pass
-rxb   data1  +0.347  +1.324  +0.518  +0.575  0.000   -0.228  +0.806  +0.694  pass
-rxb   frame  +0.346  +1.323  +0.518  +0.575  0.000   -0.229  +0.805  +0.695  pass
-txa   data0  +2.249  +2.892  +2.379  +2.648  0.068   -0.331  +0.445  +1.055  pass
-txa   data1  +2.252  +2.897  +2.379  +2.648  0.068   -0.329  +0.450  +1.050  pass
-txa   frame  +2.249  +2.891  +2.379  +2.648  0.068   -0.332  +0.444  +1.056  pass
-txb   data0  +2.269  +2.915  +2.394  +2.665  0.070   -0.326  +0.451  +1.049  pass
-txb   data1  +2.264  +2.907  +2.394  +2.665  0.070   -0.331  +0.443  +1.057  pass
-txb   frame  +2.267  +2.912  +2.394  +2.665  0.070   -0.328  +0.448  +1.052  pass
+rxa   data0  +0.334  +1.309  +0.581  +0.645  0.000   -0.311  +0.729  +0.771  pass
+rxa   data1  +0.354  +1.333  +0.580  +0.644  0.000   -0.291  +0.752  +0.748  pass
+rxa   frame  +0.376  +1.360  +0.581  +0.645  0.000   -0.269  +0.779  +0.721  pass
+rxb   data0  +0.314  +1.283  +0.518  +0.574  0.000   -0.260  +0.765  +0.735  pass
+rxb   data1  +0.326  +1.299  +0.518  +0.574  0.000   -0.248  +0.781  +0.719  pass
+rxb   frame  +0.332  +1.307  +0.517  +0.573  0.000   -0.241  +0.790  +0.710  pass
+txa   data0  +2.252  +2.897  +2.378  +2.647  0.068   -0.327  +0.451  +1.049  pass
+txa   data1  +2.250  +2.893  +2.378  +2.647  0.068   -0.329  +0.447  +1.053  pass
+txa   frame  +2.250  +2.893  +2.378  +2.647  0.068   -0.329  +0.447  +1.053  pass
+txb   data0  +2.254  +2.895  +2.382  +2.651  0.068   -0.329  +0.445  +1.055  pass
+txb   data1  +2.253  +2.894  +2.382  +2.651  0.068   -0.330  +0.444  +1.056  pass
+txb   frame  +2.258  +2.902  +2.382  +2.651  0.068   -0.325  +0.452  +1.048  pass
 ====  =====  ======  ======  ======  ======  ======  ======  ======  ======  =======
 
 3.3 Spread between lanes
@@ -137,10 +137,10 @@ in ns, against 0.4 ns.
 ====  =============  =============  ============  =============  =============  ============
 Port  Slow early     Slow late      Slow margin   Fast early     Fast late      Fast margin
 ====  =============  =============  ============  =============  =============  ============
-rxa   0.027          0.035          +0.365        0.012          0.014          +0.386
-rxb   0.058          0.071          +0.329        0.024          0.030          +0.370
-txa   0.008          0.018          +0.382        0.003          0.006          +0.394
-txb   0.011          0.023          +0.377        0.005          0.008          +0.392
+rxa   0.106          0.122          +0.278        0.042          0.051          +0.349
+rxb   0.049          0.056          +0.344        0.019          0.025          +0.375
+txa   0.005          0.011          +0.389        0.002          0.004          +0.396
+txb   0.012          0.024          +0.376        0.005          0.009          +0.391
 ====  =============  =============  ============  =============  =============  ============
 
 The transmit lanes of r09 missed the window at slow by up to 0.394 ns

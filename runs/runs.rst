@@ -28,6 +28,7 @@ r13    71a5df1   tree (19)       -0.398 (3)   -1.7 (3)      n/r           n/a   
 r14    07c25ee   verdict (20)    -0.059 (4)   -0.059 (4)    +0.143 (16)   0      0 (5)     59.0%  die 2,587 x 2,435 um
 r14c   d33b7f8   ECO round (21)  +0.050 (4)   0.00 (4)      +0.006 (22)   0      n/r       n/r    die 2,587 x 2,435 um
 r14d   d33b7f8   verdict (23)    +0.050 (4)   0.00 (4)      +0.143 (16)   0      0 (5)     n/r    die 2,587 x 2,435 um
+r15    c0907c0   verdict (24)    +0.050 (4)   0.00 (4)      +0.143 (16)   0      0 (5)     59.0%  die 2,587 x 2,435 um
 =====  ========  ==============  ===========  ============  ============  =====  ========  =====  ==================
 
 (1) core_clk register paths. (2) All groups, ports included; see r02.
@@ -79,7 +80,12 @@ database without its shift-mode ECO, so shift hold was not met there
 (23) r14c's database taken on through the shift-mode ECO, the final stage,
 seal ring and fill in a copy of r14's build, then the whole sign-off: 27
 checks passed, slack and electrical failing only on their stale pending
-rows, routing open on its 'tool:' row (see r14_clean_run).
+rows, routing open on its 'tool:' row (see r14_clean_run). (24) ``make
+signoff`` from a clean clone of c0907c0 (three functional ECO rounds) to its
+verdict and the own checks, without a stop; SIGNOFF OPEN with 28 checks
+passed, only the top layer's 'tool:' row open, and 6 of 6 own checks
+passing (see r15_clean_run).
 
 runs/signoff.csv is written by the sign-off command (``signoff run
-signoff/arneb_sru.toml -D flow=BUILD --record``), here from the builds of r11, r12 and r14.
+signoff/arneb_sru.toml -D flow=BUILD --record``), here from the builds of
+r11, r12, r14 and r15.

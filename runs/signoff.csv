@@ -6,12 +6,12 @@ arneb_sru,core_area_um2,3.34395e+06
 arneb_sru,die_area_um2,6.29934e+06
 arneb_sru,excepted_endpoints,1318
 arneb_sru,exceptions,34
-arneb_sru,hold_slack_ns,0.142831
+arneb_sru,hold_slack_ns,0.14266
 arneb_sru,max_delays_ns,47.5
 arneb_sru,multicycles,3
 arneb_sru,period_ns,7.5
 arneb_sru,power_mw,181.493
-arneb_sru,setup_slack_ns,-0.059261
+arneb_sru,setup_slack_ns,0.050386
 arneb_sru,synth_cells,151719
 arneb_sru,timed_endpoints,43372
 arneb_sru,wire_length_um,3.41245e+06

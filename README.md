@@ -11,22 +11,18 @@ a Tomlinson-Harashima precoder and an 8x shaping filter. The core runs at
 133.33 MHz, and the die holds six SRAMs and a pad ring.
 
 The design is **not signed off**. Release 1.0 is commit fa31a27 with the
-views of run r12 (runs/r12_release.rst). The last clean run is r14, a `make
-signoff` from a clean checkout of 07c25ee to a sealed, filled GDS, the whole
+views of run r12 (runs/r12_release.rst). The last clean run is r15, a `make
+signoff` from a clean checkout of c0907c0 to a sealed, filled GDS, the whole
 sign-off and the project's own checks, without a stop
-(runs/r14_clean_run.rst). Its verdict is SIGNOFF FAIL with 25 checks passed,
-rtl, drc, lvs, ir, gatesim, equiv, clocks and sdc among them. Functional
-setup at slow misses by 0.0593 ns on one endpoint (line A's interpolator
-multiply), 3 pins behind one driver exceed their slew limit at slow, and the
-routing check counts the ports' TopMetal2 terminals over their bond pads, a
-fault of the check listed as 'tool:'. Every project check passes. A third
-functional ECO round on r14's ECO result, taken on to a sealed, filled GDS in
-a copy of r14's build (r14d), met setup (+0.0504 ns) and every electrical
-item at sign-off, and only the 'tool:' row stayed open there. The ECO stage
-has that round since d33b7f8, and no clean run has it yet. The design is
-flat, so its sign-off timing is already flat timing.
+(runs/r15_clean_run.rst). Its verdict is SIGNOFF OPEN with 28 checks passed:
+setup at slow +0.0504 ns, hold +0.143 ns, every electrical item, rtl, drc,
+lvs, ir, gatesim, equiv, clocks and sdc. The one open item is the routing
+check's top layer, which counts the ports' TopMetal2 terminals over their
+bond pads, a fault of the check listed as 'tool:' in signoff/pending. Every
+project check passes. The design is flat, so its sign-off timing is already
+flat timing.
 
-![Routed layout (r14, final database): SRAMs red, flip-flops dark blue, logic light blue, pad ring grey](runs/r14_routed.png)
+![Routed layout (r15, final database): SRAMs red, flip-flops dark blue, logic light blue, pad ring grey](runs/r15_routed.png)
 
 ## RTL freeze
 
@@ -62,11 +58,9 @@ The netlist then has 151,749 cells of 3,154,838 um2.
 The specification's targets and the measured results are given in the
 following table. The runs are listed in [runs/runs.rst](runs/runs.rst). Bench
 figures come from `signoff run signoff/arneb_sru.toml --only
-lock,design,bench,coverage,mutants`. Layout figures come from r14, `make
-signoff` on a clean clone of 07c25ee (runs/r14_clean_run.rst): the sign-off
-command's checks and the project's own checks on r14's final database. r14d
-figures come from the whole sign-off after a third ECO round on r14's ECO
-result (runs/r14_clean_run.rst).
+lock,design,bench,coverage,mutants`. Layout figures come from r15, `make
+signoff` on a clean clone of c0907c0 (runs/r15_clean_run.rst): the sign-off
+command's checks and the project's own checks on r15's final database.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -74,40 +68,42 @@ result (runs/r14_clean_run.rst).
 | Regeneration latency (FIGURE regen_symbols) | at most 36 symbols | 28.51 | bench, 89215c9 |
 | DPLL loop latency | at most 344 core cycles | 157 by the frame schedule; the assertion at 344 holds in every bench run | bench, 89215c9 |
 | Coverage | 90% of lines and branches | 100% lines, 100% branches (one reasoned exclusion) | bench, 89215c9 |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | bench |
-| Setup, func, slow corner, OCV, 225 ps | slack >= 0 | -0.0593 ns (1 endpoint, line A's interpolator gain[3] to product[20]); +0.0504 ns after a third ECO round on r14's database | r14, 07c25ee; r14d, d33b7f8 |
-| Hold, func, fast corner, 50 ps | slack >= 0 | met (worst hold +0.143 ns over both modes) | r14, 07c25ee |
-| Setup and hold, shift, 25 MHz | slack >= 0 | met (shift hold -2.227 -> +0.143 ns in the flow's ECO, delays at endpoint pins, buffers at SRAM pins) | r14, 07c25ee |
-| Slew, capacitance, fanout | Liberty's and the SDC's | 3 pins over their slew limit at slow behind one driver (worst 2.682 ns against 2.507 ns); met after the third ECO round; spi_miso within its pad's tables | r14, 07c25ee; r14d, d33b7f8 |
-| Clock pin slew at typical | 150 ps | met | r14, 07c25ee |
-| Port skew at port registers | the specification's skew | met (vcxo_ctrl budgeted at its pin, 2.0 to 9.5 ns after core_clk's edge) | r14, 07c25ee |
-| Routing on Metal1 to Metal5, no overflow | 0 overflow, 0 violations | no overflow, 0 router violations, no open; the check counts the 34 ports' TopMetal2 terminals over their bond pads above Metal5 (tool row) | r14, 07c25ee |
-| Per-lane windows (receive +-1.5 ns, 0.4 ns between lanes; transmit +-1.5 ns) | the specification's | transmit -0.810 to +0.565 ns at slow, -0.330 to +0.452 ns at fast (margins at least 0.690 ns); receive -0.713 to +0.929 ns at slow, -0.311 to +0.790 ns at fast (margins at least 0.571 ns); lanes of a port within 0.122 ns | r14, 07c25ee |
-| Insertion delay 3.5 ns, skew 0.6 ns core, 0.5 ns others | the specification's | insertion at most 2.699 ns (core_clk, slow); core_clk skew 0.506 ns at slow, 0.301 ns at fast; other clocks at most 0.193 ns | r14, 07c25ee |
-| Static IR drop | 3% per rail | passes (1.20%), fed from the supply pads, at 182.6 mW | r14, 07c25ee |
-| Utilization | 52% at the start | 52.1% by the frozen outline, 59.0% after routing (fill and decap left out, `make report-utilization`) | r14, 07c25ee |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 (27 of 30, 18 of 20 with c0907c0's bench in r15) | bench on r15's netlists, 3a51ff7 |
+| Setup, func, slow corner, OCV, 225 ps | slack >= 0 | +0.0504 ns (line A's interpolator gain[3] to product[20]) | r15, c0907c0 |
+| Hold, func, fast corner, 50 ps | slack >= 0 | met (worst hold +0.143 ns over both modes) | r15, c0907c0 |
+| Setup and hold, shift, 25 MHz | slack >= 0 | met (shift setup +1.380 ns; shift hold -2.227 -> +0.143 ns in the flow's ECO, 612 delay cells at endpoint pins and SRAM pins) | r15, c0907c0 |
+| Slew, capacitance, fanout | Liberty's and the SDC's | met (19 of 19 items); spi_miso within its pad's tables | r15, c0907c0 |
+| Clock pin slew at typical | 150 ps | met | r15, c0907c0 |
+| Port skew at port registers | the specification's skew | met (vcxo_ctrl budgeted at its pin, 2.0 to 9.5 ns after core_clk's edge) | r15, c0907c0 |
+| Routing on Metal1 to Metal5, no overflow | 0 overflow, 0 violations | no overflow, 0 router violations, no open; the check counts the 34 ports' TopMetal2 terminals over their bond pads above Metal5 (tool row) | r15, c0907c0 |
+| Per-lane windows (receive +-1.5 ns, 0.4 ns between lanes; transmit +-1.5 ns) | the specification's | transmit -0.810 to +0.565 ns at slow, -0.330 to +0.452 ns at fast (margins at least 0.690 ns); receive -0.713 to +0.929 ns at slow, -0.311 to +0.790 ns at fast (margins at least 0.571 ns); lanes of a port within 0.122 ns | r15, c0907c0 |
+| Insertion delay 3.5 ns, skew 0.6 ns core, 0.5 ns others | the specification's | insertion at most 2.701 ns (core_clk, slow); core_clk skew 0.507 ns at slow, 0.301 ns at fast; other clocks at most 0.193 ns | r15, c0907c0 |
+| Static IR drop | 3% per rail | passes (1.20%), fed from the supply pads, at 182.6 mW | r15, c0907c0 |
+| Utilization | 52% at the start | 52.1% by the frozen outline, 59.0% after routing (fill and decap left out, `make report-utilization`) | r15, c0907c0 |
 | Cell count | about 33,000 (plan estimate) | 78,124 logic cells at EQ_TAPS = 8; the plan's size is corrected | r07, 169bd26 |
-| Scan chains | four, shifted through | four chains shift through on the routed netlist | r14, 07c25ee |
-| Gate-level simulation | every bench run on both netlists | 16 of 16 pass | r14, 07c25ee |
-| DRC, LVS | no error | drc passes (the kit's main rules and density; the extra rule set left out); every LVS item passes | r14, 07c25ee |
-| Netlist against the RTL (rtl check) | every register | 7 of 7 items pass, every register's next state equal to the RTL's | r14, 07c25ee |
+| Scan chains | four, shifted through | four chains shift through on the routed netlist | r15, c0907c0 |
+| Gate-level simulation | every bench run on both netlists | 16 of 16 pass, and 16 of 16 with 3a51ff7's bench on r15's netlists | r15, c0907c0 |
+| DRC, LVS | no error | drc passes (the kit's main rules and density; the extra rule set left out); every LVS item passes | r15, c0907c0 |
+| Netlist against the RTL (rtl check) | every register | 7 of 7 items pass, every register's next state equal to the RTL's | r15, c0907c0 |
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit fa31a27. It holds the RTL, testbench, model,
-constraints of both modes and the flow of that commit, and the views that
-`make handoff` wrote from run r12's final database: the GDS with the kit's
-seal ring and the metal fill, the netlist with and without supply pins, the
-LEF abstract, Liberty models and SPEF for the slow, typical and fast
-corners, and both SDC files. The per-lane window report is in
-doc/lane_windows.rst and the integration notes in doc/integration.rst.
+Release 1.1 is the design of commit c0907c0 with the views that `make
+handoff` wrote from run r15's final database: the GDS with the kit's seal
+ring and the metal fill, the netlist with and without supply pins, the LEF
+abstract, Liberty models and SPEF for the slow, typical and fast corners,
+and both SDC files. Every view's read-back passed (runs/r15_clean_run.rst).
+The per-lane window report of r15 is in doc/lane_windows.rst and the
+integration notes in doc/integration.rst. Later commits change only the
+bench and documents.
 
-r12 ran `make signoff` from a clean checkout of fa31a27, then `make
-handoff`, whose read-back of every view passed, and both bad cases of the
-read-back and the window report. `signoff run --release` was not run: it
-allows nothing open, and r12 leaves setup, slew and the rtl check open,
-with the routing check's top layer as a 'tool:' row. The kit's extra DRC
-rule set was not run. The die is not signed off (runs/r12_release.rst).
+`signoff run --release` was not run: it allows nothing open, and r15 leaves
+the routing check's top layer open as a 'tool:' row. The bad cases of the
+read-back were not run on r15. The kit's extra DRC rule set was not run.
+The die is not signed off.
+
+Release 1.0 is commit fa31a27 with the views of r12, which left setup, slew
+and the rtl check open (runs/r12_release.rst).
 
 ## Status
 
@@ -125,23 +121,23 @@ Closed:
   and a metal fill that follows the gaps between wires, with the
   placed-design and floorplan checks and the early sign-off.
 - A `make signoff` run from a clean checkout to its verdict and the own
-  checks without a stop (r14, 3.5 h at 11 threads, sign-off and own checks
-  included).
+  checks without a stop (r15, 4.0 h at 11 threads, sign-off and own checks
+  included), with SIGNOFF OPEN and only the 'tool:' row open.
 - The comparison of the netlist with the RTL (rtl check), which failed in
   r12 on the Viterbi units' high_metric registers. Yosys had widened each
   array to two 72-bit words, whose bits no longer carried the RTL's names.
   Synthesis now maps those registers before its memory passes, and r14's rtl
   check passes 7 of 7 items.
-- Release 1.0: commit fa31a27 with r12's views and read-back, the lane
-  window tables and the integration notes (runs/r12_release.rst). It is not
-  signed off, and the release record names its open items.
+- Release 1.1: the design of c0907c0 with r15's views and read-back, the
+  lane window tables and the integration notes (runs/r15_clean_run.rst).
+  Release 1.0 was fa31a27 with r12's views. Neither is signed off.
 - The misses of r09 and r10 by class, each with a run record: opens (none in
   r11), the transmit lane windows (every lane within 0.12 ns of its window's
   centre), vcxo_ctrl's budget and port skew, spi_miso's load, the slew misses
   (a detour round line A's ring, and the shift-hold delay cells at SRAM
   pins), and the ECO rounds that made setup worse (now dropped).
-- Hand-off views (`make handoff`) with every read-back passing on r12's final
-  database, the Liberty models with an inverting arc from tx_clk on each
+- Hand-off views (`make handoff`) with every read-back passing on the final
+  databases of r12 and r15, the Liberty models with an inverting arc from tx_clk on each
   forwarded clock. Both bad cases (a moved pin, and a lane wire lengthened
   in a copy of the database) fail their read-back and window report on r12.
 - The late start of tracking in a lengthened offsets run (line A 1,920 frames
@@ -174,23 +170,22 @@ Closed:
   wire. r09 read 1,283, of which 46 are the nets without wires below.
 
 Open:
-- Sign-off of the frozen design. r14 misses functional setup at slow by
-  0.0593 ns on one endpoint, line A's interpolator multiply (gain[3] to
-  product[20], a 20 by 14 bit product in one cycle), and leaves 3 slew pins
-  behind one driver. After the tree that endpoint read 0.93 ns worse than in
-  r12, with a new mapping and placement, and the ECO's first round ended worse and
-  was dropped, so one round acted. A third round on r14's ECO result
-  clocked the capture register one buffer later again and sized the driver.
-  Taken on to a sealed, filled GDS (r14d), it met setup (+0.0504 ns), hold
-  and every electrical item at sign-off, so the slack and electrical rows
-  left signoff/pending. The ECO stage runs three rounds since d33b7f8; no
-  clean run has them yet.
+- Sign-off of the frozen design. r15 reads SIGNOFF OPEN, so the design is
+  not signed off while the 'tool:' row below stands. Its setup slack
+  (+0.0504 ns) rests on the ECO's useful skew at line A's interpolator
+  multiply (gain[3] to product[20], a 20 by 14 bit product in one cycle),
+  whose capture register the second and third rounds each clock one buffer
+  later. After the tree that endpoint reads -0.398 ns.
+- `signoff run --release` was not run on r15. It allows nothing open, so it
+  cannot pass while the 'tool:' row stands.
 - The routing check's top_layer item (`signoff/pending`, a 'tool:' row): it
   counts the 34 ports' TopMetal2 terminals over their bond pads as nets above
-  Metal5 (runs/r10_top_layer.rst), and read the same on r11, r12 and r14.
+  Metal5 (runs/r10_top_layer.rst), and read the same on r11, r12, r14 and
+  r15. The check was run again with signoff 1.6d on r14d's final database,
+  with the same 34 nets.
 - runs/signoff.csv holds r09's figures for the bench, power and areas, the
   wire length from r12, and the timing, synthesis cell and endpoint figures
-  from r14 (`signoff run
+  from r15 (`signoff run
   signoff/arneb_sru.toml -D flow=BUILD --only ... --record` on each build).
   Each later sign-off run is held within 2% of the file.
 - The review findings V2 and the rest of V3 (Arneb-SRU Design Review, section
@@ -260,6 +255,18 @@ Open:
     since the regmap run's twin block keeps every window out of lock and
     steps line A's far-end delay by half a symbol, and the DPLL unit bench
     checks the hop frames 32, 64 and 96 after a re-centring.
+- The sign-off command does not check the pads' inputs for antennas, since
+  the pad LEF gives no gate area. The kit's antenna deck, made stricter so
+  that it credits no diode that only a higher metal joins, marked no pad on
+  the GDS of r14d or r15. It marked three inputs against the limit of 200,
+  with no diode: one near the west end of each of line A's two echo SRAMs
+  (201.7, the charge on Metal2) and one of the register x_line[0][2] in line
+  A's echo canceller (200.3, on Metal3) (runs/r15_clean_run.rst). They were
+  not repaired.
+- A lock declared while the DPLL still pulls in loads the integrator almost
+  to its bound. With LOCK_THR at 0xFFFF line B's DPLL_FREQ read -31 just
+  after lock in the regmap run's twin block. The specification allows this,
+  and no test judges how long the loop takes to recover from it.
 - Weaknesses found by probes and not yet mended. The first lock after reset
   came within 392 of its 400 symbols in a sweep of line B's far-end delay.
   With every lock wait split (line A first, as line B's re-acquisition
