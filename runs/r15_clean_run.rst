@@ -125,8 +125,17 @@ final database in 378 s, and each read-back passed::
    readback shift: shift.sdc read without warnings, 3 clocks (core_clk txa_clk txb_clk)
    readback gds: top cell arneb_sru, extent 2587.000 x 2435.000 um inside the outline 2587.000 x 2435.000 um, 34 signal pins drawn and labelled at the abstract's shapes
 
-These views are release 1.1. The bad cases of the read-back (``make
-test-handoff``) were not run on r15.
+These views are release 1.1. ``make test-handoff`` then failed the
+read-back on each bad view, as it must::
+
+   FAIL: readback lef: PIN txa_clk has no shape TopMetal2 70.000 958.000 140.000 1028.000 (has {TopMetal2 1000.000 1000.000 1070.000 1070.000})
+   FAIL: readback gds: pin txa_clk: TopMetal2 covers 154.0 of 4900.0 um2 of the pin
+   FAIL: readback func: .../bad_handoff/func.sdc gives 2 warnings
+   check-handoff failed the bad views for each fault
+
+``make test-own-signoff`` on the same build passed 5 of 5: each of the
+window report (constraints and layout), clock tree report, floorplan check
+and scan shift failed its bad input.
 
 Later bench
 ===========
@@ -162,5 +171,4 @@ Not run
 =======
 
 The kit's extra DRC rule set (decks.extra_rules is false). ``signoff run
---release``, which allows nothing open. ``make test-handoff`` and ``make
-test-own-signoff`` on r15.
+--release``, which allows nothing open.

@@ -99,7 +99,8 @@ bench and documents.
 
 `signoff run --release` was not run: it allows nothing open, and r15 leaves
 the routing check's top layer open as a 'tool:' row. The bad cases of the
-read-back were not run on r15. The kit's extra DRC rule set was not run.
+read-back and of the own checks failed as they must on r15. The kit's extra
+DRC rule set was not run.
 The die is not signed off.
 
 Release 1.0 is commit fa31a27 with the views of r12, which left setup, slew
