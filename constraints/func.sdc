@@ -65,8 +65,6 @@ set_load 10.0 [all_outputs]
 # takes 0.25 pF, so spi_miso is characterized for a board load of 9.74 pF.
 set_load 9.74 [get_ports spi_miso]
 
-source /opt/signoff/sdc.tcl
-
 # ------------------------------------------------------------------------------
 # Line A and line B receive ports (rxa_clk, rxb_clk)
 # ------------------------------------------------------------------------------

@@ -330,9 +330,8 @@ sign-off's for its corner, and on r09 the three files equal the sign-off's
 apart from their date line. The abstract's supply pins are the core grid's
 TopMetal1 and TopMetal2 stripes.
 
-Both constraint files source the sign-off command's SDC procedures
-(/opt/signoff/sdc.tcl), which are installed with that command. Neither file
-calls one of them, so a receiving tool without that file can drop the line.
+Both constraint files stand alone. They source no other file, so a
+receiving tool reads them as they are.
 
 9. Open items
 =============

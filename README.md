@@ -15,7 +15,8 @@ views of run r12 (runs/r12_release.rst). The last clean run is r15, a `make
 signoff` from a clean checkout of c0907c0 to a sealed, filled GDS, the whole
 sign-off and the project's own checks, without a stop
 (runs/r15_clean_run.rst). Its verdict is SIGNOFF OPEN with 28 checks passed:
-setup at slow +0.0504 ns, hold +0.143 ns, every electrical item, rtl, drc,
+setup at slow +0.0504 ns, hold +0.143 ns, every electrical item, rtl (222 of 30,586 compare points
+resting on random cycles, not proved), drc,
 lvs, ir, gatesim, equiv, clocks and sdc. The one open item is the routing
 check's top layer, which counts the ports' TopMetal2 terminals over their
 bond pads, a fault of the check listed as 'tool:' in signoff/pending. Every
@@ -84,7 +85,7 @@ command's checks and the project's own checks on r15's final database.
 | Scan chains | four, shifted through | four chains shift through on the routed netlist | r15, c0907c0 |
 | Gate-level simulation | every bench run on both netlists | 16 of 16 pass, and 16 of 16 with 3a51ff7's bench on r15's netlists | r15, c0907c0 |
 | DRC, LVS | no error | drc passes (the kit's main rules and density; the extra rule set left out); every LVS item passes | r15, c0907c0 |
-| Netlist against the RTL (rtl check) | every register | 7 of 7 items pass, every register's next state equal to the RTL's | r15, c0907c0 |
+| Netlist against the RTL (rtl check) | every register | 7 of 7 items pass; 9,486 of 9,708 registers' next states proved equal to the RTL's, and 222 of 30,586 compare points (line A's precoder feedback[0..2] and 219 more product, square and precoder registers) are not proved but rest on 64 random runs of 20,000 cycles without a difference | r15, c0907c0 |
 
 ## Release 1.1
 
