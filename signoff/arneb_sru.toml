@@ -103,6 +103,13 @@ name = ["u_pad_txa_clk/pad", "u_pad_txa_data0/pad", "u_pad_txa_data1/pad", "u_pa
         "u_pad_scan_out0/pad", "u_pad_scan_out1/pad", "u_pad_scan_out2/pad", "u_pad_scan_out3/pad"]
 reason = "board load of 10 pF on each output pad, inside the pad's delay tables but above its Liberty max_capacitance"
 
+# ------------------------------------------------------------------ goals
+# Power at the workload, typical corner: release 1.2 recovers 29% of release
+# 1.1's 182.6 mW, mostly in the clock tree and the flops' clock pins.
+[[goal]]
+figure = "power_mw"
+max = 130
+
 # ------------------------------------------------------------------ scan
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }
