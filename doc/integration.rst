@@ -223,13 +223,42 @@ whose pull spans +/-100 ppm over the density range from 0 to 1, with u =
 frequency of 1.8e-3 rad a frame (about 220 Hz at 773.333 kbaud) with a
 damping of about 0.9. A different pull changes the loop gain in proportion.
 
-The board filters the stream into the VCXO's control voltage. The
-specification gives no values for this filter. It must remove the
-modulator's noise, which rises towards half the core_clk frequency, and add
-little phase at the loop's natural frequency, so that the damping holds.
 vcxo_ctrl changes 2.0 ns to 9.5 ns after each rising edge of core_clk at its
 pin, into the board's 10 pF. The tree's latency of 2.3 to 2.6 ns at slow is
 common to every bit, so each bit lasts one period.
+
+The board filters the stream into the VCXO's control voltage with a passive
+second-order RC ladder, derived in the Arneb-SRU Specification, section 8.2.
+The parts, and the VCXO that the derivation assumes, are given in the
+following table.
+
+=========================  ===========================  ==========================================
+Item                       Value                        Placement or source
+=========================  ===========================  ==========================================
+R1                         1.0 kohm, 1%                 at the vcxo_ctrl pin, from the pin to C1
+C1                         12 nF, C0G, 5%               at the node of R1 and R2, to ground
+R2                         2.2 kohm, 1%                 from C1 to C2
+C2                         4.7 nF, C0G, 5%              at the VCXO's control input, to ground
+VCXO pull                  +/-100 ppm over 0 to 3.3 V   the loop's design (60.6 ppm/V)
+VCXO control input         at least 100 kohm            assumed
+VCXO modulation bandwidth  at least 50 kHz              assumed
+=========================  ===========================  ==========================================
+
+With these parts the loop crosses over at 396 Hz with a phase margin of 69.1
+degrees, 4.2 degrees below the loop's own, and the quantization ripple at the
+VCXO is at most 0.71 mV (0.043 ppm) at nominal values. R1 sits at the pin, so
+the output cell drives the resistor, at most 3.3 mA, and its load stays within
+the 10 pF for which vcxo_ctrl was timed. An X7R capacitor's value moves with
+the control voltage, which would move the filter's poles with u, so C0G parts
+are used.
+
+The control voltage follows IOVDD. The supply corners (3.0 to 3.6 V) move
+the loop gain by -9 to +9%, and IOVDD noise below the filter's corner
+reaches the VCXO at 60.6 ppm/V times the density (0.03 ppm per mV at
+mid-scale). A VCXO input below 100 kohm lowers the loop gain and the top of
+the pull, which is +93.8 ppm at 100 kohm. A VCXO with less than 50 kHz of
+modulation bandwidth adds more than 0.45 degrees at crossover, and the total
+may then exceed the 5 degrees that the derivation allows.
 
 6. SPI
 ======
@@ -348,10 +377,15 @@ Kit's extra DRC rule set     not run
 Antennas at three inputs     a stricter antenna deck marked one input of each of line A's
                              echo SRAMs (ratio 201.7) and one register input (200.3)
                              against 200, with no diode
-VCXO loop filter             no values given by the specification
+VCXO loop filter             values in section 5, for a VCXO whose control input (at least
+                             100 kohm) and modulation bandwidth (at least 50 kHz) are
+                             assumed, not specified
 ===========================  ==============================================================
 
 Setup in func at slow is met by +0.0504 ns, hold by +0.143 ns over both
 modes, and every electrical item, with the rtl, drc and lvs checks passing.
+The rtl check proves 9,486 of 9,708 registers' next states, and 222 of its
+30,586 compare points (line A's precoder feedback[0..2] and 219 more) rest on
+64 random runs of 20,000 cycles, not on a proof.
 Release 1.0 (commit fa31a27, r12's views) left setup, slew and the rtl
 check open.

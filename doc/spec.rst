@@ -805,6 +805,80 @@ frames, and the one before it kept), until line A's DPLL reports lock again in a
 Decisions lag the samples by several frames, so a value from before the fault
 is used, not one that the fault has already moved.
 
+The board turns vcxo_ctrl into the VCXO's control voltage with a passive
+second-order RC ladder. R1 runs from the pin to C1, and R2 from C1 to C2,
+which sits at the VCXO's control input. The stream swings from 0 to IOVDD
+(3.3 V, the output cell's high level in the kit's pad Liberty), so the pull
+of +/-100 ppm over the density range is a VCXO gain of 60.6 ppm/V, and one
+LSB of u is 0.0031 ppm. The specification gives no input impedance or
+modulation bandwidth for the VCXO, and at least 100 kohm and 50 kHz are
+assumed. The ladder and that load divide the voltage by 0.969, which scales
+the loop gain by the same factor and limits the pull to -100 to +93.8 ppm.
+
+Without the filter the loop crosses over at 408 Hz with a phase margin of
+73.3 degrees, counting the frame that u takes to reach the VCXO. The filter
+and the VCXO's own bandwidth may take at most 5 degrees of that margin, less
+than a single pole at ten times the crossover frequency would take.
+
+The filter's output carries the modulator's quantization noise. The stream
+never runs more than one pulse ahead of or behind its mean, and the largest
+ripple of the sweep below is one lone pulse (IOVDD for one core cycle) through
+the filter, at either end of u's range. Near the middle of the range the
+pattern's phase moves by half a pulse, and the ripple is half as large. The
+ripple falls as the filter's time constants grow and the lag at crossover
+rises with them, so one is traded against the other. At the same lag a single
+RC leaves 0.91 mV both at the ends and at mid-scale, against 0.71 mV and 0.35
+mV for the ladder below.
+
+The ripple must stay within the four lowest bits of u (16 LSB, 0.049 ppm).
+That is 1/64 of the step that one LSB of occupancy makes through the
+proportional term (3.1 ppm), and 1/78 of the 3.8 ppm that a DPLL like line
+B's follows in tracking (T/262,144 a frame). Whatever the filter, one pulse
+moves the VCXO's phase by only 1.5 ps (1.1e-6 T).
+
+At the bench's offsets (VCXO at -50 or +50 ppm, line A's far end at +20 or
+-20 ppm) the loop holds u near 10,145 or 57,488. The occupancy moves by up to
+one core cycle (5.9 LSB) from frame to frame as the tick falls among the core
+cycles, and 2^KP turns that into a swing of the VCXO of about 7 ppm rms. The
+swing takes u to both ends of its range, so the bound is applied at the ends.
+
+Poles at 7.7 and 27.3 kHz take 4.2 degrees at crossover and leave 0.043 ppm at
+the ends. C0G capacitors are used because their value does not move with the
+control voltage. With the capacitors at +/-5% and the resistors at +/-1%, the
+lag reaches 4.5 degrees (4.9 with the VCXO's 50 kHz) and the ripple
+0.0455 ppm. The filter and its results are given in the following table,
+computed by model/vcxo_filter.py from the design's numbers.
+
+==============================================  ==============================================
+Quantity                                        Value
+==============================================  ==============================================
+Order                                           second, passive RC ladder
+R1, C1                                          1.0 kohm, 12 nF C0G
+R2, C2                                          2.2 kohm, 4.7 nF C0G
+Load, the VCXO's control input                  100 kohm (assumed)
+Poles, -3 dB corner                             7.7 and 27.3 kHz, 7.2 kHz
+DC gain, delay                                  0.969, 26.5 us (20 frames)
+Crossover and phase margin, without filter      408 Hz, 73.3 degrees
+Crossover and phase margin, with filter         396 Hz, 69.1 degrees (68.8 at high tolerance)
+Ripple at the ends of u                         0.71 mV, 0.043 ppm (14 LSB of u)
+Ripple, u held within +/-70 ppm                 0.35 mV, 0.021 ppm (at u = 32,769)
+Ripple, u of the model run below                0.55 mV, 0.034 ppm
+==============================================  ==============================================
+
+For a step of the VCXO by 100 ppm on a noiseless ring, the filter raises the
+occupancy's largest error from 0.090 to 0.094 sample. The loop settles to
+within 2 LSB after 2,473 frames without the filter and 2,451 with it, so any
+added settling is below what the ring's quantization shows. In the reference
+model at AFE +30 ppm and VCXO -70 ppm (seed 1, 2,400 frames), the filter
+leaves line A's lock at frame 330 and line B's at 248, with tracking 128 and
+256 frames after lock and no slip, and it brings the fast part of the VCXO's
+frequency from 7.3 to 0.88 ppm rms.
+
+The script takes the modulator's arithmetic from the RTL and the loop from
+the reference model. It fails when the lag or the ripple exceeds its bound at
+nominal values or at either tolerance corner. The figures leave out the
+output cell's resistance and the difference between the pad's rise and fall.
+
 9. Floorplan and power
 ======================
 
