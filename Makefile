@@ -38,14 +38,15 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # content, and each hash takes in the previous stage's.
 
 # design.json counts only through its file list, so that bench edits keep the netlist.
-SYNTH_INPUTS     := $(VERILOG_FILES) flow/config.mk flow/synth_keep.tcl
+SYNTH_INPUTS     := $(VERILOG_FILES) flow/config.mk flow/synth_keep.tcl flow/synth_gate.tcl \
+  flow/gate_groups.py
 OUTLINE_INPUTS   := $(STAMPS)/synth.hash flow/outline.tcl
 FLOORPLAN_INPUTS := $(STAMPS)/outline.hash flow/config.mk constraints/func.sdc \
   flow/floorplan_keep.tcl flow/pads.tcl flow/tracks.tcl flow/fastroute.tcl \
   flow/scan_replace.tcl flow/macros.tcl flow/pdn.tcl
 PLACE_INPUTS     := $(STAMPS)/floorplan.hash flow/scan_stitch.tcl flow/place_keep.tcl \
   flow/port_cells.tcl flow/post_place.tcl
-CTS_INPUTS       := $(STAMPS)/place.hash flow/post_cts.tcl
+CTS_INPUTS       := $(STAMPS)/place.hash flow/pre_cts.tcl flow/post_cts.tcl
 GRT_INPUTS       := $(STAMPS)/cts.hash flow/post_grt.tcl
 ROUTE_INPUTS     := $(STAMPS)/grt.hash flow/pre_route.tcl flow/post_route.tcl flow/route_check.tcl
 ECO_INPUTS       := $(STAMPS)/route.hash flow/extract.tcl flow/spef_corners.tcl \

@@ -678,6 +678,12 @@ spi_sck                  south pad         50 ns       SPI shift register and ho
 Insertion delay from each pad is at most 3.5 ns. Skew is at most 0.6 ns on
 core_clk and 0.5 ns on every other clock.
 
+Synthesis gates the core_clk registers of the DSP units and the controller:
+every group of at least 8 register bits that share an enable gets one
+sg13g2_slgcp_1, as the equalizer's own gates are built. A smaller group, and
+every register of the ports, FIFOs, synchronizers, SPI shift side and clock
+and reset unit, keeps its enable as logic.
+
 7.2 Crossings
 -------------
 
@@ -742,9 +748,10 @@ level.
 In ``func``, test_mode and scan_en are held at 0. In ``shift``, test_mode and
 scan_en are held at 1, every register is clocked from the core_clk pad at
 25 MHz through the test clock muxes, and the reset synchronizers are bypassed.
-Every register but a synchronizer's first stage is a scan flop. Four chains
-run from scan_in[3:0] to scan_out[3:0], ordered by location, with a lockup
-latch wherever a chain passes from one functional clock tree to another.
+Every register but a synchronizer's first stage is a scan flop, and scan_en
+holds every clock gate open. Four chains run from scan_in[3:0] to
+scan_out[3:0], ordered by location, with a lockup latch wherever a chain
+passes from one functional clock tree to another.
 The tester drives scan_in, spi_mosi, spi_cs_n and the test controls, and
 strobes scan_out and the other outputs, within 16 ns (40% of the period) of
 the core_clk edge at the pin. It holds rst_n high and the AFE receive lanes
@@ -962,7 +969,8 @@ out of every repair from the clock tree on.
 
 On core_clk, the SRAM clock pins and the clock gates that the tree feeds
 directly get a chain of the tree's own buffer, up to the median arrival of
-the core_clk registers. A register that the tree builder hangs on a branch
+the core_clk registers. A gate whose registers already arrive after the
+median gets none. A register that the tree builder hangs on a branch
 net more than 100 um from its driver joins the nearest leaf buffer of the
 same tree. No buffer on a clock net drives more than eight pins.
 

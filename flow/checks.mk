@@ -65,6 +65,16 @@ lane-report: check-windows
 check-clocks:
 	@$(call corner_sessions,flow/report_clocks.tcl,clock_trees,$(FUNC_SDC),$(CLOCK_SDCS))
 
+# Power of the clock tree stage's database at the workload (typical corner,
+# placement parasitics), with the activity of an earlier sign-off run
+TREE_ODB ?= $(RESULTS)/4_cts.odb
+ACTIVITY ?= $(SIGNOFF_OUT)/activity/activity.tcl
+
+.PHONY: tree-power
+tree-power:
+	LAYOUT_ODB=$(TREE_ODB) ACTIVITY=$(ACTIVITY) FUNC_SDC=$(FUNC_SDC) FLOW_HOME=$(FLOW_HOME) \
+	  $(OPENROAD) -no_init -no_splash -exit -threads $(NUM_CORES) flow/tree_power.tcl
+
 # $(call expect_failures,TARGET,LOG,FAULTS,OPTIONS) runs TARGET on a bad
 # input and requires it to fail with a FAIL line for each fault.
 define expect_failures

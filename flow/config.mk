@@ -60,6 +60,7 @@ export REMOVE_ABC_BUFFERS = 1
 # placement instead of 340, for 0.1% less cell area.
 export SYNTH_ARGS = -booth
 
+# The canonicalize hook also infers the clock gates (flow/synth_gate.tcl).
 export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/synth_keep.tcl
 
 # Pads must never stand in for buffers (RSZ-2001 in placement).
@@ -123,10 +124,26 @@ export SKIP_REPORT_METRICS = 1
 # Clock tree
 # ------------------------------------------------------------------------------
 
-# Liberty's fanout limit of 8 binds the tree too: leaves take at most eight
-# sinks, and the trunks get a buffer every 100 um.
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+# The tree's cells follow from its loads (specification, clock tree section).
+# Liberty's fanout limit of 8 binds the tree too: a leaf takes at most eight
+# register clock pins within 50 um, about 35 fF, which sg13g2_buf_4 drives.
+# The trunk, and the root of every tree including those behind the clock
+# gates, is sg13g2_buf_8 every 100 um. The builder's dummy loads, which
+# balance its branches with cells that drive nothing, are left out.
+# CTS_ARGS replaces the flow's own argument list.
+CTS_CLUSTER_SIZE     = 8
+CTS_CLUSTER_DIAMETER = 50
+CTS_BUF_DISTANCE     = 100
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+  -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
+  -distance_between_buffers $(CTS_BUF_DISTANCE) \
+  -root_buf sg13g2_buf_8 -buf_list sg13g2_buf_8 \
+  -sink_clustering_buffer sg13g2_buf_4 -dont_use_dummy_load
+
+# Each clock gate is copied until a copy clocks at most 16 registers that lie
+# together, before the tree is built.
+export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 
 # Timing is repaired in POST_CTS_TCL, after the port branches and the
 # core_clk balance, once the SDC has been read against the built tree.

@@ -231,6 +231,18 @@ proc tree_name {inst} {
   return ""
 }
 
+# The names of trees below inferred clock gates (_123447_) all read as "_",
+# so a leaf must also share the net where tracing back through buffers ends.
+proc tree_root {inst} {
+  set net [[$inst findITerm A] getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} { break }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return [expr {$net eq "NULL" ? "" : [$net getName]}]
+}
+
 set leaves {}
 foreach inst [$block getInsts] {
   if {![is_buffer $inst]} { continue }
@@ -242,7 +254,7 @@ foreach inst [$block getInsts] {
   }
   if {$leaf} {
     lassign [$inst getLocation] x y
-    lappend leaves [list $inst $x $y [llength $loads]]
+    lappend leaves [list $inst $x $y [llength $loads] [tree_root $inst]]
   }
 }
 
@@ -264,6 +276,7 @@ foreach inst [$block getInsts] {
   }
   if {!$has_buffer} { continue }
   lassign [$inst getLocation] driver_x driver_y
+  set root [tree_root $inst]
   foreach load $registers {
     lassign $load x y pin
     set span [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
@@ -271,8 +284,8 @@ foreach inst [$block getInsts] {
     set best ""
     set best_distance 0
     for {set index 0} {$index < [llength $leaves]} {incr index} {
-      lassign [lindex $leaves $index] leaf leaf_x leaf_y count
-      if {$count >= 8 || [tree_name $leaf] ne [tree_name $inst]} { continue }
+      lassign [lindex $leaves $index] leaf leaf_x leaf_y count leaf_root
+      if {$count >= 8 || [tree_name $leaf] ne [tree_name $inst] || $leaf_root ne $root} { continue }
       set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
       if {$best eq "" || $distance < $best_distance} {
         set best $index
@@ -328,11 +341,14 @@ foreach delay $lane_delays {
 # ------------------------------------------------------------------------------
 
 # The tree builder gives the SRAM clock pins and the clock gates a tree of
-# their own, about 1.2 ns shallower at slow than the register tree. A chain of
-# buffers in front of each such pin brings the SRAM, or the registers behind
-# the gate, to the median arrival of the core_clk registers. The chain is
-# made of the tree's own buffer, so that it scales like the tree between
-# corners; a smaller cell was 0.4 ns late at fast once balanced at slow.
+# their own, shallower than the tree of the plain registers, and each gate a
+# tree of its registers. The plain tree is first brought to the median of
+# the gated registers, where those are the most. The shallow tree then gets
+# a chain in front of its root, up to its latest pin, and each pin a chain
+# that brings the SRAM, or the registers behind the gate, to the median of
+# all core_clk registers. The chains are made of the tree's own buffers, so
+# that they scale like the tree between corners; a smaller cell was 0.4 ns
+# late at fast once balanced at slow.
 
 proc clock_arrival {iterm} {
   return [get_property [get_pins [odb::dbITerm_getName $iterm]] arrival_max_rise]
@@ -401,22 +417,192 @@ foreach inst [$block getInsts] {
   }
 }
 
-# One stage at a time, while the next stage still lands within half a stage
+# Topmost buffer above a clock pin
+proc root_buffer {iterm} {
+  set root ""
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} { break }
+    set root [$driver getInst]
+    set net  [[$root findITerm A] getNet]
+  }
+  return $root
+}
+
+# Register clock pins that a buffer reaches through buffers alone
+proc plain_registers {inst} {
+  set count 0
+  set nets [list [[$inst findITerm X] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL"} { continue }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} { continue }
+      set load [$iterm getInst]
+      if {[is_buffer $load]} {
+        lappend nets [[$load findITerm X] getNet]
+      } elseif {[[$iterm getMTerm] getName] eq "CLK" && [[$load getMaster] getName] ne "sg13g2_slgcp_1"} {
+        incr count
+      }
+    }
+  }
+  return $count
+}
+
+proc latest_short {pins target} {
+  set short ""
+  foreach {iterm sinks} $pins {
+    set lack [expr {$target - [mean_arrival $sinks]}]
+    if {$short eq "" || $lack < $short} { set short $lack }
+  }
+  return $short
+}
+
+# Plain register tree
+# With most registers behind gates, the gated ones set the median, and they
+# arrive later than the registers on the plain tree, which skip the gate and
+# its leaf stage (0.3 ns at slow). The plain tree then gets a chain in front
+# of its root that brings its median to that of the gated registers.
+proc median_arrival {iterms} {
+  set arrivals {}
+  foreach iterm $iterms {
+    lappend arrivals [clock_arrival $iterm]
+  }
+  set arrivals [lsort -real $arrivals]
+  return [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+}
+
+set gated {}
+foreach {iterm sinks} $early {
+  if {[[[$iterm getInst] getMaster] getName] ne "sg13g2_slgcp_1"} { continue }
+  foreach sink $sinks {
+    dict set gated [odb::dbITerm_getName $sink] $sink
+  }
+}
+set plain {}
+set plain_roots {}
+foreach pin [get_pins -of_objects [all_registers -clock core_clk -edge_triggered] -filter "is_clock==1"] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {[[$iterm getMTerm] getName] ne "CLK" || [dict exists $gated [odb::dbITerm_getName $iterm]]} { continue }
+  lappend plain $iterm
+  set root [root_buffer $iterm]
+  if {$root ne ""} { dict incr plain_roots [$root getName] }
+}
+
+if {[dict size $gated] > [llength $plain] && [dict size $plain_roots]} {
+  set root_name ""
+  dict for {name count} $plain_roots {
+    if {$root_name eq "" || $count > [dict get $plain_roots $root_name]} { set root_name $name }
+  }
+  set inst   [$block findInst $root_name]
+  set cell   [[$inst getMaster] getName]
+  set goal   [median_arrival [dict values $gated]]
+  set before [median_arrival $plain]
+  set start  $before
+  lassign [$inst getLocation] x y
+  set count  0
+  set step   0.0
+  while {$goal - $before > 0.5 * $step} {
+    set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins $root_name/A] \
+      -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
+      -buffer_name clkplain -net_name clkplain_net]
+    set root_name [get_full_name $buffer]
+    set after [median_arrival $plain]
+    set step  [expr {$after - $before}]
+    set before $after
+    incr count
+    if {$step <= 0} { break }
+  }
+  utl::info FLW 968 [format "core_clk: %d stages in front of %s, median of its %d registers %.3f -> %.3f ns, gated median %.3f ns" \
+    $count [$inst getName] [dict get $plain_roots [$inst getName]] $start $before $goal]
+
+  set register_arrivals {}
+  foreach pin [get_pins -of_objects [all_registers -clock core_clk -edge_triggered] -filter "is_clock==1"] {
+    if {![string match */CLK [get_full_name $pin]]} { continue }
+    lappend register_arrivals [get_property $pin arrival_max_rise]
+  }
+  set register_arrivals [lsort -real $register_arrivals]
+  set target [lindex $register_arrivals [expr {[llength $register_arrivals] / 2}]]
+  utl::info FLW 957 [format "core_clk: median register arrival now %.3f ns" $target]
+}
+
+set roots {}
+foreach {iterm sinks} $early {
+  set root [root_buffer $iterm]
+  if {$root eq ""} { continue }
+  dict lappend roots [$root getName] $iterm $sinks
+}
+
+# Root chains, one stage at a time while the latest pin stays within half a stage
+set root_step 0.0
+dict for {root pins} $roots {
+  set inst [$block findInst $root]
+  set registers [plain_registers $inst]
+  if {$registers} {
+    utl::warn FLW 965 "core_clk: $root also clocks $registers registers, so it gets no chain"
+    continue
+  }
+  set before [latest_short $pins $target]
+  set cell   [[$inst getMaster] getName]
+  lassign [$inst getLocation] x y
+  set count  0
+  while {$before > 0} {
+    set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins $root/A] \
+      -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
+      -buffer_name clkroot -net_name clkroot_net]
+    incr count
+    set after [latest_short $pins $target]
+    set root_step [expr {$before - $after}]
+    set root [get_full_name $buffer]
+    if {$after < 0.5 * $root_step} { break }
+    set before $after
+  }
+  utl::info FLW 966 [format "core_clk: %d stages in front of the tree root %s, latest of its %d pins now %+.3f ns" \
+    $count [$inst getName] [expr {[llength $pins] / 2}] [expr {-[latest_short $pins $target]}]]
+}
+
+# Pin chains
+# Each chain ends in one stage of the tree's own buffer at the pin. While the
+# pin still lacks more than a delay cell's step, a delay cell joins the
+# chain's input, and tree buffers finish it to within half a stage. A delay
+# cell gives about as much delay as five tree buffers at a fifth of the power
+# of one, and the first step taken (0.8 ns) stands until one is measured.
+set delay_cell sg13g2_dlygate4sd3_1
+set delay_step 0.8
 set stages 0
+set delays 0
 foreach {iterm sinks} $early {
   set name  [odb::dbITerm_getName $iterm]
   set short [expr {$target - [mean_arrival $sinks]}]
-  set cell  [[[[[$iterm getNet] getFirstOutput] getInst] getMaster] getName]
+  # The tree builder can bring the registers behind an inferred gate in after
+  # the median already, and such a pin takes no stage.
+  if {$short < 0.5 * $root_step || $short <= 0} {
+    utl::info FLW 962 [format "core_clk: %s is %+.3f ns from the median, no stage" \
+      [odb::dbITerm_getName [lindex $sinks 0]] [expr {-$short}]]
+    continue
+  }
+  set tree_cell [[[[[$iterm getNet] getFirstOutput] getInst] getMaster] getName]
+  # The chain sits at the pin, which on an SRAM lies far from the macro's origin.
+  lassign [$iterm getAvgXY] found x y
   set count 0
+  set buffer_step 0.0
   while {1} {
     set before [mean_arrival $sinks]
-    lassign [[$iterm getInst] getLocation] x y
+    set lack [expr {$target - $before}]
+    if {$count && $lack < 0.5 * $buffer_step} { break }
+    set cell [expr {$count && $lack > $delay_step ? $delay_cell : $tree_cell}]
     set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins $name] \
       -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
       -buffer_name clkbalance -net_name clkbalance_net]
     set step [expr {[mean_arrival $sinks] - $before}]
+    if {$cell eq $delay_cell} {
+      set delay_step $step
+      incr delays
+    } else {
+      set buffer_step $step
+    }
     incr count
-    if {$target - [mean_arrival $sinks] < 0.5 * $step} { break }
     # The chain grows at its input: the next stage drives this one.
     set iterm [[[ord::get_db_block] findInst [get_full_name $buffer]] findITerm A]
     set name  [odb::dbITerm_getName $iterm]
@@ -425,7 +611,7 @@ foreach {iterm sinks} $early {
   utl::info FLW 958 [format "core_clk: %s was %.3f ns early, %d stages, now %+.3f ns" \
     [odb::dbITerm_getName [lindex $sinks 0]] $short $count [expr {[mean_arrival $sinks] - $target}]]
 }
-utl::info FLW 959 "core_clk: $stages balance buffers on [expr {[llength $early] / 2}] pins"
+utl::info FLW 959 "core_clk: $stages balance stages ($delays delay cells) on [expr {[llength $early] / 2}] pins"
 
 # ------------------------------------------------------------------------------
 # Repair against the tree

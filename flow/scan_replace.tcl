@@ -56,3 +56,34 @@ utl::info FLW 922 "scan: $replaced flops replaced, [llength $kept] synchronizer 
 if {$replaced == 0} {
   utl::error FLW 923 "scan: no flop was replaced"
 }
+
+# Clock gates
+# The gates that synthesis inferred come with SCE on a tie cell. Each is
+# moved to scan_en, as the RTL's own gates are, so that shift opens them.
+set gates 0
+set moved 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} { continue }
+  incr gates
+  set sce [$inst findITerm SCE]
+  set net [$sce getNet]
+  if {$net ne "NULL" && [$net getName] eq [$scan_en getName]} { continue }
+
+  set tie ""
+  if {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] eq "sg13g2_tielo"} {
+      set tie [$driver getInst]
+    } else {
+      utl::error FLW 924 "scan: [$inst getName]/SCE is on [$net getName], neither scan_en nor a tie"
+    }
+  }
+  $sce disconnect
+  $sce connect $scan_en
+  if {$tie ne "" && [llength [$net getITerms]] == 1} {
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $net
+  }
+  incr moved
+}
+utl::info FLW 925 "scan: $gates clock gates with SCE on [$scan_en getName], $moved of them moved from a tie"

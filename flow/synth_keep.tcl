@@ -15,3 +15,6 @@ setattr -set keep 1 arneb_sru/u_pad_*
 # the memory passes, each word becomes its own register under the RTL's name.
 memory_collect sru_viterbi*
 memory_map sru_viterbi*
+
+# Clock gates
+source [file join [file dirname [info script]] synth_gate.tcl]

@@ -141,6 +141,16 @@ from   = ["u_core.u_clk_rst.tick_toggle", "u_core.u_ctrl.ack_toggle", "u_core.u_
           "u_core.u_line_b.u_tx_fifo.rd_gray", "u_core.u_line_b.u_tx_fifo.wr_gray"]
 reason = "event toggles and Gray FIFO pointers, each into a two-flop synchronizer"
 
+# A pointer's top bit is the same in Gray and binary code, and synthesis keeps
+# one register for both, which the netlist names after the binary pointer.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_line_a.u_rx_fifo.rd_bin[3]", "u_core.u_line_a.u_rx_fifo.wr_bin[3]",
+          "u_core.u_line_a.u_tx_fifo.rd_bin[3]", "u_core.u_line_a.u_tx_fifo.wr_bin[3]",
+          "u_core.u_line_b.u_rx_fifo.rd_bin[3]", "u_core.u_line_b.u_rx_fifo.wr_bin[3]",
+          "u_core.u_line_b.u_tx_fifo.rd_bin[3]", "u_core.u_line_b.u_tx_fifo.wr_bin[3]"]
+reason = "top bit of a FIFO pointer, equal in Gray and binary code, into the pointer's two-flop synchronizer"
+
 [[crossing]]
 scheme = "reset"
 from   = ["u_core.u_clk_rst.u_core_rst.u_sync.q", "u_core.u_clk_rst.u_line_a_rst.u_sync.q",
