@@ -967,12 +967,50 @@ on the other, and the pad's rise and fall difference spread a lane over about
 1.5 ns at slow and 0.8 ns at fast. The lane and forwarded-clock nets are kept
 out of every repair from the clock tree on.
 
-On core_clk, the SRAM clock pins and the clock gates that the tree feeds
-directly get a chain of the tree's own buffer, up to the median arrival of
-the core_clk registers. A gate whose registers already arrive after the
-median gets none. A register that the tree builder hangs on a branch
-net more than 100 um from its driver joins the nearest leaf buffer of the
-same tree. No buffer on a clock net drives more than eight pins.
+The tree's cells are chosen from its loads. A leaf buffer drives at most
+eight clock pins (Liberty's fanout limit) within a cluster 50 um across:
+eight register clock pins of 3.0 fF and about 10 fF of wire, some 35 fF,
+which sg13g2_buf_4 drives with a slew under 0.1 ns at slow. Above the leaves
+the builder lays an H-tree with one sg13g2_buf_8 every 100 um, so that a
+trunk stage drives 100 um of wire (about 15 fF) and one buffer input (8.7
+fF). sg13g2_buf_8 is also the root of every tree, the trees behind the clock
+gates included. The builder's dummy loads, cells that balance its branches
+and drive nothing, are left out. The levels of core_clk and their delays are
+given in the following table.
+
+=========================  =================  ===============  =============  ============
+Level                      Cell               Load             Stages         Slow (ns)
+=========================  =================  ===============  =============  ============
+Pad and test clock mux     IOPadIn, mux2      one root         2              0.53
+Roots                      sg13g2_buf_8       one segment      2              0.3
+Trunk                      sg13g2_buf_8       100 um, 1 input  13 to 14       0.125 each
+Gate (gated registers)     sg13g2_slgcp_1     its tree root    1              0.25
+Leaf                       sg13g2_buf_4       8 pins, 50 um    1              0.3
+Insertion                                                                     2.9 to 3.2
+=========================  =================  ===============  =============  ============
+
+Every trunk path has the same length, so skew comes from the leaves' loads,
+the last trunk level's fanout and the gates. About 0.5 ns is expected at slow
+and 0.3 ns at fast, against 0.6 ns. At fast every delay is about half. In
+the trials of r16 the clock network's power at the workload falls from
+71.8 mW with release 1.1's sg13g2_buf_16 tree to about 20 mW.
+
+Synthesis gates most core_clk registers (section 7.1). Before the tree is
+built, each gate is copied until every copy clocks at most 16 registers that
+lie together, and the copy is placed at their centre, so that each gated
+register sits one gate and one leaf stage below the tree that feeds the
+gates. The gated registers then arrive about 0.3 ns after the registers of
+the plain tree, and the plain tree gets a chain of its own buffer in front of
+its root that brings its median to theirs. The SRAM clock pins and the gates
+are fed from a shallower tree of their own, which gets a chain in front of
+its root up to its latest pin, and each pin a chain up to the median of all
+core_clk registers. A chain is placed at its pin, ends in one stage of the
+tree's own buffer, and takes a delay cell (sg13g2_dlygate4sd3_1) while more
+than one delay cell's step is missing. A gate whose registers already arrive
+after the median gets none. A register that the tree builder hangs on a
+branch net more than 100 um from its driver joins the nearest leaf buffer
+of the same tree and under the same gate. No buffer on a clock net drives
+more than eight pins.
 
 After routing, a register that misses setup or comes within 0.05 ns of it
 while its own output paths keep 0.3 ns and its hold 0.2 ns can get one
