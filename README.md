@@ -307,6 +307,9 @@ given. Physical runs use `NUM_CORES` threads (6 unless given; r07 to r09 used 12
 | `make eco` | the ECO rounds on the routed database: three functional rounds for setup, slew and capacitance (flow/eco_func.tcl: useful skew at failing registers, larger cells or buffers beside weak drivers, sizing), each dropped when it ends worse than its input, then shift-mode hold (flow/eco.tcl); the lane windows of each stage go to `build/flow/windows/` |
 | `make final`, `make seal-fill` | the final database and GDS, then the kit's seal ring and the metal fill |
 | `make signoff` | everything above, then `signoff run signoff/arneb_sru.toml` and the project's own checks (`make own-signoff`: lane windows, clock trees, floorplan, scan shift, four-state, and the utilization after routing) |
+| `make tree-power TREE_ODB=DB ACTIVITY=FILE` | the power of a clock tree stage's database at the workload (typical corner, placement parasitics), with the activity file of an earlier sign-off run; gated registers take their gate's duty from that run's registers |
+| `python3 flow/power_groups.py build/signoff/arneb_sru` | the sign-off power check split by cell class, unit and flop load |
+| `python3 model/vcxo_filter.py` | the board's VCXO loop filter against the loop's phase margin and the modulator's ripple (specification, section 8.2) |
 | `make lane-report` | the per-lane window report of the final layout at both corners (doc/lane_windows.rst) |
 | `make handoff` | GDS, netlists with and without supplies, LEF, Liberty and SPEF of each corner, and both SDCs, in `build/flow/handoff/`, each read back by the tool that consumes it (`make check-handoff`) |
 | `make test-own-signoff` | each project check run on its bad input, which it must fail |
