@@ -29,6 +29,7 @@ r14    07c25ee   verdict (20)    -0.059 (4)   -0.059 (4)    +0.143 (16)   0     
 r14c   d33b7f8   ECO round (21)  +0.050 (4)   0.00 (4)      +0.006 (22)   0      n/r       n/r    die 2,587 x 2,435 um
 r14d   d33b7f8   verdict (23)    +0.050 (4)   0.00 (4)      +0.143 (16)   0      0 (5)     n/r    die 2,587 x 2,435 um
 r15    c0907c0   verdict (24)    +0.050 (4)   0.00 (4)      +0.143 (16)   0      0 (5)     59.0%  die 2,587 x 2,435 um
+r16t   40af3e6   tree (25)       n/r          n/r           n/r           n/a    n/a       n/r    die 2,587 x 2,435 um
 =====  ========  ==============  ===========  ============  ============  =====  ========  =====  ==================
 
 (1) core_clk register paths. (2) All groups, ports included; see r02.
@@ -84,7 +85,11 @@ rows, routing open on its 'tool:' row (see r14_clean_run). (24) ``make
 signoff`` from a clean clone of c0907c0 (three functional ECO rounds) to its
 verdict and the own checks, without a stop; SIGNOFF OPEN with 28 checks
 passed, only the top layer's 'tool:' row open, and 6 of 6 own checks
-passing (see r15_clean_run).
+passing (see r15_clean_run). (25) Thirteen clock tree stages on copies
+of r15's placement and of a placement of the gated netlist, each judged by
+the clock tree report and the tree's power at the workload before any full
+run; the tree and gate settings of m16r went into 40af3e6 (see
+r16_tree_trials).
 
 runs/signoff.csv is written by the sign-off command (``signoff run
 signoff/arneb_sru.toml -D flow=BUILD --record``), here from the builds of
