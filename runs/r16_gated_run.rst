@@ -1,0 +1,113 @@
+=============================================
+r16: gated netlist and the new tree, full flow
+=============================================
+
+``make signoff NUM_CORES=10`` was started on a fresh clone of commit 40af3e6
+with an empty build folder, beside the project's checkout so that the lock
+is compared. Against release 1.1 (r15, c0907c0) the netlist carries 158
+inferred clock gates, the tree is built of sg13g2_buf_8 and sg13g2_buf_4,
+each gate is copied down to 16 local registers, and the plain register tree
+is balanced to the gated registers. CI (``.ci/run`` on a clean clone of
+40af3e6 with HOME unset) passed 5 of 5 in 1,239 s while r16 shared the
+machine.
+
+Synthesis and placement
+=======================
+
+Synthesis gated 5,283 register bits and left 260 bits of smaller groups
+with their enables as logic::
+
+   gate groups: 158 of at least 8 bits hold 5283 register bits, 260 bits stay ungated
+   clock gates: 18 from the RTL, 158 inferred
+   [INFO FLW-0925] scan: 176 clock gates with SCE on scan_en_core, 158 of them moved from a tie
+   [INFO FLW-0934] scan: 9531 flops in 4 chains, 10 lockup latches
+
+The synthesized area fell from 3,154,838 to 3,025,868 um2 (4.1%), mostly the
+enables' feedback logic, and the starting utilization from 0.521 to 0.502
+against the outline frozen at 52% (the floorplan check allows 0.50 to 0.54).
+The four FIFOs' pointer top bits, equal in Gray and binary code, now keep
+the binary pointer's name, and the crossing list names them so.
+
+Clock tree and routing
+======================
+
+The clock tree stage repeated the trial m16r of runs/r16_tree_trials.rst::
+
+   [INFO FLW-0967] clock gates: 85 of 176 split into 283 more copies of at most 16 sinks
+   [INFO FLW-0968] core_clk: 2 stages in front of clkbuf_regs_0_core_clk, median of its 2746 registers 2.666 -> 2.862 ns, gated median 2.860 ns
+   [INFO FLW-0959] core_clk: 273 balance stages (0 delay cells) on 469 pins
+
+The stage figures are given in the following table beside r15's.
+
+=====================================  ==================  ==================
+Figure                                 r15                 r16
+=====================================  ==================  ==================
+setup after the global route repair    -0.876 ns           -0.729 ns
+TNS after the global route repair      -30.7 ns            -41.5 ns
+global route overflow                  0                   0
+global route wire length               4,902,127 um        4,571,071 um
+detailed route violations              0                   0
+setup before the ECO (routed, slow)    -0.147 ns           -1.119 ns
+TNS before the ECO                     -1.694 ns           -1.841 ns
+func hold before the ECO (fast)        +0.013 ns           -0.083 ns
+lane windows after each stage          pass                pass
+=====================================  ==================  ==================
+
+The routed database's worst setup path runs through one sg13g2_o21ai_1 whose
+output slew reads 1.9 ns at slow (1.49 ns of delay) into line B's echo
+engine register z[4], which the first ECO round sizes up::
+
+   [INFO FLW-0999] ECO: _179188_/Y (sg13g2_o21ai_1) strengthened, slew 1.902 ns
+
+Its capture register sits on the plain tree at 2.489 ns while the gated
+launch register's clock arrives at 2.837 ns, so the path also loses 0.35 ns
+of skew between a gated and a plain register of the same unit. The func
+hold misses before the ECO are at line A's ring SRAM address pins (A_ADDR,
+-0.051 ns at fast), whose clock pin sits 0.1 ns after the launching
+registers' once balanced to the median.
+
+Power
+=====
+
+The sign-off command's parasitics and power checks (``--only
+parasitics,power,goals``) ran on a copy of the routed database before the
+ECO, taken as the final layout, in 478 s. The same command on r15's final
+database repeated 182.65 mW. The power goal passes there::
+
+   total: pass, 109.4 mW on the run test=workload, mode func, corner typ_1p20V_25C
+   figures: power_mw=109.43
+
+The groups of the power check are given in the following table.
+
+=============  ===============  ===============
+Group          r15 (mW)         r16 routed (mW)
+=============  ===============  ===============
+clock network  71.8             20.9
+sequential     45.7             23.6
+SRAMs          29.8             29.8
+pads           26.1             26.1
+combinational  9.2              9.0
+leakage        0.08             0.09
+total          182.65           109.43
+=============  ===============  ===============
+
+``python3 flow/power_groups.py`` on that folder splits the clock network into
+9.4 mW of sg13g2_buf_4 (1,095 leaves and balance stages), 10.4 mW of
+sg13g2_buf_8 (2,263 trunk and root cells) and 1.1 mW in the 459 gates. The
+flops' clock pins draw half of r15's. The echo cancellers' flops still draw
+4.2 and 4.0 mW, because many of their registers load often (368 of line
+A's 854 in 20% to 50% of cycles). The SRAMs' 29.8 mW is their accesses: the macros' Liberty charges
+clock power only while a port is enabled, and each echo SRAM reads and
+writes one word in 160 of 172 cycles.
+
+Not run or not yet read
+=======================
+
+The ECO rounds, the final database, seal ring and fill, and the sign-off
+command's verdict of r16 were still running when this record was written,
+so setup, hold, electrical, drc, lvs, rtl, equiv, crossings, gatesim and the
+own checks of r16 are not given here. The power figure above is the routed
+database's before the ECO, which adds the shift-mode hold cells. Power
+recovery after routing (sizing down cells on paths with slack to spare) is
+not in the flow yet. The record check will fail against runs/signoff.csv,
+which holds r15's figures.

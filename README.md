@@ -22,6 +22,8 @@ check's top layer, which counts the ports' TopMetal2 terminals over their
 bond pads, a fault of the check listed as 'tool:' in signoff/pending. Every
 project check passes. The design is flat, so its sign-off timing is already
 flat timing.
+The flow of this commit adds clock gates and a smaller clock tree for
+release 1.2, which is not signed off yet (see Release 1.2 below).
 
 ![Routed layout (r15, final database): SRAMs red, flip-flops dark blue, logic light blue, pad ring grey](runs/r15_routed.png)
 
@@ -70,6 +72,7 @@ command's checks and the project's own checks on r15's final database.
 | DPLL loop latency | at most 344 core cycles | 157 by the frame schedule; the assertion at 344 holds in every bench run | bench, 89215c9 |
 | Coverage | 90% of lines and branches | 100% lines, 100% branches (one reasoned exclusion) | bench, 89215c9 |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 (27 of 30, 18 of 20 with c0907c0's bench in r15) | bench on r15's netlists, 3a51ff7 |
+| Power at the workload, typical corner (power check) | at most 130 mW (release 1.2) | 182.6 mW in release 1.1: clock network 71.8, sequential 45.7, SRAMs 29.8, pads 26.1, combinational 9.2. 109.4 mW on r16's routed database before its ECO, with clock gates and the new tree: clock network 20.9, sequential 23.6, SRAMs 29.8, pads 26.1, combinational 9.0 (not signed off) | r15, c0907c0; r16, 40af3e6 |
 | Setup, func, slow corner, OCV, 225 ps | slack >= 0 | +0.0504 ns (line A's interpolator gain[3] to product[20]) | r15, c0907c0 |
 | Hold, func, fast corner, 50 ps | slack >= 0 | met (worst hold +0.143 ns over both modes) | r15, c0907c0 |
 | Setup and hold, shift, 25 MHz | slack >= 0 | met (shift setup +1.380 ns; shift hold -2.227 -> +0.143 ns in the flow's ECO, 612 delay cells at endpoint pins and SRAM pins) | r15, c0907c0 |
@@ -106,6 +109,30 @@ The die is not signed off.
 
 Release 1.0 is commit fa31a27 with the views of r12, which left setup, slew
 and the rtl check open (runs/r12_release.rst).
+
+## Release 1.2, in progress
+
+Release 1.2 recovers power with the RTL frozen. Since commit 40af3e6 the flow
+infers 158 clock gates at synthesis (sg13g2_slgcp_1, held open by scan_en in
+shift), copies each gate down to 16 local registers before the tree, and
+builds the clock trees of sg13g2_buf_8 trunks and sg13g2_buf_4 leaves
+instead of the tree builder's default sg13g2_buf_16 (specification, section
+9.4; runs/r16_tree_trials.rst). The board's VCXO loop filter is derived in
+the specification's section 8.2, and both SDC files now stand alone.
+
+r16, a `make signoff` of 40af3e6 from a clean clone, reached the ECO stage
+with lane windows passing at every stage, and the sign-off power check on
+its routed database read 109.4 mW against the goal of 130 mW
+(runs/r16_gated_run.rst). Its ECO, final database and verdict were not read
+when this was written, so release 1.2 has no sign-off yet. Open for it: the
+functional hold misses at line A's ring SRAM address pins after routing
+(-0.051 ns at fast before the ECO), power recovery after routing, the
+kit's antenna deck on the new layout, runs/signoff.csv renewed from the
+release run, and the hand-off views.
+
+Release 1.1 stays buildable from its commit: a clean clone checked out at
+c0907c0 with an empty `build/`, then `make signoff NUM_CORES=11` and `make
+handoff`, which is how r15 and its views were made.
 
 ## Status
 
