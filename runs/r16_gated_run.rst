@@ -66,6 +66,9 @@ hold misses before the ECO are at line A's ring SRAM address pins (A_ADDR,
 -0.051 ns at fast), whose clock pin sits 0.1 ns after the launching
 registers' once balanced to the median.
 
+The routed layout is pictured in r16_routed.png (routed database before the
+ECO; SRAMs red, flip-flops dark blue, logic light blue, pad ring grey).
+
 Power
 =====
 
