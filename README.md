@@ -205,6 +205,29 @@ Open:
   multiply (gain[3] to product[20], a 20 by 14 bit product in one cycle),
   whose capture register the second and third rounds each clock one buffer
   later. After the tree that endpoint reads -0.398 ns.
+- Release 1.2 (commit 40af3e6 onward) has no sign-off yet. On r16's routed
+  database before its ECO, setup read -1.119 ns (one weak driver into line
+  B's echo engine register z[4], which the ECO sizes up, and 0.35 ns of
+  skew between that unit's gated launch and plain capture registers) and
+  func hold at fast -0.051 ns at line A's ring SRAM address pins.
+- The gated units mix gated and plain registers, which the balance brings
+  to the same median but not to the same arrival: r16's plain registers
+  span 2.49 to 2.92 ns at slow around a gated median of 2.86 ns.
+- Eight inferred gates enable their registers in 95% of cycles or more, so
+  each costs about 4 uW more than the feedback logic it replaced. The
+  minimum group of 8 bits is chosen from the Liberty's clock energies, not
+  from the workload's duty.
+- The starting utilization of the gated netlist is 0.502 against the
+  outline frozen at 52% and the floorplan check's band of 0.50 to 0.54.
+- The crossing list names the FIFO pointers' top bits after the binary
+  pointer (rd_bin[3], wr_bin[3]), because synthesis keeps one register for
+  the Gray and the binary top bit and names it after either. A netlist that
+  names them otherwise fails the crossings check on a name that matches
+  nothing, never silently.
+- The VCXO loop's proportional term turns the ring's one-cycle jitter into
+  a frame-to-frame swing of the VCXO of about 7 ppm rms in the reference
+  model, which drives u to both ends of its range at the bench's offsets
+  (specification, section 8.2). The board filter does not change this.
 - `signoff run --release` was not run on r15. It allows nothing open, so it
   cannot pass while the 'tool:' row stands.
 - The routing check's top_layer item (`signoff/pending`, a 'tool:' row): it
