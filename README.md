@@ -211,8 +211,9 @@ Open:
   skew between that unit's gated launch and plain capture registers) and
   func hold at fast -0.051 ns at line A's ring SRAM address pins.
 - The gated units mix gated and plain registers, which the balance brings
-  to the same median but not to the same arrival: r16's plain registers
-  span 2.49 to 2.92 ns at slow around a gated median of 2.86 ns.
+  to the same median but not to the same arrival: in r16's routed database
+  line B's echo engine register z[4] (plain tree) is clocked at 2.489 ns at
+  slow and the gated acc_high[9] that launches into it at 2.837 ns.
 - Eight inferred gates enable their registers in 95% of cycles or more, so
   each costs about 4 uW more than the feedback logic it replaced. The
   minimum group of 8 bits is chosen from the Liberty's clock energies, not
