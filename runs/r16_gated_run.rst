@@ -69,6 +69,35 @@ registers' once balanced to the median.
 The routed layout is pictured in r16_routed.png (routed database before the
 ECO; SRAMs red, flip-flops dark blue, logic light blue, pad ring grey).
 
+The clock tree report on the routed database with its extracted
+parasitics (``make check-clocks``, before the ECO) misses core_clk's skew at
+slow, while the same report with placement parasitics after the tree (trial
+m16r) passed::
+
+   core_clk  slow     8461        2.293        3.116       3.5     0.823       0.6  FAIL
+   core_clk  fast     8461        0.964        1.251       3.5     0.286       0.6  pass
+
+With the routed wires the plain registers span 2.41 to 2.86 ns at slow and
+the gated ones 2.54 to 3.27 ns (99% below 2.91 ns). The latest are the
+registers of the echo engines' acc_low gates, which the tree stage had
+already left 0.3 to 0.36 ns after the median with no stage (FLW-0962). The
+tree builder clusters the gates and SRAM pins, which it treats as macro
+sinks, four at a time over up to 1,406 um, so a gate far from its cluster's
+buffer starts late. Two trials of the tree stage on r16's placement compare
+that default with macro clusters of eight over 50 um, as the registers
+have. They are given in the following table (placement parasitics).
+
+========  ====================================  ===============  ===============  ========
+Trial     Gate and SRAM clusters                slow ins / skew  fast ins / skew  clock mW
+========  ====================================  ===============  ===============  ========
+n0        builder's default (r16)               3.076 / 0.537    1.481 / 0.290    19.7
+n1        eight within 50 um                    3.002 / 0.437    1.483 / 0.275    21.3
+========  ====================================  ===============  ===============  ========
+
+n1 takes 0.1 ns off the skew at this stage, but the routed wires added 0.29
+ns to r16's, so neither is enough alone. The balance works on placement
+parasitics and is not repeated once the wires are known.
+
 Power
 =====
 
