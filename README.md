@@ -124,7 +124,8 @@ r16, a `make signoff` of 40af3e6 from a clean clone, reached the ECO stage
 with lane windows passing at every stage, and the sign-off power check on
 its routed database read 109.4 mW against the goal of 130 mW
 (runs/r16_gated_run.rst). Its ECO, final database and verdict were not read
-when this was written, so release 1.2 has no sign-off yet. Open for it: the
+when this was written, so release 1.2 has no sign-off yet. Open for it:
+core_clk's skew after routing (0.823 ns at slow against 0.6 ns), the
 functional hold misses at line A's ring SRAM address pins after routing
 (-0.051 ns at fast before the ECO), power recovery after routing, the
 kit's antenna deck on the new layout, runs/signoff.csv renewed from the
@@ -205,6 +206,12 @@ Open:
   multiply (gain[3] to product[20], a 20 by 14 bit product in one cycle),
   whose capture register the second and third rounds each clock one buffer
   later. After the tree that endpoint reads -0.398 ns.
+- core_clk's skew on r16's routed database is 0.823 ns at slow against
+  0.6 ns (0.286 ns at fast), where the tree stage read 0.537 ns with
+  placement parasitics. The balance is done before the wires are known,
+  and the echo engines' acc_low gates were already late after the tree
+  (runs/r16_gated_run.rst). The clock tree report fails, so the flow of
+  40af3e6 does not meet the skew limit yet.
 - Release 1.2 (commit 40af3e6 onward) has no sign-off yet. On r16's routed
   database before its ECO, setup read -1.119 ns (one weak driver into line
   B's echo engine register z[4], which the ECO sizes up, and 0.35 ns of
