@@ -96,7 +96,17 @@ n1        eight within 50 um                    3.002 / 0.437    1.483 / 0.275  
 
 n1 takes 0.1 ns off the skew at this stage, but the routed wires added 0.29
 ns to r16's, so neither is enough alone. The balance works on placement
-parasitics and is not repeated once the wires are known.
+parasitics and is not repeated once the wires are known. A global route of
+n0's tree with its estimated parasitics names the same earliest (line A's
+viterbi new_low[15], interp samp_valid) and latest registers (line A's echo
+engine ph1 acc_low[18]) as the routed database, at 2.602 and 3.676 ns. The
+latest gate (_247467_, 10 registers, not copied) sits behind a loaded macro
+leaf (slew 0.137 ns) and drives a tree of two levels::
+
+   clkbuf_leaf_16_core_clk_core   sg13g2_buf_4    fanout 4  arrival 2.441  slew 0.137
+   _247467_                       sg13g2_slgcp_1  fanout 1  arrival 2.818  slew 0.272
+   clkbuf_0__123416_              sg13g2_buf_8    fanout 2  arrival 3.049  slew 0.060
+   clkbuf_1_1__f__123416_         sg13g2_buf_8    fanout 5  arrival 3.226  slew 0.092
 
 Power
 =====
