@@ -142,14 +142,35 @@ A's 854 in 20% to 50% of cycles). The SRAMs' 29.8 mW is their accesses: the macr
 clock power only while a port is enabled, and each echo SRAM reads and
 writes one word in 160 of 172 cycles.
 
+ECO rounds
+==========
+
+The three functional rounds each ended better than their input, so none
+was dropped::
+
+   [INFO FLW-0986] ECO: 5_4_eco_func1 ends at -0.095 ns against -1.119 ns before
+   [INFO FLW-0986] ECO: 5_4_eco_func2 ends at 0.022 ns against -0.095 ns before
+   [INFO FLW-0997] ECO: useful skew at u_core.u_line_a.u_interp.product[20]$_DFF_P_/D, setup 0.126 ns, clock 2.700 ns
+   [INFO FLW-0986] ECO: 5_4_eco_func ends at 0.031 ns against 0.022 ns before
+   worst slack min -0.058
+   [INFO FLW-0972] ECO: 1359 delay cells at 1294 hold endpoints
+
+The functional rounds end at +0.031 ns of setup with func hold still at
+-0.058 ns in their own session. The shift-mode round then needed 1,359
+delay cells at 1,294 endpoints, against r15's 612 at 585.
+
 Not run or not yet read
 =======================
 
-The ECO rounds, the final database, seal ring and fill, and the sign-off
-command's verdict of r16 were still running when this record was written,
+The final database, seal ring and fill, and the sign-off command's verdict
+of r16 were still running when this record was written,
 so setup, hold, electrical, drc, lvs, rtl, equiv, crossings, gatesim and the
 own checks of r16 are not given here. The power figure above is the routed
 database's before the ECO, which adds the shift-mode hold cells. Power
 recovery after routing (sizing down cells on paths with slack to spare) is
-not in the flow yet. The record check will fail against runs/signoff.csv,
-which holds r15's figures.
+not in the flow yet. The kit's antenna deck was not run on r16's layout,
+whose GDS did not exist yet, and no hand-off view was built. Of the power
+that the release 1.1 breakdown named, the routed database's 167 hold cells
+draw 0.09 mW, and the shift-mode delay cells of the ECO were not measured.
+The record check will fail against runs/signoff.csv, which holds r15's
+figures.

@@ -120,11 +120,13 @@ instead of the tree builder's default sg13g2_buf_16 (specification, section
 9.4; runs/r16_tree_trials.rst). The board's VCXO loop filter is derived in
 the specification's section 8.2, and both SDC files now stand alone.
 
-r16, a `make signoff` of 40af3e6 from a clean clone, reached the ECO stage
-with lane windows passing at every stage, and the sign-off power check on
-its routed database read 109.4 mW against the goal of 130 mW
-(runs/r16_gated_run.rst). Its ECO, final database and verdict were not read
-when this was written, so release 1.2 has no sign-off yet. Open for it:
+r16, a `make signoff` of 40af3e6 from a clean clone, passed the lane
+windows at every stage, and the sign-off power check on its routed database
+read 109.4 mW against the goal of 130 mW (runs/r16_gated_run.rst). Its
+functional ECO rounds ended at +0.031 ns of setup with func hold at -0.058
+ns, and its shift-mode round took 1,359 delay cells. Its final database and
+verdict were not read when this was written, so release 1.2 has no sign-off
+yet. Open for it:
 core_clk's skew after routing (0.823 ns at slow against 0.6 ns), the
 functional hold misses at line A's ring SRAM address pins after routing
 (-0.051 ns at fast before the ECO), power recovery after routing, the
