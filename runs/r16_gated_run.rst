@@ -156,7 +156,7 @@ was dropped::
    [INFO FLW-0972] ECO: 1359 delay cells at 1294 hold endpoints
 
 The functional rounds end at +0.031 ns of setup with func hold still at
--0.058 ns in their own session. The shift-mode round then needed 1,359
+-0.058 ns in their own timing. The shift-mode round then needed 1,359
 delay cells at 1,294 endpoints, against r15's 612 at 585.
 
 Not run or not yet read

@@ -94,7 +94,7 @@ r16_tree_trials). (26) ``make signoff NUM_CORES=10`` from a clean clone
 of 40af3e6 (clock gates and the new tree), read up to its functional ECO
 rounds; the sign-off power check on the routed database before the ECO read
 109.4 mW (see r16_gated_run). (27) After the functional ECO rounds, in their
-own session (-1.119 ns and -1.84 ns routed before them). (28) Func hold at
+own timing (-1.119 ns and -1.84 ns routed before them). (28) Func hold at
 the end of the functional rounds, before the shift-mode round.
 
 runs/signoff.csv is written by the sign-off command (``signoff run
