@@ -159,14 +159,32 @@ The functional rounds end at +0.031 ns of setup with func hold still at
 -0.058 ns in their own timing. The shift-mode round then needed 1,359
 delay cells at 1,294 endpoints, against r15's 612 at 585.
 
+After the ECO
+=============
+
+The sign-off command's parasitics, slack, clocks, electrical, power and
+goals checks (``--only``) then ran on a copy of the ECO's database taken as
+the final layout, in 420 s::
+
+   PASS  electrical   19 of 19 items passed
+   FAIL  slack        35 of 36 items passed
+         fail setup/func/slow_1p08V_125C: -0.23374 ns (at least 0), u_core.u_line_a.u_echo_ph1.rd_data[3]$_DFF_P_/Q to u_core.u_line_a.u_echo_ph1.u_macro/B_DIN[16]; 7 of 19844 endpoints miss, by 1.092 ns in all
+   PASS  clocks       22 of 22 items passed
+   PASS  power        7 of 7 items passed
+   figures: power_mw=109.73 period_ns=7.5 setup_slack_ns=-0.23374 hold_slack_ns=0.14067
+
+Hold is met in both modes (+0.141 ns), and power after the ECO is 109.73 mW
+(clock network 20.92, sequential 23.65, SRAMs 29.76, pads 26.12,
+combinational 9.29). The seven setup misses are SRAM data pins of line A's
+echo phase 1, where the shift-mode round placed its delay cells; the paths
+were not read further.
+
 Not run or not yet read
 =======================
 
 The final database, seal ring and fill, and the sign-off command's verdict
-of r16 were still running when this record was written,
-so setup, hold, electrical, drc, lvs, rtl, equiv, crossings, gatesim and the
-own checks of r16 are not given here. The power figure above is the routed
-database's before the ECO, which adds the shift-mode hold cells. Power
+of r16 were still running when this record was written, so drc, lvs, rtl,
+equiv, crossings, gatesim, ir and the own checks of r16 are not given here. Power
 recovery after routing (sizing down cells on paths with slack to spare) is
 not in the flow yet. The kit's antenna deck was not run on r16's layout,
 whose GDS did not exist yet, and no hand-off view was built. Of the power

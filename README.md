@@ -72,7 +72,7 @@ command's checks and the project's own checks on r15's final database.
 | DPLL loop latency | at most 344 core cycles | 157 by the frame schedule; the assertion at 344 holds in every bench run | bench, 89215c9 |
 | Coverage | 90% of lines and branches | 100% lines, 100% branches (one reasoned exclusion) | bench, 89215c9 |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 (27 of 30, 18 of 20 with c0907c0's bench in r15) | bench on r15's netlists, 3a51ff7 |
-| Power at the workload, typical corner (power check) | at most 130 mW (release 1.2) | 182.6 mW in release 1.1: clock network 71.8, sequential 45.7, SRAMs 29.8, pads 26.1, combinational 9.2. 109.4 mW on r16's routed database before its ECO, with clock gates and the new tree: clock network 20.9, sequential 23.6, SRAMs 29.8, pads 26.1, combinational 9.0 (not signed off) | r15, c0907c0; r16, 40af3e6 |
+| Power at the workload, typical corner (power check) | at most 130 mW (release 1.2) | 182.6 mW in release 1.1: clock network 71.8, sequential 45.7, SRAMs 29.8, pads 26.1, combinational 9.2. 109.73 mW on r16's database after its ECO, with clock gates and the new tree: clock network 20.92, sequential 23.65, SRAMs 29.76, pads 26.12, combinational 9.29 (not signed off) | r15, c0907c0; r16, 40af3e6 |
 | Setup, func, slow corner, OCV, 225 ps | slack >= 0 | +0.0504 ns (line A's interpolator gain[3] to product[20]) | r15, c0907c0 |
 | Hold, func, fast corner, 50 ps | slack >= 0 | met (worst hold +0.143 ns over both modes) | r15, c0907c0 |
 | Setup and hold, shift, 25 MHz | slack >= 0 | met (shift setup +1.380 ns; shift hold -2.227 -> +0.143 ns in the flow's ECO, 612 delay cells at endpoint pins and SRAM pins) | r15, c0907c0 |
@@ -122,9 +122,11 @@ the specification's section 8.2, and both SDC files now stand alone.
 
 r16, a `make signoff` of 40af3e6 from a clean clone, passed the lane
 windows at every stage, and the sign-off power check on its routed database
-read 109.4 mW against the goal of 130 mW (runs/r16_gated_run.rst). Its
-functional ECO rounds ended at +0.031 ns of setup with func hold at -0.058
-ns, and its shift-mode round took 1,359 delay cells. Its final database and
+read 109.4 mW against the goal of 130 mW (runs/r16_gated_run.rst). On its
+ECO's database the same command's timing, electrical and power checks read
+109.73 mW, hold met in both modes (+0.141 ns), 19 of 19 electrical items,
+and setup at slow -0.234 ns at 7 SRAM data pins of line A's echo phase 1,
+where the shift-mode round placed delay cells. Its final database and
 verdict were not read when this was written, so release 1.2 has no sign-off
 yet. Open for it:
 core_clk's skew after routing (0.823 ns at slow against 0.6 ns), the
@@ -214,6 +216,9 @@ Open:
   and the echo engines' acc_low gates were already late after the tree
   (runs/r16_gated_run.rst). The clock tree report fails, so the flow of
   40af3e6 does not meet the skew limit yet.
+- Setup at slow on r16's ECO database misses by 0.234 ns at 7 SRAM data
+  pins of line A's echo phase 1 (B_DIN), behind the shift-mode round's
+  delay cells.
 - Release 1.2 (commit 40af3e6 onward) has no sign-off yet. On r16's routed
   database before its ECO, setup read -1.119 ns (one weak driver into line
   B's echo engine register z[4], which the ECO sizes up, and 0.35 ns of
