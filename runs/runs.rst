@@ -30,7 +30,7 @@ r14c   d33b7f8   ECO round (21)  +0.050 (4)   0.00 (4)      +0.006 (22)   0     
 r14d   d33b7f8   verdict (23)    +0.050 (4)   0.00 (4)      +0.143 (16)   0      0 (5)     n/r    die 2,587 x 2,435 um
 r15    c0907c0   verdict (24)    +0.050 (4)   0.00 (4)      +0.143 (16)   0      0 (5)     59.0%  die 2,587 x 2,435 um
 r16t   40af3e6   tree (25)       n/r          n/r           n/r           n/a    n/a       n/r    die 2,587 x 2,435 um
-r16    40af3e6   ECO (26)        +0.031 (27)  0.00 (27)     -0.058 (28)   0      0         n/r    die 2,587 x 2,435 um
+r16    40af3e6   ECO (26)        -0.234 (4)   -1.09 (4)     +0.141 (16)   0      0         n/r    die 2,587 x 2,435 um
 =====  ========  ==============  ===========  ============  ============  =====  ========  =====  ==================
 
 (1) core_clk register paths. (2) All groups, ports included; see r02.
@@ -91,11 +91,11 @@ of r15's placement and of a placement of the gated netlist, each judged by
 the clock tree report and the tree's power at the workload before any full
 run; the tree and gate settings of m16r went into 40af3e6 (see
 r16_tree_trials). (26) ``make signoff NUM_CORES=10`` from a clean clone
-of 40af3e6 (clock gates and the new tree), read up to its functional ECO
-rounds; the sign-off power check on the routed database before the ECO read
-109.4 mW (see r16_gated_run). (27) After the functional ECO rounds, in their
-own timing (-1.119 ns and -1.84 ns routed before them). (28) Func hold at
-the end of the functional rounds, before the shift-mode round.
+of 40af3e6 (clock gates and the new tree), read up to its ECO; the
+sign-off command's timing, electrical and power checks on a copy of the ECO's
+database read 109.73 mW (see r16_gated_run). Setup was -1.119 ns routed
+before the ECO and +0.031 ns after its functional rounds, and the shift-mode
+round's delay cells left the 7 misses.
 
 runs/signoff.csv is written by the sign-off command (``signoff run
 signoff/arneb_sru.toml -D flow=BUILD --record``), here from the builds of
