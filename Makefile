@@ -50,7 +50,7 @@ CTS_INPUTS       := $(STAMPS)/place.hash flow/pre_cts.tcl flow/post_cts.tcl
 GRT_INPUTS       := $(STAMPS)/cts.hash flow/post_grt.tcl
 ROUTE_INPUTS     := $(STAMPS)/grt.hash flow/pre_route.tcl flow/post_route.tcl flow/route_check.tcl
 ECO_INPUTS       := $(STAMPS)/route.hash flow/extract.tcl flow/spef_corners.tcl \
-  flow/eco_func.tcl flow/eco.tcl flow/route_check.tcl flow/eco_pins.tcl \
+  flow/eco_func.tcl flow/setup_budget.tcl flow/eco.tcl flow/route_check.tcl flow/eco_pins.tcl \
   constraints/func.sdc constraints/shift.sdc
 
 define content_hash
@@ -154,9 +154,10 @@ endef
 
 # The ECO starts from the routed database's copy, so that it can run again,
 # and leaves its result as 5_route.odb for the final stage. Three functional
-# rounds (setup, slew, capacitance) come first, then shift-mode hold. A round
-# that makes setup worse hands its input on, and a register clocked later by
-# one round can take a second buffer in the next.
+# rounds (setup, slew, capacitance, and power in the last) come first, then
+# shift-mode hold within the functional setup slack that the last round
+# leaves at each pin. A round that makes setup worse hands its input on, and
+# a register clocked later by one round can take a second buffer in the next.
 $(STAMPS)/eco.done: $(STAMPS)/eco.hash | $(STAMPS)/route.done
 	@start=$$(date +%s); \
 	EXTRACT_ODB=5_route_base.odb EXTRACT_SPEF=5_4_eco_before.spef \
@@ -174,9 +175,11 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.hash | $(STAMPS)/route.done
 	{ $(call stage_windows,eco_func2,5_4_eco_func2.odb,5_4_eco_func2_after); } && \
 	FUNC_SDC=$(abspath constraints/func.sdc) ECO_IN_ODB=5_4_eco_func2.odb \
 	  ECO_IN_SPEF=5_4_eco_func2_after.spef ECO_OUT_ODB=5_4_eco_func.odb \
-	  ECO_STEM=5_4_eco_func ECO_REMOVE_CHAINS=0 \
+	  ECO_STEM=5_4_eco_func ECO_REMOVE_CHAINS=0 ECO_RECOVER_POWER=1 \
 	  $(ORFS) run RUN_SCRIPT=$(abspath flow/eco_func.tcl) RUN_LOG_NAME_STEM=5_4_eco_func && \
 	{ $(call stage_windows,eco_func,5_4_eco_func.odb,5_4_eco_func_after); } && \
+	ECO_IN_ODB=5_4_eco_func.odb ECO_IN_SPEF=5_4_eco_func_after.spef \
+	  $(ORFS) run RUN_SCRIPT=$(abspath flow/setup_budget.tcl) RUN_LOG_NAME_STEM=5_4_eco_budget && \
 	SHIFT_SDC=$(abspath constraints/shift.sdc) ECO_IN_ODB=5_4_eco_func.odb \
 	  ECO_IN_SPEF=5_4_eco_func_after.spef \
 	  $(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco && \

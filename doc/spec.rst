@@ -974,8 +974,9 @@ which sg13g2_buf_4 drives with a slew under 0.1 ns at slow. Above the leaves
 the builder lays an H-tree with one sg13g2_buf_8 every 100 um, so that a
 trunk stage drives 100 um of wire (about 15 fF) and one buffer input (8.7
 fF). sg13g2_buf_8 is also the root of every tree, the trees behind the clock
-gates included. The builder's dummy loads, cells that balance its branches
-and drive nothing, are left out. The levels of core_clk and their delays are
+gates included. The SRAM clock pins and the clock gates are clustered like
+the registers, eight within 50 um. The builder's dummy loads, cells that
+balance its branches and drive nothing, are left out. The levels of core_clk and their delays are
 given in the following table.
 
 =========================  =================  ===============  =============  ============
@@ -996,21 +997,32 @@ the trials of r16 the clock network's power at the workload falls from
 71.8 mW with release 1.1's sg13g2_buf_16 tree to about 20 mW.
 
 Synthesis gates most core_clk registers (section 7.1). Before the tree is
-built, each gate is copied until every copy clocks at most 16 registers that
-lie together, and the copy is placed at their centre, so that each gated
-register sits one gate and one leaf stage below the tree that feeds the
-gates. The gated registers then arrive about 0.3 ns after the registers of
-the plain tree, and the plain tree gets a chain of its own buffer in front of
+built, each gate is copied until every copy clocks at most 16 registers
+within 100 um, and every gate and copy is placed at the centre of its
+registers, so that each gated register sits one gate and one small subtree
+below the tree that feeds the gates. A group wider than 100 um is cut at the
+widest gap across its longer side, so that two separate clusters get a gate
+each. In r16 one gate of line A's echo engine clocked seven registers 280 um
+from its other thirteen, its copy sat between them with its subtree's root
+230 um away, and those registers arrived 0.6 ns after the median once
+routed. The gated registers arrive about 0.3 ns after the registers of the
+plain tree, and the plain tree gets a chain of its own buffer in front of
 its root that brings its median to theirs. The SRAM clock pins and the gates
 are fed from a shallower tree of their own, which gets a chain in front of
 its root up to its latest pin, and each pin a chain up to the median of all
-core_clk registers. A chain is placed at its pin, ends in one stage of the
-tree's own buffer, and takes a delay cell (sg13g2_dlygate4sd3_1) while more
-than one delay cell's step is missing. A gate whose registers already arrive
-after the median gets none. A register that the tree builder hangs on a
-branch net more than 100 um from its driver joins the nearest leaf buffer
-of the same tree and under the same gate. No buffer on a clock net drives
-more than eight pins.
+core_clk registers. Scan lockup latches behind a gate count with its
+registers. A chain is placed at its pin, ends in one stage of the tree's own
+buffer, and takes a delay cell (sg13g2_dlygate4sd3_1) while more than one
+delay cell's step is missing. A gate whose registers already arrive after
+the median gets none.
+
+The tree builder can hang a register straight on a branch net. Such a
+register joins the nearest leaf buffer of the same tree and under the same
+gate where one lies within 50 um or within half its branch wire, and
+otherwise gets an sg13g2_buf_4 of its own, so that every register sees one
+leaf stage. In r16 the registers left on branch nets arrived up to 0.25 ns
+before the median once routed. No buffer on a clock net drives more than
+eight pins.
 
 After routing, a register that misses setup or comes within 0.05 ns of it
 while its own output paths keep 0.3 ns and its hold 0.2 ns can get one

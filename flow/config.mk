@@ -128,8 +128,9 @@ export SKIP_REPORT_METRICS = 1
 # Liberty's fanout limit of 8 binds the tree too: a leaf takes at most eight
 # register clock pins within 50 um, about 35 fF, which sg13g2_buf_4 drives.
 # The trunk, and the root of every tree including those behind the clock
-# gates, is sg13g2_buf_8 every 100 um. The builder's dummy loads, which
-# balance its branches with cells that drive nothing, are left out.
+# gates, is sg13g2_buf_8 every 100 um. The SRAM clocks and the clock gates
+# are clustered the same way, eight within 50 um. The builder's dummy loads,
+# which balance its branches with cells that drive nothing, are left out.
 # CTS_ARGS replaces the flow's own argument list.
 CTS_CLUSTER_SIZE     = 8
 CTS_CLUSTER_DIAMETER = 50
@@ -139,10 +140,13 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
   -distance_between_buffers $(CTS_BUF_DISTANCE) \
   -root_buf sg13g2_buf_8 -buf_list sg13g2_buf_8 \
-  -sink_clustering_buffer sg13g2_buf_4 -dont_use_dummy_load
+  -sink_clustering_buffer sg13g2_buf_4 -dont_use_dummy_load \
+  -macro_clustering_size $(CTS_CLUSTER_SIZE) \
+  -macro_clustering_max_diameter $(CTS_CLUSTER_DIAMETER)
 
-# Each clock gate is copied until a copy clocks at most 16 registers that lie
-# together, before the tree is built.
+# Each clock gate is copied until a copy clocks at most 16 registers within
+# 100 um, and each is placed at the centre of its registers, before the tree
+# is built.
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 
 # Timing is repaired in POST_CTS_TCL, after the port branches and the

@@ -62,10 +62,7 @@ set hold_margin 0.15
 # line B's echo_ph0 rd_data[1] made the only functional setup miss. Each
 # failing endpoint therefore gets its own chain of delay cells at its pin,
 # which no other path passes. The stock repair takes what is left (ports).
-proc hold_endpoints {margin} {
-  set file $::env(REPORTS_DIR)/5_4_eco_hold_endpoints.rpt
-  report_checks -path_delay min -format end -slack_max $margin \
-    -group_path_count 100000 -endpoint_path_count 1 -digits 3 > $file
+proc endpoint_slacks {file} {
   set stream [open $file r]
   set found {}
   while {[gets $stream line] >= 0} {
@@ -77,9 +74,32 @@ proc hold_endpoints {margin} {
   return [lsort -real -index 1 $found]
 }
 
+proc hold_endpoints {margin} {
+  set file $::env(REPORTS_DIR)/5_4_eco_hold_endpoints.rpt
+  report_checks -path_delay min -format end -slack_max $margin \
+    -group_path_count 100000 -endpoint_path_count 1 -digits 3 > $file
+  return [endpoint_slacks $file]
+}
+
+# A chain must leave the pin's functional setup slack above setup_guard.
+# r16's chains at line A's echo_ph1 B_DIN, where shift hold was already met
+# within the margin, took 0.27 ns more than that pin's setup slack. A lack
+# under small_lack takes sg13g2_dlygate4sd1_1 stages.
+set setup_guard 0.15
+set small_lack  0.20
+set setup_slack [dict create]
+foreach endpoint [endpoint_slacks $::env(REPORTS_DIR)/5_4_eco_setup_budget.rpt] {
+  dict set setup_slack {*}$endpoint
+}
+if {![dict size $setup_slack]} {
+  utl::error FLW 974 "ECO: no functional setup slack read from 5_4_eco_setup_budget.rpt"
+}
+utl::info FLW 973 "ECO: functional setup slack read at [dict size $setup_slack] endpoints"
+
 set dbu      [expr {double([$block getDbUnitsPerMicron])}]
 set chained  0
 set repaired 0
+set limited  0
 foreach endpoint [hold_endpoints $hold_margin] {
   lassign $endpoint name slack
   set pin [find_pin $name]
@@ -92,26 +112,68 @@ foreach endpoint [hold_endpoints $hold_margin] {
   if {!$found} {
     lassign [$inst getLocation] x y
   }
-  set stages 0
-  while {[get_property $pin slack_min] < $hold_margin && $stages < 12} {
-    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pin \
-      -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
-      -buffer_name hold_pin -net_name hold_pin_net
-    incr stages
+  set location [list [expr {$x / $dbu}] [expr {$y / $dbu}]]
+  set budget 1e9
+  if {[dict exists $setup_slack $name]} {
+    set budget [expr {[dict get $setup_slack $name] - $setup_guard}]
+  }
+
+  # The shift-mode setup slack at the pin falls by the chain's delay. A stage
+  # is the smallest delay cell that covers the lack, and one that would
+  # overrun the budget is tried again with a smaller cell. The net that the
+  # chain splits loses its extracted wire here, so the chain reads short by
+  # that wire's delay, which is taken off the budget. On r16's database,
+  # trial chains of one sg13g2_dlygate4sd3_1 at SRAM inputs read within a
+  # 0.77 ns budget and took 1.4 ns at slow once routed.
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+  if {$budget < 1e9 && [llength $driver] == 1} {
+    set wire [expr {[get_property $pin arrival_max_rise] - [get_property $driver arrival_max_rise]}]
+    set budget [expr {$budget - max($wire, 0.0)}]
+  }
+  set start [get_property $pin slack_max]
+  set added {}
+  if {$budget < 1e9 && (![string is double -strict $start] || abs($start) > 1e20)} {
+    utl::warn FLW 975 "ECO: $name has no shift-mode setup path to measure a chain by, so it gets none"
+    incr limited
+    continue
+  }
+  while {[get_property $pin slack_min] < $hold_margin && [llength $added] < 12} {
+    set placed 0
+    set cells {sg13g2_dlygate4sd1_1 sg13g2_buf_1}
+    if {$hold_margin - [get_property $pin slack_min] > $small_lack} {
+      set cells [linsert $cells 0 sg13g2_dlygate4sd3_1]
+    }
+    foreach cell $cells {
+      set buffer [get_full_name [insert_buffer -buffer_cell $cell -load_pins $pin \
+        -location $location -buffer_name hold_pin -net_name hold_pin_net]]
+      if {$start - [get_property $pin slack_max] <= $budget} {
+        lappend added $buffer
+        set placed 1
+        break
+      }
+      remove_buffers $buffer
+    }
+    if {!$placed} {
+      incr limited
+      break
+    }
   }
 
   # An SRAM input takes 0.6 ns of slew at most, beyond what a delay cell
   # gives at slow (r10: 0.85 ns at line B's echo_ph0 B_DIN[31]), so a buffer
-  # at the pin drives it.
-  if {$stages && [[$inst getMaster] isBlock]} {
+  # at the pin drives it, within the budget too.
+  if {[llength $added] && [[$inst getMaster] isBlock]} {
     insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin \
-      -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
-      -buffer_name hold_drive -net_name hold_drive_net
+      -location $location -buffer_name hold_drive -net_name hold_drive_net
+    while {[llength $added] && $start - [get_property $pin slack_max] > $budget} {
+      remove_buffers [lindex $added end]
+      set added [lrange $added 0 end-1]
+    }
   }
-  incr chained $stages
-  incr repaired
+  incr chained [llength $added]
+  if {[llength $added]} { incr repaired }
 }
-utl::info FLW 972 "ECO: $chained delay cells at $repaired hold endpoints"
+utl::info FLW 972 "ECO: $chained delay cells at $repaired hold endpoints, $limited held back by setup"
 
 repair_timing -hold -hold_margin $hold_margin -verbose
 

@@ -343,6 +343,33 @@ foreach name [lsort -unique $weak_pins] {
 }
 utl::info FLW 979 "ECO: $strengthened weak drivers on failing paths strengthened"
 
+# ------------------------------------------------------------------------------
+# Power recovery
+# ------------------------------------------------------------------------------
+
+# The last round sizes cells down on paths with time to spare. The cells on
+# the lane and forwarded-clock nets keep their size, since the windows
+# depend on them.
+set recover [expr {[info exists ::env(ECO_RECOVER_POWER)] && $::env(ECO_RECOVER_POWER)}]
+if {$recover} {
+  set_dont_touch [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects \
+    [get_pins {u_pad_rxa_*/p2c u_pad_rxb_*/p2c u_pad_txa_*/c2p u_pad_txb_*/c2p}]]]]
+  set_dont_touch [get_cells -hierarchical *u_fwd_clk.u_delay]
+  set sizes [dict create]
+  foreach inst [$block getInsts] {
+    dict set sizes [$inst getName] [[$inst getMaster] getName]
+  }
+  repair_timing -recover_power 100 -setup_margin 0.1 -verbose
+  set smaller 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $sizes $name] && [dict get $sizes $name] ne [[$inst getMaster] getName]} {
+      incr smaller
+    }
+  }
+  utl::info FLW 988 "ECO: $smaller cells sized for power"
+}
+
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name]} { continue }
@@ -431,9 +458,10 @@ report_state after
 # Round kept only if it helps
 # r10's second round read -0.303 ns before routing and -0.645 ns after it,
 # against -0.501 ns from the first. A round that ends with worse setup
-# hands its input on unchanged.
+# hands its input on unchanged, except that the power round may spend
+# slack down to zero.
 set slack_after [sta::worst_slack -max]
-if {$slack_after < $slack_before} {
+if {$slack_after < $slack_before && !($recover && $slack_after >= 0)} {
   utl::warn FLW 985 [format "ECO: %s ends at %.3f ns against %.3f ns before, so its input is kept" \
     $stem $slack_after $slack_before]
   file copy -force $::env(RESULTS_DIR)/$::env(ECO_IN_ODB) $::env(RESULTS_DIR)/$::env(ECO_OUT_ODB)

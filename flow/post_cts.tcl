@@ -222,8 +222,11 @@ split_clock_fanout 8
 
 # The tree builder can hang a register straight on a branch net among the
 # leaf buffers, however far from its driver (r07: 234 um away, 226 ps of
-# clock slew at typical). Such a register joins the nearest leaf buffer of
-# the same tree that has room, and then sees one leaf stage like the rest.
+# clock slew at typical), and a near one skips the leaf stage (r16, routed:
+# line A's interp samp_valid 0.25 ns before the median). Such a register
+# joins the nearest leaf buffer of the same tree that has room, if one lies
+# within a cluster's diameter or within half the branch wire, and otherwise
+# gets a leaf buffer of its own, so that it sees one leaf stage like the rest.
 proc tree_name {inst} {
   if {[regexp {^clkbuf_(?:leaf_)?[0-9_]+(.+)$} [$inst getName] -> name]} {
     return $name
@@ -259,8 +262,9 @@ foreach inst [$block getInsts] {
 }
 
 set dbu    [expr {double([$block getDbUnitsPerMicron])}]
-set reach  [expr {int(100 * $dbu)}]
+set leaf_reach [expr {int(50 * $dbu)}]
 set moved  0
+set own    {}
 foreach inst [$block getInsts] {
   if {![is_buffer $inst]} { continue }
   set loads [clock_loads $inst]
@@ -280,7 +284,6 @@ foreach inst [$block getInsts] {
   foreach load $registers {
     lassign $load x y pin
     set span [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
-    if {$span <= $reach} { continue }
     set best ""
     set best_distance 0
     for {set index 0} {$index < [llength $leaves]} {incr index} {
@@ -292,7 +295,10 @@ foreach inst [$block getInsts] {
         set best_distance $distance
       }
     }
-    if {$best eq "" || $best_distance > $span / 2} { continue }
+    if {$best eq "" || ($best_distance > $leaf_reach && $best_distance > $span / 2)} {
+      lappend own [list [odb::dbITerm_getName $pin] $x $y]
+      continue
+    }
     lassign [lindex $leaves $best] leaf leaf_x leaf_y count
     $pin disconnect
     $pin connect [[$leaf findITerm X] getNet]
@@ -302,7 +308,16 @@ foreach inst [$block getInsts] {
       [expr {$span / $dbu}] [expr {$best_distance / $dbu}]]
   }
 }
-utl::info FLW 964 "$moved registers moved from branch nets to leaves"
+
+# The buffers go in once the odb edits above are done, on fresh parasitics.
+estimate_parasitics -placement
+foreach register $own {
+  lassign $register name x y
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $name] \
+    -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
+    -buffer_name clkleaf -net_name clkleaf_net
+}
+utl::info FLW 964 "$moved registers moved from branch nets to leaves, [llength $own] given a leaf buffer of their own"
 
 # ------------------------------------------------------------------------------
 # Receive lane delay
@@ -354,7 +369,8 @@ proc clock_arrival {iterm} {
   return [get_property [get_pins [odb::dbITerm_getName $iterm]] arrival_max_rise]
 }
 
-# Register clock pins behind a clock gate, through buffers and nested gates
+# Register and lockup latch clock pins behind a clock gate, through buffers
+# and nested gates
 proc gated_sinks {gate} {
   set found {}
   set nets [list [[$gate findITerm GCLK] getNet]]
@@ -370,7 +386,7 @@ proc gated_sinks {gate} {
         lappend nets [[$inst findITerm GCLK] getNet]
       } elseif {[is_buffer $inst]} {
         lappend nets [[$inst findITerm X] getNet]
-      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+      } elseif {[[$iterm getMTerm] getName] in {CLK GATE_N}} {
         lappend found $iterm
       }
     }
@@ -413,7 +429,10 @@ foreach inst [$block getInsts] {
   } elseif {[$master getName] eq "sg13g2_slgcp_1"} {
     set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
     if {[[[$driver getInst] getMaster] getName] eq "sg13g2_slgcp_1"} { continue }
-    lappend early [$inst findITerm CLK] [gated_sinks $inst]
+    # A gate copy that clocks nothing else has no sink to balance.
+    set sinks [gated_sinks $inst]
+    if {![llength $sinks]} { continue }
+    lappend early [$inst findITerm CLK] $sinks
   }
 }
 
@@ -576,8 +595,10 @@ foreach {iterm sinks} $early {
   set name  [odb::dbITerm_getName $iterm]
   set short [expr {$target - [mean_arrival $sinks]}]
   # The tree builder can bring the registers behind an inferred gate in after
-  # the median already, and such a pin takes no stage.
-  if {$short < 0.5 * $root_step || $short <= 0} {
+  # the median already, and such a pin takes no stage, nor does one that
+  # lacks less than half a trunk stage (0.125 ns at slow). A trial on r16's
+  # placement gave a pin 0.003 ns early a stage that left it 0.126 ns late.
+  if {$short < 0.5 * max($root_step, 0.125)} {
     utl::info FLW 962 [format "core_clk: %s is %+.3f ns from the median, no stage" \
       [odb::dbITerm_getName [lindex $sinks 0]] [expr {-$short}]]
     continue

@@ -6,12 +6,14 @@
 # unit (a trellis decoder's 495), and the tree builder then hangs a tree of
 # several levels behind it, whose registers arrive up to 0.5 ns after the
 # median of core_clk at slow. Each gate is therefore copied until every copy
-# clocks at most gate_sinks registers that lie together, so that every gated
-# register sits one leaf stage behind its gate. The sinks are halved across
-# the longer side of their bounding box, and each copy is placed at the
-# centre of its half.
+# clocks at most gate_sinks registers within gate_span of each other, and
+# each gate and copy is placed at the centre of its registers. A group over
+# gate_span is cut at the widest gap across its longer side, so that the
+# registers of two separate clusters get a gate each; a group that is only
+# too large is halved there.
 
 set gate_sinks 16
+set gate_span  100
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
@@ -28,11 +30,13 @@ proc sink_box {sinks} {
   return [list [lindex $xs 0] [lindex $ys 0] [lindex $xs end] [lindex $ys end]]
 }
 
-proc halve {sinks limit} {
-  if {[llength $sinks] <= $limit} {
+proc halve {sinks limit span} {
+  lassign [sink_box $sinks] x0 y0 x1 y1
+  set dbu   [[ord::get_db_block] getDbUnitsPerMicron]
+  set width [expr {max($x1 - $x0, $y1 - $y0) / double($dbu)}]
+  if {[llength $sinks] <= $limit && $width <= $span} {
     return [list $sinks]
   }
-  lassign [sink_box $sinks] x0 y0 x1 y1
   set axis [expr {$x1 - $x0 >= $y1 - $y0 ? 1 : 2}]
   set keyed {}
   foreach sink $sinks {
@@ -40,12 +44,22 @@ proc halve {sinks limit} {
     lappend keyed [list $sink $x $y]
   }
   set keyed [lsort -integer -index $axis $keyed]
-  set half  [expr {[llength $keyed] / 2}]
-  set low   {}
-  set high  {}
-  foreach item [lrange $keyed 0 [expr {$half - 1}]] { lappend low [lindex $item 0] }
-  foreach item [lrange $keyed $half end] { lappend high [lindex $item 0] }
-  return [concat [halve $low $limit] [halve $high $limit]]
+  set cut [expr {[llength $keyed] / 2}]
+  if {$width > $span} {
+    set gap 0
+    for {set index 1} {$index < [llength $keyed]} {incr index} {
+      set step [expr {[lindex $keyed $index $axis] - [lindex $keyed [expr {$index - 1}] $axis]}]
+      if {$step > $gap} {
+        set gap $step
+        set cut $index
+      }
+    }
+  }
+  set low  {}
+  set high {}
+  foreach item [lrange $keyed 0 [expr {$cut - 1}]] { lappend low [lindex $item 0] }
+  foreach item [lrange $keyed $cut end] { lappend high [lindex $item 0] }
+  return [concat [halve $low $limit $span] [halve $high $limit $span]]
 }
 
 set gates  {}
@@ -63,10 +77,9 @@ foreach gate $gates {
   foreach iterm [$out getITerms] {
     if {[$iterm isInputSignal]} { lappend sinks $iterm }
   }
-  if {[llength $sinks] <= $gate_sinks} { continue }
-  incr split
+  set groups [halve $sinks $gate_sinks $gate_span]
+  if {[llength $groups] > 1} { incr split }
 
-  set groups [halve $sinks $gate_sinks]
   set index  0
   foreach group $groups {
     lassign [sink_box $group] x0 y0 x1 y1
@@ -96,7 +109,7 @@ foreach gate $gates {
     incr copies
   }
 }
-utl::info FLW 967 "clock gates: $split of [llength $gates] split into $copies more copies of at most $gate_sinks sinks"
+utl::info FLW 967 "clock gates: $split of [llength $gates] split into $copies more copies of at most $gate_sinks sinks within $gate_span um"
 
 # The copies overlap their neighbours until legalized.
 global_connect

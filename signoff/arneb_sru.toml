@@ -117,6 +117,14 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops, chains and lockup latches are added after synthesis"
 
+# Bit 0 of the slicer's decision has no reset and loads a constant 1, so
+# synthesis ties it off, and its undefined value before the first decision
+# is lost. The two registers that load it (the DPLL's d_now[0] and the echo
+# canceller's decisions[24]) then rest on the random runs.
+[[retimed]]
+registers = ["u_core.u_line_?.u_slicer.d_ext?0?"]
+reason    = "synthesis ties the slicer's constant decision bit 0, which has no reset, to 1"
+
 # ------------------------------------------------------------------ coverage
 [[coverage.exclude]]
 module = "sru_echo_engine"
