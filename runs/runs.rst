@@ -30,7 +30,8 @@ r14c   d33b7f8   ECO round (21)  +0.050 (4)   0.00 (4)      +0.006 (22)   0     
 r14d   d33b7f8   verdict (23)    +0.050 (4)   0.00 (4)      +0.143 (16)   0      0 (5)     n/r    die 2,587 x 2,435 um
 r15    c0907c0   verdict (24)    +0.050 (4)   0.00 (4)      +0.143 (16)   0      0 (5)     59.0%  die 2,587 x 2,435 um
 r16t   40af3e6   tree (25)       n/r          n/r           n/r           n/a    n/a       n/r    die 2,587 x 2,435 um
-r16    40af3e6   ECO (26)        -0.234 (4)   -1.09 (4)     +0.141 (16)   0      0         n/r    die 2,587 x 2,435 um
+r16    40af3e6   verdict (26)    -0.234 (4)   -1.09 (4)     +0.141 (16)   0      0 (5)     n/r    die 2,587 x 2,435 um
+r17t   9450b14   tree, ECO (27)  n/r          n/r           n/r           n/a    n/a       n/r    die 2,587 x 2,435 um
 =====  ========  ==============  ===========  ============  ============  =====  ========  =====  ==================
 
 (1) core_clk register paths. (2) All groups, ports included; see r02.
@@ -95,7 +96,13 @@ of 40af3e6 (clock gates and the new tree), read up to its ECO; the
 sign-off command's timing, electrical and power checks on a copy of the ECO's
 database read 109.73 mW (see r16_gated_run). Setup was -1.119 ns routed
 before the ECO and +0.031 ns after its functional rounds, and the shift-mode
-round's delay cells left the 7 misses.
+round's delay cells left the 7 misses. The final database and the whole
+sign-off, run later from the same clone, gave SIGNOFF FAIL with 26 checks
+passed, failing rtl (4 registers fed by the slicer's constant d_ext[0]),
+slack and record, and core_clk skew 0.823 ns in the own checks (see
+r17_trials). (27) Three clock tree stages and global routes on copies of
+r16's placement, two shift-mode rounds and one power round on copies of its
+ECO databases; their fixes went into 9450b14 (see r17_trials).
 
 runs/signoff.csv is written by the sign-off command (``signoff run
 signoff/arneb_sru.toml -D flow=BUILD --record``), here from the builds of
