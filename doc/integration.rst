@@ -294,6 +294,9 @@ and frame strobes low, and clocks every register from the core_clk pad at
 strobes scan_out and the other outputs, within 16 ns of the core_clk edge at
 the pin. Every register but a synchronizer's first stage is a scan flop, and
 a lockup latch sits wherever a chain passes from one clock tree to another.
+Since release 1.2 most core_clk registers are clocked through clock gates
+that synthesis infers from their enables, and scan_en holds every gate
+open, so a shift needs no other setting.
 
 The chains of r09 (commit 971b110) are given in the following table. Each
 was shifted through on the routed netlist in simulation, with 257 or 258
@@ -365,27 +368,36 @@ receiving tool reads them as they are.
 9. Open items
 =============
 
-The design is not signed off. The open items of r15 (commit c0907c0, release
-1.1), the last clean ``make signoff``, are given in the following table.
+The design is not signed off. Release 1.1 (commit c0907c0, run r15) is the
+last release with hand-off views. Release 1.2 recovers power with the RTL
+frozen. Its first whole sign-off, r16 (commit 40af3e6), read 109.73 mW at
+the workload against release 1.1's 182.65 mW, and failed setup, the rtl
+check and core_clk's skew, which commit 9450b14 addresses. The open items
+are given in the following table.
 
 ===========================  ==============================================================
-Item                         r15
+Item                         State
 ===========================  ==============================================================
 Routing check, top layer     the 34 ports' TopMetal2 terminals over their bond pads are
-                             counted as nets above Metal5, a fault of the check
+                             counted as nets above Metal5, a fault of the check (r11 to r16)
 Kit's extra DRC rule set     not run
-Antennas at three inputs     a stricter antenna deck marked one input of each of line A's
-                             echo SRAMs (ratio 201.7) and one register input (200.3)
-                             against 200, with no diode
+Antennas at SRAM inputs      a stricter antenna deck on r16's GDS marked B_DIN[8] of line
+                             B's echo_ph0 (ratio 201.7, in the macro's own Metal2) and
+                             B_ADDR[4] of both line B echo SRAMs (261.5, of which 183 on
+                             the shared net's Metal4 route), with no diode; not repaired
+Release 1.2 sign-off         r17, a make signoff of 9450b14, was not finished; the views
+                             of release 1.2 are not written yet
+Power recovery after         sized 793 cells on r16's database, then read -0.080 ns of
+routing                      setup and dropped itself
 VCXO loop filter             values in section 5, for a VCXO whose control input (at least
                              100 kohm) and modulation bandwidth (at least 50 kHz) are
                              assumed, not specified
 ===========================  ==============================================================
 
-Setup in func at slow is met by +0.0504 ns, hold by +0.143 ns over both
-modes, and every electrical item, with the rtl, drc and lvs checks passing.
-The rtl check proves 9,486 of 9,708 registers' next states, and 222 of its
-30,586 compare points (line A's precoder feedback[0..2] and 219 more) rest on
-64 random runs of 20,000 cycles, not on a proof.
+In release 1.1 setup in func at slow is met by +0.0504 ns, hold by +0.143
+ns over both modes, and every electrical item, with the rtl, drc and lvs
+checks passing. The rtl check proves 9,486 of 9,708 registers' next states,
+and 222 of its 30,586 compare points (line A's precoder feedback[0..2] and
+219 more) rest on 64 random runs of 20,000 cycles, not on a proof.
 Release 1.0 (commit fa31a27, r12's views) left setup, slew and the rtl
 check open.

@@ -32,6 +32,7 @@ r15    c0907c0   verdict (24)    +0.050 (4)   0.00 (4)      +0.143 (16)   0     
 r16t   40af3e6   tree (25)       n/r          n/r           n/r           n/a    n/a       n/r    die 2,587 x 2,435 um
 r16    40af3e6   verdict (26)    -0.234 (4)   -1.09 (4)     +0.141 (16)   0      0 (5)     n/r    die 2,587 x 2,435 um
 r17t   9450b14   tree, ECO (27)  n/r          n/r           n/r           n/a    n/a       n/r    die 2,587 x 2,435 um
+r17    9450b14   ECO round (28)  +0.046 (29)  0.00 (29)     -0.040 (29)   0      0 (5)     n/r    die 2,587 x 2,435 um
 =====  ========  ==============  ===========  ============  ============  =====  ========  =====  ==================
 
 (1) core_clk register paths. (2) All groups, ports included; see r02.
@@ -102,7 +103,13 @@ passed, failing rtl (4 registers fed by the slicer's constant d_ext[0]),
 slack and record, and core_clk skew 0.823 ns in the own checks (see
 r17_trials). (27) Three clock tree stages and global routes on copies of
 r16's placement, two shift-mode rounds and one power round on copies of its
-ECO databases; their fixes went into 9450b14 (see r17_trials).
+ECO databases; their fixes went into 9450b14 (see r17_trials). (28) ``make
+signoff NUM_CORES=10`` from a clean clone of 9450b14, the release run of
+release 1.2, read as far as it had run; stopped in its third functional ECO round, with
+no verdict (see r17_release_run). (29) The flow's own extraction after the
+second functional ECO round, setup at slow and functional hold at fast;
+-1.527 ns of setup before the ECO, and core_clk skew 0.580 ns at slow on the
+routed database.
 
 runs/signoff.csv is written by the sign-off command (``signoff run
 signoff/arneb_sru.toml -D flow=BUILD --record``), here from the builds of

@@ -23,7 +23,8 @@ bond pads, a fault of the check listed as 'tool:' in signoff/pending. Every
 project check passes. The design is flat, so its sign-off timing is already
 flat timing.
 The flow of this commit adds clock gates and a smaller clock tree for
-release 1.2, which is not signed off yet (see Release 1.2 below).
+release 1.2, which is not signed off yet (see Release 1.2 below). The
+figures below are release 1.1's unless a row names another run.
 
 ![Routed layout (r15, final database): SRAMs red, flip-flops dark blue, logic light blue, pad ring grey](runs/r15_routed.png)
 
@@ -72,7 +73,7 @@ command's checks and the project's own checks on r15's final database.
 | DPLL loop latency | at most 344 core cycles | 157 by the frame schedule; the assertion at 344 holds in every bench run | bench, 89215c9 |
 | Coverage | 90% of lines and branches | 100% lines, 100% branches (one reasoned exclusion) | bench, 89215c9 |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 (27 of 30, 18 of 20 with c0907c0's bench in r15) | bench on r15's netlists, 3a51ff7 |
-| Power at the workload, typical corner (power check) | at most 130 mW (release 1.2) | 182.6 mW in release 1.1: clock network 71.8, sequential 45.7, SRAMs 29.8, pads 26.1, combinational 9.2. 109.73 mW on r16's database after its ECO, with clock gates and the new tree: clock network 20.92, sequential 23.65, SRAMs 29.76, pads 26.12, combinational 9.29 (not signed off) | r15, c0907c0; r16, 40af3e6 |
+| Power at the workload, typical corner (power check) | at most 130 mW (release 1.2) | 182.6 mW in release 1.1: clock network 71.8, sequential 45.7, SRAMs 29.8, pads 26.1, combinational 9.2. 109.73 mW on r16's final database in its whole sign-off, with clock gates and the new tree: clock network 20.92, sequential 23.65, SRAMs 29.76, pads 26.12, combinational 9.29 (r16's verdict SIGNOFF FAIL, so not signed off) | r15, c0907c0; r16, 40af3e6 |
 | Setup, func, slow corner, OCV, 225 ps | slack >= 0 | +0.0504 ns (line A's interpolator gain[3] to product[20]) | r15, c0907c0 |
 | Hold, func, fast corner, 50 ps | slack >= 0 | met (worst hold +0.143 ns over both modes) | r15, c0907c0 |
 | Setup and hold, shift, 25 MHz | slack >= 0 | met (shift setup +1.380 ns; shift hold -2.227 -> +0.143 ns in the flow's ECO, 612 delay cells at endpoint pins and SRAM pins) | r15, c0907c0 |
@@ -110,30 +111,56 @@ The die is not signed off.
 Release 1.0 is commit fa31a27 with the views of r12, which left setup, slew
 and the rtl check open (runs/r12_release.rst).
 
-## Release 1.2, in progress
+## Release 1.2
 
-Release 1.2 recovers power with the RTL frozen. Since commit 40af3e6 the flow
-infers 158 clock gates at synthesis (sg13g2_slgcp_1, held open by scan_en in
-shift), copies each gate down to 16 local registers before the tree, and
-builds the clock trees of sg13g2_buf_8 trunks and sg13g2_buf_4 leaves
-instead of the tree builder's default sg13g2_buf_16 (specification, section
-9.4; runs/r16_tree_trials.rst). The board's VCXO loop filter is derived in
-the specification's section 8.2, and both SDC files now stand alone.
+Release 1.2 recovers power with the RTL frozen, as the commits since c0907c0
+give. Commit 40af3e6 infers 158 clock gates at synthesis (sg13g2_slgcp_1,
+held open by scan_en in shift) and builds the clock trees of sg13g2_buf_8
+trunks and sg13g2_buf_4 leaves instead of the tree builder's default
+sg13g2_buf_16 (specification, section 9.4; runs/r16_tree_trials.rst).
+Commit 9450b14 mends what r16's routed database showed: each gate sits at
+the centre of its registers and clocks at most 16 within 100 um, registers
+on branch nets see one leaf stage, SRAM clocks and gates are clustered, the
+shift-mode delay cells stay within the functional setup slack, and the last
+functional ECO round may size cells down for power (runs/r17_trials.rst).
+The board's VCXO loop filter is derived in the specification's section 8.2,
+and both SDC files stand alone.
 
-r16, a `make signoff` of 40af3e6 from a clean clone, passed the lane
-windows at every stage, and the sign-off power check on its routed database
-read 109.4 mW against the goal of 130 mW (runs/r16_gated_run.rst). On its
-ECO's database the same command's timing, electrical and power checks read
-109.73 mW, hold met in both modes (+0.141 ns), 19 of 19 electrical items,
-and setup at slow -0.234 ns at 7 SRAM data pins of line A's echo phase 1,
-where the shift-mode round placed delay cells. Its final database and
-verdict were not read when this was written, so release 1.2 has no sign-off
-yet. Open for it:
-core_clk's skew after routing (0.823 ns at slow against 0.6 ns), the
-functional hold misses at line A's ring SRAM address pins after routing
-(-0.051 ns at fast before the ECO), power recovery after routing, the
-kit's antenna deck on the new layout, runs/signoff.csv renewed from the
-release run, and the hand-off views.
+Power before and after, from the sign-off power check at the workload
+(typical corner), is given in the following table by group. Release 1.1's
+figures are r15's (c0907c0). The release 1.2 figures are r16's (40af3e6),
+the first whole sign-off of the gated design, whose verdict was SIGNOFF FAIL
+(runs/r17_trials.rst). 9450b14 changes the tree's balance and the ECO, not
+the gating.
+
+| Group | Release 1.1, r15 (mW) | Release 1.2 flow, r16 (mW) |
+|---|---|---|
+| clock network | 71.8 | 20.92 |
+| sequential | 45.7 | 23.65 |
+| SRAMs | 29.8 | 29.76 |
+| pads | 26.1 | 26.12 |
+| combinational | 9.2 | 9.29 |
+| leakage | 0.08 | 0.09 |
+| total (goal at most 130) | 182.65 | 109.73 |
+
+r16's whole sign-off passed drc, lvs, ir (0.65% on VDD), equiv, gatesim
+(16 of 16), crossings, clocks, electrical (19 of 19) and power, and failed
+setup at slow (-0.234 ns at SRAM data pins behind the shift round's delay
+cells), the rtl check (4 registers fed by the slicer's constant decision bit
+0, which synthesis removes) and core_clk's skew in the own checks (0.823 ns
+against 0.6 ns). 9450b14 carries the fix of each, tried on r16's databases.
+
+r17, the release run (``make signoff NUM_CORES=10`` from a clean clone of
+9450b14), was started but had not finished when this was written
+(runs/r17_release_run.rst). Its routed database passed the clock tree
+report at both corners with the flow's extraction (core_clk skew 0.580 ns
+at slow, 0.271 ns at fast) and the lane windows at every stage. Its ECO
+took setup from -1.527 ns to +0.046 ns in two functional rounds (flow
+extraction), and the run was stopped in the third, so it gave no verdict.
+Release 1.2's sign-off verdict, its hand-off views with their read-back, the
+renewal of runs/signoff.csv and the lane window tables from that run are
+therefore still to come. The lane window tables (doc/lane_windows.rst) and
+the hand-off views remain release 1.1's.
 
 Release 1.1 stays buildable from its commit: a clean clone checked out at
 c0907c0 with an empty `build/`, then `make signoff NUM_CORES=11` and `make
@@ -210,20 +237,32 @@ Open:
   multiply (gain[3] to product[20], a 20 by 14 bit product in one cycle),
   whose capture register the second and third rounds each clock one buffer
   later. After the tree that endpoint reads -0.398 ns.
-- core_clk's skew on r16's routed database is 0.823 ns at slow against
-  0.6 ns (0.286 ns at fast), where the tree stage read 0.537 ns with
-  placement parasitics. The balance is done before the wires are known,
-  and the echo engines' acc_low gates were already late after the tree
-  (runs/r16_gated_run.rst). The clock tree report fails, so the flow of
-  40af3e6 does not meet the skew limit yet.
-- Setup at slow on r16's ECO database misses by 0.234 ns at 7 SRAM data
+- Release 1.2 has no sign-off yet: r17 had not reached its verdict when
+  this was written (see Release 1.2 above).
+- core_clk's skew on r16's routed database was 0.823 ns at slow against
+  0.6 ns. One gate of line A's echo engine sat between two clusters of its
+  registers, 230 um from its subtree (0.6 ns late), and registers that the
+  tree builder hung on branch nets skipped the leaf stage (0.25 ns early).
+  9450b14 mends both (runs/r17_trials.rst). A rule of the same commit that
+  skips a balance stage for a lack under half a trunk stage, which went in
+  untried, left line B's echo SRAM clocks without their stage, and they are
+  the earliest sinks of r17's routed database.
+- Setup at slow on r16's ECO database missed by 0.234 ns at 7 SRAM data
   pins of line A's echo phase 1 (B_DIN), behind the shift-mode round's
-  delay cells.
-- Release 1.2 (commit 40af3e6 onward) has no sign-off yet. On r16's routed
-  database before its ECO, setup read -1.119 ns (one weak driver into line
-  B's echo engine register z[4], which the ECO sizes up, and 0.35 ns of
-  skew between that unit's gated launch and plain capture registers) and
-  func hold at fast -0.051 ns at line A's ring SRAM address pins.
+  delay cells. 9450b14 keeps those cells within the functional setup slack,
+  and a trial of that round on r16's database read +0.018 ns.
+- The rtl check failed on r16 for the registers fed by the slicer's
+  constant decision bit 0 (d_ext[0]), which synthesis removes. 9450b14 lists
+  it under [[retimed]], so those registers rest on the random runs; this was
+  not yet run.
+- Power recovery after routing: the last functional round's
+  `repair_timing -recover_power` sized 793 cells on r16's database and then
+  read -0.080 ns of setup, so the round dropped itself. It needs a wider
+  margin or a round of its own.
+- The stricter antenna deck on r16's GDS marks line B's echo SRAMs: B_DIN[8]
+  of echo_ph0 (ratio 201.7 in the macro's own Metal2) and B_ADDR[4] of both
+  phases (261.5, of which 183 on the shared net's Metal4 route), which the
+  flow does not repair yet (runs/r17_trials.rst).
 - The gated units mix gated and plain registers, which the balance brings
   to the same median but not to the same arrival: in r16's routed database
   line B's echo engine register z[4] (plain tree) is clocked at 2.489 ns at
