@@ -387,8 +387,8 @@ Antennas at SRAM inputs      a stricter antenna deck on r16's GDS marked B_DIN[8
                              the shared net's Metal4 route), with no diode; not repaired
 Release 1.2 sign-off         r17, a make signoff of 9450b14, was not finished; the views
                              of release 1.2 are not written yet
-Power recovery after         sized 793 cells on r16's database, then read -0.080 ns of
-routing                      setup and dropped itself
+Power recovery after         sized 793 cells on r16's database and 777 on r17's, then
+routing                      read -0.080 and -0.104 ns of setup and dropped itself
 VCXO loop filter             values in section 5, for a VCXO whose control input (at least
                              100 kohm) and modulation bandwidth (at least 50 kHz) are
                              assumed, not specified

@@ -26,7 +26,7 @@ cts         1,042        305 balance stages, 34 registers with a leaf
                          buffer of their own
 grt         2,119        lane windows pass at both corners
 route       5,109        0 router violations, lane windows pass
-eco         not finished two of three functional rounds read
+eco         not finished three functional rounds read, shift round not
 ==========  ===========  ==============================================
 
 The tree stage read these lines::
@@ -72,18 +72,24 @@ func1       -0.313       -0.040      21 registers clocked later by a buffer,
                                      chained rebuffer cells removed
 func2       +0.046       -0.040      useful skew at line A's echo engine
                                      mac_product and line B's z registers
-func        not read     not read    777 cells sized for power (FLW-0988),
-                                     2,127 nets to route again
+func        -0.104       -0.022      777 cells sized for power (FLW-0988),
+                                     2,127 nets routed again; dropped by its
+                                     own rule, func2's database kept
 ==========  ===========  ==========  ==========================================
 
 Not read
 ========
 
-The run was stopped in its third functional round, while that round routed
-the nets of the 777 cells that the power recovery had sized, so the round's
-result, the shift-mode round, the final database, the seal and fill, the
-sign-off command's verdict and the project's own checks were not read. The
-build folder keeps the results up to the second round. The hand-off views
-of release 1.2 and the renewal of runs/signoff.csv wait for a run that
-reaches its verdict. The trial of the same power round on r16's database
-ended at -0.080 ns and dropped itself (runs/r17_trials.rst).
+The third round's power recovery sized 777 cells, and once those nets were
+routed again and extracted the round read -0.104 ns, so it handed func2's
+database on, as the trial on r16's database had done at -0.080 ns::
+
+   [WARNING FLW-0985] ECO: 5_4_eco_func ends at -0.104 ns against 0.046 ns before, so its input is kept
+
+The run was stopped in the shift-mode round that followed, so that round's
+result, the final database, the seal and fill, the sign-off command's
+verdict and the project's own checks were not read. The build folder keeps
+the results up to the third round. The hand-off views of release 1.2 and the
+renewal of runs/signoff.csv wait for a run that reaches its verdict. Power
+recovery after routing is twice dropped by the round's own rule; it needs a
+wider setup margin or a round of its own.

@@ -105,9 +105,11 @@ r17_trials). (27) Three clock tree stages and global routes on copies of
 r16's placement, two shift-mode rounds and one power round on copies of its
 ECO databases; their fixes went into 9450b14 (see r17_trials). (28) ``make
 signoff NUM_CORES=10`` from a clean clone of 9450b14, the release run of
-release 1.2, read as far as it had run; stopped in its third functional ECO round, with
-no verdict (see r17_release_run). (29) The flow's own extraction after the
-second functional ECO round, setup at slow and functional hold at fast;
+release 1.2, read as far as it had run. It was stopped in its shift-mode
+ECO round, with no verdict, after the third functional round (power)
+dropped itself at -0.104 ns (see r17_release_run). (29) The flow's own
+extraction after the second functional ECO round, which the third handed
+on, setup at slow and functional hold at fast;
 -1.527 ns of setup before the ECO, and core_clk skew 0.580 ns at slow on the
 routed database.
 

@@ -156,7 +156,9 @@ r17, the release run (``make signoff NUM_CORES=10`` from a clean clone of
 report at both corners with the flow's extraction (core_clk skew 0.580 ns
 at slow, 0.271 ns at fast) and the lane windows at every stage. Its ECO
 took setup from -1.527 ns to +0.046 ns in two functional rounds (flow
-extraction), and the run was stopped in the third, so it gave no verdict.
+extraction). The third round's power recovery read -0.104 ns and dropped
+itself, and the run was stopped in the shift-mode round, so it gave no
+verdict.
 Release 1.2's sign-off verdict, its hand-off views with their read-back, the
 renewal of runs/signoff.csv and the lane window tables from that run are
 therefore still to come. The lane window tables (doc/lane_windows.rst) and
@@ -256,9 +258,9 @@ Open:
   it under [[retimed]], so those registers rest on the random runs; this was
   not yet run.
 - Power recovery after routing: the last functional round's
-  `repair_timing -recover_power` sized 793 cells on r16's database and then
-  read -0.080 ns of setup, so the round dropped itself. It needs a wider
-  margin or a round of its own.
+  `repair_timing -recover_power` sized 793 cells on r16's database and 777
+  on r17's, which then read -0.080 and -0.104 ns of setup, so the round
+  dropped itself both times. It needs a wider margin or a round of its own.
 - The stricter antenna deck on r16's GDS marks line B's echo SRAMs: B_DIN[8]
   of echo_ph0 (ratio 201.7 in the macro's own Metal2) and B_ADDR[4] of both
   phases (261.5, of which 183 on the shared net's Metal4 route), which the
