@@ -46,7 +46,7 @@ FLOORPLAN_INPUTS := $(STAMPS)/outline.hash flow/config.mk constraints/func.sdc \
   flow/scan_replace.tcl flow/macros.tcl flow/pdn.tcl
 PLACE_INPUTS     := $(STAMPS)/floorplan.hash flow/scan_stitch.tcl flow/place_keep.tcl \
   flow/port_cells.tcl flow/post_place.tcl
-CTS_INPUTS       := $(STAMPS)/place.hash flow/pre_cts.tcl flow/post_cts.tcl
+CTS_INPUTS       := $(STAMPS)/place.hash flow/pre_cts.tcl flow/post_cts.tcl flow/sram_diodes.tcl
 GRT_INPUTS       := $(STAMPS)/cts.hash flow/post_grt.tcl
 ROUTE_INPUTS     := $(STAMPS)/grt.hash flow/pre_route.tcl flow/post_route.tcl flow/route_check.tcl
 ECO_INPUTS       := $(STAMPS)/route.hash flow/extract.tcl flow/spef_corners.tcl \

@@ -598,7 +598,13 @@ foreach {iterm sinks} $early {
   # the median already, and such a pin takes no stage, nor does one that
   # lacks less than half a trunk stage (0.125 ns at slow). A trial on r16's
   # placement gave a pin 0.003 ns early a stage that left it 0.126 ns late.
-  if {$short < 0.5 * max($root_step, 0.125)} {
+  # An SRAM clock pin that is early at all takes its stage: in r17 line B's
+  # echo SRAM clocks sat at the median here (0.002 and 0.019 ns early) and
+  # took none, and at global route they arrived 0.29 ns before it, the
+  # earliest sinks of core_clk (skew 0.600 ns there, 0.580 ns routed), where
+  # trial g2, which gave them one stage each, read 0.453 ns at global route.
+  set macro_pin [[[[lindex $sinks 0] getInst] getMaster] isBlock]
+  if {$macro_pin ? $short <= 0 : $short < 0.5 * max($root_step, 0.125)} {
     utl::info FLW 962 [format "core_clk: %s is %+.3f ns from the median, no stage" \
       [odb::dbITerm_getName [lindex $sinks 0]] [expr {-$short}]]
     continue
@@ -637,6 +643,11 @@ utl::info FLW 959 "core_clk: $stages balance stages ($delays delay cells) on [ex
 # ------------------------------------------------------------------------------
 # Repair against the tree
 # ------------------------------------------------------------------------------
+
+# Antenna diodes in front of the SRAM inputs that long nets join, placed
+# here so that global and detailed routing take them as sinks of their nets
+source [file join [file dirname [info script]] sram_diodes.tcl]
+place_sram_diodes 150
 
 global_connect
 detailed_placement
