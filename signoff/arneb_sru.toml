@@ -122,7 +122,7 @@ reason = "scan flops, chains and lockup latches are added after synthesis"
 # is lost. The two registers that load it (the DPLL's d_now[0] and the echo
 # canceller's decisions[24]) then rest on the random runs.
 [[retimed]]
-registers = ["u_core.u_line_?.u_slicer.d_ext?0?"]
+registers = ["u_core.u_line_a.d_ext[0]", "u_core.u_line_b.d_ext[0]"]
 reason    = "synthesis ties the slicer's constant decision bit 0, which has no reset, to 1"
 
 # ------------------------------------------------------------------ coverage
