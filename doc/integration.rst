@@ -142,16 +142,20 @@ edge carries two VDD, two VSS, one IOVDD and one IOVSS pad, and every supply
 pad feeds the core ring, from which the TopMetal1 and TopMetal2 grid runs.
 The timing corners take VDD from 1.08 to 1.32 V and IOVDD from 3.0 to 3.6 V.
 
-The static drop of r09 (commit 971b110) is given in the following table. It
-was computed from the supply pads with the power of the bench's workload,
-181.5 mW for the die, of which 155 mW without the pad cells.
+The static drop of r17 (commit 9450b14, release 1.2) is given in the
+following table. It was computed by the sign-off's ir check from the supply
+pads with the power of the bench's workload, 113.65 mW for the die, the
+pads' own current left out. Release 1.1's r09 read 1.19% on VDD and 0.92%
+on VSS at 181.5 mW.
 
-======  ====  ==========  ==========  ============  ===========  =======
-Rail    Pads  Worst (mV)  Worst (%)   Average (mV)  Limit (%)    Verdict
-======  ====  ==========  ==========  ============  ===========  =======
-VDD     8     14.2        1.19        11.0          3            pass
-VSS     8     11.1        0.92        8.3           3            pass
-======  ====  ==========  ==========  ============  ===========  =======
+======  ====  ==========  ==========  ==============================  ===========  =======
+Rail    Pads  Worst (mV)  Worst (%)   Worst at                        Limit (%)    Verdict
+======  ====  ==========  ==========  ==============================  ===========  =======
+VDD     8     8.35        0.696       a core_clk trunk buffer at      3            pass
+                                      (1792.28, 1871.55) um
+VSS     8     6.17        0.515       a line A echo register at       3            pass
+                                      (1168.26, 1519.86) um
+======  ====  ==========  ==========  ==============================  ===========  =======
 
 IOVDD and IOVSS feed only the pad cells and were not part of the drop
 analysis.
@@ -179,8 +183,10 @@ hold, and every input with a transition of 1.0 ns at its pad. The
 uncertainty stands for the source's jitter and the margin of the tree
 together, so a source whose cycle-to-cycle jitter approaches 225 ps leaves
 no margin for the rest. Insertion delay from each pad is at most 3.5 ns.
-In r09 (commit 971b110) the latest sink of core_clk was at 2.818 ns at the
-slow corner, and the other trees at most 1.607 ns. The windows of the AFE
+In r17 (commit 9450b14, release 1.2) core_clk reached its sinks from 2.266
+to 2.841 ns at the slow corner (skew 0.575 ns) and from 0.975 to 1.244 ns
+at the fast corner (0.269 ns), and the other trees at most 1.810 ns at slow
+with skews of at most 0.232 ns. The windows of the AFE
 lanes against their clocks are given in the Arneb-SRU Lane Windows,
 section 3.
 
@@ -298,18 +304,20 @@ Since release 1.2 most core_clk registers are clocked through clock gates
 that synthesis infers from their enables, and scan_en holds every gate
 open, so a shift needs no other setting.
 
-The chains of r09 (commit 971b110) are given in the following table. Each
-was shifted through on the routed netlist in simulation, with 257 or 258
-bits a chain.
+The chains of r17 (commit 9450b14, release 1.2) are given in the following
+table. Each was shifted through on the routed netlist in simulation
+(``make check-scan``), with 257 or 258 bits a chain. The netlist holds 10
+lockup latches; their count per chain was not read in r17 (r09 had 3, 2, 2
+and 3).
 
-=====  ==========  ===========  ======  ==============
-Chain  Input       Output       Flops   Lockup latches
-=====  ==========  ===========  ======  ==============
-0      scan_in[0]  scan_out[0]  2,375   3
-1      scan_in[1]  scan_out[1]  2,376   2
-2      scan_in[2]  scan_out[2]  2,376   2
-3      scan_in[3]  scan_out[3]  2,376   3
-=====  ==========  ===========  ======  ==============
+=====  ==========  ===========  ======
+Chain  Input       Output       Flops
+=====  ==========  ===========  ======
+0      scan_in[0]  scan_out[0]  2,382
+1      scan_in[1]  scan_out[1]  2,383
+2      scan_in[2]  scan_out[2]  2,383
+3      scan_in[3]  scan_out[3]  2,383
+=====  ==========  ===========  ======
 
 8. Hand-off views
 =================
@@ -322,18 +330,18 @@ read-back fails. It is a read-back of the views, not a second sign-off.
 has moved off its bond pad and on constraints with a query that matches
 nothing, and requires the LEF, GDS and SDC read-backs to fail on them.
 
-The views of r15's final database (commit c0907c0, release 1.1, written by
+The views of r17's final database (commit 9450b14, release 1.2, written by
 ``make handoff`` in the same checkout) and their read-back are given in the
 following table.
 
 =================================  ============================================  =======================================================
-View                               Written by                                    Read back on r15
+View                               Written by                                    Read back on r17
 =================================  ============================================  =======================================================
 arneb_sru.gds                      the flow's seal ring and metal fill stage     KLayout: one top cell, 2,587 x 2,435 um inside the
                                                                                  abstract's outline, 34 signal pins drawn on TopMetal2
                                                                                  and labelled at the abstract's shapes
-arneb_sru.v                        OpenROAD, without supply pins                 OpenROAD: linked, 96,289 instances as in the database
-arneb_sru.pg.v                     OpenROAD, with supply pins                    OpenROAD: linked, 38 ports, 192,536 of 192,536 supply
+arneb_sru.v                        OpenROAD, without supply pins                 OpenROAD: linked, 88,808 instances as in the database
+arneb_sru.pg.v                     OpenROAD, with supply pins                    OpenROAD: linked, 38 ports, 177,574 of 177,574 supply
                                                                                  pins connected
 arneb_sru.lef                      OpenROAD abstract                             OpenROAD: 2,587 x 2,435 um, 38 pins, 34 signal pins at
                                                                                  the database's shapes
@@ -341,11 +349,14 @@ arneb_sru_slow_1p08V_125C.lib,     OpenSTA timing model, one session a corner   
 typ_1p20V_25C, fast_1p32V_m40C                                                   the corner's voltage and temperature, no warning, and
                                                                                  an inverting arc from tx_clk on txa_clk and txb_clk
 arneb_sru_slow_1p08V_125C.spef,    OpenRCX with the kit's rules, capacitance     OpenSTA on arneb_sru.v: no net partly annotated,
-typ_1p20V_25C, fast_1p32V_m40C     at 1.12, 1 and 0.88 times nominal             1,304 drivers without parasitics, C_UNIT 1.12, 1 and
+typ_1p20V_25C, fast_1p32V_m40C     at 1.12, 1 and 0.88 times nominal             194 drivers without parasitics, C_UNIT 1.12, 1 and
                                                                                  0.88 pF
 func.sdc, shift.sdc                the project's constraints, unchanged          OpenSTA on arneb_sru.v: read without warnings, with
                                                                                  every clock that each file creates
 =================================  ============================================  =======================================================
+
+Release 1.1's views (r15, commit c0907c0) read back the same way, with
+96,289 instances and 1,304 drivers without parasitics.
 
 The functional constraints create the forwarded clocks on the ports txa_clk
 and txb_clk, so OpenSTA's model writer relates those two pins to themselves,
@@ -368,25 +379,35 @@ receiving tool reads them as they are.
 9. Open items
 =============
 
-The design is not signed off. Release 1.1 (commit c0907c0, run r15) is the
-last release with hand-off views. Release 1.2 recovers power with the RTL
-frozen. Its first whole sign-off, r16 (commit 40af3e6), read 109.73 mW at
-the workload against release 1.1's 182.65 mW, and failed setup, the rtl
-check and core_clk's skew, which commit 9450b14 addresses. The open items
-are given in the following table.
+The design is not signed off. Release 1.2 (commit 9450b14, run r17) carries
+the views above. It reads 113.65 mW at the workload against release 1.1's
+182.65 mW, and its sign-off verdict is SIGNOFF FAIL: setup at slow misses
+by 0.038 ns at one endpoint, and the rtl check stopped on its own
+configuration, which the next commit mends. Release 1.1 (commit c0907c0,
+run r15) read SIGNOFF OPEN. The open items are given in the following
+table.
 
 ===========================  ==============================================================
 Item                         State
 ===========================  ==============================================================
+Setup, func, slow            -0.03797 ns at line B's echo canceller far_acc[25] on r17,
+                             after the shift-mode ECO round re-routed 2,534 nets; one of
+                             20,066 endpoints
+rtl check                    r17's own run stopped on 9450b14's [[retimed]] pattern; with
+                             the RTL names of commit 6e4ad01 it passes on r17's build, and
+                             302 of 30,448 compare points rest on 20,000 random cycles,
+                             not proved
 Routing check, top layer     the 34 ports' TopMetal2 terminals over their bond pads are
-                             counted as nets above Metal5, a fault of the check (r11 to r16)
+                             counted as nets above Metal5, a fault of the check (r11 to r17)
 Kit's extra DRC rule set     not run
-Antennas at SRAM inputs      a stricter antenna deck on r16's GDS marked B_DIN[8] of line
-                             B's echo_ph0 (ratio 201.7, in the macro's own Metal2) and
-                             B_ADDR[4] of both line B echo SRAMs (261.5, of which 183 on
-                             the shared net's Metal4 route), with no diode; not repaired
-Release 1.2 sign-off         r17, a make signoff of 9450b14, was not finished; the views
-                             of release 1.2 are not written yet
+Antennas at SRAM inputs      a stricter antenna deck on r17's filled GDS marks B_ADDR[4] of
+                             both line B echo SRAMs (ratio 261.5, 183.1 of it on the shared
+                             net's Metal4 route), with no diode; the flow of the commit
+                             after the release places a diode in front of every SRAM input
+                             on a net over 150 um, and on r17's routed database the deck
+                             then marked no shape; not yet through a whole run
+core_clk skew                0.575 ns at slow on r17 against 0.6 ns; the earliest sink is
+                             line B's echo_ph0 SRAM clock, which took no balance stage
 Power recovery after         sized 793 cells on r16's database and 777 on r17's, then
 routing                      read -0.080 and -0.104 ns of setup and dropped itself
 VCXO loop filter             values in section 5, for a VCXO whose control input (at least

@@ -76,11 +76,12 @@ a port.
 3. Results
 ==========
 
-The tables below are from r15 at commit c0907c0, the clean ``make
-signoff`` of release 1.1, on the sign-off parasitics of that run (Arneb-SRU
-run record r15, clean run). Every row passes at both corners, with receive
-margins of at least 0.571 ns and transmit margins of at least 0.690 ns.
-Arrivals and differences are in ns.
+The tables below are from r17 at commit 9450b14, the release run of
+release 1.2 (``make signoff``), on the sign-off
+parasitics of that run (Arneb-SRU run record r17, release run). Every row
+passes at both corners, with receive margins of at least 0.691 ns and
+transmit margins of at least 0.695 ns. Release 1.1's run r15 read at least
+0.571 and 0.690 ns. Arrivals and differences are in ns.
 
 3.1 Slow corner
 ---------------
@@ -91,18 +92,18 @@ The slow corner's rows are given in the following table.
 Port  Lane   Data    Data    Clock   Clock   Credit  Diff.   Diff.   Margin  Verdict
              early   late    early   late            early   late
 ====  =====  ======  ======  ======  ======  ======  ======  ======  ======  =======
-rxa   data0  +0.802  +2.144  +1.359  +1.514  0.000   -0.713  +0.785  +0.715  pass
-rxa   data1  +0.848  +2.198  +1.359  +1.514  0.000   -0.666  +0.839  +0.661  pass
-rxa   frame  +0.908  +2.266  +1.359  +1.514  0.000   -0.607  +0.907  +0.593  pass
-rxb   data0  +0.747  +2.080  +1.207  +1.339  0.000   -0.592  +0.873  +0.627  pass
-rxb   data1  +0.779  +2.116  +1.207  +1.339  0.000   -0.559  +0.909  +0.591  pass
-rxb   frame  +0.795  +2.136  +1.206  +1.338  0.000   -0.543  +0.929  +0.571  pass
-txa   data0  +5.760  +6.769  +6.053  +6.722  0.157   -0.804  +0.558  +0.696  pass
-txa   data1  +5.756  +6.761  +6.053  +6.722  0.157   -0.809  +0.550  +0.691  pass
-txa   frame  +5.755  +6.758  +6.053  +6.722  0.157   -0.810  +0.548  +0.690  pass
-txb   data0  +5.761  +6.760  +6.059  +6.728  0.159   -0.808  +0.543  +0.692  pass
-txb   data1  +5.760  +6.759  +6.059  +6.728  0.159   -0.809  +0.542  +0.691  pass
-txb   frame  +5.772  +6.782  +6.059  +6.728  0.159   -0.798  +0.565  +0.702  pass
+rxa   data0  +0.762  +2.097  +1.333  +1.489  0.000   -0.727  +0.764  +0.736  pass
+rxa   data1  +0.800  +2.142  +1.333  +1.489  0.000   -0.688  +0.809  +0.691  pass
+rxa   frame  +0.775  +2.112  +1.333  +1.489  0.000   -0.714  +0.778  +0.722  pass
+rxb   data0  +0.848  +2.197  +1.389  +1.541  0.000   -0.693  +0.808  +0.692  pass
+rxb   data1  +0.819  +2.166  +1.390  +1.541  0.000   -0.722  +0.776  +0.724  pass
+rxb   frame  +0.842  +2.191  +1.390  +1.541  0.000   -0.700  +0.801  +0.699  pass
+txa   data0  +5.852  +6.876  +6.134  +6.811  0.166   -0.794  +0.577  +0.706  pass
+txa   data1  +5.846  +6.865  +6.134  +6.811  0.166   -0.800  +0.566  +0.700  pass
+txa   frame  +5.851  +6.874  +6.134  +6.811  0.166   -0.795  +0.575  +0.705  pass
+txb   data0  +5.802  +6.808  +6.096  +6.769  0.162   -0.805  +0.550  +0.695  pass
+txb   data1  +5.803  +6.810  +6.096  +6.769  0.162   -0.804  +0.552  +0.696  pass
+txb   frame  +5.810  +6.825  +6.096  +6.769  0.162   -0.797  +0.567  +0.703  pass
 ====  =====  ======  ======  ======  ======  ======  ======  ======  ======  =======
 
 3.2 Fast corner
@@ -114,18 +115,18 @@ The fast corner's rows are given in the following table.
 Port  Lane   Data    Data    Clock   Clock   Credit  Diff.   Diff.   Margin  Verdict
              early   late    early   late            early   late
 ====  =====  ======  ======  ======  ======  ======  ======  ======  ======  =======
-rxa   data0  +0.334  +1.309  +0.581  +0.645  0.000   -0.311  +0.729  +0.771  pass
-rxa   data1  +0.354  +1.333  +0.580  +0.644  0.000   -0.291  +0.752  +0.748  pass
-rxa   frame  +0.376  +1.360  +0.581  +0.645  0.000   -0.269  +0.779  +0.721  pass
-rxb   data0  +0.314  +1.283  +0.518  +0.574  0.000   -0.260  +0.765  +0.735  pass
-rxb   data1  +0.326  +1.299  +0.518  +0.574  0.000   -0.248  +0.781  +0.719  pass
-rxb   frame  +0.332  +1.307  +0.517  +0.573  0.000   -0.241  +0.790  +0.710  pass
-txa   data0  +2.252  +2.897  +2.378  +2.647  0.068   -0.327  +0.451  +1.049  pass
-txa   data1  +2.250  +2.893  +2.378  +2.647  0.068   -0.329  +0.447  +1.053  pass
-txa   frame  +2.250  +2.893  +2.378  +2.647  0.068   -0.329  +0.447  +1.053  pass
-txb   data0  +2.254  +2.895  +2.382  +2.651  0.068   -0.329  +0.445  +1.055  pass
-txb   data1  +2.253  +2.894  +2.382  +2.651  0.068   -0.330  +0.444  +1.056  pass
-txb   frame  +2.258  +2.902  +2.382  +2.651  0.068   -0.325  +0.452  +1.048  pass
+rxa   data0  +0.318  +1.290  +0.549  +0.610  0.000   -0.291  +0.741  +0.759  pass
+rxa   data1  +0.332  +1.307  +0.549  +0.610  0.000   -0.278  +0.758  +0.742  pass
+rxa   frame  +0.325  +1.298  +0.549  +0.610  0.000   -0.285  +0.749  +0.751  pass
+rxb   data0  +0.352  +1.331  +0.570  +0.632  0.000   -0.280  +0.761  +0.739  pass
+rxb   data1  +0.341  +1.318  +0.570  +0.633  0.000   -0.291  +0.748  +0.752  pass
+rxb   frame  +0.351  +1.328  +0.570  +0.633  0.000   -0.282  +0.758  +0.742  pass
+txa   data0  +2.252  +2.898  +2.375  +2.644  0.067   -0.324  +0.455  +1.045  pass
+txa   data1  +2.250  +2.894  +2.375  +2.644  0.067   -0.327  +0.452  +1.048  pass
+txa   frame  +2.252  +2.898  +2.375  +2.644  0.067   -0.324  +0.456  +1.044  pass
+txb   data0  +2.234  +2.874  +2.362  +2.629  0.066   -0.328  +0.447  +1.053  pass
+txb   data1  +2.234  +2.875  +2.362  +2.629  0.066   -0.328  +0.447  +1.053  pass
+txb   frame  +2.237  +2.880  +2.362  +2.629  0.066   -0.325  +0.453  +1.047  pass
 ====  =====  ======  ======  ======  ======  ======  ======  ======  ======  =======
 
 3.3 Spread between lanes
@@ -137,10 +138,10 @@ in ns, against 0.4 ns.
 ====  =============  =============  ============  =============  =============  ============
 Port  Slow early     Slow late      Slow margin   Fast early     Fast late      Fast margin
 ====  =============  =============  ============  =============  =============  ============
-rxa   0.106          0.122          +0.278        0.042          0.051          +0.349
-rxb   0.049          0.056          +0.344        0.019          0.025          +0.375
+rxa   0.038          0.045          +0.355        0.014          0.017          +0.383
+rxb   0.029          0.032          +0.368        0.011          0.013          +0.387
 txa   0.005          0.011          +0.389        0.002          0.004          +0.396
-txb   0.012          0.024          +0.376        0.005          0.009          +0.391
+txb   0.008          0.017          +0.383        0.003          0.006          +0.394
 ====  =============  =============  ============  =============  =============  ============
 
 The transmit lanes of r09 missed the window at slow by up to 0.394 ns

@@ -67,7 +67,9 @@ its database was not signed off.
 Not run
 =======
 
-The same deck on r17's own final GDS, the baseline without diodes, is read
-in the release run's record. The fix is in the flow from the commit after
+The same deck on r17's own filled GDS, the baseline without diodes, marked
+four shapes: B_ADDR[4] of both line B echo SRAMs at 261.5 and 261.6
+(runs/r17_release_run.rst). The trial's timing, power, lane windows and
+sign-off were not run. The fix is in the flow from the commit after
 9450b14 and goes into the next full run; release 1.2's run r17 does not
 carry it.

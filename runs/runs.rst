@@ -32,7 +32,8 @@ r15    c0907c0   verdict (24)    +0.050 (4)   0.00 (4)      +0.143 (16)   0     
 r16t   40af3e6   tree (25)       n/r          n/r           n/r           n/a    n/a       n/r    die 2,587 x 2,435 um
 r16    40af3e6   verdict (26)    -0.234 (4)   -1.09 (4)     +0.141 (16)   0      0 (5)     n/r    die 2,587 x 2,435 um
 r17t   9450b14   tree, ECO (27)  n/r          n/r           n/r           n/a    n/a       n/r    die 2,587 x 2,435 um
-r17    9450b14   ECO round (28)  +0.046 (29)  0.00 (29)     -0.040 (29)   0      0 (5)     n/r    die 2,587 x 2,435 um
+r17    9450b14   verdict (28)    -0.038 (4)   -0.038 (4)    +0.146 (16)   0      0 (5)     56.1%  die 2,587 x 2,435 um
+r17a   bc5c081   antenna (29)    n/r          n/r           n/r           n/a    0 (30)    n/r    die 2,587 x 2,435 um
 =====  ========  ==============  ===========  ============  ============  =====  ========  =====  ==================
 
 (1) core_clk register paths. (2) All groups, ports included; see r02.
@@ -105,14 +106,18 @@ r17_trials). (27) Three clock tree stages and global routes on copies of
 r16's placement, two shift-mode rounds and one power round on copies of its
 ECO databases; their fixes went into 9450b14 (see r17_trials). (28) ``make
 signoff NUM_CORES=10`` from a clean clone of 9450b14, the release run of
-release 1.2, read as far as it had run. It was stopped in its shift-mode
-ECO round, with no verdict, after the third functional round (power)
-dropped itself at -0.104 ns (see r17_release_run). (29) The flow's own
-extraction after the second functional ECO round, which the third handed
-on, setup at slow and functional hold at fast;
--1.527 ns of setup before the ECO, and core_clk skew 0.580 ns at slow on the
-routed database.
+release 1.2. It was stopped once in its shift-mode ECO round and resumed
+with the same command in the same clone and build, from the start of the
+ECO stage, whose functional rounds repeated their first readings. SIGNOFF
+FAIL with 26 checks passed: rtl stopped on its configuration (a [[retimed]]
+pattern matching no register), setup at slow -0.038 ns at one endpoint
+after the shift-mode round, and the top_layer and record rows open; 113.65
+mW at the workload, core_clk skew 0.575 ns, and 6 of 6 own checks passing
+(see r17_release_run). (29) Antenna diodes of flow/sram_diodes.tcl placed on
+a copy of r17's routed database, the nets routed again, and the stricter
+antenna deck run on the result (see r17_antenna_trial). (30) Router
+violations; the deck marked no shape.
 
 runs/signoff.csv is written by the sign-off command (``signoff run
 signoff/arneb_sru.toml -D flow=BUILD --record``), here from the builds of
-r11, r12, r14 and r15.
+r11, r12, r14, r15 and, for every figure, r17.

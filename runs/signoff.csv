@@ -1,17 +1,17 @@
 name,figure,value
 arneb_sru,bench_regen_symbols,28.51
 arneb_sru,bench_symbol_cycles,171
-arneb_sru,cell_area_um2,1.50758e+06
+arneb_sru,cell_area_um2,1.39235e+06
 arneb_sru,core_area_um2,3.34395e+06
 arneb_sru,die_area_um2,6.29934e+06
-arneb_sru,excepted_endpoints,1318
+arneb_sru,excepted_endpoints,1418
 arneb_sru,exceptions,34
-arneb_sru,hold_slack_ns,0.14266
+arneb_sru,hold_slack_ns,0.145581
 arneb_sru,max_delays_ns,47.5
 arneb_sru,multicycles,3
 arneb_sru,period_ns,7.5
-arneb_sru,power_mw,181.493
-arneb_sru,setup_slack_ns,0.050386
-arneb_sru,synth_cells,151719
-arneb_sru,timed_endpoints,43372
-arneb_sru,wire_length_um,3.41245e+06
+arneb_sru,power_mw,113.645
+arneb_sru,setup_slack_ns,-0.03797
+arneb_sru,synth_cells,133699
+arneb_sru,timed_endpoints,44804
+arneb_sru,wire_length_um,3.24134e+06

@@ -10,23 +10,24 @@ equalizer, a modulo slicer, a 16-state trellis decoder, and a transmitter with
 a Tomlinson-Harashima precoder and an 8x shaping filter. The core runs at
 133.33 MHz, and the die holds six SRAMs and a pad ring.
 
-The design is **not signed off**. Release 1.0 is commit fa31a27 with the
-views of run r12 (runs/r12_release.rst). The last clean run is r15, a `make
-signoff` from a clean checkout of c0907c0 to a sealed, filled GDS, the whole
-sign-off and the project's own checks, without a stop
-(runs/r15_clean_run.rst). Its verdict is SIGNOFF OPEN with 28 checks passed:
-setup at slow +0.0504 ns, hold +0.143 ns, every electrical item, rtl (222 of 30,586 compare points
-resting on random cycles, not proved), drc,
-lvs, ir, gatesim, equiv, clocks and sdc. The one open item is the routing
-check's top layer, which counts the ports' TopMetal2 terminals over their
-bond pads, a fault of the check listed as 'tool:' in signoff/pending. Every
-project check passes. The design is flat, so its sign-off timing is already
-flat timing.
-The flow of this commit adds clock gates and a smaller clock tree for
-release 1.2, which is not signed off yet (see Release 1.2 below). The
-figures below are release 1.1's unless a row names another run.
+The design is **not signed off**. Release 1.2 is commit 9450b14 with the
+views of run r17, a `make signoff` from a clean clone of that commit,
+stopped once in its ECO stage and resumed in the same build
+(runs/r17_release_run.rst). It recovers power with the RTL frozen: 113.65
+mW at the workload against release 1.1's 182.65 mW (goal at most 130 mW).
+Its verdict is SIGNOFF FAIL with 26 checks passed: setup at slow misses by
+0.038 ns at one endpoint, the rtl check stopped on its own configuration
+(mended in the next commit), and the routing check's top layer and the
+record are open. Hold +0.1456 ns, every electrical item, drc, lvs, ir,
+gatesim, equiv, clocks, power and all six project checks pass. Release 1.1
+is commit c0907c0 with the views of r15, whose verdict was SIGNOFF OPEN
+with only the routing check's top layer open, a fault of the check listed
+as 'tool:' in signoff/pending (runs/r15_clean_run.rst). Release 1.0 is
+fa31a27 with the views of r12 (runs/r12_release.rst). The design is flat,
+so its sign-off timing is already flat timing. The figures below are
+r17's unless a row names another run.
 
-![Routed layout (r15, final database): SRAMs red, flip-flops dark blue, logic light blue, pad ring grey](runs/r15_routed.png)
+![Routed layout (r17, final database): SRAMs red, flip-flops dark blue, logic light blue, pad ring grey](runs/r17_routed.png)
 
 ## RTL freeze
 
@@ -62,9 +63,11 @@ The netlist then has 151,749 cells of 3,154,838 um2.
 The specification's targets and the measured results are given in the
 following table. The runs are listed in [runs/runs.rst](runs/runs.rst). Bench
 figures come from `signoff run signoff/arneb_sru.toml --only
-lock,design,bench,coverage,mutants`. Layout figures come from r15, `make
-signoff` on a clean clone of c0907c0 (runs/r15_clean_run.rst): the sign-off
-command's checks and the project's own checks on r15's final database.
+lock,design,bench,coverage,mutants`. Layout figures come from r17, `make
+signoff` on a clean clone of 9450b14, resumed once in its ECO stage
+(runs/r17_release_run.rst): the sign-off command's checks and the project's
+own checks on r17's final database. Release 1.1's figures (r15, c0907c0)
+are given where they differ in kind.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -72,24 +75,24 @@ command's checks and the project's own checks on r15's final database.
 | Regeneration latency (FIGURE regen_symbols) | at most 36 symbols | 28.51 | bench, 89215c9 |
 | DPLL loop latency | at most 344 core cycles | 157 by the frame schedule; the assertion at 344 holds in every bench run | bench, 89215c9 |
 | Coverage | 90% of lines and branches | 100% lines, 100% branches (one reasoned exclusion) | bench, 89215c9 |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 (27 of 30, 18 of 20 with c0907c0's bench in r15) | bench on r15's netlists, 3a51ff7 |
-| Power at the workload, typical corner (power check) | at most 130 mW (release 1.2) | 182.6 mW in release 1.1: clock network 71.8, sequential 45.7, SRAMs 29.8, pads 26.1, combinational 9.2. 109.73 mW on r16's final database in its whole sign-off, with clock gates and the new tree: clock network 20.92, sequential 23.65, SRAMs 29.76, pads 26.12, combinational 9.29 (r16's verdict SIGNOFF FAIL, so not signed off) | r15, c0907c0; r16, 40af3e6 |
-| Setup, func, slow corner, OCV, 225 ps | slack >= 0 | +0.0504 ns (line A's interpolator gain[3] to product[20]) | r15, c0907c0 |
-| Hold, func, fast corner, 50 ps | slack >= 0 | met (worst hold +0.143 ns over both modes) | r15, c0907c0 |
-| Setup and hold, shift, 25 MHz | slack >= 0 | met (shift setup +1.380 ns; shift hold -2.227 -> +0.143 ns in the flow's ECO, 612 delay cells at endpoint pins and SRAM pins) | r15, c0907c0 |
-| Slew, capacitance, fanout | Liberty's and the SDC's | met (19 of 19 items); spi_miso within its pad's tables | r15, c0907c0 |
-| Clock pin slew at typical | 150 ps | met | r15, c0907c0 |
-| Port skew at port registers | the specification's skew | met (vcxo_ctrl budgeted at its pin, 2.0 to 9.5 ns after core_clk's edge) | r15, c0907c0 |
-| Routing on Metal1 to Metal5, no overflow | 0 overflow, 0 violations | no overflow, 0 router violations, no open; the check counts the 34 ports' TopMetal2 terminals over their bond pads above Metal5 (tool row) | r15, c0907c0 |
-| Per-lane windows (receive +-1.5 ns, 0.4 ns between lanes; transmit +-1.5 ns) | the specification's | transmit -0.810 to +0.565 ns at slow, -0.330 to +0.452 ns at fast (margins at least 0.690 ns); receive -0.713 to +0.929 ns at slow, -0.311 to +0.790 ns at fast (margins at least 0.571 ns); lanes of a port within 0.122 ns | r15, c0907c0 |
-| Insertion delay 3.5 ns, skew 0.6 ns core, 0.5 ns others | the specification's | insertion at most 2.701 ns (core_clk, slow); core_clk skew 0.507 ns at slow, 0.301 ns at fast; other clocks at most 0.193 ns | r15, c0907c0 |
-| Static IR drop | 3% per rail | passes (1.20%), fed from the supply pads, at 182.6 mW | r15, c0907c0 |
-| Utilization | 52% at the start | 52.1% by the frozen outline, 59.0% after routing (fill and decap left out, `make report-utilization`) | r15, c0907c0 |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 on r17's netlists (27 of 30, 18 of 20 with c0907c0's bench in r15) | r17, 9450b14 |
+| Power at the workload, typical corner (power check) | at most 130 mW (release 1.2) | 113.65 mW: clock network 24.89, sequential 23.65, SRAMs 29.76, pads 26.12, combinational 9.23, leakage 0.08 (release 1.1: 182.65 mW, clock network 71.8, sequential 45.7, SRAMs 29.8, pads 26.1, combinational 9.2) | r17, 9450b14; r15, c0907c0 |
+| Setup, func, slow corner, OCV, 225 ps | slack >= 0 | **missed**: -0.03797 ns at one of 20,066 endpoints (line B's echo canceller decisions[31] to far_acc[25]), after the shift-mode ECO round re-routed 2,534 nets; release 1.1 +0.0504 ns | r17, 9450b14 |
+| Hold, func, fast corner, 50 ps | slack >= 0 | met (worst hold +0.1456 ns over both modes) | r17, 9450b14 |
+| Setup and hold, shift, 25 MHz | slack >= 0 | met (shift setup +1.377 ns; shift hold -3.056 -> +0.146 ns in the flow's ECO, 1,371 delay cells at 1,165 endpoints, within the functional setup budget) | r17, 9450b14 |
+| Slew, capacitance, fanout | Liberty's and the SDC's | met (19 of 19 items); spi_miso within its pad's tables | r17, 9450b14 |
+| Clock pin slew at typical | 150 ps | met | r17, 9450b14 |
+| Port skew at port registers | the specification's skew | met (vcxo_ctrl budgeted at its pin, 2.0 to 9.5 ns after core_clk's edge) | r17, 9450b14 |
+| Routing on Metal1 to Metal5, no overflow | 0 overflow, 0 violations | no overflow, 0 router violations, no open; the check counts the 34 ports' TopMetal2 terminals over their bond pads above Metal5 (tool row) | r17, 9450b14 |
+| Per-lane windows (receive +-1.5 ns, 0.4 ns between lanes; transmit +-1.5 ns) | the specification's | transmit -0.805 to +0.577 ns at slow, -0.328 to +0.456 ns at fast (margins at least 0.695 ns); receive -0.727 to +0.809 ns at slow, -0.291 to +0.761 ns at fast (margins at least 0.691 ns); lanes of a port within 0.045 ns | r17, 9450b14 |
+| Insertion delay 3.5 ns, skew 0.6 ns core, 0.5 ns others | the specification's | insertion at most 2.841 ns (core_clk, slow); core_clk skew 0.575 ns at slow, 0.269 ns at fast; other clocks at most 0.232 ns | r17, 9450b14 |
+| Static IR drop | 3% per rail | passes (0.70%, 8.355 mV on VDD), fed from the supply pads, at 113.65 mW | r17, 9450b14 |
+| Utilization | 52% at the start | 52.1% by the frozen outline, 56.1% after routing (fill and decap left out, `make report-utilization`) | r17, 9450b14 |
 | Cell count | about 33,000 (plan estimate) | 78,124 logic cells at EQ_TAPS = 8; the plan's size is corrected | r07, 169bd26 |
-| Scan chains | four, shifted through | four chains shift through on the routed netlist | r15, c0907c0 |
-| Gate-level simulation | every bench run on both netlists | 16 of 16 pass, and 16 of 16 with 3a51ff7's bench on r15's netlists | r15, c0907c0 |
-| DRC, LVS | no error | drc passes (the kit's main rules and density; the extra rule set left out); every LVS item passes | r15, c0907c0 |
-| Netlist against the RTL (rtl check) | every register | 7 of 7 items pass; 9,486 of 9,708 registers' next states proved equal to the RTL's, and 222 of 30,586 compare points (line A's precoder feedback[0..2] and 219 more product, square and precoder registers) are not proved but rest on 64 random runs of 20,000 cycles without a difference | r15, c0907c0 |
+| Scan chains | four, shifted through | four chains of 2,382 to 2,383 flops shift through on the routed netlist | r17, 9450b14 |
+| Gate-level simulation | every bench run on both netlists | 16 of 16 pass | r17, 9450b14 |
+| DRC, LVS | no error | drc passes (the kit's main rules and density; the extra rule set left out); every LVS item passes (27 of 27) | r17, 9450b14 |
+| Netlist against the RTL (rtl check) | every register | passes on r17's build with 6e4ad01's configuration (every item but the stale pending row); 302 of 30,448 compare points (298 undecided registers, among them the FSE, interpolator, transmit port and slicer products and the precoders' feedback, and the 4 registers fed by the slicer's constant d_ext[0]) are not proved but rest on 20,000 random cycles without a difference. r17's own run stopped on 9450b14's [[retimed]] pattern. Release 1.1: 222 of 30,586 points not proved | r17, 6e4ad01 |
 
 ## Release 1.1
 
@@ -113,60 +116,98 @@ and the rtl check open (runs/r12_release.rst).
 
 ## Release 1.2
 
-Release 1.2 recovers power with the RTL frozen, as the commits since c0907c0
-give. Commit 40af3e6 infers 158 clock gates at synthesis (sg13g2_slgcp_1,
-held open by scan_en in shift) and builds the clock trees of sg13g2_buf_8
-trunks and sg13g2_buf_4 leaves instead of the tree builder's default
-sg13g2_buf_16 (specification, section 9.4; runs/r16_tree_trials.rst).
-Commit 9450b14 mends what r16's routed database showed: each gate sits at
-the centre of its registers and clocks at most 16 within 100 um, registers
-on branch nets see one leaf stage, SRAM clocks and gates are clustered, the
-shift-mode delay cells stay within the functional setup slack, and the last
-functional ECO round may size cells down for power (runs/r17_trials.rst).
-The board's VCXO loop filter is derived in the specification's section 8.2,
-and both SDC files stand alone.
+Release 1.2 recovers power with the RTL frozen. Its design is commit
+9450b14 with the views that `make handoff` wrote from run r17's final
+database (runs/r17_release_run.rst). Commit 40af3e6 infers 158 clock gates
+at synthesis (sg13g2_slgcp_1, held open by scan_en in shift) and builds the
+clock trees of sg13g2_buf_8 trunks and sg13g2_buf_4 leaves instead of the
+tree builder's default sg13g2_buf_16 (specification, section 9.4;
+runs/r16_tree_trials.rst). Commit 9450b14 mends what r16's routed database
+showed: each gate sits at the centre of its registers and clocks at most 16
+within 100 um, registers on branch nets see one leaf stage, SRAM clocks and
+gates are clustered, the shift-mode delay cells stay within the functional
+setup slack, and the last functional ECO round may size cells down for
+power (runs/r17_trials.rst). The board's VCXO loop filter is derived in the
+specification's section 8.2, and both SDC files stand alone.
+
+r17 is `make signoff NUM_CORES=10` from a clean clone of 9450b14 with an
+empty build folder. It was stopped once in its ECO stage and resumed with
+the same command in the same clone and build; make began again at the ECO
+stage, whose functional rounds repeated their first readings exactly. Its
+verdict is SIGNOFF FAIL with 26 checks passed:
+
+- rtl stopped on its own configuration: 9450b14 listed the slicer's
+  constant decision bit under a pattern that matches no register of the
+  RTL ('?' is no wildcard of the sign-off command). The next commit lists
+  the two RTL names, u_core.u_line_a.d_ext[0] and u_core.u_line_b.d_ext[0];
+  a whole sign-off run on r17's build with that commit's configuration
+  passes every rtl item (7 of 8, the eighth failing only because the
+  pending row had not yet been removed). 302 of its 30,448 compare points
+  rest on 20,000 random cycles and are not proved: 298 registers the proof
+  left undecided (the FSE's, interpolators', transmit ports' and slicers'
+  product, filter and square registers, the precoders' feedback, and
+  more) and the 4 registers fed by d_ext[0].
+- setup at slow misses by 0.038 ns at one of 20,066 endpoints (line B's
+  echo canceller decisions[31] to far_acc[25]). The second functional ECO
+  round left that path at +0.046 ns; the shift-mode round, which routed
+  2,534 nets again for its 1,371 delay cells, moved it by 0.084 ns. The
+  flow's own extraction of that round's database reads the same -0.038 ns.
+- the routing check's top_layer item, the 'tool:' row, and the record,
+  which held release 1.1's figures until runs/signoff.csv was renewed from
+  r17 (`signoff run ... -D flow=BUILD --record`).
+
+Every other check passed, among them drc, lvs, ir (0.70% on VDD),
+electrical (19 of 19), equiv, gatesim (16 of 16), crossings, clocks and
+power, and all six own checks, with core_clk's skew at 0.575 ns at slow
+against 0.6 ns and every lane window at both corners (receive margins at
+least 0.691 ns, transmit at least 0.695 ns).
 
 Power before and after, from the sign-off power check at the workload
 (typical corner), is given in the following table by group. Release 1.1's
-figures are r15's (c0907c0). The release 1.2 figures are r16's (40af3e6),
-the first whole sign-off of the gated design, whose verdict was SIGNOFF FAIL
-(runs/r17_trials.rst). 9450b14 changes the tree's balance and the ECO, not
-the gating.
+figures are r15's (c0907c0); r16 (40af3e6) is the first whole sign-off of
+the gated design.
 
-| Group | Release 1.1, r15 (mW) | Release 1.2 flow, r16 (mW) |
-|---|---|---|
-| clock network | 71.8 | 20.92 |
-| sequential | 45.7 | 23.65 |
-| SRAMs | 29.8 | 29.76 |
-| pads | 26.1 | 26.12 |
-| combinational | 9.2 | 9.29 |
-| leakage | 0.08 | 0.09 |
-| total (goal at most 130) | 182.65 | 109.73 |
+| Group | Release 1.1, r15 (mW) | r16 (mW) | Release 1.2, r17 (mW) |
+|---|---|---|---|
+| clock network | 71.8 | 20.92 | 24.89 |
+| sequential | 45.7 | 23.65 | 23.65 |
+| SRAMs | 29.8 | 29.76 | 29.76 |
+| pads | 26.1 | 26.12 | 26.12 |
+| combinational | 9.2 | 9.29 | 9.23 |
+| leakage | 0.08 | 0.09 | 0.08 |
+| total (goal at most 130) | 182.65 | 109.73 | 113.65 |
 
-r16's whole sign-off passed drc, lvs, ir (0.65% on VDD), equiv, gatesim
-(16 of 16), crossings, clocks, electrical (19 of 19) and power, and failed
-setup at slow (-0.234 ns at SRAM data pins behind the shift round's delay
-cells), the rtl check (4 registers fed by the slicer's constant decision bit
-0, which synthesis removes) and core_clk's skew in the own checks (0.823 ns
-against 0.6 ns). 9450b14 carries the fix of each, tried on r16's databases.
+r17's clock network is 3.97 mW above r16's, for the gate copies (679 gates
+against 176) and the clustered SRAM and gate balance (247 sg13g2_buf_8).
+The shift-mode delay cells draw 0.150 mW, the functional hold cells 0.094
+mW, and each echo SRAM 7.3 mW, since the echo canceller reads them in every
+cycle. Power recovery after routing (`repair_timing -recover_power` in the
+last functional round) sized 793 cells on r16's database and 777 on r17's,
+and dropped itself both times when setup read -0.080 and -0.104 ns.
 
-r17, the release run (``make signoff NUM_CORES=10`` from a clean clone of
-9450b14), was started but had not finished when this was written
-(runs/r17_release_run.rst). Its routed database passed the clock tree
-report at both corners with the flow's extraction (core_clk skew 0.580 ns
-at slow, 0.271 ns at fast) and the lane windows at every stage. Its ECO
-took setup from -1.527 ns to +0.046 ns in two functional rounds (flow
-extraction). The third round's power recovery read -0.104 ns and dropped
-itself, and the run was stopped in the shift-mode round, so it gave no
-verdict.
-Release 1.2's sign-off verdict, its hand-off views with their read-back, the
-renewal of runs/signoff.csv and the lane window tables from that run are
-therefore still to come. The lane window tables (doc/lane_windows.rst) and
-the hand-off views remain release 1.1's.
+The views of r17's final database (GDS with seal ring and fill, both
+netlists, LEF, Liberty and SPEF for three corners, both SDC files) were
+written by `make handoff` in r17's clone and every read-back passed. The
+lane window tables (doc/lane_windows.rst) and the integration notes
+(doc/integration.rst) give r17's figures.
 
-Release 1.1 stays buildable from its commit: a clean clone checked out at
-c0907c0 with an empty `build/`, then `make signoff NUM_CORES=11` and `make
-handoff`, which is how r15 and its views were made.
+What was not run: `signoff run --release`, which allows nothing open; the
+kit's extra DRC rule set; a second `make signoff` of the release commit.
+Release 1.2 is not signed off.
+
+The commit after the release gives each SRAM input on a long net an
+antenna diode and every early SRAM clock pin its balance stage
+(runs/r17_antenna_trial.rst). The stricter antenna deck marked no shape on
+the diode trial's GDS, where r17's own filled GDS, without the diodes, has
+four: B_ADDR[4] of both line B echo SRAMs at 261.5, 183.1 of it on the
+shared net's Metal4 route. Neither change is in r17.
+
+Release 1.2 stays buildable from its commit: a clean clone checked out at
+9450b14 with an empty `build/`, then `make signoff NUM_CORES=10` and `make
+handoff`, which is how r17 and its views were made; its rtl check needs
+signoff/arneb_sru.toml of commit 6e4ad01, which lists the RTL names.
+Release 1.1 stays buildable the same way from c0907c0 with `make signoff
+NUM_CORES=11` and `make handoff`, which is how r15 and its views were made.
 
 ## Status
 
@@ -193,6 +234,11 @@ Closed:
   check passes 7 of 7 items.
 - Release 1.1: the design of c0907c0 with r15's views and read-back, the
   lane window tables and the integration notes (runs/r15_clean_run.rst).
+- Power recovery with the RTL frozen (release 1.2): clock gates inferred at
+  synthesis and a clock tree of sg13g2_buf_8 and sg13g2_buf_4 take the
+  power at the workload from 182.65 mW (r15) to 113.65 mW (r17), within the
+  goal of 130 mW, with hold, the electrical items, the trees, the lane
+  windows, IR, drc and lvs still met (runs/r17_release_run.rst).
   Release 1.0 was fa31a27 with r12's views. Neither is signed off.
 - The misses of r09 and r10 by class, each with a run record: opens (none in
   r11), the transmit lane windows (every lane within 0.12 ns of its window's
@@ -233,38 +279,44 @@ Closed:
   wire. r09 read 1,283, of which 46 are the nets without wires below.
 
 Open:
-- Sign-off of the frozen design. r15 reads SIGNOFF OPEN, so the design is
-  not signed off while the 'tool:' row below stands. Its setup slack
-  (+0.0504 ns) rests on the ECO's useful skew at line A's interpolator
-  multiply (gain[3] to product[20], a 20 by 14 bit product in one cycle),
-  whose capture register the second and third rounds each clock one buffer
-  later. After the tree that endpoint reads -0.398 ns.
-- Release 1.2 has no sign-off yet: r17 had not reached its verdict when
-  this was written (see Release 1.2 above).
-- core_clk's skew on r16's routed database was 0.823 ns at slow against
-  0.6 ns. One gate of line A's echo engine sat between two clusters of its
-  registers, 230 um from its subtree (0.6 ns late), and registers that the
-  tree builder hung on branch nets skipped the leaf stage (0.25 ns early).
-  9450b14 mends both (runs/r17_trials.rst). A rule of the same commit that
-  skips a balance stage for a lack under half a trunk stage, which went in
-  untried, left line B's echo SRAM clocks without their stage, and they are
-  the earliest sinks of r17's routed database.
-- Setup at slow on r16's ECO database missed by 0.234 ns at 7 SRAM data
-  pins of line A's echo phase 1 (B_DIN), behind the shift-mode round's
-  delay cells. 9450b14 keeps those cells within the functional setup slack,
-  and a trial of that round on r16's database read +0.018 ns.
-- The rtl check failed on r16 for the registers fed by the slicer's
-  constant decision bit 0 (d_ext[0]), which synthesis removes. 9450b14 lists
-  it under [[retimed]], so those registers rest on the random runs; this was
-  not yet run.
+- Sign-off of the frozen design. r17, release 1.2's run, reads SIGNOFF FAIL
+  (see Release 1.2 above), and release 1.1's r15 read SIGNOFF OPEN, so the
+  design is not signed off while the 'tool:' row below stands.
+- Setup at slow on r17's final database misses by 0.03797 ns at one
+  endpoint, line B's echo canceller far_acc[25] (from decisions[31], a path
+  of 42 cells). The second functional ECO round left it at
+  +0.046 ns with the flow's extraction; the shift-mode round's 2,534
+  re-routed nets moved it to -0.038 ns, which the flow's extraction of that
+  round's database reads too. The round's budget holds the delay cells that
+  it places within the functional slack, not the new wires beside other
+  paths. A functional sizing round after the shift-mode round, or a budget
+  that keeps a margin for the re-routed neighbours, is the planned fix; it
+  is not in the flow yet.
+- The rtl check stopped on r17 on its own configuration: 9450b14 listed
+  the slicer's constant decision bit (d_ext[0], which synthesis ties off)
+  under a pattern that matches no RTL register. The next commit lists the
+  two RTL names, and the check then passes on r17's build with 302 of
+  30,448 compare points resting on random cycles, not proved (see Release
+  1.2 above).
+- core_clk's skew on r17's final database is 0.575 ns at slow against 0.6
+  ns. Its earliest sink is line B's echo_ph0 SRAM clock, which the tree
+  stage's rule for lacks under half a trunk stage left without its balance
+  stage. The commit after the release gives every early SRAM clock pin its
+  stage; that is not yet run.
 - Power recovery after routing: the last functional round's
   `repair_timing -recover_power` sized 793 cells on r16's database and 777
   on r17's, which then read -0.080 and -0.104 ns of setup, so the round
   dropped itself both times. It needs a wider margin or a round of its own.
-- The stricter antenna deck on r16's GDS marks line B's echo SRAMs: B_DIN[8]
-  of echo_ph0 (ratio 201.7 in the macro's own Metal2) and B_ADDR[4] of both
-  phases (261.5, of which 183 on the shared net's Metal4 route), which the
-  flow does not repair yet (runs/r17_trials.rst).
+- Antennas at SRAM inputs: the stricter antenna deck on r16's GDS marked
+  line B's echo SRAMs, B_DIN[8] of echo_ph0 (ratio 201.7 in the macro's own
+  Metal2) and B_ADDR[4] of both phases (261.5, of which 183 on the shared
+  net's Metal4 route). On r17's filled GDS the same deck marks B_ADDR[4] of
+  both phases again (261.5, no diode), and B_DIN[8] no longer (its net's
+  route changed). The flow now places an antenna diode
+  in front of every SRAM input whose net spans more than 150 um; on r17's
+  routed database that gave 140 diodes and no marker of the deck
+  (runs/r17_antenna_trial.rst). The fix is not in r17 and has not been
+  through a whole run.
 - The gated units mix gated and plain registers, which the balance brings
   to the same median but not to the same arrival: in r16's routed database
   line B's echo engine register z[4] (plain tree) is clocked at 2.489 ns at
@@ -284,18 +336,20 @@ Open:
   a frame-to-frame swing of the VCXO of about 7 ppm rms in the reference
   model, which drives u to both ends of its range at the bench's offsets
   (specification, section 8.2). The board filter does not change this.
-- `signoff run --release` was not run on r15. It allows nothing open, so it
-  cannot pass while the 'tool:' row stands.
+- `signoff run --release` was not run on r15 or r17. It allows nothing open,
+  so it cannot pass while the 'tool:' row stands.
 - The routing check's top_layer item (`signoff/pending`, a 'tool:' row): it
   counts the 34 ports' TopMetal2 terminals over their bond pads as nets above
-  Metal5 (runs/r10_top_layer.rst), and read the same on r11, r12, r14 and
-  r15. The check was run again with signoff 1.6d on r14d's final database,
+  Metal5 (runs/r10_top_layer.rst), and read the same on r11, r12, r14, r15,
+  r16 and r17 (signoff 1.6d). The check was run again with signoff 1.6d on r14d's final database,
   with the same 34 nets.
-- runs/signoff.csv holds r09's figures for the bench, power and areas, the
-  wire length from r12, and the timing, synthesis cell and endpoint figures
-  from r15 (`signoff run
-  signoff/arneb_sru.toml -D flow=BUILD --only ... --record` on each build).
-  Each later sign-off run is held within 2% of the file.
+- runs/signoff.csv holds r17's figures, written by a whole `signoff run
+  signoff/arneb_sru.toml -D flow=BUILD --record` on r17's build. Each later
+  sign-off run is held within the file's margins of them. That run's
+  verdict was SIGNOFF FAIL with 26 checks passed, failing only the rtl and
+  record pending rows, under which nothing failed any more (both are now
+  removed), with slack and the top_layer row open. The verdict with the
+  rows removed was not run.
 - The review findings V2 and the rest of V3 (Arneb-SRU Design Review, section
   5), which need echo coefficients that do not follow the DPLL's phase. In the
   model (`model/echo_phase.py`), a receive reset moved line B by one symbol
