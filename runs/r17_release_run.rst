@@ -262,6 +262,28 @@ final database in 442 s, and every read-back passed::
 
 Each corner's timing model is written in a session of its own.
 
+Functional round after the shift-mode round (trial)
+===================================================
+
+One more functional round (flow/eco_func.tcl of 9450b14, sizing only, at 8
+threads) was run on a copy of r17's database after the shift-mode round,
+with that round's extraction, as a trial of the planned fix. The far_acc
+endpoints of line B's echo canceller had no room for useful skew (their
+hold would fall under the margin); it sized 2 cells up and clocked line
+A's interpolator product[18] one buffer later, routed 6 nets again (0
+router violations) and read::
+
+   functional mode before the ECO:
+   worst slack max -0.038
+   worst slack min 0.146
+   [INFO FLW-0986] ECO: 5_4_eco_func4 ends at -0.004 ns against -0.038 ns before
+   worst slack min 0.145
+
+So one round after the shift-mode round recovers 0.034 ns and still misses
+by 0.004 ns (flow extraction). Shift-mode hold, the lane windows and the
+sign-off were not run on the trial's database, and the round is not in the
+flow.
+
 Record
 ======
 

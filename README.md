@@ -289,9 +289,11 @@ Open:
   re-routed nets moved it to -0.038 ns, which the flow's extraction of that
   round's database reads too. The round's budget holds the delay cells that
   it places within the functional slack, not the new wires beside other
-  paths. A functional sizing round after the shift-mode round, or a budget
-  that keeps a margin for the re-routed neighbours, is the planned fix; it
-  is not in the flow yet.
+  paths. A functional sizing round after the shift-mode round, tried on a
+  copy of r17's database, took the miss to -0.004 ns (flow extraction; 2
+  cells sized up, shift hold not read), so it needs a margin for the
+  re-routed neighbours in the shift-mode round's budget as well; neither is
+  in the flow yet (runs/r17_release_run.rst).
 - The rtl check stopped on r17 on its own configuration: 9450b14 listed
   the slicer's constant decision bit (d_ext[0], which synthesis ties off)
   under a pattern that matches no RTL register. The next commit lists the
