@@ -156,8 +156,11 @@ endef
 # and leaves its result as 5_route.odb for the final stage. Three functional
 # rounds (setup, slew, capacitance, and power in the last) come first, then
 # shift-mode hold within the functional setup slack that the last round
-# leaves at each pin. A round that makes setup worse hands its input on, and
-# a register clocked later by one round can take a second buffer in the next.
+# leaves at each pin, and a last functional round that only sizes cells and
+# clocks no register later, for the paths that the shift round's routing
+# slowed (r17: -0.038 ns at slow after it). A round that makes setup worse
+# hands its input on, and a register clocked later by one round can take a
+# second buffer in the next.
 $(STAMPS)/eco.done: $(STAMPS)/eco.hash | $(STAMPS)/route.done
 	@start=$$(date +%s); \
 	EXTRACT_ODB=5_route_base.odb EXTRACT_SPEF=5_4_eco_before.spef \
@@ -184,6 +187,12 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.hash | $(STAMPS)/route.done
 	  ECO_IN_SPEF=5_4_eco_func_after.spef \
 	  $(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco && \
 	{ $(call stage_windows,eco_shift,5_route.odb,5_4_eco_after); } && \
+	FUNC_SDC=$(abspath constraints/func.sdc) ECO_IN_ODB=5_route.odb \
+	  ECO_IN_SPEF=5_4_eco_after.spef ECO_OUT_ODB=5_4_eco_func4.odb \
+	  ECO_STEM=5_4_eco_func4 ECO_REMOVE_CHAINS=0 ECO_USEFUL_SKEW=0 \
+	  $(ORFS) run RUN_SCRIPT=$(abspath flow/eco_func.tcl) RUN_LOG_NAME_STEM=5_4_eco_func4 && \
+	cp $(RESULTS)/5_4_eco_func4.odb $(RESULTS)/5_route.odb && \
+	{ $(call stage_windows,eco_func4,5_route.odb,5_4_eco_func4_after); } && \
 	echo "eco $$(( $$(date +%s) - start )) s" | tee $@
 
 # ------------------------------------------------------------------------------
@@ -247,10 +256,13 @@ include flow/finish.mk
 # make signoff rebuilds the die to its sealed, filled GDS, runs every check of
 # the sign-off command in both modes and at every corner, then the project's
 # own checks, and fails at the end if either part failed.
+# SIGNOFF_ARGS passes options to the sign-off command, such as --record,
+# which writes the run's figures to runs/signoff.csv.
+SIGNOFF_ARGS ?=
 .PHONY: signoff
 signoff: seal-fill
 	@status=0; \
-	$(SIGNOFF) run signoff/arneb_sru.toml -D flow=$(BUILD) || status=1; \
+	$(SIGNOFF) run signoff/arneb_sru.toml -D flow=$(BUILD) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-signoff || status=1; \
 	exit $$status
 

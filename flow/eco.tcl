@@ -175,7 +175,33 @@ foreach endpoint [hold_endpoints $hold_margin] {
 }
 utl::info FLW 972 "ECO: $chained delay cells at $repaired hold endpoints, $limited held back by setup"
 
+# repair_timing reads setup in shift mode only, so the nets on which the
+# functional round left less than 1.0 ns of setup slack (setup_budget.tcl)
+# are closed to its hold buffers while it runs. A hold path that crosses one
+# takes its buffer on a net nearer its endpoint.
+set kept {}
+set stream [open $::env(REPORTS_DIR)/5_4_eco_setup_nets.txt r]
+while {[gets $stream line] >= 0} {
+  # A name keeps its escapes (decisions\[31\]), so it is not read as a list.
+  if {![regexp {^(\S+) -?[0-9.]+$} $line -> name]} {
+    utl::error FLW 969 "ECO: unparsed line of 5_4_eco_setup_nets.txt: $line"
+  }
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    utl::warn FLW 978 "ECO: net $name of 5_4_eco_setup_nets.txt not found, so it stays open"
+    continue
+  }
+  if {![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend kept $net
+  }
+}
+close $stream
+utl::info FLW 982 "ECO: [llength $kept] nets closed to hold buffers for functional setup"
 repair_timing -hold -hold_margin $hold_margin -verbose
+foreach net $kept {
+  $net setDoNotTouch 0
+}
 
 foreach inst [$block getInsts] {
   set name [$inst getName]

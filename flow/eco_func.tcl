@@ -4,10 +4,11 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 set ::clock_tree_built 1
-# Three rounds run: the first removes the rebuffer chains, which leaves the
-# merged nets without extracted parasitics while it repairs (r09's ECO then
-# read -0.29 ns once they were routed), and the others size again on the
-# extracted wires of the round before, with no chain removed.
+# Three rounds run before the shift-mode round and one after it: the first
+# removes the rebuffer chains, which leaves the merged nets without extracted
+# parasitics while it repairs (r09's ECO then read -0.29 ns once they were
+# routed), and the others size again on the extracted wires of the round
+# before, with no chain removed.
 set stem $::env(ECO_STEM)
 file copy -force $::env(FUNC_SDC) $::env(RESULTS_DIR)/$stem.sdc
 load_design $::env(ECO_IN_ODB) $stem.sdc
@@ -146,11 +147,16 @@ proc latest_sink {clock} {
   return $latest
 }
 
+# The round after the shift-mode ECO clocks no register later, since that
+# would take the shift-mode hold at the register's scan input back.
+set skew_allowed [expr {![info exists ::env(ECO_USEFUL_SKEW)] || $::env(ECO_USEFUL_SKEW)}]
 set candidates {}
-foreach path [find_timing_paths -path_delay max -group_path_count 200 \
-                -endpoint_path_count 1 -slack_max $skew_margin] {
-  lappend candidates [list [get_full_name [get_property $path endpoint]] \
-    [get_name [get_property $path endpoint_clock]]]
+if {$skew_allowed} {
+  foreach path [find_timing_paths -path_delay max -group_path_count 200 \
+                  -endpoint_path_count 1 -slack_max $skew_margin] {
+    lappend candidates [list [get_full_name [get_property $path endpoint]] \
+      [get_name [get_property $path endpoint_clock]]]
+  }
 }
 
 set latest [dict create]
