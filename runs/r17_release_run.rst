@@ -103,13 +103,24 @@ The sign-off command's verdict on the final database was::
   given below.
 - slack failed one item, setup at slow: -0.03797 ns at one of 20,066
   endpoints, line B's echo canceller decisions[31] to far_acc[25], a path of 42
-  cells after the launching register with no delay cell on it. The flow's own extraction of
-  the database after the shift-mode round reads the same -0.0380 ns on the
-  same path (OpenSTA at slow on 5_route.odb with 5_4_eco_after_slow.spef,
-  and on 6_final.odb with the sign-off SPEF). The second functional round
-  had left +0.046 ns, so the 2,534 nets that the shift-mode round routed
-  again moved this path by 0.084 ns. The round's budget covers the delay
-  cells it places, not its new wires beside other paths. It is on the
+  cells after the launching register. This record first said that no delay
+  cell lies on it, and that the shift-mode round's re-routing moved it by
+  0.084 ns from the +0.046 ns that the second functional round left. Both
+  were wrong: +0.046 ns was that round's worst slack elsewhere, and this path
+  read +0.59 ns on 5_4_eco_func.odb (OpenSTA at slow with the flow's SPEF;
+  0.646 ns at decisions[31]'s output). The path in
+  timing/func/slow_1p08V_125C/setup.rpt carries hold40171, an
+  sg13g2_dlygate4sd3_1 of 0.655 ns right after decisions[31], which the
+  shift-mode round's repair_timing -hold placed for a hold path that shares
+  that net. That command reads setup in shift mode only, and it moved the
+  net's functional load _128212_/A onto the buffer (its hold slack read
+  0.1497 ns in functional mode on 5_4_eco_func.odb, under the round's margin
+  of 0.15 ns; the shift-mode figure was not read). The flow's own
+  extraction of the database after the shift-mode round reads the same
+  -0.0380 ns on the same path (OpenSTA at slow on 5_route.odb with
+  5_4_eco_after_slow.spef, and on 6_final.odb with the sign-off SPEF).
+  694ac9d keeps repair_timing's hold buffers in that round off every net with
+  less than 1.0 ns of functional setup slack. It is on the
   pending list.
 - routing failed top_layer only, the 'tool:' row (34 nets above Metal5,
   the ports' TopMetal2 terminals over their bond pads).
