@@ -391,8 +391,10 @@ table.
 Item                         State
 ===========================  ==============================================================
 Setup, func, slow            -0.03797 ns at line B's echo canceller far_acc[25] on r17,
-                             after the shift-mode ECO round re-routed 2,534 nets; one of
-                             20,066 endpoints
+                             one of 20,066 endpoints, from a 0.655 ns hold buffer that the
+                             shift-mode ECO round put on the functional path; the flow of
+                             694ac9d keeps those buffers off such paths (run r18, no
+                             verdict yet)
 rtl check                    r17's own run stopped on 9450b14's [[retimed]] pattern; with
                              the RTL names of commit 6e4ad01 it passes on r17's build, and
                              302 of 30,448 compare points rest on 20,000 random cycles,

@@ -34,6 +34,7 @@ r16    40af3e6   verdict (26)    -0.234 (4)   -1.09 (4)     +0.141 (16)   0     
 r17t   9450b14   tree, ECO (27)  n/r          n/r           n/r           n/a    n/a       n/r    die 2,587 x 2,435 um
 r17    9450b14   verdict (28)    -0.038 (4)   -0.038 (4)    +0.146 (16)   0      0 (5)     56.1%  die 2,587 x 2,435 um
 r17a   bc5c081   antenna (29)    n/r          n/r           n/r           n/a    0 (30)    n/r    die 2,587 x 2,435 um
+r17s   694ac9d   shift ECO (31)  n/r          n/r           n/r           n/a    n/a       n/r    die 2,587 x 2,435 um
 =====  ========  ==============  ===========  ============  ============  =====  ========  =====  ==================
 
 (1) core_clk register paths. (2) All groups, ports included; see r02.
@@ -116,7 +117,12 @@ mW at the workload, core_clk skew 0.575 ns, and 6 of 6 own checks passing
 (see r17_release_run). (29) Antenna diodes of flow/sram_diodes.tcl placed on
 a copy of r17's routed database, the nets routed again, and the stricter
 antenna deck run on the result (see r17_antenna_trial). (30) Router
-violations; the deck marked no shape.
+violations; the deck marked no shape. (31) 694ac9d's flow/setup_budget.tcl and its
+shift-mode round up to its repair_timing -hold, without routing, on a copy
+of r17's last functional database: 19,614 nets closed to the hold buffers,
+56 buffers placed, none on a closed net, shift hold +0.150 ns before routing
+(see r17s_shift_trial). r18, ``make signoff`` of 694ac9d from a clean
+clone, has no verdict at this commit and no row yet.
 
 runs/signoff.csv is written by the sign-off command (``signoff run
 signoff/arneb_sru.toml -D flow=BUILD --record``), here from the builds of

@@ -18,7 +18,9 @@ mW at the workload against release 1.1's 182.65 mW (goal at most 130 mW).
 Its verdict is SIGNOFF FAIL with 26 checks passed: setup at slow misses by
 0.038 ns at one endpoint, the rtl check stopped on its own configuration
 (mended in the next commit), and the routing check's top layer and the
-record are open. Hold +0.1456 ns, every electrical item, drc, lvs, ir,
+record are open. The setup miss comes from a hold buffer of the shift-mode
+ECO round on a functional path; 694ac9d keeps those buffers off such paths,
+and its run r18 has not reached its verdict at this commit. Hold +0.1456 ns, every electrical item, drc, lvs, ir,
 gatesim, equiv, clocks, power and all six project checks pass. Release 1.1
 is commit c0907c0 with the views of r15, whose verdict was SIGNOFF OPEN
 with only the routing check's top layer open, a fault of the check listed
@@ -148,10 +150,14 @@ verdict is SIGNOFF FAIL with 26 checks passed:
   product, filter and square registers, the precoders' feedback, and
   more) and the 4 registers fed by d_ext[0].
 - setup at slow misses by 0.038 ns at one of 20,066 endpoints (line B's
-  echo canceller decisions[31] to far_acc[25]). The second functional ECO
-  round left that path at +0.046 ns; the shift-mode round, which routed
-  2,534 nets again for its 1,371 delay cells, moved it by 0.084 ns. The
-  flow's own extraction of that round's database reads the same -0.038 ns.
+  echo canceller decisions[31] to far_acc[25]). The path read +0.59 ns
+  after the last functional ECO round. The shift-mode round's
+  `repair_timing -hold`, which reads setup in shift mode only, then put
+  hold40171, an sg13g2_dlygate4sd3_1 of 0.655 ns, on the decisions[31]
+  net, in front of its functional load as well as the scan input it was
+  placed for. The flow's own extraction of that round's database reads the
+  same -0.038 ns. (r17's record first gave the cause as the round's
+  re-routing, and the path as one without a delay cell.)
 - the routing check's top_layer item, the 'tool:' row, and the record,
   which held release 1.1's figures until runs/signoff.csv was renewed from
   r17 (`signoff run ... -D flow=BUILD --record`).
@@ -195,12 +201,21 @@ What was not run: `signoff run --release`, which allows nothing open; the
 kit's extra DRC rule set; a second `make signoff` of the release commit.
 Release 1.2 is not signed off.
 
-The commit after the release gives each SRAM input on a long net an
+Commit 694ac9d mends the setup miss at its cause: the shift-mode round
+closes every net with less than 1.0 ns of functional setup slack to
+`repair_timing`'s hold buffers (19,614 nets on r17's database; on a copy of
+it, none of the round's 56 buffers then went on such a net and shift hold
+before routing read +0.150 ns as before), and a fourth functional round
+after the shift-mode round sizes cells only (tried on r17's result: -0.038
+to -0.004 ns). Its `make signoff` run, r18, has not reached its verdict at
+this commit; until it does, release 1.2's figures are r17's.
+
+bc5c081 gives each SRAM input on a long net an
 antenna diode and every early SRAM clock pin its balance stage
 (runs/r17_antenna_trial.rst). The stricter antenna deck marked no shape on
 the diode trial's GDS, where r17's own filled GDS, without the diodes, has
 four: B_ADDR[4] of both line B echo SRAMs at 261.5, 183.1 of it on the
-shared net's Metal4 route. Neither change is in r17.
+shared net's Metal4 route. Neither change is in r17; both are in 694ac9d and its run r18.
 
 Release 1.2 stays buildable from its commit: a clean clone checked out at
 9450b14 with an empty `build/`, then `make signoff NUM_CORES=10` and `make
@@ -284,16 +299,14 @@ Open:
   design is not signed off while the 'tool:' row below stands.
 - Setup at slow on r17's final database misses by 0.03797 ns at one
   endpoint, line B's echo canceller far_acc[25] (from decisions[31], a path
-  of 42 cells). The second functional ECO round left it at
-  +0.046 ns with the flow's extraction; the shift-mode round's 2,534
-  re-routed nets moved it to -0.038 ns, which the flow's extraction of that
-  round's database reads too. The round's budget holds the delay cells that
-  it places within the functional slack, not the new wires beside other
-  paths. A functional sizing round after the shift-mode round, tried on a
-  copy of r17's database, took the miss to -0.004 ns (flow extraction; 2
-  cells sized up, shift hold not read), so it needs a margin for the
-  re-routed neighbours in the shift-mode round's budget as well; neither is
-  in the flow yet (runs/r17_release_run.rst).
+  of 42 cells). The path read +0.59 ns after the last functional ECO round;
+  the shift-mode round's `repair_timing -hold`, which reads setup in shift
+  mode only, put a 0.655 ns delay cell (hold40171) on the decisions[31] net
+  in front of its functional load. 694ac9d closes every net with less than
+  1.0 ns of functional setup slack to those buffers and adds a sizing round
+  after the shift-mode round (-0.038 to -0.004 ns on a copy of r17's
+  database; shift hold not read on it). Its run r18 has not reached its
+  verdict at this commit (runs/r17_release_run.rst).
 - The rtl check stopped on r17 on its own configuration: 9450b14 listed
   the slicer's constant decision bit (d_ext[0], which synthesis ties off)
   under a pattern that matches no RTL register. The next commit lists the
