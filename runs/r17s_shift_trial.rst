@@ -60,3 +60,28 @@ each line by a pattern instead, and the trial above is with it.
 Not run here: routing, extraction and the fourth functional round after the
 shift-mode round; shift hold and functional setup after routing. r18, a
 ``make signoff`` of 694ac9d from a clean clone, runs all of them.
+
+Fourth functional round
+=======================
+
+694ac9d's eco_func.tcl with ECO_REMOVE_CHAINS=0 and ECO_USEFUL_SKEW=0, as
+the fourth round of its ECO stage runs it, on a copy of r17's 5_route.odb
+(after r17's shift-mode round, hold40171 still in place) with
+5_4_eco_after.spef (8 threads, 60 minutes on a machine shared with r18):
+
+::
+
+   functional mode before the ECO: worst slack max -0.038, min 0.146, tns max -0.038
+   [INFO RSZ-0094] Found 4 endpoints with setup violations.
+   [INFO RSZ-0051] Resized 3 instances: 3 up, 0 up match, 0 down, 0 VT
+   [INFO RSZ-0043] Swapped pins on 7 instances.
+   [INFO FLW-0998] ECO: 0 registers clocked later by a buffer
+   [INFO FLW-0981] ECO: 5 nets to route again
+   [INFO FLW-0994] functional ECO (5_4_eco_func4): every signal net is routed
+   functional mode after the ECO: worst slack max 0.022, min 0.145, tns max 0.000
+   [INFO FLW-0986] ECO: 5_4_eco_func4 ends at 0.022 ns against -0.038 ns before
+
+The earlier trial of such a round, which still clocked one register later
+(line A's interp product[18]), ended at -0.004 ns. Both figures are the
+flow's extraction at slow, not sign-off's; shift hold was not read on
+either result.

@@ -206,8 +206,10 @@ closes every net with less than 1.0 ns of functional setup slack to
 `repair_timing`'s hold buffers (19,614 nets on r17's database; on a copy of
 it, none of the round's 56 buffers then went on such a net and shift hold
 before routing read +0.150 ns as before), and a fourth functional round
-after the shift-mode round sizes cells only (tried on r17's result: -0.038
-to -0.004 ns). Its `make signoff` run, r18, has not reached its verdict at
+after the shift-mode round sizes cells only and clocks no register later
+(on a copy of r17's result: -0.038 to +0.022 ns with the flow's
+extraction, 3 cells sized up; shift hold not read; runs/r17s_shift_trial.rst).
+Its `make signoff` run, r18, has not reached its verdict at
 this commit; until it does, release 1.2's figures are r17's.
 
 bc5c081 gives each SRAM input on a long net an
@@ -304,9 +306,10 @@ Open:
   mode only, put a 0.655 ns delay cell (hold40171) on the decisions[31] net
   in front of its functional load. 694ac9d closes every net with less than
   1.0 ns of functional setup slack to those buffers and adds a sizing round
-  after the shift-mode round (-0.038 to -0.004 ns on a copy of r17's
-  database; shift hold not read on it). Its run r18 has not reached its
-  verdict at this commit (runs/r17_release_run.rst).
+  after the shift-mode round (-0.038 to +0.022 ns on a copy of r17's
+  database with the flow's extraction; shift hold not read on it). Its run
+  r18 has not reached its verdict at this commit (runs/r17_release_run.rst,
+  runs/r17s_shift_trial.rst).
 - The rtl check stopped on r17 on its own configuration: 9450b14 listed
   the slicer's constant decision bit (d_ext[0], which synthesis ties off)
   under a pattern that matches no RTL register. The next commit lists the
