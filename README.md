@@ -359,8 +359,10 @@ Open:
 - The routing check's top_layer item (`signoff/pending`, a 'tool:' row): it
   counts the 34 ports' TopMetal2 terminals over their bond pads as nets above
   Metal5 (runs/r10_top_layer.rst), and read the same on r11, r12, r14, r15,
-  r16 and r17 (signoff 1.6d). The check was run again with signoff 1.6d on r14d's final database,
-  with the same 34 nets.
+  r16 and r17 (signoff 1.6d). The check was run again with signoff 1.6d on
+  r14d's final database, and once more alone on r17's build (`signoff run
+  signoff/arneb_sru.toml --only routing`), each time with the same 34 nets
+  and every other routing item passing.
 - runs/signoff.csv holds r17's figures, written by a whole `signoff run
   signoff/arneb_sru.toml -D flow=BUILD --record` on r17's build. Each later
   sign-off run is held within the file's margins of them. That run's
