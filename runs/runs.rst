@@ -123,8 +123,9 @@ of r17's last functional database: 19,614 nets closed to the hold buffers,
 56 buffers placed, none on a closed net, shift hold +0.150 ns before routing
 and its fourth functional round on a copy of r17's final routed
 database: -0.038 to +0.022 ns with the flow's extraction, 3 cells sized up
-(see r17s_shift_trial). r18, ``make signoff`` of 694ac9d from a clean
-clone, has no verdict at this commit and no row yet.
+(see r17s_shift_trial). r18, ``make signoff NUM_CORES=14
+SIGNOFF_ARGS=--record`` of 694ac9d from a clean clone, has no verdict at
+this commit and no row yet; its stages so far are in r18_release_run.
 
 runs/signoff.csv is written by the sign-off command (``signoff run
 signoff/arneb_sru.toml -D flow=BUILD --record``), here from the builds of

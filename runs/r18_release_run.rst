@@ -1,0 +1,50 @@
+=========================================
+r18: release run of 694ac9d (in progress)
+=========================================
+
+Command
+=======
+
+A clean clone of 694ac9d with an empty build folder, beside the sign-off
+command's lock, then::
+
+   make signoff NUM_CORES=14 SIGNOFF_ARGS=--record
+
+on a 15-core machine. Beside it ran, at lower priority, r17s's fourth-round
+trial (8 threads, 60 minutes), the routing check alone on r17's build (one
+core) and one CI run.
+The run has not reached its verdict at this record's commit. This record
+gives what its stages have written so far; its figures are the flow's own
+(OpenSTA at slow with the flow's extraction), not sign-off's.
+
+Stages
+======
+
+========  ======  ===============================================================
+Stage     Time    Reading
+========  ======  ===============================================================
+synth     178 s
+floorplan 35 s
+place     746 s
+cts       1366 s  FLW-0948: 153 antenna diodes on the 1,530 SRAM data, address
+                  and control inputs, at nets spanning more than 150 um
+grt       2074 s  transmit lane windows pass at both corners
+route     4668 s  transmit lane windows pass at both corners
+========  ======  ===============================================================
+
+ECO stage, functional rounds (the flow's extraction, slow corner)::
+
+   [INFO FLW-0986] ECO: 5_4_eco_func1 ends at -0.328 ns against -1.354 ns before
+   [INFO FLW-0986] ECO: 5_4_eco_func2 ends at 0.074 ns against -0.328 ns before
+   [INFO FLW-0988] ECO: 802 cells sized for power
+   [WARNING FLW-0985] ECO: 5_4_eco_func ends at -0.070 ns against 0.074 ns before, so its input is kept
+   [INFO FLW-0973] ECO: functional setup slack read at 1303 endpoints
+   [INFO FLW-0977] ECO: 19067 nets within 1.0 ns of a functional setup miss
+
+r17 read -0.313 and +0.046 ns after its first two rounds. The power
+recovery round dropped itself a third time (r16 -0.080 ns, r17 -0.104 ns,
+r18 -0.070 ns).
+
+Not yet run at this commit: the rest of the ECO stage (shift-mode round
+and fourth functional round), the final stage, seal ring and fill, the
+sign-off command's checks, the project's own checks and the hand-off views.
