@@ -41,10 +41,28 @@ ECO stage, functional rounds (the flow's extraction, slow corner)::
    [INFO FLW-0973] ECO: functional setup slack read at 1303 endpoints
    [INFO FLW-0977] ECO: 19067 nets within 1.0 ns of a functional setup miss
 
-r17 read -0.313 and +0.046 ns after its first two rounds. The power
+The shift-mode round, with the nets above closed to repair_timing's hold
+buffers (none of the listed names went unfound)::
+
+   [INFO FLW-0972] ECO: 1358 delay cells at 1154 hold endpoints, 1 held back by setup
+   [INFO FLW-0982] ECO: 19067 nets closed to hold buffers for functional setup
+   [INFO RSZ-0046] Found 50 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 54 hold buffers.
+   [INFO FLW-0970] ECO: 2515 nets to route again
+   [INFO FLW-0994] shift ECO: every signal net is routed
+   shift mode after the ECO: worst slack max 1.384, min 0.143, tns min 0.000
+
+and the functional reading of its routed database, at the start of the
+fourth functional round::
+
+   functional mode before the ECO: worst slack max 0.068, min 0.143, tns max 0.000
+
+r17's shift-mode round left -0.038 ns in functional mode; r18's leaves
++0.068 ns. The transmit lane windows pass at both corners after every
+round. r17 read -0.313 and +0.046 ns after its first two rounds. The power
 recovery round dropped itself a third time (r16 -0.080 ns, r17 -0.104 ns,
 r18 -0.070 ns).
 
-Not yet run at this commit: the rest of the ECO stage (shift-mode round
-and fourth functional round), the final stage, seal ring and fill, the
+Not yet run at this commit: the end of the fourth functional round, the
+final stage, seal ring and fill, the
 sign-off command's checks, the project's own checks and the hand-off views.

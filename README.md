@@ -210,7 +210,10 @@ after the shift-mode round sizes cells only and clocks no register later
 (on a copy of r17's result: -0.038 to +0.022 ns with the flow's
 extraction, 3 cells sized up; shift hold not read; runs/r17s_shift_trial.rst).
 Its `make signoff` run, r18, has not reached its verdict at
-this commit; until it does, release 1.2's figures are r17's.
+this commit; until it does, release 1.2's figures are r17's. After r18's
+shift-mode round the flow's own extraction reads functional setup +0.068 ns
+at slow (r17: -0.038 ns) and shift hold +0.143 ns, with none of that
+round's 54 hold buffers on a closed net (runs/r18_release_run.rst).
 
 bc5c081 gives each SRAM input on a long net an
 antenna diode and every early SRAM clock pin its balance stage
@@ -308,8 +311,10 @@ Open:
   1.0 ns of functional setup slack to those buffers and adds a sizing round
   after the shift-mode round (-0.038 to +0.022 ns on a copy of r17's
   database with the flow's extraction; shift hold not read on it). Its run
-  r18 has not reached its verdict at this commit (runs/r17_release_run.rst,
-  runs/r17s_shift_trial.rst).
+  r18 has not reached its verdict at this commit; after its shift-mode round
+  the flow reads +0.068 ns of functional setup and +0.143 ns of shift hold
+  at slow (runs/r17_release_run.rst, runs/r17s_shift_trial.rst,
+  runs/r18_release_run.rst).
 - The rtl check stopped on r17 on its own configuration: 9450b14 listed
   the slicer's constant decision bit (d_ext[0], which synthesis ties off)
   under a pattern that matches no RTL register. The next commit lists the
