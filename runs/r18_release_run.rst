@@ -1,6 +1,6 @@
-=========================================
-r18: release run of 694ac9d (in progress)
-=========================================
+============================================
+r18: release run of 694ac9d (no verdict yet)
+============================================
 
 Command
 =======
@@ -30,6 +30,9 @@ cts       1366 s  FLW-0948: 153 antenna diodes on the 1,530 SRAM data, address
                   and control inputs, at nets spanning more than 150 um
 grt       2074 s  transmit lane windows pass at both corners
 route     4668 s  transmit lane windows pass at both corners
+eco       8979 s  five rounds, below
+final     705 s
+seal-fill 331 s   seal ring: die 2587 x 2435 um at (0, 0)
 ========  ======  ===============================================================
 
 ECO stage, functional rounds (the flow's extraction, slow corner)::
@@ -56,6 +59,8 @@ and the functional reading of its routed database, at the start of the
 fourth functional round::
 
    functional mode before the ECO: worst slack max 0.068, min 0.143, tns max 0.000
+   [INFO FLW-0994] functional ECO (5_4_eco_func4): every signal net is routed
+   [INFO FLW-0986] ECO: 5_4_eco_func4 ends at 0.068 ns against 0.068 ns before
 
 r17's shift-mode round left -0.038 ns in functional mode; r18's leaves
 +0.068 ns. The transmit lane windows pass at both corners after every
@@ -63,6 +68,7 @@ round. r17 read -0.313 and +0.046 ns after its first two rounds. The power
 recovery round dropped itself a third time (r16 -0.080 ns, r17 -0.104 ns,
 r18 -0.070 ns).
 
-Not yet run at this commit: the end of the fourth functional round, the
-final stage, seal ring and fill, the
-sign-off command's checks, the project's own checks and the hand-off views.
+The sign-off command's run had begun (its electrical check passed 19 of
+19 items) and had not ended at this commit. Not yet read: the sign-off
+verdict, the project's own checks, the hand-off views and the stricter
+antenna deck on the filled GDS.

@@ -213,7 +213,9 @@ Its `make signoff` run, r18, has not reached its verdict at
 this commit; until it does, release 1.2's figures are r17's. After r18's
 shift-mode round the flow's own extraction reads functional setup +0.068 ns
 at slow (r17: -0.038 ns) and shift hold +0.143 ns, with none of that
-round's 54 hold buffers on a closed net (runs/r18_release_run.rst).
+round's 54 hold buffers on a closed net, and its fourth functional round
+kept +0.068 ns; r18 has its sealed, filled GDS, and its sign-off run has
+not ended at this commit (runs/r18_release_run.rst).
 
 bc5c081 gives each SRAM input on a long net an
 antenna diode and every early SRAM clock pin its balance stage
