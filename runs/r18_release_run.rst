@@ -20,20 +20,20 @@ gives what its stages have written so far; its figures are the flow's own
 Stages
 ======
 
-========  ======  ===============================================================
-Stage     Time    Reading
-========  ======  ===============================================================
-synth     178 s
-floorplan 35 s
-place     746 s
-cts       1366 s  FLW-0948: 153 antenna diodes on the 1,530 SRAM data, address
-                  and control inputs, at nets spanning more than 150 um
-grt       2074 s  transmit lane windows pass at both corners
-route     4668 s  transmit lane windows pass at both corners
-eco       8979 s  five rounds, below
-final     705 s
-seal-fill 331 s   seal ring: die 2587 x 2435 um at (0, 0)
-========  ======  ===============================================================
+=========  ======  ===============================================================
+Stage      Time    Reading
+=========  ======  ===============================================================
+synth      178 s
+floorplan  35 s
+place      746 s
+cts        1366 s  FLW-0948: 153 antenna diodes on the 1,530 SRAM data, address
+                   and control inputs, at nets spanning more than 150 um
+grt        2074 s  transmit lane windows pass at both corners
+route      4668 s  transmit lane windows pass at both corners
+eco        8979 s  five rounds, below
+final      705 s
+seal-fill  331 s   seal ring: die 2587 x 2435 um at (0, 0)
+=========  ======  ===============================================================
 
 ECO stage, functional rounds (the flow's extraction, slow corner)::
 
