@@ -37,7 +37,9 @@ the transmit ports and vcxo_ctrl the 16 mA output cell, the scan outputs the
 4 mA output cell and spi_miso the 16 mA tri-state cell. Every output was
 timed into a board load of 10 pF, which the delay tables of each output
 cell cover, except spi_miso. That load lies above the cells' own Liberty
-limit (2.1 pF for the 4 mA cell, 2.6 pF for the 16 mA cells), so the board
+max_capacitance at the slow corner (0.661 pF for sg13g2_IOPadOut4mA, 2.095 pF
+for sg13g2_IOPadOut16mA and 2.215 pF for sg13g2_IOPadTriOut16mA, against
+1.11, 4.21 and 4.21 pF at typical and 1.69, 6.50 and 6.50 pF at fast), so the board
 must not add more than 10 pF to any output.
 
 The tri-state cell's tables end at 10 pF on its pin, of which the cell itself

@@ -105,7 +105,8 @@ transactions, and spi_sck must be low when spi_cs_n falls.
 3.2 Registers
 -------------
 
-The registers are 16 bits. Unlisted addresses read 0 and ignore writes. Line A
+The registers are 16 bits. Unlisted addresses read 0 and ignore writes, as do
+the bits of a register that no field lists. Line A
 registers are at 0x10 to 0x2F and line B registers at 0x30 to 0x4F at the same
 offsets. Reset values apply after rst_n, and a line's registers marked L also
 return to them on that line's reset. The registers are given in the following
@@ -117,7 +118,9 @@ Address  Name            Type  Reset    Fields
 0x00     ID              RO    0xA5B1   identification
 0x01     RESET           RW    0x0000   [0] LINE_A, [1] LINE_B, [2] RX_A, [3] RX_B, [4] TX; 1 holds
                                         the domain in reset
-0x02     STATUS          RO    0x0000   [0] LOCK_A, [1] LOCK_B, [2] VCXO_HOLD (modulator input held),
+0x02     STATUS          RO    0x0000   [0] LOCK_A, [1] LOCK_B, [2] VCXO_HOLD (set while the loop is
+                                        enabled and u is not the closed loop's: line A in reset, out
+                                        of lock, or frozen after a fault),
                                         [3] CLEAR_A, [4] CLEAR_B (echo or ring clearing pass running),
                                         [5] RETRAIN_A, [6] RETRAIN_B
 0x03     EVENTS          W1C   0x0000   sticky: [0] SLIP_A, [1] SLIP_B, [2] RECENTRE_A, [3] RECENTRE_B,
@@ -127,7 +130,9 @@ Address  Name            Type  Reset    Fields
                                         write clears it
 0x05     VCXO_CFG        RW    0x08A1   [0] ENABLE, [7:4] KP (default 10), [11:8] KI (default 8)
 0x06     VCXO_U          RO    0x8000   modulator input u
-0x07     TICK_COUNT      RO    0x0000   frames started, modulo 2^16
+0x07     TICK_COUNT      RO    0x0000   frame starts of the core, one for each tick taken (none in
+                                        the TX reset and the 3 cycles after it), whether or not a
+                                        line runs its frame, modulo 2^16
 0x10     ECHO_STEP       RW L  0x10DF   [3:0] tracking MU (15), [7:4] retrain MU (13),
                                         [15:8] RETRAIN_LEN in units of 16 frames (16)
 0x11     FSE_STEP        RW L  0x0013   [4:0] FSE_MU (19)
@@ -165,8 +170,8 @@ FRAME_MAX: SPI clear and a frame end in one cycle             The register holds
 SLIP_COUNT, RECENTRE_COUNT: clear and count in one cycle      The register holds 1 in that field: the count follows the clear.
 SPI write to a RW register that hardware also reads           Hardware uses the new value from the next core_clk cycle; a
                                                               frame in progress uses the new step sizes from its next update.
-SPI change of ECHO_STEP during a retrain                      The retrain keeps its count; the new MU applies from the next
-                                                              frame.
+SPI change of ECHO_STEP during a retrain                      The retrain keeps its count and its length; the new MU applies
+                                                              from the next frame, a new RETRAIN_LEN from the next retrain.
 Slip or re-centre during a retrain                            The retrain count restarts; MU stays at the retrain value.
 FORCE with both bits set                                      No forced slip is made; the occupancy rules apply as usual.
 FORCE at a tick that re-centres                               The re-centring is made and the FORCE is dropped.

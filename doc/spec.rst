@@ -164,10 +164,12 @@ The ring is the single-port 256 x 32 SRAM. Word a holds a decimated sample in
 bits 15:0, bits 31:16 are written as zero. The ring pops the receive FIFO in
 the first cycle in which it is not empty, and counts the sample at that pop:
 the write index W increments modulo 256 and a count F of core cycles since the
-pop restarts at 0 (saturating at 255). A sample is missing while F stands at
+pop restarts at 0 (saturating at 255). F also restarts at 0 when the ring's
+clearing pass ends, so the first frame after a reset of the line finds no
+missing sample. A sample is missing while F stands at
 255, which is from the 255th cycle after the last pop. The sample waits in a
 holding register until a cycle without an interpolator read, and is then
-written at its index. Counting at the pop keeps the write delay out of the
+written at word W - 1, the index before the increment. Counting at the pop keeps the write delay out of the
 occupancy measure, and the interpolator never reads a sample that new, because
 the occupancy stays above 4. The occupancy at a frame tick, in Q8.8 samples, is ::
 
@@ -217,7 +219,8 @@ P = ((W - 8) mod 256) << 24 instead.
 
 The line also re-centres on the first frame after a reset of the line, its
 receive port or the transmit ports, when no tick has come for 512 core cycles,
-and after a sample has been missing (the next frame after samples resume). The
+and after a sample has been missing (the next frame after samples resume).
+While a sample is missing, such a re-centring waits for the samples' return. The
 lower re-centre limit of 4 samples keeps the interpolator's look-ahead (up to
 sample P+4 of the second output) behind the writer.
 
@@ -243,8 +246,9 @@ the output is ::
     t0 = (t1 * mu) >>> 12
     y  = sat16(x[0] + ((t0 * 10923) >>> 16))
 
-s0 is taken at P[n], s1 at P[n] + (Adv[n] >> 1), where Adv[n] is the
-advance of the frame (section 3.5). s1 is the on-time sample; s0 lies half a
+s0 is taken at P[n], s1 at P[n] + (Adv[n] >> 1), where Adv[n] = A0 + I + Pc
+is the advance computed in frame n-1, without a slip's or hop's offset
+(section 3.5). s1 is the on-time sample; s0 lies half a
 symbol before it.
 
 3.5 DPLL
@@ -310,7 +314,9 @@ Gardner's detector has no pull near half a symbol from the symbol centre, and
 a re-centring after a break in the stream can leave the phase there. Out of
 lock the DPLL therefore sums ``abs(z1) - abs(z0)`` over windows of 32 pairs,
 one pair each frame at the tick (the latest pair, latched in the frame
-before), and the on-time sample is the larger one on average. If a window's
+before), and the on-time sample is the larger one on average. A window takes
+the pair at each tick at which the line is out of lock, so its first pair
+after a loss of lock is that of the next tick. If a window's
 sum is negative, the update of the frame that closes it is a hop frame: P
 moves by an extra half symbol, forward if O is at least 8.0 and back
 otherwise, so that O moves towards 8.0. A hop waits for a frame without a
@@ -485,9 +491,10 @@ per level) over the extended decisions d[q-j]::
     f_p'[j] = sat16(f_p[j] + ((e_p * d[q - j] + 2^(FE_MU-1)) >>> FE_MU))
 
 with FE_MU = 10, which keeps the estimate's loop gain (4 x 85 / 2^FE_MU = 0.33)
-well inside its stability bound of 2. After a reset of the line
-f_1 = {0, 1024, 0, 0} and f_0 = {0, 512, 512, 0}, which match an undistorted
-pulse. e_p is the error of frame m-4 and drives the coefficient update of the
+well inside its stability bound of 2. The estimate is updated in every frame
+with a decision, in lock or not, except while ECHO_CTRL.TRAIN is set. After a
+reset of the line f_1 = {0, 1024, 0, 0} and f_0 = {0, 512, 512, 0}, which
+match an undistorted pulse, and every decision before the first is taken as 0. e_p is the error of frame m-4 and drives the coefficient update of the
 pass in frame m+1, five frames after the samples. The x that c[k] paired with
 in frame m-4 is the x read from word k + 4 in frame m+1 (xold[k+4]), so ::
 
@@ -501,7 +508,11 @@ a retrain.
 Decisions are random until the line is in lock, and an update driven by them
 builds a replica as strong as the far-end signal. The coefficients are
 therefore updated only while the line is in lock, and a retrain runs for
-RETRAIN_LEN x 16 frames from each frame in which lock is gained. No update is
+RETRAIN_LEN x 16 frames from each frame in which lock is gained. A pass takes
+its update gate in cycle 5, before the frame's decision, so the pass of the
+frame that gains lock makes no update, the pass of the frame that loses lock
+still updates, and the retrain's passes are those of the RETRAIN_LEN x 16
+frames after the gain. No update is
 made in a frame whose error is not valid: before the first decision, in a slip
 frame, and for the five frames after a slip or a re-centring, whose errors
 belong to the old alignment.
@@ -623,7 +634,8 @@ is {b2, b1, b0 = u}.
 ---------------
 
 In every frame the transmitter takes the payload symbol that the other line's
-decoder gave in the previous frame (zero before the first), encodes it as in
+decoder gave in the previous frame (zero when the other decoder gave none in
+that frame, or gave it while this line was in reset), encodes it as in
 section 5.3 and precodes it::
 
     x[n] = (v * 32 - sum over k = 1..8 of ((p[k] * x[n-k]) >>> 8)) mod 1024
@@ -779,14 +791,17 @@ transmit frame within the echo canceller's tracking limit (section 3.5).
 
 When line A slips, the target moves with the occupancy by one symbol (down by
 1017 for a forward slip, up by 1017 for a back slip) in the slip's tick, and
-that tick's error drives neither the integrator nor the proportional term, so a
-slip does not pull the VCXO.
+that tick's error drives neither the integrator nor the proportional term,
+which is zero in that step, so a slip does not pull the VCXO.
 
 The error is ev = O - target (Q8.8). With KP and KI from VCXO_CFG::
 
     pterm = clamp(ev <<< KP, -32768, 32767)
     IV    = clamp(IV + (ev <<< KI), -2^23, 2^23 - 1)       (8 fraction bits)
     u     = clamp(32768 + (IV >>> 8) + pterm, 0, 65535)
+
+The loop steps when line A's frame ends, and u takes its new value three core
+cycles later. A frame that a reset of line A cuts short makes no step.
 
 The integrator's clamp keeps it from winding up while u is at a rail. A
 first-order density modulator at core_clk, acc = acc + u (16 bits), drives
@@ -808,7 +823,9 @@ On a reset of receive port A, a missing sample on line A or a re-centring of
 line A (other than the one that follows a reset of line A itself, while the
 loop is already held), the PI filter freezes at once and the modulator is driven from the
 integrator value saved at least 64 frames earlier (a value saved every 64
-frames, and the one before it kept), until line A's DPLL reports lock again in a frame with no fault.
+loop steps, and the one before it kept, with the steps counted from rst_n over
+every frame in which the loop steps, and not restarted when the loop starts
+again at a new lock), until line A's DPLL reports lock again in a frame with no fault.
 Decisions lag the samples by several frames, so a value from before the fault
 is used, not one that the fault has already moved.
 

@@ -94,7 +94,9 @@ load_ff   = 10000.0
 
 # ------------------------------------------------------------------ pads
 # Every output drives the board's 10 pF, above the Liberty limit of the pad
-# cells (2.1 pF for the 4 mA cell, 2.6 pF for the 16 mA ones), while their
+# cells at slow (0.661 pF for the 4 mA cell, 2.095 pF for the 16 mA output and
+# 2.215 pF for the 16 mA tri-state cell; 1.11 / 4.21 / 4.21 pF at typical and
+# 1.69 / 6.50 / 6.50 pF at fast), while their
 # delay tables reach 10 pF and beyond.
 [[timing.macro_pin]]
 name = ["u_pad_txa_clk/pad", "u_pad_txa_data0/pad", "u_pad_txa_data1/pad", "u_pad_txa_frame/pad",
