@@ -25,19 +25,21 @@ module line_model #(
   localparam int  SPAN       = 4;
   localparam int  TABLE      = 2 * SPAN * STEPS + 1;
   localparam int  BUFFER     = 8192;
-  localparam int  HISTORY    = 16;
-
-  // The far end adds a small T/2 pre-emphasis and the line a T/2 post-echo
-  // of the same size. Together with the CIC droop this leaves about 3% peak
-  // distortion, which keeps every decision right before the equalizer trains.
-  localparam real EMPHASIS   = 0.03;
-  localparam real POSTCURSOR = 0.03;
+  localparam int  HISTORY    = 64;
+  localparam int  ECHO_TAPS  = 7;
 
   // Cursor of the pulse after the CIC is 1.0135, so one level is 1024 in the
   // decimated samples.
   localparam real LEVEL_SCALE = 1024.0 / 1.0135;
 
   // ---------------------------------------------------------------- controls
+  // The far end adds a small T/2 pre-emphasis and the line a T/2 post-echo
+  // of the same size. Together with the CIC droop this leaves about 3% peak
+  // distortion, which keeps every decision right before the equalizer trains.
+  // A change takes effect at the next shape_pulse().
+  real emphasis     = 0.03;
+  real postcursor   = 0.03;
+
   real afe_ppm      = 0.0;
   real afe_phase_ns = 0.0;
   real far_ppm      = 0.0;
@@ -51,6 +53,25 @@ module line_model #(
   // whose equalizer needs a tap away from the cursor
   real ghost_gain     = 0.0;
   real ghost_delay_ns = 1.5 * SYMBOL_NS;
+
+  // Echo through taps one symbol apart, added to echo_gain's
+  real tap_echo_gain        = 0.0;
+  real tap_echo [ECHO_TAPS] = '{0.0, 0.3, 1.0, 0.6, -0.2, 0.1, 0.05};
+
+  // White Gaussian noise on every AFE word, in LSB rms
+  real noise_rms      = 0.0;
+
+  // Far end payload: fixed_payload >= 0 sends that payload in every symbol.
+  // A symbol whose peak comes before quiet_until_ns is sent at level 0 and
+  // takes nothing from the payload sequence.
+  int  fixed_payload  = -1;
+  real quiet_until_ns = 0.0;
+
+  // Framing faults, taken by the next word: a frame strobe straight after
+  // bit cut_after_bit, or silent_slots word slots without a frame strobe
+  int  cut_after_bit = -1;
+  int  silent_slots  = 0;
+
   bit  words_off    = 1'b0;
   bit  clock_off    = 1'b0;
   bit  running      = 1'b0;
@@ -79,6 +100,7 @@ module line_model #(
   int     word_head;
   logic signed [15:0] sample;
   logic [15:0] shift;
+  bit     slot_silent;
   int     bit_index;
   real    edge_ns;
   real    delay_ns;
@@ -97,11 +119,16 @@ module line_model #(
   endfunction
 
   function automatic real shaped(real x);
-    return (1.0 + 2.0 * EMPHASIS) * raised_cosine(x)
-           - EMPHASIS * raised_cosine(x + 0.5)
-           - EMPHASIS * raised_cosine(x - 0.5)
-           + POSTCURSOR * raised_cosine(x - 0.5);
+    return (1.0 + 2.0 * emphasis) * raised_cosine(x)
+           - emphasis * raised_cosine(x + 0.5)
+           - emphasis * raised_cosine(x - 0.5)
+           + postcursor * raised_cosine(x - 0.5);
   endfunction
+
+  task automatic shape_pulse();
+    for (int i = 0; i < TABLE; i++)
+      pulse[i] = shaped(real'(i - SPAN * STEPS) / STEPS);
+  endtask
 
   function automatic real pulse_at(real dt_ns);
     real position;
@@ -133,9 +160,24 @@ module line_model #(
   endfunction
 
   function automatic real echo_at(real t_ns);
-    return echo_gain * (0.8 * transmit_at(t_ns - 120.0)
-                        - 0.4 * transmit_at(t_ns - 500.0)
-                        + 0.2 * transmit_at(t_ns - 1500.0));
+    real acc;
+    acc = echo_gain * (0.8 * transmit_at(t_ns - 120.0)
+                       - 0.4 * transmit_at(t_ns - 500.0)
+                       + 0.2 * transmit_at(t_ns - 1500.0));
+    if (tap_echo_gain != 0.0)
+      for (int k = 0; k < ECHO_TAPS; k++)
+        if (tap_echo[k] != 0.0)
+          acc += tap_echo_gain * tap_echo[k] * transmit_at(t_ns - k * SYMBOL_NS);
+    return acc;
+  endfunction
+
+  // Box-Muller, one normal deviate
+  function automatic real gaussian();
+    real radius;
+    real angle;
+    radius = (real'($urandom_range(999999)) + 1.0) / 1.0e6;
+    angle  = real'($urandom_range(999999)) / 1.0e6;
+    return $sqrt(-2.0 * $ln(radius)) * $cos(2.0 * PI * angle);
   endfunction
 
   always @(tx_word_toggle) begin
@@ -152,20 +194,29 @@ module line_model #(
     bit       y0;
     bit [3:0] label;
     int       slot;
-    for (int i = 0; i < 3; i++) begin
-      bits = {bits[1:0], lfsr[30]};
-      lfsr = {lfsr[29:0], lfsr[30] ^ lfsr[27]};
+    slot = int'(count % BUFFER);
+    peak_ns[slot] = emit_ns + far_delay_ns
+                    + jitter_ns * (real'($urandom_range(2000)) / 1000.0 - 1.0);
+    count++;
+    if (peak_ns[slot] < quiet_until_ns) begin
+      payload[slot] = 3'd0;
+      level[slot]   = 0;
+      return;
+    end
+    if (fixed_payload >= 0) begin
+      bits = 3'(fixed_payload);
+    end else begin
+      for (int i = 0; i < 3; i++) begin
+        bits = {bits[1:0], lfsr[30]};
+        lfsr = {lfsr[29:0], lfsr[30] ^ lfsr[27]};
+      end
     end
     u = bits[0];
     y0 = u ^ state[3] ^ state[1] ^ state[0];
     label = {bits[2], bits[1], u, y0};
     state = {u, state[3:1]};
-    slot = int'(count % BUFFER);
     payload[slot] = bits;
     level[slot]   = 2 * int'(label) - 15;
-    peak_ns[slot] = emit_ns + far_delay_ns
-                    + jitter_ns * (real'($urandom_range(2000)) / 1000.0 - 1.0);
-    count++;
     emit_payload = bits;
     emit_peak_ps = longint'((peak_ns[slot] + path_delay(peak_ns[slot])) * 1000.0);
     emit_toggle  = ~emit_toggle;
@@ -239,6 +290,8 @@ module line_model #(
       end
     end
     acc = acc * LEVEL_SCALE * level_gain + echo_at(t_ns) + dc_level;
+    if (noise_rms != 0.0)
+      acc += noise_rms * gaussian();
     if (acc > 32767.0)
       acc = 32767.0;
     if (acc < -32768.0)
@@ -265,13 +318,21 @@ module line_model #(
         if (rx_clk) begin
           if (bit_index == 0) begin
             sample = line_sample($realtime, delay_ns);
-            shift = words_off ? 16'h0000 : sample;
+            slot_silent = silent_slots > 0;
+            if (slot_silent)
+              silent_slots--;
+            shift = words_off || slot_silent ? 16'h0000 : sample;
           end
         end else begin
-          rx_frame = (bit_index == 0) && !words_off;
+          rx_frame = (bit_index == 0) && !words_off && !slot_silent;
           rx_data  = {shift[7 - bit_index], shift[15 - bit_index]};
-          bit_index = (bit_index + 1) % 8;
-          if (bit_index == 0 && !words_off)
+          if (cut_after_bit == bit_index && !slot_silent) begin
+            cut_after_bit = -1;
+            bit_index = 0;
+          end else begin
+            bit_index = (bit_index + 1) % 8;
+          end
+          if (bit_index == 0 && !words_off && !slot_silent)
             words_sent++;
         end
       end
@@ -287,6 +348,7 @@ module line_model #(
     word_head    = 0;
     shift        = '0;
     sample       = '0;
+    slot_silent  = 1'b0;
     bit_index    = 0;
     words_sent   = 0;
     rx_data      = 2'b00;
@@ -298,8 +360,7 @@ module line_model #(
       word_ns[i]    = 0.0;
       word_value[i] = 0.0;
     end
-    for (int i = 0; i < TABLE; i++)
-      pulse[i] = shaped(real'(i - SPAN * STEPS) / STEPS);
+    shape_pulse();
   end
 
 endmodule
