@@ -59,7 +59,8 @@
       "+test=resets",
       "+test=minresets +cold +verilator+rand+reset+2 +verilator+seed+7",
       "+test=regmap",
-      "+test=loops"
+      "+test=loops",
+      "+test=lookahead"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1935,6 +1935,163 @@ module arneb_sru_tb;
   endtask
 
   // ==========================================================================
+  // Forced forward slips near the nominal occupancy
+  // ==========================================================================
+
+  // A forward FORCE is made from this occupancy up (Arneb-SRU
+  // Specification, section 3.3). FORCEs read within 0.05 sample of it are
+  // not judged, because the occupancy moves between the read and the tick.
+  localparam real FORCE_FORWARD_FROM = 7.97;
+
+  // A forward slip from just above the limit brings the interpolator's
+  // look-ahead up to the writer in the next frame. FORCEs on both lines with
+  // only the MSE reads between keep it there in about every other frame.
+  localparam real AHEAD_OCCUPANCY = 8.02;
+  localparam int  AHEAD_SPACED    = 6;
+  localparam int  AHEAD_RAPID     = 80;
+
+  int ahead_allowed [2];
+  int ahead_judged  [2];
+
+  task automatic ahead_force(int line);
+    real here;
+    int  side;
+    side = line == LINE_A ? 0 : 1;
+    occupancy(line, here);
+    reg_write(line + FORCE, 1);
+    if (here >= FORCE_FORWARD_FROM + 0.05 || here < FORCE_FORWARD_FROM - 0.05)
+      ahead_judged[side]++;
+    if (here >= FORCE_FORWARD_FROM + 0.05)
+      ahead_allowed[side]++;
+  endtask
+
+  task automatic ahead_slips(int line, output int forward);
+    int back;
+    int side;
+    side = line == LINE_A ? 0 : 1;
+    slip_counts(line, forward, back);
+    note($sformatf("spaced FORCEs: line %s made %0d forward and %0d back slips, %0d of %0d judged FORCEs allowed",
+                   line == LINE_A ? "A" : "B", forward, back, ahead_allowed[side],
+                   ahead_judged[side]));
+    if (forward < ahead_allowed[side]
+        || forward > ahead_allowed[side] + AHEAD_SPACED - ahead_judged[side])
+      fail($sformatf("spaced FORCEs: line %s made %0d forward slips where %0d of %0d judged FORCEs were allowed",
+                     line == LINE_A ? "A" : "B", forward, ahead_allowed[side], ahead_judged[side]));
+  endtask
+
+  task automatic ahead_watch(string what);
+    int value;
+    reg_read(REG_STATUS, value);
+    if ((value & (LOCK_A | LOCK_B)) != (LOCK_A | LOCK_B))
+      fail($sformatf("%s: STATUS 0x%04h, lock lost", what, value));
+    reg_read(REG_EVENTS, value);
+    if ((value & (RECENTRE_A | RECENTRE_B)) != 0)
+      fail($sformatf("%s: EVENTS 0x%04h, a line re-centred", what, value));
+  endtask
+
+  // A forward slip and the back slip after it skip one symbol and repeat
+  // the next, which the checker sees as a lost and a repeated symbol or as
+  // one wrong one.
+  task automatic ahead_payload(string name, int checker_side, int slips);
+    longint mismatches;
+    longint lost;
+    longint repeated;
+    bit     aligned;
+    if (checker_side == 0) begin
+      mismatches = check_ab.mismatches;
+      lost = check_ab.lost;
+      repeated = check_ab.repeated;
+      aligned = check_ab.aligned && check_ab.alignment_losses == 0;
+    end else begin
+      mismatches = check_ba.mismatches;
+      lost = check_ba.lost;
+      repeated = check_ba.repeated;
+      aligned = check_ba.aligned && check_ba.alignment_losses == 0;
+    end
+    note($sformatf("spaced FORCEs, %s: %0d errors, %0d lost, %0d repeated over %0d slip pairs", name,
+                   mismatches, lost, repeated, slips));
+    if (!aligned)
+      fail($sformatf("spaced FORCEs: %s payload lost its alignment", name));
+    if (mismatches > slips * SLIP_ERRORS)
+      fail($sformatf("spaced FORCEs: %s payload has %0d wrong symbols over %0d slip pairs", name,
+                     mismatches, slips));
+    if (lost != repeated || lost > slips)
+      fail($sformatf("spaced FORCEs: %s payload lost %0d and repeated %0d symbols over %0d slip pairs",
+                     name, lost, repeated, slips));
+  endtask
+
+  task automatic run_lookahead();
+    int  forward_a;
+    int  forward_b;
+    int  value;
+    int  highest [2];
+    int  high;
+    real here_a;
+    real here_b;
+    watchdog_ns = 3.0e6;
+
+    // No echo, because each slip pair clears tap 0 of the replica and FORCEs
+    // every few frames leave the canceller no frame to update.
+    line_a.echo_gain = 0.0;
+    line_b.echo_gain = 0.0;
+    start_traffic();
+    line_a.path_rate_ns = 8.0;
+    line_b.path_rate_ns = 8.0;
+    place_occupancy(LINE_B, AHEAD_OCCUPANCY);
+    place_occupancy(LINE_A, AHEAD_OCCUPANCY);
+    symbols(20);
+    realign_both(200, "look-ahead alignment");
+    clear_counts();
+
+    // Spaced FORCEs with the payload checked
+    ahead_allowed = '{0, 0};
+    ahead_judged = '{0, 0};
+    for (int count = 0; count < AHEAD_SPACED; count++) begin
+      ahead_force(LINE_B);
+      ahead_force(LINE_A);
+      symbols(30);
+    end
+    ahead_slips(LINE_A, forward_a);
+    ahead_slips(LINE_B, forward_b);
+    ahead_watch("spaced FORCEs");
+    ahead_payload("line A to line B", 0, forward_a);
+    ahead_payload("line B to line A", 1, forward_b);
+
+    // FORCEs every few frames
+    check_ab.excused = 1'b1;
+    check_ba.excused = 1'b1;
+    highest = '{0, 0};
+    high = 0;
+    for (int count = 0; count < AHEAD_RAPID; count++) begin
+      reg_write(LINE_B + FORCE, 1);
+      reg_write(LINE_A + FORCE, 1);
+      for (int side = 0; side < 2; side++) begin
+        reg_read((side == 0 ? LINE_A : LINE_B) + MSE, value);
+        if (value > highest[side])
+          highest[side] = value;
+        if (value >= LOCK_THR_RESET)
+          high++;
+      end
+    end
+    note($sformatf("FORCEs every few frames: MSE up to %0d and %0d", highest[0], highest[1]));
+    if (high != 0)
+      fail($sformatf("FORCEs every few frames: MSE up to %0d and %0d, not below LOCK_THR in %0d of %0d reads",
+                     highest[0], highest[1], high, 2 * AHEAD_RAPID));
+    ahead_watch("FORCEs every few frames");
+    symbols(4);
+    occupancy(LINE_A, here_a);
+    occupancy(LINE_B, here_b);
+    if (here_a < 5.5 || here_a > 10.5 || here_b < 5.5 || here_b > 10.5)
+      fail($sformatf("FORCEs every few frames: occupancy %0.3f and %0.3f outside the slip window",
+                     here_a, here_b));
+    check_ab.excused = 1'b0;
+    check_ba.excused = 1'b0;
+    realign_both(100, "after FORCEs every few frames");
+    symbols(40);
+    check_clean("after FORCEs every few frames", 20);
+  endtask
+
+  // ==========================================================================
   // Start
   // ==========================================================================
 
@@ -1961,6 +2118,7 @@ module arneb_sru_tb;
       "minresets":  run_min_resets();
       "regmap":     run_regmap();
       "loops":      run_loops();
+      "lookahead":  run_lookahead();
       default:      fail($sformatf("unknown test %s", test));
     endcase
     finish_run();
