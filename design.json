@@ -60,7 +60,8 @@
       "+test=minresets +cold +verilator+rand+reset+2 +verilator+seed+7",
       "+test=regmap",
       "+test=loops",
-      "+test=lookahead"
+      "+test=lookahead",
+      "+test=steadyword"
     ]
   },
   "spec": "doc/spec.rst",

@@ -2092,6 +2092,86 @@ module arneb_sru_tb;
   endtask
 
   // ==========================================================================
+  // A steady transmit word
+  // ==========================================================================
+
+  // Line A's decoder gives payload 0 while line A is held in reset or
+  // receives payload 0, so line B sends x = -480 in every symbol.
+  localparam int STEADY_HOLD_READS  = 60;
+  localparam int STEADY_AFTER_READS = 80;
+  localparam int STEADY_ZERO_READS  = 200;
+
+  // Line B must hold lock with its MSE below LOCK_THR. The first fault ends
+  // the watch.
+  task automatic steady_watch(string what, int reads, output bit lost);
+    int value;
+    lost = 1'b0;
+    for (int read = 0; read < reads && !lost; read++) begin
+      reg_read(read % 2 == 0 ? REG_STATUS : LINE_B + MSE, value);
+      if (read % 2 == 0 && (value & LOCK_B) == 0) begin
+        fail($sformatf("%s: STATUS 0x%04h, line B lost lock after %0d reads", what, value, read));
+        lost = 1'b1;
+      end
+      if (read % 2 == 1 && value >= LOCK_THR_RESET) begin
+        fail($sformatf("%s: line B MSE %0d not below LOCK_THR after %0d reads", what, value, read));
+        lost = 1'b1;
+      end
+    end
+    if (lost)
+      line_states();
+  endtask
+
+  task automatic run_steadyword();
+    int  value;
+    bit  lost;
+    watchdog_ns = 4.0e6;
+
+    // Line A held in reset through line B's retrain
+    line_a.echo_gain = 0.0;
+    line_b.echo_gain = 0.0;
+    line_a.noise_rms = 8.0;
+    line_b.noise_rms = 8.0;
+    power_up(1000.0);
+    wait_lock();
+    for (int read = 0; read < 20; read++)
+      reg_read(REG_STATUS, value);
+    if ((value & RETRAIN_B) == 0)
+      fail($sformatf("line A held: STATUS 0x%04h, line B not retraining", value));
+    check_ba.excused = 1'b1;
+    reg_write(REG_RESET, RESET_LINE_A);
+    steady_watch("line A held in reset", STEADY_HOLD_READS, lost);
+    reg_write(REG_RESET, 0);
+    check_ba.realign();
+    check_ba.excused = 1'b0;
+    if (!lost)
+      steady_watch("line A released", STEADY_AFTER_READS, lost);
+    if (!lost) begin
+      wait_aligned(100, "line A released");
+      check_ba.clear();
+      symbols(60);
+      check_direction("line A released", "line B to line A", 1, 40, 0, 0, 0);
+    end
+
+    // Payload 0 from line A's far end, from lock
+    line_a.noise_rms = 0.0;
+    line_b.noise_rms = 0.0;
+    line_a.echo_gain = 0.01;
+    line_b.echo_gain = 0.01;
+    power_up(1000.0);
+    wait_lock(REACQUIRE_SYMBOLS);
+    line_a.fixed_payload = 0;
+    check_ab.excused = 1'b1;
+    check_ba.realign();
+    steady_watch("payload 0 on line A", 40, lost);
+    check_ba.clear();
+    if (!lost)
+      steady_watch("payload 0 on line A", STEADY_ZERO_READS - 40, lost);
+    if (!lost)
+      check_direction("payload 0 on line A", "line B to line A", 1, 100, 0, 0, 0);
+    line_a.fixed_payload = -1;
+  endtask
+
+  // ==========================================================================
   // Start
   // ==========================================================================
 
@@ -2119,6 +2199,7 @@ module arneb_sru_tb;
       "regmap":     run_regmap();
       "loops":      run_loops();
       "lookahead":  run_lookahead();
+      "steadyword": run_steadyword();
       default:      fail($sformatf("unknown test %s", test));
     endcase
     finish_run();
