@@ -61,7 +61,8 @@
       "+test=regmap",
       "+test=loops",
       "+test=lookahead",
-      "+test=steadyword"
+      "+test=steadyword",
+      "+test=relock"
     ]
   },
   "spec": "doc/spec.rst",

@@ -2172,6 +2172,110 @@ module arneb_sru_tb;
   endtask
 
   // ==========================================================================
+  // Relock after framing faults and after echo training
+  // ==========================================================================
+
+  // Symbols from clean input to lock. Loss of lock takes 128 frames above
+  // LOCK_THR, acquisition up to LOCK_SYMBOLS, and the retrain from lock
+  // RETRAIN_LEN x 16 = 256 frames.
+  localparam int RELOCK_SYMBOLS  = 1000;
+  localparam int TRAINED_SYMBOLS = 800;
+
+  localparam int FRAMING_FAULTS  = 60;
+  localparam int TRAIN_READS     = 300;
+
+  // Line B's echo for the training: 0.045 of the transmit word through taps
+  // one symbol apart, with the far end three quarters of a symbol off the
+  // echo's own phase, so that the DPLL must move far once the far end starts
+  localparam real TRAIN_ECHO      = 0.045;
+  localparam real TRAIN_DELAY     = 6.75;
+
+  // Both lines in lock with their MSE below LOCK_THR, judged no earlier than
+  // 140 symbols from the call, so that a lock held over from before has had
+  // its 128 frames to drop
+  task automatic relock_wait(string what, int limit_symbols, int lines);
+    int  status;
+    int  mse_a;
+    int  mse_b;
+    real start;
+    bit  done;
+    start = $realtime;
+    done = 1'b0;
+    symbols(140);
+    while (!done && $realtime - start < limit_symbols * SYMBOL_NS) begin
+      reg_read(REG_STATUS, status);
+      reg_read(LINE_A + MSE, mse_a);
+      reg_read(LINE_B + MSE, mse_b);
+      done = (status & lines) == lines
+             && ((lines & LOCK_A) == 0 || mse_a < LOCK_THR_RESET)
+             && ((lines & LOCK_B) == 0 || mse_b < LOCK_THR_RESET);
+    end
+    note($sformatf("%s: STATUS 0x%04h, MSE %0d and %0d, %0.0f symbols after the input came clean",
+                   what, status, mse_a, mse_b, ($realtime - start) / SYMBOL_NS));
+    if (!done) begin
+      fail($sformatf("%s: STATUS 0x%04h, MSE %0d and %0d, no lock within %0d symbols", what,
+                     status, mse_a, mse_b, limit_symbols));
+      line_states();
+    end
+  endtask
+
+  task automatic run_relock();
+    int value;
+    int kind;
+    watchdog_ns = 6.0e6;
+
+    // Echo training on line B with its far end silent
+    line_b.tap_echo_gain = TRAIN_ECHO;
+    line_b.far_delay_ns = TRAIN_DELAY * SYMBOL_NS;
+    line_b.level_gain = 0.0;
+    power_up(1000.0);
+    reg_write(LINE_B + ECHO_CTRL, 1);
+    for (int read = 0; read < TRAIN_READS; read++)
+      reg_read(LINE_B + MSE, value);
+    reg_write(LINE_B + ECHO_CTRL, 0);
+    line_b.level_gain = 1.0;
+    relock_wait("after echo training", TRAINED_SYMBOLS, LOCK_B);
+    line_b.tap_echo_gain = 0.0;
+
+    // Framing faults on random lines in traffic
+    // A cut word shifts the line's samples by a fraction of a sample and a
+    // word slot without a frame strobe by a quarter sample.
+    line_a.echo_gain = 0.0;
+    line_b.echo_gain = 0.0;
+    line_a.noise_rms = 8.0;
+    line_b.noise_rms = 8.0;
+    power_up(1000.0);
+    wait_lock(REACQUIRE_SYMBOLS);
+    check_ab.excused = 1'b1;
+    check_ba.excused = 1'b1;
+    for (int count = 0; count < FRAMING_FAULTS; count++) begin
+      kind = $urandom_range(8);
+      if ($urandom_range(1) == 0) begin
+        if (kind < 7)
+          line_a.cut_after_bit = kind;
+        else
+          line_a.silent_slots = kind - 6;
+      end else begin
+        if (kind < 7)
+          line_b.cut_after_bit = kind;
+        else
+          line_b.silent_slots = kind - 6;
+      end
+      symbols(5);
+    end
+    reg_read(REG_STATUS, value);
+    note($sformatf("framing faults: STATUS 0x%04h after %0d faults", value, FRAMING_FAULTS));
+    line_states();
+    relock_wait("framing faults", RELOCK_SYMBOLS, LOCK_A | LOCK_B);
+    check_ab.excused = 1'b0;
+    check_ba.excused = 1'b0;
+    realign_both(200, "after the framing faults");
+    clear_counts();
+    symbols(60);
+    check_clean("after the framing faults", 30);
+  endtask
+
+  // ==========================================================================
   // Start
   // ==========================================================================
 
@@ -2200,6 +2304,7 @@ module arneb_sru_tb;
       "loops":      run_loops();
       "lookahead":  run_lookahead();
       "steadyword": run_steadyword();
+      "relock":     run_relock();
       default:      fail($sformatf("unknown test %s", test));
     endcase
     finish_run();
