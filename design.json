@@ -62,7 +62,8 @@
       "+test=loops",
       "+test=lookahead",
       "+test=steadyword",
-      "+test=relock"
+      "+test=relock",
+      "+test=acquire +seed=267"
     ]
   },
   "spec": "doc/spec.rst",

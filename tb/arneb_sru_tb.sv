@@ -2276,11 +2276,113 @@ module arneb_sru_tb;
   endtask
 
   // ==========================================================================
+  // First acquisition from a given power-up
+  // ==========================================================================
+
+  // Symbols from the release of the pad reset to lock on both lines, three
+  // times LOCK_SYMBOLS
+  localparam int ACQUIRE_SYMBOLS = 1200;
+
+  // First rising edges and first far-end symbol peaks, from the start's
+  // time origin, where core_clk starts (first rising edge half a period
+  // later). tx_clk runs from time zero, so the origin is placed
+  // START_TX_EDGES periods on, where each far end can send its first symbol
+  // ahead of that symbol's peak. The pad reset clears whatever tx_clk did
+  // before.
+  localparam real START_TX_NS     = 2.7254;
+  localparam real START_RXA_NS    = 2.8509;
+  localparam real START_RXB_NS    = 1.6861;
+  localparam real START_PEAK_A_NS = 3154.6833;
+  localparam real START_PEAK_B_NS = 2166.4089;
+  localparam int  START_TX_EDGES  = 340;
+
+  real start_origin_ns = 0.0;
+
+  // Far-end delay that puts a symbol peak at peak_ns for a far end whose
+  // symbols leave at first_ns + n T (n >= 0), at six to seven symbols
+  function automatic real start_delay(real first_ns, real peak_ns);
+    real lead;
+    lead = peak_ns - first_ns;
+    return lead - ($floor(lead / SYMBOL_NS) - 6.0) * SYMBOL_NS;
+  endfunction
+
+  // Runs at 1 ns, before the line models start
+  task automatic acquire_setup();
+    real tx_half_ns;
+    real peak_a_ns;
+    real peak_b_ns;
+    tx_half_ns = 0.5e9 / (773333.3333 * 64.0);
+    start_origin_ns = tx_half_ns - START_TX_NS + START_TX_EDGES * 2.0 * tx_half_ns;
+    peak_a_ns = start_origin_ns + START_PEAK_A_NS;
+    peak_b_ns = start_origin_ns + START_PEAK_B_NS;
+
+    // Line A's far end sends from 1 ns + T on, line B's at every 64th
+    // tx_clk rising edge from the first
+    line_a.far_delay_ns = start_delay($realtime + SYMBOL_NS, peak_a_ns);
+    line_b.far_delay_ns = start_delay(tx_half_ns + 63.0 * 2.0 * tx_half_ns, peak_b_ns);
+    if (line_a.far_delay_ns > 7.0 * SYMBOL_NS || line_b.far_delay_ns > 7.0 * SYMBOL_NS)
+      fail("acquire: a far end's first symbol peak comes before its first symbol");
+    line_a.quiet_until_ns = peak_a_ns - 0.5 * SYMBOL_NS;
+    line_b.quiet_until_ns = peak_b_ns - 0.5 * SYMBOL_NS;
+    line_a.afe_phase_ns = start_origin_ns + START_RXA_NS - $realtime - line_a.AFE_NS / 2.0;
+    line_b.afe_phase_ns = start_origin_ns + START_RXB_NS - $realtime - line_b.AFE_NS / 2.0;
+
+    // Plain raised-cosine pulses of 1,024 LSB per level, no echo
+    line_a.emphasis = 0.0;
+    line_a.postcursor = 0.0;
+    line_b.emphasis = 0.0;
+    line_b.postcursor = 0.0;
+    line_a.shape_pulse();
+    line_b.shape_pulse();
+    line_a.level_gain = 1.0135;
+    line_b.level_gain = 1.0135;
+    line_a.echo_gain = 0.0;
+    line_b.echo_gain = 0.0;
+  endtask
+
+  task automatic run_acquire();
+    int  status;
+    real release_ns;
+    real lock_a_ns;
+    real lock_b_ns;
+    watchdog_ns = start_origin_ns + (ACQUIRE_SYMBOLS + 400) * SYMBOL_NS;
+    #(start_origin_ns - $realtime);
+    clocks_on = 1'b1;
+    #(100.0);
+    power_up(1200.0);
+    release_ns = $realtime - 200.0;
+    note($sformatf("acquire: origin at %0.4f ns, far-end delays %0.4f and %0.4f ns",
+                   start_origin_ns, line_a.far_delay_ns, line_b.far_delay_ns));
+
+    lock_a_ns = 0.0;
+    lock_b_ns = 0.0;
+    while ((lock_a_ns == 0.0 || lock_b_ns == 0.0)
+           && $realtime - release_ns < ACQUIRE_SYMBOLS * SYMBOL_NS) begin
+      reg_read(REG_STATUS, status);
+      if (lock_a_ns == 0.0 && (status & LOCK_A) != 0)
+        lock_a_ns = $realtime;
+      if (lock_b_ns == 0.0 && (status & LOCK_B) != 0)
+        lock_b_ns = $realtime;
+    end
+    note($sformatf("acquire: line A locked after %0.0f symbols, line B after %0.0f (0 for none)",
+                   lock_a_ns == 0.0 ? 0.0 : (lock_a_ns - release_ns) / SYMBOL_NS,
+                   lock_b_ns == 0.0 ? 0.0 : (lock_b_ns - release_ns) / SYMBOL_NS));
+    if (lock_a_ns == 0.0 || lock_b_ns == 0.0) begin
+      line_states();
+      fail($sformatf("acquire: STATUS 0x%04h, no lock within %0d symbols of the power-up",
+                     status, ACQUIRE_SYMBOLS));
+      return;
+    end
+    realign_both(200, "acquire alignment");
+  endtask
+
+  // ==========================================================================
   // Start
   // ==========================================================================
 
   initial begin
     real period;
+    int  seed;
     void'($value$plusargs("test=%s", test));
     if ($value$plusargs("period_ns=%f", period))
       core_period_ns = period;
@@ -2289,9 +2391,17 @@ module arneb_sru_tb;
     if (cold)
       rst_n = 1'b0;
     #(0.9);
+
+    // Payload sequences from +seed, one LFSR start for each far end
+    if ($value$plusargs("seed=%d", seed)) begin
+      line_a.lfsr = 31'(seed * 32'h9E37_79B9) | 31'h1;
+      line_b.lfsr = 31'(seed * 32'h85EB_CA6B) | 31'h1;
+    end
+    if (test == "acquire")
+      acquire_setup();
     line_a.running = 1'b1;
     line_b.running = 1'b1;
-    clocks_on = 1'b1;
+    clocks_on = test != "acquire";
     note($sformatf("run %s, core_clk %0.3f ns", test, core_period_ns));
     case (test)
       "workload":   run_workload();
@@ -2302,6 +2412,7 @@ module arneb_sru_tb;
       "minresets":  run_min_resets();
       "regmap":     run_regmap();
       "loops":      run_loops();
+      "acquire":    run_acquire();
       "lookahead":  run_lookahead();
       "steadyword": run_steadyword();
       "relock":     run_relock();
