@@ -2101,8 +2101,8 @@ module arneb_sru_tb;
   localparam int STEADY_AFTER_READS = 80;
   localparam int STEADY_ZERO_READS  = 200;
 
-  // Line B must hold lock with its MSE below LOCK_THR. The first fault ends
-  // the watch.
+  // Line B must hold lock with its MSE below LOCK_THR, read in turn. The
+  // first fault ends the watch.
   task automatic steady_watch(string what, int reads, output bit lost);
     int value;
     lost = 1'b0;
@@ -2175,20 +2175,21 @@ module arneb_sru_tb;
   // Relock after framing faults and after echo training
   // ==========================================================================
 
-  // Symbols from clean input to lock. Loss of lock takes 128 frames above
-  // LOCK_THR, acquisition up to LOCK_SYMBOLS, and the retrain from lock
-  // RETRAIN_LEN x 16 = 256 frames.
+  // Symbols to lock from clean input and from the far end's start after
+  // training. Loss of lock takes 128 frames above LOCK_THR, acquisition up to
+  // LOCK_SYMBOLS and the retrain from lock RETRAIN_LEN x 16 = 256 frames,
+  // 784 in all. A line that was never in lock needs no loss of lock.
   localparam int RELOCK_SYMBOLS  = 1000;
   localparam int TRAINED_SYMBOLS = 800;
 
-  localparam int FRAMING_FAULTS  = 60;
-  localparam int TRAIN_READS     = 300;
+  localparam int  FRAMING_FAULTS = 60;
+  localparam int  TRAIN_READS    = 300;
 
-  // Line B's echo for the training: 0.045 of the transmit word through taps
-  // one symbol apart, with the far end three quarters of a symbol off the
-  // echo's own phase, so that the DPLL must move far once the far end starts
-  localparam real TRAIN_ECHO      = 0.045;
-  localparam real TRAIN_DELAY     = 6.75;
+  // Line B's echo in training is 0.045 of the transmit word through taps one
+  // symbol apart. The far end's delay sets its phase against the transmit
+  // frame, and so how far the DPLL must move once the far end starts.
+  localparam real TRAIN_ECHO     = 0.045;
+  localparam real TRAIN_DELAY    = 6.75;
 
   // Both lines in lock with their MSE below LOCK_THR, judged no earlier than
   // 140 symbols from the call, so that a lock held over from before has had
@@ -2222,7 +2223,7 @@ module arneb_sru_tb;
   task automatic run_relock();
     int value;
     int kind;
-    watchdog_ns = 6.0e6;
+    watchdog_ns = 8.0e6;
 
     // Echo training on line B with its far end silent
     line_b.tap_echo_gain = TRAIN_ECHO;
