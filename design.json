@@ -59,7 +59,11 @@
       "+test=resets",
       "+test=minresets +cold +verilator+rand+reset+2 +verilator+seed+7",
       "+test=regmap",
-      "+test=loops"
+      "+test=loops",
+      "+test=lookahead",
+      "+test=steadyword",
+      "+test=relock",
+      "+test=acquire +seed=267"
     ]
   },
   "spec": "doc/spec.rst",

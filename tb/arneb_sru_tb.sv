@@ -1935,11 +1935,455 @@ module arneb_sru_tb;
   endtask
 
   // ==========================================================================
+  // Forced forward slips near the nominal occupancy
+  // ==========================================================================
+
+  // A forward FORCE is made from this occupancy up (Arneb-SRU
+  // Specification, section 3.3). FORCEs read within 0.05 sample of it are
+  // not judged, because the occupancy moves between the read and the tick.
+  localparam real FORCE_FORWARD_FROM = 7.97;
+
+  // A forward slip from just above the limit brings the interpolator's
+  // look-ahead up to the writer in the next frame. FORCEs on both lines with
+  // only the MSE reads between keep it there in about every other frame.
+  localparam real AHEAD_OCCUPANCY = 8.02;
+  localparam int  AHEAD_SPACED    = 6;
+  localparam int  AHEAD_RAPID     = 80;
+
+  int ahead_allowed [2];
+  int ahead_judged  [2];
+
+  task automatic ahead_force(int line);
+    real here;
+    int  side;
+    side = line == LINE_A ? 0 : 1;
+    occupancy(line, here);
+    reg_write(line + FORCE, 1);
+    if (here >= FORCE_FORWARD_FROM + 0.05 || here < FORCE_FORWARD_FROM - 0.05)
+      ahead_judged[side]++;
+    if (here >= FORCE_FORWARD_FROM + 0.05)
+      ahead_allowed[side]++;
+  endtask
+
+  task automatic ahead_slips(int line, output int forward);
+    int back;
+    int side;
+    side = line == LINE_A ? 0 : 1;
+    slip_counts(line, forward, back);
+    note($sformatf("spaced FORCEs: line %s made %0d forward and %0d back slips, %0d of %0d judged FORCEs allowed",
+                   line == LINE_A ? "A" : "B", forward, back, ahead_allowed[side],
+                   ahead_judged[side]));
+    if (forward < ahead_allowed[side]
+        || forward > ahead_allowed[side] + AHEAD_SPACED - ahead_judged[side])
+      fail($sformatf("spaced FORCEs: line %s made %0d forward slips where %0d of %0d judged FORCEs were allowed",
+                     line == LINE_A ? "A" : "B", forward, ahead_allowed[side], ahead_judged[side]));
+  endtask
+
+  task automatic ahead_watch(string what);
+    int value;
+    reg_read(REG_STATUS, value);
+    if ((value & (LOCK_A | LOCK_B)) != (LOCK_A | LOCK_B))
+      fail($sformatf("%s: STATUS 0x%04h, lock lost", what, value));
+    reg_read(REG_EVENTS, value);
+    if ((value & (RECENTRE_A | RECENTRE_B)) != 0)
+      fail($sformatf("%s: EVENTS 0x%04h, a line re-centred", what, value));
+  endtask
+
+  // A forward slip and the back slip after it skip one symbol and repeat
+  // the next, which the checker sees as a lost and a repeated symbol or as
+  // one wrong one.
+  task automatic ahead_payload(string name, int checker_side, int slips);
+    longint mismatches;
+    longint lost;
+    longint repeated;
+    bit     aligned;
+    if (checker_side == 0) begin
+      mismatches = check_ab.mismatches;
+      lost = check_ab.lost;
+      repeated = check_ab.repeated;
+      aligned = check_ab.aligned && check_ab.alignment_losses == 0;
+    end else begin
+      mismatches = check_ba.mismatches;
+      lost = check_ba.lost;
+      repeated = check_ba.repeated;
+      aligned = check_ba.aligned && check_ba.alignment_losses == 0;
+    end
+    note($sformatf("spaced FORCEs, %s: %0d errors, %0d lost, %0d repeated over %0d slip pairs", name,
+                   mismatches, lost, repeated, slips));
+    if (!aligned)
+      fail($sformatf("spaced FORCEs: %s payload lost its alignment", name));
+    if (mismatches > slips * SLIP_ERRORS)
+      fail($sformatf("spaced FORCEs: %s payload has %0d wrong symbols over %0d slip pairs", name,
+                     mismatches, slips));
+    if (lost != repeated || lost > slips)
+      fail($sformatf("spaced FORCEs: %s payload lost %0d and repeated %0d symbols over %0d slip pairs",
+                     name, lost, repeated, slips));
+  endtask
+
+  task automatic run_lookahead();
+    int  forward_a;
+    int  forward_b;
+    int  value;
+    int  highest [2];
+    int  high;
+    real here_a;
+    real here_b;
+    watchdog_ns = 3.0e6;
+
+    // No echo, because each slip pair clears tap 0 of the replica and FORCEs
+    // every few frames leave the canceller no frame to update.
+    line_a.echo_gain = 0.0;
+    line_b.echo_gain = 0.0;
+    start_traffic();
+    line_a.path_rate_ns = 8.0;
+    line_b.path_rate_ns = 8.0;
+    place_occupancy(LINE_B, AHEAD_OCCUPANCY);
+    place_occupancy(LINE_A, AHEAD_OCCUPANCY);
+    symbols(20);
+    realign_both(200, "look-ahead alignment");
+    clear_counts();
+
+    // Spaced FORCEs with the payload checked
+    ahead_allowed = '{0, 0};
+    ahead_judged = '{0, 0};
+    for (int count = 0; count < AHEAD_SPACED; count++) begin
+      ahead_force(LINE_B);
+      ahead_force(LINE_A);
+      symbols(30);
+    end
+    ahead_slips(LINE_A, forward_a);
+    ahead_slips(LINE_B, forward_b);
+    ahead_watch("spaced FORCEs");
+    ahead_payload("line A to line B", 0, forward_a);
+    ahead_payload("line B to line A", 1, forward_b);
+
+    // FORCEs every few frames
+    check_ab.excused = 1'b1;
+    check_ba.excused = 1'b1;
+    highest = '{0, 0};
+    high = 0;
+    for (int count = 0; count < AHEAD_RAPID; count++) begin
+      reg_write(LINE_B + FORCE, 1);
+      reg_write(LINE_A + FORCE, 1);
+      for (int side = 0; side < 2; side++) begin
+        reg_read((side == 0 ? LINE_A : LINE_B) + MSE, value);
+        if (value > highest[side])
+          highest[side] = value;
+        if (value >= LOCK_THR_RESET)
+          high++;
+      end
+    end
+    note($sformatf("FORCEs every few frames: MSE up to %0d and %0d", highest[0], highest[1]));
+    if (high != 0)
+      fail($sformatf("FORCEs every few frames: MSE up to %0d and %0d, not below LOCK_THR in %0d of %0d reads",
+                     highest[0], highest[1], high, 2 * AHEAD_RAPID));
+    ahead_watch("FORCEs every few frames");
+    symbols(4);
+    occupancy(LINE_A, here_a);
+    occupancy(LINE_B, here_b);
+    if (here_a < 5.5 || here_a > 10.5 || here_b < 5.5 || here_b > 10.5)
+      fail($sformatf("FORCEs every few frames: occupancy %0.3f and %0.3f outside the slip window",
+                     here_a, here_b));
+    check_ab.excused = 1'b0;
+    check_ba.excused = 1'b0;
+    realign_both(100, "after FORCEs every few frames");
+    symbols(40);
+    check_clean("after FORCEs every few frames", 20);
+  endtask
+
+  // ==========================================================================
+  // A steady transmit word
+  // ==========================================================================
+
+  // Line A's decoder gives payload 0 while line A is held in reset or
+  // receives payload 0, so line B sends x = -480 in every symbol.
+  localparam int STEADY_HOLD_READS  = 60;
+  localparam int STEADY_AFTER_READS = 80;
+  localparam int STEADY_ZERO_READS  = 200;
+
+  // Line B must hold lock with its MSE below LOCK_THR, read in turn. The
+  // first fault ends the watch.
+  task automatic steady_watch(string what, int reads, output bit lost);
+    int value;
+    lost = 1'b0;
+    for (int read = 0; read < reads && !lost; read++) begin
+      reg_read(read % 2 == 0 ? REG_STATUS : LINE_B + MSE, value);
+      if (read % 2 == 0 && (value & LOCK_B) == 0) begin
+        fail($sformatf("%s: STATUS 0x%04h, line B lost lock after %0d reads", what, value, read));
+        lost = 1'b1;
+      end
+      if (read % 2 == 1 && value >= LOCK_THR_RESET) begin
+        fail($sformatf("%s: line B MSE %0d not below LOCK_THR after %0d reads", what, value, read));
+        lost = 1'b1;
+      end
+    end
+    if (lost)
+      line_states();
+  endtask
+
+  task automatic run_steadyword();
+    int  value;
+    bit  lost;
+    watchdog_ns = 4.0e6;
+
+    // Line A held in reset through line B's retrain
+    line_a.echo_gain = 0.0;
+    line_b.echo_gain = 0.0;
+    line_a.noise_rms = 8.0;
+    line_b.noise_rms = 8.0;
+    power_up(1000.0);
+    wait_lock();
+    for (int read = 0; read < 20; read++)
+      reg_read(REG_STATUS, value);
+    if ((value & RETRAIN_B) == 0)
+      fail($sformatf("line A held: STATUS 0x%04h, line B not retraining", value));
+    check_ba.excused = 1'b1;
+    reg_write(REG_RESET, RESET_LINE_A);
+    steady_watch("line A held in reset", STEADY_HOLD_READS, lost);
+    reg_write(REG_RESET, 0);
+    check_ba.realign();
+    check_ba.excused = 1'b0;
+    if (!lost)
+      steady_watch("line A released", STEADY_AFTER_READS, lost);
+    if (!lost) begin
+      wait_aligned(100, "line A released");
+      check_ba.clear();
+      symbols(60);
+      check_direction("line A released", "line B to line A", 1, 40, 0, 0, 0);
+    end
+
+    // Payload 0 from line A's far end, from lock
+    line_a.noise_rms = 0.0;
+    line_b.noise_rms = 0.0;
+    line_a.echo_gain = 0.01;
+    line_b.echo_gain = 0.01;
+    power_up(1000.0);
+    wait_lock(REACQUIRE_SYMBOLS);
+    line_a.fixed_payload = 0;
+    check_ab.excused = 1'b1;
+    check_ba.realign();
+    steady_watch("payload 0 on line A", 40, lost);
+    check_ba.clear();
+    if (!lost)
+      steady_watch("payload 0 on line A", STEADY_ZERO_READS - 40, lost);
+    if (!lost)
+      check_direction("payload 0 on line A", "line B to line A", 1, 100, 0, 0, 0);
+    line_a.fixed_payload = -1;
+  endtask
+
+  // ==========================================================================
+  // Relock after framing faults and after echo training
+  // ==========================================================================
+
+  // Symbols to lock from clean input and from the far end's start after
+  // training. Loss of lock takes 128 frames above LOCK_THR, acquisition up to
+  // LOCK_SYMBOLS and the retrain from lock RETRAIN_LEN x 16 = 256 frames,
+  // 784 in all. A line that was never in lock needs no loss of lock.
+  localparam int RELOCK_SYMBOLS  = 1000;
+  localparam int TRAINED_SYMBOLS = 800;
+
+  localparam int  FRAMING_FAULTS = 60;
+  localparam int  TRAIN_READS    = 300;
+
+  // Line B's echo in training is 0.045 of the transmit word through taps one
+  // symbol apart. The far end's delay sets its phase against the transmit
+  // frame, and so how far the DPLL must move once the far end starts.
+  localparam real TRAIN_ECHO     = 0.045;
+  localparam real TRAIN_DELAY    = 6.75;
+
+  // Both lines in lock with their MSE below LOCK_THR, judged no earlier than
+  // 140 symbols from the call, so that a lock held over from before has had
+  // its 128 frames to drop
+  task automatic relock_wait(string what, int limit_symbols, int lines);
+    int  status;
+    int  mse_a;
+    int  mse_b;
+    real start;
+    bit  done;
+    start = $realtime;
+    done = 1'b0;
+    symbols(140);
+    while (!done && $realtime - start < limit_symbols * SYMBOL_NS) begin
+      reg_read(REG_STATUS, status);
+      reg_read(LINE_A + MSE, mse_a);
+      reg_read(LINE_B + MSE, mse_b);
+      done = (status & lines) == lines
+             && ((lines & LOCK_A) == 0 || mse_a < LOCK_THR_RESET)
+             && ((lines & LOCK_B) == 0 || mse_b < LOCK_THR_RESET);
+    end
+    note($sformatf("%s: STATUS 0x%04h, MSE %0d and %0d, %0.0f symbols after the input came clean",
+                   what, status, mse_a, mse_b, ($realtime - start) / SYMBOL_NS));
+    if (!done) begin
+      fail($sformatf("%s: STATUS 0x%04h, MSE %0d and %0d, no lock within %0d symbols", what,
+                     status, mse_a, mse_b, limit_symbols));
+      line_states();
+    end
+  endtask
+
+  task automatic run_relock();
+    int value;
+    int kind;
+    watchdog_ns = 8.0e6;
+
+    // Echo training on line B with its far end silent
+    line_b.tap_echo_gain = TRAIN_ECHO;
+    line_b.far_delay_ns = TRAIN_DELAY * SYMBOL_NS;
+    line_b.level_gain = 0.0;
+    power_up(1000.0);
+    reg_write(LINE_B + ECHO_CTRL, 1);
+    for (int read = 0; read < TRAIN_READS; read++)
+      reg_read(LINE_B + MSE, value);
+    reg_write(LINE_B + ECHO_CTRL, 0);
+    line_b.level_gain = 1.0;
+    relock_wait("after echo training", TRAINED_SYMBOLS, LOCK_B);
+    line_b.tap_echo_gain = 0.0;
+
+    // Framing faults on random lines in traffic
+    // A cut word shifts the line's samples by a fraction of a sample and a
+    // word slot without a frame strobe by a quarter sample.
+    line_a.echo_gain = 0.0;
+    line_b.echo_gain = 0.0;
+    line_a.noise_rms = 8.0;
+    line_b.noise_rms = 8.0;
+    power_up(1000.0);
+    wait_lock(REACQUIRE_SYMBOLS);
+    check_ab.excused = 1'b1;
+    check_ba.excused = 1'b1;
+    for (int count = 0; count < FRAMING_FAULTS; count++) begin
+      kind = $urandom_range(8);
+      if ($urandom_range(1) == 0) begin
+        if (kind < 7)
+          line_a.cut_after_bit = kind;
+        else
+          line_a.silent_slots = kind - 6;
+      end else begin
+        if (kind < 7)
+          line_b.cut_after_bit = kind;
+        else
+          line_b.silent_slots = kind - 6;
+      end
+      symbols(5);
+    end
+    reg_read(REG_STATUS, value);
+    note($sformatf("framing faults: STATUS 0x%04h after %0d faults", value, FRAMING_FAULTS));
+    line_states();
+    relock_wait("framing faults", RELOCK_SYMBOLS, LOCK_A | LOCK_B);
+    check_ab.excused = 1'b0;
+    check_ba.excused = 1'b0;
+    realign_both(200, "after the framing faults");
+    clear_counts();
+    symbols(60);
+    check_clean("after the framing faults", 30);
+  endtask
+
+  // ==========================================================================
+  // First acquisition from a given power-up
+  // ==========================================================================
+
+  // Symbols from the release of the pad reset to lock on both lines, three
+  // times LOCK_SYMBOLS
+  localparam int ACQUIRE_SYMBOLS = 1200;
+
+  // First rising edges and first far-end symbol peaks, from the start's
+  // time origin, where core_clk starts (first rising edge half a period
+  // later). tx_clk runs from time zero, so the origin is placed
+  // START_TX_EDGES periods on, where each far end can send its first symbol
+  // ahead of that symbol's peak. The pad reset clears whatever tx_clk did
+  // before.
+  localparam real START_TX_NS     = 2.7254;
+  localparam real START_RXA_NS    = 2.8509;
+  localparam real START_RXB_NS    = 1.6861;
+  localparam real START_PEAK_A_NS = 3154.6833;
+  localparam real START_PEAK_B_NS = 2166.4089;
+  localparam int  START_TX_EDGES  = 340;
+
+  real start_origin_ns = 0.0;
+
+  // Far-end delay that puts a symbol peak at peak_ns for a far end whose
+  // symbols leave at first_ns + n T (n >= 0), at six to seven symbols
+  function automatic real start_delay(real first_ns, real peak_ns);
+    real lead;
+    lead = peak_ns - first_ns;
+    return lead - ($floor(lead / SYMBOL_NS) - 6.0) * SYMBOL_NS;
+  endfunction
+
+  // Runs at 1 ns, before the line models start
+  task automatic acquire_setup();
+    real tx_half_ns;
+    real peak_a_ns;
+    real peak_b_ns;
+    tx_half_ns = 0.5e9 / (773333.3333 * 64.0);
+    start_origin_ns = tx_half_ns - START_TX_NS + START_TX_EDGES * 2.0 * tx_half_ns;
+    peak_a_ns = start_origin_ns + START_PEAK_A_NS;
+    peak_b_ns = start_origin_ns + START_PEAK_B_NS;
+
+    // Line A's far end sends from 1 ns + T on, line B's at every 64th
+    // tx_clk rising edge from the first
+    line_a.far_delay_ns = start_delay($realtime + SYMBOL_NS, peak_a_ns);
+    line_b.far_delay_ns = start_delay(tx_half_ns + 63.0 * 2.0 * tx_half_ns, peak_b_ns);
+    if (line_a.far_delay_ns > 7.0 * SYMBOL_NS || line_b.far_delay_ns > 7.0 * SYMBOL_NS)
+      fail("acquire: a far end's first symbol peak comes before its first symbol");
+    line_a.quiet_until_ns = peak_a_ns - 0.5 * SYMBOL_NS;
+    line_b.quiet_until_ns = peak_b_ns - 0.5 * SYMBOL_NS;
+    line_a.afe_phase_ns = start_origin_ns + START_RXA_NS - $realtime - line_a.AFE_NS / 2.0;
+    line_b.afe_phase_ns = start_origin_ns + START_RXB_NS - $realtime - line_b.AFE_NS / 2.0;
+
+    // Plain raised-cosine pulses of 1,024 LSB per level, no echo
+    line_a.emphasis = 0.0;
+    line_a.postcursor = 0.0;
+    line_b.emphasis = 0.0;
+    line_b.postcursor = 0.0;
+    line_a.shape_pulse();
+    line_b.shape_pulse();
+    line_a.level_gain = 1.0135;
+    line_b.level_gain = 1.0135;
+    line_a.echo_gain = 0.0;
+    line_b.echo_gain = 0.0;
+  endtask
+
+  task automatic run_acquire();
+    int  status;
+    real release_ns;
+    real lock_a_ns;
+    real lock_b_ns;
+    watchdog_ns = start_origin_ns + (ACQUIRE_SYMBOLS + 400) * SYMBOL_NS;
+    #(start_origin_ns - $realtime);
+    clocks_on = 1'b1;
+    #(100.0);
+    power_up(1200.0);
+    release_ns = $realtime - 200.0;
+    note($sformatf("acquire: origin at %0.4f ns, far-end delays %0.4f and %0.4f ns",
+                   start_origin_ns, line_a.far_delay_ns, line_b.far_delay_ns));
+
+    lock_a_ns = 0.0;
+    lock_b_ns = 0.0;
+    while ((lock_a_ns == 0.0 || lock_b_ns == 0.0)
+           && $realtime - release_ns < ACQUIRE_SYMBOLS * SYMBOL_NS) begin
+      reg_read(REG_STATUS, status);
+      if (lock_a_ns == 0.0 && (status & LOCK_A) != 0)
+        lock_a_ns = $realtime;
+      if (lock_b_ns == 0.0 && (status & LOCK_B) != 0)
+        lock_b_ns = $realtime;
+    end
+    note($sformatf("acquire: line A locked after %0.0f symbols, line B after %0.0f (0 for none)",
+                   lock_a_ns == 0.0 ? 0.0 : (lock_a_ns - release_ns) / SYMBOL_NS,
+                   lock_b_ns == 0.0 ? 0.0 : (lock_b_ns - release_ns) / SYMBOL_NS));
+    if (lock_a_ns == 0.0 || lock_b_ns == 0.0) begin
+      line_states();
+      fail($sformatf("acquire: STATUS 0x%04h, no lock within %0d symbols of the power-up",
+                     status, ACQUIRE_SYMBOLS));
+      return;
+    end
+    realign_both(200, "acquire alignment");
+  endtask
+
+  // ==========================================================================
   // Start
   // ==========================================================================
 
   initial begin
     real period;
+    int  seed;
     void'($value$plusargs("test=%s", test));
     if ($value$plusargs("period_ns=%f", period))
       core_period_ns = period;
@@ -1948,9 +2392,17 @@ module arneb_sru_tb;
     if (cold)
       rst_n = 1'b0;
     #(0.9);
+
+    // Payload sequences from +seed, one LFSR start for each far end
+    if ($value$plusargs("seed=%d", seed)) begin
+      line_a.lfsr = 31'(seed * 32'h9E37_79B9) | 31'h1;
+      line_b.lfsr = 31'(seed * 32'h85EB_CA6B) | 31'h1;
+    end
+    if (test == "acquire")
+      acquire_setup();
     line_a.running = 1'b1;
     line_b.running = 1'b1;
-    clocks_on = 1'b1;
+    clocks_on = test != "acquire";
     note($sformatf("run %s, core_clk %0.3f ns", test, core_period_ns));
     case (test)
       "workload":   run_workload();
@@ -1961,6 +2413,10 @@ module arneb_sru_tb;
       "minresets":  run_min_resets();
       "regmap":     run_regmap();
       "loops":      run_loops();
+      "acquire":    run_acquire();
+      "lookahead":  run_lookahead();
+      "steadyword": run_steadyword();
+      "relock":     run_relock();
       default:      fail($sformatf("unknown test %s", test));
     endcase
     finish_run();
