@@ -39,6 +39,11 @@ module sru_interp (
   localparam logic [4:0] OUTPUT       = 5'd14;
   localparam logic [4:0] LAST_STEP    = OUTPUT + SECOND;
 
+  // The window x[-1] .. x[2] is read two samples behind the position, so
+  // that s1's newest word was counted before the tick even at the lowest
+  // occupancy, with the fraction term near one sample.
+  localparam logic [7:0]  FIRST_WORD  = 8'd3;
+
   // 10923 / 65536 is the 1/6 of the Lagrange polynomial.
   localparam logic [13:0] SIXTH       = 14'd10923;
 
@@ -116,9 +121,9 @@ module sru_interp (
       rd_en <= (next_step >= READ_FIRST && next_step <= READ_LAST)
             || (next_step >= SECOND + READ_FIRST && next_step <= SECOND + READ_LAST);
       if (pos_valid) begin
-        rd_addr <= pos_s0[31:24] - 8'd1;
+        rd_addr <= pos_s0[31:24] - FIRST_WORD;
       end else if (step == SECOND) begin
-        rd_addr <= index_s1 - 8'd1;
+        rd_addr <= index_s1 - FIRST_WORD;
       end else if (rd_en) begin
         rd_addr <= rd_addr + 8'd1;
       end

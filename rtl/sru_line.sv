@@ -509,7 +509,7 @@ module sru_line
   // Cycles from a slicer decision to the interpolator's first read of the
   // position computed from it. That position is the one given at the first
   // pos_valid after the DPLL update of the decision's frame, and its first
-  // read starts a read burst at its integer part less one. Only frame cycles
+  // read starts a read burst at its integer part less three. Only frame cycles
   // are counted, so a wait for a late tick is not taken as loop delay.
   logic       loop_open;
   logic       loop_updated;
@@ -544,7 +544,7 @@ module sru_line
         end
         if (loop_updated && !loop_position && pos_valid) begin
           loop_position <= 1'b1;
-          loop_address  <= pos_s0[31:24] - 8'd1;
+          loop_address  <= pos_s0[31:24] - 8'd3;
         end
         if (loop_position && ring_rd_en && !loop_read_seen && (ring_rd_addr == loop_address)) begin
           loop_open <= 1'b0;
