@@ -30,8 +30,11 @@ def held_still(self, y, d, z0, z1):
 
 
 def measure(offset):
+    # The window's lag is added back, so that offset 0 reads the ring eight
+    # samples behind W, which is the symbol centre of this channel.
     placed = unit.recentre_position
-    unit.recentre_position = lambda index: (placed(index) + int(offset * unit.A0)) & 0xFFFFFFFF
+    lag = unit.WINDOW_LAG << 24
+    unit.recentre_position = lambda index: (placed(index) + lag + int(offset * unit.A0)) & 0xFFFFFFFF
     unit.Dpll.pairs = []
     try:
         regenerator = system.Regenerator(channel=(1.0,), afe_ppm=(0.0, 0.0), vcxo_ppm=0.0,

@@ -143,9 +143,18 @@ def interpolate(x_m1, x_0, x_1, x_2, mu):
     return sat(x_0 + ((t0 * 10923) >> 16), 16)
 
 
+# Samples by which the interpolator's window lies behind the position
+WINDOW_LAG = 2
+
+
+def window_index(position):
+    """Ring word of x[0] for a position P (unsigned Q8.24)."""
+    return ((position >> 24) - WINDOW_LAG) & 0xFF
+
+
 def interpolate_at(ring, position):
-    """Output at ring position P (unsigned Q8.24) from a 256-entry ring."""
-    index = (position >> 24) & 0xFF
+    """Output for position P (unsigned Q8.24) from a 256-entry ring."""
+    index = window_index(position)
     mu = (position >> 12) & 0xFFF
     return interpolate(ring[(index - 1) & 0xFF], ring[index],
                        ring[(index + 1) & 0xFF], ring[(index + 2) & 0xFF], mu)

@@ -248,7 +248,7 @@ class Line:
             self.last_pop_cycle = math.ceil(pop_time / CORE_PERIOD)
 
     def position_time(self, position):
-        index = (position >> 24) & 0xFF
+        index = unit.window_index(position)
         fraction = (position & 0xFFFFFF) / (1 << 24)
         start = self.ring_time[index]
         step = self.ring_time[(index + 1) & 0xFF] - start
