@@ -169,6 +169,7 @@ PULL_SHIFT = 7
 INTEGRATOR_BOUND = A0 >> 13
 HALF_SYMBOL = A0 >> 1
 HOP_PAIRS = 32
+RESTART_FRAMES = 2048
 
 
 def gardner_middle(z0, z1_before, z1):
@@ -188,6 +189,9 @@ class Dpll:
     proportional term of the lock count to I. The loop then pulls in with
     the acquisition limit until the mean proportional term of a window of
     LOCK_FRAMES frames lies within the tracking limit, and tracks after that.
+    restart_count counts the frames out of lock that keep their hop window,
+    and restart is set by the frame that reaches RESTART_FRAMES, for the
+    equalizer update of the next frame.
     """
 
     def __init__(self):
@@ -213,6 +217,8 @@ class Dpll:
         self.hop_count = HOP_PAIRS
         self.balance = 0
         self.hop_due = False
+        self.restart_count = 0
+        self.restart = False
 
     def frame_start(self, wr_index, wr_frac, recentre_request=False,
                     force_fwd=False, force_back=False, starved=False, pair=(0, 0)):
@@ -244,6 +250,7 @@ class Dpll:
             self.hop_count = HOP_PAIRS
             self.balance = 0
             self.hop_due = False
+            self.restart_count = 0
         elif self.lock:
             self.hop_count = HOP_PAIRS
             self.balance = 0
@@ -309,7 +316,8 @@ class Dpll:
         step is held to A0 >> 14; in tracking both are held to the tracking
         limit. A frame out of lock with a non-zero lock count, or with TRAIN
         set, discards the hop window and any hop due, because the phase is
-        then either good or not being acquired.
+        then either good or not being acquired. Such a frame, and every
+        frame in lock, also clears the restart count.
         """
         self.gained = self.update_lock(mse, lock_threshold)
         if not self.lock:
@@ -345,6 +353,16 @@ class Dpll:
             self.hop_count = HOP_PAIRS
             self.balance = 0
             self.hop_due = False
+
+        # Acquisition restart after RESTART_FRAMES frames without a lock count
+        self.restart = False
+        if train or self.lock or self.lock_count != 0:
+            self.restart_count = 0
+        else:
+            self.restart_count += 1
+            if self.restart_count == RESTART_FRAMES:
+                self.restart = True
+                self.restart_count = 0
 
         step = self.advance
         if self.slip == 'fwd':
@@ -532,9 +550,13 @@ class Equalizer:
         self.reset()
 
     def reset(self):
+        self.restart()
+        self.line = [0] * self.taps
+
+    def restart(self):
+        """Taps back to a unit cursor; the delay line keeps its samples."""
         self.weights = [0] * self.taps
         self.weights[4] = 16384
-        self.line = [0] * self.taps
 
     def output(self, z0, z1):
         """Shift in the pair of the previous frame; y signed 18-bit Q6.10."""

@@ -235,8 +235,8 @@ class Line:
         self.reset()
         self.log.append(dict(occ=0, decision=None, missing=False, y=0, d=1, error=0,
                              mse=0, lock=False, payload=None, x=0, s1_time=tick_time,
-                             freq=0, retrain=0, replica=(0, 0), echo=(0, 0), s=(0, 0),
-                             errors=(None, None), reset=True))
+                             freq=0, retrain=0, restart=False, replica=(0, 0), echo=(0, 0),
+                             s=(0, 0), errors=(None, None), reset=True))
         return 0
 
     def fill_ring(self, tick_time):
@@ -295,7 +295,11 @@ class Line:
         # Equalizer, slicer, decoder and DPLL
         y = self.equalizer.output(*self.z_pair)
         d, dm, error = unit.slice_symbol(y)
-        self.equalizer.update(error, regs.fse_mu)
+        restart = self.dpll.restart
+        if restart:
+            self.equalizer.restart()
+        else:
+            self.equalizer.update(error, regs.fse_mu)
         self.echo.decide(d, self.equalizer.line[7], self.equalizer.line[6], train)
         self.mse_acc = unit.mse_update(self.mse_acc, error)
         mse = unit.mse_value(self.mse_acc)
@@ -317,6 +321,7 @@ class Line:
                              x=x, s1_time=self.position_time(pos_s1),
                              freq=self.dpll.integrator, retrain=self.retrain,
                              tracking=self.dpll.tracking, advance=self.dpll.advance,
+                             restart=restart,
                              replica=tuple(self.echo.replica), echo=echo_true,
                              s=(s0, s1), errors=tuple(self.echo.errors), train=train,
                              reset=False))

@@ -2,6 +2,7 @@
 # test_model.py  Invariants of the bit-true reference model
 # ==============================================================================
 
+import copy
 import filecmp
 import os
 import random
@@ -424,6 +425,51 @@ def test_train_with_silent_far_end_makes_no_hop():
     regenerator.run(600)
     occupancy = [entry['occ'] for entry in regenerator.lines[0].log[1:]]
     assert max(occupancy) - min(occupancy) < 256
+
+
+def test_restart_count_runs_only_without_a_lock_count():
+    dpll = unit.Dpll()
+    for frame in range(unit.RESTART_FRAMES - 1):
+        dpll.update(0, 1, 0xFFFF, 2, 10, 0x400)
+        assert not dpll.restart
+    dpll.update(0, 1, 0, 2, 10, 0x400)
+    assert dpll.restart_count == 0 and not dpll.restart
+    for frame in range(unit.RESTART_FRAMES - 1):
+        dpll.update(0, 1, 0xFFFF, 2, 10, 0x400, train=frame == 100)
+    assert dpll.restart_count == unit.RESTART_FRAMES - 1 - 101
+    dpll.position = unit.recentre_position(100)
+    dpll.frame_start(100, 0, recentre_request=True)
+    dpll.update(0, 1, 0xFFFF, 2, 10, 0x400)
+    assert dpll.restart_count == 1
+    for frame in range(unit.RESTART_FRAMES - 1):
+        dpll.update(0, 1, 0xFFFF, 2, 10, 0x400)
+    assert dpll.restart and dpll.restart_count == 0
+    dpll.update(0, 1, 0xFFFF, 2, 10, 0x400)
+    assert not dpll.restart and dpll.restart_count == 1
+
+
+def test_stuck_first_acquisition_locks_after_a_restart():
+    # Line B's equalizer adapts on random decisions while its phase is pulled
+    # in, and the taps it reaches keep the decisions random at the right phase.
+    regenerator = system.Regenerator(afe_ppm=(0.0, 0.0), vcxo_ppm=0.0, phase_a=0.625,
+                                     phase_b=0.5625, seed=2)
+    regenerator.run(2000)
+    without = copy.deepcopy(regenerator)
+    frames = unit.RESTART_FRAMES
+    unit.RESTART_FRAMES = 1 << 30
+    try:
+        without.run(1000)
+    finally:
+        unit.RESTART_FRAMES = frames
+    log = without.lines[1].log
+    assert not any(entry['lock'] for entry in log)
+    assert min(entry['mse'] for entry in log[500:]) > 16000
+
+    regenerator.run(400)
+    line_a, line_b = (line.log for line in regenerator.lines)
+    assert first_frame(line_a, 'lock') == 413 and not any(e['restart'] for e in line_a)
+    assert [n for n, entry in enumerate(line_b) if entry['restart']] == [2052]
+    assert first_frame(line_b, 'lock') == 2365 and all(e['lock'] for e in line_b[2365:])
 
 
 # ==============================================================================
