@@ -21,6 +21,7 @@ import sru_model as unit
 DEFAULT_DIR = os.path.join(os.path.dirname(HERE), 'tests', 'cases')
 FAR_END_SYMBOLS = 4096
 FAR_END_SEEDS = {'a': 0x1235, 'b': 0x5679}
+DPLL_ROWS = 4150
 
 
 # ==============================================================================
@@ -128,13 +129,21 @@ def dpll_rows(rng):
     re-centring against W back once, and a jump of W ends with a re-centring
     by several symbols. The pair of each row is latched before the row's
     tick.
+    From the reset the noise stays high, and the restart count runs until a
+    second span of low noise from frame 1500 gains lock. The count starts
+    again from the loss of that lock and completes its 2,048 frames. Frames
+    from 1200 draw from their own generator, so that the files written after
+    this one keep their vectors.
     """
     dpll = unit.Dpll()
     rows = []
     wr_index = 0
     acc = 0
     levels = [1, 1, 1]
-    for n in range(1200):
+    tail = random.Random(1200)
+    for n in range(DPLL_ROWS):
+        if n == 1200:
+            rng = tail
         reset = n == 1150
         if reset:
             dpll.reset()
@@ -159,6 +168,8 @@ def dpll_rows(rng):
         levels = [rng.choice(range(-15, 16, 2))] + levels[:-1]
         if 100 <= n < 1000:
             noise = 30 if 370 <= n < 700 else 100
+        elif 1500 <= n < 1900:
+            noise = 30
         else:
             noise = 700
         y = unit.sat(1024 * levels[0] + rng.randint(-noise, noise), 18)
@@ -183,7 +194,7 @@ def dpll_rows(rng):
                    | reset << 4 | train << 5)
         rows.append([index, wr_frac, request, y, d, z0, z1, mse, occ, code,
                      pos_s0, pos_s1, dpll.position, dpll.frequency, int(dpll.lock),
-                     int(dpll.tracking)])
+                     int(dpll.tracking), int(dpll.restart)])
     return rows
 
 
@@ -314,7 +325,7 @@ def main(directory=DEFAULT_DIR):
                [('wr_index', 8), ('wr_frac', 11), ('request', 6), ('y', 18), ('d', 8),
                 ('z0', 16), ('z1', 16), ('mse', 16), ('occupancy', 16), ('decision', 2), ('pos_s0', 32),
                 ('pos_s1', 32), ('position_next', 32), ('freq', 16), ('lock', 1),
-                ('tracking', 1)],
+                ('tracking', 1), ('restart', 1)],
                dpll_rows(rng))
     frames, words = echo_rows(rng)
     write_case(directory, 'echo_frames.hex',

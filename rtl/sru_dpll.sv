@@ -32,6 +32,7 @@ module sru_dpll (
   output logic [15:0]        occupancy,
   output logic               occ_valid,
   output logic               lock,
+  output logic               restart,
   output logic [15:0]        freq,
   output logic               dpll_done
 );
@@ -70,6 +71,7 @@ module sru_dpll (
   localparam logic [5:0]         HOP_PAIRS      = 6'd32;
 
   localparam logic [6:0]         LOCK_LAST      = 7'd127;
+  localparam logic [10:0]        RESTART_LAST   = 11'd2047;
 
   // Update steps after a decision
   localparam logic [4:0]         IDLE           = 5'd0;
@@ -173,6 +175,7 @@ module sru_dpll (
   logic signed [18:0] pull_mean;
   logic signed [15:0] transfer;
   logic               discard;
+  logic [10:0]        restart_count;
 
   // The NCO position itself is pos_s0, valid with pos_valid.
   assign pos_s0 = position;
@@ -700,6 +703,34 @@ module sru_dpll (
         lock_count <= '0;
       end else begin
         lock_count <= lock_count + 7'd1;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Acquisition restart
+  // --------------------------------------------------------------------------
+  // The count runs in the frames that keep their hop window, and a
+  // re-centring clears it. The frame that completes 2048 of them raises
+  // restart, and the equalizer loads its reset taps in the next frame's
+  // update. Taps adapted on the decisions of a closed eye can keep the
+  // decisions random once the phase is found, and no detector moves them.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      restart_count <= '0;
+      restart       <= 1'b0;
+    end else if (occ_valid && centre_wanted) begin
+      restart_count <= '0;
+    end else if (update == FIRST_BIT) begin
+      if (train || lock || lock_count != '0) begin
+        restart_count <= '0;
+        restart       <= 1'b0;
+      end else if (restart_count == RESTART_LAST) begin
+        restart_count <= '0;
+        restart       <= 1'b1;
+      end else begin
+        restart_count <= restart_count + 11'd1;
+        restart       <= 1'b0;
       end
     end
   end

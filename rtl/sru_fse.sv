@@ -14,6 +14,7 @@ module sru_fse #(
   input  logic [4:0]         mu,
   input  logic signed [10:0] err,
   input  logic               err_valid,
+  input  logic               restart,
   output logic signed [17:0] y,
   output logic               y_valid,
   output logic               fse_done
@@ -49,6 +50,7 @@ module sru_fse #(
 
   logic signed [10:0]           error;
   logic [4:0]                   update_mu;
+  logic                         restart_held;
   logic signed [26:0]           update_product;
   logic [31:0]                  rounding;
   logic signed [26:0]           delta;
@@ -176,11 +178,14 @@ module sru_fse #(
   // --------------------------------------------------------------------------
   // The step size is taken with the error at the start of the update pass.
   // The controller's register is then only a start point of this one local
-  // register, and a pass never mixes two step sizes.
+  // register, and a pass never mixes two step sizes. A restart pass writes
+  // the reset taps. It takes a zero error, so every delta is zero and the
+  // reset value needs no multiplexer in the write cycle.
   always_ff @(posedge clk) begin
     if (err_valid) begin
-      error     <= err;
-      update_mu <= mu;
+      error        <= restart ? '0 : err;
+      update_mu    <= mu;
+      restart_held <= restart;
     end
   end
 
@@ -196,8 +201,14 @@ module sru_fse #(
   // The shift shares a cycle with the rounding add, so that the tap write
   // cycle holds only the subtract and the clamp.
   always_ff @(posedge clk) begin
-    delta    <= 27'((32'(update_product) + $signed(rounding)) >>> update_mu);
-    tap_held <= tap_staged;
+    delta <= 27'((32'(update_product) + $signed(rounding)) >>> update_mu);
+    if (!restart_held) begin
+      tap_held <= tap_staged;
+    end else if (step == STEP_WIDTH'(CURSOR + 2)) begin
+      tap_held <= 16'sd16384;
+    end else begin
+      tap_held <= '0;
+    end
   end
 
   always_comb begin

@@ -87,6 +87,7 @@ module sru_line
   logic [31:0]        pos_s0;
   logic [31:0]        pos_s1;
   logic               dpll_done;
+  logic               restart;
 
   logic signed [15:0] s0;
   logic signed [15:0] s1;
@@ -220,6 +221,7 @@ module sru_line
     .occupancy      (occupancy),
     .occ_valid      (occ_valid),
     .lock           (lock),
+    .restart        (restart),
     .freq           (freq),
     .dpll_done      (dpll_done)
   );
@@ -336,6 +338,7 @@ module sru_line
     .mu          (fse_step),
     .err         (err),
     .err_valid   (dec_valid),
+    .restart     (restart),
     .y           (y),
     .y_valid     (y_valid),
     .fse_done    (fse_done)

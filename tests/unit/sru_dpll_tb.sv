@@ -9,8 +9,9 @@ module sru_dpll_tb;
   localparam int  FRAME     = 172;
   localparam int  DECISION  = 20;
   localparam int  PAIR      = 160;
-  localparam int  FIELDS    = 16;
-  localparam int  ROWS      = 1200;
+  localparam int  FIELDS    = 17;
+  localparam int  ROWS      = 4150;
+  localparam int  RESTART   = 2048;
   localparam int  A0        = 66646044;
   localparam int  TRACK     = A0 >> 18;
   localparam int  PULL      = A0 >> 14;
@@ -58,6 +59,7 @@ module sru_dpll_tb;
   logic [15:0]        occupancy;
   logic               occ_valid;
   logic               lock;
+  logic               restart;
   logic [15:0]        freq;
   logic               dpll_done;
 
@@ -263,6 +265,7 @@ module sru_dpll_tb;
       check("freq", freq, field_of(row, 13));
       check("lock", lock, field_of(row, 14));
       check("tracking", dut.tracking, field_of(row, 15));
+      check("restart", restart, field_of(row, 16));
     end
     train = 1'b0;
     $display("vectors: %0d frames, decision to position at most %0d cycles", ROWS, latency_max);
@@ -320,7 +323,7 @@ module sru_dpll_tb;
     kp = 4'd2;
     ki = 4'd0;
     lock_thr = 16'h1000;
-    frame = 2000;
+    frame = 5000;
     line_reset();
     latch_pair(16'sd30000, -16'sd20000, 1'b0, 1'b0);
     run_frame(8'd108, 11'd0, 1'b1, 1'b0, 18'sd0, 8'sd1, 16'hFFFF, 1'b1, 16'sd30000, 16'sd20000,
@@ -329,7 +332,7 @@ module sru_dpll_tb;
     // Out of lock Gardner's error is large, the proportional term sits at
     // T/256 and the integrator holds.
     for (int k = 0; k < 20; k++) begin
-      frame = 2001 + k;
+      frame = 5001 + k;
       position_before = pos_s0;
       tracking_frame(k, 0, 16'hFFFF, 16'sd30000, (k % 2) ? 16'sd20000 : -16'sd20000);
       step = (longint'(pos_s0) - position_before) & 64'hFFFF_FFFF;
@@ -342,12 +345,12 @@ module sru_dpll_tb;
     // of the first 127, read from the steps, load the integrator in the
     // 128th.
     for (int k = 0; k < 60; k++) begin
-      frame = 2030 + k;
+      frame = 5030 + k;
       tracking_frame(k, 0, 16'hFFFF, 16'sd0, 16'sd0);
     end
     sum = 0;
     for (int k = 0; k < 128; k++) begin
-      frame = 2100 + k;
+      frame = 5100 + k;
       position_before = pos_s0;
       tracking_frame(k, 0, 16'd0, (k % 2) ? -16'sd100 : 16'sd100, (k % 2) ? 16'sd1024 : -16'sd1024);
       step = (longint'(pos_s0) - position_before) & 64'hFFFF_FFFF;
@@ -368,7 +371,7 @@ module sru_dpll_tb;
     // the bound, and the proportional term keeps T/256.
     tail_last = 0;
     for (int k = 0; k < 12; k++) begin
-      frame = 2300 + k;
+      frame = 5300 + k;
       lock_frame(k, 100, tail_last, integral, ACQUIRE, PULL, "advance pulling in");
     end
     check("DPLL_FREQ at the upper bound", signed_field(freq, 16), BOUND >>> 8);
@@ -377,7 +380,7 @@ module sru_dpll_tb;
     // The first window's mean is far outside the tracking limit, and a
     // quiet second window ends the pull-in.
     for (int k = 12; k < 256; k++) begin
-      frame = 2300 + k;
+      frame = 5300 + k;
       lock_frame(k, 0, tail_last, integral, ACQUIRE, PULL, "advance pulling in, quiet");
       if (k == 127)
         check("pulling in after a window with a large mean", dut.tracking, 0);
@@ -387,7 +390,7 @@ module sru_dpll_tb;
     // Tracking holds each integrator step and the proportional term to the
     // tracking limit.
     for (int k = 256; k < 336; k++) begin
-      frame = 2300 + k;
+      frame = 5300 + k;
       lock_frame(k, -100, tail_last, integral, TRACK, TRACK, "advance tracking");
     end
     check("DPLL_FREQ at the lower bound", signed_field(freq, 16), (-BOUND) >>> 8);
@@ -403,7 +406,7 @@ module sru_dpll_tb;
     longint writer;
     int     late [6] = '{44, 100, 152, 200, 240, 254};
     int     fraction;
-    frame = 3000;
+    frame = 6000;
     kp = 4'd2;
     ki = 4'd10;
     line_reset();
@@ -411,7 +414,7 @@ module sru_dpll_tb;
     run_frame(8'd108, 11'd0, 1'b1, 1'b0, 18'sd0, 8'sd1, 16'hFFFF, 1'b1, 16'sd0, 16'sd0,
               1'b0, 1'b0);
     for (int k = 0; k < 6; k++) begin
-      frame = 3001 + k;
+      frame = 6001 + k;
       fraction = (late[k] * 189) >> 5;
 `ifdef CLIP_FRACTION
       fraction = (fraction > 255) ? 255 : fraction;
@@ -435,7 +438,7 @@ module sru_dpll_tb;
     longint step;
     longint expected;
     bit     hop;
-    frame = 4000;
+    frame = 7000;
     kp = 4'd2;
     ki = 4'd10;
     lock_thr = 16'h0400;
@@ -444,7 +447,7 @@ module sru_dpll_tb;
     run_frame(8'd108, 11'd0, 1'b1, 1'b0, 18'sd0, 8'sd1, 16'hFFFF, 1'b1, 16'sd2000, 16'sd1000,
               1'b0, 1'b0);
     for (int k = 1; k <= 100; k++) begin
-      frame = 4000 + k;
+      frame = 7000 + k;
       position_before = pos_s0;
       tracking_frame(k, 0, 16'hFFFF, 16'sd2000, 16'sd1000);
       step = (longint'(pos_s0) - position_before) & 64'hFFFF_FFFF;
@@ -456,6 +459,78 @@ module sru_dpll_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Acquisition restart
+  // --------------------------------------------------------------------------
+  // With the MSE above LOCK_THR every frame counts, and restart rises in the
+  // 2048th frame after the re-centring and in that frame alone. Each later
+  // count meets one clearing event in its tenth frame (a re-centring, TRAIN,
+  // one frame below LOCK_THR), so restart follows 2048 frames after the
+  // event and not 10 frames earlier.
+  task automatic restart_frame(input logic centre, input logic [15:0] mse_in);
+    run_frame(pos_s0[31:24] + 8'd8, {3'd0, pos_s0[23:16]}, centre, 1'b0, 18'sd0, 8'sd1, mse_in,
+              1'b1, 16'sd0, 16'sd0, 1'b0, 1'b0);
+  endtask
+
+  task automatic restart_count(input int first, input string what);
+    for (int k = first; k <= RESTART; k++) begin
+      frame++;
+      restart_frame(1'b0, 16'hFFFF);
+      check(what, restart, k == RESTART);
+    end
+  endtask
+
+  task automatic run_restart();
+    frame = 8000;
+    kp = 4'd2;
+    ki = 4'd10;
+    lock_thr = 16'h0400;
+    line_reset();
+    latch_pair(16'sd0, 16'sd0, 1'b0, 1'b0);
+    run_frame(8'd108, 11'd0, 1'b1, 1'b0, 18'sd0, 8'sd1, 16'hFFFF, 1'b1, 16'sd0, 16'sd0,
+              1'b0, 1'b0);
+    check("restart in the re-centring frame", restart, 0);
+    restart_count(2, "restart after 2048 frames without a lock count");
+    restart_count(1, "restart count runs again");
+
+    for (int k = 1; k < 10; k++) begin
+      frame++;
+      restart_frame(1'b0, 16'hFFFF);
+    end
+    frame++;
+    restart_frame(1'b1, 16'hFFFF);
+    check("re-centre in a restart count", decision_seen, 1);
+    restart_count(2, "restart count cleared by a re-centring");
+
+    for (int k = 1; k < 10; k++) begin
+      frame++;
+      restart_frame(1'b0, 16'hFFFF);
+    end
+    frame++;
+    train = 1'b1;
+    restart_frame(1'b0, 16'hFFFF);
+    train = 1'b0;
+    restart_count(1, "restart count cleared by TRAIN");
+
+    for (int k = 1; k < 10; k++) begin
+      frame++;
+      restart_frame(1'b0, 16'hFFFF);
+    end
+    frame++;
+    restart_frame(1'b0, 16'h0000);
+    restart_count(1, "restart count cleared by a running lock count");
+    check("no lock in the restart frames", lock, 0);
+
+    // A line in lock with its MSE below LOCK_THR has a lock count of zero
+    // too, and must never restart.
+    for (int k = 1; k <= 128 + RESTART + 16; k++) begin
+      frame++;
+      restart_frame(1'b0, 16'h0000);
+      check("no restart below LOCK_THR", restart, 0);
+    end
+    check("lock held through a restart count's length", lock, 1);
+  endtask
+
+  // --------------------------------------------------------------------------
   // Sequence and watchdog
   // --------------------------------------------------------------------------
   initial begin
@@ -464,6 +539,7 @@ module sru_dpll_tb;
     run_integrator();
     run_late_samples();
     run_hop_windows();
+    run_restart();
     if (errors == 0)
       $display("PASS sru_dpll_tb");
     else
@@ -472,7 +548,7 @@ module sru_dpll_tb;
   end
 
   initial begin
-    #(2.0e7);
+    #(4.0e7);
     $display("FAIL sru_dpll_tb: watchdog");
     $finish;
   end
