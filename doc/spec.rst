@@ -337,6 +337,47 @@ once, so the line acquires again with the wide limit. The integrator and g
 are cleared by a reset of the line. The integrator keeps its value through a
 loss of lock and a re-centring, and the next gain of lock adds to it.
 
+The equalizer adapts from the first frame (section 5.1), also on the random
+decisions of a line whose phase is still being acquired. A long acquisition,
+such as a run of hops between the two phases about T/4 from the centre, can
+leave its taps so far from the channel's that the eye stays closed once the
+phase is right. The decisions then stay random, their errors give the update
+no pull back, and Gardner's detector and the hop windows hold a phase that is
+already right. Nothing then moves the line towards lock, and the DPLL
+therefore restarts the acquisition. A restart count runs in every frame that
+keeps its hop window (out of lock, a lock count of zero after the frame's
+update and ECHO_CTRL.TRAIN clear), and every other frame and a re-centring
+clear it. The frame that completes 2,048 such frames clears the count, and in
+the next frame the equalizer's update writes the reset taps instead of the
+updated ones. The phase, I, g, the hop window, the MSE and the echo canceller
+keep their state, because the phase is right by then. A restart of a line that
+was about to lock therefore only delays its lock. While TRAIN is set no
+restart is made, and the count starts afresh when TRAIN is cleared.
+
+The following table gives first acquisitions from random starts of the
+reference model (model/acquisition_starts.py), each with its own far-end
+phases and payload seed. The flat runs have the plain raised-cosine pulse, no
+noise, no echo and nominal rates. The channel runs have the model's default
+channel, echo at -35 dB, noise of 0.01 level, and AFE and VCXO offsets drawn
+within 30 and 70 ppm. The longest count is the largest restart count that a
+line reached before it locked without a restart, and 2,048 lies well above it.
+
+=====================================  ======  ===============  =================  =============
+Run                                    Starts  Lines restarted  Latest first lock  Longest count
+=====================================  ======  ===============  =================  =============
+flat, starts 0 to 8,999                9,000   13               2,438              1,071
+channel, starts 100,000 to 100,599     600     5                2,386              1,549
+=====================================  ======  ===============  =================  =============
+
+Every line locked, and each restarted line locked after a single restart, from
+197 to 381 frames after it. With the restart taken out (option --no-restart),
+16 of the 18 restarted lines stay out of lock for 6,000 frames with an MSE of
+17,600 to 24,600 at the end, and the other two lock after 2,207 and 4,896
+frames. The model tests (tests/test_model.py) check one start with the model's
+default line exactly (far-end phases 0.625 and 0.5625 symbol, seed 2, nominal
+rates). Its line B stays out of lock through frame 3,000 without the restart,
+and with it restarts in frame 2,052 and locks in frame 2,365.
+
 The integrator holds out of lock, so while Gardner's detector holds the phase
 the mean of Pc is the part of the line's frequency offset that I does not
 carry. The DPLL sums the proportional terms while the lock count runs: S = S +
@@ -558,7 +599,8 @@ The delay line holds EQ_TAPS echo-cancelled samples, newest first. Each frame
 it shifts by two: s[i] <- s[i-2], s[1] <- z0, s[0] <- z1 of the previous
 frame. Tap 4 then holds the on-time sample of an earlier symbol (the cursor).
 The taps w[i] are signed 16-bit Q2.14; after a reset of the line w[4] = 16384
-and all others 0. The output is ::
+and all others 0. The update of a restart frame (section 3.5) writes these
+reset taps instead of the updated ones. The output is ::
 
     y = sat18((sum over i of w[i] * s[i]) >>> 14)        (Q6.10 levels)
 
