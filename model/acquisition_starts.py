@@ -7,11 +7,8 @@ starts and prints, for each line, the frame of the first lock, the restarts
 and the longest restart count that a line reached before it locked.
 
 Start k draws the far-end phases and the payload seed from its own
-generator. By default the pulse is the plain raised cosine, with no noise,
-no echo and every rate nominal. With --channel the line has the default
-channel, echo at -35 dB and noise of 0.01 level, and the AFEs and the VCXO
-are drawn within 30 and 70 ppm. --no-restart runs the same starts with the
-acquisition restart taken out, and --only runs a list of starts.
+generator. Without --channel the pulse is the plain raised cosine, with no
+noise, no echo and every rate nominal.
 """
 
 import argparse
@@ -81,8 +78,11 @@ def main():
     parser.add_argument('--starts', type=int, default=300)
     parser.add_argument('--only', help='comma-separated start numbers, instead of a range')
     parser.add_argument('--frames', type=int, default=6000)
-    parser.add_argument('--channel', action='store_true')
-    parser.add_argument('--no-restart', action='store_true')
+    parser.add_argument('--channel', action='store_true',
+                        help='default channel, echo at -35 dB, noise of 0.01 level, '
+                             'AFE and VCXO offsets within 30 and 70 ppm')
+    parser.add_argument('--no-restart', action='store_true',
+                        help='the same starts without the acquisition restart')
     parser.add_argument('--jobs', type=int, default=6)
     options = parser.parse_args()
 
