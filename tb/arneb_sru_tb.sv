@@ -92,6 +92,11 @@ module arneb_sru_tb;
 
   localparam real A0 = 66646044.0;
 
+  // A forward FORCE is made from this occupancy up (Arneb-SRU
+  // Specification, section 3.3). FORCEs read within 0.05 sample of it are
+  // not judged, because the occupancy moves between the read and the tick.
+  localparam real FORCE_FORWARD_FROM = 7.97;
+
   // ==========================================================================
   // Pins
   // ==========================================================================
@@ -1371,9 +1376,31 @@ module arneb_sru_tb;
       reg_expect(line + PRECODER + k, 0, 'h0FFF, {what, " PRECODER"});
   endtask
 
-  task automatic run_regmap();
+  // One forward FORCE on line A, judged at the occupancy read before it
+  task automatic force_forward(string what, output bit made);
     real here;
+    int  value;
+    occupancy(LINE_A, here);
+    reg_write(LINE_A + FORCE, 1);
+    symbols(4);
+    reg_read(LINE_A + SLIP_COUNT, value);
+    note($sformatf("%s: occupancy %0.3f, SLIP_COUNT 0x%04h", what, here, value));
+    made = here >= FORCE_FORWARD_FROM + 0.05;
+    if (here < FORCE_FORWARD_FROM - 0.05 && value != 0)
+      fail($sformatf("%s from %0.3f samples: SLIP_COUNT 0x%04h, the FORCE was not dropped",
+                     what, here, value));
+    if (made && (value & 'hFF) != 1)
+      fail($sformatf("%s from %0.3f samples: SLIP_COUNT 0x%04h", what, here, value));
+    if (made && here - 3.972 >= 4.1 && here - 3.972 < 5.4 && (value >> 8) != 1)
+      fail($sformatf("%s to %0.3f samples: no slip back", what, here - 3.972));
+    if (made && here - 3.972 >= 5.6 && (value >> 8) != 0)
+      fail($sformatf("%s to %0.3f samples: a slip back", what, here - 3.972));
+    reg_write(LINE_A + SLIP_COUNT, 0);
+  endtask
+
+  task automatic run_regmap();
     real aim;
+    bit  made;
     int unlisted [9] = '{'h08, 'h0F, 'h1C, 'h20, 'h29, 'h2F, 'h3C, 'h50, 'h7F};
     int value;
     int first;
@@ -1459,21 +1486,20 @@ module arneb_sru_tb;
     reg_write(LINE_A + RECENTRE_COUNT, 'h5555);
     reg_expect(LINE_A + RECENTRE_COUNT, 0, 'hFFFF, "RECENTRE_COUNT after a write");
 
-    // Forced slips: counted, both bits none, held line none
-    // A forward slip from near 8.0 samples lands between 4.0 and 5.5, where
-    // the next tick slips back, so the back count follows the occupancy.
-    occupancy(LINE_A, here);
-    reg_write(LINE_A + FORCE, 1);
-    symbols(4);
-    reg_read(LINE_A + SLIP_COUNT, value);
-    note($sformatf("forward slip forced at occupancy %0.3f: SLIP_COUNT 0x%04h", here, value));
-    if ((value & 'hFF) != 1)
-      fail($sformatf("FORCE forward: SLIP_COUNT 0x%04h", value));
-    if (here - 3.972 >= 4.1 && here - 3.972 < 5.4 && (value >> 8) != 1)
-      fail($sformatf("FORCE forward to %0.3f samples: no slip back", here - 3.972));
-    if (here - 3.972 >= 5.6 && (value >> 8) != 0)
-      fail($sformatf("FORCE forward to %0.3f samples: a slip back", here - 3.972));
-    reg_write(LINE_A + SLIP_COUNT, 0);
+    // Forced slips: dropped below the limit, counted above it, both bits
+    // none, held line none
+    // Line A rests below FORCE_FORWARD_FROM, so its first FORCE must be
+    // dropped. It is then placed at 8.8 samples, from where the slip lands
+    // between 4.0 and 5.5 and the next tick slips back.
+    force_forward("FORCE forward at rest", made);
+    if (made)
+      fail("FORCE forward at rest: line A rests above the forward limit, so no FORCE was dropped");
+    line_a.path_rate_ns = 8.0;
+    place_occupancy(LINE_A, 8.8);
+    line_a.path_rate_ns = 2.0;
+    force_forward("FORCE forward", made);
+    if (!made)
+      fail("FORCE forward: placed occupancy not above the forward limit");
     reg_write(LINE_A + FORCE, 3);
     symbols(4);
     reg_expect(LINE_A + SLIP_COUNT, 0, 'hFFFF, "FORCE with both bits");
@@ -1937,11 +1963,6 @@ module arneb_sru_tb;
   // ==========================================================================
   // Forced forward slips near the nominal occupancy
   // ==========================================================================
-
-  // A forward FORCE is made from this occupancy up (Arneb-SRU
-  // Specification, section 3.3). FORCEs read within 0.05 sample of it are
-  // not judged, because the occupancy moves between the read and the tick.
-  localparam real FORCE_FORWARD_FROM = 7.97;
 
   // A forward slip from just above the limit brings the interpolator's
   // look-ahead up to the writer in the next frame. FORCEs on both lines with
