@@ -1720,18 +1720,26 @@ module arneb_sru_tb;
   endtask
 
   // The first reset of the twins comes from the traffic of this run, in
-  // which each line held its own samples. Echo training from z with the far
-  // end on then drives the replicas far from the echo, which the twins must
-  // follow just the same. TRAIN is written to both lines while tx_clk stands
-  // still, so that no frame sees one line training and the other not. The
-  // restart of tx_clk comes after the tick time-out with the ring some 80
-  // samples ahead, so both lines re-centre by about 19 symbols.
+  // which each line held its own samples. The lanes are compared from the
+  // fall of rst_n, which cuts both serializers at once, because until then
+  // each port still sends the payload of that traffic. Echo training from z
+  // with the far end on then drives the replicas far from the echo, which
+  // the twins must follow just the same. TRAIN is written to both lines
+  // while tx_clk stands still, so that no frame sees one line training and
+  // the other not. The restart of tx_clk comes after the tick time-out with
+  // the ring some 80 samples ahead, so both lines re-centre by about 19
+  // symbols.
   task automatic run_twins();
     int dc [4] = '{3072, 4096, -512, -2048};
     int value;
     twin = 1'b1;
     twin_faults = 0;
-    twin_watch = 1'b1;
+    fork
+      begin
+        @(negedge rst_n);
+        twin_watch = 1'b1;
+      end
+    join_none
 
     // Pad reset with core_clk held, then hop windows
     // With LOCK_THR at 0 no window reaches lock, so every 32-pair window is
