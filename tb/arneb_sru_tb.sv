@@ -884,6 +884,40 @@ module arneb_sru_tb;
                      back_expected));
   endtask
 
+  // Line B's AFE clock, watched while its path sways
+  // The lanes change 4.6 to 5.6 ns after a rising edge (Arneb-SRU
+  // Interface, section 2.1), so each half period is held to that window.
+  localparam real AFE_HALF_MIN_NS = 4.6;
+  localparam real AFE_HALF_MAX_NS = 5.6;
+
+  bit  afe_watch       = 1'b0;
+  real afe_edge_ns     = 0.0;
+  real afe_shortest_ns = 0.0;
+  real afe_longest_ns  = 0.0;
+
+  always @(rxb_clk)
+    if (afe_watch) begin
+      if (afe_edge_ns > 0.0) begin
+        if (afe_shortest_ns == 0.0 || $realtime - afe_edge_ns < afe_shortest_ns)
+          afe_shortest_ns = $realtime - afe_edge_ns;
+        if ($realtime - afe_edge_ns > afe_longest_ns)
+          afe_longest_ns = $realtime - afe_edge_ns;
+      end
+      afe_edge_ns = $realtime;
+    end
+
+  task automatic afe_check(string what);
+    afe_watch = 1'b0;
+    afe_edge_ns = 0.0;
+    note($sformatf("%s: line B AFE clock half periods %0.3f to %0.3f ns", what,
+                   afe_shortest_ns, afe_longest_ns));
+    if (afe_shortest_ns < AFE_HALF_MIN_NS || afe_longest_ns > AFE_HALF_MAX_NS)
+      fail($sformatf("%s: line B AFE clock half periods %0.3f to %0.3f ns, outside %0.1f to %0.1f ns",
+                     what, afe_shortest_ns, afe_longest_ns, AFE_HALF_MIN_NS, AFE_HALF_MAX_NS));
+    afe_shortest_ns = 0.0;
+    afe_longest_ns = 0.0;
+  endtask
+
   task automatic run_slips();
     int  forward;
     int  back;
@@ -978,15 +1012,14 @@ module arneb_sru_tb;
     // Line B held near the forward threshold with sway and jitter
     place_occupancy(LINE_B, 10.2);
     clear_counts();
+    afe_watch = 1'b1;
     line_b.jitter_ns = 3.0;
     line_b.sway_symbols = 80.0;
-    for (int step = 1; step <= 20; step++) begin
-      line_b.sway_ns = 0.35 * SAMPLE_NS * step / 20.0;
-      symbols(1);
-    end
-    symbols(300);
-    line_b.sway_ns = 0.0;
+    line_b.ramp_sway(0.35 * SAMPLE_NS, 20.0);
+    symbols(280);
+    line_b.ramp_sway(0.0, 20.0);
     symbols(30);
+    afe_check("threshold");
     expect_slips("threshold", LINE_B, 1, 0);
     expect_slips("threshold", LINE_A, 0, 0);
     occupancy(LINE_B, settled);

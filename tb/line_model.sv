@@ -79,6 +79,8 @@ module line_model #(
   // Delay of the whole line path, far end and AFE clock together. It moves
   // the arrival of samples against the frame tick without changing the
   // samples themselves, so it shifts the ring occupancy directly.
+  // sway_ns is changed only through ramp_sway(). A step of it near the
+  // sine's peak moves the delay at once and squeezes the AFE clock.
   real path_ns        = 0.0;
   real path_target_ns = 0.0;
   real path_rate_ns   = 2.0;
@@ -252,6 +254,18 @@ module line_model #(
       return path_ns;
     return path_ns + sway_ns * $sin(2.0 * PI * t_ns / (sway_symbols * SYMBOL_NS));
   endfunction
+
+  // Sway amplitude ramp, one step each AFE period
+  task automatic ramp_sway(real target_ns, real length_symbols);
+    real start_ns;
+    int  steps;
+    start_ns = sway_ns;
+    steps = int'(length_symbols * SYMBOL_NS / AFE_NS);
+    for (int step = 1; step <= steps; step++) begin
+      #(AFE_NS);
+      sway_ns = start_ns + (target_ns - start_ns) * step / steps;
+    end
+  endtask
 
   // Path delay moves toward its target at a bounded rate
   // The delay moves in steps of 1/64 of the rate, each far below half an AFE
