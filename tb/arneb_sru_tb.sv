@@ -92,6 +92,11 @@ module arneb_sru_tb;
 
   localparam real A0 = 66646044.0;
 
+  // A forward FORCE is made from this occupancy up (Arneb-SRU
+  // Specification, section 3.3). FORCEs read within 0.05 sample of it are
+  // not judged, because the occupancy moves between the read and the tick.
+  localparam real FORCE_FORWARD_FROM = 7.97;
+
   // ==========================================================================
   // Pins
   // ==========================================================================
@@ -879,6 +884,40 @@ module arneb_sru_tb;
                      back_expected));
   endtask
 
+  // Line B's AFE clock, watched while its path sways
+  // The lanes change 4.6 to 5.6 ns after a rising edge (Arneb-SRU
+  // Interface, section 2.1), so each half period is held to that window.
+  localparam real AFE_HALF_MIN_NS = 4.6;
+  localparam real AFE_HALF_MAX_NS = 5.6;
+
+  bit  afe_watch       = 1'b0;
+  real afe_edge_ns     = 0.0;
+  real afe_shortest_ns = 0.0;
+  real afe_longest_ns  = 0.0;
+
+  always @(rxb_clk)
+    if (afe_watch) begin
+      if (afe_edge_ns > 0.0) begin
+        if (afe_shortest_ns == 0.0 || $realtime - afe_edge_ns < afe_shortest_ns)
+          afe_shortest_ns = $realtime - afe_edge_ns;
+        if ($realtime - afe_edge_ns > afe_longest_ns)
+          afe_longest_ns = $realtime - afe_edge_ns;
+      end
+      afe_edge_ns = $realtime;
+    end
+
+  task automatic afe_check(string what);
+    afe_watch = 1'b0;
+    afe_edge_ns = 0.0;
+    note($sformatf("%s: line B AFE clock half periods %0.3f to %0.3f ns", what,
+                   afe_shortest_ns, afe_longest_ns));
+    if (afe_shortest_ns < AFE_HALF_MIN_NS || afe_longest_ns > AFE_HALF_MAX_NS)
+      fail($sformatf("%s: line B AFE clock half periods %0.3f to %0.3f ns, outside %0.1f to %0.1f ns",
+                     what, afe_shortest_ns, afe_longest_ns, AFE_HALF_MIN_NS, AFE_HALF_MAX_NS));
+    afe_shortest_ns = 0.0;
+    afe_longest_ns = 0.0;
+  endtask
+
   task automatic run_slips();
     int  forward;
     int  back;
@@ -973,15 +1012,14 @@ module arneb_sru_tb;
     // Line B held near the forward threshold with sway and jitter
     place_occupancy(LINE_B, 10.2);
     clear_counts();
+    afe_watch = 1'b1;
     line_b.jitter_ns = 3.0;
     line_b.sway_symbols = 80.0;
-    for (int step = 1; step <= 20; step++) begin
-      line_b.sway_ns = 0.35 * SAMPLE_NS * step / 20.0;
-      symbols(1);
-    end
-    symbols(300);
-    line_b.sway_ns = 0.0;
+    line_b.ramp_sway(0.35 * SAMPLE_NS, 20.0);
+    symbols(280);
+    line_b.ramp_sway(0.0, 20.0);
     symbols(30);
+    afe_check("threshold");
     expect_slips("threshold", LINE_B, 1, 0);
     expect_slips("threshold", LINE_A, 0, 0);
     occupancy(LINE_B, settled);
@@ -1371,9 +1409,31 @@ module arneb_sru_tb;
       reg_expect(line + PRECODER + k, 0, 'h0FFF, {what, " PRECODER"});
   endtask
 
-  task automatic run_regmap();
+  // One forward FORCE on line A, judged at the occupancy read before it
+  task automatic force_forward(string what, output bit made);
     real here;
+    int  value;
+    occupancy(LINE_A, here);
+    reg_write(LINE_A + FORCE, 1);
+    symbols(4);
+    reg_read(LINE_A + SLIP_COUNT, value);
+    note($sformatf("%s: occupancy %0.3f, SLIP_COUNT 0x%04h", what, here, value));
+    made = here >= FORCE_FORWARD_FROM + 0.05;
+    if (here < FORCE_FORWARD_FROM - 0.05 && value != 0)
+      fail($sformatf("%s from %0.3f samples: SLIP_COUNT 0x%04h, the FORCE was not dropped",
+                     what, here, value));
+    if (made && (value & 'hFF) != 1)
+      fail($sformatf("%s from %0.3f samples: SLIP_COUNT 0x%04h", what, here, value));
+    if (made && here - 3.972 >= 4.1 && here - 3.972 < 5.4 && (value >> 8) != 1)
+      fail($sformatf("%s to %0.3f samples: no slip back", what, here - 3.972));
+    if (made && here - 3.972 >= 5.6 && (value >> 8) != 0)
+      fail($sformatf("%s to %0.3f samples: a slip back", what, here - 3.972));
+    reg_write(LINE_A + SLIP_COUNT, 0);
+  endtask
+
+  task automatic run_regmap();
     real aim;
+    bit  made;
     int unlisted [9] = '{'h08, 'h0F, 'h1C, 'h20, 'h29, 'h2F, 'h3C, 'h50, 'h7F};
     int value;
     int first;
@@ -1459,21 +1519,20 @@ module arneb_sru_tb;
     reg_write(LINE_A + RECENTRE_COUNT, 'h5555);
     reg_expect(LINE_A + RECENTRE_COUNT, 0, 'hFFFF, "RECENTRE_COUNT after a write");
 
-    // Forced slips: counted, both bits none, held line none
-    // A forward slip from near 8.0 samples lands between 4.0 and 5.5, where
-    // the next tick slips back, so the back count follows the occupancy.
-    occupancy(LINE_A, here);
-    reg_write(LINE_A + FORCE, 1);
-    symbols(4);
-    reg_read(LINE_A + SLIP_COUNT, value);
-    note($sformatf("forward slip forced at occupancy %0.3f: SLIP_COUNT 0x%04h", here, value));
-    if ((value & 'hFF) != 1)
-      fail($sformatf("FORCE forward: SLIP_COUNT 0x%04h", value));
-    if (here - 3.972 >= 4.1 && here - 3.972 < 5.4 && (value >> 8) != 1)
-      fail($sformatf("FORCE forward to %0.3f samples: no slip back", here - 3.972));
-    if (here - 3.972 >= 5.6 && (value >> 8) != 0)
-      fail($sformatf("FORCE forward to %0.3f samples: a slip back", here - 3.972));
-    reg_write(LINE_A + SLIP_COUNT, 0);
+    // Forced slips: dropped below the limit, counted above it, both bits
+    // none, held line none
+    // Line A rests below FORCE_FORWARD_FROM, so its first FORCE must be
+    // dropped. It is then placed at 8.8 samples, from where the slip lands
+    // between 4.0 and 5.5 and the next tick slips back.
+    force_forward("FORCE forward at rest", made);
+    if (made)
+      fail("FORCE forward at rest: line A rests above the forward limit, so no FORCE was dropped");
+    line_a.path_rate_ns = 8.0;
+    place_occupancy(LINE_A, 8.8);
+    line_a.path_rate_ns = 2.0;
+    force_forward("FORCE forward", made);
+    if (!made)
+      fail("FORCE forward: placed occupancy not above the forward limit");
     reg_write(LINE_A + FORCE, 3);
     symbols(4);
     reg_expect(LINE_A + SLIP_COUNT, 0, 'hFFFF, "FORCE with both bits");
@@ -1694,18 +1753,26 @@ module arneb_sru_tb;
   endtask
 
   // The first reset of the twins comes from the traffic of this run, in
-  // which each line held its own samples. Echo training from z with the far
-  // end on then drives the replicas far from the echo, which the twins must
-  // follow just the same. TRAIN is written to both lines while tx_clk stands
-  // still, so that no frame sees one line training and the other not. The
-  // restart of tx_clk comes after the tick time-out with the ring some 80
-  // samples ahead, so both lines re-centre by about 19 symbols.
+  // which each line held its own samples. The lanes are compared from the
+  // fall of rst_n, which cuts both serializers at once, because until then
+  // each port still sends the payload of that traffic. Echo training from z
+  // with the far end on then drives the replicas far from the echo, which
+  // the twins must follow just the same. TRAIN is written to both lines
+  // while tx_clk stands still, so that no frame sees one line training and
+  // the other not. The restart of tx_clk comes after the tick time-out with
+  // the ring some 80 samples ahead, so both lines re-centre by about 19
+  // symbols.
   task automatic run_twins();
     int dc [4] = '{3072, 4096, -512, -2048};
     int value;
     twin = 1'b1;
     twin_faults = 0;
-    twin_watch = 1'b1;
+    fork
+      begin
+        @(negedge rst_n);
+        twin_watch = 1'b1;
+      end
+    join_none
 
     // Pad reset with core_clk held, then hop windows
     // With LOCK_THR at 0 no window reaches lock, so every 32-pair window is
@@ -1937,11 +2004,6 @@ module arneb_sru_tb;
   // ==========================================================================
   // Forced forward slips near the nominal occupancy
   // ==========================================================================
-
-  // A forward FORCE is made from this occupancy up (Arneb-SRU
-  // Specification, section 3.3). FORCEs read within 0.05 sample of it are
-  // not judged, because the occupancy moves between the read and the tick.
-  localparam real FORCE_FORWARD_FROM = 7.97;
 
   // A forward slip from just above the limit brings the interpolator's
   // look-ahead up to the writer in the next frame. FORCEs on both lines with
