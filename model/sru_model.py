@@ -382,6 +382,10 @@ class Dpll:
 ECHO_LOOKAHEAD = 4
 ECHO_WORDS = ECHO_TAPS + ECHO_LOOKAHEAD
 SETTLE_FRAMES = 5
+ECHO_DELAY = 5
+LAG_WINDOW = 3
+LAG_TAIL = 3
+LAG_SHIFT = 8
 FAR_END_TAPS = 4
 FAR_END_MU = 10
 FAR_END_RESET = ((0, 512, 512, 0), (0, 1024, 0, 0))
@@ -443,6 +447,29 @@ def echo_frame(words, x_new, sample, error, mu, slip=None):
     return [int(word) for word in new_words], replica, z
 
 
+def history_lags(x_new, words, tail):
+    """Lag sums of the transmit history over the window of three frames back.
+
+    x_new and words give xcur[0..164], tail the three words that left the
+    history before (xcur[165..167]). Returns R[l] = sum over i = 3..162 of
+    xcur[i] * xcur[i + l] for l = 1..5, in Q5.5 squared.
+    """
+    x_old = [wrap(word, 10) for word in words]
+    x_cur = [x_new] + x_old + list(tail)
+    return [sum(x_cur[i] * x_cur[i + lag] for i in range(LAG_WINDOW, LAG_WINDOW + ECHO_TAPS))
+            for lag in range(1, ECHO_DELAY + 1)]
+
+
+def delay_correction(applied, shifts, lags):
+    """Replica change at the error's sample from the five updates made since.
+
+    applied[j] and shifts[j] are the error and MU of the update j + 1 passes
+    back (0 where none was made), lags the latched R[l] >>> LAG_SHIFT.
+    """
+    return sum(round_shift(error * lag, mu + 12 - LAG_SHIFT)
+               for error, mu, lag in zip(applied, shifts, lags))
+
+
 class FarEndEstimate:
     """Four-tap estimate of one phase's far-end signal from the decisions."""
 
@@ -467,6 +494,10 @@ class EchoCanceller:
 
     frame() runs the pass of a frame with the errors that decide() made in
     the frame before, which belong to the samples of five frames earlier.
+    The coefficients have taken five updates since those samples, so
+    decide() takes the replica change that those updates make at the
+    error's sample off the error, and the loop updates as an LMS without
+    delay.
     """
 
     def __init__(self):
@@ -479,6 +510,11 @@ class EchoCanceller:
         self.errors = [None, None]
         self.hold = 0
         self.replica = [0, 0]
+        self.tail = [0] * LAG_TAIL
+        self.lag_sums = [0] * ECHO_DELAY
+        self.applied = [[0] * ECHO_DELAY, [0] * ECHO_DELAY]
+        self.shifts = [0] * ECHO_DELAY
+        self.correction = [0, 0]
 
     def frame(self, x_new, s0, s1, mu, slip=None, recentre=False, update=True):
         """Returns (z0, z1) of this frame. update is lock or TRAIN at the pass."""
@@ -488,6 +524,15 @@ class EchoCanceller:
             self.hold = 1 + SETTLE_FRAMES
         errors = self.errors if update and not self.hold else [None, None]
 
+        # Correction for the next pass's error
+        lags = [value >> LAG_SHIFT for value in self.lag_sums]
+        self.shifts = [mu] + self.shifts[:-1]
+        for phase in range(2):
+            error = errors[phase]
+            self.applied[phase] = [0 if error is None else error] + self.applied[phase][:-1]
+            self.correction[phase] = delay_correction(self.applied[phase], self.shifts, lags)
+
+        words_read = self.words[0]
         z = []
         for phase, sample in enumerate((s0, s1)):
             words, replica, error = echo_frame(self.words[phase], x_new, sample,
@@ -495,6 +540,9 @@ class EchoCanceller:
             self.words[phase] = words
             self.replica[phase] = replica
             z.append(error)
+
+        self.lag_sums = history_lags(x_new, words_read, self.tail)
+        self.tail = [wrap(words_read[ECHO_WORDS - 1], 10)] + self.tail[:-1]
 
         if self.hold:
             self.hold -= 1
@@ -504,13 +552,16 @@ class EchoCanceller:
         """Update errors from the slicer's decision and z0, z1 of frame m-4.
 
         In TRAIN the error is z itself and the far-end estimate stands still.
+        Either error then has the correction of the pass taken off.
         """
         self.decisions = [d] + self.decisions[:-1]
         if train:
-            self.errors = [z0, z1]
-            return
-        self.errors = [self.estimates[0].error(z0, self.decisions),
-                       self.estimates[1].error(z1, self.decisions)]
+            errors = [z0, z1]
+        else:
+            errors = [self.estimates[0].error(z0, self.decisions),
+                      self.estimates[1].error(z1, self.decisions)]
+        self.errors = [sat(error - correction, 16)
+                       for error, correction in zip(errors, self.correction)]
 
     def coefficients(self, phase):
         return [echo_fields(word)[0] for word in self.words[phase][:ECHO_TAPS]]

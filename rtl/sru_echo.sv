@@ -58,6 +58,14 @@ module sru_echo (
   localparam int          FAR_END_SHIFT = 10;
   localparam logic [63:0] FAR_RESET_PH0 = {16'sd0, 16'sd512, 16'sd512, 16'sd0};
   localparam logic [63:0] FAR_RESET_PH1 = {16'sd0, 16'sd0, 16'sd1024, 16'sd0};
+  localparam int          LAGS          = 5;
+  localparam int          LAG_SHIFT     = 8;
+  localparam logic [7:0]  LAG_FIRST     = 8'd6;
+  localparam logic [7:0]  LAG_LAST      = LAG_FIRST + LAST_TAP;
+  localparam logic [7:0]  TAIL_FIRST    = ERROR_CYCLE + 8'd1;
+  localparam logic [7:0]  STREAM_END    = TAIL_FIRST + 8'd3;
+  localparam logic [7:0]  CORR_FIRST    = SETUP + 8'd1;
+  localparam logic [7:0]  CORR_LAST     = CORR_FIRST + 8'(2 * LAGS - 1);
 
   typedef enum logic [2:0] {
     FAR_IDLE,
@@ -90,8 +98,33 @@ module sru_echo (
   logic [14:0]        pair_digits;
   logic [14:0]        ph0_update_digits;
   logic [14:0]        ph1_update_digits;
-  logic signed [9:0]  x_line [4];
+  logic signed [9:0]  x_line [LAGS];
   logic signed [9:0]  x_write;
+  logic [7:0]         stream;
+  logic               tail_feed;
+  logic signed [9:0]  tail [3];
+  logic signed [19:0] lag_product [LAGS];
+  logic [LAGS-1:0]    lag_take;
+  logic signed [26:0] lag_sum [LAGS];
+  logic signed [18:0] lag [LAGS];
+
+  logic signed [15:0] applied [2][LAGS];
+  logic [3:0]         applied_step [LAGS];
+  logic [3:0]         corr_index;
+  logic               corr_load;
+  logic               corr_phase;
+  logic signed [15:0] corr_error;
+  logic signed [18:0] corr_lag;
+  logic [4:0]         corr_shift;
+  logic               corr_valid;
+  logic               product_phase;
+  logic [4:0]         product_shift;
+  logic               product_valid;
+  logic signed [34:0] corr_product;
+  logic signed [33:0] corr_term;
+  logic signed [33:0] correction [2];
+  logic signed [15:0] ph0_error_word;
+  logic signed [15:0] ph1_error_word;
 
   far_state_t          far_state;
   logic [4:0]         far_step;
@@ -263,10 +296,18 @@ module sru_echo (
   // together and written with the same x each pass. The x read from ph0
   // serves the replica of both engines and the history. Each engine's update
   // takes x from its own SRAM, which halves the load on that late path.
-  assign x_next = start ? x_new : ph0_rd_data[9:0];
+  always_comb begin
+    if (start) begin
+      x_next = x_new;
+    end else if (tail_feed) begin
+      x_next = tail[2'(stream - TAIL_FIRST)];
+    end else begin
+      x_next = ph0_rd_data[9:0];
+    end
+  end
 
   always_ff @(posedge clk) begin
-    if (start || cycle >= FIRST_FETCH) begin
+    if (start || cycle >= FIRST_FETCH || tail_feed) begin
       x_carry     <= x_next;
       pair_digits <= booth_digits(x_next);
     end
@@ -277,7 +318,7 @@ module sru_echo (
 
   always_ff @(posedge clk) begin
     x_line[0] <= x_carry;
-    for (int i = 1; i < 4; i++) begin
+    for (int i = 1; i < LAGS; i++) begin
       x_line[i] <= x_line[i-1];
     end
   end
@@ -304,6 +345,133 @@ module sru_echo (
     end
     return digits;
   endfunction
+
+  // --------------------------------------------------------------------------
+  // Lag sums of the transmit history
+  // --------------------------------------------------------------------------
+  // x_carry walks the history from xcur[0] in cycle 1 to xcur[164] in cycle
+  // 167, and the three words that left it in earlier passes follow as
+  // xcur[165..167]. Lag l pairs xcur[i] with xcur[i+l] for i = 3..162, the
+  // history of three frames back against the frames before it.
+  assign tail_feed = stream >= TAIL_FIRST && stream < STREAM_END;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stream   <= '0;
+      lag_take <= '0;
+      for (int i = 0; i < 3; i++) begin
+        tail[i] <= '0;
+      end
+    end else begin
+      if (start) begin
+        stream <= 8'd1;
+      end else if (stream == STREAM_END) begin
+        stream <= '0;
+      end else if (stream != '0) begin
+        stream <= stream + 8'd1;
+      end
+      for (int l = 0; l < LAGS; l++) begin
+        lag_take[l] <= stream >= LAG_FIRST + 8'(l + 1) && stream <= LAG_LAST + 8'(l + 1);
+      end
+      if (stream == STREAM_END - 8'd1) begin
+        tail[0] <= x_line[1];
+        tail[1] <= tail[0];
+        tail[2] <= tail[1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stream != '0) begin
+      for (int l = 0; l < LAGS; l++) begin
+        lag_product[l] <= 20'(x_carry) * 20'(x_line[l]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int l = 0; l < LAGS; l++) begin
+        lag_sum[l] <= '0;
+        lag[l]     <= '0;
+      end
+    end else begin
+      for (int l = 0; l < LAGS; l++) begin
+        if (scale_error) begin
+          lag_sum[l] <= '0;
+          lag[l]     <= 19'(lag_sum[l] >>> LAG_SHIFT);
+        end else if (lag_take[l]) begin
+          lag_sum[l] <= lag_sum[l] + 27'(lag_product[l]);
+        end
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Delay correction
+  // --------------------------------------------------------------------------
+  // The error of the next pass belongs to samples of five frames back, and
+  // the five updates made since have moved the replica at those samples by
+  // sum over l of e * lag[l] >> (MU + 4), with e and MU of the update l
+  // passes back. The next error has that taken off, so the loop updates as
+  // an LMS without delay and stays stable for any payload at MU >= 13.
+  // Ten terms, one a cycle from cycle 6, leave both corrections in place by
+  // cycle 18.
+  assign corr_load = cycle >= CORR_FIRST && cycle <= CORR_LAST;
+  assign corr_index = 4'(cycle - CORR_FIRST);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int l = 0; l < LAGS; l++) begin
+        applied[0][l]   <= '0;
+        applied[1][l]   <= '0;
+        applied_step[l] <= '0;
+      end
+    end else if (scale_error) begin
+      applied[0][0]   <= update_off ? 16'sd0 : ph0_error_word;
+      applied[1][0]   <= update_off ? 16'sd0 : ph1_error_word;
+      applied_step[0] <= mu;
+      for (int l = 1; l < LAGS; l++) begin
+        applied[0][l]   <= applied[0][l-1];
+        applied[1][l]   <= applied[1][l-1];
+        applied_step[l] <= applied_step[l-1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (corr_load) begin
+      corr_phase <= corr_index[0];
+      corr_error <= applied[corr_index[0]][corr_index[3:1]];
+      corr_lag   <= lag[corr_index[3:1]];
+      corr_shift <= 5'(applied_step[corr_index[3:1]]) + 5'd4;
+    end
+    if (corr_valid) begin
+      corr_product  <= 35'(corr_error) * 35'(corr_lag);
+      product_phase <= corr_phase;
+      product_shift <= corr_shift;
+    end
+  end
+
+  assign corr_term = 34'((corr_product + (35'sd1 <<< (product_shift - 5'd1))) >>> product_shift);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      corr_valid    <= 1'b0;
+      product_valid <= 1'b0;
+      correction[0] <= '0;
+      correction[1] <= '0;
+    end else begin
+      corr_valid    <= corr_load;
+      product_valid <= corr_valid;
+      if (scale_error) begin
+        correction[0] <= '0;
+        correction[1] <= '0;
+      end else if (product_valid) begin
+        correction[product_phase] <= correction[product_phase] + corr_term;
+      end
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Far-end estimate sequencer
@@ -545,7 +713,9 @@ module sru_echo (
     .z             (z0),
     .z_oldest      (ph0_z_oldest),
     .far_error     (far_error),
-    .far_take      (far_take && !far_phase)
+    .far_take      (far_take && !far_phase),
+    .correction    (correction[0]),
+    .error_word    (ph0_error_word)
   );
 
   sru_echo_engine u_engine_ph1 (
@@ -569,7 +739,9 @@ module sru_echo (
     .z             (z1),
     .z_oldest      (ph1_z_oldest),
     .far_error     (far_error),
-    .far_take      (far_take && far_phase)
+    .far_take      (far_take && far_phase),
+    .correction    (correction[1]),
+    .error_word    (ph1_error_word)
   );
 
 endmodule

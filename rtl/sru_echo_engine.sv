@@ -23,7 +23,9 @@ module sru_echo_engine (
   output logic signed [15:0] z,
   output logic signed [15:0] z_oldest,
   input  logic signed [15:0] far_error,
-  input  logic               far_take
+  input  logic               far_take,
+  input  logic signed [33:0] correction,
+  output logic signed [15:0] error_word
 );
 
   localparam int          ROW_BITS    = 41;
@@ -50,6 +52,8 @@ module sru_echo_engine (
   logic signed [15:0] z_next;
   logic signed [15:0] z_history [3];
 
+  logic signed [34:0] corrected;
+  logic signed [15:0] error_next;
   logic signed [30:0] error;
   logic [5:0][40:0]   update_rows;
   logic [40:0]        update_sum;
@@ -173,6 +177,16 @@ module sru_echo_engine (
   // the pass moves into the error register for the next pass. At SETUP the
   // error is scaled to e << (15 - MU), which turns the rounded shift of the
   // product into a fixed bit slice.
+  assign corrected = 35'(z_history[2]) - 35'(correction);
+
+  always_comb begin
+    if (corrected[34:15] != {20{corrected[34]}}) begin
+      error_next = {corrected[34], {15{!corrected[34]}}};
+    end else begin
+      error_next = corrected[15:0];
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sample_held  <= '0;
@@ -196,7 +210,7 @@ module sru_echo_engine (
         z_history[2] <= far_error;
       end
       if (take_error) begin
-        error <= error_fresh ? {z_history[2], 15'd0} : '0;
+        error <= error_fresh ? {error_next, 15'd0} : '0;
       end else if (scale_error && update_off) begin
         error <= '0;
       end else if (scale_error) begin
@@ -205,7 +219,8 @@ module sru_echo_engine (
     end
   end
 
-  assign z_oldest = z_history[2];
+  assign z_oldest   = z_history[2];
+  assign error_word = error[30:15];
 
   // --------------------------------------------------------------------------
   // Coefficient update
