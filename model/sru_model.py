@@ -382,6 +382,9 @@ class Dpll:
 ECHO_LOOKAHEAD = 4
 ECHO_WORDS = ECHO_TAPS + ECHO_LOOKAHEAD
 SETTLE_FRAMES = 5
+MSE_SETTLE_FRAMES = 128
+CLEAR_FRAMES = 1024
+NEAR_LOCK = 3
 ECHO_DELAY = 5
 LAG_WINDOW = 3
 LAG_TAIL = 3
@@ -515,12 +518,36 @@ class EchoCanceller:
         self.applied = [[0] * ECHO_DELAY, [0] * ECHO_DELAY]
         self.shifts = [0] * ECHO_DELAY
         self.correction = [0, 0]
+        self.mse_settle = MSE_SETTLE_FRAMES
+        self.far_count = 0
 
-    def frame(self, x_new, s0, s1, mu, slip=None, recentre=False, update=True):
-        """Returns (z0, z1) of this frame. update is lock or TRAIN at the pass."""
+    def gate(self, lock, train, mse, lock_threshold, recentre=False):
+        """(update, clear) of this frame's pass from the line's state at its start.
+
+        lock and mse are the line's after the previous frame. Out of lock the
+        canceller updates while the MSE lies below 3 x LOCK_THR, where the
+        decisions are sound, once the MSE has had MSE_SETTLE_FRAMES frames
+        since a reset or re-centring to leave the value it held. A replica
+        that keeps the MSE at or above that for CLEAR_FRAMES frames out of
+        lock is cleared.
+        """
+        near = mse < NEAR_LOCK * lock_threshold
+        if recentre:
+            self.mse_settle = MSE_SETTLE_FRAMES
+        update = lock or train or (near and self.mse_settle == 0)
+        if self.mse_settle:
+            self.mse_settle -= 1
+        self.far_count = 0 if lock or train or near else self.far_count + 1
+        clear = self.far_count == CLEAR_FRAMES
+        if clear:
+            self.far_count = 0
+        return update, clear
+
+    def frame(self, x_new, s0, s1, mu, slip=None, recentre=False, update=True, clear=False):
+        """Returns (z0, z1) of this frame. update and clear come from gate()."""
         # Hold off updates in the event frame and the five after it, whose
         # errors belong to the old alignment.
-        if slip or recentre:
+        if slip or recentre or clear:
             self.hold = 1 + SETTLE_FRAMES
         errors = self.errors if update and not self.hold else [None, None]
 
@@ -537,6 +564,8 @@ class EchoCanceller:
         for phase, sample in enumerate((s0, s1)):
             words, replica, error = echo_frame(self.words[phase], x_new, sample,
                                                errors[phase], mu, slip)
+            if clear:
+                words = [word & 0x3FF for word in words]
             self.words[phase] = words
             self.replica[phase] = replica
             z.append(error)

@@ -154,6 +154,7 @@ class ReceivePort:
         self.next_word = 0
         self.phase = phase
         self.outages = []
+        self.lost = set()
 
     def in_reset(self, time):
         return any(start <= time < end for start, end in self.outages)
@@ -173,11 +174,13 @@ class ReceivePort:
         echo_words = np.clip(np.round(echo * LEVEL_LSB), -32768, 32767).astype(int)
 
         samples = []
-        for word, echo_word, word_time in zip(words.tolist(), echo_words.tolist(),
-                                              times.tolist()):
+        for number, word, echo_word, word_time in zip(index.tolist(), words.tolist(),
+                                                      echo_words.tolist(), times.tolist()):
             if self.in_reset(word_time):
                 self.cic.reset()
                 self.echo_cic.reset()
+                continue
+            if number in self.lost:
                 continue
             sample = self.cic.word(word)
             echo_sample = self.echo_cic.word(echo_word)
@@ -286,9 +289,11 @@ class Line:
         echo_true = (unit.interpolate_at(self.echo_ring, pos_s0),
                      unit.interpolate_at(self.echo_ring, pos_s1))
         train = regs.echo_train
-        mu = regs.echo_retrain if self.retrain or train else regs.echo_track
-        z_pair = self.echo.frame(self.x_prev, s0, s1, mu, slip, recentre,
-                                 update=self.dpll.lock or train)
+        lock = self.dpll.lock
+        mu = regs.echo_retrain if self.retrain and lock or train else regs.echo_track
+        update, clear = self.echo.gate(lock, train, unit.mse_value(self.mse_acc),
+                                       regs.lock_thr, recentre)
+        z_pair = self.echo.frame(self.x_prev, s0, s1, mu, slip, recentre, update, clear)
         if self.retrain:
             self.retrain -= 1
 
@@ -413,6 +418,12 @@ class Regenerator:
         start = self.tick_time + (first_frame - len(self.tick_times)) * self.tick_period
         self.ports[line].outages.append((start, start + frames * self.tick_period))
         self.outage_frames = (first_frame, first_frame + frames)
+
+    def lose_words(self, line, frame, words):
+        """A framing disturbance: the port loses words from a frame tick on."""
+        start = self.tick_time + (frame - len(self.tick_times)) * self.tick_period
+        first = math.floor(start * self.ports[line].rate - self.ports[line].phase)
+        self.ports[line].lost.update(range(first, first + words))
 
     def reset_line(self, line, first_frame, frames):
         """Holds a line's soft reset over a range of frame ticks."""

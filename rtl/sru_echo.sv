@@ -16,6 +16,8 @@ module sru_echo (
   input  logic [3:0]         mu,
   input  logic               lock,
   input  logic               train,
+  input  logic [15:0]        mse,
+  input  logic [15:0]        lock_thr,
   input  logic               dec_valid,
   input  logic signed [7:0]  d_ext,
   output logic               ph0_rd_en,
@@ -58,6 +60,8 @@ module sru_echo (
   localparam int          FAR_END_SHIFT = 10;
   localparam logic [63:0] FAR_RESET_PH0 = {16'sd0, 16'sd512, 16'sd512, 16'sd0};
   localparam logic [63:0] FAR_RESET_PH1 = {16'sd0, 16'sd0, 16'sd1024, 16'sd0};
+  localparam logic [7:0]  MSE_SETTLE    = 8'd128;
+  localparam logic [9:0]  CLEAR_AFTER   = 10'd1023;
   localparam int          LAGS          = 5;
   localparam int          LAG_SHIFT     = 8;
   localparam logic [7:0]  LAG_FIRST     = 8'd6;
@@ -108,6 +112,10 @@ module sru_echo (
   logic signed [26:0] lag_sum [LAGS];
   logic signed [18:0] lag [LAGS];
 
+  logic               near_lock;
+  logic [7:0]         mse_settle;
+  logic [9:0]         far_count;
+  logic               wipe;
   logic signed [15:0] applied [2][LAGS];
   logic [3:0]         applied_step [LAGS];
   logic [3:0]         corr_index;
@@ -182,7 +190,7 @@ module sru_echo (
   assign accumulate  = cycle >= FIRST_SUM && cycle <= LAST_SUM;
   assign take_error  = cycle == ERROR_CYCLE;
   assign scale_error = cycle == SETUP;
-  assign update_off  = settle != '0 || !(lock || train);
+  assign update_off  = settle != '0 || !(lock || train || (near_lock && mse_settle == '0));
 
   // --------------------------------------------------------------------------
   // Read port
@@ -238,7 +246,7 @@ module sru_echo (
   end
 
   // Words 160 to 163 hold no coefficient, and a back slip clears tap 0.
-  assign coef_zero = clearing || wr_addr > LAST_TAP || (shift_back && wr_addr == '0);
+  assign coef_zero = clearing || wipe || wr_addr > LAST_TAP || (shift_back && wr_addr == '0);
 
   // --------------------------------------------------------------------------
   // Frame settings
@@ -263,12 +271,49 @@ module sru_echo (
       end else if (start) begin
         shift_back <= 1'b0;
       end
-      if (slip_fwd || slip_back || recentre) begin
+      if (slip_fwd || slip_back || recentre || (scale_error && far_count == CLEAR_AFTER && !near_lock
+                                                && !lock && !train)) begin
         settle <= SETTLE;
       end else if (take_error && settle != '0) begin
         settle <= settle - 3'd1;
       end
       z_valid <= take_error;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Update out of lock
+  // --------------------------------------------------------------------------
+  // Out of lock the pass updates while the MSE of the last frame lies below
+  // 3 x LOCK_THR, where the decisions are sound. The MSE needs 128 frames
+  // after a reset or a re-centring to leave the value that it held in lock
+  // or from reset, so no such update is made before. A replica that keeps
+  // the MSE above that for 1,024 frames out of lock is cleared.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      near_lock  <= 1'b0;
+      mse_settle <= MSE_SETTLE;
+      far_count  <= '0;
+      wipe       <= 1'b0;
+    end else begin
+      if (start) begin
+        near_lock <= {2'b00, mse} < {2'b00, lock_thr} + {1'b0, lock_thr, 1'b0};
+      end
+      if (recentre) begin
+        mse_settle <= MSE_SETTLE;
+      end else if (take_error && mse_settle != '0) begin
+        mse_settle <= mse_settle - 8'd1;
+      end
+      if (start) begin
+        wipe <= 1'b0;
+      end else if (scale_error) begin
+        if (lock || train || near_lock || far_count == CLEAR_AFTER) begin
+          far_count <= '0;
+        end else begin
+          far_count <= far_count + 10'd1;
+        end
+        wipe <= far_count == CLEAR_AFTER && !(lock || train || near_lock);
+      end
     end
   end
 

@@ -263,7 +263,7 @@ module sru_line
   end
 
   assign retrain = retrain_active;
-  assign echo_mu = (retrain_active || echo_train) ? echo_step_frame[7:4] : echo_step_frame[3:0];
+  assign echo_mu = (retrain_active && lock || echo_train) ? echo_step_frame[7:4] : echo_step_frame[3:0];
 
   // --------------------------------------------------------------------------
   // Echo canceller and its SRAMs
@@ -282,6 +282,8 @@ module sru_line
     .mu          (echo_mu),
     .lock        (lock),
     .train       (echo_train),
+    .mse         (mse),
+    .lock_thr    (lock_thr),
     .dec_valid   (dec_valid),
     .d_ext       (d_ext),
     .ph0_rd_en   (ph0_rd_en),

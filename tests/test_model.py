@@ -367,7 +367,7 @@ def first_frame(log, key):
 
 
 def test_first_lock_at_100_ppm_keeps_the_echo_phase():
-    for ppm, tracking in ((100.0, (460, 889)), (-100.0, (837, 515))):
+    for ppm, tracking in ((100.0, (457, 889)), (-100.0, (451, 771))):
         regenerator = system.Regenerator(afe_ppm=(ppm, ppm), vcxo_ppm=0.0, seed=1)
         regenerator.run(1600)
         for line in range(2):
@@ -379,12 +379,12 @@ def test_first_lock_at_100_ppm_keeps_the_echo_phase():
 
 
 def test_pull_in_after_a_poor_transfer_at_the_bench_offsets():
-    # Seed 9 adds about 4,100 and 4,600 less than the line's offset at lock, as
-    # the bench's offsets run added 3,912 less at +30 ppm.
-    for ppm, vcxo, transfer, lock, tracking in ((30.0, -70.0, -2116, 336, 848),
-                                                (-30.0, 70.0, -6562, 335, 847)):
+    # Seed 9 adds 4,532 less than the line's offset at lock at +30 ppm, as the
+    # bench's offsets run added 3,912 less, and 52 less at -30 ppm.
+    for ppm, vcxo, transfer, lock, tracking in ((30.0, -70.0, -2533, 335, 1615),
+                                                (-30.0, 70.0, -2051, 323, 579)):
         regenerator = system.Regenerator(afe_ppm=(ppm, ppm), vcxo_ppm=vcxo, seed=9)
-        regenerator.run(900)
+        regenerator.run(1700)
         log = regenerator.lines[0].log
         assert first_frame(log, 'lock') == lock
         assert log[lock]['freq'] == transfer
@@ -399,7 +399,7 @@ def test_negative_window_before_lock_makes_no_hop():
         result = original(self, *args, **kwargs)
         if self is regenerator.lines[0].dpll:
             calls.append(self.lock_count)
-            if len(calls) == 324:
+            if len(calls) == 295:
                 self.hop_due = True
         return result
 
@@ -410,10 +410,10 @@ def test_negative_window_before_lock_makes_no_hop():
     finally:
         unit.Dpll.frame_start = original
     log = regenerator.lines[0].log
-    assert calls[323] != 0
+    assert calls[294] != 0
     lock = [entry['lock'] for entry in log]
     first = lock.index(True)
-    assert first <= 330 and all(lock[first:])
+    assert first <= 300 and all(lock[first:])
     assert all(abs(entry['occ'] - 2048) < 128 for entry in log[1:])
 
 
