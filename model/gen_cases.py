@@ -215,6 +215,49 @@ def echo_rows(rng):
     return rows, [[word] for word in words]
 
 
+def echo_line_rows(rng):
+    """Both engines with the far-end estimate, the delay correction and the
+    update gate, frame by frame from reset.
+
+    The line is in lock with random and then repeated transmit words, slips
+    back and forth, re-centres and stays out of lock near LOCK_THR, then far
+    from it until the replica is cleared, trains, and locks again.
+    """
+    path = [0] * unit.ECHO_TAPS
+    for k, value in ((0, 9000), (1, -4000), (3, 2500), (12, 900), (77, -500), (159, 120)):
+        path[k] = value
+    echo = unit.EchoCanceller()
+    history = [0] * unit.ECHO_TAPS
+    levels = [0] * 8
+    pairs = [(0, 0)] * 5
+    events = {260: 'fwd', 281: 'back', 320: 'recentre'}
+    rows = []
+    for n in range(1700):
+        lock = n < 320 or n >= 1620
+        train = 1560 <= n < 1620
+        repeated = 240 <= n < 320
+        mu = 14 if train else 13 if n < 120 or repeated else 15
+        mse = 600 if lock else 2000 if n < 330 else 9000 if n < 520 else 20000
+        threshold = 0x0800 if n >= 1620 else 0x1000
+        x_new = -480 if repeated else 32 * rng.choice(range(-15, 16, 2))
+        history = [x_new] + history[:-1]
+        levels = [rng.choice(range(-15, 16, 2))] + levels[:-1]
+        replica = sum(c * x for c, x in zip(path, history)) >> 12
+        s0 = unit.sat(replica + 512 * (levels[0] + levels[1]) + rng.randint(-40, 40), 16)
+        s1 = unit.sat(replica + 1024 * levels[0] + rng.randint(-40, 40), 16)
+        event = events.get(n)
+        slip = event if event in ('fwd', 'back') else None
+        recentre = event == 'recentre'
+        update, clear = echo.gate(lock, train, mse, threshold, recentre)
+        z0, z1 = echo.frame(x_new, s0, s1, mu, slip, recentre, update, clear)
+        pairs = [(z0, z1)] + pairs[:-1]
+        d = levels[3]
+        echo.decide(d, *pairs[4], train=train)
+        code = {None: 0, 'fwd': 1, 'back': 2, 'recentre': 3}[event]
+        rows.append([x_new, s0, s1, mu, code, int(lock), int(train), mse, threshold, d, z0, z1])
+    return rows
+
+
 def equalizer_rows(rng):
     """Equalizer and slicer with FSE_MU = 19 on a mild T/2 channel."""
     equalizer = unit.Equalizer()
@@ -335,6 +378,10 @@ def main(directory=DEFAULT_DIR):
     write_case(directory, 'vcxo.hex',
                [('occupancy', 16), ('control', 5), ('u', 16), ('carries', 8), ('target', 16)],
                vcxo_rows(rng))
+    write_case(directory, 'echo_line.hex',
+               [('x_new', 10), ('s0', 16), ('s1', 16), ('mu', 4), ('event', 2), ('lock', 1),
+                ('train', 1), ('mse', 16), ('lock_thr', 16), ('d', 8), ('z0', 16), ('z1', 16)],
+               echo_line_rows(random.Random(2026)))
 
 
 if __name__ == '__main__':

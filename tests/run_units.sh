@@ -1,6 +1,6 @@
 #!/bin/sh
 # =============================================================================
-# run_units.sh        Builds and runs the DPLL and controller unit benches
+# run_units.sh        Builds and runs the DPLL, echo and controller unit benches
 # =============================================================================
 # Extra Verilator arguments, such as +define+BREAK_BOUND, pass through.
 set -e
@@ -30,6 +30,8 @@ run() {
 }
 
 run sru_dpll_tb rtl/sru_pkg.sv rtl/sru_dpll.sv tests/unit/sru_dpll_tb.sv
+
+run sru_echo_tb rtl/sru_pkg.sv rtl/sru_echo_engine.sv rtl/sru_echo.sv tests/unit/sru_echo_tb.sv
 
 run sru_ctrl_tb rtl/sru_pkg.sv rtl/sru_sync.sv rtl/sru_reset_sync.sv rtl/sru_clock_mux.sv \
   rtl/sru_clk_rst.sv rtl/sru_spi.sv rtl/sru_ctrl.sv tests/unit/cell_models.sv \

@@ -13,6 +13,7 @@ sys.path.insert(0, os.path.join(ROOT, 'model'))
 
 import numpy as np
 
+import echo_faults
 import gen_cases
 import sru_model as unit
 import sru_system as system
@@ -527,6 +528,102 @@ def test_echo_update_rounds_to_nearest():
         updated, replica, z = unit.echo_frame(words, 1, 0, error, 15)
         assert replica == 0 and z == 0
         assert unit.echo_fields(updated[0])[0] == expected
+
+
+def test_delay_correction_is_the_replica_change_since_the_sample():
+    # The error of pass q + 1 belongs to the samples of frame q - 4, whose
+    # replica took the coefficients from before pass q - 4. The correction of
+    # pass q is the change that the five updates of passes q - 4 to q made to
+    # that replica, within the rounding of each tap's update.
+    rng = random.Random(5)
+    echo = unit.EchoCanceller()
+    after = []
+    differences = []
+    for frame in range(300):
+        echo.frame(rng.randint(-512, 511), 0, 0, 13 + frame % 3)
+        echo.decide(1, rng.randint(-3000, 3000), rng.randint(-3000, 3000), train=True)
+        after.append(echo.coefficients(1))
+        if frame >= 10:
+            window = [unit.echo_fields(word)[1] for word in echo.words[1][4:4 + unit.ECHO_TAPS]]
+            change = sum((new - old) * x for new, old, x in zip(after[-1], after[-6], window))
+            differences.append(echo.correction[1] - change / 4096)
+    assert max(abs(value) for value in differences) <= 8
+    assert sum(abs(value) for value in differences) / len(differences) <= 2
+
+
+def test_repeated_word_common_mode_settles_at_the_retrain_step():
+    # x = -480 in every word makes one mode of gain 1.10 at MU = 13, which the
+    # five-frame delay of the error alone would make grow by 1.2 a frame.
+    for x in (-480, -512):
+        echo = unit.EchoCanceller()
+        for frame in range(unit.ECHO_WORDS):
+            echo.frame(x, 0, 0, 13, update=False)
+        pairs = [(0, 0)] * 5
+        replicas = []
+        for frame in range(120):
+            sample = 3000 if frame < 60 else 0
+            z0, z1 = echo.frame(x, sample, sample, 13)
+            pairs = [(z0, z1)] + pairs[:-1]
+            echo.decide(1, *pairs[4], train=True)
+            replicas.append(echo.replica[1])
+        # The first update reaches the replica six frames after its sample and
+        # overshoots by the gain's excess over 1, 25% at x = -512.
+        assert max(abs(value) for value in replicas) <= 3800
+        assert all(abs(value - 3000) <= 60 for value in replicas[10:66])
+        assert all(abs(value) <= 60 for value in replicas[70:])
+
+
+def test_out_of_lock_gate_and_clear():
+    echo = unit.EchoCanceller()
+    threshold = 0x1000
+    near = 3 * threshold - 1
+    # After reset the MSE needs 128 frames before an update out of lock
+    gates = [echo.gate(False, False, near, threshold) for _ in range(130)]
+    assert [update for update, _ in gates[:128]] == [False] * 128
+    assert gates[128] == (True, False)
+    assert echo.gate(True, False, 60000, threshold) == (True, False)
+    assert echo.gate(False, True, 60000, threshold) == (True, False)
+    assert echo.gate(False, False, near, threshold, recentre=True) == (False, False)
+
+    # Far from LOCK_THR out of lock: the 1,024th such frame clears
+    echo = unit.EchoCanceller()
+    far = [echo.gate(False, False, 3 * threshold, threshold) for _ in range(2048)]
+    assert [n for n, (_, clear) in enumerate(far) if clear] == [1023, 2047]
+    assert not any(update for update, _ in far)
+    echo.gate(False, False, 3 * threshold, threshold)
+    echo.gate(False, False, near, threshold)
+    assert not any(echo.gate(False, False, 3 * threshold, threshold)[1] for _ in range(1023))
+
+
+def test_cleared_replica_keeps_the_history():
+    words = [unit.echo_word(-77 if k < unit.ECHO_TAPS else 0, k - 100)
+             for k in range(unit.ECHO_WORDS)]
+    echo = unit.EchoCanceller()
+    echo.words = [list(words), list(words)]
+    echo.frame(5, 0, 0, 15, update=False, clear=True)
+    for phase in range(2):
+        assert echo.coefficients(phase) == [0] * unit.ECHO_TAPS
+        assert [unit.echo_fields(word)[1] for word in echo.words[phase]] == (
+            [5] + [k - 100 for k in range(unit.ECHO_WORDS - 1)])
+
+
+def test_line_b_holds_lock_on_a_repeated_transmit_word():
+    for case in ('reset', 'payload 0'):
+        out, mse, replica = echo_faults.repeated_word(1, case)
+        assert out == 0 and mse < 2048 and replica < 2048
+    out, mse, _ = echo_faults.repeated_word(1, 'pattern', (0, 7))
+    assert out == 0 and mse < 2048
+
+
+def test_lines_lock_again_after_framing_disturbances():
+    frames = echo_faults.disturbed(1, 1300)
+    assert all(frame is not None and frame <= 1200 for frame in frames)
+
+
+def test_line_locks_after_train_at_a_stale_phase():
+    frames, largest = echo_faults.trained(1, 1300)
+    assert 0.025 < largest < 0.05
+    assert frames is not None and frames <= 1200
 
 
 def test_far_end_estimate_steps_at_fe_mu():
