@@ -92,8 +92,9 @@ M1    serious   An echo update driven by the cancelled sample, which    The upda
                 still holds the far-end signal, leaves the echo at      removed, formed for the pair of frame m-4, and paired with
                 about -13 dB and swamps the receivers.                  the transmit word of that frame.
 M2    serious   The equalizer update climbed the error.                 The update subtracts the product.                           bench run ``workload`` (lock, payload)
-M3    serious   Updates on random decisions during acquisition build    Echo updates run only in lock, or in TRAIN while the far    tests/test_model.py
-                a replica as strong as the far-end signal.              end is silent.
+M3    serious   Updates on random decisions during acquisition build    Echo updates run in lock, in TRAIN while the far end is     tests/test_model.py; echo unit bench
+                a replica as strong as the far-end signal.              silent, and out of lock only while the MSE is below 3 x
+                                                                        LOCK_THR, from 128 frames after a reset or re-centring.
 M4    serious   The far-end estimate's step of 2^-6 is unstable (loop   FE_MU = 10 (loop gain 0.33).                                tests/test_model.py
                 gain 5.3 against a bound of 2).
 M5    serious   A VCXO step when the loop closes, which line B cannot   The target starts at the occupancy at lock and moves at     bench run ``offsets``
@@ -134,9 +135,10 @@ V2    serious   A re-centring by whole symbols after a receive reset    Open. Th
                                                                         until the retrain. At the model's echo of -35 dB the line
                                                                         relocked 296 frames after the re-centring. By reasoning,
                                                                         an echo within about 3 dB of the level that alone keeps
-                                                                        the MSE above LOCK_THR (about -31 dB) would hold the line
-                                                                        out of lock, because the canceller does not update out of
-                                                                        lock.
+                                                                        the MSE above LOCK_THR (about -31 dB) would have held the
+                                                                        line out of lock while the canceller updated only in
+                                                                        lock. It now also updates out of lock while the MSE is
+                                                                        below 3 x LOCK_THR; that case has not been run again.
 V3    serious   TRAIN with a silent far end trains the replica at an    Partly fixed. No hop window runs while TRAIN is set (see    tests/test_model.py (no hop in 600 frames
                 arbitrary phase, which the DPLL then moves by up to     F3), so the DPLL no longer hops the phase at which the      of TRAIN with a silent far end); DPLL unit
                 T/2.                                                    replica trains. Open: TRAIN does not bring an echo as       bench (window discarded under TRAIN, model

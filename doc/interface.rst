@@ -128,11 +128,13 @@ Address  Name            Type  Reset    Fields
 0x05     VCXO_CFG        RW    0x08A1   [0] ENABLE, [7:4] KP (default 10), [11:8] KI (default 8)
 0x06     VCXO_U          RO    0x8000   modulator input u
 0x07     TICK_COUNT      RO    0x0000   frames started, modulo 2^16
-0x10     ECHO_STEP       RW L  0x10DF   [3:0] tracking MU (15), [7:4] retrain MU (13),
+0x10     ECHO_STEP       RW L  0x10DF   [3:0] tracking MU (15), [7:4] retrain MU (13), each at
+                                        least 13 for a stable update on every payload,
                                         [15:8] RETRAIN_LEN in units of 16 frames (16)
 0x11     FSE_STEP        RW L  0x0013   [4:0] FSE_MU (19)
 0x12     DPLL_GAIN       RW L  0x00A2   [3:0] KP (2), [7:4] KI (10), the DPLL's gains in lock
-0x13     LOCK_THR        RW L  0x1000   MSE threshold for lock, Q.16 levels squared
+0x13     LOCK_THR        RW L  0x1000   MSE threshold for lock, Q.16 levels squared; out of lock the
+                                        echo canceller updates while the MSE is below 3 x LOCK_THR
 0x14     MSE             RO L  0x0000   slicer mean square error, Q.16 levels squared
 0x15     OCCUPANCY       RO L  0x0000   ring occupancy at the last tick, Q8.8 samples
 0x16     DPLL_FREQ       RO L  0x0000   integrator I >>> 8, signed, -32 to 31
@@ -167,7 +169,9 @@ SPI write to a RW register that hardware also reads           Hardware uses the 
                                                               frame in progress uses the new step sizes from its next update.
 SPI change of ECHO_STEP during a retrain                      The retrain keeps its count; the new MU applies from the next
                                                               frame.
-Slip or re-centre during a retrain                            The retrain count restarts; MU stays at the retrain value.
+Slip during a retrain                                         The retrain count restarts; MU stays at the retrain value.
+Re-centre during a retrain                                    The retrain count restarts and runs on out of lock, where the
+                                                              tracking MU applies; the relock starts a new retrain.
 FORCE with both bits set                                      No forced slip is made; the occupancy rules apply as usual.
 FORCE at a tick that re-centres                               The re-centring is made and the FORCE is dropped.
 FORCE at a tick where an automatic slip is due                The forced slip is made instead of the automatic one.

@@ -46,7 +46,7 @@ AFE receive port    sru_rx_port, sru_cic            rxa_clk, rxb_clk   lane capt
 Sample ring         sru_ring                        core_clk           decimated samples into the 1P SRAM, interpolator reads
 Interpolator        sru_interp                      core_clk           cubic Farrow, two T/2 outputs a frame
 DPLL                sru_dpll                        core_clk           timing error detector, PI filter, NCO, step limiter
-Echo canceller      sru_echo                        core_clk           two phase engines, one per 2P SRAM, delayed LMS
+Echo canceller      sru_echo                        core_clk           two phase engines, one per 2P SRAM, delay-corrected LMS
 Equalizer           sru_fse                         core_clk           EQ_TAPS taps at T/2, LMS
 Modulo slicer       sru_slicer                      core_clk           decisions of the precoded constellation
 Trellis decoder     sru_viterbi                     core_clk           16 states, traceback depth 20 symbols
@@ -382,18 +382,19 @@ as a first-order loop with the canceller's time constant.
 ========  ===========  ===========  ======================
 Offset    Line A lag   Line B lag   Tracking from (A, B)
 ========  ===========  ===========  ======================
-+100 ppm  0.0057 T     0.0034 T     frames 460 and 889
--100 ppm  0.0031 T     0.0065 T     frames 837 and 515
++100 ppm  0.0048 T     0.0028 T     frames 457 and 889
+-100 ppm  0.0047 T     0.0072 T     frames 451 and 771
 ========  ===========  ===========  ======================
 
 The length of the pull-in depends on the frequency added at lock. The mean of
 127 Gardner terms is a noisy estimate of the line's offset. Over seeds 1 to 13
-of the reference model with line A's AFE at +30 ppm against its far end, the
-error of the added frequency on line A has an rms value of about 1,800 (27 ppm)
-and reaches -4,115 (seed 9). The integrator then steps by 1/256 of the
-proportional term with the default gains. The equalizer also takes up part of
-the phase error, so each window's mean carries only part of the integrator's
-error, and the means approach the tracking limit over several windows. In the
+of the reference model with line A's AFE at +30 ppm against its far end and
+the VCXO at -70 ppm, the error of the added frequency on line A has an rms
+value of about 1,700 (26 ppm) and reaches -4,532 (seed 9). The integrator
+then steps by 1/256 of the proportional term with the default gains. The
+equalizer also takes up part of the phase error, so each window's mean
+carries only part of the integrator's error, and the means approach the
+tracking limit over several windows. In the
 lengthened offsets run of the testbench (below), the window means of line A
 were about half of the integrator's remaining error (744 against 1,759 in the
 window that ended 640 frames after lock, 395 against 887 at 1,280 frames), and
@@ -412,16 +413,18 @@ it. Frames are counted from lock. The model runs start from a reset of both
 lines and last 2,600 frames (2,400 for seed 1), and tests/test_model.py checks
 line A's frames of seed 9 exactly. The testbench runs are the offsets run
 lengthened to 2,400 symbols a pass, with a monitor on the DPLL's tracking flag,
-which is not part of the testbench. The lag is the largest lag of the replica
-after the first retrain, as in the table above.
+which is not part of the testbench. The testbench rows and the window means
+above were measured on the RTL before the delay correction and the updates
+out of lock of section 4.2, and have not been measured again. The lag is the
+largest lag of the replica after the first retrain, as in the table above.
 
 =====================  ============  ===============  ============  ============  ==========  ==========
 Offsets (AFE, VCXO)    Run           Added frequency  Line A        Line B        Line A lag  Line B lag
                                      error, line A    tracks after  tracks after
 =====================  ============  ===============  ============  ============  ==========  ==========
-+30 ppm, -70 ppm       model seed 1  -1,113           128 frames    256 frames    0.0105 T    0.0231 T
-+30 ppm, -70 ppm       model seed 9  -4,115           512 frames    1,792 frames  0.0158 T    0.0182 T
--30 ppm, +70 ppm       model seed 9  -4,563           512 frames    not in 2,309  0.0082 T    0.0236 T
++30 ppm, -70 ppm       model seed 1  -1,418           128 frames    256 frames    0.0122 T    0.0239 T
++30 ppm, -70 ppm       model seed 9  -4,532           1,280 frames  128 frames    0.0150 T    0.0198 T
+-30 ppm, +70 ppm       model seed 9  -52              256 frames    2,176 frames  0.0088 T    0.0252 T
 +30 ppm, -70 ppm       testbench     -3,912           1,920 frames  256 frames    not read    not read
 -30 ppm, +70 ppm       testbench     -2,643           896 frames    not in 2,432  not read    not read
 =====================  ============  ===============  ============  ============  ==========  ==========
@@ -430,7 +433,7 @@ At these offsets the lag exceeds the budget of 0.0078 T on both lines, because
 the VCXO's pull of 70 ppm moves line A's sampling phase against the transmit
 frame while the VCXO loop settles, and line B's far end moves with the VCXO.
 With the VCXO at nominal and line A's AFE at +30 ppm (seed 1, 1,600 frames) the
-lags are 0.0062 T and 0.0045 T.
+lags are 0.0036 T and 0.0043 T.
 
 
 4. Echo canceller
@@ -461,7 +464,11 @@ and the replica and echo-cancelled sample are ::
     z = sat16(s - r)
 
 Word k is written back as {c'[k], xcur[k]}, so x moves one word along each
-frame.
+frame. The x read from word 163 leaves the history, and the last three such
+words are held in registers as xcur[165..167] for the lag sums of section
+4.2. Those sums take the x of the pass and the held words in cycles 7 to 171,
+after the pass has reported done, and the corrections that use them are
+formed in cycles 6 to 17 of the next pass.
 
 4.2 Update error
 ----------------
@@ -488,39 +495,129 @@ with FE_MU = 10, which keeps the estimate's loop gain (4 x 85 / 2^FE_MU = 0.33)
 well inside its stability bound of 2. After a reset of the line
 f_1 = {0, 1024, 0, 0} and f_0 = {0, 512, 512, 0}, which match an undistorted
 pulse. e_p is the error of frame m-4 and drives the coefficient update of the
-pass in frame m+1, five frames after the samples. The x that c[k] paired with
-in frame m-4 is the x read from word k + 4 in frame m+1 (xold[k+4]), so ::
+pass in frame m+1, five frames after the samples.
 
-    c'[k] = sat22(c[k] + ((e_p * xold[k+4] + 2^(MU-1)) >>> MU))     (k = 0..159)
+By then the passes of frames m-4 to m have updated the coefficients, and the
+replica at the samples of frame m-4 has moved with them. An error taken
+without that move makes a loop that corrects five frames late, which a
+repeated transmit word drives unstable (section 4.3). The pass of frame m
+therefore forms ::
+
+    R[l]   = sum over i = 3..162 of xcur[i] * xcur[i + l]                        (l = 1..5)
+    corr_p = sum over l = 1..5 of (u_p[l] * (R[l] >>> 8) + 2^(MU[l]+3)) >>> (MU[l] + 4)
+    e'_p   = sat16(e_p - corr_p)
+
+where R[l] is taken over the history of the pass of frame m-1, u_p[l] and
+MU[l] are the error and the shift of the update made by the pass of frame
+m+1-l, and u_p[l] = 0 where that pass made no update. R[l] pairs the history
+of frame m-4 with that of frame m-4-l, so corr_p is the move of the replica at
+the samples of frame m-4, within the rounding of each tap's update, and e'_p
+is the error that the coefficients of frame m+1 leave there. The x that c[k]
+paired with in frame m-4 is the x read from word k + 4 in frame m+1
+(xold[k+4]), so ::
+
+    c'[k] = sat22(c[k] + ((e'_p * xold[k+4] + 2^(MU-1)) >>> MU))     (k = 0..159)
 
 with rounding to nearest, because a floor biases every coefficient by half a
 step each frame. With MU = 0 no rounding term is added, and the same holds for
-FE_MU and FSE_MU. MU is ECHO_STEP's tracking shift, or its retrain shift during
-a retrain.
+FE_MU and FSE_MU. MU is ECHO_STEP's retrain shift during a retrain in lock and
+while ECHO_CTRL.TRAIN is set, and its tracking shift otherwise.
 
-Decisions are random until the line is in lock, and an update driven by them
-builds a replica as strong as the far-end signal. The coefficients are
-therefore updated only while the line is in lock, and a retrain runs for
-RETRAIN_LEN x 16 frames from each frame in which lock is gained. No update is
-made in a frame whose error is not valid: before the first decision, in a slip
-frame, and for the five frames after a slip or a re-centring, whose errors
-belong to the old alignment.
+Decisions are random while the eye is closed, and an update driven by them
+builds a replica as strong as the far-end signal. The MSE shows whether they
+are sound, and the pass of a frame updates the coefficients in these cases:
 
-An echo well above the line noise keeps the MSE above LOCK_THR, so the line
-never locks and the canceller never starts. For such a line the canceller is
-trained first, during activation while the far end is silent: while
-ECHO_CTRL.TRAIN is set, every frame updates with e_p = z_p(m-4) and the retrain
-shift, whatever the lock state, and the far-end estimate is not updated.
+* in lock;
+* out of lock, while the MSE of the frame before is below 3 x LOCK_THR,
+  except within 128 frames of a reset of the line or of a re-centring;
+* while ECHO_CTRL.TRAIN is set.
+
+Below 3 x LOCK_THR (0.43 level rms at the default) the decisions are nearly
+all right, and the misadjustment at the tracking shift, 0.05 of the error's
+power (section 4.3), stays below 0.15 x LOCK_THR. The MSE follows the
+decisions with a time constant of 64 frames. After a reset it starts from
+zero, and after a re-centring it holds its value from lock, so for about 90
+frames it reads low while the decisions are random, and the 128 frames cover
+that. Out of lock these updates repair a replica that went wrong while the line
+was in lock, or one that TRAIN fitted at another phase, until the MSE falls
+below LOCK_THR and the line locks again.
+
+A replica that keeps the decisions random cannot be repaired that way. When a
+line has been out of lock with TRAIN clear and the MSE at or above 3 x
+LOCK_THR for 1,024 consecutive frames, the pass of the 1,024th frame writes
+zero to every coefficient, keeps the transmit history, and the five frames
+after it make no update. The count starts again from that frame.
+
+A retrain runs for RETRAIN_LEN x 16 frames from each frame in which lock is
+gained. No update is made in a frame whose error is not valid: before the
+first decision, in a slip frame, and for the five frames after a slip or a
+re-centring, whose errors belong to the old alignment.
+
+An echo that keeps the MSE at or above 3 x LOCK_THR leaves the canceller
+without sound decisions, so the line never locks. For such a line the
+canceller is trained first, during activation while the far end is silent:
+while ECHO_CTRL.TRAIN is set, every frame updates with e_p = z_p(m-4),
+corrected as above, and the retrain shift, whatever the lock state, and the
+far-end estimate is not updated.
+
+The recovery out of lock is given in the following table, from runs of the
+reference model with no echo path and noise of 8 LSB rms unless stated, for
+seeds 1 to 4 (model/echo_faults.py).
+
+================  ============================================================
+Frames to lock    Case
+================  ============================================================
+449 to 1,113      60 framing disturbances in 300 frames, each losing one or two
+                  receive words on a random line, then clean input, counted
+                  from the end of the disturbances on both lines
+1,076 to 1,221    TRAIN for 830 frames with both far ends silent and an echo
+                  path of 0, 0.3, 1.0, 0.6, -0.2, 0.1, 0.05 at -27 dB (largest
+                  tap 0.028 of the word), then the far ends started, counted
+                  from the end of TRAIN
+================  ============================================================
 
 4.3 Step sizes
 --------------
 
-One step of a coefficient, in true units, is 2^-MU / 4 times e times x. With x
-uniform over -16..16 (power 85), the tracking default MU = 15 gives a time
-constant of about 1/(85 x 2^-15 / 4) = 1,540 frames, and the retrain default
-MU = 13 about 385 frames with a misadjustment of 0.2 of the error's power. The far-end signal is removed from e, so the step's
-misadjustment noise scales with the residual echo and the line noise rather
-than with the far-end signal. A retrain lasts RETRAIN_LEN x 16 frames.
+One step of a coefficient, in true units, is 2^-MU / 4 times e times x. Along
+each eigenvector of the correlation matrix of the 160-word history, the
+update moves the replica by lambda x 2^-MU / 4 of the error a frame, where
+lambda is the eigenvalue. With x uniform over -16..16 (power 85) every
+eigenvalue lies near 85, so the tracking default MU = 15 gives a time
+constant of about 1/(85 x 2^-15 / 4) = 1,540 frames with a misadjustment of
+0.05 of the error's power, and the retrain default MU = 13 about 385 frames
+with a misadjustment of 0.2. The far-end signal is removed from e, so the
+step's misadjustment noise scales with the residual echo and the line noise
+rather than with the far-end signal. A retrain lasts RETRAIN_LEN x 16 frames.
+
+A payload that repeats one word, or that makes x periodic, gathers the
+history's power into a few eigenvalues, the largest up to 160 times the power
+of x. A repeated x = -480 (-15, payload 0 with zero PRECODER registers)
+gives 36,000, and x = -512 (-16), which a nonzero PRECODER can give, 40,960.
+An update with an error five frames old is stable only below a gain of 2 sin(pi/22) =
+0.285 a frame, which MU = 13 exceeds with 1.10 and MU = 15 with 0.31 at
+x = -512. The correction of section 4.2 removes the delay, and the loop is
+then stable for gains below 2, and it does not overshoot for gains up to 1. The largest
+gain, 40,960 x 2^-MU / 4, is 1.25 at MU = 13, so both shifts must be at least
+13. A shift of 12 gives 2.5, which diverges on such a payload.
+
+The following table gives line B with a repeated or periodic transmit word in
+runs of the reference model (model/echo_faults.py). Both lines are in lock
+with no echo path and noise of 8 LSB rms, and the case starts 30 frames
+after the later lock, while line B's retrain runs at MU = 13.
+
+======  =============  =======  ========  ================================================
+Seeds   Frames out of  Largest  Largest   Transmit word of line B
+        lock (of 700)  MSE      replica
+======  =============  =======  ========  ================================================
+1 to 4  0              619      601       line A held in reset for 100 frames
+1 to 4  0              1,026    988       payload 0 from far end A (x = -480)
+1       0              619      219       payload 5 repeated
+1       0              829      820       payload 0, 7 repeated
+1       0              628      865       payload 0, 0, 7, 7 repeated
+1       0              607      580       payload 0, PRECODER 160, -90, 40, -20, 10, -6, 3, -1
+1       0              604      353       payload 3, 4, 1 repeated, PRECODER p[1] = -256
+======  =============  =======  ========  ================================================
 
 4.4 Slips and clearing
 ----------------------
@@ -532,16 +629,17 @@ in every frame. The far-end estimate is kept. A slip keeps the sampling phase
 against the transmit frame, so it needs no retrain.
 
 A re-centring moves the sampling phase by an arbitrary fraction of a sample.
-It clears lock, so updates stop until the line relocks, and a retrain runs from
-the relock.
+It clears lock, so the updates in lock stop, out of lock none is made for 128
+frames (section 4.2), and a retrain runs from the relock.
 
 After rst_n and after a reset of the line, the engines write zero to words 0
 to 163 of both SRAMs (164 cycles), and the ring writes zero to all 256 of its
 words (256 cycles), and the line ignores frame ticks until both passes have
-ended. A reset in mid-pass restarts them. The replica and every sample the
-interpolator can read are therefore defined after every reset; without the
-ring's pass, the first frames after a reset would read words that were never
-written.
+ended. A reset in mid-pass restarts them. The held history words, the lag
+sums and the errors of the last five updates are cleared by the reset. The
+replica and every sample the interpolator can read are therefore defined
+after every reset; without the ring's pass, the first frames after a reset
+would read words that were never written.
 
 The ring pops nothing during its pass, so samples that arrive meanwhile wait
 in the receive FIFO. When the pass ends they are popped and dropped, without
@@ -869,7 +967,7 @@ Crossover and phase margin, without filter      408 Hz, 73.3 degrees
 Crossover and phase margin, with filter         396 Hz, 69.1 degrees (68.8 at high tolerance)
 Ripple at the ends of u                         0.71 mV, 0.043 ppm (14 LSB of u)
 Ripple, u held within +/-70 ppm                 0.35 mV, 0.021 ppm (at u = 32,769)
-Ripple, u of the model run below                0.55 mV, 0.034 ppm
+Ripple, u of the model run below                0.79 mV, 0.048 ppm
 ==============================================  ==============================================
 
 For a step of the VCXO by 100 ppm on a noiseless ring, the filter raises the
@@ -877,9 +975,9 @@ occupancy's largest error from 0.090 to 0.094 sample. The loop settles to
 within 2 LSB after 2,473 frames without the filter and 2,451 with it, so any
 added settling is below what the ring's quantization shows. In the reference
 model at AFE +30 ppm and VCXO -70 ppm (seed 1, 2,400 frames), the filter
-leaves line A's lock at frame 330 and line B's at 248, with tracking 128 and
+leaves line A's lock at frame 329 and line B's at 248, with tracking 128 and
 256 frames after lock and no slip, and it brings the fast part of the VCXO's
-frequency from 7.3 to 0.88 ppm rms.
+frequency from 7.2 to 0.76 ppm rms.
 
 The script takes the modulator's arithmetic from the RTL and the loop from
 the reference model. It fails when the lag or the ripple exceeds its bound at
