@@ -468,7 +468,7 @@ frame. The x read from word 163 leaves the history, and the last three such
 words are held in registers as xcur[165..167] for the lag sums of section
 4.2. Those sums take the x of the pass and the held words in cycles 7 to 171,
 after the pass has reported done, and the corrections that use them are
-formed in cycles 6 to 17 of the next pass.
+formed in cycles 6 to 18 of the next pass.
 
 4.2 Update error
 ----------------

@@ -116,6 +116,7 @@ module sru_echo (
   logic [7:0]         mse_settle;
   logic [9:0]         far_count;
   logic               wipe;
+  logic               clear_due;
   logic signed [15:0] applied [2][LAGS];
   logic [3:0]         applied_step [LAGS];
   logic [3:0]         corr_index;
@@ -130,6 +131,9 @@ module sru_echo (
   logic               product_valid;
   logic signed [34:0] corr_product;
   logic signed [33:0] corr_term;
+  logic signed [33:0] term_held;
+  logic               term_phase;
+  logic               term_valid;
   logic signed [33:0] correction [2];
   logic signed [15:0] ph0_error_word;
   logic signed [15:0] ph1_error_word;
@@ -271,8 +275,7 @@ module sru_echo (
       end else if (start) begin
         shift_back <= 1'b0;
       end
-      if (slip_fwd || slip_back || recentre || (scale_error && far_count == CLEAR_AFTER && !near_lock
-                                                && !lock && !train)) begin
+      if (slip_fwd || slip_back || recentre || clear_due) begin
         settle <= SETTLE;
       end else if (take_error && settle != '0) begin
         settle <= settle - 3'd1;
@@ -289,6 +292,8 @@ module sru_echo (
   // after a reset or a re-centring to leave the value that it held in lock
   // or from reset, so no such update is made before. A replica that keeps
   // the MSE above that for 1,024 frames out of lock is cleared.
+  assign clear_due = scale_error && far_count == CLEAR_AFTER && !(lock || train || near_lock);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       near_lock  <= 1'b0;
@@ -312,7 +317,7 @@ module sru_echo (
         end else begin
           far_count <= far_count + 10'd1;
         end
-        wipe <= far_count == CLEAR_AFTER && !(lock || train || near_lock);
+        wipe <= clear_due;
       end
     end
   end
@@ -461,7 +466,9 @@ module sru_echo (
   // passes back. The next error has that taken off, so the loop updates as
   // an LMS without delay and stays stable for any payload at MU >= 13.
   // Ten terms, one a cycle from cycle 6, leave both corrections in place by
-  // cycle 18.
+  // cycle 19. The rounded shift of each term has a register of its own
+  // before the sum, because the two adders and the shifter in series would
+  // be twice as deep as the engines' update path.
   assign corr_load = cycle >= CORR_FIRST && cycle <= CORR_LAST;
   assign corr_index = 4'(cycle - CORR_FIRST);
 
@@ -496,6 +503,10 @@ module sru_echo (
       product_phase <= corr_phase;
       product_shift <= corr_shift;
     end
+    if (product_valid) begin
+      term_held  <= corr_term;
+      term_phase <= product_phase;
+    end
   end
 
   assign corr_term = 34'((corr_product + (35'sd1 <<< (product_shift - 5'd1))) >>> product_shift);
@@ -504,16 +515,18 @@ module sru_echo (
     if (!rst_n) begin
       corr_valid    <= 1'b0;
       product_valid <= 1'b0;
+      term_valid    <= 1'b0;
       correction[0] <= '0;
       correction[1] <= '0;
     end else begin
       corr_valid    <= corr_load;
       product_valid <= corr_valid;
+      term_valid    <= product_valid;
       if (scale_error) begin
         correction[0] <= '0;
         correction[1] <= '0;
-      end else if (product_valid) begin
-        correction[product_phase] <= correction[product_phase] + corr_term;
+      end else if (term_valid) begin
+        correction[term_phase] <= correction[term_phase] + term_held;
       end
     end
   end

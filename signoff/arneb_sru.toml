@@ -128,7 +128,7 @@ reason    = "synthesis ties the slicer's constant decision bit 0, which has no r
 # ------------------------------------------------------------------ coverage
 [[coverage.exclude]]
 module = "sru_echo_engine"
-text   = ["error_fresh ? {z_history[2], 15'd0} : '0"]
+text   = ["error_fresh ? {error_next, 15'd0} : '0"]
 reason = "every frame that starts the echo pass also starts the equalizer, whose decision comes before cycle 66, and both far-end errors are taken within 101 cycles, so error_fresh is always set when the error is taken in cycle 167"
 
 # ------------------------------------------------------------------ structure
