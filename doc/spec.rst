@@ -542,11 +542,14 @@ that. Out of lock these updates repair a replica that went wrong while the line
 was in lock, or one that TRAIN fitted at another phase, until the MSE falls
 below LOCK_THR and the line locks again.
 
-A replica that keeps the decisions random cannot be repaired that way. When a
-line has been out of lock with TRAIN clear and the MSE at or above 3 x
-LOCK_THR for 1,024 consecutive frames, the pass of the 1,024th frame writes
-zero to every coefficient, keeps the transmit history, and the five frames
-after it make no update. The count starts again from that frame.
+A replica that keeps the decisions random cannot be repaired that way, and
+the MSE of such a line still dips below 3 x LOCK_THR from time to time. Out
+of lock with TRAIN clear, a count therefore rises by one in each frame whose
+MSE is at or above 3 x LOCK_THR and falls by one, down to zero, in each frame
+below it. Lock and TRAIN hold it at zero. When it reaches 1,024, the pass of
+that frame writes zero to every coefficient and keeps the transmit history,
+the five frames after it make no update, and the count starts again from
+zero. A line whose MSE lies mostly below the threshold keeps its replica.
 
 A retrain runs for RETRAIN_LEN x 16 frames from each frame in which lock is
 gained. No update is made in a frame whose error is not valid: before the
@@ -575,6 +578,17 @@ Frames to lock    Case
                   tap 0.028 of the word), then the far ends started, counted
                   from the end of TRAIN
 ================  ============================================================
+
+A replica that has diverged is dropped by the clear. With every coefficient
+of line B set to 1,792 for s0 and -1,100 for s1 30 frames after lock, the
+common mode that a diverging update builds on a repeated word, line B loses
+lock within 200 frames and locks again 1,344, 1,608 and 2,045 frames after
+that in seeds 1, 2 and 4 (model/echo_faults.py). In seed 3 it stays out of
+lock to the end of the run of 5,000 frames, with its replica cleared every
+1,024 frames, because the equalizer, which adapts
+whatever the lock state, took side taps of -583 and -965 from the random
+decisions while the line was still in lock, and the canceller does not
+restore the equalizer.
 
 4.3 Step sizes
 --------------

@@ -9,6 +9,7 @@ import itertools
 import random
 import sys
 
+import sru_model as unit
 import sru_system as system
 
 NOISE = 8 / 1024
@@ -21,6 +22,8 @@ TRAIN_FRAMES = 830
 TRAIN_RUN = 2000
 TRAIN_ECHO_DB = -27.0
 TRAIN_SHAPE = (0, 0.3, 1.0, 0.6, -0.2, 0.1, 0.05)
+DIVERGED = (1792, -1100)
+DIVERGED_RUN = 5000
 PAYLOADS = {
     'payload 0': ((0,), (0,) * 8),
     'payload 5': ((5,), (0,) * 8),
@@ -109,6 +112,25 @@ def trained(seed, frames=TRAIN_RUN):
     return first_lock(log), max(abs(tap) for tap in echo)
 
 
+def diverged(seed, frames=DIVERGED_RUN):
+    """Frames from line B's loss of lock to its next lock, after every
+    coefficient of each phase is set to DIVERGED, the common mode that a
+    diverging update on a repeated word builds, with random payloads."""
+    regenerator = locked_pair(seed)
+    echo = regenerator.lines[1].echo
+    for phase, value in enumerate(DIVERGED):
+        echo.words[phase] = [unit.echo_word(value if k < unit.ECHO_TAPS else 0,
+                                            unit.echo_fields(word)[1])
+                             for k, word in enumerate(echo.words[phase])]
+    start = len(regenerator.tick_times)
+    regenerator.run(frames)
+    log = regenerator.lines[1].log[start:]
+    lost = next((n for n, entry in enumerate(log) if not entry['lock']), None)
+    if lost is None:
+        return None, None
+    return lost, first_lock(log[lost:])
+
+
 def main():
     seeds = range(1, 5)
     print('Line B with a repeated transmit word, 700 frames from 30 frames after lock')
@@ -133,6 +155,13 @@ def main():
     for seed in seeds:
         frames, largest = trained(seed)
         print(f'seed {seed}  {frames}  (largest echo tap {largest:.3f} of the word)')
+
+    print()
+    print(f'Line B with coefficients of {DIVERGED[0]} and {DIVERGED[1]}: frame of the loss of lock, '
+          'then frames to the next lock')
+    for seed in seeds:
+        lost, frames = diverged(seed)
+        print(f'seed {seed}  lost in frame {lost}, locks {frames} frames later')
 
 
 if __name__ == '__main__':

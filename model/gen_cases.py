@@ -221,7 +221,8 @@ def echo_line_rows(rng):
 
     The line is in lock with random and then repeated transmit words, slips
     back and forth, re-centres and stays out of lock near LOCK_THR, then far
-    from it until the replica is cleared, trains, and locks again.
+    from it, briefly near it again, and far until the replica is cleared,
+    trains, and locks again.
     """
     path = [0] * unit.ECHO_TAPS
     for k, value in ((0, 9000), (1, -4000), (3, 2500), (12, 900), (77, -500), (159, 120)):
@@ -237,7 +238,8 @@ def echo_line_rows(rng):
         train = 1560 <= n < 1620
         repeated = 240 <= n < 320
         mu = 14 if train else 13 if n < 120 or repeated else 15
-        mse = 600 if lock else 2000 if n < 330 else 9000 if n < 520 else 20000
+        near = n < 480 or 600 <= n < 620
+        mse = 600 if lock else 2000 if n < 330 else 9000 if near else 20000
         threshold = 0x0800 if n >= 1620 else 0x1000
         x_new = -480 if repeated else 32 * rng.choice(range(-15, 16, 2))
         history = [x_new] + history[:-1]

@@ -527,9 +527,10 @@ class EchoCanceller:
         lock and mse are the line's after the previous frame. Out of lock the
         canceller updates while the MSE lies below 3 x LOCK_THR, where the
         decisions are sound, once the MSE has had MSE_SETTLE_FRAMES frames
-        since a reset or re-centring to leave the value it held. A replica
-        that keeps the MSE at or above that for CLEAR_FRAMES frames out of
-        lock is cleared.
+        since a reset or re-centring to leave the value it held. Out of lock
+        a count rises in each frame with the MSE at or above that and falls
+        in each frame below it, and the replica is cleared when it reaches
+        CLEAR_FRAMES.
         """
         near = mse < NEAR_LOCK * lock_threshold
         if recentre:
@@ -537,7 +538,12 @@ class EchoCanceller:
         update = lock or train or (near and self.mse_settle == 0)
         if self.mse_settle:
             self.mse_settle -= 1
-        self.far_count = 0 if lock or train or near else self.far_count + 1
+        if lock or train:
+            self.far_count = 0
+        elif near:
+            self.far_count = max(0, self.far_count - 1)
+        else:
+            self.far_count += 1
         clear = self.far_count == CLEAR_FRAMES
         if clear:
             self.far_count = 0

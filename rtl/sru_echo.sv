@@ -290,8 +290,9 @@ module sru_echo (
   // Out of lock the pass updates while the MSE of the last frame lies below
   // 3 x LOCK_THR, where the decisions are sound. The MSE needs 128 frames
   // after a reset or a re-centring to leave the value that it held in lock
-  // or from reset, so no such update is made before. A replica that keeps
-  // the MSE above that for 1,024 frames out of lock is cleared.
+  // or from reset, so no such update is made before. Out of lock a count
+  // rises in each frame far from LOCK_THR and falls in each near it, and the
+  // replica is cleared when far frames lead by 1,024.
   assign clear_due = scale_error && far_count == CLEAR_AFTER && !(lock || train || near_lock);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -312,8 +313,10 @@ module sru_echo (
       if (start) begin
         wipe <= 1'b0;
       end else if (scale_error) begin
-        if (lock || train || near_lock || far_count == CLEAR_AFTER) begin
+        if (lock || train || clear_due) begin
           far_count <= '0;
+        end else if (near_lock) begin
+          far_count <= (far_count != '0) ? far_count - 10'd1 : '0;
         end else begin
           far_count <= far_count + 10'd1;
         end

@@ -585,13 +585,18 @@ def test_out_of_lock_gate_and_clear():
     assert echo.gate(False, True, 60000, threshold) == (True, False)
     assert echo.gate(False, False, near, threshold, recentre=True) == (False, False)
 
-    # Far from LOCK_THR out of lock: the 1,024th such frame clears
+    # Far from LOCK_THR out of lock the count rises, near it the count falls,
+    # and the clear comes when far frames lead by 1,024
     echo = unit.EchoCanceller()
     far = [echo.gate(False, False, 3 * threshold, threshold) for _ in range(2048)]
     assert [n for n, (_, clear) in enumerate(far) if clear] == [1023, 2047]
     assert not any(update for update, _ in far)
-    echo.gate(False, False, 3 * threshold, threshold)
-    echo.gate(False, False, near, threshold)
+    for mse, frames in ((3 * threshold, 600), (near, 100), (3 * threshold, 523)):
+        assert not any(echo.gate(False, False, mse, threshold)[1] for _ in range(frames))
+    assert echo.gate(False, False, 3 * threshold, threshold) == (False, True)
+    for _ in range(1000):
+        echo.gate(False, False, 3 * threshold, threshold)
+    echo.gate(True, False, 3 * threshold, threshold)
     assert not any(echo.gate(False, False, 3 * threshold, threshold)[1] for _ in range(1023))
 
 
@@ -618,6 +623,12 @@ def test_line_b_holds_lock_on_a_repeated_transmit_word():
 def test_lines_lock_again_after_framing_disturbances():
     frames = echo_faults.disturbed(1, 1300)
     assert all(frame is not None and frame <= 1200 for frame in frames)
+
+
+def test_diverged_replica_is_cleared_and_line_relocks():
+    lost, frames = echo_faults.diverged(2, 1700)
+    assert lost is not None and lost < 200
+    assert frames is not None and frames <= 1400
 
 
 def test_line_locks_after_train_at_a_stale_phase():
