@@ -31,7 +31,7 @@ R2    serious   A slip frame with three T/2 samples needs two passes    Every fr
                 of one echo SRAM, 331 cycles against 172.               symbols at the ring's limits (see S1).                      ways, symbol_cycles at most 172)
 R3    serious   Nothing owned the ring occupancy. A 10 us transmit      The ring re-centres to 8 samples after each reset kind,     bench run ``recentre`` (each reset kind,
                 reset leaves 7.7 symbols more latency (39 symbols).     after tick or sample time-outs and outside its window       missing ticks and samples, occupancy
-                                                                        (now 4.0 to 13.0, see M7), and relocks before the echo      out of window; regen_symbols after)
+                                                                        (now 3.5 to 13.5, see M7), and relocks before the echo      out of window; regen_symbols after)
                                                                         retrains.
 R4    serious   The die outline left 215 um for 340 um of seal ring,    A 340 um margin on each side around the 52% core (the die   tests/check_floorplan.py in CI; DRC with
                 bond pads, I/O cells and core ring.                     now follows the synthesized area: specification 9.1).       seal ring and fill in the full run
@@ -100,7 +100,7 @@ M4    serious   The far-end estimate's step of 2^-6 is unstable (loop   FE_MU = 
 M5    serious   A VCXO step when the loop closes, which line B cannot   The target starts at the occupancy at lock and moves at     bench run ``offsets``
                 follow in lock, and integrator wind-up at a rail.       the tracking limit; the integrator is clamped.
 M6    minor     The MSE rounded to zero below 0.25 level rms.           A 23-bit accumulator, read in Q.16.                         tests/test_model.py
-M7    minor     A forced back slip from 8.3 samples left the 12.0       Upper re-centre limit 13.0.                                 bench run ``slips``
+M7    minor     A forced back slip from 8.3 samples left the 12.0       Upper re-centre limit 13.5 (13.0 at first, see V1).         bench run ``slips``
                 window and re-centred.
 M8    minor     During a sample gap the ring slipped back every frame.  No slip after 256 cycles without a sample.                  DPLL unit bench; bench run ``recentre``
 ====  ========  ======================================================  ==========================================================  ==========================================
@@ -118,10 +118,10 @@ runs that show what the design does meanwhile.
 ====  ========  ======================================================  ==========================================================  ==========================================
 Case  Severity  Failing case                                            Fix                                                         Covered by
 ====  ========  ======================================================  ==========================================================  ==========================================
-V1    serious   A forced forward slip from 7.0 samples lands at 3.03,   A FORCE whose slip would leave 4.0 to 13.0 is dropped.      DPLL unit bench (model vectors); bench run
-                below 4.0, so the next tick re-centres back by one                                                                  ``slips`` (near 8.0 only)
-                symbol while the coefficients stay one tap off, and
-                the line never relocks.
+V1    serious   A forced forward slip from 7.0 samples lands at 3.03,   A FORCE whose slip would leave 4.0 to 13.0 is dropped, and  DPLL unit bench (model vectors); bench
+                below 4.0, so the next tick re-centres back by one      the line re-centres only below 3.5 or above 13.5, since a   runs ``slips`` and ``lookahead`` (near
+                symbol while the coefficients stay one tap off, and     slip allowed from 7.97 samples can land a few hundredths    8.0 only)
+                the line never relocks.                                 below 4.0 in the next tick.
 V2    serious   A re-centring by whole symbols after a receive reset    Open. The line relocks after a receive reset, and the       bench run ``resets`` (relock after each
                 can leave the DPLL pulling to the far-end phase a       retrain from the relock rebuilds the replica, but the       receive reset); model/echo_phase.py
                 symbol away, with the coefficients unshifted.           coefficients are not shifted by the j symbols by which the  rx-reset (one-symbol move, residual echo

@@ -188,7 +188,7 @@ samples below takes over.
 
 The nominal occupancy is 8.0 samples. At each tick:
 
-* if O is below 4.0 or above 13.0, the line re-centres: P moves by the
+* if O is below 3.5 or above 13.5, the line re-centres: P moves by the
   whole number of symbols j that brings the occupancy nearest to 8.0,
   P = P + j A0 with j = ((O - 2048) * 129 + 2^16) >>> 17, the recentre event
   is set, and lock is cleared (the echo retrain runs from the relock,
@@ -203,12 +203,15 @@ to the opposite threshold, so a line resting anywhere between the thresholds
 never slips, and an automatic slip never calls for another. A slip forced by
 FORCE from near the nominal occupancy leaves the slip window, so the next tick
 makes the opposite automatic slip: a forced forward slip skips one symbol and
-then repeats one. The upper re-centre limit lies at 13.0 rather than 12.0 so
-that a back slip forced from up to 9.0 samples stays inside it. A FORCE whose
-slip would take the occupancy below 4.0 or above 13.0 (a forward slip from
-below 7.97 samples, a back slip from above 9.03) is dropped, because the
-re-centring that would follow moves the position back without moving the echo
-coefficients. No slip is made while a sample is missing, because the
+then repeats one. A FORCE whose slip would take the occupancy below 4.0 or
+above 13.0 (a forward slip from below 7.97 samples, a back slip from above
+9.03) is dropped, because a re-centring would follow and move the position
+back without moving the echo coefficients. The re-centre limits lie half a
+sample outside that range, because the occupancy moves by a few hundredths of
+a sample from one tick to the next (a core cycle of tick jitter is 0.023
+sample), so a forced slip that lands near 4.0 or 13.0 must not re-centre in
+the next frame. The upper limits lie a sample above the slip window's 12.0 so
+that a back slip forced from up to 9.0 samples stays inside them. No slip is made while a sample is missing, because the
 occupancy then falls by a symbol every frame and only a re-centring on the
 samples' return can restore it. Apart from the half-symbol hops out of lock,
 each of which moves O towards 8.0 (section 3.5), the DPLL moves P by at most
@@ -234,10 +237,10 @@ part of P + (Adv >> 1), and it lies behind W when W - P > Adv/2. With the
 limits of section 3.5, Adv is at most A0 + (A0 >> 13) + (A0 >> 8) =
 66,914,515, so Adv/2 is at most 1.9942 samples. P enters O truncated to
 Q8.8, so W - P > (O - ((F * 189) >> 5) - 1) / 256. Every tick that does not
-re-centre has O of at least 1,024, and a re-centring leaves O between about
+re-centre has O of at least 896, and a re-centring leaves O between about
 6.0 and 10.0 samples. The condition therefore holds at every occupancy that
-the rules allow, forced slips included, while (F * 189) >> 5 is at most 512,
-that is while the last pop lies at most 86 core cycles before the tick.
+the rules allow, forced slips included, while (F * 189) >> 5 is at most 384,
+that is while the last pop lies at most 65 core cycles before the tick.
 
 The receive port delivers a sample every 32 cycles of its clock, which is
 43.40 core cycles, and the crossing rounds each arrival to a core cycle and
@@ -245,15 +248,15 @@ adds up to one cycle of jitter, so consecutive pops lie 42 to 45 cycles apart
 (a monitor on the testbench's workload run, not part of the testbench, saw 43
 to 44). In steady
 flow F is therefore at most 44 and the fraction term at most 259 (1.01
-samples), which leaves s1's position at least 0.99 samples behind W. A sample
-late by up to one sample period is still covered. A longer gap means that the
+samples), which leaves s1's position at least 0.49 samples behind W. A sample
+late by up to 21 core cycles is still covered. A longer gap means that the
 samples have stopped. The newest word can then be one of the previous lap, and
 from 255 cycles the rules for missing samples take over. A window one sample
-behind the position would need F below 44, which the pops' jitter does not
-allow, so two samples is the smallest lag that holds.
+behind the position would need F of at most 21, which the pops' spacing does
+not allow, so two samples is the smallest lag that holds.
 
-At the other end, the oldest word read lies at most 17 samples behind W (O up
-to 13.0, and x[-1] of s0 three samples below the integer part of P), far
+At the other end, the oldest word read lies at most 18 samples behind W (O up
+to 13.5, and x[-1] of s0 three samples below the integer part of P), far
 inside the ring. The first frame after a reset re-centres to
 P = (W - 8) << 24 and reads words W - 11 to W - 7, each of which holds a
 sample popped since the clearing pass or the zero that the pass wrote.

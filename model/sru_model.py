@@ -83,8 +83,10 @@ class Cic:
 # ==============================================================================
 
 OCC_NOMINAL = RING_NOMINAL * 256
-OCC_LOW = 4 * 256
-OCC_HIGH = 13 * 256
+OCC_LOW = 7 * 128
+OCC_HIGH = 27 * 128
+FORCE_LOW = 4 * 256
+FORCE_HIGH = 13 * 256
 OCC_SLIP_FWD = 2688
 OCC_SLIP_BACK = 1408
 
@@ -245,8 +247,8 @@ class Dpll:
         """
         occ = occupancy(wr_index, wr_frac, self.position)
         decision = ring_decision(occ)
-        forced_fwd = force_fwd and not force_back and occ - OCC_SYMBOL >= OCC_LOW
-        forced_back = force_back and not force_fwd and occ + OCC_SYMBOL <= OCC_HIGH
+        forced_fwd = force_fwd and not force_back and occ - OCC_SYMBOL >= FORCE_LOW
+        forced_back = force_back and not force_fwd and occ + OCC_SYMBOL <= FORCE_HIGH
         if recentre_request:
             decision = 'recentre'
         elif decision != 'recentre' and (forced_fwd or forced_back):

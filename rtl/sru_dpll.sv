@@ -41,13 +41,15 @@ module sru_dpll (
   localparam logic [7:0]         NOMINAL        = 8'(sru_pkg::RING_NOMINAL);
 
   // Occupancy window and slip thresholds, Q8.8 samples
-  localparam logic signed [15:0] OCC_MIN        = 16'sd1024;
+  localparam logic signed [15:0] OCC_MIN        = 16'sd896;
   localparam logic signed [15:0] OCC_NOMINAL    = 16'sd2048;
   localparam logic signed [15:0] OCC_SLIP_BACK  = 16'sd1408;
   localparam logic signed [15:0] OCC_SLIP_FWD   = 16'sd2688;
-  localparam logic signed [15:0] OCC_MAX        = 16'sd3328;
+  localparam logic signed [15:0] OCC_MAX        = 16'sd3456;
 
-  // Forced slip limits, OCC_MIN + 1017 and OCC_MAX - 1017
+  // A forced slip must land within 4.0 to 13.0 samples, half a sample inside
+  // the re-centre limits, so that the occupancy's movement over the next frame
+  // never turns it into a re-centring.
   localparam logic signed [15:0] FORCE_FWD_MIN  = 16'sd2041;
   localparam logic signed [15:0] FORCE_BACK_MAX = 16'sd2311;
 

@@ -80,9 +80,10 @@ def test_recentre_and_slip_hysteresis():
     assert unit.ring_decision(unit.OCC_SLIP_FWD + 1 - slip) is None
     assert unit.OCC_SLIP_FWD + 1 - slip >= unit.OCC_SLIP_BACK + 256
     assert unit.ring_decision(unit.OCC_SLIP_BACK - 1 + slip) is None
-    assert unit.ring_decision(1023) == 'recentre'
-    assert unit.ring_decision(3329) == 'recentre'
-    assert unit.ring_decision(3328) == 'fwd'
+    assert unit.ring_decision(895) == 'recentre'
+    assert unit.ring_decision(896) == 'back'
+    assert unit.ring_decision(3457) == 'recentre'
+    assert unit.ring_decision(3456) == 'fwd'
     assert unit.ring_decision(2689) == 'fwd'
     assert unit.ring_decision(1407) == 'back'
     assert unit.ring_decision(9 * 256 + slip) == 'fwd'
@@ -161,7 +162,8 @@ def test_force_dropped_outside_window():
     assert decide(2311, force_back=True) == 'back'
     assert decide(2312, force_back=True) is None
     assert decide(2700, force_back=True) == 'fwd'
-    assert decide(1000, force_fwd=True) == 'recentre'
+    assert decide(1000, force_fwd=True) == 'back'
+    assert decide(895, force_fwd=True) == 'recentre'
 
 
 def test_detector_follows_lock():
