@@ -75,20 +75,23 @@ module arneb_sru_tb;
   // around it before it finds the path again.
   localparam int SLIP_ERRORS = 12;
 
-  // Pull-in over half a symbol at T/256 a frame takes 128 frames, the MSE
-  // then falls from the level of random decisions to LOCK_THR in about 110
-  // frames, and lock is declared 128 frames later. A line must therefore
-  // lock within 400 symbols, and a run ends at the first lock that is late.
-  localparam int LOCK_SYMBOLS = 400;
+  // A line acquires from any phase after a power-up, a reset of the line or
+  // its receive port and a gap in its samples. Gardner's detector has no pull
+  // near half a symbol from the centre, so a hop window of 32 frames must act
+  // there first. Near a quarter symbol both samples of a pair are about as
+  // good, the windows read either sign, and the line can hop back and forth
+  // for several windows before Gardner's pull takes it clear. Eight windows
+  // take 256 frames, pull-in over half a symbol at T/256 a frame 128 more, the
+  // MSE falls from the level of random decisions to LOCK_THR in about 110
+  // frames, and lock is declared 128 frames later. These 622 frames give a
+  // bound of 640 symbols, and a run ends at the first lock that is late.
+  localparam int LOCK_SYMBOLS = 640;
 
-  // Line B's far end is loop-timed, so a stop of tx_clk stops its symbols as
-  // well and line B must find a new phase. Near a quarter symbol from the
-  // centre both samples of a pair are about as good, the hop windows read
-  // either sign, and the line can hop back and forth for several windows of
-  // 32 frames before Gardner's pull takes it clear. Eight such windows add
-  // 256 frames to the 366 above, so after a stop of tx_clk line B must lock
-  // within 640 symbols.
-  localparam int REACQUIRE_SYMBOLS = 640;
+  // A re-centring moves the position by whole symbols, so a line whose
+  // samples run on keeps its phase (line A through a stop of tx_clk, both
+  // lines through a transmit reset). From near the on-time phase no hop is
+  // needed, and 128 + 110 + 128 = 366 frames give a bound of 400 symbols.
+  localparam int KEPT_PHASE_SYMBOLS = 400;
 
   localparam real A0 = 66646044.0;
 
@@ -473,17 +476,15 @@ module arneb_sru_tb;
                    occupancy_a, occupancy_b));
   endtask
 
-  // Line A's far end runs on its own clock, so line A keeps its phase through
-  // a stop of tx_clk and must still lock within LOCK_SYMBOLS where line B is
-  // given longer.
-  task automatic wait_lock(int limit_symbols = LOCK_SYMBOLS);
+  // Line A alone first when it is held to a shorter bound
+  task automatic wait_lock(int limit_symbols = LOCK_SYMBOLS, int limit_a_symbols = 0);
     real waited_a;
     real waited;
     bit  late;
     waited_a = 0.0;
-    if (limit_symbols > LOCK_SYMBOLS) begin
-      wait_status(LOCK_A, LOCK_A, LOCK_SYMBOLS, "lock", waited_a);
-      late = waited_a >= LOCK_SYMBOLS;
+    if (limit_a_symbols > 0 && limit_a_symbols < limit_symbols) begin
+      wait_status(LOCK_A, LOCK_A, limit_a_symbols, "lock", waited_a);
+      late = waited_a >= limit_a_symbols;
     end else begin
       late = 1'b0;
     end
@@ -1034,9 +1035,10 @@ module arneb_sru_tb;
   // Re-centring
   // ==========================================================================
 
-  task automatic recover(string what, int events, int limit_symbols = LOCK_SYMBOLS);
+  task automatic recover(string what, int events, int limit_symbols = LOCK_SYMBOLS,
+                         int limit_a_symbols = 0);
     expect_events(what, events, OVERRUN_A | OVERRUN_B | RXOVF_A | RXOVF_B);
-    wait_lock(limit_symbols);
+    wait_lock(limit_symbols, limit_a_symbols);
     realign_both(300, what);
     clear_counts();
     check_ab.measure = 1'b1;
@@ -1066,7 +1068,7 @@ module arneb_sru_tb;
     #(8000.0);
     vcxo.stopped = 1'b0;
     symbols(4);
-    recover("tx_clk stopped", RECENTRE_A | RECENTRE_B, REACQUIRE_SYMBOLS);
+    recover("tx_clk stopped", RECENTRE_A | RECENTRE_B, LOCK_SYMBOLS, KEPT_PHASE_SYMBOLS);
 
     // Missing samples, line A words and line B clock
     clear_counts();
@@ -1092,7 +1094,7 @@ module arneb_sru_tb;
     #(2200.0);
     vcxo.stopped = 1'b0;
     symbols(4);
-    recover("occupancy above 12", RECENTRE_A | RECENTRE_B, REACQUIRE_SYMBOLS);
+    recover("occupancy above 12", RECENTRE_A | RECENTRE_B, LOCK_SYMBOLS, KEPT_PHASE_SYMBOLS);
 
     // Tick time-out alone
     // tx_clk stops for 2.8 us, so the ticks are about 4.1 us apart, past the
@@ -1277,7 +1279,7 @@ module arneb_sru_tb;
     check_ab.excused = 1'b0;
     check_ba.excused = 1'b0;
     expect_events("transmit reset", RECENTRE_A | RECENTRE_B, OVERRUN_A | OVERRUN_B);
-    recover("transmit reset", 0);
+    recover("transmit reset", 0, KEPT_PHASE_SYMBOLS);
 
     // Pad reset in traffic, read in its first cycle after release
     rst_n = 1'b0;
@@ -2220,7 +2222,7 @@ module arneb_sru_tb;
     line_a.echo_gain = 0.01;
     line_b.echo_gain = 0.01;
     power_up(1000.0);
-    wait_lock(REACQUIRE_SYMBOLS);
+    wait_lock();
     line_a.fixed_payload = 0;
     check_ab.excused = 1'b1;
     check_ba.realign();
@@ -2238,11 +2240,12 @@ module arneb_sru_tb;
   // ==========================================================================
 
   // Symbols to lock from clean input and from the far end's start after
-  // training. Loss of lock takes 128 frames above LOCK_THR, acquisition up to
-  // LOCK_SYMBOLS and the retrain from lock RETRAIN_LEN x 16 = 256 frames,
-  // 784 in all. A line that was never in lock needs no loss of lock.
-  localparam int RELOCK_SYMBOLS  = 1000;
-  localparam int TRAINED_SYMBOLS = 800;
+  // training. Loss of lock takes 128 frames above LOCK_THR, acquisition from
+  // any phase up to LOCK_SYMBOLS and the retrain from lock RETRAIN_LEN x 16 =
+  // 256 frames, 1,024 in all. A line that was never in lock needs no loss of
+  // lock, which leaves 896.
+  localparam int RELOCK_SYMBOLS  = 1100;
+  localparam int TRAINED_SYMBOLS = 960;
 
   localparam int  FRAMING_FAULTS = 60;
   localparam int  TRAIN_READS    = 300;
@@ -2308,7 +2311,7 @@ module arneb_sru_tb;
     line_a.noise_rms = 8.0;
     line_b.noise_rms = 8.0;
     power_up(1000.0);
-    wait_lock(REACQUIRE_SYMBOLS);
+    wait_lock();
     check_ab.excused = 1'b1;
     check_ba.excused = 1'b1;
     for (int count = 0; count < FRAMING_FAULTS; count++) begin
@@ -2343,7 +2346,7 @@ module arneb_sru_tb;
   // ==========================================================================
 
   // Symbols from the release of the pad reset to lock on both lines, three
-  // times LOCK_SYMBOLS
+  // times KEPT_PHASE_SYMBOLS
   localparam int ACQUIRE_SYMBOLS = 1200;
 
   // First rising edges and first far-end symbol peaks, from the start's
