@@ -63,7 +63,7 @@
       "+test=lookahead",
       "+test=steadyword",
       "+test=relock",
-      "+test=acquire +seed=267"
+      "+test=acquire +seed=531"
     ]
   },
   "spec": "doc/spec.rst",

@@ -2345,9 +2345,12 @@ module arneb_sru_tb;
   // First acquisition from a given power-up
   // ==========================================================================
 
-  // Symbols from the release of the pad reset to lock on both lines, three
-  // times KEPT_PHASE_SYMBOLS
-  localparam int ACQUIRE_SYMBOLS = 1200;
+  // Symbols from the release of the pad reset to lock on both lines. With
+  // +seed=531 line A's taps keep the eye closed once its phase is found, and
+  // its MSE stays at the level of random decisions until the acquisition
+  // restarts. The restart count reaches 2,048 frames, and an acquisition of
+  // up to LOCK_SYMBOLS follows, 2,688 frames in all.
+  localparam int ACQUIRE_SYMBOLS = 2700;
 
   // First rising edges and first far-end symbol peaks, from the start's
   // time origin, where core_clk starts (first rising edge half a period
