@@ -85,6 +85,9 @@ module arneb_sru_tb;
   // MSE falls from the level of random decisions to LOCK_THR in about 110
   // frames, and lock is declared 128 frames later. These 622 frames give a
   // bound of 640 symbols, and a run ends at the first lock that is late.
+  // Note that a start can need more windows. From the acquire run's start
+  // with payload seeds 1 to 1,558, line A locked without a restart after up
+  // to 654 symbols (+seed=696), and five seeds took over 600.
   localparam int LOCK_SYMBOLS = 640;
 
   // A re-centring moves the position by whole symbols, so a line whose
