@@ -49,12 +49,15 @@ foreach inst [$block getInsts] {
 }
 
 # Core and die
-# The outline was frozen with the RTL: the netlist of commit 169bd26 (r07)
-# gave a core of 1,906.56 x 1,753.92 um at 52% and a die of 2,587 x 2,435 um.
-# A later netlist keeps that outline, so that a change that moves synthesis
-# by a few hundred cells cannot move the die, and its starting utilization is
-# reported and judged by check-floorplan against the 52%. The derivation
-# from the netlist is kept beside it for the record.
+# The outline is frozen from one netlist, so that a change that moves
+# synthesis by a few hundred cells cannot move the die, and a later netlist's
+# starting utilization is reported and judged by check-floorplan against the
+# 52%. The RTL freeze (169bd26, r07) gave a core of 1,906.56 x 1,753.92 um and
+# a die of 2,587 x 2,435 um. The echo canceller's delay correction and the
+# updates out of lock added about 17,000 cells, which put that core at 56.5%,
+# so the outline was derived again from the netlist of the mended RTL: a core
+# of 1,987.20 x 1,829.52 um at 52% and a die of 2,668 x 2,510 um. The
+# derivation from the netlist is kept beside it for the record.
 set site_width  0.48
 set row_height  3.78
 set sram_width  [[$db findMaster RM_IHPSG13_2P_256x32_c2_bm_bist] getWidth]
@@ -63,8 +66,8 @@ set core_area   [expr {($cell_area + $macro_area) / $utilization}]
 set derived_width  [expr {max(sqrt($core_area / $aspect), $row_width)}]
 set derived_width  [expr {ceil($derived_width / $site_width) * $site_width}]
 set derived_height [expr {ceil($core_area / $derived_width / $row_height) * $row_height}]
-set core_width  1906.56
-set core_height 1753.92
+set core_width  1987.20
+set core_height 1829.52
 set core_left   [expr {ceil($edge_band / $site_width) * $site_width}]
 set core_bottom [expr {ceil($edge_band / $row_height) * $row_height}]
 set core_right  [expr {$core_left + $core_width}]
