@@ -395,8 +395,13 @@ Item                         State
 Setup, func, slow            -0.03797 ns at line B's echo canceller far_acc[25] on r17,
                              one of 20,066 endpoints, from a 0.655 ns hold buffer that the
                              shift-mode ECO round put on the functional path; the flow of
-                             694ac9d keeps those buffers off such paths (run r18, no
-                             verdict yet)
+                             694ac9d keeps those buffers off such paths (run r18, stopped
+                             before its verdict)
+Line-fault mends             the RTL of commit 8fae7db mends four faults seen at the ports;
+                             it has no layout that reached sign-off, so these notes and
+                             their views are of the RTL before it
+Die area                     the mended RTL's outline at 52% is 2,668 x 2,510 um (6.697
+                             mm2), over the die-area goal of 6.30 mm2
 rtl check                    r17's own run stopped on 9450b14's [[retimed]] pattern; with
                              the RTL names of commit 6e4ad01 it passes on r17's build, and
                              302 of 30,448 compare points rest on 20,000 random cycles,

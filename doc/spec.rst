@@ -1112,17 +1112,20 @@ output cell's resistance and the difference between the pad's rise and fall.
 The core is sized from the synthesized area at a starting utilization of 52%,
 counting cells and macros over the core. Each flop counts at the area of its
 scan flop, because scan replacement follows, and the buffers that synthesis
-leaves are not counted, because placement buffers the nets anew. The frozen
-RTL gives 1.254 mm2 of cells (9,560 flops), and the six SRAMs take
-0.484 mm2, so the core needs 3.343 mm2 (r09, commit 971b110). At an aspect
-ratio of 0.92 (height over width), rounded up to the site width and the row
-height, the core is 1,906.56 x 1,753.92 um, from 340.32 to 2,246.88 um in x
-and from 340.20 to 2,094.12 um in y. Each side of the die adds 340 um: the
-seal ring and the 70 x 70 um bond pads in a 140 um band, the 180 um I/O
-cells and a 20 um core ring. The die is therefore 2,587 x 2,435 um
-(6.299 mm2), rounded up to the micron, against the goal of at most
-6.30 mm2. The outline was frozen with the RTL. The first synthesis, before
-the freeze, had given 2,548 x 2,401 um.
+leaves are not counted, because placement buffers the nets anew. The RTL of
+the line-fault mends (commit 8fae7db) gives 1.405 mm2 of cells (11,156
+flops), and the six SRAMs take 0.484 mm2, so the core needs 3.632 mm2. At an
+aspect ratio of 0.92 (height over width), rounded up to the site width and
+the row height, the core is 1,987.20 x 1,829.52 um, from 340.32 to
+2,327.52 um in x and from 340.20 to 2,169.72 um in y. Each side of the die
+adds 340 um: the seal ring and the 70 x 70 um bond pads in a 140 um band,
+the 180 um I/O cells and a 20 um core ring. The die is therefore
+2,668 x 2,510 um (6.697 mm2), rounded up to the micron, over the goal of at
+most 6.30 mm2, which the frozen RTL's 1.254 mm2 of cells (9,560 flops) gave
+at the same 52% with a die of 2,587 x 2,435 um (r09, commit 971b110). The
+outline is frozen from one netlist, so that small changes of synthesis do
+not move the die. The first synthesis, before the RTL freeze, had given
+2,548 x 2,401 um.
 
 The plan's estimate of 33,000 cells proved low. The first synthesis gave 71,162
 logic cells (8,931 flops) with EQ_TAPS = 12, mostly in the echo engines'

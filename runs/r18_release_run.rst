@@ -1,6 +1,6 @@
-============================================
-r18: release run of 694ac9d (no verdict yet)
-============================================
+======================================================
+r18: release run of 694ac9d (stopped before a verdict)
+======================================================
 
 Command
 =======
@@ -13,9 +13,9 @@ command's lock, then::
 on a 15-core machine. Beside it ran, at lower priority, r17s's fourth-round
 trial (8 threads, 60 minutes), the routing check alone on r17's build (one
 core) and one CI run.
-The run has not reached its verdict at this record's commit. This record
-gives what its stages have written so far; its figures are the flow's own
-(OpenSTA at slow with the flow's extraction), not sign-off's.
+The run was stopped during the sign-off command's run, and its build folder
+was not kept, so r18 has no verdict and no views. Its figures are the
+flow's own (OpenSTA at slow with the flow's extraction), not sign-off's.
 
 Stages
 ======
@@ -69,6 +69,7 @@ recovery round dropped itself a third time (r16 -0.080 ns, r17 -0.104 ns,
 r18 -0.070 ns).
 
 The sign-off command's run had begun (its electrical check passed 19 of
-19 items) and had not ended at this commit. Not yet read: the sign-off
-verdict, the project's own checks, the hand-off views and the stricter
-antenna deck on the filled GDS.
+19 items) when the run was stopped. Not read: the sign-off verdict, the
+project's own checks, the hand-off views and the stricter antenna deck on
+the filled GDS. The RTL has changed since (runs/line_fault_mends.rst), so
+the next release run is of the mended RTL, not a repeat of r18.

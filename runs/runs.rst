@@ -35,6 +35,7 @@ r17t   9450b14   tree, ECO (27)  n/r          n/r           n/r           n/a   
 r17    9450b14   verdict (28)    -0.038 (4)   -0.038 (4)    +0.146 (16)   0      0 (5)     56.1%  die 2,587 x 2,435 um
 r17a   bc5c081   antenna (29)    n/r          n/r           n/r           n/a    0 (30)    n/r    die 2,587 x 2,435 um
 r17s   694ac9d   shift ECO (31)  n/r          n/r           n/r           n/a    n/a       n/r    die 2,587 x 2,435 um
+r18    694ac9d   ECO, GDS (32)   +0.068 (33)  0.00 (33)     +0.143 (33)   0      n/r       n/r    die 2,587 x 2,435 um
 =====  ========  ==============  ===========  ============  ============  =====  ========  =====  ==================
 
 (1) core_clk register paths. (2) All groups, ports included; see r02.
@@ -123,9 +124,13 @@ of r17's last functional database: 19,614 nets closed to the hold buffers,
 56 buffers placed, none on a closed net, shift hold +0.150 ns before routing
 and its fourth functional round on a copy of r17's final routed
 database: -0.038 to +0.022 ns with the flow's extraction, 3 cells sized up
-(see r17s_shift_trial). r18, ``make signoff NUM_CORES=14
-SIGNOFF_ARGS=--record`` of 694ac9d from a clean clone, has no verdict at
-this commit and no row yet; its stages so far are in r18_release_run.
+(see r17s_shift_trial). (32) ``make signoff NUM_CORES=14
+SIGNOFF_ARGS=--record`` of 694ac9d from a clean clone: every stage to the
+sealed, filled GDS; the sign-off command's run was stopped after its
+electrical check, and the build was not kept, so r18 has no verdict
+(r18_release_run). (33) The flow's own OpenSTA with its extraction, func
+mode, slow corner, after the fourth functional ECO round; shift hold
++0.143 ns at the same point; not sign-off figures.
 
 runs/signoff.csv is written by the sign-off command (``signoff run
 signoff/arneb_sru.toml -D flow=BUILD --record``), here from the builds of

@@ -20,14 +20,25 @@ Its verdict is SIGNOFF FAIL with 26 checks passed: setup at slow misses by
 (mended in the next commit), and the routing check's top layer and the
 record are open. The setup miss comes from a hold buffer of the shift-mode
 ECO round on a functional path; 694ac9d keeps those buffers off such paths,
-and its run r18 has not reached its verdict at this commit. Hold +0.1456 ns, every electrical item, drc, lvs, ir,
-gatesim, equiv, clocks, power and all six project checks pass. Release 1.1
+and its run r18 was stopped during its sign-off run, before a verdict. Hold
++0.1456 ns, every electrical item, drc, lvs, ir, gatesim, equiv, clocks,
+power and all six project checks pass. Release 1.1
 is commit c0907c0 with the views of r15, whose verdict was SIGNOFF OPEN
 with only the routing check's top layer open, a fault of the check listed
 as 'tool:' in signoff/pending (runs/r15_clean_run.rst). Release 1.0 is
 fa31a27 with the views of r12 (runs/r12_release.rst). The design is flat,
-so its sign-off timing is already flat timing. The figures below are
-r17's unless a row names another run.
+so its sign-off timing is already flat timing.
+
+Since release 1.2 the RTL mends four faults shown at the ports (section
+"Line-fault mends" below, runs/line_fault_mends.rst): a ring word read ahead
+of the writer after a forced slip, an echo canceller that diverged on a
+repeated transmit word, a replica left frozen out of lock, and a first
+acquisition that never ended. Every bench run passes on the mended RTL.
+Its netlist is about 17,000 cells larger, so the outline was derived again
+at 52%, and the die of 2,668 x 2,510 um lies over the die-area goal of
+6.30 mm2 (a pending row). The mended RTL has not been laid out to its end,
+so the layout figures below are r17's, of 9450b14's RTL, unless a row names
+another run.
 
 ![Routed layout (r17, final database): SRAMs red, flip-flops dark blue, logic light blue, pad ring grey](runs/r17_routed.png)
 
@@ -47,9 +58,10 @@ canceller, as 1,769 generic cells before and after the change once `chformal
 -remove` has taken out the assertions, as the synthesis script does. The
 mapped netlist still came out 3,620 um2 (0.3%) larger than r09's, as ABC's
 mapping moves with any change of its input, and the outline derived from it
-grew to 2,589 x 2,438 um, over the locked die area. The outline is therefore
-frozen at the RTL freeze's 2,587 x 2,435 um (flow/outline.tcl), and the
-starting utilization is 52.09%.
+grew to 2,589 x 2,438 um, over the locked die area. The outline was
+therefore frozen at the RTL freeze's 2,587 x 2,435 um (flow/outline.tcl),
+with a starting utilization of 52.09%, until the line-fault mends below
+added about 17,000 cells and the outline was derived again.
 
 Since commit 8ed0ba5 synthesis maps each multiply to radix-4 Booth form. The
 RTL is unchanged, and the netlist has 152,168 cells of 3,203,104 um2 against
@@ -73,11 +85,11 @@ are given where they differ in kind.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Frame length (FIGURE symbol_cycles) | at most 172 core cycles | 171 | bench, 89215c9 |
-| Regeneration latency (FIGURE regen_symbols) | at most 36 symbols | 28.51 | bench, 89215c9 |
-| DPLL loop latency | at most 344 core cycles | 157 by the frame schedule; the assertion at 344 holds in every bench run | bench, 89215c9 |
-| Coverage | 90% of lines and branches | 100% lines, 100% branches (one reasoned exclusion) | bench, 89215c9 |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 on r17's netlists (27 of 30, 18 of 20 with c0907c0's bench in r15) | r17, 9450b14 |
+| Frame length (FIGURE symbol_cycles) | at most 172 core cycles | 171 | bench, 6501aa0 |
+| Regeneration latency (FIGURE regen_symbols) | at most 36 symbols | 28.51 | bench, 6501aa0 |
+| DPLL loop latency | at most 344 core cycles | 157 by the frame schedule; the assertion at 344 holds in every bench run | bench, 6501aa0 |
+| Coverage | 90% of lines and branches | 100% lines, 99.75% branches (one reasoned exclusion) | bench, 6501aa0 |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 in control on the RTL (survivors 11, 97 and 100); 28 of 30, 19 of 20 on r17's netlists before the mends | bench, 6501aa0; r17, 9450b14 |
 | Power at the workload, typical corner (power check) | at most 130 mW (release 1.2) | 113.65 mW: clock network 24.89, sequential 23.65, SRAMs 29.76, pads 26.12, combinational 9.23, leakage 0.08 (release 1.1: 182.65 mW, clock network 71.8, sequential 45.7, SRAMs 29.8, pads 26.1, combinational 9.2) | r17, 9450b14; r15, c0907c0 |
 | Setup, func, slow corner, OCV, 225 ps | slack >= 0 | **missed**: -0.03797 ns at one of 20,066 endpoints (line B's echo canceller decisions[31] to far_acc[25]), after the shift-mode ECO round re-routed 2,534 nets; release 1.1 +0.0504 ns | r17, 9450b14 |
 | Hold, func, fast corner, 50 ps | slack >= 0 | met (worst hold +0.1456 ns over both modes) | r17, 9450b14 |
@@ -89,8 +101,9 @@ are given where they differ in kind.
 | Per-lane windows (receive +-1.5 ns, 0.4 ns between lanes; transmit +-1.5 ns) | the specification's | transmit -0.805 to +0.577 ns at slow, -0.328 to +0.456 ns at fast (margins at least 0.695 ns); receive -0.727 to +0.809 ns at slow, -0.291 to +0.761 ns at fast (margins at least 0.691 ns); lanes of a port within 0.045 ns | r17, 9450b14 |
 | Insertion delay 3.5 ns, skew 0.6 ns core, 0.5 ns others | the specification's | insertion at most 2.841 ns (core_clk, slow); core_clk skew 0.575 ns at slow, 0.269 ns at fast; other clocks at most 0.232 ns | r17, 9450b14 |
 | Static IR drop | 3% per rail | passes (0.70%, 8.355 mV on VDD), fed from the supply pads, at 113.65 mW | r17, 9450b14 |
-| Utilization | 52% at the start | 52.1% by the frozen outline, 56.1% after routing (fill and decap left out, `make report-utilization`) | r17, 9450b14 |
-| Cell count | about 33,000 (plan estimate) | 78,124 logic cells at EQ_TAPS = 8; the plan's size is corrected | r07, 169bd26 |
+| Utilization | 52% at the start | mended RTL: 52% by its outline derived again (56.5% on the old one); r17: 52.1% by the frozen outline, 56.1% after routing (fill and decap left out, `make report-utilization`) | 6501aa0; r17, 9450b14 |
+| Die area (goal) | at most 6.30 mm2 | **missed** by the mended RTL's outline: 6.697 mm2 (2,668 x 2,510 um, pending row); r17: 6.299 mm2 (2,587 x 2,435 um) | 6501aa0; r17, 9450b14 |
+| Cell count | about 33,000 (plan estimate) | 84,467 logic cells of 1,221,805 um2 at EQ_TAPS = 8, buffers aside (67,523 at 4d54816, counted the same way); the plan's size is corrected | synthesis, 6501aa0; r07, 169bd26 |
 | Scan chains | four, shifted through | four chains of 2,382 to 2,383 flops shift through on the routed netlist | r17, 9450b14 |
 | Gate-level simulation | every bench run on both netlists | 16 of 16 pass | r17, 9450b14 |
 | DRC, LVS | no error | drc passes (the kit's main rules and density; the extra rule set left out); every LVS item passes (27 of 27) | r17, 9450b14 |
@@ -209,13 +222,13 @@ before routing read +0.150 ns as before), and a fourth functional round
 after the shift-mode round sizes cells only and clocks no register later
 (on a copy of r17's result: -0.038 to +0.022 ns with the flow's
 extraction, 3 cells sized up; shift hold not read; runs/r17s_shift_trial.rst).
-Its `make signoff` run, r18, has not reached its verdict at
-this commit; until it does, release 1.2's figures are r17's. After r18's
+Its `make signoff` run, r18, was stopped during its sign-off
+run and has no verdict, so release 1.2's figures are r17's. After r18's
 shift-mode round the flow's own extraction reads functional setup +0.068 ns
 at slow (r17: -0.038 ns) and shift hold +0.143 ns, with none of that
 round's 54 hold buffers on a closed net, and its fourth functional round
-kept +0.068 ns; r18 has its sealed, filled GDS, and its sign-off run has
-not ended at this commit (runs/r18_release_run.rst).
+kept +0.068 ns; r18 reached its sealed, filled GDS, and its build was not
+kept after the stop (runs/r18_release_run.rst).
 
 bc5c081 gives each SRAM input on a long net an
 antenna diode and every early SRAM clock pin its balance stage
@@ -230,6 +243,30 @@ handoff`, which is how r17 and its views were made; its rtl check needs
 signoff/arneb_sru.toml of commit 6e4ad01, which lists the RTL names.
 Release 1.1 stays buildable the same way from c0907c0 with `make signoff
 NUM_CORES=11` and `make handoff`, which is how r15 and its views were made.
+
+## Line-fault mends
+
+Four faults were shown at the ports of release 1.2's design. Each is mended
+in the RTL, the specification, the interface and the reference model, and
+each has a bench run that fails on the old RTL and passes on the new
+(runs/line_fault_mends.rst). They are given in the following table.
+
+| Fault | Mend | Bench run |
+|---|---|---|
+| After a forced forward slip, s1's last ring word could be one that the next sample had not reached | the interpolator's window lies two samples behind the DPLL position, and the line re-centres only below 3.5 or above 13.5 samples (specification, sections 3.3 and 3.4) | lookahead |
+| A repeated transmit word made the echo update loop diverge, and the line dropped out | each update error has the move of the last five updates taken out (sections 4.2 and 4.3) | steadyword |
+| A replica that was wrong when lock was lost stayed frozen, and the line never relocked | updates out of lock while the MSE is below 3 x LOCK_THR, and a clear of a replica that keeps the decisions random (section 4.2) | relock |
+| A first acquisition could stall with the equalizer on wrong taps | after 2,048 frames without a lock count the equalizer returns to its reset taps (sections 3.5 and 5.1) | acquire |
+
+The RTL of the mends is that of commit 8fae7db. It costs about 17,000
+cells, most of them in the echo canceller's delay correction: synthesis
+gives 84,467 logic cells of 1,221,805 um2 against 67,523 of 1,013,117 um2
+at 4d54816, buffers aside. At the frozen core the starting utilization
+would be 56.5%, so the outline is derived again from this netlist at 52%:
+a core of 1,987.20 x 1,829.52 um and a die of 2,668 x 2,510 um (6.697
+mm2). The die-area goal of 6.30 mm2 came from the RTL freeze's netlist at
+the same 52%, so it no longer follows from the requirements and stands in
+signoff/pending.
 
 ## Status
 
@@ -301,6 +338,19 @@ Closed:
   wire. r09 read 1,283, of which 46 are the nets without wires below.
 
 Open:
+- The layout of the mended RTL (commit 8fae7db, section "Line-fault
+  mends"). No run of it has reached sign-off, so its timing, power, IR
+  drop, windows and every other layout figure are not known; the figures
+  in the table of targets are r17's, of the RTL before the mends.
+- The die-area goal: the mended RTL's outline at 52% gives a die of 6.697
+  mm2 against the goal of 6.30 mm2 (signoff/pending).
+- The bench's twelve runs take 54 to 74 s together (over the 40 s that
+  gate-level simulation and mutants assume). The relock run's echo-training
+  part does not fail without the replica mend unless its framing part runs
+  too, the lookahead run judges few of its spaced FORCEs, and the bench's
+  first-lock bound of 640 symbols was exceeded by one start of the acquire
+  run's search (seed 696, 654 symbols), which no listed run uses
+  (runs/line_fault_mends.rst).
 - Sign-off of the frozen design. r17, release 1.2's run, reads SIGNOFF FAIL
   (see Release 1.2 above), and release 1.1's r15 read SIGNOFF OPEN, so the
   design is not signed off while the 'tool:' row below stands.
@@ -313,10 +363,10 @@ Open:
   1.0 ns of functional setup slack to those buffers and adds a sizing round
   after the shift-mode round (-0.038 to +0.022 ns on a copy of r17's
   database with the flow's extraction; shift hold not read on it). Its run
-  r18 has not reached its verdict at this commit; after its shift-mode round
-  the flow reads +0.068 ns of functional setup and +0.143 ns of shift hold
-  at slow (runs/r17_release_run.rst, runs/r17s_shift_trial.rst,
-  runs/r18_release_run.rst).
+  r18 read +0.068 ns of functional setup and +0.143 ns of shift hold at
+  slow with the flow's extraction after its shift-mode round, and was
+  stopped during its sign-off run, before a verdict (runs/r17_release_run.rst,
+  runs/r17s_shift_trial.rst, runs/r18_release_run.rst).
 - The rtl check stopped on r17 on its own configuration: 9450b14 listed
   the slicer's constant decision bit (d_ext[0], which synthesis ties off)
   under a pattern that matches no RTL register. The next commit lists the
@@ -390,11 +440,15 @@ Open:
   40 s; the time moves with the machine's load. The checks that catch
   mutants 27 and 107 add 0.38 ms of simulated time to the loops and regmap
   runs, about 1 s.
-- Three mutant survivors, none of which changes an output, so no port or
-  register can show them: a receive FIFO reset synchronizer's first stage
-  without reset (11) and the decoder's best-state tie rule (30), 28 of 30
-  caught, and in the control draw the decoder's vit_done held at 1 (99), 19
-  of 20. The command's proof decides none of them within its minute.
+- Three mutant survivors on the mended RTL (6501aa0): 11 and 100 (99 before
+  the mends), described below, which change no output, and 97, which
+  inverts `err_valid` as the load condition of sru_fse's restart_held. By
+  reading the RTL, restart_held then follows the DPLL's restart outside the
+  error's cycle, so a restart pass sets back only the taps that it writes
+  before the DPLL's next update clears restart; the acquire run's line A
+  still locks after such a partial restart. No bench run catches it yet. Before the mends the three
+  survivors were 11, 30 and 99, 28 of 30 caught and 19 of 20 in the control
+  draw. The command's proof decides none of them within its minute.
   - 11: rx_rst_n resets both sides of line A's receive FIFO, and without
     the first stage's reset the read side leaves reset one core_clk edge
     after the release instead of two. Its pointers and their synchronizer
