@@ -1083,7 +1083,7 @@ Crossover and phase margin, without filter      408 Hz, 73.3 degrees
 Crossover and phase margin, with filter         396 Hz, 69.1 degrees (68.8 at high tolerance)
 Ripple at the ends of u                         0.71 mV, 0.043 ppm (14 LSB of u)
 Ripple, u held within +/-70 ppm                 0.35 mV, 0.021 ppm (at u = 32,769)
-Ripple, u of the model run below                0.79 mV, 0.048 ppm
+Ripple, u of the model run below                0.24 mV, 0.015 ppm
 ==============================================  ==============================================
 
 For a step of the VCXO by 100 ppm on a noiseless ring, the filter raises the
@@ -1091,9 +1091,9 @@ occupancy's largest error from 0.090 to 0.094 sample. The loop settles to
 within 2 LSB after 2,473 frames without the filter and 2,451 with it, so any
 added settling is below what the ring's quantization shows. In the reference
 model at AFE +30 ppm and VCXO -70 ppm (seed 1, 2,400 frames), the filter
-leaves line A's lock at frame 329 and line B's at 248, with tracking 128 and
-256 frames after lock and no slip, and it brings the fast part of the VCXO's
-frequency from 7.2 to 0.76 ppm rms.
+leaves line A's lock at frame 531 and line B's at 445, with tracking 256 and
+640 frames after lock and no slip, and it brings the fast part of the VCXO's
+frequency from 7.8 to 0.96 ppm rms.
 
 The script takes the modulator's arithmetic from the RTL and the loop from
 the reference model. It fails when the lag or the ripple exceeds its bound at
