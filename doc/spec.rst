@@ -665,10 +665,10 @@ seeds 1 to 4 (model/echo_faults.py).
 ================  ============================================================
 Frames to lock    Case
 ================  ============================================================
-449 to 1,113      60 framing disturbances in 300 frames, each losing one or two
+444 to 1,231      60 framing disturbances in 300 frames, each losing one or two
                   receive words on a random line, then clean input, counted
                   from the end of the disturbances on both lines
-1,076 to 1,221    TRAIN for 830 frames with both far ends silent and an echo
+1,078 to 1,241    TRAIN for 830 frames with both far ends silent and an echo
                   path of 0, 0.3, 1.0, 0.6, -0.2, 0.1, 0.05 at -27 dB (largest
                   tap 0.028 of the word), then the far ends started, counted
                   from the end of TRAIN
@@ -677,13 +677,15 @@ Frames to lock    Case
 A replica that has diverged is dropped by the clear. With every coefficient
 of line B set to 1,792 for s0 and -1,100 for s1 30 frames after lock, the
 common mode that a diverging update builds on a repeated word, line B loses
-lock within 200 frames and locks again 1,344, 1,608 and 2,045 frames after
-that in seeds 1, 2 and 4 (model/echo_faults.py). In seed 3 it stays out of
-lock to the end of the run of 5,000 frames, with its replica cleared every
-1,024 frames, because the equalizer, which adapts
-whatever the lock state, took side taps of -583 and -965 from the random
-decisions while the line was still in lock, and the canceller does not
-restore the equalizer.
+lock 135 to 216 frames later and locks again 2,324, 1,475, 1,379 and 1,924
+frames after that in seeds 1 to 4 (model/echo_faults.py). In seeds 2 to 4 one
+clear, made 1,024 to 1,698 frames after the loss of lock, is enough. In seed 1
+the clear made after 1,056 frames leaves the decisions random, and the line
+locks 276 frames after the acquisition restart (section 3.5), which sets the
+equalizer's reset taps 2,048 frames after the loss of lock. Without the
+restart (model/echo_faults.py diverged --no-restart) seed 1 stays out of lock
+to the end of the run of 5,000 frames, with its replica cleared every 1,024
+frames, because the canceller does not restore the equalizer.
 
 4.3 Step sizes
 --------------
@@ -719,13 +721,13 @@ after the later lock, while line B's retrain runs at MU = 13.
 Seeds   Frames out of  Largest  Largest   Transmit word of line B
         lock (of 700)  MSE      replica
 ======  =============  =======  ========  ================================================
-1 to 4  0              619      601       line A held in reset for 100 frames
-1 to 4  0              1,026    988       payload 0 from far end A (x = -480)
-1       0              619      219       payload 5 repeated
-1       0              829      820       payload 0, 7 repeated
-1       0              628      865       payload 0, 0, 7, 7 repeated
-1       0              607      580       payload 0, PRECODER 160, -90, 40, -20, 10, -6, 3, -1
-1       0              604      353       payload 3, 4, 1 repeated, PRECODER p[1] = -256
+1 to 4  0              961      828       line A held in reset for 100 frames
+1 to 4  0              1,756    1,005     payload 0 from far end A (x = -480)
+1       0              340      360       payload 5 repeated
+1       0              700      355       payload 0, 7 repeated
+1       0              404      602       payload 0, 0, 7, 7 repeated
+1       0              340      478       payload 0, PRECODER 160, -90, 40, -20, 10, -6, 3, -1
+1       0              325      354       payload 3, 4, 1 repeated, PRECODER p[1] = -256
 ======  =============  =======  ========  ================================================
 
 4.4 Slips and clearing

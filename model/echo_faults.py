@@ -113,9 +113,10 @@ def trained(seed, frames=TRAIN_RUN):
 
 
 def diverged(seed, frames=DIVERGED_RUN):
-    """Frames from line B's loss of lock to its next lock, after every
-    coefficient of each phase is set to DIVERGED, the common mode that a
-    diverging update on a repeated word builds, with random payloads."""
+    """Line B after every coefficient of each phase is set to DIVERGED, the
+    common mode that a diverging update on a repeated word builds, with random
+    payloads. Returns the frame of the loss of lock, the frames from it to the
+    next lock, and the replica clears and acquisition restarts counted from it."""
     regenerator = locked_pair(seed)
     echo = regenerator.lines[1].echo
     for phase, value in enumerate(DIVERGED):
@@ -123,12 +124,25 @@ def diverged(seed, frames=DIVERGED_RUN):
                                             unit.echo_fields(word)[1])
                              for k, word in enumerate(echo.words[phase])]
     start = len(regenerator.tick_times)
+
+    # Frames of line B's clears
+    clears = []
+    gate = echo.gate
+
+    def watched_gate(*args, **kwargs):
+        update, clear = gate(*args, **kwargs)
+        if clear:
+            clears.append(len(regenerator.lines[1].log) - start)
+        return update, clear
+    echo.gate = watched_gate
+
     regenerator.run(frames)
     log = regenerator.lines[1].log[start:]
     lost = next((n for n, entry in enumerate(log) if not entry['lock']), None)
     if lost is None:
-        return None, None
-    return lost, first_lock(log[lost:])
+        return None, None, [], []
+    restarts = [n - lost for n, entry in enumerate(log) if entry['restart']]
+    return lost, first_lock(log[lost:]), [n - lost for n in clears], restarts
 
 
 def main():
@@ -157,12 +171,23 @@ def main():
         print(f'seed {seed}  {frames}  (largest echo tap {largest:.3f} of the word)')
 
     print()
+    print_diverged(seeds)
+
+
+def print_diverged(seeds):
     print(f'Line B with coefficients of {DIVERGED[0]} and {DIVERGED[1]}: frame of the loss of lock, '
-          'then frames to the next lock')
+          'then clears, restarts and the next lock in frames after it')
     for seed in seeds:
-        lost, frames = diverged(seed)
-        print(f'seed {seed}  lost in frame {lost}, locks {frames} frames later')
+        lost, frames, clears, restarts = diverged(seed)
+        print(f'seed {seed}  lost in frame {lost}, cleared {clears}, restarted {restarts}, '
+              f'locks {frames} frames later')
 
 
 if __name__ == '__main__':
+    # The diverged-replica case alone, with --no-restart without the acquisition restart
+    if sys.argv[1:2] == ['diverged']:
+        if '--no-restart' in sys.argv[2:]:
+            unit.RESTART_FRAMES = 1 << 30
+        print_diverged(range(1, 5))
+        sys.exit(0)
     sys.exit(main())

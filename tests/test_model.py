@@ -694,9 +694,18 @@ def test_lines_lock_again_after_framing_disturbances():
 
 
 def test_diverged_replica_is_cleared_and_line_relocks():
-    lost, frames = echo_faults.diverged(2, 1700)
+    lost, frames, clears, restarts = echo_faults.diverged(2, 1700)
     assert lost is not None and lost < 200
-    assert frames is not None and frames <= 1400
+    assert frames is not None and frames <= 1500
+    assert clears == [1154] and restarts == []
+
+
+def test_diverged_replica_relocks_after_the_acquisition_restart():
+    # Seed 1 stays out of lock after the first clear, and the reset taps bring it back
+    lost, frames, clears, restarts = echo_faults.diverged(1, 2500)
+    assert lost == 135
+    assert clears == [1056, 2080] and restarts == [2048]
+    assert frames == 2324
 
 
 def test_line_locks_after_train_at_a_stale_phase():
