@@ -465,29 +465,29 @@ as a first-order loop with the canceller's time constant.
 ========  ===========  ===========  ======================
 Offset    Line A lag   Line B lag   Tracking from (A, B)
 ========  ===========  ===========  ======================
-+100 ppm  0.0048 T     0.0028 T     frames 457 and 889
--100 ppm  0.0047 T     0.0072 T     frames 451 and 771
++100 ppm  0.0049 T     0.0098 T     frames 645 and 1,213
+-100 ppm  0.0042 T     0.0074 T     frames 1,178 and 1,195
 ========  ===========  ===========  ======================
 
-Line B misses the budget in both runs, which is an open miss (the test is
-kept and marked as an expected failure). The lag depends on the far end's
-phase when acquisition starts. With both far ends half a symbol later (phase
-0.8 instead of 0.3 symbols in the model), the same runs leave lags of
-0.0035 T and 0.0067 T at +100 ppm and 0.0025 T and 0.0029 T at -100 ppm.
+Line B misses the budget at +100 ppm, which is an open miss (the test is kept
+and marked as an expected failure). The lag depends on the far end's phase
+when acquisition starts. With both far ends half a symbol later (phase 0.8
+instead of 0.3 symbols in the model), the same runs leave lags of 0.0028 T
+and 0.0067 T at +100 ppm and 0.0044 T and 0.0021 T at -100 ppm.
 
 The length of the pull-in depends on the frequency added at lock. The mean of
 127 Gardner terms is a noisy estimate of the line's offset. Over seeds 1 to 13
 of the reference model with line A's AFE at +30 ppm against its far end and
 the VCXO at -70 ppm, the error of the added frequency on line A has an rms
-value of about 1,700 (26 ppm) and reaches -4,532 (seed 9). The integrator
+value of about 2,070 (31 ppm) and reaches -4,178 (seed 2). The integrator
 then steps by 1/256 of the proportional term with the default gains. The
 equalizer also takes up part of the phase error, so each window's mean
 carries only part of the integrator's error, and the means approach the
-tracking limit over several windows. In the
-lengthened offsets run of the testbench (below), the window means of line A
-were about half of the integrator's remaining error (744 against 1,759 in the
-window that ended 640 frames after lock, 395 against 887 at 1,280 frames), and
-the line tracked 1,920 frames after lock.
+tracking limit over several windows. In the lengthened offsets run of the
+testbench at -30 ppm (below), the window means of line A were a third to a
+half of the integrator's remaining error (-443 against -1,203 in the window
+that ended 384 frames after lock, -350 against -724 at 640 frames), and the
+line tracked 768 frames after lock.
 
 Line B's far end follows the VCXO. While the VCXO loop pulls, line B's own
 frequency moves, and the integrator, stepping by 1/256 of the proportional
@@ -503,26 +503,29 @@ lines and last 2,600 frames (2,400 for seed 1), and tests/test_model.py checks
 line A's frames of seed 9 exactly. The testbench runs are the offsets run
 lengthened to 2,400 symbols a pass, with a monitor on the DPLL's tracking flag,
 which is not part of the testbench. The testbench rows and the window means
-above were measured on the RTL before the delay correction and the updates
-out of lock of section 4.2, and have not been measured again. The lag is the
-largest lag of the replica after the first retrain, as in the table above.
+above were measured on the RTL that reads the interpolator's window two
+samples behind the position (section 3.4) but predates the echo canceller's
+delay correction, its updates out of lock and its clear (section 4.2) and the
+acquisition restart. They have not been measured on the present RTL. The lag
+is the largest lag of the replica after the first retrain, as in the table
+above.
 
 =====================  ============  ===============  ============  ============  ==========  ==========
 Offsets (AFE, VCXO)    Run           Added frequency  Line A        Line B        Line A lag  Line B lag
                                      error, line A    tracks after  tracks after
 =====================  ============  ===============  ============  ============  ==========  ==========
-+30 ppm, -70 ppm       model seed 1  -1,418           128 frames    256 frames    0.0122 T    0.0239 T
-+30 ppm, -70 ppm       model seed 9  -4,532           1,280 frames  128 frames    0.0150 T    0.0198 T
--30 ppm, +70 ppm       model seed 9  -52              256 frames    2,176 frames  0.0088 T    0.0252 T
-+30 ppm, -70 ppm       testbench     -3,912           1,920 frames  256 frames    not read    not read
--30 ppm, +70 ppm       testbench     -2,643           896 frames    not in 2,432  not read    not read
++30 ppm, -70 ppm       model seed 1  -23              384 frames    384 frames    0.0098 T    0.0114 T
++30 ppm, -70 ppm       model seed 9  -2,267           896 frames    1,664 frames  0.0143 T    0.0215 T
+-30 ppm, +70 ppm       model seed 9  +1,812           128 frames    128 frames    0.0129 T    0.0199 T
++30 ppm, -70 ppm       testbench     -1,039           256 frames    384 frames    not read    not read
+-30 ppm, +70 ppm       testbench     +1,950           768 frames    1,792 frames  not read    not read
 =====================  ============  ===============  ============  ============  ==========  ==========
 
 At these offsets the lag exceeds the budget of 0.0078 T on both lines, because
 the VCXO's pull of 70 ppm moves line A's sampling phase against the transmit
 frame while the VCXO loop settles, and line B's far end moves with the VCXO.
 With the VCXO at nominal and line A's AFE at +30 ppm (seed 1, 1,600 frames) the
-lags are 0.0036 T and 0.0043 T.
+lags are 0.0016 T and 0.0037 T.
 
 
 4. Echo canceller

@@ -388,10 +388,10 @@ def first_frame(log, key):
     return next(n for n, entry in enumerate(log) if entry[key])
 
 
-@pytest.mark.xfail(strict=True, reason="line B's replica lags 0.0106 T at +100 ppm and 0.0087 T "
-                   "at -100 ppm after the first retrain, above the budget of 0.0078 T")
+@pytest.mark.xfail(strict=True, reason="line B's replica lags 0.0098 T at +100 ppm after the "
+                   "first retrain, above the budget of 0.0078 T")
 def test_first_lock_at_100_ppm_keeps_the_echo_phase():
-    for ppm, tracking in ((100.0, (904, 1214)), (-100.0, (1182, 822))):
+    for ppm, tracking in ((100.0, (645, 1213)), (-100.0, (1178, 1195))):
         regenerator = system.Regenerator(afe_ppm=(ppm, ppm), vcxo_ppm=0.0, seed=1)
         regenerator.run(1600)
         for line in range(2):
@@ -403,10 +403,10 @@ def test_first_lock_at_100_ppm_keeps_the_echo_phase():
 
 
 def test_pull_in_after_a_poor_transfer_at_the_bench_offsets():
-    # Seed 9 adds about 2,900 less than the line's offset at lock at +30 ppm,
-    # and about 1,000 less at -30 ppm.
-    for ppm, vcxo, transfer, lock, tracking in ((30.0, -70.0, -932, 474, 1882),
-                                                (-30.0, 70.0, -2993, 468, 1364)):
+    # Seed 9 adds about 2,300 less than the line's offset at lock at +30 ppm,
+    # and about 1,800 more at -30 ppm.
+    for ppm, vcxo, transfer, lock, tracking in ((30.0, -70.0, -268, 472, 1368),
+                                                (-30.0, 70.0, -187, 464, 592)):
         regenerator = system.Regenerator(afe_ppm=(ppm, ppm), vcxo_ppm=vcxo, seed=9)
         regenerator.run(1900)
         log = regenerator.lines[0].log

@@ -464,7 +464,7 @@ Open:
   LOCK_THR 4096, both retrain bits set).
 - At the bench's offsets (AFEs 30 ppm from line A's far end, VCXO 70 ppm from
   it) the replica's lag after the first retrain exceeds the budget of 0.0078 T
-  in the model (0.0082 to 0.0158 T on line A, 0.0182 to 0.0236 T on line B),
+  in the model (0.0098 to 0.0143 T on line A, 0.0114 to 0.0215 T on line B),
   because the VCXO's pull moves the sampling phase against the transmit frame.
   No test checks the lag at these offsets. Line B stays in pull-in while the
   VCXO pulls, in the lengthened offsets run for more than 2,432 frames after
