@@ -358,7 +358,7 @@ Open:
   names them otherwise fails the crossings check on a name that matches
   nothing, never silently.
 - The VCXO loop's proportional term turns the ring's one-cycle jitter into
-  a frame-to-frame swing of the VCXO of about 7 ppm rms in the reference
+  a frame-to-frame swing of the VCXO of about 8 ppm rms in the reference
   model, which drives u to both ends of its range at the bench's offsets
   (specification, section 8.2). The board filter does not change this.
 - `signoff run --release` was not run on r15 or r17. It allows nothing open,
