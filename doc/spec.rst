@@ -396,6 +396,17 @@ keep their state, because the phase is right by then. A restart of a line that
 was about to lock therefore only delays its lock. While TRAIN is set no
 restart is made, and the count starts afresh when TRAIN is cleared.
 
+The count runs after a loss of lock as well as in a first acquisition. The
+echo canceller's clear (section 4.2) keeps a count of its own, from the MSE
+against 3 x LOCK_THR, and neither count clears the other. While the MSE stays
+at or above 3 x LOCK_THR after a loss of lock, the replica is cleared in the
+1,024th frame out of lock and in every 1,024th frame after it, and the
+equalizer is restarted in the 2,048th, the frame of the second clear. Frames
+with the MSE below 3 x LOCK_THR but not below LOCK_THR delay the clear and not
+the restart. A line whose replica and equalizer have both gone wrong
+therefore gets both, the reset taps 2,048 frames after the loss of lock and
+a cleared replica once the frames far from LOCK_THR lead by 1,024.
+
 The following table gives first acquisitions from random starts of the
 reference model (model/acquisition_starts.py), each with its own far-end
 phases and payload seed. The flat runs have the plain raised-cosine pulse, no
@@ -407,18 +418,18 @@ line reached before it locked without a restart, and 2,048 lies well above it.
 =====================================  ======  ===============  =================  =============
 Run                                    Starts  Lines restarted  Latest first lock  Longest count
 =====================================  ======  ===============  =================  =============
-flat, starts 0 to 8,999                9,000   13               2,438              1,071
-channel, starts 100,000 to 100,599     600     5                2,386              1,549
+flat, starts 0 to 8,999                9,000   12               2,331              1,033
+channel, starts 100,000 to 100,599     600     8                2,386              1,170
 =====================================  ======  ===============  =================  =============
 
 Every line locked, and each restarted line locked after a single restart, from
-197 to 381 frames after it. With the restart taken out (option --no-restart),
-16 of the 18 restarted lines stay out of lock for 6,000 frames with an MSE of
-17,600 to 24,600 at the end, and the other two lock after 2,207 and 4,896
-frames. The model tests (tests/test_model.py) check one start with the model's
-default line exactly (far-end phases 0.625 and 0.5625 symbol, seed 2, nominal
-rates). Its line B stays out of lock through frame 3,000 without the restart,
-and with it restarts in frame 2,052 and locks in frame 2,365.
+261 to 334 frames after it. With the restart taken out (option --no-restart),
+18 of the 20 restarted lines stay out of lock for 6,000 frames with an MSE of
+16,400 to 26,000 at the end, and the other two lock after 2,452 and 3,170
+frames. The model tests (tests/test_model.py) check flat start 8,574 exactly.
+Its line B stays out of lock through frame 3,000 without the restart, with the
+MSE above 16,000 from frame 500, and with it restarts in frame 2,053 and locks
+in frame 2,322. Its line A locks in frame 297 without a restart.
 
 The integrator holds out of lock, so while Gardner's detector holds the phase
 the mean of Pc is the part of the line's frequency offset that I does not

@@ -15,6 +15,7 @@ sys.path.insert(0, os.path.join(ROOT, 'model'))
 import numpy as np
 import pytest
 
+import acquisition_starts
 import echo_faults
 import gen_cases
 import sru_model as unit
@@ -471,11 +472,39 @@ def test_restart_count_runs_only_without_a_lock_count():
     assert not dpll.restart and dpll.restart_count == 1
 
 
+def test_replica_clear_and_restart_count_apart_after_a_loss_of_lock():
+    # Frames in the line's order: the pass's gate takes the state after the
+    # frame before, and a restart set by one frame's update acts in the next.
+    dpll = unit.Dpll()
+    echo = unit.EchoCanceller()
+    threshold = 0x1000
+    mse = 0
+    lost = None
+    clears = []
+    restarts = []
+    for frame in range(3000):
+        _, clear = echo.gate(dpll.lock, False, mse, threshold)
+        restart = dpll.restart
+        mse = 0 if frame < 300 else 0xFFFF
+        locked = dpll.lock
+        dpll.update(0, 1, mse, 2, 10, threshold)
+        if locked and not dpll.lock:
+            lost = frame
+        if clear:
+            clears.append(frame - lost)
+        if restart:
+            restarts.append(frame - lost)
+    assert lost == 300 + unit.LOCK_FRAMES - 1
+    assert clears == [unit.CLEAR_FRAMES, 2 * unit.CLEAR_FRAMES]
+    assert restarts == [unit.RESTART_FRAMES]
+
+
 def test_stuck_first_acquisition_locks_after_a_restart():
     # Line B's equalizer adapts on random decisions while its phase is pulled
     # in, and the taps it reaches keep the decisions random at the right phase.
-    regenerator = system.Regenerator(afe_ppm=(0.0, 0.0), vcxo_ppm=0.0, phase_a=0.625,
-                                     phase_b=0.5625, seed=2)
+    regenerator = system.Regenerator(**acquisition_starts.start_settings(8574, False))
+    for train in regenerator.echo_train:
+        train.taps = np.zeros_like(train.taps)
     regenerator.run(2000)
     without = copy.deepcopy(regenerator)
     frames = unit.RESTART_FRAMES
@@ -490,9 +519,9 @@ def test_stuck_first_acquisition_locks_after_a_restart():
 
     regenerator.run(400)
     line_a, line_b = (line.log for line in regenerator.lines)
-    assert first_frame(line_a, 'lock') == 413 and not any(e['restart'] for e in line_a)
-    assert [n for n, entry in enumerate(line_b) if entry['restart']] == [2052]
-    assert first_frame(line_b, 'lock') == 2365 and all(e['lock'] for e in line_b[2365:])
+    assert first_frame(line_a, 'lock') == 297 and not any(e['restart'] for e in line_a)
+    assert [n for n, entry in enumerate(line_b) if entry['restart']] == [2053]
+    assert first_frame(line_b, 'lock') == 2322 and all(e['lock'] for e in line_b[2322:])
 
 
 # ==============================================================================
