@@ -271,8 +271,9 @@ Closed:
   databases of r12 and r15, the Liberty models with an inverting arc from tx_clk on each
   forwarded clock. Both bad cases (a moved pin, and a lane wire lengthened
   in a copy of the database) fail their read-back and window report on r12.
-- The late start of tracking in a lengthened offsets run (line A 1,920 frames
-  after lock). The frequency added at lock was 3,912 short, and the equalizer
+- The late start of tracking in a lengthened offsets run on the RTL before
+  the interpolator's window lag (line A 1,920 frames after lock). The
+  frequency added at lock was 3,912 short, and the equalizer
   takes up part of the phase error during the pull-in, so the window means
   fall slowly. The specification (section 3.5) gives the pull-in at the
   bench's offsets, and a model test checks its frames.
