@@ -399,6 +399,17 @@ keep their state, because the phase is right by then. A restart of a line that
 was about to lock therefore only delays its lock. While TRAIN is set no
 restart is made, and the count starts afresh when TRAIN is cleared.
 
+The count runs after a loss of lock as well as in a first acquisition. The
+echo canceller's clear (section 4.2) keeps a count of its own, from the MSE
+against 3 x LOCK_THR, and neither count clears the other. While the MSE stays
+at or above 3 x LOCK_THR after a loss of lock, the replica is cleared in the
+1,024th frame out of lock and in every 1,024th frame after it, and the
+equalizer is restarted in the 2,048th, the frame of the second clear. Frames
+with the MSE below 3 x LOCK_THR but not below LOCK_THR delay the clear and not
+the restart. A line whose replica and equalizer have both gone wrong
+therefore gets both, the reset taps 2,048 frames after the loss of lock and
+a cleared replica once the frames far from LOCK_THR lead by 1,024.
+
 The following table gives first acquisitions from random starts of the
 reference model (model/acquisition_starts.py), each with its own far-end
 phases and payload seed. The flat runs have the plain raised-cosine pulse, no
@@ -410,18 +421,18 @@ line reached before it locked without a restart, and 2,048 lies well above it.
 =====================================  ======  ===============  =================  =============
 Run                                    Starts  Lines restarted  Latest first lock  Longest count
 =====================================  ======  ===============  =================  =============
-flat, starts 0 to 8,999                9,000   13               2,438              1,071
-channel, starts 100,000 to 100,599     600     5                2,386              1,549
+flat, starts 0 to 8,999                9,000   12               2,331              1,033
+channel, starts 100,000 to 100,599     600     8                2,386              1,170
 =====================================  ======  ===============  =================  =============
 
 Every line locked, and each restarted line locked after a single restart, from
-197 to 381 frames after it. With the restart taken out (option --no-restart),
-16 of the 18 restarted lines stay out of lock for 6,000 frames with an MSE of
-17,600 to 24,600 at the end, and the other two lock after 2,207 and 4,896
-frames. The model tests (tests/test_model.py) check one start with the model's
-default line exactly (far-end phases 0.625 and 0.5625 symbol, seed 2, nominal
-rates). Its line B stays out of lock through frame 3,000 without the restart,
-and with it restarts in frame 2,052 and locks in frame 2,365.
+261 to 334 frames after it. With the restart taken out (option --no-restart),
+18 of the 20 restarted lines stay out of lock for 6,000 frames with an MSE of
+16,400 to 26,000 at the end, and the other two lock after 2,452 and 3,170
+frames. The model tests (tests/test_model.py) check flat start 8,574 exactly.
+Its line B stays out of lock through frame 3,000 without the restart, with the
+MSE above 16,000 from frame 500, and with it restarts in frame 2,053 and locks
+in frame 2,322. Its line A locks in frame 297 without a restart.
 
 The integrator holds out of lock, so while Gardner's detector holds the phase
 the mean of Pc is the part of the line's frequency offset that I does not
@@ -468,29 +479,29 @@ as a first-order loop with the canceller's time constant.
 ========  ===========  ===========  ======================
 Offset    Line A lag   Line B lag   Tracking from (A, B)
 ========  ===========  ===========  ======================
-+100 ppm  0.0048 T     0.0028 T     frames 457 and 889
--100 ppm  0.0047 T     0.0072 T     frames 451 and 771
++100 ppm  0.0049 T     0.0098 T     frames 645 and 1,213
+-100 ppm  0.0042 T     0.0074 T     frames 1,178 and 1,195
 ========  ===========  ===========  ======================
 
-Line B misses the budget in both runs, which is an open miss (the test is
-kept and marked as an expected failure). The lag depends on the far end's
-phase when acquisition starts. With both far ends half a symbol later (phase
-0.8 instead of 0.3 symbols in the model), the same runs leave lags of
-0.0035 T and 0.0067 T at +100 ppm and 0.0025 T and 0.0029 T at -100 ppm.
+Line B misses the budget at +100 ppm, which is an open miss (the test is kept
+and marked as an expected failure). The lag depends on the far end's phase
+when acquisition starts. With both far ends half a symbol later (phase 0.8
+instead of 0.3 symbols in the model), the same runs leave lags of 0.0028 T
+and 0.0067 T at +100 ppm and 0.0044 T and 0.0021 T at -100 ppm.
 
 The length of the pull-in depends on the frequency added at lock. The mean of
 127 Gardner terms is a noisy estimate of the line's offset. Over seeds 1 to 13
 of the reference model with line A's AFE at +30 ppm against its far end and
 the VCXO at -70 ppm, the error of the added frequency on line A has an rms
-value of about 1,700 (26 ppm) and reaches -4,532 (seed 9). The integrator
+value of about 2,070 (31 ppm) and reaches -4,178 (seed 2). The integrator
 then steps by 1/256 of the proportional term with the default gains. The
 equalizer also takes up part of the phase error, so each window's mean
 carries only part of the integrator's error, and the means approach the
-tracking limit over several windows. In the
-lengthened offsets run of the testbench (below), the window means of line A
-were about half of the integrator's remaining error (744 against 1,759 in the
-window that ended 640 frames after lock, 395 against 887 at 1,280 frames), and
-the line tracked 1,920 frames after lock.
+tracking limit over several windows. In the lengthened offsets run of the
+testbench at -30 ppm (below), the window means of line A were a third to a
+half of the integrator's remaining error (-443 against -1,203 in the window
+that ended 384 frames after lock, -350 against -724 at 640 frames), and the
+line tracked 768 frames after lock.
 
 Line B's far end follows the VCXO. While the VCXO loop pulls, line B's own
 frequency moves, and the integrator, stepping by 1/256 of the proportional
@@ -506,26 +517,29 @@ lines and last 2,600 frames (2,400 for seed 1), and tests/test_model.py checks
 line A's frames of seed 9 exactly. The testbench runs are the offsets run
 lengthened to 2,400 symbols a pass, with a monitor on the DPLL's tracking flag,
 which is not part of the testbench. The testbench rows and the window means
-above were measured on the RTL before the delay correction and the updates
-out of lock of section 4.2, and have not been measured again. The lag is the
-largest lag of the replica after the first retrain, as in the table above.
+above were measured on the RTL that reads the interpolator's window two
+samples behind the position (section 3.4) but predates the echo canceller's
+delay correction, its updates out of lock and its clear (section 4.2) and the
+acquisition restart. They have not been measured on the present RTL. The lag
+is the largest lag of the replica after the first retrain, as in the table
+above.
 
 =====================  ============  ===============  ============  ============  ==========  ==========
 Offsets (AFE, VCXO)    Run           Added frequency  Line A        Line B        Line A lag  Line B lag
                                      error, line A    tracks after  tracks after
 =====================  ============  ===============  ============  ============  ==========  ==========
-+30 ppm, -70 ppm       model seed 1  -1,418           128 frames    256 frames    0.0122 T    0.0239 T
-+30 ppm, -70 ppm       model seed 9  -4,532           1,280 frames  128 frames    0.0150 T    0.0198 T
--30 ppm, +70 ppm       model seed 9  -52              256 frames    2,176 frames  0.0088 T    0.0252 T
-+30 ppm, -70 ppm       testbench     -3,912           1,920 frames  256 frames    not read    not read
--30 ppm, +70 ppm       testbench     -2,643           896 frames    not in 2,432  not read    not read
++30 ppm, -70 ppm       model seed 1  -23              384 frames    384 frames    0.0098 T    0.0114 T
++30 ppm, -70 ppm       model seed 9  -2,267           896 frames    1,664 frames  0.0143 T    0.0215 T
+-30 ppm, +70 ppm       model seed 9  +1,812           128 frames    128 frames    0.0129 T    0.0199 T
++30 ppm, -70 ppm       testbench     -1,039           256 frames    384 frames    not read    not read
+-30 ppm, +70 ppm       testbench     +1,950           768 frames    1,792 frames  not read    not read
 =====================  ============  ===============  ============  ============  ==========  ==========
 
 At these offsets the lag exceeds the budget of 0.0078 T on both lines, because
 the VCXO's pull of 70 ppm moves line A's sampling phase against the transmit
 frame while the VCXO loop settles, and line B's far end moves with the VCXO.
 With the VCXO at nominal and line A's AFE at +30 ppm (seed 1, 1,600 frames) the
-lags are 0.0036 T and 0.0043 T.
+lags are 0.0016 T and 0.0037 T.
 
 
 4. Echo canceller
@@ -668,10 +682,10 @@ seeds 1 to 4 (model/echo_faults.py).
 ================  ============================================================
 Frames to lock    Case
 ================  ============================================================
-449 to 1,113      60 framing disturbances in 300 frames, each losing one or two
+444 to 1,231      60 framing disturbances in 300 frames, each losing one or two
                   receive words on a random line, then clean input, counted
                   from the end of the disturbances on both lines
-1,076 to 1,221    TRAIN for 830 frames with both far ends silent and an echo
+1,078 to 1,241    TRAIN for 830 frames with both far ends silent and an echo
                   path of 0, 0.3, 1.0, 0.6, -0.2, 0.1, 0.05 at -27 dB (largest
                   tap 0.028 of the word), then the far ends started, counted
                   from the end of TRAIN
@@ -680,13 +694,15 @@ Frames to lock    Case
 A replica that has diverged is dropped by the clear. With every coefficient
 of line B set to 1,792 for s0 and -1,100 for s1 30 frames after lock, the
 common mode that a diverging update builds on a repeated word, line B loses
-lock within 200 frames and locks again 1,344, 1,608 and 2,045 frames after
-that in seeds 1, 2 and 4 (model/echo_faults.py). In seed 3 it stays out of
-lock to the end of the run of 5,000 frames, with its replica cleared every
-1,024 frames, because the equalizer, which adapts
-whatever the lock state, took side taps of -583 and -965 from the random
-decisions while the line was still in lock, and the canceller does not
-restore the equalizer.
+lock 135 to 216 frames later and locks again 2,324, 1,475, 1,379 and 1,924
+frames after that in seeds 1 to 4 (model/echo_faults.py). In seeds 2 to 4 one
+clear, made 1,024 to 1,698 frames after the loss of lock, is enough. In seed 1
+the clear made after 1,056 frames leaves the decisions random, and the line
+locks 276 frames after the acquisition restart (section 3.5), which sets the
+equalizer's reset taps 2,048 frames after the loss of lock. Without the
+restart (model/echo_faults.py diverged --no-restart) seed 1 stays out of lock
+to the end of the run of 5,000 frames, with its replica cleared every 1,024
+frames, because the canceller does not restore the equalizer.
 
 4.3 Step sizes
 --------------
@@ -722,13 +738,13 @@ after the later lock, while line B's retrain runs at MU = 13.
 Seeds   Frames out of  Largest  Largest   Transmit word of line B
         lock (of 700)  MSE      replica
 ======  =============  =======  ========  ================================================
-1 to 4  0              619      601       line A held in reset for 100 frames
-1 to 4  0              1,026    988       payload 0 from far end A (x = -480)
-1       0              619      219       payload 5 repeated
-1       0              829      820       payload 0, 7 repeated
-1       0              628      865       payload 0, 0, 7, 7 repeated
-1       0              607      580       payload 0, PRECODER 160, -90, 40, -20, 10, -6, 3, -1
-1       0              604      353       payload 3, 4, 1 repeated, PRECODER p[1] = -256
+1 to 4  0              961      828       line A held in reset for 100 frames
+1 to 4  0              1,756    1,005     payload 0 from far end A (x = -480)
+1       0              340      360       payload 5 repeated
+1       0              700      355       payload 0, 7 repeated
+1       0              404      602       payload 0, 0, 7, 7 repeated
+1       0              340      478       payload 0, PRECODER 160, -90, 40, -20, 10, -6, 3, -1
+1       0              325      354       payload 3, 4, 1 repeated, PRECODER p[1] = -256
 ======  =============  =======  ========  ================================================
 
 4.4 Slips and clearing
@@ -1086,7 +1102,7 @@ Crossover and phase margin, without filter      408 Hz, 73.3 degrees
 Crossover and phase margin, with filter         396 Hz, 69.1 degrees (68.8 at high tolerance)
 Ripple at the ends of u                         0.71 mV, 0.043 ppm (14 LSB of u)
 Ripple, u held within +/-70 ppm                 0.35 mV, 0.021 ppm (at u = 32,769)
-Ripple, u of the model run below                0.79 mV, 0.048 ppm
+Ripple, u of the model run below                0.24 mV, 0.015 ppm
 ==============================================  ==============================================
 
 For a step of the VCXO by 100 ppm on a noiseless ring, the filter raises the
@@ -1094,9 +1110,9 @@ occupancy's largest error from 0.090 to 0.094 sample. The loop settles to
 within 2 LSB after 2,473 frames without the filter and 2,451 with it, so any
 added settling is below what the ring's quantization shows. In the reference
 model at AFE +30 ppm and VCXO -70 ppm (seed 1, 2,400 frames), the filter
-leaves line A's lock at frame 329 and line B's at 248, with tracking 128 and
-256 frames after lock and no slip, and it brings the fast part of the VCXO's
-frequency from 7.2 to 0.76 ppm rms.
+leaves line A's lock at frame 531 and line B's at 445, with tracking 256 and
+640 frames after lock and no slip, and it brings the fast part of the VCXO's
+frequency from 7.8 to 0.96 ppm rms.
 
 The script takes the modulator's arithmetic from the RTL and the loop from
 the reference model. It fails when the lag or the ripple exceeds its bound at

@@ -15,6 +15,7 @@ sys.path.insert(0, os.path.join(ROOT, 'model'))
 import numpy as np
 import pytest
 
+import acquisition_starts
 import echo_faults
 import gen_cases
 import sru_model as unit
@@ -390,10 +391,10 @@ def first_frame(log, key):
     return next(n for n, entry in enumerate(log) if entry[key])
 
 
-@pytest.mark.xfail(strict=True, reason="line B's replica lags 0.0106 T at +100 ppm and 0.0087 T "
-                   "at -100 ppm after the first retrain, above the budget of 0.0078 T")
+@pytest.mark.xfail(strict=True, reason="line B's replica lags 0.0098 T at +100 ppm after the "
+                   "first retrain, above the budget of 0.0078 T")
 def test_first_lock_at_100_ppm_keeps_the_echo_phase():
-    for ppm, tracking in ((100.0, (904, 1214)), (-100.0, (1182, 822))):
+    for ppm, tracking in ((100.0, (645, 1213)), (-100.0, (1178, 1195))):
         regenerator = system.Regenerator(afe_ppm=(ppm, ppm), vcxo_ppm=0.0, seed=1)
         regenerator.run(1600)
         for line in range(2):
@@ -405,10 +406,10 @@ def test_first_lock_at_100_ppm_keeps_the_echo_phase():
 
 
 def test_pull_in_after_a_poor_transfer_at_the_bench_offsets():
-    # Seed 9 adds about 2,900 less than the line's offset at lock at +30 ppm,
-    # and about 1,000 less at -30 ppm.
-    for ppm, vcxo, transfer, lock, tracking in ((30.0, -70.0, -932, 474, 1882),
-                                                (-30.0, 70.0, -2993, 468, 1364)):
+    # Seed 9 adds about 2,300 less than the line's offset at lock at +30 ppm,
+    # and about 1,800 more at -30 ppm.
+    for ppm, vcxo, transfer, lock, tracking in ((30.0, -70.0, -268, 472, 1368),
+                                                (-30.0, 70.0, -187, 464, 592)):
         regenerator = system.Regenerator(afe_ppm=(ppm, ppm), vcxo_ppm=vcxo, seed=9)
         regenerator.run(1900)
         log = regenerator.lines[0].log
@@ -473,11 +474,39 @@ def test_restart_count_runs_only_without_a_lock_count():
     assert not dpll.restart and dpll.restart_count == 1
 
 
+def test_replica_clear_and_restart_count_apart_after_a_loss_of_lock():
+    # Frames in the line's order: the pass's gate takes the state after the
+    # frame before, and a restart set by one frame's update acts in the next.
+    dpll = unit.Dpll()
+    echo = unit.EchoCanceller()
+    threshold = 0x1000
+    mse = 0
+    lost = None
+    clears = []
+    restarts = []
+    for frame in range(3000):
+        _, clear = echo.gate(dpll.lock, False, mse, threshold)
+        restart = dpll.restart
+        mse = 0 if frame < 300 else 0xFFFF
+        locked = dpll.lock
+        dpll.update(0, 1, mse, 2, 10, threshold)
+        if locked and not dpll.lock:
+            lost = frame
+        if clear:
+            clears.append(frame - lost)
+        if restart:
+            restarts.append(frame - lost)
+    assert lost == 300 + unit.LOCK_FRAMES - 1
+    assert clears == [unit.CLEAR_FRAMES, 2 * unit.CLEAR_FRAMES]
+    assert restarts == [unit.RESTART_FRAMES]
+
+
 def test_stuck_first_acquisition_locks_after_a_restart():
     # Line B's equalizer adapts on random decisions while its phase is pulled
     # in, and the taps it reaches keep the decisions random at the right phase.
-    regenerator = system.Regenerator(afe_ppm=(0.0, 0.0), vcxo_ppm=0.0, phase_a=0.625,
-                                     phase_b=0.5625, seed=2)
+    regenerator = system.Regenerator(**acquisition_starts.start_settings(8574, False))
+    for train in regenerator.echo_train:
+        train.taps = np.zeros_like(train.taps)
     regenerator.run(2000)
     without = copy.deepcopy(regenerator)
     frames = unit.RESTART_FRAMES
@@ -492,9 +521,9 @@ def test_stuck_first_acquisition_locks_after_a_restart():
 
     regenerator.run(400)
     line_a, line_b = (line.log for line in regenerator.lines)
-    assert first_frame(line_a, 'lock') == 413 and not any(e['restart'] for e in line_a)
-    assert [n for n, entry in enumerate(line_b) if entry['restart']] == [2052]
-    assert first_frame(line_b, 'lock') == 2365 and all(e['lock'] for e in line_b[2365:])
+    assert first_frame(line_a, 'lock') == 297 and not any(e['restart'] for e in line_a)
+    assert [n for n, entry in enumerate(line_b) if entry['restart']] == [2053]
+    assert first_frame(line_b, 'lock') == 2322 and all(e['lock'] for e in line_b[2322:])
 
 
 # ==============================================================================
@@ -696,9 +725,18 @@ def test_lines_lock_again_after_framing_disturbances():
 
 
 def test_diverged_replica_is_cleared_and_line_relocks():
-    lost, frames = echo_faults.diverged(2, 1700)
+    lost, frames, clears, restarts = echo_faults.diverged(2, 1700)
     assert lost is not None and lost < 200
-    assert frames is not None and frames <= 1400
+    assert frames is not None and frames <= 1500
+    assert clears == [1154] and restarts == []
+
+
+def test_diverged_replica_relocks_after_the_acquisition_restart():
+    # Seed 1 stays out of lock after the first clear, and the reset taps bring it back
+    lost, frames, clears, restarts = echo_faults.diverged(1, 2500)
+    assert lost == 135
+    assert clears == [1056, 2080] and restarts == [2048]
+    assert frames == 2324
 
 
 def test_line_locks_after_train_at_a_stale_phase():

@@ -308,8 +308,9 @@ Closed:
   databases of r12 and r15, the Liberty models with an inverting arc from tx_clk on each
   forwarded clock. Both bad cases (a moved pin, and a lane wire lengthened
   in a copy of the database) fail their read-back and window report on r12.
-- The late start of tracking in a lengthened offsets run (line A 1,920 frames
-  after lock). The frequency added at lock was 3,912 short, and the equalizer
+- The late start of tracking in a lengthened offsets run on the RTL before
+  the interpolator's window lag (line A 1,920 frames after lock). The
+  frequency added at lock was 3,912 short, and the equalizer
   takes up part of the phase error during the pull-in, so the window means
   fall slowly. The specification (section 3.5) gives the pull-in at the
   bench's offsets, and a model test checks its frames.
@@ -408,7 +409,7 @@ Open:
   names them otherwise fails the crossings check on a name that matches
   nothing, never silently.
 - The VCXO loop's proportional term turns the ring's one-cycle jitter into
-  a frame-to-frame swing of the VCXO of about 7 ppm rms in the reference
+  a frame-to-frame swing of the VCXO of about 8 ppm rms in the reference
   model, which drives u to both ends of its range at the bench's offsets
   (specification, section 8.2). The board filter does not change this.
 - `signoff run --release` was not run on r15 or r17. It allows nothing open,
@@ -518,7 +519,7 @@ Open:
   LOCK_THR 4096, both retrain bits set).
 - At the bench's offsets (AFEs 30 ppm from line A's far end, VCXO 70 ppm from
   it) the replica's lag after the first retrain exceeds the budget of 0.0078 T
-  in the model (0.0082 to 0.0158 T on line A, 0.0182 to 0.0236 T on line B),
+  in the model (0.0098 to 0.0143 T on line A, 0.0114 to 0.0215 T on line B),
   because the VCXO's pull moves the sampling phase against the transmit frame.
   No test checks the lag at these offsets. Line B stays in pull-in while the
   VCXO pulls, in the lengthened offsets run for more than 2,432 frames after
