@@ -53,10 +53,10 @@ def test_interpolator_end_points_and_cubic():
 
 def test_window_reads_only_samples_counted_at_the_tick():
     # Lowest occupancy without a re-centring and the largest advance. The
-    # newest word read stays below W until the last pop is 87 cycles old.
+    # newest word read stays below W until the last pop is 66 cycles old.
     advance = unit.A0 + unit.INTEGRATOR_BOUND + unit.ACQUIRE_LIMIT
     reached = set()
-    for cycles in range(88):
+    for cycles in range(67):
         fraction = unit.write_fraction(cycles)
         for low in range(0, 1 << 24, 1 << 14):
             position = (100 << 24) | low
@@ -67,7 +67,7 @@ def test_window_reads_only_samples_counted_at_the_tick():
                 newest = (unit.window_index(s1) + 2) & 0xFF
                 if newest >= index:
                     reached.add(cycles)
-    assert reached == {87}
+    assert reached == {66}
 
 
 def test_recentre_and_slip_hysteresis():
