@@ -11,7 +11,8 @@ reviews worked concrete cases through the plan and reported only faults with a
 failing case. The plan was then fixed, and the specification carries the
 fixes. The reference model then found faults in the revised arithmetic, and the
 specification as revised again was reviewed once more in the same way, and
-the change to the DPLL's acquisition was reviewed with the reference model.
+the change to the DPLL's acquisition was reviewed with the reference model,
+as were the mends of four faults seen at the ports (section 7).
 Every finding below names the test or run that covers it. A covering bench run that
 still fails stands in ``signoff/pending``; where no test is in place yet, the row
 says so.
@@ -217,4 +218,50 @@ F4    minor     The specification gave "a phase within a quarter        Hop text
                 write, while the ring flags it at F = 255, counted      cycles. Cases regenerated.
                 from the pop. The model still had EQ_TAPS = 12 against
                 8 in the RTL.
+====  ========  ======================================================  ==========================================================  ==========================================
+
+7. Review of the line-fault mends
+=================================
+
+The mends of four faults seen at the ports (the interpolator's window behind
+the position, the echo canceller's delay correction, its updates out of lock
+and its clear, and the acquisition restart) were reviewed once from the
+requirements, the specification and the interface, with the reference model
+to work cases. The findings are given in the following table.
+
+====  ========  ======================================================  ==========================================================  ==========================================
+Case  Severity  Failing case                                            Fix                                                         Covered by
+====  ========  ======================================================  ==========================================================  ==========================================
+L1    serious   With both far ends silent, as in the activation         Open. TRAIN trains only as far as the transmitted words     model runs only; bench run relock (TRAIN
+                procedure, the transmitter sends levels of +-1 (x =     allow. A training pattern on the transmitter would be a     with the other line active)
+                +-32) in 795 of 830 TRAIN frames, so the rounded        new feature of the line interface. With the far end of the
+                update at MU = 13 is zero unless the error reaches      other line active, as in the relock run, TRAIN works.
+                128. At an echo of -24 dB the residual after TRAIN is
+                57 of 59 LSB rms, and the line does not lock in 3,000
+                frames (model, seeds 1 to 3).
+L2    serious   The clear counted frames of a silent far end (MSE       The clear's count holds in frames whose MSE reads 65,535    tests/test_model.py; echo unit bench
+                65,535) and of a long acquisition after TRAIN, so a     and stays at zero from the end of TRAIN until the next
+                replica trained for an echo of -24 dB was wiped 1,023   lock (specification section 4.2).
+                frames into a silence after TRAIN, or 1,207 frames
+                into the acquisition, and the line never locked
+                (model, seeds 1 and 2; without the clear it locked
+                after 2,468 to 4,017 frames).
+L3    serious   The model tests and the specification's model figures   Every figure and test derived again on the combined model   tests/test_model.py in CI
+                had been pinned on each mend alone, and four tests      (specification sections 3.5, 4.2, 4.3 and 8.2).
+                failed on the merged model.
+L4    minor     The diverged-replica figures of section 4.2 (seed 3     Rewritten from the combined model: seeds 1 to 4 relock.     tests/test_model.py (seed 1 pinned)
+                never relocking) no longer held on the combined model.
+L5    minor     The text of section 3.5 named a lag miss that its own   Table and text from the combined model: line B lags 0.0098  tests/test_model.py (strict expected
+                table did not show.                                     T at +100 ppm, a listed miss.                               failure)
+L6    minor     Random decisions give an MSE of about 21,800, so a      The range of LOCK_THR is stated in the interface.           none; a register range
+                LOCK_THR above 7,281 lets the out-of-lock update run
+                on them, and above 21,845 the clear never fires.
+L7    minor     Neither the echo clear nor the acquisition restart      None. Both are checked through the lock times that follow   bench runs relock and acquire; DPLL and
+                shows in a status or event bit, so their frame counts   them, and the unit benches check the counts. An event bit   echo unit benches
+                cannot be checked at the ports.                         would be a new feature.
+L8    minor     A slip inside a retrain restarts the count from the     Stated in the interface (section 4).                        none; a documented outcome
+                RETRAIN_LEN set then, which the interface did not
+                state.
+L9    minor     Two sentences gave wrong figures: the slip window's     Corrected.                                                  none
+                upper limit and the gain at x = -512.
 ====  ========  ======================================================  ==========================================================  ==========================================

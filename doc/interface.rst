@@ -174,9 +174,11 @@ SPI write to a RW register that hardware also reads           Hardware uses the 
                                                               frame in progress uses the new step sizes from its next update.
 SPI change of ECHO_STEP during a retrain                      The retrain keeps its count and its length; the new MU applies
                                                               from the next frame, a new RETRAIN_LEN from the next retrain.
-Slip during a retrain                                         The retrain count restarts; MU stays at the retrain value.
-Re-centre during a retrain                                    The retrain count restarts and runs on out of lock, where the
-                                                              tracking MU applies; the relock starts a new retrain.
+Slip during a retrain                                         The retrain count restarts from the RETRAIN_LEN set then; MU stays
+                                                              at the retrain value.
+Re-centre during a retrain                                    The retrain count restarts from the RETRAIN_LEN set then and runs
+                                                              on out of lock, where the tracking MU applies; the relock starts
+                                                              a new retrain.
 FORCE with both bits set                                      No forced slip is made; the occupancy rules apply as usual.
 FORCE at a tick that re-centres                               The re-centring is made and the FORCE is dropped.
 FORCE at a tick where an automatic slip is due                The forced slip is made instead of the automatic one.

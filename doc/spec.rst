@@ -210,8 +210,9 @@ back without moving the echo coefficients. The re-centre limits lie half a
 sample outside that range, because the occupancy moves by a few hundredths of
 a sample from one tick to the next (a core cycle of tick jitter is 0.023
 sample), so a forced slip that lands near 4.0 or 13.0 must not re-centre in
-the next frame. The upper limits lie a sample above the slip window's 12.0 so
-that a back slip forced from up to 9.0 samples stays inside them. No slip is made while a sample is missing, because the
+the next frame. The upper limits lie above 12.0 samples so that a back slip
+forced from up to 9.03 samples stays inside them. No slip is made while a
+sample is missing, because the
 occupancy then falls by a symbol every frame and only a re-centring on the
 samples' return can restore it. Apart from the half-symbol hops out of lock,
 each of which moves O towards 8.0 (section 3.5), the DPLL moves P by at most
