@@ -2,8 +2,9 @@
 # ==============================================================================
 # echo_faults.py  Line lock on repeated words, disturbances and TRAIN
 # ==============================================================================
-"""Line B on a repeated or periodic transmit word, and both lines after
-framing disturbances or after TRAIN at a stale phase, for seeds 1 to 4."""
+"""Line B on a repeated or periodic transmit word, both lines after framing
+disturbances or after TRAIN at a stale phase, for seeds 1 to 4, and line A
+after TRAIN on a strong echo."""
 
 import itertools
 import random
@@ -22,6 +23,12 @@ TRAIN_FRAMES = 830
 TRAIN_RUN = 2000
 TRAIN_ECHO_DB = -27.0
 TRAIN_SHAPE = (0, 0.3, 1.0, 0.6, -0.2, 0.1, 0.05)
+STRONG_ECHO_DB = -24.0
+STRONG_GAPS = ((1, 0), (2, 0), (1, 1200))
+STRONG_RUN = 6000
+LOCKED_FRAMES = 1000
+QUIET_FRAMES = 1500
+QUIET_RUN = 3000
 DIVERGED = (1792, -1100)
 DIVERGED_RUN = 5000
 PAYLOADS = {
@@ -112,6 +119,96 @@ def trained(seed, frames=TRAIN_RUN):
     return first_lock(log), max(abs(tap) for tap in echo)
 
 
+class FarBSending(system.Regenerator):
+    """Far end B sends from the first frame, whatever silent_frames says, and
+    far end A is also silent over the frames of quiet."""
+
+    quiet = range(0)
+
+    def send_far_b(self, tick_time):
+        silent_frames = self.silent_frames
+        self.silent_frames = 0
+        super().send_far_b(tick_time)
+        self.silent_frames = silent_frames
+
+    def send_far_a(self, until):
+        silent_frames = self.silent_frames
+        if len(self.tick_times) in self.quiet:
+            self.silent_frames = len(self.tick_times) + 1
+        super().send_far_a(until)
+        self.silent_frames = silent_frames
+
+
+def watch_clears(regenerator, line, start):
+    """List that collects the frames, counted from start, of a line's clears."""
+    clears = []
+    echo = regenerator.lines[line].echo
+    gate = echo.gate
+
+    def watched_gate(*args, **kwargs):
+        update, clear = gate(*args, **kwargs)
+        if clear:
+            clears.append(len(regenerator.lines[line].log) - start)
+        return update, clear
+    echo.gate = watched_gate
+    return clears
+
+
+def strong_echo_line(seed, gap):
+    """Line A at the end of TRAIN on an echo of TRAIN_SHAPE at STRONG_ECHO_DB,
+    which keeps the MSE above 3 x LOCK_THR without a replica. Far end B sends
+    from the start, far end A from gap frames after TRAIN."""
+    line_registers = system.Registers(echo_ctrl=1)
+    regenerator = FarBSending(afe_ppm=(0.0, 0.0), vcxo_ppm=0.0, seed=seed, echo_db=-200.0,
+                              noise=NOISE, silent_frames=TRAIN_FRAMES + gap)
+    echo = system.echo_path(STRONG_ECHO_DB, shape=TRAIN_SHAPE)
+    regenerator.echo_train[0] = system.PulseTrain(echo, regenerator.ECHO_DELAY
+                                                  * system.SYMBOL_PERIOD)
+    regenerator.ports[0].echo_train = regenerator.echo_train[0]
+    regenerator.lines[0].registers = line_registers
+    regenerator.run(TRAIN_FRAMES)
+    line_registers.echo_train = False
+    return regenerator
+
+
+def strong_echo_trained(seed, gap, frames=STRONG_RUN):
+    """Line A's clears and first lock in frames from the end of TRAIN, and its
+    largest coefficient at the end of TRAIN and at the end of the run."""
+    regenerator = strong_echo_line(seed, gap)
+    line = regenerator.lines[0]
+    trained_largest = max(abs(value) for value in line.echo.coefficients(1))
+    clears = watch_clears(regenerator, 0, TRAIN_FRAMES)
+    regenerator.run(frames)
+    return (clears, first_lock(line.log[TRAIN_FRAMES:]), trained_largest,
+            max(abs(value) for value in line.echo.coefficients(1)))
+
+
+def strong_echo_silent(seed, locked=LOCKED_FRAMES, quiet=QUIET_FRAMES, frames=QUIET_RUN):
+    """Line A of strong_echo_line() with far end A sending from the end of
+    TRAIN, silent for quiet frames from locked frames after the first lock.
+    Returns the loss of lock and the clears in frames from the start of the
+    silence, the relock in frames from its end, and the range of the z1
+    level's mean |z1| before, within and after it (200 frames on)."""
+    regenerator = strong_echo_line(seed, 0)
+    line = regenerator.lines[0]
+    while not line.dpll.lock:
+        regenerator.run(1)
+    regenerator.run(locked)
+    start = len(regenerator.tick_times)
+    regenerator.quiet = range(start, start + quiet)
+    clears = watch_clears(regenerator, 0, start)
+    levels = []
+    for _ in range(quiet + frames):
+        levels.append(line.echo.level >> unit.LEVEL_SHIFT)
+        regenerator.run(1)
+    log = line.log[start:]
+    lost = next((n for n, entry in enumerate(log) if not entry['lock']), None)
+    relock = first_lock(log[quiet:])
+    ranges = [(min(part), max(part)) for part in
+              (levels[:1], levels[200:quiet], levels[quiet + 200:])]
+    return lost, clears, relock, ranges
+
+
 def diverged(seed, frames=DIVERGED_RUN):
     """Line B after every coefficient of each phase is set to DIVERGED, the
     common mode that a diverging update on a repeated word builds, with random
@@ -124,18 +221,7 @@ def diverged(seed, frames=DIVERGED_RUN):
                                             unit.echo_fields(word)[1])
                              for k, word in enumerate(echo.words[phase])]
     start = len(regenerator.tick_times)
-
-    # Frames of line B's clears
-    clears = []
-    gate = echo.gate
-
-    def watched_gate(*args, **kwargs):
-        update, clear = gate(*args, **kwargs)
-        if clear:
-            clears.append(len(regenerator.lines[1].log) - start)
-        return update, clear
-    echo.gate = watched_gate
-
+    clears = watch_clears(regenerator, 1, start)
     regenerator.run(frames)
     log = regenerator.lines[1].log[start:]
     lost = next((n for n, entry in enumerate(log) if not entry['lock']), None)
@@ -171,7 +257,24 @@ def main():
         print(f'seed {seed}  {frames}  (largest echo tap {largest:.3f} of the word)')
 
     print()
+    print_strong_echo()
+
+    print()
     print_diverged(seeds)
+
+
+def print_strong_echo():
+    print(f'Line A after TRAIN on an echo at {STRONG_ECHO_DB:.0f} dB, far end B sending: '
+          f'clears and first lock in frames from the end of TRAIN, of {STRONG_RUN}')
+    for seed, gap in STRONG_GAPS:
+        clears, lock, trained_largest, largest = strong_echo_trained(seed, gap)
+        print(f'seed {seed}  far end A from frame {gap}  cleared {clears}  locks {lock}  '
+              f'largest coefficient {trained_largest} after TRAIN, {largest} at the end')
+    lost, clears, relock, ranges = strong_echo_silent(1)
+    print(f'seed 1  far end A silent for {QUIET_FRAMES} frames from {LOCKED_FRAMES} frames after '
+          f'lock: lost {lost}, cleared {clears} in the silence, locks {relock} frames after it, '
+          f'mean |z1| {ranges[0][0]} before, {ranges[1][0]} to {ranges[1][1]} within, '
+          f'{ranges[2][0]} to {ranges[2][1]} after')
 
 
 def print_diverged(seeds):
@@ -189,5 +292,8 @@ if __name__ == '__main__':
         if '--no-restart' in sys.argv[2:]:
             unit.RESTART_FRAMES = 1 << 30
         print_diverged(range(1, 5))
+        sys.exit(0)
+    if sys.argv[1:2] == ['strong']:
+        print_strong_echo()
         sys.exit(0)
     sys.exit(main())

@@ -413,6 +413,8 @@ ECHO_WORDS = ECHO_TAPS + ECHO_LOOKAHEAD
 SETTLE_FRAMES = 5
 MSE_SETTLE_FRAMES = 128
 CLEAR_FRAMES = 1024
+SILENT_LEVEL = 1024
+LEVEL_SHIFT = 6
 NEAR_LOCK = 3
 ECHO_DELAY = 5
 LAG_WINDOW = 3
@@ -549,6 +551,13 @@ class EchoCanceller:
         self.correction = [0, 0]
         self.mse_settle = MSE_SETTLE_FRAMES
         self.far_count = 0
+        self.trained = False
+        self.level = 0
+
+    @property
+    def silent(self):
+        """Mean |z1| below one level: the far end sends nothing to judge by."""
+        return self.level >> LEVEL_SHIFT < SILENT_LEVEL
 
     def gate(self, lock, train, mse, lock_threshold, recentre=False):
         """(update, clear) of this frame's pass from the line's state at its start.
@@ -559,7 +568,8 @@ class EchoCanceller:
         since a reset or re-centring to leave the value it held. Out of lock
         a count rises in each frame with the MSE at or above that and falls
         in each frame below it, and the replica is cleared when it reaches
-        CLEAR_FRAMES.
+        CLEAR_FRAMES. The count holds while the line is silent, and it stays at
+        zero from TRAIN until the next lock.
         """
         near = mse < NEAR_LOCK * lock_threshold
         if recentre:
@@ -567,8 +577,14 @@ class EchoCanceller:
         update = lock or train or (near and self.mse_settle == 0)
         if self.mse_settle:
             self.mse_settle -= 1
-        if lock or train:
+        if train:
+            self.trained = True
+        elif lock:
+            self.trained = False
+        if lock or train or self.trained:
             self.far_count = 0
+        elif self.silent:
+            pass
         elif near:
             self.far_count = max(0, self.far_count - 1)
         else:
@@ -605,6 +621,7 @@ class EchoCanceller:
             self.replica[phase] = replica
             z.append(error)
 
+        self.level += abs(z[1]) - (self.level >> LEVEL_SHIFT)
         self.lag_sums = history_lags(x_new, words_read, self.tail)
         self.tail = [wrap(words_read[ECHO_WORDS - 1], 10)] + self.tail[:-1]
 

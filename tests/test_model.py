@@ -474,11 +474,18 @@ def test_restart_count_runs_only_without_a_lock_count():
     assert not dpll.restart and dpll.restart_count == 1
 
 
+def sending_echo():
+    """Canceller whose mean |z1| is that of a far end sending, eight levels."""
+    echo = unit.EchoCanceller()
+    echo.level = 8 * 1024 << unit.LEVEL_SHIFT
+    return echo
+
+
 def test_replica_clear_and_restart_count_apart_after_a_loss_of_lock():
     # Frames in the line's order: the pass's gate takes the state after the
     # frame before, and a restart set by one frame's update acts in the next.
     dpll = unit.Dpll()
-    echo = unit.EchoCanceller()
+    echo = sending_echo()
     threshold = 0x1000
     mse = 0
     lost = None
@@ -673,7 +680,7 @@ def test_repeated_word_common_mode_settles_at_the_retrain_step():
 
 
 def test_out_of_lock_gate_and_clear():
-    echo = unit.EchoCanceller()
+    echo = sending_echo()
     threshold = 0x1000
     near = 3 * threshold - 1
     # After reset the MSE needs 128 frames before an update out of lock
@@ -686,7 +693,7 @@ def test_out_of_lock_gate_and_clear():
 
     # Far from LOCK_THR out of lock the count rises, near it the count falls,
     # and the clear comes when far frames lead by 1,024
-    echo = unit.EchoCanceller()
+    echo = sending_echo()
     far = [echo.gate(False, False, 3 * threshold, threshold) for _ in range(2048)]
     assert [n for n, (_, clear) in enumerate(far) if clear] == [1023, 2047]
     assert not any(update for update, _ in far)
@@ -697,6 +704,43 @@ def test_out_of_lock_gate_and_clear():
         echo.gate(False, False, 3 * threshold, threshold)
     echo.gate(True, False, 3 * threshold, threshold)
     assert not any(echo.gate(False, False, 3 * threshold, threshold)[1] for _ in range(1023))
+
+
+def test_clear_count_holds_while_silent_and_from_train_to_lock():
+    threshold = 0x1000
+    far = 3 * threshold
+
+    # Silent frames hold the count, also at the frame due to clear
+    echo = sending_echo()
+    assert not any(echo.gate(False, False, far, threshold)[1] for _ in range(1023))
+    echo.level = (unit.SILENT_LEVEL << unit.LEVEL_SHIFT) - 1
+    assert echo.silent
+    assert not any(echo.gate(False, False, far, threshold)[1] for _ in range(3000))
+    assert not any(echo.gate(False, False, 0, threshold)[1] for _ in range(100))
+    assert echo.far_count == 1023
+    echo.level = unit.SILENT_LEVEL << unit.LEVEL_SHIFT
+    assert not echo.silent
+    assert echo.gate(False, False, far, threshold) == (False, True)
+
+    # From TRAIN to the next lock the count stays at zero
+    echo = sending_echo()
+    echo.gate(False, True, far, threshold)
+    assert not any(echo.gate(False, False, far, threshold)[1] for _ in range(3000))
+    assert echo.far_count == 0
+    echo.gate(True, False, 600, threshold)
+    far_frames = [echo.gate(False, False, far, threshold)[1] for _ in range(1024)]
+    assert far_frames.index(True) == 1023
+
+
+def test_z1_level_follows_the_mean_size_of_z1():
+    echo = unit.EchoCanceller()
+    assert echo.silent
+    for _ in range(600):
+        echo.frame(0, 0, -3000, 15, update=False)
+    assert echo.level >> unit.LEVEL_SHIFT == 3000 and not echo.silent
+    for _ in range(2000):
+        echo.frame(0, 0, -32768, 15, update=False)
+    assert echo.level >> unit.LEVEL_SHIFT == 32768 and echo.level < 1 << 22
 
 
 def test_cleared_replica_keeps_the_history():
@@ -737,6 +781,14 @@ def test_diverged_replica_relocks_after_the_acquisition_restart():
     assert lost == 135
     assert clears == [1056, 2080] and restarts == [2048]
     assert frames == 2324
+
+
+def test_trained_replica_survives_a_silent_far_end():
+    # The echo keeps the MSE above 3 x LOCK_THR without the replica, and far
+    # end A starts 1,200 frames after TRAIN
+    clears, lock, trained_largest, largest = echo_faults.strong_echo_trained(1, 1200, 1300)
+    assert clears == [] and lock is None
+    assert trained_largest > 4096 and largest == trained_largest
 
 
 def test_line_locks_after_train_at_a_stale_phase():
