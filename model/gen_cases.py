@@ -22,6 +22,8 @@ DEFAULT_DIR = os.path.join(os.path.dirname(HERE), 'tests', 'cases')
 FAR_END_SYMBOLS = 4096
 FAR_END_SEEDS = {'a': 0x1235, 'b': 0x5679}
 DPLL_ROWS = 4150
+ECHO_LINE_ROWS = 4020
+ECHO_LINE_QUIET = ((700, 200), (1377, 250))
 
 
 # ==============================================================================
@@ -226,14 +228,18 @@ def echo_rows(rng):
     return rows, [[word] for word in words]
 
 
-def echo_line_rows(rng):
+def echo_line_rows(rng, quiet=ECHO_LINE_QUIET):
     """Both engines with the far-end estimate, the delay correction and the
     update gate, frame by frame from reset.
 
     The line is in lock with random and then repeated transmit words, slips
     back and forth, re-centres and stays out of lock near LOCK_THR, then far
-    from it, briefly near it again, and far until the replica is cleared,
-    trains, and locks again.
+    from it, briefly near it again, and far until the replica is cleared.
+    The far end falls silent twice meanwhile, the second time so that the
+    line is taken as silent from the frame due to clear. The line then
+    trains, stays far from LOCK_THR for longer than the clear's 1,024
+    frames, locks, and loses lock until the replica is cleared again.
+    Returns the rows and the frames of the clears.
     """
     path = [0] * unit.ECHO_TAPS
     for k, value in ((0, 9000), (1, -4000), (3, 2500), (12, 900), (77, -500), (159, 120)):
@@ -244,17 +250,28 @@ def echo_line_rows(rng):
     pairs = [(0, 0)] * 5
     events = {260: 'fwd', 281: 'back', 320: 'recentre'}
     rows = []
-    for n in range(1700):
-        lock = n < 320 or n >= 1620
-        train = 1560 <= n < 1620
+    clears = []
+    for n in range(ECHO_LINE_ROWS):
+        lock = n < 320 or 2900 <= n < 2980
+        train = 1740 <= n < 1800
         repeated = 240 <= n < 320
+        silent = any(first <= n < first + frames for first, frames in quiet)
         mu = 14 if train else 13 if n < 120 or repeated else 15
-        near = n < 480 or 600 <= n < 620
-        mse = 600 if lock else 2000 if n < 330 else 9000 if near else 20000
-        threshold = 0x0800 if n >= 1620 else 0x1000
+        near = n < 480 or 600 <= n < 619
+        if lock:
+            mse = 600
+        elif n < 330:
+            mse = 2000
+        elif near:
+            mse = 9000
+        elif silent:
+            mse = 60000
+        else:
+            mse = 20000
+        threshold = 0x0800 if n >= 1800 else 0x1000
         x_new = -480 if repeated else 32 * rng.choice(range(-15, 16, 2))
         history = [x_new] + history[:-1]
-        levels = [rng.choice(range(-15, 16, 2))] + levels[:-1]
+        levels = [0 if silent else rng.choice(range(-15, 16, 2))] + levels[:-1]
         replica = sum(c * x for c, x in zip(path, history)) >> 12
         s0 = unit.sat(replica + 512 * (levels[0] + levels[1]) + rng.randint(-40, 40), 16)
         s1 = unit.sat(replica + 1024 * levels[0] + rng.randint(-40, 40), 16)
@@ -267,8 +284,11 @@ def echo_line_rows(rng):
         d = levels[3]
         echo.decide(d, *pairs[4], train=train)
         code = {None: 0, 'fwd': 1, 'back': 2, 'recentre': 3}[event]
-        rows.append([x_new, s0, s1, mu, code, int(lock), int(train), mse, threshold, d, z0, z1])
-    return rows
+        rows.append([x_new, s0, s1, mu, code, int(lock), int(train), mse, threshold, d, z0, z1,
+                     int(clear)])
+        if clear:
+            clears.append(n)
+    return rows, clears
 
 
 def equalizer_rows(rng):
@@ -393,8 +413,9 @@ def main(directory=DEFAULT_DIR):
                vcxo_rows(rng))
     write_case(directory, 'echo_line.hex',
                [('x_new', 10), ('s0', 16), ('s1', 16), ('mu', 4), ('event', 2), ('lock', 1),
-                ('train', 1), ('mse', 16), ('lock_thr', 16), ('d', 8), ('z0', 16), ('z1', 16)],
-               echo_line_rows(random.Random(2026)))
+                ('train', 1), ('mse', 16), ('lock_thr', 16), ('d', 8), ('z0', 16), ('z1', 16),
+                ('clear', 1)],
+               echo_line_rows(random.Random(2026))[0])
 
 
 if __name__ == '__main__':

@@ -113,6 +113,10 @@ module sru_echo (
   logic signed [18:0] lag [LAGS];
 
   logic               near_lock;
+  logic [21:0]        z_level;
+  logic [15:0]        z1_size;
+  logic               silent;
+  logic               trained;
   logic [7:0]         mse_settle;
   logic [9:0]         far_count;
   logic               wipe;
@@ -293,17 +297,31 @@ module sru_echo (
   // or from reset, so no such update is made before. Out of lock a count
   // rises in each frame far from LOCK_THR and falls in each near it, and the
   // replica is cleared when far frames lead by 1,024.
-  assign clear_due = scale_error && far_count == CLEAR_AFTER && !(lock || train || near_lock);
+  //
+  // The count holds while the mean |z1| lies below one level, where the far
+  // end is silent and the replica cannot be judged. It stays at zero from
+  // TRAIN to the next lock, because a strong echo keeps the MSE far from
+  // LOCK_THR until the trained replica has brought the line into lock.
+  assign clear_due = scale_error && far_count == CLEAR_AFTER
+                     && !(lock || train || trained || near_lock || silent);
+  assign z1_size   = z1[15] ? 16'(-z1) : z1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       near_lock  <= 1'b0;
+      z_level    <= '0;
+      silent     <= 1'b1;
+      trained    <= 1'b0;
       mse_settle <= MSE_SETTLE;
       far_count  <= '0;
       wipe       <= 1'b0;
     end else begin
       if (start) begin
         near_lock <= {2'b00, mse} < {2'b00, lock_thr} + {1'b0, lock_thr, 1'b0};
+        silent    <= z_level[21:16] == '0;
+      end
+      if (z_valid) begin
+        z_level <= z_level + 22'(z1_size) - 22'(z_level[21:6]);
       end
       if (recentre) begin
         mse_settle <= MSE_SETTLE;
@@ -313,8 +331,15 @@ module sru_echo (
       if (start) begin
         wipe <= 1'b0;
       end else if (scale_error) begin
-        if (lock || train || clear_due) begin
+        if (train) begin
+          trained <= 1'b1;
+        end else if (lock) begin
+          trained <= 1'b0;
+        end
+        if (lock || train || trained || clear_due) begin
           far_count <= '0;
+        end else if (silent) begin
+          far_count <= far_count;
         end else if (near_lock) begin
           far_count <= (far_count != '0) ? far_count - 10'd1 : '0;
         end else begin

@@ -1015,6 +1015,11 @@ def test_vcxo_slip_moves_target_only():
 # Generated vectors
 # ==============================================================================
 
+def test_echo_line_case_clears_after_its_silences():
+    _, clears = gen_cases.echo_line_rows(random.Random(2026))
+    assert clears == [1632, 4003]
+
+
 def test_cases_are_current():
     with tempfile.TemporaryDirectory() as scratch:
         gen_cases.main(scratch)

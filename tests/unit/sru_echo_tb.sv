@@ -9,8 +9,8 @@ module sru_echo_tb;
   localparam int FRAME    = 172;
   localparam int EVENT    = 2;
   localparam int DECISION = 20;
-  localparam int FIELDS   = 12;
-  localparam int ROWS     = 1700;
+  localparam int FIELDS   = 13;
+  localparam int ROWS     = 4020;
 
   // --------------------------------------------------------------------------
   // Design and SRAMs
@@ -114,8 +114,8 @@ module sru_echo_tb;
   // Model vectors
   // --------------------------------------------------------------------------
   // Each row of the case file gives one frame's transmit word, samples, step,
-  // event, lock, TRAIN, MSE, LOCK_THR and decision, and the model's z0 and z1
-  // (model/gen_cases.py).
+  // event, lock, TRAIN, MSE, LOCK_THR and decision, and the model's z0, z1
+  // and replica clear (model/gen_cases.py).
   logic [31:0] vectors [ROWS * FIELDS];
 
   function automatic longint field_of(int row, int index);
@@ -167,6 +167,7 @@ module sru_echo_tb;
       check("pairs", pairs_seen, row + 1);
       check("z0", z0_seen, signed_field(field_of(row, 10), 16));
       check("z1", z1_seen, signed_field(field_of(row, 11), 16));
+      check("clear", longint'(dut.wipe), field_of(row, 12));
     end
     $display("vectors: %0d frames", ROWS);
   endtask
