@@ -139,7 +139,9 @@ Address  Name            Type  Reset    Fields
 0x11     FSE_STEP        RW L  0x0013   [4:0] FSE_MU (19)
 0x12     DPLL_GAIN       RW L  0x00A2   [3:0] KP (2), [7:4] KI (10), the DPLL's gains in lock
 0x13     LOCK_THR        RW L  0x1000   MSE threshold for lock, Q.16 levels squared; out of lock the
-                                        echo canceller updates while the MSE is below 3 x LOCK_THR
+                                        echo canceller updates while the MSE is below 3 x LOCK_THR,
+                                        which keeps it off random decisions (an MSE of 1/3 level
+                                        squared, specification section 5.2) for LOCK_THR up to 7,281
 0x14     MSE             RO L  0x0000   slicer mean square error, Q.16 levels squared
 0x15     OCCUPANCY       RO L  0x0000   ring occupancy at the last tick, Q8.8 samples
 0x16     DPLL_FREQ       RO L  0x0000   integrator I >>> 8, signed, -32 to 31

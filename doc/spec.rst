@@ -401,14 +401,15 @@ restart is made, and the count starts afresh when TRAIN is cleared.
 
 The count runs after a loss of lock as well as in a first acquisition. The
 echo canceller's clear (section 4.2) keeps a count of its own, from the MSE
-against 3 x LOCK_THR, and neither count clears the other. While the MSE stays
-at or above 3 x LOCK_THR after a loss of lock, the replica is cleared in the
-1,024th frame out of lock and in every 1,024th frame after it, and the
-equalizer is restarted in the 2,048th, the frame of the second clear. Frames
-with the MSE below 3 x LOCK_THR but not below LOCK_THR delay the clear and not
-the restart. A line whose replica and equalizer have both gone wrong
-therefore gets both, the reset taps 2,048 frames after the loss of lock and
-a cleared replica once the frames far from LOCK_THR lead by 1,024.
+against 3 x LOCK_THR, and neither count clears the other. While the far end
+sends and the MSE stays at or above 3 x LOCK_THR after a loss of lock, the
+replica is cleared in the 1,024th frame out of lock and in every 1,024th frame
+after it, and the equalizer is restarted in the 2,048th, the frame of the
+second clear. Frames with the MSE below 3 x LOCK_THR but not below LOCK_THR
+delay the clear and not the restart. A line whose replica and equalizer have
+both gone wrong therefore gets both, the reset taps 2,048 frames after the
+loss of lock and a cleared replica once the frames far from LOCK_THR lead by
+1,024.
 
 The following table gives first acquisitions from random starts of the
 reference model (model/acquisition_starts.py), each with its own far-end
@@ -654,10 +655,29 @@ A replica that keeps the decisions random cannot be repaired that way, and
 the MSE of such a line still dips below 3 x LOCK_THR from time to time. Out
 of lock with TRAIN clear, a count therefore rises by one in each frame whose
 MSE is at or above 3 x LOCK_THR and falls by one, down to zero, in each frame
-below it. Lock and TRAIN hold it at zero. When it reaches 1,024, the pass of
-that frame writes zero to every coefficient and keeps the transmit history,
-the five frames after it make no update, and the count starts again from
-zero. A line whose MSE lies mostly below the threshold keeps its replica.
+below it. When it reaches 1,024, the pass of that frame writes zero to every
+coefficient and keeps the transmit history, the five frames after it make no
+update, and the count starts again from zero. A line whose MSE lies mostly
+below the threshold keeps its replica.
+
+Lock and TRAIN hold the count at zero, and it stays at zero from the frame in
+which TRAIN is cleared until the line next gains lock. A line that needs TRAIN
+(below) keeps the MSE above 3 x LOCK_THR until the trained replica has brought
+it into lock, which can take several thousand frames, and without that replica
+it cannot lock at all. A replica that TRAIN itself spoils, for example with
+the far end sending, is therefore kept until the next lock, and such a line
+needs TRAIN again or a reset of the line. The count also holds, neither rising nor falling, in
+every frame in which the line is silent. The canceller keeps a level of z1 ::
+
+    Z = Z + abs(z1) - (Z >>> 6)        (22-bit unsigned, after each pass, 0 after a reset)
+
+and the line is silent while Z >>> 6 lies below 1,024, one level. A far end
+that sends gives about eight levels, and a silent one leaves only the residual
+echo and the noise. A silent frame carries no far-end signal by which to judge
+the replica, and the MSE is no guide to silence, because the equalizer adapts
+on the noise and brings the MSE of a silent line down towards that of random
+decisions. Like the update gate, the count takes the lock state, the MSE and
+the level after the frame before.
 
 A retrain runs for RETRAIN_LEN x 16 frames from each frame in which lock is
 gained. A pass takes its update gate in cycle 5, before the frame's decision,
@@ -689,7 +709,20 @@ Frames to lock    Case
                   path of 0, 0.3, 1.0, 0.6, -0.2, 0.1, 0.05 at -27 dB (largest
                   tap 0.028 of the word), then the far ends started, counted
                   from the end of TRAIN
+2,998 and 4,017   TRAIN for 830 frames on line A with the same path at -24 dB,
+                  which keeps the MSE above 3 x LOCK_THR without a replica,
+                  far end B sending throughout and far end A from the end of
+                  TRAIN, seeds 1 and 2, counted from the end of TRAIN
+2,468             The same with far end A started 1,200 frames after the end
+                  of TRAIN, seed 1, counted from its start
+351               The first of these, seed 1, with far end A silent for 1,500
+                  frames from 1,000 frames after lock, counted from the end of
+                  the silence
 ================  ============================================================
+
+None of the runs at -24 dB clears the replica. In the last, line A loses lock
+145 frames into the silence, and its z1 level (Z >>> 6) reads 9,091 before
+the silence and 170 to 582 from its 200th frame on.
 
 A replica that has diverged is dropped by the clear. With every coefficient
 of line B set to 1,792 for s0 and -1,100 for s1 30 frames after lock, the
