@@ -756,7 +756,7 @@ history's power into a few eigenvalues, the largest up to 160 times the power
 of x. A repeated x = -480 (-15, payload 0 with zero PRECODER registers)
 gives 36,000, and x = -512 (-16), which a nonzero PRECODER can give, 40,960.
 An update with an error five frames old is stable only below a gain of 2 sin(pi/22) =
-0.285 a frame, which MU = 13 exceeds with 1.10 and MU = 15 with 0.31 at
+0.285 a frame, which MU = 13 exceeds with 1.25 and MU = 15 with 0.31 at
 x = -512. The correction of section 4.2 removes the delay, and the loop is
 then stable for gains below 2, and it does not overshoot for gains up to 1. The largest
 gain, 40,960 x 2^-MU / 4, is 1.25 at MU = 13, so both shifts must be at least
