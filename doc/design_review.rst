@@ -239,13 +239,13 @@ L1    serious   With both far ends silent, as in the activation         Open. TR
                 128. At an echo of -24 dB the residual after TRAIN is
                 57 of 59 LSB rms, and the line does not lock in 3,000
                 frames (model, seeds 1 to 3).
-L2    serious   The clear counted frames of a silent far end (MSE       The clear's count holds in frames whose MSE reads 65,535    tests/test_model.py; echo unit bench
-                65,535) and of a long acquisition after TRAIN, so a     and stays at zero from the end of TRAIN until the next
-                replica trained for an echo of -24 dB was wiped 1,023   lock (specification section 4.2).
-                frames into a silence after TRAIN, or 1,207 frames
-                into the acquisition, and the line never locked
-                (model, seeds 1 and 2; without the clear it locked
-                after 2,468 to 4,017 frames).
+L2    serious   The clear counted frames of a silent far end and of a   The clear's count holds while the line is silent (a         tests/test_model.py (a trained replica
+                long acquisition after TRAIN, so a replica trained for  running level of z1 below one level) and stays at zero      through 1,200 frames of silence); echo
+                an echo of -24 dB was wiped 1,023 frames into a         from the end of TRAIN until the next lock (specification    unit bench
+                silence after TRAIN, or 1,207 frames into the           section 4.2). A silent far end does not read an MSE of
+                acquisition, and the line never locked (model, seeds 1  65,535 once the equalizer has adapted on noise, so the
+                and 2; without the clear it locked after 2,468 to       level of z1 judges silence instead.
+                4,017 frames).
 L3    serious   The model tests and the specification's model figures   Every figure and test derived again on the combined model   tests/test_model.py in CI
                 had been pinned on each mend alone, and four tests      (specification sections 3.5, 4.2, 4.3 and 8.2).
                 failed on the merged model.

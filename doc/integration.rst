@@ -397,7 +397,7 @@ Setup, func, slow            -0.03797 ns at line B's echo canceller far_acc[25] 
                              shift-mode ECO round put on the functional path; the flow of
                              694ac9d keeps those buffers off such paths (run r18, stopped
                              before its verdict)
-Line-fault mends             the RTL of commit 8fae7db mends four faults seen at the ports;
+Line-fault mends             the RTL of commit 69ecdc5 mends four faults seen at the ports;
                              it has no layout that reached sign-off, so these notes and
                              their views are of the RTL before it
 Die area                     the mended RTL's outline at 52% is 2,668 x 2,510 um (6.697

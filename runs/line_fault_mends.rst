@@ -7,7 +7,7 @@ Four faults were shown at the ports of the design laid out in r17 and r18
 and passes on the mended one, and the reference model shows each before and
 after. The mends change the specification (sections 3.3, 3.4, 3.5, 4.2, 4.3,
 5.1), the interface, the reference model and the RTL. None of them has been
-laid out yet.
+laid out yet. The RTL of all four mends is that of commit 69ecdc5.
 
 Runs
 ====
@@ -77,6 +77,21 @@ framing disturbances while the line was in lock, or trained by TRAIN at a
 stale phase, kept the MSE just above LOCK_THR. The canceller now also
 updates out of lock while the MSE is below 3 x LOCK_THR, and clears a
 replica that keeps the MSE above it for 1,024 frames more than below.
+
+The first form of that clear counted the frames of a silent far end and of
+a long acquisition after TRAIN. In the reference model a replica trained
+for an echo of -24 dB, which the line needs to lock at all, was wiped 1,023
+frames into a silence of 1,200 frames after TRAIN, or 1,207 frames into the
+acquisition, and the line never locked; without the clear it locked after
+2,468 to 4,017 frames. A silent far end did not read an MSE of 65,535 once
+the equalizer had adapted on the noise (20,655 to 47,468 after a long lock),
+so the MSE cannot tell silence from a bad replica. The count now holds while
+a running level of z1 lies below one level, and stays at zero from the end
+of TRAIN until the next lock. The same runs then lock 2,468, 2,998 and
+4,017 frames after the far end starts, and a line silent for 1,500 frames
+after 1,000 frames of lock relocks 351 frames after the far end returns
+(model/echo_faults.py strong). The diverged-replica runs keep their
+figures.
 
 First acquisition that never ends
 =================================

@@ -258,7 +258,7 @@ each has a bench run that fails on the old RTL and passes on the new
 | A replica that was wrong when lock was lost stayed frozen, and the line never relocked | updates out of lock while the MSE is below 3 x LOCK_THR, and a clear of a replica that keeps the decisions random (section 4.2) | relock |
 | A first acquisition could stall with the equalizer on wrong taps | after 2,048 frames without a lock count the equalizer returns to its reset taps (sections 3.5 and 5.1) | acquire |
 
-The RTL of the mends is that of commit 8fae7db. It costs about 17,000
+The RTL of the mends is that of commit 69ecdc5. It costs about 17,000
 cells, most of them in the echo canceller's delay correction: synthesis
 gives 84,467 logic cells of 1,221,805 um2 against 67,523 of 1,013,117 um2
 at 4d54816, buffers aside. At the frozen core the starting utilization
@@ -339,7 +339,7 @@ Closed:
   wire. r09 read 1,283, of which 46 are the nets without wires below.
 
 Open:
-- The layout of the mended RTL (commit 8fae7db, section "Line-fault
+- The layout of the mended RTL (commit 69ecdc5, section "Line-fault
   mends"). No run of it has reached sign-off, so its timing, power, IR
   drop, windows and every other layout figure are not known; the figures
   in the table of targets are r17's, of the RTL before the mends.
