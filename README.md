@@ -85,11 +85,11 @@ are given where they differ in kind.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Frame length (FIGURE symbol_cycles) | at most 172 core cycles | 171 | bench, 6501aa0 |
-| Regeneration latency (FIGURE regen_symbols) | at most 36 symbols | 28.51 | bench, 6501aa0 |
-| DPLL loop latency | at most 344 core cycles | 157 by the frame schedule; the assertion at 344 holds in every bench run | bench, 6501aa0 |
-| Coverage | 90% of lines and branches | 100% lines, 99.75% branches (one reasoned exclusion) | bench, 6501aa0 |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 in control on the RTL (survivors 11, 97 and 100); 28 of 30, 19 of 20 on r17's netlists before the mends | bench, 6501aa0; r17, 9450b14 |
+| Frame length (FIGURE symbol_cycles) | at most 172 core cycles | 171 | bench, 15fe4d4 |
+| Regeneration latency (FIGURE regen_symbols) | at most 36 symbols | 28.51 | bench, 15fe4d4 |
+| DPLL loop latency | at most 344 core cycles | 157 by the frame schedule; the assertion at 344 holds in every bench run | bench, 15fe4d4 |
+| Coverage | 90% of lines and branches | 100% lines, 99.75% branches (one reasoned exclusion) | bench, 15fe4d4 |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 in control on the mended RTL (survivors 11, 97 and 100); 28 of 30, 19 of 20 on r17's netlists before the mends | bench, 15fe4d4; r17, 9450b14 |
 | Power at the workload, typical corner (power check) | at most 130 mW (release 1.2) | 113.65 mW: clock network 24.89, sequential 23.65, SRAMs 29.76, pads 26.12, combinational 9.23, leakage 0.08 (release 1.1: 182.65 mW, clock network 71.8, sequential 45.7, SRAMs 29.8, pads 26.1, combinational 9.2) | r17, 9450b14; r15, c0907c0 |
 | Setup, func, slow corner, OCV, 225 ps | slack >= 0 | **missed**: -0.03797 ns at one of 20,066 endpoints (line B's echo canceller decisions[31] to far_acc[25]), after the shift-mode ECO round re-routed 2,534 nets; release 1.1 +0.0504 ns | r17, 9450b14 |
 | Hold, func, fast corner, 50 ps | slack >= 0 | met (worst hold +0.1456 ns over both modes) | r17, 9450b14 |
@@ -101,9 +101,9 @@ are given where they differ in kind.
 | Per-lane windows (receive +-1.5 ns, 0.4 ns between lanes; transmit +-1.5 ns) | the specification's | transmit -0.805 to +0.577 ns at slow, -0.328 to +0.456 ns at fast (margins at least 0.695 ns); receive -0.727 to +0.809 ns at slow, -0.291 to +0.761 ns at fast (margins at least 0.691 ns); lanes of a port within 0.045 ns | r17, 9450b14 |
 | Insertion delay 3.5 ns, skew 0.6 ns core, 0.5 ns others | the specification's | insertion at most 2.841 ns (core_clk, slow); core_clk skew 0.575 ns at slow, 0.269 ns at fast; other clocks at most 0.232 ns | r17, 9450b14 |
 | Static IR drop | 3% per rail | passes (0.70%, 8.355 mV on VDD), fed from the supply pads, at 113.65 mW | r17, 9450b14 |
-| Utilization | 52% at the start | mended RTL: 52% by its outline derived again (56.5% on the old one); r17: 52.1% by the frozen outline, 56.1% after routing (fill and decap left out, `make report-utilization`) | 6501aa0; r17, 9450b14 |
-| Die area (goal) | at most 6.30 mm2 | **missed** by the mended RTL's outline: 6.697 mm2 (2,668 x 2,510 um, pending row); r17: 6.299 mm2 (2,587 x 2,435 um) | 6501aa0; r17, 9450b14 |
-| Cell count | about 33,000 (plan estimate) | 84,467 logic cells of 1,221,805 um2 at EQ_TAPS = 8, buffers aside (67,523 at 4d54816, counted the same way); the plan's size is corrected | synthesis, 6501aa0; r07, 169bd26 |
+| Utilization | 52% at the start | mended RTL: 52.12% by its outline derived again (56.5% on the old one); r17: 52.1% by the frozen outline, 56.1% after routing (fill and decap left out, `make report-utilization`) | outline, 15fe4d4; r17, 9450b14 |
+| Die area (goal) | at most 6.30 mm2 | **missed** by the mended RTL's outline: 6.697 mm2 (2,668 x 2,510 um, pending row); r17: 6.299 mm2 (2,587 x 2,435 um) | outline, 15fe4d4; r17, 9450b14 |
+| Cell count | about 33,000 (plan estimate) | 85,006 logic cells of 1,227,811 um2 at EQ_TAPS = 8, buffers aside (67,523 at 4d54816, counted the same way); the plan's size is corrected | synthesis, 15fe4d4 |
 | Scan chains | four, shifted through | four chains of 2,382 to 2,383 flops shift through on the routed netlist | r17, 9450b14 |
 | Gate-level simulation | every bench run on both netlists | 16 of 16 pass | r17, 9450b14 |
 | DRC, LVS | no error | drc passes (the kit's main rules and density; the extra rule set left out); every LVS item passes (27 of 27) | r17, 9450b14 |
@@ -260,9 +260,10 @@ each has a bench run that fails on the old RTL and passes on the new
 
 The RTL of the mends is that of commit 69ecdc5. It costs about 17,000
 cells, most of them in the echo canceller's delay correction: synthesis
-gives 84,467 logic cells of 1,221,805 um2 against 67,523 of 1,013,117 um2
+gives 85,006 logic cells of 1,227,811 um2 against 67,523 of 1,013,117 um2
 at 4d54816, buffers aside. At the frozen core the starting utilization
-would be 56.5%, so the outline is derived again from this netlist at 52%:
+would be 56.5%, so the outline was derived again at 52% from the netlist of
+8fae7db, before the clear's holds (84,467 cells), and 69ecdc5 starts at 52.12%:
 a core of 1,987.20 x 1,829.52 um and a die of 2,668 x 2,510 um (6.697
 mm2). The die-area goal of 6.30 mm2 came from the RTL freeze's netlist at
 the same 52%, so it no longer follows from the requirements and stands in
@@ -441,7 +442,7 @@ Open:
   40 s; the time moves with the machine's load. The checks that catch
   mutants 27 and 107 add 0.38 ms of simulated time to the loops and regmap
   runs, about 1 s.
-- Three mutant survivors on the mended RTL (6501aa0): 11 and 100 (99 before
+- Three mutant survivors on the mended RTL (15fe4d4): 11 and 100 (99 before
   the mends), described below, which change no output, and 97, which
   inverts `err_valid` as the load condition of sru_fse's restart_held. By
   reading the RTL, restart_held then follows the DPLL's restart outside the
