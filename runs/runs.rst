@@ -36,6 +36,7 @@ r17    9450b14   verdict (28)    -0.038 (4)   -0.038 (4)    +0.146 (16)   0     
 r17a   bc5c081   antenna (29)    n/r          n/r           n/r           n/a    0 (30)    n/r    die 2,587 x 2,435 um
 r17s   694ac9d   shift ECO (31)  n/r          n/r           n/r           n/a    n/a       n/r    die 2,587 x 2,435 um
 r18    694ac9d   ECO, GDS (32)   +0.068 (33)  0.00 (33)     +0.143 (33)   0      n/r       n/r    die 2,587 x 2,435 um
+r19    6501aa0   route (34)      -0.314 (35)  -0.688 (35)   -0.084 (35)   0      0 (5)     59%    die 2,668 x 2,510 um
 =====  ========  ==============  ===========  ============  ============  =====  ========  =====  ==================
 
 (1) core_clk register paths. (2) All groups, ports included; see r02.
@@ -130,7 +131,11 @@ sealed, filled GDS; the sign-off command's run was stopped after its
 electrical check, and the build was not kept, so r18 has no verdict
 (r18_release_run). (33) The flow's own OpenSTA with its extraction, func
 mode, slow corner, after the fourth functional ECO round; shift hold
-+0.143 ns at the same point; not sign-off figures.
++0.143 ns at the same point; not sign-off figures. (34) ``make seal-fill
+NUM_CORES=14`` of the mended RTL before the clear's holds, stopped in its
+first ECO round (r19_mended_trial). (35) The flow's own OpenSTA with its
+extraction on the routed database before the ECO, slow corner; hold is the
+flow's worst min slack, before any hold repair of the ECO stage.
 
 runs/signoff.csv is written by the sign-off command (``signoff run
 signoff/arneb_sru.toml -D flow=BUILD --record``), here from the builds of

@@ -269,6 +269,17 @@ mm2). The die-area goal of 6.30 mm2 came from the RTL freeze's netlist at
 the same 52%, so it no longer follows from the requirements and stands in
 signoff/pending.
 
+Run r19 took the mended RTL before the clear's holds (6501aa0) through
+detailed routing on the new die, with no overflow, no router violation and
+every transmit lane window met at both corners after the tree, global and
+detailed routing. Before the ECO stage the flow's own extraction read setup
+-0.314 ns and hold -0.084 ns at slow (r18 read -1.354 ns there). It was
+stopped in its first ECO round, so no sign-off figure exists for the
+mended RTL (runs/r19_mended_trial.rst, runs/r19_routed.png). The next
+release run is `make signoff NUM_CORES=14` of the mended RTL from a clean
+clone; r18's stages took 6.2 hours with sign-off, and the larger die takes
+longer.
+
 ## Status
 
 Closed:
