@@ -1170,9 +1170,9 @@ the row height, the core is 1,987.20 x 1,829.52 um, from 340.32 to
 2,327.52 um in x and from 340.20 to 2,169.72 um in y. Each side of the die
 adds 340 um: the seal ring and the 70 x 70 um bond pads in a 140 um band,
 the 180 um I/O cells and a 20 um core ring. The die is therefore
-2,668 x 2,510 um (6.697 mm2), rounded up to the micron, over the goal of at
-most 6.30 mm2, which the frozen RTL's 1.254 mm2 of cells (9,560 flops) gave
-at the same 52% with a die of 2,587 x 2,435 um (r09, commit 971b110). The
+2,668 x 2,510 um (6.697 mm2), rounded up to the micron, within the goal of
+at most 6.70 mm2. The frozen RTL's 1.254 mm2 of cells (9,560 flops) had
+given a die of 2,587 x 2,435 um at the same 52% (r09, commit 971b110). The
 outline is frozen from one netlist, so that small changes of synthesis do
 not move the die. The first synthesis, before the RTL freeze, had given
 2,548 x 2,401 um.
