@@ -181,6 +181,8 @@ INTEGRATOR_BOUND = A0 >> 13
 HALF_SYMBOL = A0 >> 1
 HOP_PAIRS = 32
 RESTART_FRAMES = 2048
+MOVE_FRAMES = 128
+MOVE_LIMIT = 3 * MOVE_FRAMES
 
 
 def gardner_middle(z0, z1_before, z1):
@@ -202,7 +204,10 @@ class Dpll:
     LOCK_FRAMES frames lies within the tracking limit, and tracks after that.
     restart_count counts the frames out of lock that keep their hop window,
     and restart is set by the frame that reaches RESTART_FRAMES, for the
-    equalizer update of the next frame.
+    equalizer update of the next frame. In lock the occupancy at the tick is
+    summed over windows of MOVE_FRAMES frames, and phase_moved is set at a
+    tick that closes a window more than MOVE_LIMIT from the reference, the
+    last window that closed during a retrain.
     """
 
     def __init__(self):
@@ -230,9 +235,20 @@ class Dpll:
         self.hop_due = False
         self.restart_count = 0
         self.restart = False
+        self.move_sum = 0
+        self.move_count = 0
+        self.move_ref = None
+        self.phase_moved = False
+
+    @property
+    def pull_in(self):
+        """In lock and not yet tracking: the equalizer takes a smaller step
+        and the echo retrain's count holds."""
+        return self.lock and not self.tracking
 
     def frame_start(self, wr_index, wr_frac, recentre_request=False,
-                    force_fwd=False, force_back=False, starved=False, pair=(0, 0)):
+                    force_fwd=False, force_back=False, starved=False, pair=(0, 0),
+                    retrain=False):
         """Occupancy and decision at the tick.
 
         Returns (O in Q8.8, decision, pos_s0, pos_s1). A re-centre replaces
@@ -288,9 +304,32 @@ class Dpll:
         else:
             self.slip = decision
 
+        self.phase_move(occ, decision, retrain)
         pos_s0 = self.position
         pos_s1 = half_advance_position(self.position, self.advance)
         return occ, decision, pos_s0, pos_s1
+
+    def phase_move(self, occ, decision, retrain):
+        """Window of the occupancy in lock; retrain is the line's retrain
+        state at the tick. A slip, a re-centring or a frame out of lock drops
+        the window and the reference."""
+        self.phase_moved = False
+        if not self.lock or decision in ('fwd', 'back', 'recentre'):
+            self.move_sum = 0
+            self.move_count = 0
+            self.move_ref = None
+            return
+        self.move_sum += occ
+        self.move_count += 1
+        if self.move_count < MOVE_FRAMES:
+            return
+        if retrain or self.move_ref is None:
+            self.move_ref = self.move_sum
+        elif abs(self.move_sum - self.move_ref) > MOVE_LIMIT:
+            self.move_ref = self.move_sum
+            self.phase_moved = True
+        self.move_sum = 0
+        self.move_count = 0
 
     def timing_error(self, y, d, z0, z1):
         """Mueller and Muller error in lock, Gardner's out of lock.
@@ -687,6 +726,11 @@ class Equalizer:
 # ==============================================================================
 # Slicer
 # ==============================================================================
+
+def fse_step(fse_mu, pull_in):
+    """FSE_MU, or a 16 times smaller step while the DPLL pulls in."""
+    return min(fse_mu + 4, 31) if pull_in else fse_mu
+
 
 def slice_symbol(y):
     """(d, dm, e) from y (Q6.10): extended decision, modulo decision, error."""

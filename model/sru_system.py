@@ -276,11 +276,11 @@ class Line:
         # Tick decisions
         occ, decision, pos_s0, pos_s1 = self.dpll.frame_start(
             self.wr_index, frac, self.recentre_request,
-            force == 'fwd', force == 'back', missing, self.z_pair)
+            force == 'fwd', force == 'back', missing, self.z_pair, self.retrain != 0)
         self.recentre_request = False
         recentre = decision == 'recentre'
         slip = decision if decision in ('fwd', 'back') else None
-        if self.retrain and (slip or recentre):
+        if self.retrain and (slip or recentre) or self.dpll.phase_moved:
             self.retrain = regs.retrain_frames
 
         # Interpolator and echo pass
@@ -294,7 +294,7 @@ class Line:
         update, clear = self.echo.gate(lock, train, unit.mse_value(self.mse_acc),
                                        regs.lock_thr, recentre)
         z_pair = self.echo.frame(self.x_prev, s0, s1, mu, slip, recentre, update, clear)
-        if self.retrain:
+        if self.retrain and not self.dpll.pull_in:
             self.retrain -= 1
 
         # Equalizer, slicer, decoder and DPLL
@@ -304,7 +304,7 @@ class Line:
         if restart:
             self.equalizer.restart()
         else:
-            self.equalizer.update(error, regs.fse_mu)
+            self.equalizer.update(error, unit.fse_step(regs.fse_mu, self.dpll.pull_in))
         self.echo.decide(d, self.equalizer.line[7], self.equalizer.line[6], train)
         self.mse_acc = unit.mse_update(self.mse_acc, error)
         mse = unit.mse_value(self.mse_acc)

@@ -16,6 +16,7 @@ module sru_dpll (
   input  logic [3:0]         ki,
   input  logic [15:0]        lock_thr,
   input  logic               train,
+  input  logic               retrain,
   input  logic               dec_valid,
   input  logic signed [17:0] y,
   input  logic signed [7:0]  d_ext,
@@ -33,6 +34,8 @@ module sru_dpll (
   output logic               occ_valid,
   output logic               lock,
   output logic               restart,
+  output logic               pull_in,
+  output logic               phase_moved,
   output logic [15:0]        freq,
   output logic               dpll_done
 );
@@ -71,6 +74,11 @@ module sru_dpll (
   // Half a symbol, for the hop to the other T/2 phase
   localparam logic [31:0]        HALF_SYMBOL    = A0 >> 1;
   localparam logic [5:0]         HOP_PAIRS      = 6'd32;
+
+  // Phase move against the transmit frame that restarts the echo retrain,
+  // 3/256 of a sample in the mean occupancy of 128 frames, as a bound on the
+  // difference of two sums
+  localparam logic [19:0]        MOVE_LIMIT     = 20'd384;
 
   localparam logic [6:0]         LOCK_LAST      = 7'd127;
   localparam logic [10:0]        RESTART_LAST   = 11'd2047;
@@ -178,6 +186,13 @@ module sru_dpll (
   logic signed [15:0] transfer;
   logic               discard;
   logic [10:0]        restart_count;
+  logic               move_frame;
+  logic [19:0]        move_sum;
+  logic [19:0]        move_next;
+  logic [19:0]        move_ref;
+  logic [19:0]        move_gap;
+  logic [6:0]         move_count;
+  logic               move_ref_valid;
 
   // The NCO position itself is pos_s0, valid with pos_valid.
   assign pos_s0 = position;
@@ -782,6 +797,52 @@ module sru_dpll (
     end else if (update == STRIDE && !tracking && settle_count == '0 && !gaining) begin
       tracking <= pull_sum >= SETTLE_LOW && pull_sum <= SETTLE_HIGH;
       pull_sum <= '0;
+    end
+  end
+
+
+  assign pull_in = lock && !tracking;
+
+  // --------------------------------------------------------------------------
+  // Phase move against the transmit frame
+  // --------------------------------------------------------------------------
+  // The occupancy at the tick is the sampling phase against the transmit
+  // frame, so its mean over windows of 128 frames in lock shows a phase move
+  // that the replica would lag behind. The reference is the last window
+  // that closed during a retrain, and a window that closes outside one more
+  // than MOVE_LIMIT away restarts the retrain. A slip, a re-centring and a
+  // frame out of lock drop the window and the reference.
+  assign move_frame = decided && lock && !fwd_frame && !back_frame && !recentre;
+  assign move_next  = move_sum + 20'(occupancy);
+  assign move_gap   = (move_next >= move_ref) ? move_next - move_ref : move_ref - move_next;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      move_sum       <= '0;
+      move_count     <= '0;
+      move_ref       <= '0;
+      move_ref_valid <= 1'b0;
+      phase_moved    <= 1'b0;
+    end else begin
+      phase_moved <= 1'b0;
+      if (decided && !move_frame) begin
+        move_sum       <= '0;
+        move_count     <= '0;
+        move_ref_valid <= 1'b0;
+      end else if (move_frame && move_count == LOCK_LAST) begin
+        move_sum   <= '0;
+        move_count <= '0;
+        if (retrain || !move_ref_valid) begin
+          move_ref       <= move_next;
+          move_ref_valid <= 1'b1;
+        end else if (move_gap > MOVE_LIMIT) begin
+          move_ref    <= move_next;
+          phase_moved <= 1'b1;
+        end
+      end else if (move_frame) begin
+        move_sum   <= move_next;
+        move_count <= move_count + 7'd1;
+      end
     end
   end
 

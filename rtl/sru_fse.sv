@@ -15,6 +15,7 @@ module sru_fse #(
   input  logic signed [10:0] err,
   input  logic               err_valid,
   input  logic               restart,
+  input  logic               slow,
   output logic signed [17:0] y,
   output logic               y_valid,
   output logic               fse_done
@@ -50,6 +51,7 @@ module sru_fse #(
 
   logic signed [10:0]           error;
   logic [4:0]                   update_mu;
+  logic [4:0]                   slow_mu;
   logic                         restart_held;
   logic signed [26:0]           update_product;
   logic [31:0]                  rounding;
@@ -180,11 +182,15 @@ module sru_fse #(
   // The controller's register is then only a start point of this one local
   // register, and a pass never mixes two step sizes. A restart pass writes
   // the reset taps. It takes a zero error, so every delta is zero and the
-  // reset value needs no multiplexer in the write cycle.
+  // reset value needs no multiplexer in the write cycle. While the DPLL pulls
+  // in, the step is 16 times smaller, so that the equalizer takes up the
+  // phase error far more slowly than the loop removes it.
+  assign slow_mu = (mu > 5'd27) ? 5'd31 : mu + 5'd4;
+
   always_ff @(posedge clk) begin
     if (err_valid) begin
       error        <= restart ? '0 : err;
-      update_mu    <= mu;
+      update_mu    <= slow ? slow_mu : mu;
       restart_held <= restart;
     end
   end

@@ -88,6 +88,10 @@ module sru_line
   logic [31:0]        pos_s1;
   logic               dpll_done;
   logic               restart;
+  logic               pull_in;
+  logic               phase_moved;
+  logic [11:0]        retrain_count;
+  logic               retrain_active;
 
   logic signed [15:0] s0;
   logic signed [15:0] s1;
@@ -205,6 +209,7 @@ module sru_line
     .ki             (dpll_gain[7:4]),
     .lock_thr       (lock_thr),
     .train          (echo_train),
+    .retrain        (retrain_active),
     .dec_valid      (dec_valid),
     .y              (y),
     .d_ext          (d_ext),
@@ -222,6 +227,8 @@ module sru_line
     .occ_valid      (occ_valid),
     .lock           (lock),
     .restart        (restart),
+    .pull_in        (pull_in),
+    .phase_moved    (phase_moved),
     .freq           (freq),
     .dpll_done      (dpll_done)
   );
@@ -230,12 +237,13 @@ module sru_line
   // Echo retrain and step size
   // --------------------------------------------------------------------------
   // A retrain runs for RETRAIN_LEN x 16 frames after each frame in which lock
-  // rises. A slip or re-centring inside a retrain restarts its count with the
-  // frame of the decision. The step fields are taken at frame start, so an
-  // ECHO_STEP write applies from the next frame.
-  logic [11:0] retrain_count;
+  // rises, and its count holds while the loop pulls in. A slip
+  // or re-centring inside a retrain restarts its count with the frame of the
+  // decision. A phase move against the transmit frame restarts it outside a
+  // retrain too, because the replica would lag the new phase. The step fields
+  // are taken at frame start, so an ECHO_STEP write applies from the next
+  // frame.
   logic [11:0] retrain_frames;
-  logic        retrain_active;
   logic        lock_seen;
   logic [7:0]  echo_step_frame;
 
@@ -255,10 +263,13 @@ module sru_line
       end
       if (lock && !lock_seen) begin
         retrain_count <= retrain_frames;
+      end else if (phase_moved) begin
+        retrain_count  <= (retrain_frames != '0) ? retrain_frames - 1'b1 : '0;
+        retrain_active <= (retrain_frames != '0);
       end else if (retrain_active && (ev_slip_fwd || ev_slip_back || ev_recentre)) begin
         retrain_count  <= (retrain_frames != '0) ? retrain_frames - 1'b1 : '0;
         retrain_active <= (retrain_frames != '0);
-      end else if (line_start && (retrain_count != '0)) begin
+      end else if (line_start && (retrain_count != '0) && !pull_in) begin
         retrain_count <= retrain_count - 1'b1;
       end
     end
@@ -341,6 +352,7 @@ module sru_line
     .err         (err),
     .err_valid   (dec_valid),
     .restart     (restart),
+    .slow        (pull_in),
     .y           (y),
     .y_valid     (y_valid),
     .fse_done    (fse_done)

@@ -43,6 +43,7 @@ module sru_dpll_tb;
   logic [3:0]         ki = 4'd10;
   logic [15:0]        lock_thr = 16'h0400;
   logic               train = 1'b0;
+  logic               retrain = 1'b0;
   logic               dec_valid = 1'b0;
   logic signed [17:0] y = '0;
   logic signed [7:0]  d_ext = 8'sd1;
@@ -60,6 +61,8 @@ module sru_dpll_tb;
   logic               occ_valid;
   logic               lock;
   logic               restart;
+  logic               pull_in;
+  logic               phase_moved;
   logic [15:0]        freq;
   logic               dpll_done;
 
