@@ -733,6 +733,195 @@ module arneb_sru_tb;
   endtask
 
   // ==========================================================================
+  // Echo replica lag after a first lock
+  // ==========================================================================
+
+  // The offsets run ends with both passes, so that the bench keeps to twelve
+  // runs. +test=echolag runs them alone, and +ppm=100 or +ppm=-100 just one.
+  localparam int  LAG_FRAMES         = 2400;
+  localparam int  LAG_BIN_FRAMES     = 64;
+  localparam real LAG_LIMIT_T        = 0.0078;
+  localparam real LAG_PASS_NS        = 1.1 * LAG_FRAMES * SYMBOL_NS;
+  localparam real SAMPLES_PER_SYMBOL = 3.9724138;
+
+  typedef struct {
+    bit  locked;
+    real lock_frame;
+    real phase;
+    real sum;
+    real frame_sum;
+    int  reads;
+    real bin_start;
+    bit  bin_retrain;
+    bit  following;
+    real follower;
+    real follower_frame;
+    real worst;
+    real worst_frame;
+  } lag_state_t;
+
+  lag_state_t lag [2];
+  int         lag_seed = 1;
+
+  // Payload and far-end phase of both far ends from one seed
+  task automatic lag_far_ends(int seed);
+    bit [31:0] hash_a;
+    bit [31:0] hash_b;
+    line_a.lfsr = 31'(seed * 32'h9E37_79B9) | 31'h1;
+    line_b.lfsr = 31'(seed * 32'h85EB_CA6B) | 31'h1;
+    hash_a = 32'(seed) * 32'h2545_F491;
+    hash_b = 32'(seed) * 32'h6C07_8965;
+    line_a.far_delay_ns = (6.0 + real'(hash_a[31:16]) / 65536.0) * SYMBOL_NS;
+    line_b.far_delay_ns = (6.0 + real'(hash_b[31:16]) / 65536.0) * SYMBOL_NS;
+  endtask
+
+  // One bin of reads: the follower steps to its mean
+  // The replica is taken to follow the sampling phase as a first-order loop
+  // with the canceller's time constant, 385 frames in a retrain and 1,540
+  // after it (Arneb-SRU Specification, sections 3.5 and 4.3). The follower
+  // starts at the first bin after lock, and only bins without a retrain are
+  // judged.
+  task automatic lag_bin(int side);
+    real phase;
+    real frame;
+    real behind;
+    phase = lag[side].sum / lag[side].reads;
+    frame = lag[side].frame_sum / lag[side].reads;
+    if (!lag[side].following) begin
+      lag[side].follower = phase;
+      lag[side].following = 1'b1;
+    end else begin
+      lag[side].follower += (phase - lag[side].follower) * (frame - lag[side].follower_frame)
+                            / (lag[side].bin_retrain ? 385.0 : 1540.0);
+    end
+    lag[side].follower_frame = frame;
+    behind = phase - lag[side].follower;
+    if (behind < 0.0)
+      behind = -behind;
+    if (!lag[side].bin_retrain && behind > lag[side].worst) begin
+      lag[side].worst = behind;
+      lag[side].worst_frame = frame;
+    end
+    lag[side].sum = 0.0;
+    lag[side].frame_sum = 0.0;
+    lag[side].reads = 0;
+  endtask
+
+  // One OCCUPANCY read in T, from the line's first lock on
+  // From read to read the fraction term jitters the occupancy by about 2.4
+  // LSB rms, and one LSB is 0.001 T against a budget of 0.0078 T. The reads
+  // are therefore averaged over 64 frames (about 15 reads), which is short
+  // against the time constants. A bin also closes where RETRAIN falls, and
+  // it counts as a retrain bin if any of its reads shows RETRAIN.
+  task automatic lag_take(int side, real frame, int value, bit locked, bit retrain);
+    real phase;
+    phase = q88(value) / SAMPLES_PER_SYMBOL;
+    if (!lag[side].locked) begin
+      if (!locked)
+        return;
+      lag[side].locked = 1'b1;
+      lag[side].lock_frame = frame;
+    end else begin
+      phase -= $floor(phase - lag[side].phase + 0.5);
+    end
+    lag[side].phase = phase;
+
+    if (lag[side].reads > 0 && (frame - lag[side].bin_start >= LAG_BIN_FRAMES
+                                || (lag[side].bin_retrain && !retrain)))
+      lag_bin(side);
+    if (lag[side].reads == 0) begin
+      lag[side].bin_start = frame;
+      lag[side].bin_retrain = 1'b0;
+    end
+    lag[side].bin_retrain |= retrain;
+    lag[side].sum += phase;
+    lag[side].frame_sum += frame;
+    lag[side].reads++;
+  endtask
+
+  // First lock from a reset at a line offset of ppm
+  // Each AFE lies half the offset from nominal and both far ends the other
+  // half, with tx_clk held where a settled VCXO loop would put it. Line B's
+  // far end is loop-timed, so it follows tx_clk. The partial bin at the end
+  // is not judged.
+  task automatic lag_pass(real ppm);
+    string name;
+    real   sign;
+    real   release_ns;
+    real   frame_ns;
+    real   frame_a;
+    real   frame_b;
+    int    value_a;
+    int    value_b;
+    int    status;
+    sign = ppm > 0.0 ? 1.0 : -1.0;
+    name = $sformatf("echo lag at %s%0.0f ppm", ppm > 0.0 ? "+" : "-", sign * ppm);
+    line_a.afe_ppm = 50.0 * sign;
+    line_b.afe_ppm = 50.0 * sign;
+    vcxo.offset_ppm = -50.0 * sign;
+    vcxo.fixed = 1'b1;
+    line_a.far_ppm = -50.0 * sign;
+
+    // Plain raised-cosine pulses of 1,024 LSB per level, noise, no echo
+    line_a.emphasis = 0.0;
+    line_a.postcursor = 0.0;
+    line_b.emphasis = 0.0;
+    line_b.postcursor = 0.0;
+    line_a.shape_pulse();
+    line_b.shape_pulse();
+    line_a.level_gain = 1.0135;
+    line_b.level_gain = 1.0135;
+    line_a.echo_gain = 0.0;
+    line_b.echo_gain = 0.0;
+    line_a.tap_echo_gain = 0.0;
+    line_b.tap_echo_gain = 0.0;
+    line_a.noise_rms = 8.0;
+    line_b.noise_rms = 8.0;
+    lag_far_ends(lag_seed);
+    note($sformatf("%s: AFEs at %0.0f ppm, tx_clk and far ends at %0.0f ppm, seed %0d", name,
+                   line_a.afe_ppm, vcxo.offset_ppm, lag_seed));
+
+    for (int side = 0; side < 2; side++)
+      lag[side] = '{default: 0};
+    power_up(1000.0);
+    release_ns = $realtime - 200.0;
+    frame_ns = 64.0 * vcxo.period_ns;
+    while ($realtime - release_ns < LAG_FRAMES * frame_ns) begin
+      frame_a = ($realtime - release_ns) / frame_ns;
+      reg_read(LINE_A + OCCUPANCY, value_a);
+      frame_b = ($realtime - release_ns) / frame_ns;
+      reg_read(LINE_B + OCCUPANCY, value_b);
+      reg_read(REG_STATUS, status);
+      lag_take(0, frame_a, value_a, (status & LOCK_A) != 0, (status & RETRAIN_A) != 0);
+      lag_take(1, frame_b, value_b, (status & LOCK_B) != 0, (status & RETRAIN_B) != 0);
+    end
+
+    $display("%s, seed %0d: line A locks in frame %0.0f, largest lag %0.4f T in frame %0.0f; line B locks in frame %0.0f, largest lag %0.4f T in frame %0.0f",
+             name, lag_seed, lag[0].lock_frame, lag[0].worst, lag[0].worst_frame,
+             lag[1].lock_frame, lag[1].worst, lag[1].worst_frame);
+    for (int side = 0; side < 2; side++) begin
+      if (!lag[side].locked)
+        fail($sformatf("%s: line %s not in lock within %0d frames", name, side == 0 ? "A" : "B",
+                       LAG_FRAMES));
+      else if (lag[side].worst > LAG_LIMIT_T)
+        fail($sformatf("%s: line %s replica lags %0.4f T in frame %0.0f, over %0.4f T", name,
+                       side == 0 ? "A" : "B", lag[side].worst, lag[side].worst_frame,
+                       LAG_LIMIT_T));
+    end
+  endtask
+
+  task automatic run_echo_lag();
+    int ppm;
+    watchdog_ns = 2.0 * LAG_PASS_NS;
+    if ($value$plusargs("ppm=%d", ppm)) begin
+      lag_pass(real'(ppm));
+    end else begin
+      lag_pass(100.0);
+      lag_pass(-100.0);
+    end
+  endtask
+
+  // ==========================================================================
   // Clock offsets with the VCXO loop
   // ==========================================================================
 
@@ -778,7 +967,7 @@ module arneb_sru_tb;
     int     mse_before;
     int     forward;
     int     back;
-    watchdog_ns = 4.0e6;
+    watchdog_ns = 4.0e6 + 2.0 * LAG_PASS_NS;
     for (int pass = 0; pass < 2; pass++) begin
       sign = pass == 0 ? 1.0 : -1.0;
       line_a.afe_ppm = 50.0 * sign;
@@ -841,6 +1030,9 @@ module arneb_sru_tb;
       fail($sformatf("offsets: line B MSE %0d in lock before TRAIN", mse_before));
     if (value <= LOCK_THR_RESET)
       fail($sformatf("offsets: TRAIN with MU 0 from lock, line B MSE %0d not above LOCK_THR", value));
+
+    lag_pass(100.0);
+    lag_pass(-100.0);
   endtask
 
   // ==========================================================================
@@ -2464,6 +2656,8 @@ module arneb_sru_tb;
       rst_n = 1'b0;
     #(0.9);
 
+    void'($value$plusargs("lag_seed=%d", lag_seed));
+
     // Payload sequences from +seed, one LFSR start for each far end
     if ($value$plusargs("seed=%d", seed)) begin
       line_a.lfsr = 31'(seed * 32'h9E37_79B9) | 31'h1;
@@ -2478,6 +2672,7 @@ module arneb_sru_tb;
     case (test)
       "workload":   run_workload();
       "offsets":    run_offsets();
+      "echolag":    run_echo_lag();
       "slips":      run_slips();
       "recentre":   run_recentre();
       "resets":     run_resets();

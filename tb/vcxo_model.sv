@@ -15,6 +15,7 @@ module vcxo_model (
 
   real offset_ppm;
   real pull_ppm;
+  bit  fixed;
   real density;
   bit  stopped;
   real period_ns;
@@ -27,6 +28,7 @@ module vcxo_model (
   initial begin
     offset_ppm = 0.0;
     pull_ppm   = 0.0;
+    fixed      = 1'b0;
     density    = 0.5;
     stopped    = 1'b0;
     ones       = 0;
@@ -39,14 +41,15 @@ module vcxo_model (
 
   // Density over a window of core cycles
   // The stream is judged only once sense is set, because the pin means
-  // nothing before reset has acted.
+  // nothing before reset has acted. A fixed VCXO keeps offset_ppm and
+  // ignores the density.
   always @(posedge core_clk) begin
     if (sense) begin
       ones <= ones + (vcxo_ctrl === 1'b1 ? 1 : 0);
       samples <= samples + 1;
       if (samples == WINDOW - 1) begin
         density  = real'(ones + (vcxo_ctrl === 1'b1 ? 1 : 0)) / real'(WINDOW);
-        pull_ppm = (density - 0.5) * 2.0 * PULL_PPM;
+        pull_ppm = fixed ? 0.0 : (density - 0.5) * 2.0 * PULL_PPM;
         windows++;
         ones    <= 0;
         samples <= 0;
