@@ -3,9 +3,11 @@
 # echo_phase.py  Echo replica against the sampling phase, TRAIN and resets
 # ==============================================================================
 """Residual echo, sampling phase and lock of one line after TRAIN or after a
-receive reset, every 100 or 50 frames."""
+receive reset, every 100 or 50 frames, and the replica's lag after a first
+lock at +-100 ppm."""
 
 import math
+import multiprocessing
 import sys
 
 import numpy as np
@@ -19,6 +21,9 @@ TRAIN_RUN = 2500
 RESET_FRAME = 800
 RESET_FRAMES = 40
 RESET_RUN = 2000
+LAG_RUN = 2400
+RETRAIN_FRAMES = 385
+TRACK_FRAMES = 1540
 
 
 def held_in_train(update):
@@ -62,6 +67,44 @@ def report(regenerator, line, step):
               f"{occupancy:6.2f}     {mse:6.0f}   {lock:4d}")
 
 
+def replica_lag(regenerator, line):
+    """Largest lag of the echo replica behind the line's sampling phase, in T.
+
+    The replica follows the sampling phase against the transmit frame as a
+    first-order loop with the canceller's time constant, 385 frames during a
+    retrain and 1,540 after it. Only frames after the first retrain count.
+    """
+    log = regenerator.lines[line].log
+    phase = [(entry['s1_time'] - tick) / system.SYMBOL_PERIOD
+             for entry, tick in zip(log, regenerator.tick_times)]
+    first = next(n for n, entry in enumerate(log) if entry['lock'])
+    follower = phase[first]
+    worst = 0.0
+    for n in range(first, len(log)):
+        follower += (phase[n] - follower) / (RETRAIN_FRAMES if log[n]['retrain'] else TRACK_FRAMES)
+        if not log[n]['retrain']:
+            worst = max(worst, abs(phase[n] - follower))
+    return worst
+
+
+def lag_start(args):
+    ppm, seed, taps = args
+    unit.Equalizer.__init__.__defaults__ = (taps,)
+    regenerator = system.Regenerator(afe_ppm=(ppm, ppm), vcxo_ppm=0.0, seed=seed)
+    regenerator.run(LAG_RUN)
+    return ppm, seed, [replica_lag(regenerator, line) for line in range(2)]
+
+
+def run_lag(first, last, taps, processes):
+    starts = [(ppm, seed, taps) for ppm in (100.0, -100.0) for seed in range(first, last + 1)]
+    worst = (0.0, None)
+    with multiprocessing.Pool(processes) as pool:
+        for ppm, seed, lags in pool.imap(lag_start, starts):
+            print(f"{ppm:+6.0f} ppm  seed {seed:3d}   line A {lags[0]:.4f} T   line B {lags[1]:.4f} T")
+            worst = max(worst, (max(lags), (ppm, seed)))
+    print(f"largest lag {worst[0]:.4f} T ({worst[1][0]:+.0f} ppm, seed {worst[1][1]}), EQ_TAPS {taps}")
+
+
 def run_train(hold, prbs):
     if hold:
         unit.Dpll.update = held_in_train(unit.Dpll.update)
@@ -84,13 +127,15 @@ def run_rx_reset():
     report(regenerator, 1, 50)
 
 
-USAGE = """usage: echo_phase.py train [--hold] [--prbs] | rx-reset
+USAGE = """usage: echo_phase.py train [--hold] [--prbs] | rx-reset | lag FIRST LAST TAPS [PROCESSES]
 
 train     TRAIN with an echo as strong as the far-end signal, far ends silent
           for 1,500 frames, then running
 --hold    drops the DPLL's proportional term while TRAIN is set
 --prbs    each line transmits an independent PRBS, not the other line's payload
 rx-reset  line B resting near 9.9 samples, receive port B in reset for 40 frames
+lag       largest lag of each line's replica over 2,400 frames from reset, both
+          AFEs at +100 and at -100 ppm, seeds FIRST to LAST, EQ_TAPS TAPS
 
 Neither --hold nor --prbs is in the RTL."""
 
@@ -100,5 +145,8 @@ if __name__ == '__main__':
         run_train('--hold' in sys.argv[2:], '--prbs' in sys.argv[2:])
     elif sys.argv[1:2] == ['rx-reset']:
         run_rx_reset()
+    elif sys.argv[1:2] == ['lag'] and len(sys.argv) in (5, 6):
+        run_lag(int(sys.argv[2]), int(sys.argv[3]), int(sys.argv[4]),
+                int(sys.argv[5]) if len(sys.argv) == 6 else 4)
     else:
         sys.exit(USAGE)

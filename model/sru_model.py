@@ -181,6 +181,7 @@ INTEGRATOR_BOUND = A0 >> 13
 HALF_SYMBOL = A0 >> 1
 HOP_PAIRS = 32
 RESTART_FRAMES = 2048
+PULL_FRAMES = 512
 MOVE_FRAMES = 128
 MOVE_LIMIT = 3 * MOVE_FRAMES
 
@@ -239,12 +240,13 @@ class Dpll:
         self.move_count = 0
         self.move_ref = None
         self.phase_moved = False
+        self.pull_frames = 0
 
     @property
     def pull_in(self):
-        """In lock and not yet tracking: the equalizer takes a smaller step
-        and the echo retrain's count holds."""
-        return self.lock and not self.tracking
+        """In lock, not yet tracking and within PULL_FRAMES frames of the gain:
+        the equalizer takes a smaller step and the echo retrain's count holds."""
+        return self.lock and not self.tracking and self.pull_frames < PULL_FRAMES
 
     def frame_start(self, wr_index, wr_frac, recentre_request=False,
                     force_fwd=False, force_back=False, starved=False, pair=(0, 0),
@@ -370,6 +372,10 @@ class Dpll:
         frame in lock, also clears the restart count.
         """
         self.gained = self.update_lock(mse, lock_threshold)
+        if self.gained or not self.lock:
+            self.pull_frames = 0
+        elif self.pull_frames < PULL_FRAMES:
+            self.pull_frames += 1
         if not self.lock:
             self.tracking = False
             self.settle_count = 0

@@ -186,6 +186,7 @@ module sru_dpll (
   logic signed [15:0] transfer;
   logic               discard;
   logic [10:0]        restart_count;
+  logic [9:0]         pull_frames;
   logic               move_frame;
   logic [19:0]        move_sum;
   logic [19:0]        move_next;
@@ -801,7 +802,22 @@ module sru_dpll (
   end
 
 
-  assign pull_in = lock && !tracking;
+  // The equalizer's smaller step and the retrain's held count last for at
+  // most 512 frames after the gain, because a pull-in can run for thousands
+  // of frames while line B's far end follows the VCXO.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pull_frames <= '0;
+    end else if (update == ADVANCE) begin
+      if (!lock || gaining) begin
+        pull_frames <= '0;
+      end else if (!pull_frames[9]) begin
+        pull_frames <= pull_frames + 10'd1;
+      end
+    end
+  end
+
+  assign pull_in = lock && !tracking && !pull_frames[9];
 
   // --------------------------------------------------------------------------
   // Phase move against the transmit frame
