@@ -136,7 +136,8 @@ Address  Name            Type  Reset    Fields
 0x10     ECHO_STEP       RW L  0x10DF   [3:0] tracking MU (15), [7:4] retrain MU (13), each at
                                         least 13 for a stable update on every payload,
                                         [15:8] RETRAIN_LEN in units of 16 frames (16)
-0x11     FSE_STEP        RW L  0x0013   [4:0] FSE_MU (19)
+0x11     FSE_STEP        RW L  0x0013   [4:0] FSE_MU (19); FSE_MU + 4, at most 31, in the DPLL's
+                                        pull-in phase (specification section 3.5)
 0x12     DPLL_GAIN       RW L  0x00A2   [3:0] KP (2), [7:4] KI (10), the DPLL's gains in lock
 0x13     LOCK_THR        RW L  0x1000   MSE threshold for lock, Q.16 levels squared; out of lock the
                                         echo canceller updates while the MSE is below 3 x LOCK_THR,
@@ -181,6 +182,11 @@ Slip during a retrain                                         The retrain count 
 Re-centre during a retrain                                    The retrain count restarts from the RETRAIN_LEN set then and runs
                                                               on out of lock, where the tracking MU applies; the relock starts
                                                               a new retrain.
+Phase move at a window's end outside a retrain                The retrain starts in that frame from the RETRAIN_LEN set then, as
+                                                              at a slip inside a retrain.
+Gain of lock                                                  The retrain count holds at RETRAIN_LEN x 16 through the DPLL's
+                                                              pull-in phase, so STATUS.RETRAIN stays set until RETRAIN_LEN x
+                                                              16 frames after it.
 FORCE with both bits set                                      No forced slip is made; the occupancy rules apply as usual.
 FORCE at a tick that re-centres                               The re-centring is made and the FORCE is dropped.
 FORCE at a tick where an automatic slip is due                The forced slip is made instead of the automatic one.

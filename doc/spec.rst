@@ -451,8 +451,24 @@ gain, with S cleared at the gain and at the start of each window and S = S +
 Pc in each frame. The loop tracks from the frame after a window whose mean,
 S >>> 7, lies within -(A0 >> 18) to A0 >> 18. Loss of lock and a re-centring
 end tracking and clear S. The echo retrain and the VCXO loop start in the
-frame that gains lock (sections 4.2 and 8.2), because the frequency added at
-lock already holds the phase within the canceller's budget (below).
+frame that gains lock (sections 4.2 and 8.2).
+
+The mean of 127 Gardner terms is a noisy estimate of the line's offset. Over
+seeds 1 to 13 of the reference model with line A's AFE at +30 ppm against its
+far end and the VCXO at -70 ppm, the error of the added frequency on line A
+has an rms value of about 2,070 (31 ppm) and reaches -4,178 (seed 2). While
+the integrator removes that error, the proportional term must hold the phase
+against it. The equalizer adapts on the same slicer error and can take up a
+slow phase error itself, and Mueller and Muller's detector, which works on
+the equalizer's output, then no longer sees it. The sampling phase would
+then ramp against the transmit frame at the rate of the integrator's error,
+and the echo replica would fall behind. The DPLL therefore marks the first
+512 frames after a gain of lock, up to the frame in which the loop tracks, as
+the pull-in phase. In the frames that start in it the
+equalizer takes a step 16 times smaller (section 5.1) and the echo retrain's
+count holds (section 4.2). A frame starts in the pull-in phase when the loop
+is in lock and not tracking after the previous frame's update and fewer than
+512 frames have been updated since the gain.
 
 The integrator follows the ratio of the far end's symbol rate to the AFE's
 sample rate. The AFE crystals and the far end's clock are taken to lie within
@@ -471,39 +487,37 @@ T/262,144 = 3.8e-6 lies within it. T/256 serves acquisition and the pull-in.
 While the loop tracks, the integrator step is held to the same A0 >> 18, so
 the ramp that the integrator adds grows by at most T/262,144 a frame.
 
+The limit bounds the ramp that Pc can make, but not the ramp that an
+integrator error left after the pull-in makes, which Pc can hold only up to
+A0 >> 18. The DPLL therefore watches the sampling phase against the transmit
+frame itself. That phase is the occupancy O at the tick, so in lock the DPLL
+sums O over windows of 128 frames, in every frame that starts in lock and has
+no slip or re-centring. Any other frame drops the window and its reference.
+At the tick that closes a window the sum becomes the reference if the line's
+retrain runs (STATUS.RETRAIN) or there is no reference. Otherwise, if the sum
+lies more than 384 from the reference (a mean of 3/256 of a sample, 0.003 T),
+the sum becomes the reference and the echo retrain restarts in that frame, as
+at a slip inside a retrain (section 4.2). The replica then follows the moved
+phase at the retrain's step.
+
 A first lock at the largest offset must keep the replica within that budget.
 The following table gives the largest lag of the replica behind the sampling
 phase after the first retrain, from a reset of both lines with both AFEs at
 +100 or -100 ppm and the VCXO at nominal, in a run of the reference model over
-1,600 frames (tests/test_model.py). The replica is taken to follow the phase
-as a first-order loop with the canceller's time constant.
+2,400 frames (tests/test_model.py). The replica is taken to follow the phase
+as a first-order loop with the canceller's time constant, 385 frames while
+the retrain runs and 1,540 frames after it.
 
 ========  ===========  ===========  ======================
 Offset    Line A lag   Line B lag   Tracking from (A, B)
 ========  ===========  ===========  ======================
-+100 ppm  0.0049 T     0.0098 T     frames 645 and 1,213
--100 ppm  0.0042 T     0.0074 T     frames 1,178 and 1,195
++100 ppm  0.0041 T     0.0026 T     frames 645 and 1,213
+-100 ppm  0.0023 T     0.0050 T     frames 1,178 and 1,067
 ========  ===========  ===========  ======================
 
-Line B misses the budget at +100 ppm, which is an open miss (the test is kept
-and marked as an expected failure). The lag depends on the far end's phase
-when acquisition starts. With both far ends half a symbol later (phase 0.8
-instead of 0.3 symbols in the model), the same runs leave lags of 0.0028 T
-and 0.0067 T at +100 ppm and 0.0044 T and 0.0021 T at -100 ppm.
-
-The length of the pull-in depends on the frequency added at lock. The mean of
-127 Gardner terms is a noisy estimate of the line's offset. Over seeds 1 to 13
-of the reference model with line A's AFE at +30 ppm against its far end and
-the VCXO at -70 ppm, the error of the added frequency on line A has an rms
-value of about 2,070 (31 ppm) and reaches -4,178 (seed 2). The integrator
-then steps by 1/256 of the proportional term with the default gains. The
-equalizer also takes up part of the phase error, so each window's mean
-carries only part of the integrator's error, and the means approach the
-tracking limit over several windows. In the lengthened offsets run of the
-testbench at -30 ppm (below), the window means of line A were a third to a
-half of the integrator's remaining error (-443 against -1,203 in the window
-that ended 384 frames after lock, -350 against -724 at 640 frames), and the
-line tracked 768 frames after lock.
+Over the far-end phases and payloads of seeds 1 to 20 at both offsets
+(model/echo_phase.py lag), the largest lag is 0.0058 T at EQ_TAPS = 8 and 0.0072 T at
+EQ_TAPS = 16.
 
 Line B's far end follows the VCXO. While the VCXO loop pulls, line B's own
 frequency moves, and the integrator, stepping by 1/256 of the proportional
@@ -516,32 +530,23 @@ The following table gives the pull-in at the offsets of the testbench's offsets
 run, where the AFEs lie 30 ppm from line A's far end and the VCXO 70 ppm from
 it. Frames are counted from lock. The model runs start from a reset of both
 lines and last 2,600 frames (2,400 for seed 1), and tests/test_model.py checks
-line A's frames of seed 9 exactly. The testbench runs are the offsets run
-lengthened to 2,400 symbols a pass, with a monitor on the DPLL's tracking flag,
-which is not part of the testbench. The testbench rows and the window means
-above were measured on the RTL that reads the interpolator's window two
-samples behind the position (section 3.4) but predates the echo canceller's
-delay correction, its updates out of lock and its clear (section 4.2) and the
-acquisition restart. They have not been measured on the present RTL. The lag
-is the largest lag of the replica after the first retrain, as in the table
-above.
+line A's frames of seed 9 exactly. The lag is the largest lag of the replica
+after the first retrain, as in the table above.
 
 =====================  ============  ===============  ============  ============  ==========  ==========
 Offsets (AFE, VCXO)    Run           Added frequency  Line A        Line B        Line A lag  Line B lag
                                      error, line A    tracks after  tracks after
 =====================  ============  ===============  ============  ============  ==========  ==========
-+30 ppm, -70 ppm       model seed 1  -23              384 frames    384 frames    0.0098 T    0.0114 T
-+30 ppm, -70 ppm       model seed 9  -2,267           896 frames    1,664 frames  0.0143 T    0.0215 T
--30 ppm, +70 ppm       model seed 9  +1,812           128 frames    128 frames    0.0129 T    0.0199 T
-+30 ppm, -70 ppm       testbench     -1,039           256 frames    384 frames    not read    not read
--30 ppm, +70 ppm       testbench     +1,950           768 frames    1,792 frames  not read    not read
++30 ppm, -70 ppm       model seed 1  -23              768 frames    384 frames    0.0030 T    0.0095 T
++30 ppm, -70 ppm       model seed 9  -2,267           640 frames    1,280 frames  0.0045 T    0.0037 T
+-30 ppm, +70 ppm       model seed 9  +1,812           128 frames    640 frames    0.0103 T    0.0035 T
 =====================  ============  ===============  ============  ============  ==========  ==========
 
-At these offsets the lag exceeds the budget of 0.0078 T on both lines, because
-the VCXO's pull of 70 ppm moves line A's sampling phase against the transmit
-frame while the VCXO loop settles, and line B's far end moves with the VCXO.
-With the VCXO at nominal and line A's AFE at +30 ppm (seed 1, 1,600 frames) the
-lags are 0.0016 T and 0.0037 T.
+At these offsets the lag can exceed the budget of 0.0078 T, because the
+VCXO's pull of 70 ppm moves line A's sampling phase against the transmit frame
+while the VCXO loop settles, and line B's far end moves with the VCXO. With
+the VCXO at nominal and line A's AFE at +30 ppm (seed 1, 1,600 frames) the
+lags are 0.0013 T and 0.0026 T.
 
 
 4. Echo canceller
@@ -681,7 +686,10 @@ decisions. Like the update gate, the count takes the lock state, the MSE and
 the level after the frame before.
 
 A retrain runs for RETRAIN_LEN x 16 frames from each frame in which lock is
-gained. A pass takes its update gate in cycle 5, before the frame's decision,
+gained, and its count holds in the frames that start in the DPLL's pull-in
+phase (section 3.5), so that it ends RETRAIN_LEN x 16 frames after that phase.
+A slip or a re-centring inside a retrain, and a phase move that the DPLL sees
+outside one (section 3.5), restart its count. A pass takes its update gate in cycle 5, before the frame's decision,
 so it follows the lock state and the MSE of the frame before. The pass of the
 frame that gains lock is therefore judged as out of lock, the pass of the
 frame that loses lock still updates as in lock, and the retrain's passes are
@@ -750,7 +758,7 @@ constant of about 1/(85 x 2^-15 / 4) = 1,540 frames with a misadjustment of
 0.05 of the error's power, and the retrain default MU = 13 about 385 frames
 with a misadjustment of 0.2. The far-end signal is removed from e, so the
 step's misadjustment noise scales with the residual echo and the line noise
-rather than with the far-end signal. A retrain lasts RETRAIN_LEN x 16 frames.
+rather than with the far-end signal. A retrain lasts RETRAIN_LEN x 16 frames after the DPLL's pull-in phase.
 
 A payload that repeats one word, or that makes x periodic, gathers the
 history's power into a few eigenvalues, the largest up to 160 times the power
@@ -830,7 +838,9 @@ nearest::
 
 One multiplier serves the filter and one the update, for all taps. FSE_MU is
 taken with the error at the start of the update pass, so one pass uses one
-step size.
+step size. In a frame that starts in the DPLL's pull-in phase (section 3.5)
+the pass takes FSE_MU + 4, at most 31, in its place, so that the equalizer
+takes up the phase error far more slowly than the loop removes it.
 
 5.2 Slicer
 ----------
