@@ -246,7 +246,7 @@ NUM_CORES=11` and `make handoff`, which is how r15 and its views were made.
 
 ## Line-fault mends
 
-Four faults were shown at the ports of release 1.2's design. Each is mended
+Five faults were shown at the ports of release 1.2's design. Each is mended
 in the RTL, the specification, the interface and the reference model, and
 each has a bench run that fails on the old RTL and passes on the new
 (runs/line_fault_mends.rst). They are given in the following table.
@@ -257,8 +257,10 @@ each has a bench run that fails on the old RTL and passes on the new
 | A repeated transmit word made the echo update loop diverge, and the line dropped out | each update error has the move of the last five updates taken out (sections 4.2 and 4.3) | steadyword |
 | A replica that was wrong when lock was lost stayed frozen, and the line never relocked | updates out of lock while the MSE is below 3 x LOCK_THR, and a clear of a replica that keeps the decisions random (section 4.2) | relock |
 | A first acquisition could stall with the equalizer on wrong taps | after 2,048 frames without a lock count the equalizer returns to its reset taps (sections 3.5 and 5.1) | acquire |
+| After a first lock at 100 ppm the sampling phase ramped against the transmit frame past the retrain, and the replica lagged 0.0085 T (budget 0.0078 T) | a pull-in phase of at most 512 frames after the gain of lock, in which the equalizer's step is 16 times smaller and the retrain's count holds, and a retrain whenever the mean occupancy of 128 frames moves 3/256 sample (sections 3.5, 4.2 and 5.1) | offsets (echo lag passes at +100 and -100 ppm) |
 
-The RTL of the mends is that of commit 69ecdc5. It costs about 17,000
+The RTL of the first four mends is that of commit 69ecdc5, and the echo
+lag's mend is commit f741387 (runs/echo_lag_mend.rst). The first four cost about 17,000
 cells, most of them in the echo canceller's delay correction: synthesis
 gives 85,006 logic cells of 1,227,811 um2 against 67,523 of 1,013,117 um2
 at 4d54816, buffers aside. At the frozen core the starting utilization
