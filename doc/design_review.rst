@@ -249,7 +249,7 @@ L2    serious   The clear counted frames of a silent far end and of a   The clea
 L3    serious   The model tests and the specification's model figures   Every figure and test derived again on the combined model   tests/test_model.py in CI
                 had been pinned on each mend alone, and four tests      (specification sections 3.5, 4.2, 4.3 and 8.2).
                 failed on the merged model.
-L4    minor     The diverged-replica figures of section 4.2 (seed 3     Rewritten from the combined model: seeds 1 to 4 relock.     tests/test_model.py (seed 1 pinned)
+L4    minor     The diverged-replica figures of section 4.2 (seed 3     Rewritten from the combined model: seeds 1 to 4 relock.     tests/test_model.py (seed 3 pinned)
                 never relocking) no longer held on the combined model.
 L5    minor     The text of section 3.5 named a lag miss that its own   Table and text from the combined model: line B lags 0.0098  tests/test_model.py (strict expected
                 table did not show.                                     T at +100 ppm, a listed miss.                               failure)

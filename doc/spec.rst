@@ -711,7 +711,7 @@ seeds 1 to 4 (model/echo_faults.py).
 ================  ============================================================
 Frames to lock    Case
 ================  ============================================================
-444 to 1,231      60 framing disturbances in 300 frames, each losing one or two
+448 to 1,110      60 framing disturbances in 300 frames, each losing one or two
                   receive words on a random line, then clean input, counted
                   from the end of the disturbances on both lines
 1,078 to 1,241    TRAIN for 830 frames with both far ends silent and an echo
@@ -724,25 +724,25 @@ Frames to lock    Case
                   TRAIN, seeds 1 and 2, counted from the end of TRAIN
 2,468             The same with far end A started 1,200 frames after the end
                   of TRAIN, seed 1, counted from its start
-351               The first of these, seed 1, with far end A silent for 1,500
+306               The first of these, seed 1, with far end A silent for 1,500
                   frames from 1,000 frames after lock, counted from the end of
                   the silence
 ================  ============================================================
 
 None of the runs at -24 dB clears the replica. In the last, line A loses lock
-145 frames into the silence, and its z1 level (Z >>> 6) reads 9,091 before
-the silence and 170 to 582 from its 200th frame on.
+145 frames into the silence, and its z1 level (Z >>> 6) reads 9,081 before
+the silence and 183 to 593 from its 200th frame on.
 
 A replica that has diverged is dropped by the clear. With every coefficient
 of line B set to 1,792 for s0 and -1,100 for s1 30 frames after lock, the
 common mode that a diverging update builds on a repeated word, line B loses
-lock 135 to 216 frames later and locks again 2,324, 1,475, 1,379 and 1,924
-frames after that in seeds 1 to 4 (model/echo_faults.py). In seeds 2 to 4 one
-clear, made 1,024 to 1,698 frames after the loss of lock, is enough. In seed 1
-the clear made after 1,056 frames leaves the decisions random, and the line
-locks 276 frames after the acquisition restart (section 3.5), which sets the
-equalizer's reset taps 2,048 frames after the loss of lock. Without the
-restart (model/echo_faults.py diverged --no-restart) seed 1 stays out of lock
+lock 134 to 215 frames later and locks again 1,377, 1,352, 2,316 and 1,468
+frames after that in seeds 1 to 4 (model/echo_faults.py). In seeds 1, 2 and 4
+one clear, made 1,054 to 1,212 frames after the loss of lock, is enough. In
+seed 3 the clear made after 1,024 frames leaves the decisions random, and the
+line locks 268 frames after the acquisition restart (section 3.5), which sets
+the equalizer's reset taps 2,048 frames after the loss of lock. Without the
+restart (model/echo_faults.py diverged --no-restart) seed 3 stays out of lock
 to the end of the run of 5,000 frames, with its replica cleared every 1,024
 frames, because the canceller does not restore the equalizer.
 
@@ -780,14 +780,20 @@ after the later lock, while line B's retrain runs at MU = 13.
 Seeds   Frames out of  Largest  Largest   Transmit word of line B
         lock (of 700)  MSE      replica
 ======  =============  =======  ========  ================================================
-1 to 4  0              961      828       line A held in reset for 100 frames
-1 to 4  0              1,756    1,005     payload 0 from far end A (x = -480)
-1       0              340      360       payload 5 repeated
-1       0              700      355       payload 0, 7 repeated
-1       0              404      602       payload 0, 0, 7, 7 repeated
-1       0              340      478       payload 0, PRECODER 160, -90, 40, -20, 10, -6, 3, -1
-1       0              325      354       payload 3, 4, 1 repeated, PRECODER p[1] = -256
+1 to 4  0              949      819       line A held in reset for 100 frames
+1 to 4  0              2,553    1,152     payload 0 from far end A (x = -480)
+1       0              378      351       payload 5 repeated
+1       0              1,500    827       payload 0, 7 repeated
+1       0              928      961       payload 0, 0, 7, 7 repeated
+1       0              638      694       payload 0, PRECODER 160, -90, 40, -20, 10, -6, 3, -1
+1       0              379      539       payload 3, 4, 1 repeated, PRECODER p[1] = -256
 ======  =============  =======  ========  ================================================
+
+The case starts inside line B's pull-in phase (section 3.5), so its retrain
+at MU = 13 runs through the pull-in and the 256 frames after it, and its
+equalizer takes the smaller step. On payload 0 the MSE therefore rises to
+about 2,500, against about 1,750 with a retrain of 256 frames from the gain,
+and stays below LOCK_THR.
 
 4.4 Slips and clearing
 ----------------------
