@@ -742,7 +742,7 @@ def test_line_b_holds_lock_on_a_repeated_transmit_word():
     assert out == 0 and mse < 2048
 
 
-@pytest.mark.xfail(strict=True, reason="line B's MSE reaches 2,118 on payload 0, because its "
+@pytest.mark.xfail(strict=True, reason="line B's MSE reaches 2,267 on payload 0, because its "
                    "retrain at MU = 13 lasts through the pull-in")
 def test_line_b_keeps_a_low_mse_on_a_repeated_transmit_word():
     for case in ('reset', 'payload 0'):
