@@ -251,8 +251,9 @@ L3    serious   The model tests and the specification's model figures   Every fi
                 failed on the merged model.
 L4    minor     The diverged-replica figures of section 4.2 (seed 3     Rewritten from the combined model: seeds 1 to 4 relock.     tests/test_model.py (seed 3 pinned)
                 never relocking) no longer held on the combined model.
-L5    minor     The text of section 3.5 named a lag miss that its own   Table and text from the combined model: line B lags 0.0098  tests/test_model.py (strict expected
-                table did not show.                                     T at +100 ppm, a listed miss.                               failure)
+L5    minor     The text of section 3.5 named a lag miss that its own   Table and text from the combined model. The miss that it    tests/test_model.py; bench run offsets
+                table did not show.                                     showed (0.0098 T at +100 ppm) is mended by the pull-in
+                                                                        phase (section 8).
 L6    minor     Random decisions give an MSE of about 21,800, so a      The range of LOCK_THR is stated in the interface.           none; a register range
                 LOCK_THR above 7,281 lets the out-of-lock update run
                 on them, and above 21,845 the clear never fires.
@@ -265,3 +266,43 @@ L8    minor     A slip inside a retrain restarts the count from the     Stated i
 L9    minor     Two sentences gave wrong figures: the slip window's     Corrected.                                                  none
                 upper limit and the gain at x = -512.
 ====  ========  ======================================================  ==========================================================  ==========================================
+
+8. Review of the pull-in phase
+==============================
+
+The mend of the replica's lag after a first lock (the DPLL's pull-in phase
+with its smaller equalizer step and held retrain count, and the retrain on a
+phase move) was reviewed once from the requirements, the specification, the
+interface and the RTL, with the reference model and the testbench to work
+cases. The findings are given in the following table.
+
+====  ========  ======================================================  ==========================================================  ==========================================
+Case  Severity  Failing case                                            Fix                                                         Covered by
+====  ========  ======================================================  ==========================================================  ==========================================
+P1    serious   The bench run slips expected the retrain to end 64      The interface gives the bounds that the ports can see       bench run slips
+                frames after the gain of lock and after a slip. The     (64 + 1 to 64 + 512 frames after the gain with
+                held count moved both ends, and the interface named     RETRAIN_LEN = 4), and the run checks them.
+                an end that no register shows, since the pull-in
+                phase is not visible at the ports.
+P2    serious   The phase-move retrain starts every 400 to 1,000        Open. The drift is the equalizer and the DPLL trading the   tests/test_model.py (strict expected
+                frames in normal tracking, so a line is at MU = 13 in   sampling phase in tracking, at a rate near the budget's.    failure, seeds 1 to 4);
+                22% to 47% of frames, and always with the VCXO loop     Anchoring the equalizer's timing, or a retrain step that    model/echo_phase.py retrains
+                disabled and far end A 30 ppm from the VCXO. A          is stable on a repeated word, would be new work on the
+                repeated transmit word during a retrain then raises     DPLL and the canceller. The line keeps lock in every case
+                the MSE to 1,300 to 2,550 (model, seeds 1 to 4),        run.
+                against 270 to 1,760 before.
+P3    minor     A slip inside the pull-in phase: the RTL counts the     The specification and the model follow the RTL: the frame   none; model only
+                slip's frame as the first of the new retrain, the       of the restart counts.
+                model did not, so their retrains ended one frame apart.
+P4    minor     The repeated-word table of section 4.3 and the          Table from model/echo_faults.py, the expected failure       tests/test_model.py
+                expected failure's figure were those of an earlier      covers seeds 1 to 4 with the worst figure (2,553, seed 2).
+                rule.
+====  ========  ======================================================  ==========================================================  ==========================================
+
+The review also found the following sound: the frame whose lock and tracking
+state each rule takes, in the RTL and the model alike; the window's reset at
+slips, re-centrings and frames out of lock; the width of the occupancy sums;
+RETRAIN_LEN = 0; an ECHO_STEP write during the pull-in phase; the step's
+saturation at 31; and the lag budget over seeds 21 to 26 and over runs of
+4,800 frames. The DPLL unit bench does not check the pull-in phase or the
+phase move.

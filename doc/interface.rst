@@ -184,9 +184,11 @@ Re-centre during a retrain                                    The retrain count 
                                                               a new retrain.
 Phase move at a window's end outside a retrain                The retrain starts in that frame from the RETRAIN_LEN set then, as
                                                               at a slip inside a retrain.
-Gain of lock                                                  The retrain count holds at RETRAIN_LEN x 16 through the DPLL's
-                                                              pull-in phase, so STATUS.RETRAIN stays set until RETRAIN_LEN x
-                                                              16 frames after it.
+Gain of lock                                                  The retrain count holds through the DPLL's pull-in phase, which
+                                                              no register shows, so STATUS.RETRAIN falls between RETRAIN_LEN
+                                                              x 16 + 1 and RETRAIN_LEN x 16 + 512 frames after the gain when
+                                                              no slip, re-centring or phase move restarts it. A slip in the
+                                                              pull-in phase leaves the same bounds, less one frame.
 FORCE with both bits set                                      No forced slip is made; the occupancy rules apply as usual.
 FORCE at a tick that re-centres                               The re-centring is made and the FORCE is dropped.
 FORCE at a tick where an automatic slip is due                The forced slip is made instead of the automatic one.

@@ -500,6 +500,18 @@ the sum becomes the reference and the echo retrain restarts in that frame, as
 at a slip inside a retrain (section 4.2). The replica then follows the moved
 phase at the retrain's step.
 
+The equalizer and the DPLL also trade the sampling phase slowly in tracking,
+at a rate near the budget's, so the phase-move retrain is not rare. In runs of
+the reference model over 4,000 frames (model/echo_phase.py retrains), it
+starts every 400 to 1,000 frames at nominal rates, and a line is in retrain in
+22% to 31% of frames 1,500 to 4,000 (seeds 1 to 3), and in 10% to 47% at the
+offsets of the table below. With the VCXO loop disabled and the VCXO 30 ppm
+from far end A (retrains 0 -30 1 --vcxo-off), line A's phase ramps without
+end, and its retrain restarts every 256 frames and never ends. A retrain
+runs at MU = 13, whose gain on a repeated transmit word lies above 1 (section
+4.3), so such a payload during a retrain raises the MSE, which is an open
+weakness (design review section 8).
+
 A first lock at the largest offset must keep the replica within that budget.
 The following table gives the largest lag of the replica behind the sampling
 phase after the first retrain, from a reset of both lines with both AFEs at
@@ -689,7 +701,8 @@ A retrain runs for RETRAIN_LEN x 16 frames from each frame in which lock is
 gained, and its count holds in the frames that start in the DPLL's pull-in
 phase (section 3.5), so that it ends RETRAIN_LEN x 16 frames after that phase.
 A slip or a re-centring inside a retrain, and a phase move that the DPLL sees
-outside one (section 3.5), restart its count. A pass takes its update gate in cycle 5, before the frame's decision,
+outside one (section 3.5), restart its count, and the frame of the restart
+counts as the first of the new retrain even in the pull-in phase. A pass takes its update gate in cycle 5, before the frame's decision,
 so it follows the lock state and the MSE of the frame before. The pass of the
 frame that gains lock is therefore judged as out of lock, the pass of the
 frame that loses lock still updates as in lock, and the retrain's passes are

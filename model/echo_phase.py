@@ -22,6 +22,8 @@ RESET_FRAME = 800
 RESET_FRAMES = 40
 RESET_RUN = 2000
 LAG_RUN = 2400
+RETRAIN_RUN = 4000
+RETRAIN_FROM = 1500
 RETRAIN_FRAMES = 385
 TRACK_FRAMES = 1540
 
@@ -105,6 +107,24 @@ def run_lag(first, last, taps, processes):
     print(f"largest lag {worst[0]:.4f} T ({worst[1][0]:+.0f} ppm, seed {worst[1][1]}), EQ_TAPS {taps}")
 
 
+def run_retrains(afe_ppm, vcxo_ppm, seed, vcxo_off):
+    registers = system.Registers(vcxo_cfg=0x08A0) if vcxo_off else system.Registers()
+    regenerator = system.Regenerator(registers=registers, afe_ppm=(afe_ppm, afe_ppm),
+                                     vcxo_ppm=vcxo_ppm, seed=seed)
+    moves = [[], []]
+    for _ in range(RETRAIN_RUN):
+        regenerator.run(1)
+        for line in range(2):
+            if regenerator.lines[line].dpll.phase_moved:
+                moves[line].append(len(regenerator.tick_times) - 1)
+    for line in range(2):
+        log = regenerator.lines[line].log[RETRAIN_FROM:]
+        share = sum(1 for entry in log if entry['retrain']) / len(log)
+        mse = np.mean([entry['mse'] for entry in log])
+        print(f"line {'AB'[line]}  phase-move retrains in frames {moves[line]}, "
+              f"in retrain {100 * share:.0f}% of frames {RETRAIN_FROM} to {RETRAIN_RUN}, mean MSE {mse:.0f}")
+
+
 def run_train(hold, prbs):
     if hold:
         unit.Dpll.update = held_in_train(unit.Dpll.update)
@@ -128,6 +148,7 @@ def run_rx_reset():
 
 
 USAGE = """usage: echo_phase.py train [--hold] [--prbs] | rx-reset | lag FIRST LAST TAPS [PROCESSES]
+       echo_phase.py retrains AFE_PPM VCXO_PPM SEED [--vcxo-off]
 
 train     TRAIN with an echo as strong as the far-end signal, far ends silent
           for 1,500 frames, then running
@@ -136,6 +157,8 @@ train     TRAIN with an echo as strong as the far-end signal, far ends silent
 rx-reset  line B resting near 9.9 samples, receive port B in reset for 40 frames
 lag       largest lag of each line's replica over 2,400 frames from reset, both
           AFEs at +100 and at -100 ppm, seeds FIRST to LAST, EQ_TAPS TAPS
+retrains  retrains started by a phase move over 4,000 frames, and the share of
+          frames in retrain from frame 1,500; --vcxo-off clears VCXO_CFG.ENABLE
 
 Neither --hold nor --prbs is in the RTL."""
 
@@ -145,6 +168,9 @@ if __name__ == '__main__':
         run_train('--hold' in sys.argv[2:], '--prbs' in sys.argv[2:])
     elif sys.argv[1:2] == ['rx-reset']:
         run_rx_reset()
+    elif sys.argv[1:2] == ['retrains'] and len(sys.argv) in (5, 6):
+        run_retrains(float(sys.argv[2]), float(sys.argv[3]), int(sys.argv[4]),
+                     sys.argv[5:] == ['--vcxo-off'])
     elif sys.argv[1:2] == ['lag'] and len(sys.argv) in (5, 6):
         run_lag(int(sys.argv[2]), int(sys.argv[3]), int(sys.argv[4]),
                 int(sys.argv[5]) if len(sys.argv) == 6 else 4)

@@ -280,7 +280,8 @@ class Line:
         self.recentre_request = False
         recentre = decision == 'recentre'
         slip = decision if decision in ('fwd', 'back') else None
-        if self.retrain and (slip or recentre) or self.dpll.phase_moved:
+        restarted = self.retrain and (slip or recentre) or self.dpll.phase_moved
+        if restarted:
             self.retrain = regs.retrain_frames
 
         # Interpolator and echo pass
@@ -294,7 +295,7 @@ class Line:
         update, clear = self.echo.gate(lock, train, unit.mse_value(self.mse_acc),
                                        regs.lock_thr, recentre)
         z_pair = self.echo.frame(self.x_prev, s0, s1, mu, slip, recentre, update, clear)
-        if self.retrain and not self.dpll.pull_in:
+        if self.retrain and (restarted or not self.dpll.pull_in):
             self.retrain -= 1
 
         # Equalizer, slicer, decoder and DPLL

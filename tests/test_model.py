@@ -742,12 +742,13 @@ def test_line_b_holds_lock_on_a_repeated_transmit_word():
     assert out == 0 and mse < 2048
 
 
-@pytest.mark.xfail(strict=True, reason="line B's MSE reaches 2,267 on payload 0, because its "
+@pytest.mark.xfail(strict=True, reason="line B's MSE reaches 2,553 on payload 0 (seed 2), because its "
                    "retrain at MU = 13 lasts through the pull-in")
 def test_line_b_keeps_a_low_mse_on_a_repeated_transmit_word():
-    for case in ('reset', 'payload 0'):
-        _, mse, _ = echo_faults.repeated_word(1, case)
-        assert mse < 2048
+    for seed in range(1, 5):
+        for case in ('reset', 'payload 0'):
+            _, mse, _ = echo_faults.repeated_word(seed, case)
+            assert mse < 2048
 
 
 def test_lines_lock_again_after_framing_disturbances():
