@@ -142,25 +142,30 @@ V2    serious   A re-centring by whole symbols after a receive reset    Open. Th
                                                                         below 3 x LOCK_THR; that case has not been run again.
 V3    serious   TRAIN with a silent far end trains the replica at an    Partly fixed. No hop window runs while TRAIN is set (see    tests/test_model.py (no hop in 600 frames
                 arbitrary phase, which the DPLL then moves by up to     F3), so the DPLL no longer hops the phase at which the      of TRAIN with a silent far end); DPLL unit
-                T/2.                                                    replica trains. Open: TRAIN does not bring an echo as       bench (window discarded under TRAIN, model
-                                                                        strong as the far-end signal within reach of lock. In the   vectors); model/echo_phase.py train, with
-                                                                        model run, with both far ends silent for 1,500 frames, the  and without --hold --prbs (no lock after
-                                                                        replica reached only -4.6 dB of the echo, because each      TRAIN)
+                T/2.                                                    replica trains. Open: the replica fits the echo only near   bench (window discarded under TRAIN, model
+                                                                        that phase, and when the far end starts the DPLL moves the  vectors); model/echo_faults.py phase
+                                                                        phase to the far end's, by up to about 0.7 symbol with a    --repeat and phase --port --repeat (lock
+                                                                        hop. After a move of about half a symbol an echo above      against the phase move);
+                                                                        about -24 dB can keep the MSE above 3 x LOCK_THR, and the   model/echo_phase.py train, with and
+                                                                        line can then stay out of lock until TRAIN is repeated      without --hold --prbs (no lock after
+                                                                        with the far end silent (specification section 4.2, which   TRAIN)
+                                                                        gives the moves that still lead to lock). An echo as
+                                                                        strong as the far-end signal is far beyond this. In the
+                                                                        model run with both far ends silent for 1,500 frames, the
+                                                                        replica reached only -6.2 dB of the echo, because each
                                                                         line transmits the other line's payload, which decisions
                                                                         on a silent line's samples turn into low levels (the echo
-                                                                        fell from 6,255 to about 1,600 rms). When the far ends
-                                                                        started, the DPLL moved the phase, and no line locked in
-                                                                        the next 1,000 frames. With the phase held during TRAIN
-                                                                        and an independent PRBS transmitted (changes made in the
-                                                                        model only), the replica reached -29 dB, but the far-end
-                                                                        phase lay 0.08 T from the trained one, the residual echo
-                                                                        rose to -17 dB, and the line still did not lock, because
-                                                                        the canceller updates only in lock. A fix needs a training
-                                                                        transmit source, a DPLL and VCXO hold during TRAIN, and a
-                                                                        canceller whose phase does not follow the DPLL
-                                                                        (cancellation at a fixed phase against the transmit frame,
-                                                                        ahead of the interpolator), which changes the
-                                                                        architecture.
+                                                                        fell from 6,480 to about 1,500 rms). With the phase held
+                                                                        during TRAIN and an independent PRBS transmitted (changes
+                                                                        made in the model only), it reached -28.6 dB. In both runs
+                                                                        the DPLL moved the phase by 0.5 to 0.6 symbol when the far
+                                                                        ends started, the residual echo rose to -3.3 to -0.5 dB of
+                                                                        the echo, and line A did not lock in the next 1,000
+                                                                        frames. A fix needs a training transmit source, a DPLL and
+                                                                        VCXO hold during TRAIN, and a canceller whose phase does
+                                                                        not follow the DPLL (cancellation at a fixed phase against
+                                                                        the transmit frame, ahead of the interpolator), which
+                                                                        changes the architecture.
 V4    serious   The VCXO target does not follow a slip of line A, so u  The target moves by the slip, and that tick's error drives  controller unit bench (target moved by
                 rails for about 9,600 frames and drags the phase at 19  neither term.                                               1017 in ten slips, IV unchanged by a slip
                 times the tracking limit.                                                                                           step)

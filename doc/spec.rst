@@ -664,8 +664,9 @@ below the threshold keeps its replica.
 Lock and TRAIN hold the count at zero, and it stays at zero from the frame in
 which TRAIN is cleared until the line next gains lock. A line that needs TRAIN
 (below) keeps the MSE above 3 x LOCK_THR until the trained replica has brought
-it into lock, which can take several thousand frames, and without that replica
-it cannot lock at all. A replica that TRAIN itself spoils, for example with
+it into lock, which can take several thousand frames and happens only near the
+phase at which the replica was trained. Without that replica it cannot lock at
+all. A replica that TRAIN itself spoils, for example with
 the far end sending, is therefore kept until the next lock, and such a line
 needs TRAIN again or a reset of the line. The count also holds, neither rising nor falling, in
 every frame in which the line is silent. The canceller keeps a level of z1 ::
@@ -696,9 +697,31 @@ while ECHO_CTRL.TRAIN is set, every frame updates with e_p = z_p(m-4),
 corrected as above, and the retrain shift, whatever the lock state, and the
 far-end estimate is not updated.
 
+The replica fits the echo only near the phase at which it was trained, and when
+the far end starts the DPLL moves the phase to the far end's, by up to about
+0.7 symbol with a hop. After a move of about half a symbol an echo above about
+-24 dB can keep the MSE above 3 x LOCK_THR, so the canceller makes no update
+and the line can stay out of lock until TRAIN is repeated with the far end
+silent. At -24 dB a move of up to 0.55 symbol still leads to lock, and at
+-27 dB every move up to 0.7 symbol does.
+
+These limits are the worst over eight echo delays T/8 apart, for the echo path
+of the table below and for an echo at the AFE word spacing, in seed 1
+(model/echo_faults.py phase --repeat, and the same with --port). Echo levels
+are in dB of the far-end signal's power, because the largest tap that gives a
+level depends on the path (0.041 of the word is -22.6 dB at the word spacing
+and -23.8 dB on the table's path). In these runs a line held out of lock stayed
+out for the 8,000 frames after TRAIN, or locked after 6,600 frames or more when
+hops after the acquisition restarts had moved the phase a whole symbol back.
+TRAIN repeated for 830 frames with far end A silent brought every line still
+out of lock into lock within 2,400 frames of its end.
+
 The recovery out of lock is given in the following table, from runs of the
 reference model with no echo path and noise of 8 LSB rms unless stated, for
-seeds 1 to 4 (model/echo_faults.py).
+seeds 1 to 4 (model/echo_faults.py). In the TRAIN rows far end A starts at the
+model's default phase, 0.58 to 0.59 symbol from the phase at which line A's
+replica was trained (model/echo_faults.py phase, far-end phase 0.30), and their
+frames to lock hold for that move and for the path's own delay only.
 
 ================  ============================================================
 Frames to lock    Case

@@ -4,11 +4,17 @@
 # ==============================================================================
 """Line B on a repeated or periodic transmit word, both lines after framing
 disturbances or after TRAIN at a stale phase, for seeds 1 to 4, and line A
-after TRAIN on a strong echo."""
+after TRAIN on a strong echo, also against the phase at which far end A
+starts."""
 
+import argparse
 import itertools
+import math
 import random
 import sys
+from multiprocessing import Pool
+
+import numpy as np
 
 import sru_model as unit
 import sru_system as system
@@ -29,6 +35,14 @@ STRONG_RUN = 6000
 LOCKED_FRAMES = 1000
 QUIET_FRAMES = 1500
 QUIET_RUN = 3000
+PHASE_ECHO_DB = (-27.0, -24.0, -23.0, -22.0)
+PHASE_ECHO_DELAY = (0.0, 0.125, 0.25, 0.375, 0.5, 0.625, 0.75, 0.875)
+PHASE_FAR = (0.2, 0.25, 0.3, 0.35, 0.41)
+PORT_FAR = (0.28, 0.33, 0.38, 0.43, 0.48)
+PHASE_RUN = 8000
+PHASE_WINDOW = 300
+PORT_TRAIN_START = 13
+PORT_TRAIN_FRAMES = 700
 DIVERGED = (1792, -1100)
 DIVERGED_RUN = 5000
 PAYLOADS = {
@@ -154,15 +168,16 @@ def watch_clears(regenerator, line, start):
     return clears
 
 
-def strong_echo_line(seed, gap):
-    """Line A at the end of TRAIN on an echo of TRAIN_SHAPE at STRONG_ECHO_DB,
-    which keeps the MSE above 3 x LOCK_THR without a replica. Far end B sends
-    from the start, far end A from gap frames after TRAIN."""
+def strong_echo_line(seed, gap, echo_db=STRONG_ECHO_DB, far_phase=0.3, delay=0.0):
+    """Line A at the end of TRAIN on an echo of TRAIN_SHAPE at echo_db, delay
+    symbols later than ECHO_DELAY. The default, STRONG_ECHO_DB, keeps the MSE
+    above 3 x LOCK_THR without a replica. Far end B sends from the start, far
+    end A from gap frames after TRAIN, at far_phase."""
     line_registers = system.Registers(echo_ctrl=1)
     regenerator = FarBSending(afe_ppm=(0.0, 0.0), vcxo_ppm=0.0, seed=seed, echo_db=-200.0,
-                              noise=NOISE, silent_frames=TRAIN_FRAMES + gap)
-    echo = system.echo_path(STRONG_ECHO_DB, shape=TRAIN_SHAPE)
-    regenerator.echo_train[0] = system.PulseTrain(echo, regenerator.ECHO_DELAY
+                              noise=NOISE, silent_frames=TRAIN_FRAMES + gap, phase_a=far_phase)
+    echo = system.echo_path(echo_db, shape=TRAIN_SHAPE)
+    regenerator.echo_train[0] = system.PulseTrain(echo, (regenerator.ECHO_DELAY + delay)
                                                   * system.SYMBOL_PERIOD)
     regenerator.ports[0].echo_train = regenerator.echo_train[0]
     regenerator.lines[0].registers = line_registers
@@ -207,6 +222,157 @@ def strong_echo_silent(seed, locked=LOCKED_FRAMES, quiet=QUIET_FRAMES, frames=QU
     ranges = [(min(part), max(part)) for part in
               (levels[:1], levels[200:quiet], levels[quiet + 200:])]
     return lost, clears, relock, ranges
+
+
+class WordSpacedEcho:
+    """Echo of the shaped transmit signal through TRAIN_SHAPE at the AFE word
+    spacing (T/8), from two words and delay symbols back, with a largest tap
+    of gain."""
+
+    def __init__(self, gain, delay=0.0):
+        word = system.SYMBOL_PERIOD / 8
+        self.trains = [system.PulseTrain((gain * tap,), (2 + k) * word
+                                         + delay * system.SYMBOL_PERIOD)
+                       for k, tap in enumerate(TRAIN_SHAPE) if tap]
+
+    def add(self, time, value):
+        for train in self.trains:
+            train.add(time, value)
+
+    def evaluate(self, times):
+        return sum(train.evaluate(times) for train in self.trains)
+
+
+def word_spaced_gain(level_db):
+    """Largest tap of a WordSpacedEcho at level_db of the power of a plain
+    raised-cosine far end."""
+    offsets = np.arange(-system.PULSE_SPAN - 2, system.PULSE_SPAN + 3)
+    power = 0.0
+    for start in np.linspace(0, 1, 64, endpoint=False):
+        pulse = sum(tap * system.raised_cosine(start + offsets - k / 8)
+                    for k, tap in enumerate(TRAIN_SHAPE))
+        power += float(np.sum(pulse ** 2)) / 64
+    return math.sqrt(10 ** (level_db / 10) * system.pulse_power((1.0,)) / power)
+
+
+def port_echo_line(seed, echo_db, far_phase, delay=0.0):
+    """Line A at the end of TRAIN on a WordSpacedEcho at echo_db, with plain
+    raised-cosine far ends. TRAIN is set PORT_TRAIN_START frames after reset
+    for PORT_TRAIN_FRAMES frames."""
+    line_registers = system.Registers()
+    regenerator = FarBSending(afe_ppm=(0.0, 0.0), vcxo_ppm=0.0, seed=seed, echo_db=-200.0,
+                              noise=NOISE, channel=(1.0,), phase_a=far_phase,
+                              silent_frames=PORT_TRAIN_START + PORT_TRAIN_FRAMES)
+    regenerator.echo_train[0] = WordSpacedEcho(word_spaced_gain(echo_db), delay)
+    regenerator.ports[0].echo_train = regenerator.echo_train[0]
+    regenerator.lines[0].registers = line_registers
+    regenerator.run(PORT_TRAIN_START)
+    line_registers.echo_train = True
+    regenerator.run(PORT_TRAIN_FRAMES)
+    line_registers.echo_train = False
+    return regenerator
+
+
+def phase_move(regenerator, start, end):
+    """Median phase of line A against the transmit frame over the
+    PHASE_WINDOW frames before end, less that of the last frame of TRAIN, in
+    symbols. A slip moves the coefficients too, so its symbol is taken off."""
+    log = regenerator.lines[0].log
+    phase = np.array([(entry['s1_time'] - tick) / system.SYMBOL_PERIOD
+                      for entry, tick in zip(log, regenerator.tick_times)])
+    for n in range(start, end):
+        if log[n - 1]['decision'] in ('fwd', 'back'):
+            phase[n:] -= round(phase[n] - phase[n - 1])
+    return float(np.median(phase[max(start, end - PHASE_WINDOW):end]) - phase[start - 1])
+
+
+def run_to_lock(regenerator, frames):
+    """Runs up to frames frames and returns line A's first lock in them."""
+    log = regenerator.lines[0].log
+    start = len(log)
+    lock = None
+    while lock is None and len(log) - start < frames:
+        regenerator.run(100)
+        lock = first_lock(log[start:])
+    return lock
+
+
+def trained_at_phase(job):
+    """Line A after TRAIN with far end A starting at far_phase: the phase
+    move to 600 frames after TRAIN (or to an earlier lock) and to the first
+    lock or the end of the run, the lock in frames from the end of TRAIN, and
+    the median MSE before it. With repeat, a line out of lock has TRAIN
+    repeated for TRAIN_FRAMES with far end A silent, and the lock after it
+    follows."""
+    seed, echo_db, delay, far_phase, port, repeat, frames = job
+    if port:
+        regenerator = port_echo_line(seed, echo_db, far_phase, delay)
+    else:
+        regenerator = strong_echo_line(seed, 0, echo_db, far_phase, delay)
+    line = regenerator.lines[0]
+    start = len(line.log)
+    lock = run_to_lock(regenerator, frames)
+    end = start + lock if lock is not None else len(line.log)
+    early = phase_move(regenerator, start, min(end, start + 600))
+    moved = phase_move(regenerator, start, end)
+    mse = int(np.median([entry['mse'] for entry in line.log[max(start, end - PHASE_WINDOW):end]]))
+    relock = None
+    if repeat and lock is None:
+        quiet = len(line.log)
+        regenerator.quiet = range(quiet, quiet + TRAIN_FRAMES)
+        line.registers.echo_train = True
+        regenerator.run(TRAIN_FRAMES)
+        line.registers.echo_train = False
+        relock = run_to_lock(regenerator, frames)
+    return echo_db, delay, far_phase, seed, early, moved, lock, mse, relock
+
+
+def print_phase(arguments):
+    parser = argparse.ArgumentParser(
+        prog='echo_faults.py phase',
+        description='Line A after TRAIN on an echo of TRAIN_SHAPE, far end B sending from '
+                    'the start and far end A from the end of TRAIN, for each echo level, '
+                    'echo delay, far-end phase and seed: the phase move of the DPLL and '
+                    'the first lock.')
+    parser.add_argument('--db', type=float, nargs='+', default=PHASE_ECHO_DB,
+                        help="echo levels in dB of the far-end signal's power")
+    parser.add_argument('--delay', type=float, nargs='+', default=PHASE_ECHO_DELAY,
+                        help="symbols added to the echo path's delay")
+    parser.add_argument('--far-phase', type=float, nargs='+',
+                        help="far end A's phase in symbols (the Regenerator's phase_a), "
+                             f'by default {PHASE_FAR}, or {PORT_FAR} with --port')
+    parser.add_argument('--seeds', type=int, nargs='+', default=(1,))
+    parser.add_argument('--frames', type=int, default=PHASE_RUN,
+                        help='frames after TRAIN without lock before a run gives up')
+    parser.add_argument('--repeat', action='store_true',
+                        help='repeat TRAIN with far end A silent on a line out of lock')
+    parser.add_argument('--port', action='store_true',
+                        help='echo at the AFE word spacing (WordSpacedEcho), plain '
+                             f'raised-cosine far ends, TRAIN from frame {PORT_TRAIN_START} '
+                             f'for {PORT_TRAIN_FRAMES} frames')
+    parser.add_argument('--jobs', type=int, default=6)
+    options = parser.parse_args(arguments)
+    if options.far_phase is None:
+        options.far_phase = PORT_FAR if options.port else PHASE_FAR
+
+    jobs = [(seed, echo_db, delay, far_phase, options.port, options.repeat, options.frames)
+            for echo_db in options.db for delay in options.delay
+            for far_phase in options.far_phase for seed in options.seeds]
+    with Pool(options.jobs) as pool:
+        results = pool.map(trained_at_phase, jobs)
+    print('Line A after TRAIN: phase move to frame 600 and to the first lock (or the end), '
+          'frames to lock and median MSE before it')
+    print('echo dB  largest tap  delay  far end A  seed  move 600  move lock     lock    MSE'
+          + ('  lock after TRAIN again' if options.repeat else ''))
+    for echo_db, delay, far_phase, seed, early, moved, lock, mse, relock in results:
+        largest = (word_spaced_gain(echo_db) if options.port else
+                   max(abs(tap) for tap in system.echo_path(echo_db, shape=TRAIN_SHAPE)))
+        line = (f'{echo_db:7.1f}  {largest:11.4f}  {delay:5.3f}  {far_phase:9.2f}  {seed:4d}  '
+                f'{early:8.2f}  {moved:9.2f}  {lock if lock is not None else "none":>7}  {mse:5d}')
+        if options.repeat and lock is None:
+            line += f'  {relock if relock is not None else "none":>23}'
+        print(line)
+    return 0
 
 
 def diverged(seed, frames=DIVERGED_RUN):
@@ -296,4 +462,6 @@ if __name__ == '__main__':
     if sys.argv[1:2] == ['strong']:
         print_strong_echo()
         sys.exit(0)
+    if sys.argv[1:2] == ['phase']:
+        sys.exit(print_phase(sys.argv[2:]))
     sys.exit(main())
