@@ -352,10 +352,19 @@ Closed:
   wire. r09 read 1,283, of which 46 are the nets without wires below.
 
 Open:
-- The layout of the mended RTL (commit 69ecdc5, section "Line-fault
+- The layout of the mended RTL (commit f741387, section "Line-fault
   mends"). No run of it has reached sign-off, so its timing, power, IR
   drop, windows and every other layout figure are not known; the figures
   in the table of targets are r17's, of the RTL before the mends.
+- The echo retrain that a phase move starts is not rare in tracking: a
+  line is at MU = 13 in 22% to 31% of its frames at nominal rates in the
+  model, and always with the VCXO loop disabled and the VCXO 30 ppm from far
+  end A. A repeated transmit word during a retrain raises line B's MSE to
+  2,553 (model, seed 2; a strict expected failure in tests/test_model.py),
+  though the line keeps lock (design review, row P2).
+- The replica's lag after a first lock at 100 ppm is measured at the ports
+  at EQ_TAPS = 8 only; EQ_TAPS = 16 rests on the model (0.0072 T of the
+  budget of 0.0078 T, runs/echo_lag_mend.rst).
 - The bench's twelve runs take 54 to 74 s together (over the 40 s that
   gate-level simulation and mutants assume). The relock run's echo-training
   part does not fail without the replica mend unless its framing part runs
@@ -439,15 +448,12 @@ Open:
   record pending rows, under which nothing failed any more (both are now
   removed), with slack and the top_layer row open. The verdict with the
   rows removed was not run.
-- The review findings V2 and the rest of V3 (Arneb-SRU Design Review, section
-  5), which need echo coefficients that do not follow the DPLL's phase. In the
-  model (`model/echo_phase.py`), a receive reset moved line B by one symbol
-  and left the replica 2.5 dB above the echo until the retrain. TRAIN with an
-  echo as strong as the far-end signal brought the replica only to -4.6 dB,
-  because each line then transmits the other line's low-level decisions, and
-  no line locked after it. With the phase held and a PRBS sent, which the RTL
-  does not do, the replica reached -29 dB, but the far end's phase lay 0.08 T
-  away, the residual rose to -17 dB and the line still did not lock.
+- The review findings V2 and V3 (Arneb-SRU Design Review, section 5), which
+  need echo coefficients that do not follow the DPLL's phase. A replica
+  trained with ECHO_CTRL.TRAIN fits the echo only near the phase at which it
+  was trained. When the far end starts, the DPLL can move the phase by half a
+  symbol or more, and an echo above about -24 dB then keeps a line out of lock
+  until TRAIN is repeated with the far end silent (specification, section 4.2).
 - The bench takes 37 to 57 s over its eight runs, against a guideline of
   40 s; the time moves with the machine's load. The checks that catch
   mutants 27 and 107 add 0.38 ms of simulated time to the loops and regmap
