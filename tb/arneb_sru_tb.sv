@@ -1039,6 +1039,21 @@ module arneb_sru_tb;
   // Slips, retrains and the slip threshold
   // ==========================================================================
 
+  // A retrain from lock counts only once the DPLL's pull-in has ended, at
+  // most 512 frames after the gain (Arneb-SRU Specification, sections 3.5
+  // and 4.2).
+  localparam int PULL_IN_FRAMES = 512;
+
+  // Phase move against the transmit frame
+  // Each line's path moves a quarter sample, which shifts its occupancy
+  // without disturbing its DPLL. The occupancy is summed over windows of 128
+  // frames, so the window open at the end of the move or the next one must
+  // restart the retrain.
+  localparam real MOVE_SAMPLES       = 0.25;
+  localparam real MOVE_RATE_NS       = 8.0;
+  localparam real MOVE_SYMBOLS       = MOVE_SAMPLES * SAMPLE_NS / MOVE_RATE_NS;
+  localparam int  MOVE_WINDOW_FRAMES = 128;
+
   task automatic lock_times(int limit_symbols, output real lock_a_ns, output real lock_b_ns);
     int  status;
     real start;
@@ -1125,9 +1140,16 @@ module arneb_sru_tb;
     real end_a_ns;
     real end_b_ns;
     real slip_b_ns;
+    real limit_ns;
+    real move_ns;
+    real restart_a_ns;
+    real restart_b_ns;
+    real here_a;
+    real here_b;
     real settled;
     bit  stepped;
-    watchdog_ns = 4.0e6;
+    bit  locked;
+    watchdog_ns = 5.0e6;
     power_up(1000.0);
     reg_write(LINE_A + ECHO_STEP, 'h04DF);
     reg_write(LINE_B + ECHO_STEP, 'h04DF);
@@ -1148,12 +1170,16 @@ module arneb_sru_tb;
       fail("slips: forced back slip in training not counted on line B");
 
     // Retrains from lock, a step change in line A's and a slip in line B's
+    // The count holds through the pull-in, so line A's retrain must end 64
+    // to 576 frames after its gain of lock, and line B's 64 frames after the
+    // later of its slip and the end of the pull-in.
     lock_times(LOCK_SYMBOLS, lock_a_ns, lock_b_ns);
     stepped = 1'b0;
     slip_b_ns = 0.0;
     end_a_ns = 0.0;
     end_b_ns = 0.0;
-    while ((end_a_ns == 0.0 || end_b_ns == 0.0) && $realtime - lock_a_ns < 200 * SYMBOL_NS) begin
+    limit_ns = (lock_a_ns > lock_b_ns ? lock_a_ns : lock_b_ns) + (PULL_IN_FRAMES + 72) * SYMBOL_NS;
+    while ((end_a_ns == 0.0 || end_b_ns == 0.0) && $realtime < limit_ns) begin
       if (!stepped && $realtime - lock_a_ns > 20 * SYMBOL_NS) begin
         reg_write(LINE_A + ECHO_STEP, 'h04CE);
         stepped = 1'b1;
@@ -1171,10 +1197,90 @@ module arneb_sru_tb;
     note($sformatf("slips: retrain A %0.1f symbols from lock, B %0.1f from lock and %0.1f from its slip",
                    (end_a_ns - lock_a_ns) / SYMBOL_NS, (end_b_ns - lock_b_ns) / SYMBOL_NS,
                    (end_b_ns - slip_b_ns) / SYMBOL_NS));
-    if ((end_a_ns - lock_a_ns) / SYMBOL_NS < 60.0 || (end_a_ns - lock_a_ns) / SYMBOL_NS > 70.0)
-      fail("slips: line A retrain did not last 64 frames from lock across a step change");
-    if ((end_b_ns - slip_b_ns) / SYMBOL_NS < 60.0 || (end_b_ns - slip_b_ns) / SYMBOL_NS > 71.0)
-      fail("slips: line B retrain did not restart at its slip");
+    if (end_a_ns == 0.0)
+      fail("slips: line A retrain from lock did not end within 576 frames");
+    else if ((end_a_ns - lock_a_ns) / SYMBOL_NS < 60.0
+             || (end_a_ns - lock_a_ns) / SYMBOL_NS > PULL_IN_FRAMES + 70.0)
+      fail("slips: line A retrain from lock did not last 64 to 576 frames across a step change");
+    if (end_b_ns == 0.0)
+      fail("slips: line B retrain from lock did not end within 576 frames");
+    else if ((end_b_ns - slip_b_ns) / SYMBOL_NS < 60.0
+             || end_b_ns > (slip_b_ns > lock_b_ns + PULL_IN_FRAMES * SYMBOL_NS
+                            ? slip_b_ns : lock_b_ns + PULL_IN_FRAMES * SYMBOL_NS)
+                           + 71.0 * SYMBOL_NS)
+      fail("slips: line B retrain did not end 64 frames after the later of its slip and the pull-in");
+
+    // Retrains from phase moves, a step change in line A's and a slip in line B's
+    // Both pull-ins ended with the retrains from lock, so each of these
+    // retrains counts from the frame that judges the move. Each path moves a
+    // quarter sample toward the middle of the slip window. Line B's forced
+    // slip can land outside the window, and the opposite slip that follows
+    // in the next frame restarts the count once more.
+    clear_counts();
+    occupancy(LINE_A, here_a);
+    occupancy(LINE_B, here_b);
+    reg_read(REG_STATUS, status);
+    if ((status & (LOCK_A | LOCK_B | RETRAIN_A | RETRAIN_B)) != (LOCK_A | LOCK_B))
+      fail($sformatf("phase moves: STATUS 0x%04h before the moves", status));
+    line_a.path_rate_ns = MOVE_RATE_NS;
+    line_b.path_rate_ns = MOVE_RATE_NS;
+    line_a.path_target_ns = line_a.path_ns + (here_a >= 8.0 ? 1.0 : -1.0) * MOVE_SAMPLES * SAMPLE_NS;
+    line_b.path_target_ns = line_b.path_ns + (here_b >= 8.0 ? 1.0 : -1.0) * MOVE_SAMPLES * SAMPLE_NS;
+    move_ns = $realtime;
+    limit_ns = move_ns + (MOVE_SYMBOLS + 2 * MOVE_WINDOW_FRAMES + 100) * SYMBOL_NS;
+    stepped = 1'b0;
+    locked = 1'b1;
+    restart_a_ns = 0.0;
+    restart_b_ns = 0.0;
+    slip_b_ns = 0.0;
+    end_a_ns = 0.0;
+    end_b_ns = 0.0;
+    while ((end_a_ns == 0.0 || end_b_ns == 0.0) && $realtime < limit_ns) begin
+      if (restart_a_ns > 0.0 && !stepped && $realtime - restart_a_ns > 20 * SYMBOL_NS) begin
+        reg_write(LINE_A + ECHO_STEP, 'h04DF);
+        stepped = 1'b1;
+      end
+      if (restart_b_ns > 0.0 && slip_b_ns == 0.0 && $realtime - restart_b_ns > 24 * SYMBOL_NS) begin
+        safe_slip(LINE_B, direction);
+        slip_b_ns = $realtime;
+      end
+      reg_read(REG_STATUS, status);
+      if ((status & (LOCK_A | LOCK_B)) != (LOCK_A | LOCK_B))
+        locked = 1'b0;
+      if (restart_a_ns == 0.0 && (status & RETRAIN_A) != 0) begin
+        restart_a_ns = $realtime;
+        expect_slips("phase moves", LINE_A, 0, 0);
+      end else if (restart_a_ns > 0.0 && end_a_ns == 0.0 && (status & RETRAIN_A) == 0) begin
+        end_a_ns = $realtime;
+      end
+      if (restart_b_ns == 0.0 && (status & RETRAIN_B) != 0) begin
+        restart_b_ns = $realtime;
+        expect_slips("phase moves", LINE_B, 0, 0);
+      end else if (slip_b_ns > 0.0 && end_b_ns == 0.0 && (status & RETRAIN_B) == 0) begin
+        end_b_ns = $realtime;
+      end
+    end
+    slip_counts(LINE_B, forward, back);
+    note($sformatf("phase moves: occupancy A %0.3f, B %0.3f; retrain A from %0.1f to %0.1f symbols after the move, B from %0.1f, ending %0.1f after its slip (%0d forward, %0d back)",
+                   here_a, here_b, (restart_a_ns - move_ns) / SYMBOL_NS,
+                   (end_a_ns - move_ns) / SYMBOL_NS, (restart_b_ns - move_ns) / SYMBOL_NS,
+                   (end_b_ns - slip_b_ns) / SYMBOL_NS, forward, back));
+    if (!locked)
+      fail("phase moves: a line lost lock");
+    expect_events("phase moves", SLIP_B, SLIP_A | RECENTRE_A | RECENTRE_B | OVERRUN_A | OVERRUN_B);
+    if (restart_a_ns == 0.0
+        || restart_a_ns - move_ns > (MOVE_SYMBOLS + 2 * MOVE_WINDOW_FRAMES + 2) * SYMBOL_NS)
+      fail("phase moves: no line A retrain within two windows of the move's end");
+    else if (end_a_ns == 0.0 || (end_a_ns - restart_a_ns) / SYMBOL_NS < 60.0
+             || (end_a_ns - restart_a_ns) / SYMBOL_NS > 70.0)
+      fail("phase moves: line A retrain did not last 64 frames across a step change");
+    if (restart_b_ns == 0.0
+        || restart_b_ns - move_ns > (MOVE_SYMBOLS + 2 * MOVE_WINDOW_FRAMES + 2) * SYMBOL_NS)
+      fail("phase moves: no line B retrain within two windows of the move's end");
+    else if (end_b_ns == 0.0 || (end_b_ns - slip_b_ns) / SYMBOL_NS < 60.0
+             || (end_b_ns - slip_b_ns) / SYMBOL_NS > 71.0)
+      fail("phase moves: line B retrain did not restart at its slip");
+    reg_write(LINE_A + ECHO_STEP, 'h04CE);
     realign_both(200, "slips alignment");
 
     // One slip each way on both lines, each with room to spare
@@ -2436,11 +2542,12 @@ module arneb_sru_tb;
 
   // Symbols to lock from clean input and from the far end's start after
   // training. Loss of lock takes 128 frames above LOCK_THR, acquisition from
-  // any phase up to LOCK_SYMBOLS and the retrain from lock RETRAIN_LEN x 16 =
-  // 256 frames, 1,024 in all. A line that was never in lock needs no loss of
-  // lock, which leaves 896.
-  localparam int RELOCK_SYMBOLS  = 1100;
-  localparam int TRAINED_SYMBOLS = 960;
+  // any phase up to LOCK_SYMBOLS, and the retrain from lock up to
+  // PULL_IN_FRAMES of pull-in and RETRAIN_LEN x 16 = 256 frames after it,
+  // 1,536 in all. A line that was never in lock needs no loss of lock, which
+  // leaves 1,408.
+  localparam int RELOCK_SYMBOLS  = 1600;
+  localparam int TRAINED_SYMBOLS = 1480;
 
   localparam int  FRAMING_FAULTS = 60;
   localparam int  TRAIN_READS    = 300;
