@@ -365,8 +365,11 @@ Open:
 - The replica's lag after a first lock at 100 ppm is measured at the ports
   at EQ_TAPS = 8 only; EQ_TAPS = 16 rests on the model (0.0072 T of the
   budget of 0.0078 T, runs/echo_lag_mend.rst).
-- The bench's twelve runs take 54 to 74 s together (over the 40 s that
-  gate-level simulation and mutants assume). The relock run's echo-training
+- The bench's twelve runs take 67 to 90 s together (over the 40 s that
+  gate-level simulation and mutants assume). A step change or a slip inside
+  the DPLL's pull-in phase makes no difference at the ports, because the
+  retrain's count holds there, so the slips run checks both on a retrain
+  that a phase move started. The relock run's echo-training
   part does not fail without the replica mend unless its framing part runs
   too, the lookahead run judges few of its spaced FORCEs, and the bench's
   first-lock bound of 640 symbols was exceeded by one start of the acquire
@@ -454,10 +457,6 @@ Open:
   was trained. When the far end starts, the DPLL can move the phase by half a
   symbol or more, and an echo above about -24 dB then keeps a line out of lock
   until TRAIN is repeated with the far end silent (specification, section 4.2).
-- The bench takes 37 to 57 s over its eight runs, against a guideline of
-  40 s; the time moves with the machine's load. The checks that catch
-  mutants 27 and 107 add 0.38 ms of simulated time to the loops and regmap
-  runs, about 1 s.
 - Three mutant survivors on the mended RTL (15fe4d4): 11 and 100 (99 before
   the mends), described below, which change no output, and 97, which
   inverts `err_valid` as the load condition of sru_fse's restart_held. By
