@@ -85,11 +85,11 @@ are given where they differ in kind.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Frame length (FIGURE symbol_cycles) | at most 172 core cycles | 171 | bench, 15fe4d4 |
-| Regeneration latency (FIGURE regen_symbols) | at most 36 symbols | 28.51 | bench, 15fe4d4 |
-| DPLL loop latency | at most 344 core cycles | 157 by the frame schedule; the assertion at 344 holds in every bench run | bench, 15fe4d4 |
-| Coverage | 90% of lines and branches | 100% lines, 99.75% branches (one reasoned exclusion) | bench, 15fe4d4 |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 in control on the mended RTL (survivors 11, 97 and 100); 28 of 30, 19 of 20 on r17's netlists before the mends | bench, 15fe4d4; r17, 9450b14 |
+| Frame length (FIGURE symbol_cycles) | at most 172 core cycles | 171 | bench, 75250de |
+| Regeneration latency (FIGURE regen_symbols) | at most 36 symbols | 28.51 | bench, 75250de |
+| DPLL loop latency | at most 344 core cycles | 157 by the frame schedule; the assertion at 344 holds in every bench run | bench, 75250de |
+| Coverage | 90% of lines and branches | 100% lines, 99.64% branches (one reasoned exclusion; not reached: FRAME_MAX's clear in a frame end, the equalizer step's saturation at 31, and a phase-move retrain with RETRAIN_LEN = 0) | bench, 75250de |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 in control on the mended RTL (survivors 11, 97 and 101); 28 of 30, 19 of 20 on r17's netlists before the mends | bench, 75250de; r17, 9450b14 |
 | Power at the workload, typical corner (power check) | at most 130 mW (release 1.2) | 113.65 mW: clock network 24.89, sequential 23.65, SRAMs 29.76, pads 26.12, combinational 9.23, leakage 0.08 (release 1.1: 182.65 mW, clock network 71.8, sequential 45.7, SRAMs 29.8, pads 26.1, combinational 9.2) | r17, 9450b14; r15, c0907c0 |
 | Setup, func, slow corner, OCV, 225 ps | slack >= 0 | **missed**: -0.03797 ns at one of 20,066 endpoints (line B's echo canceller decisions[31] to far_acc[25]), after the shift-mode ECO round re-routed 2,534 nets; release 1.1 +0.0504 ns | r17, 9450b14 |
 | Hold, func, fast corner, 50 ps | slack >= 0 | met (worst hold +0.1456 ns over both modes) | r17, 9450b14 |
@@ -457,7 +457,7 @@ Open:
   was trained. When the far end starts, the DPLL can move the phase by half a
   symbol or more, and an echo above about -24 dB then keeps a line out of lock
   until TRAIN is repeated with the far end silent (specification, section 4.2).
-- Three mutant survivors on the mended RTL (15fe4d4): 11 and 100 (99 before
+- Three mutant survivors on the mended RTL (75250de): 11 and 101 (99 before
   the mends), described below, which change no output, and 97, which
   inverts `err_valid` as the load condition of sru_fse's restart_held. By
   reading the RTL, restart_held then follows the DPLL's restart outside the
@@ -484,7 +484,7 @@ Open:
     index and the tie clause decides nothing, with or without the mutant. A
     probe over all eight runs saw the mutated comparison differ in no ranking
     cycle.
-  - 99: vit_done is low only from 14 to 37 cycles after an echo pass starts,
+  - 99 (101 on the mended RTL): vit_done is low only from 14 to 37 cycles after an echo pass starts,
     while the echo engine's own done flag is low from 1 to at least 168
     cycles after it, and the line's done is the AND of both, so the frame
     end never moves. A probe over all eight runs saw vit_done low while the
