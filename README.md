@@ -460,10 +460,13 @@ Open:
 - Three mutant survivors on the mended RTL (75250de): 11 and 101 (99 before
   the mends), described below, which change no output, and 97, which
   inverts `err_valid` as the load condition of sru_fse's restart_held. By
-  reading the RTL, restart_held then follows the DPLL's restart outside the
-  error's cycle, so a restart pass sets back only the taps that it writes
-  before the DPLL's next update clears restart; the acquire run's line A
-  still locks after such a partial restart. No bench run catches it yet. Before the mends the three
+  reading the RTL, restart_held then rises two cycles after the decision of
+  the frame that raises restart, before that frame's first tap write, and
+  falls in the next frame's pass, whose error is zero. The reset taps are
+  therefore written one frame early, less one update step, and only the
+  next frame's decision, made while the line is out of lock with a lock
+  count of zero, sees them one frame sooner. No port shows the difference,
+  so no bench run can catch it. Before the mends the three
   survivors were 11, 30 and 99, 28 of 30 caught and 19 of 20 in the control
   draw. The command's proof decides none of them within its minute.
   - 11: rx_rst_n resets both sides of line A's receive FIFO, and without
