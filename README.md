@@ -278,8 +278,16 @@ detailed routing. Before the ECO stage the flow's own extraction read setup
 stopped in its first ECO round, so no sign-off figure exists for the
 mended RTL (runs/r19_mended_trial.rst, runs/r19_routed.png). The next
 release run is `make signoff NUM_CORES=14` of the mended RTL from a clean
-clone; r18's stages took 6.2 hours with sign-off, and the larger die takes
-longer.
+clone.
+
+Run r20 is that run of f741387, the RTL with the echo lag mend. It routed
+with no overflow and no violation, every transmit lane window met at both
+corners, and 60% of the core used after routing. Its second functional ECO
+round read +0.062 ns of setup at slow with the flow's extraction (-0.349 ns
+before the ECO), and it was stopped in the shift-mode round, so it has no
+final database or verdict yet (runs/r20_mended_run.rst, runs/r20_routed.png).
+Its stages are kept by content, so the same run resumes in the ECO stage
+while its build folder survives.
 
 ## Status
 
