@@ -703,13 +703,15 @@ gained, and its count holds in the frames that start in the DPLL's pull-in
 phase (section 3.5), so that it ends RETRAIN_LEN x 16 frames after that phase.
 A slip or a re-centring inside a retrain, and a phase move that the DPLL sees
 outside one (section 3.5), restart its count, and the frame of the restart
-counts as the first of the new retrain even in the pull-in phase. A pass takes its update gate in cycle 5, before the frame's decision,
-so it follows the lock state and the MSE of the frame before. The pass of the
-frame that gains lock is therefore judged as out of lock, the pass of the
-frame that loses lock still updates as in lock, and the retrain's passes are
-those of the RETRAIN_LEN x 16 frames after the gain. No update is made in a frame whose error is not valid: before the
-first decision, in a slip frame, and for the five frames after a slip or a
-re-centring, whose errors belong to the old alignment.
+counts as the first of the new retrain even in the pull-in phase. A pass takes
+its update gate in cycle 5, before the frame's decision, so it follows the
+lock state and the MSE of the frame before. The pass of the frame that gains
+lock is therefore judged as out of lock, the pass of the frame that loses lock
+still updates as in lock, and the retrain's passes are those from the gain to
+RETRAIN_LEN x 16 frames after the pull-in phase. No update is made in a frame
+whose error is not valid: before the first decision, in a slip frame, and for
+the five frames after a slip or a re-centring, whose errors belong to the old
+alignment.
 
 An echo that keeps the MSE at or above 3 x LOCK_THR leaves the canceller
 without sound decisions, so the line never locks. For such a line the
@@ -786,15 +788,15 @@ frames, because the canceller does not restore the equalizer.
 --------------
 
 One step of a coefficient, in true units, is 2^-MU / 4 times e times x. Along
-each eigenvector of the correlation matrix of the 160-word history, the
-update moves the replica by lambda x 2^-MU / 4 of the error a frame, where
-lambda is the eigenvalue. With x uniform over -16..16 (power 85) every
-eigenvalue lies near 85, so the tracking default MU = 15 gives a time
-constant of about 1/(85 x 2^-15 / 4) = 1,540 frames with a misadjustment of
-0.05 of the error's power, and the retrain default MU = 13 about 385 frames
-with a misadjustment of 0.2. The far-end signal is removed from e, so the
-step's misadjustment noise scales with the residual echo and the line noise
-rather than with the far-end signal. A retrain lasts RETRAIN_LEN x 16 frames after the DPLL's pull-in phase.
+each eigenvector of the correlation matrix of the 160-word history, the update
+moves the replica by lambda x 2^-MU / 4 of the error a frame, where lambda is
+the eigenvalue. With x uniform over -16..16 (power 85) every eigenvalue lies
+near 85, so the tracking default MU = 15 gives a time constant of about 1/(85
+x 2^-15 / 4) = 1,540 frames with a misadjustment of 0.05 of the error's power,
+and the retrain default MU = 13 about 385 frames with a misadjustment of 0.2.
+The far-end signal is removed from e, so the step's misadjustment noise scales
+with the residual echo and the line noise rather than with the far-end signal.
+A retrain lasts RETRAIN_LEN x 16 frames after the DPLL's pull-in phase.
 
 A payload that repeats one word, or that makes x periodic, gathers the
 history's power into a few eigenvalues, the largest up to 160 times the power
