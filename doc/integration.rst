@@ -397,9 +397,10 @@ Setup, func, slow            -0.03797 ns at line B's echo canceller far_acc[25] 
                              shift-mode ECO round put on the functional path; the flow of
                              694ac9d keeps those buffers off such paths (run r18, stopped
                              before its verdict)
-Line-fault mends             the RTL of commit 69ecdc5 mends four faults seen at the ports;
-                             it has no layout that reached sign-off, so these notes and
-                             their views are of the RTL before it
+Line-fault mends             the RTL of commit f741387 mends five faults seen at the ports;
+                             it has no layout that reached sign-off (r20 stopped in its
+                             ECO stage), so these notes and their views are of the RTL
+                             before it
 Die area                     the mended RTL's outline at 52% is 2,668 x 2,510 um (6.697
                              mm2), within the die-area goal of 6.70 mm2
 rtl check                    r17's own run stopped on 9450b14's [[retimed]] pattern; with
