@@ -1,6 +1,6 @@
-======================================================
-r20: the mended RTL with the pull-in phase, to its ECO
-======================================================
+============================================================
+r20: the mended RTL with the pull-in phase, to its final GDS
+============================================================
 
 Command
 =======
@@ -10,11 +10,13 @@ mend, with an empty build folder, then::
 
    make signoff NUM_CORES=14 SIGNOFF_ARGS=--record
 
-The run was stopped in its ECO stage, in the shift-mode round, so it has no
-final database, GDS or sign-off verdict. Its figures are the flow's own
-(OpenSTA at slow with the flow's extraction), not sign-off's. The stages are
-kept by content, so a later run of the same inputs resumes in the ECO stage
-when its build folder survives.
+Every stage ended, the ECO stage included, and the final database was
+sealed and filled. The sign-off command's run was stopped after its power
+check, with drc, lvs, ir, gatesim, routing, rtl, goals and the record not
+yet reached, so r20 has no verdict. The stages are kept by content, so a
+later run of the same inputs resumes at sign-off when its build folder
+survives. The flow's figures below are its own (OpenSTA with its
+extraction); the sign-off figures are the command's.
 
 Stages
 ======
@@ -33,6 +35,9 @@ grt        1637 s  overflow 0 on Metal2 to Metal5 (Metal2 42.7%, Metal3 33.8% us
                    lane windows pass at both corners
 route      2355 s  0 violations, every signal net routed; 60% of the core after
                    routing; lane windows pass at both corners
+eco        5148 s  three functional rounds, the shift-mode round and a last
+                   functional round
+final      386 s
 =========  ======  =================================================================
 
 The functional ECO rounds read as follows (setup and TNS at slow, hold as
@@ -48,11 +53,45 @@ after round 2     +0.062       0.000       -0.067
 after round 3     -0.084       -0.571      -0.068      worse, so the flow kept round 2
 ================  ===========  ==========  ==========  ==================================
 
-The shift-mode round then read shift setup +1.453 ns and shift hold -3.415
-ns before its repair, and had not ended when the run was stopped. The
-flow's report after round 3 lists slew above 0.6 ns at line A's and line
-B's echo SRAM address and enable pins (up to 0.95 ns) and at the output
-pads, which the ECO stage's later rounds address; they are not judged here.
+The shift-mode round took shift hold from -3.415 ns to +0.147 ns, and the
+last functional round read +0.059 ns of setup and +0.147 ns of hold. The
+flow's report after round 3 listed slew above 0.6 ns at the echo SRAMs'
+address and enable pins (up to 0.95 ns); sign-off's electrical check
+passes 19 of 19 items on the final database.
+
+The sign-off command's checks that ended are given in the following table.
+
+==============  =========  ===================================================================
+Check           Items      Reading
+==============  =========  ===================================================================
+lock, design    2, 14      pass
+placement       3 of 3     pass
+size            2 of 2     pass
+antenna         1 of 1     pass
+structure       7 of 7     pass
+grid            11 of 11   pass
+parasitics      3 of 3     pass
+electrical      19 of 19   pass
+equiv           6 of 6     pass
+slack           36 of 37   setup +0.0585 ns at slow in func, shift +1.451 ns; hold +0.1470 ns
+                           at fast; the failing item is the pending setup row, under which
+                           nothing fails any more
+crossings       9 of 9     pass
+corners         12 of 12   pass
+macros          11 of 11   pass
+clocks          22 of 22   pass
+constrained     19 of 19   pass
+sdc             24 of 24   pass
+exceptions      3 of 3     pass
+power           7 of 7     pass; the instances of power/instances.tsv sum to 130.44 mW
+                           against the goal of at most 130 mW, which the goals check
+                           (not reached) judges
+bench           18 of 19   slips fails: the clone's testbench (f741387) predates the slips
+                           run's checks of the held retrain (440c3e9); the whole bench
+                           passes on 75250de
+coverage        1 of 2     error, from the same slips run
+mutants         0 of 1     error, from the same slips run
+==============  =========  ===================================================================
 
 The routing check was run again alone on the routed database
 (``signoff run signoff/arneb_sru.toml --only routing`` with the routed
@@ -63,5 +102,7 @@ reads the same 34 port terminals on TopMetal2 as on r11 to r17, so the
 runs/r20_routed.png is the routed database (``openroad -python -exit
 flow/layout_picture.py``).
 
-Not run: the ECO stage to its end, the final stage, seal ring and fill, and
-sign-off.
+Not run: the sign-off checks drc, lvs, ir, gatesim, routing (run alone
+above on the routed database), rtl, goals, levels, rebuilt, faults and the
+record, and the bench, coverage and mutants with the testbench of 440c3e9.
+The power figure against its goal is therefore not judged.

@@ -37,7 +37,7 @@ r17a   bc5c081   antenna (29)    n/r          n/r           n/r           n/a   
 r17s   694ac9d   shift ECO (31)  n/r          n/r           n/r           n/a    n/a       n/r    die 2,587 x 2,435 um
 r18    694ac9d   ECO, GDS (32)   +0.068 (33)  0.00 (33)     +0.143 (33)   0      n/r       n/r    die 2,587 x 2,435 um
 r19    6501aa0   route (34)      -0.314 (35)  -0.688 (35)   -0.084 (35)   0      0 (5)     59%    die 2,668 x 2,510 um
-r20    f741387   ECO (36)        +0.062 (37)  0.000 (37)    -0.067 (37)   0      0 (5)     60%    die 2,668 x 2,510 um
+r20    f741387   GDS (36)        +0.0585      0.000         +0.147        0      0 (5)     60%    die 2,668 x 2,510 um
 =====  ========  ==============  ===========  ============  ============  =====  ========  =====  ==================
 
 (1) core_clk register paths. (2) All groups, ports included; see r02.
@@ -138,11 +138,9 @@ first ECO round (r19_mended_trial). (35) The flow's own OpenSTA with its
 extraction on the routed database before the ECO, slow corner; hold is the
 flow's worst min slack, before any hold repair of the ECO stage.
 (36) ``make signoff NUM_CORES=14 SIGNOFF_ARGS=--record`` of the RTL with
-the echo lag mend from a clean clone, stopped in the ECO stage's shift-mode
-round (r20_mended_run). (37) The flow's own OpenSTA with its extraction
-after the second functional ECO round, slow corner; -0.349 ns and -2.817 ns
-before the ECO; hold is the flow's worst min slack before the shift-mode
-round's hold repair.
+the echo lag mend from a clean clone: every stage to the sealed, filled GDS;
+slack and hold are the sign-off command's, whose run was stopped after its
+power check, so r20 has no verdict (r20_mended_run).
 
 runs/signoff.csv is written by the sign-off command (``signoff run
 signoff/arneb_sru.toml -D flow=BUILD --record``), here from the builds of

@@ -91,8 +91,8 @@ are given where they differ in kind.
 | Coverage | 90% of lines and branches | 100% lines, 99.64% branches (one reasoned exclusion; not reached: FRAME_MAX's clear in a frame end, the equalizer step's saturation at 31, and a phase-move retrain with RETRAIN_LEN = 0) | bench, 75250de |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 in control on the mended RTL (survivors 11, 97 and 101); 28 of 30, 19 of 20 on r17's netlists before the mends | bench, 75250de; r17, 9450b14 |
 | Power at the workload, typical corner (power check) | at most 130 mW (release 1.2) | 113.65 mW: clock network 24.89, sequential 23.65, SRAMs 29.76, pads 26.12, combinational 9.23, leakage 0.08 (release 1.1: 182.65 mW, clock network 71.8, sequential 45.7, SRAMs 29.8, pads 26.1, combinational 9.2) | r17, 9450b14; r15, c0907c0 |
-| Setup, func, slow corner, OCV, 225 ps | slack >= 0 | **missed**: -0.03797 ns at one of 20,066 endpoints (line B's echo canceller decisions[31] to far_acc[25]), after the shift-mode ECO round re-routed 2,534 nets; release 1.1 +0.0504 ns | r17, 9450b14 |
-| Hold, func, fast corner, 50 ps | slack >= 0 | met (worst hold +0.1456 ns over both modes) | r17, 9450b14 |
+| Setup, func, slow corner, OCV, 225 ps | slack >= 0 | met on the mended RTL: +0.0585 ns (sign-off's slack check, shift mode +1.451 ns); r17 missed by 0.03797 ns | r20, f741387; r17, 9450b14 |
+| Hold, func, fast corner, 50 ps | slack >= 0 | met on the mended RTL (worst hold +0.1470 ns over both modes); r17 +0.1456 ns | r20, f741387; r17, 9450b14 |
 | Setup and hold, shift, 25 MHz | slack >= 0 | met (shift setup +1.377 ns; shift hold -3.056 -> +0.146 ns in the flow's ECO, 1,371 delay cells at 1,165 endpoints, within the functional setup budget) | r17, 9450b14 |
 | Slew, capacitance, fanout | Liberty's and the SDC's | met (19 of 19 items); spi_miso within its pad's tables | r17, 9450b14 |
 | Clock pin slew at typical | 150 ps | met | r17, 9450b14 |
@@ -282,12 +282,17 @@ clone.
 
 Run r20 is that run of f741387, the RTL with the echo lag mend. It routed
 with no overflow and no violation, every transmit lane window met at both
-corners, and 60% of the core used after routing. Its second functional ECO
-round read +0.062 ns of setup at slow with the flow's extraction (-0.349 ns
-before the ECO), and it was stopped in the shift-mode round, so it has no
-final database or verdict yet (runs/r20_mended_run.rst, runs/r20_routed.png).
-Its stages are kept by content, so the same run resumes in the ECO stage
-while its build folder survives.
+corners, and 60% of the core used after routing, and it reached the sealed,
+filled GDS. Sign-off's slack check reads +0.0585 ns of setup at slow and
++0.1470 ns of hold, and electrical, equiv, clocks, crossings, corners, sdc,
+grid, power and the other checks that ended pass. Its sign-off run was
+stopped after the power check, before drc, lvs, ir, gatesim and the goals,
+so r20 has no verdict; its bench ran the testbench of f741387, whose slips
+run predates the checks of the held retrain (runs/r20_mended_run.rst,
+runs/r20_routed.png). The instances of its power report sum to 130.44 mW
+against the goal of at most 130 mW, which the goals check has not judged.
+Its stages are kept by content, so the same run resumes at sign-off while
+its build folder survives.
 
 ## Status
 
@@ -360,10 +365,12 @@ Closed:
   wire. r09 read 1,283, of which 46 are the nets without wires below.
 
 Open:
-- The layout of the mended RTL (commit f741387, section "Line-fault
-  mends"). No run of it has reached sign-off, so its timing, power, IR
-  drop, windows and every other layout figure are not known; the figures
-  in the table of targets are r17's, of the RTL before the mends.
+- The sign-off verdict of the mended RTL (commit f741387, section
+  "Line-fault mends"). r20 reached its GDS, and its sign-off run was
+  stopped after the power check, so drc, lvs, IR drop, gatesim, the goals
+  and the bench with the current testbench are not yet run on it. Its power
+  report's instances sum to 130.44 mW, at the goal of 130 mW. The table of
+  targets gives r20's setup and hold, and r17's figures elsewhere.
 - The echo retrain that a phase move starts is not rare in tracking: a
   line is at MU = 13 in 22% to 31% of its frames at nominal rates in the
   model, and always with the VCXO loop disabled and the VCXO 30 ppm from far
@@ -387,18 +394,12 @@ Open:
   (see Release 1.2 above), and release 1.1's r15 read SIGNOFF OPEN, so the
   design is not signed off while the 'tool:' row below stands.
 - Setup at slow on r17's final database misses by 0.03797 ns at one
-  endpoint, line B's echo canceller far_acc[25] (from decisions[31], a path
-  of 42 cells). The path read +0.59 ns after the last functional ECO round;
-  the shift-mode round's `repair_timing -hold`, which reads setup in shift
-  mode only, put a 0.655 ns delay cell (hold40171) on the decisions[31] net
-  in front of its functional load. 694ac9d closes every net with less than
-  1.0 ns of functional setup slack to those buffers and adds a sizing round
-  after the shift-mode round (-0.038 to +0.022 ns on a copy of r17's
-  database with the flow's extraction; shift hold not read on it). Its run
-  r18 read +0.068 ns of functional setup and +0.143 ns of shift hold at
-  slow with the flow's extraction after its shift-mode round, and was
-  stopped during its sign-off run, before a verdict (runs/r17_release_run.rst,
-  runs/r17s_shift_trial.rst, runs/r18_release_run.rst).
+  endpoint, behind a delay cell that the shift-mode round's hold repair put
+  on a functional path. 694ac9d keeps those buffers off such paths, and on
+  r20's final database of the mended RTL sign-off's slack check reads
+  +0.0585 ns at slow in func and +0.1470 ns of hold, so the pending row is
+  removed (runs/r17_release_run.rst, runs/r20_mended_run.rst). r20 has no
+  complete verdict yet (see the section "Line-fault mends").
 - The rtl check stopped on r17 on its own configuration: 9450b14 listed
   the slicer's constant decision bit (d_ext[0], which synthesis ties off)
   under a pattern that matches no RTL register. The next commit lists the
