@@ -36,9 +36,9 @@ repeated transmit word, a replica left frozen out of lock, and a first
 acquisition that never ended. Every bench run passes on the mended RTL.
 Its netlist is about 17,000 cells larger, so the outline was derived again
 at 52%, which gives the die of 2,668 x 2,510 um that the die-area goal of
-6.70 mm2 now follows. The mended RTL has not been laid out to its end,
-so the layout figures below are r17's, of 9450b14's RTL, unless a row names
-another run.
+6.70 mm2 now follows. Run r20 laid the mended RTL out to its GDS, and its
+sign-off run was stopped before a verdict, so the layout figures below are
+r17's, of 9450b14's RTL, unless a row names r20.
 
 ![Routed layout (r17, final database): SRAMs red, flip-flops dark blue, logic light blue, pad ring grey](runs/r17_routed.png)
 
