@@ -2489,6 +2489,7 @@ module arneb_sru_tb;
   task automatic run_steadyword();
     int  value;
     bit  lost;
+    real waited;
     watchdog_ns = 4.0e6;
 
     // Line A held in reset through line B's retrain
@@ -2510,7 +2511,10 @@ module arneb_sru_tb;
     check_ba.excused = 1'b0;
     if (!lost)
       steady_watch("line A released", STEADY_AFTER_READS, lost);
+    // Line A acquires again from its reset, which can take up to LOCK_SYMBOLS
     if (!lost) begin
+      wait_status(LOCK_A, LOCK_A, LOCK_SYMBOLS, "line A released", waited);
+      note($sformatf("line A in lock %0.0f symbols after the watch", waited));
       wait_aligned(100, "line A released");
       check_ba.clear();
       symbols(60);
