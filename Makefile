@@ -52,6 +52,8 @@ ROUTE_INPUTS     := $(STAMPS)/grt.hash flow/pre_route.tcl flow/post_route.tcl fl
 ECO_INPUTS       := $(STAMPS)/route.hash flow/extract.tcl flow/spef_corners.tcl \
   flow/eco_func.tcl flow/setup_budget.tcl flow/eco.tcl flow/route_check.tcl flow/eco_pins.tcl \
   constraints/func.sdc constraints/shift.sdc
+ECO_POWER_INPUTS := $(STAMPS)/eco.hash flow/eco_power.tcl flow/spef_corners.tcl \
+  flow/route_check.tcl constraints/func.sdc
 
 define content_hash
 $(STAMPS)/$(1).hash: FORCE $(filter %.hash,$(2))
@@ -68,6 +70,7 @@ $(eval $(call content_hash,cts,$(CTS_INPUTS)))
 $(eval $(call content_hash,grt,$(GRT_INPUTS)))
 $(eval $(call content_hash,route,$(ROUTE_INPUTS)))
 $(eval $(call content_hash,eco,$(ECO_INPUTS)))
+$(eval $(call content_hash,eco_power,$(ECO_POWER_INPUTS)))
 
 .PHONY: FORCE
 FORCE:
@@ -80,7 +83,7 @@ FORCE:
 # 4_cts.odb, 5_1_grt.odb, 5_route.odb, and 5_route.odb again after the ECO)
 # and logs its run time in $(BUILD)/stamps/STAGE.done.
 
-.PHONY: all synth outline floorplan place cts grt route eco
+.PHONY: all synth outline floorplan place cts grt route eco eco-power
 all: place
 synth:     $(STAMPS)/synth.done
 outline:   $(STAMPS)/outline.done
@@ -90,6 +93,7 @@ cts:       $(STAMPS)/cts.done
 grt:       $(STAMPS)/grt.done
 route:     $(STAMPS)/route.done
 eco:       $(STAMPS)/eco.done
+eco-power: $(STAMPS)/eco_power.done
 
 $(STAMPS)/synth.done: $(STAMPS)/synth.hash
 	@start=$$(date +%s); \
@@ -194,6 +198,18 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.hash | $(STAMPS)/route.done
 	cp $(RESULTS)/5_4_eco_func4.odb $(RESULTS)/5_route.odb && \
 	{ $(call stage_windows,eco_func4,5_route.odb,5_4_eco_func4_after); } && \
 	echo "eco $$(( $$(date +%s) - start )) s" | tee $@
+
+# The power round changes only cells inside the clock balance chains and
+# routes their nets again, on the ECO's last database.
+$(STAMPS)/eco_power.done: $(STAMPS)/eco_power.hash $(STAMPS)/eco.done
+	@start=$$(date +%s); \
+	FUNC_SDC=$(abspath constraints/func.sdc) ECO_IN_ODB=5_4_eco_func4.odb \
+	  ECO_IN_SPEF=5_4_eco_func4_after.spef ECO_OUT_ODB=5_4_eco_power.odb \
+	  ECO_STEM=5_4_eco_power \
+	  $(ORFS) run RUN_SCRIPT=$(abspath flow/eco_power.tcl) RUN_LOG_NAME_STEM=5_4_eco_power && \
+	cp $(RESULTS)/5_4_eco_power.odb $(RESULTS)/5_route.odb && \
+	{ $(call stage_windows,eco_power,5_route.odb,5_4_eco_power_after); } && \
+	echo "eco-power $$(( $$(date +%s) - start )) s" | tee $@
 
 # ------------------------------------------------------------------------------
 # Checks on the placed design

@@ -19,7 +19,7 @@ HANDOFF     := $(BUILD)/handoff
 # Stage inputs
 # ------------------------------------------------------------------------------
 
-FINAL_INPUTS     := $(STAMPS)/eco.hash
+FINAL_INPUTS     := $(STAMPS)/eco_power.hash
 SEAL_FILL_INPUTS := $(STAMPS)/final.hash flow/fill.py
 HANDOFF_INPUTS   := $(STAMPS)/seal_fill.hash flow/handoff.tcl flow/spef_corners.tcl \
   flow/readback_views.tcl flow/readback_timing.tcl flow/readback_gds.py \
@@ -39,7 +39,7 @@ seal-fill: $(STAMPS)/seal_fill.done
 handoff:   $(STAMPS)/handoff.done
 
 # 6_final.odb, .def, .v and .spef, and the merged 6_final.gds
-$(STAMPS)/final.done: $(STAMPS)/final.hash $(STAMPS)/eco.done
+$(STAMPS)/final.done: $(STAMPS)/final.hash $(STAMPS)/eco_power.done
 	@start=$$(date +%s); \
 	$(ORFS) do-finish do-gds && \
 	echo "final $$(( $$(date +%s) - start )) s" | tee $@
