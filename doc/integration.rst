@@ -7,20 +7,20 @@ Arneb-SRU Integration
 
 Arneb-SRU is a two-line SHDSL regenerator on a standalone IHP SG13G2 die. The
 die carries 58 pad cells in a ring, each with its 70 x 70 um bond pad outside
-it, and the kit's seal ring around the edge. The outline is frozen, and the
-figures below are read from the final database of r09 (commit 971b110).
+it, and the kit's seal ring around the edge. The figures below are read
+from the final database of r23 (commit c4f95c2).
 
 The outline is given in the following table.
 
 ======================  ============================================  =============
 Quantity                Value                                         Run
 ======================  ============================================  =============
-Die                     2,587 x 2,435 um (6.299 mm2), origin at 0, 0  r09, 971b110
-Core                    340.32 to 2,246.88 um in x, 340.20 to         r09, 971b110
-                        2,094.12 um in y (1,906.56 x 1,753.92 um)
-Bond pads               70 to 140 um from each die edge               r09, 971b110
-I/O cells               140 to 320 um from each die edge              r09, 971b110
-Bond pad pitch          90 um                                         r09, 971b110
+Die                     2,668 x 2,510 um (6.697 mm2), origin at 0, 0  r23, c4f95c2
+Core                    340.32 to 2,327.52 um in x, 340.20 to         r23, c4f95c2
+                        2,169.72 um in y (1,987.20 x 1,829.52 um)
+Bond pads               70 to 140 um from each die edge               r23, c4f95c2
+I/O cells               140 to 320 um from each die edge              r23, c4f95c2
+Bond pad pitch          90 um                                         r23, c4f95c2
 ======================  ============================================  =============
 
 The seal ring follows the die outline, and the metal fill lies inside it.
@@ -48,27 +48,27 @@ takes 0.25 pF, so spi_miso is characterized for a board load of at most
 
 The pads are given by edge in the following tables, west and east from
 bottom to top, south and north from left to right. The bond pad centre is
-in um from the die origin (r09, 971b110).
+in um from the die origin (r23, c4f95c2).
 
 The west edge carries line A.
 
 ===========  =======================  =========  ======  ==========  ============
 Pad          Cell                     Direction  Drive   Board load  Bond pad
 ===========  =======================  =========  ======  ==========  ============
-vdd_w0       sg13g2_IOPadVdd          supply     \-      \-          105, 633
-vss_w0       sg13g2_IOPadVss          supply     \-      \-          105, 723
-txa_frame    sg13g2_IOPadOut16mA      out        16 mA   10 pF       105, 813
-txa_data[1]  sg13g2_IOPadOut16mA      out        16 mA   10 pF       105, 903
-txa_clk      sg13g2_IOPadOut16mA      out        16 mA   10 pF       105, 993
-txa_data[0]  sg13g2_IOPadOut16mA      out        16 mA   10 pF       105, 1083
-iovdd_w      sg13g2_IOPadIOVdd        supply     \-      \-          105, 1173
-iovss_w      sg13g2_IOPadIOVss        supply     \-      \-          105, 1263
-rxa_data[0]  sg13g2_IOPadIn           in         \-      \-          105, 1353
-rxa_clk      sg13g2_IOPadIn           in         \-      \-          105, 1443
-rxa_data[1]  sg13g2_IOPadIn           in         \-      \-          105, 1533
-rxa_frame    sg13g2_IOPadIn           in         \-      \-          105, 1623
-vss_w1       sg13g2_IOPadVss          supply     \-      \-          105, 1713
-vdd_w1       sg13g2_IOPadVdd          supply     \-      \-          105, 1803
+vdd_w0       sg13g2_IOPadVdd          supply     \-      \-          105, 670
+vss_w0       sg13g2_IOPadVss          supply     \-      \-          105, 760
+txa_frame    sg13g2_IOPadOut16mA      out        16 mA   10 pF       105, 850
+txa_data[1]  sg13g2_IOPadOut16mA      out        16 mA   10 pF       105, 940
+txa_clk      sg13g2_IOPadOut16mA      out        16 mA   10 pF       105, 1030
+txa_data[0]  sg13g2_IOPadOut16mA      out        16 mA   10 pF       105, 1120
+iovdd_w      sg13g2_IOPadIOVdd        supply     \-      \-          105, 1210
+iovss_w      sg13g2_IOPadIOVss        supply     \-      \-          105, 1300
+rxa_data[0]  sg13g2_IOPadIn           in         \-      \-          105, 1390
+rxa_clk      sg13g2_IOPadIn           in         \-      \-          105, 1480
+rxa_data[1]  sg13g2_IOPadIn           in         \-      \-          105, 1570
+rxa_frame    sg13g2_IOPadIn           in         \-      \-          105, 1660
+vss_w1       sg13g2_IOPadVss          supply     \-      \-          105, 1750
+vdd_w1       sg13g2_IOPadVdd          supply     \-      \-          105, 1840
 ===========  =======================  =========  ======  ==========  ============
 
 The east edge carries line B in the same order.
@@ -76,20 +76,20 @@ The east edge carries line B in the same order.
 ===========  =======================  =========  ======  ==========  ============
 Pad          Cell                     Direction  Drive   Board load  Bond pad
 ===========  =======================  =========  ======  ==========  ============
-vdd_e0       sg13g2_IOPadVdd          supply     \-      \-          2482, 633
-vss_e0       sg13g2_IOPadVss          supply     \-      \-          2482, 723
-txb_frame    sg13g2_IOPadOut16mA      out        16 mA   10 pF       2482, 813
-txb_data[1]  sg13g2_IOPadOut16mA      out        16 mA   10 pF       2482, 903
-txb_clk      sg13g2_IOPadOut16mA      out        16 mA   10 pF       2482, 993
-txb_data[0]  sg13g2_IOPadOut16mA      out        16 mA   10 pF       2482, 1083
-iovdd_e      sg13g2_IOPadIOVdd        supply     \-      \-          2482, 1173
-iovss_e      sg13g2_IOPadIOVss        supply     \-      \-          2482, 1263
-rxb_data[0]  sg13g2_IOPadIn           in         \-      \-          2482, 1353
-rxb_clk      sg13g2_IOPadIn           in         \-      \-          2482, 1443
-rxb_data[1]  sg13g2_IOPadIn           in         \-      \-          2482, 1533
-rxb_frame    sg13g2_IOPadIn           in         \-      \-          2482, 1623
-vss_e1       sg13g2_IOPadVss          supply     \-      \-          2482, 1713
-vdd_e1       sg13g2_IOPadVdd          supply     \-      \-          2482, 1803
+vdd_e0       sg13g2_IOPadVdd          supply     \-      \-          2563, 670
+vss_e0       sg13g2_IOPadVss          supply     \-      \-          2563, 760
+txb_frame    sg13g2_IOPadOut16mA      out        16 mA   10 pF       2563, 850
+txb_data[1]  sg13g2_IOPadOut16mA      out        16 mA   10 pF       2563, 940
+txb_clk      sg13g2_IOPadOut16mA      out        16 mA   10 pF       2563, 1030
+txb_data[0]  sg13g2_IOPadOut16mA      out        16 mA   10 pF       2563, 1120
+iovdd_e      sg13g2_IOPadIOVdd        supply     \-      \-          2563, 1210
+iovss_e      sg13g2_IOPadIOVss        supply     \-      \-          2563, 1300
+rxb_data[0]  sg13g2_IOPadIn           in         \-      \-          2563, 1390
+rxb_clk      sg13g2_IOPadIn           in         \-      \-          2563, 1480
+rxb_data[1]  sg13g2_IOPadIn           in         \-      \-          2563, 1570
+rxb_frame    sg13g2_IOPadIn           in         \-      \-          2563, 1660
+vss_e1       sg13g2_IOPadVss          supply     \-      \-          2563, 1750
+vdd_e1       sg13g2_IOPadVdd          supply     \-      \-          2563, 1840
 ===========  =======================  =========  ======  ==========  ============
 
 The south edge carries the clocks, the reset, SPI and the VCXO control.
@@ -97,20 +97,20 @@ The south edge carries the clocks, the reset, SPI and the VCXO control.
 ===========  =======================  =========  ======  ==========  ============
 Pad          Cell                     Direction  Drive   Board load  Bond pad
 ===========  =======================  =========  ======  ==========  ============
-vdd_s0       sg13g2_IOPadVdd          supply     \-      \-          709, 105
-vss_s0       sg13g2_IOPadVss          supply     \-      \-          799, 105
-spi_sck      sg13g2_IOPadIn           in         \-      \-          889, 105
-spi_cs_n     sg13g2_IOPadIn           in         \-      \-          979, 105
-spi_mosi     sg13g2_IOPadIn           in         \-      \-          1069, 105
-spi_miso     sg13g2_IOPadTriOut16mA   out, tri   16 mA   9.74 pF     1159, 105
-iovdd_s      sg13g2_IOPadIOVdd        supply     \-      \-          1249, 105
-core_clk     sg13g2_IOPadIn           in         \-      \-          1339, 105
-tx_clk       sg13g2_IOPadIn           in         \-      \-          1429, 105
-iovss_s      sg13g2_IOPadIOVss        supply     \-      \-          1519, 105
-rst_n        sg13g2_IOPadIn           in         \-      \-          1609, 105
-vcxo_ctrl    sg13g2_IOPadOut16mA      out        16 mA   10 pF       1699, 105
-vss_s1       sg13g2_IOPadVss          supply     \-      \-          1789, 105
-vdd_s1       sg13g2_IOPadVdd          supply     \-      \-          1879, 105
+vdd_s0       sg13g2_IOPadVdd          supply     \-      \-          749, 105
+vss_s0       sg13g2_IOPadVss          supply     \-      \-          839, 105
+spi_sck      sg13g2_IOPadIn           in         \-      \-          929, 105
+spi_cs_n     sg13g2_IOPadIn           in         \-      \-          1019, 105
+spi_mosi     sg13g2_IOPadIn           in         \-      \-          1109, 105
+spi_miso     sg13g2_IOPadTriOut16mA   out, tri   16 mA   9.74 pF     1199, 105
+iovdd_s      sg13g2_IOPadIOVdd        supply     \-      \-          1289, 105
+core_clk     sg13g2_IOPadIn           in         \-      \-          1379, 105
+tx_clk       sg13g2_IOPadIn           in         \-      \-          1469, 105
+iovss_s      sg13g2_IOPadIOVss        supply     \-      \-          1559, 105
+rst_n        sg13g2_IOPadIn           in         \-      \-          1649, 105
+vcxo_ctrl    sg13g2_IOPadOut16mA      out        16 mA   10 pF       1739, 105
+vss_s1       sg13g2_IOPadVss          supply     \-      \-          1829, 105
+vdd_s1       sg13g2_IOPadVdd          supply     \-      \-          1919, 105
 ===========  =======================  =========  ======  ==========  ============
 
 The north edge carries the test ports.
@@ -118,22 +118,22 @@ The north edge carries the test ports.
 ===========  =======================  =========  ======  ==========  ============
 Pad          Cell                     Direction  Drive   Board load  Bond pad
 ===========  =======================  =========  ======  ==========  ============
-vdd_n0       sg13g2_IOPadVdd          supply     \-      \-          619, 2330
-vss_n0       sg13g2_IOPadVss          supply     \-      \-          709, 2330
-scan_in[0]   sg13g2_IOPadIn           in         \-      \-          799, 2330
-scan_in[1]   sg13g2_IOPadIn           in         \-      \-          889, 2330
-scan_in[2]   sg13g2_IOPadIn           in         \-      \-          979, 2330
-scan_in[3]   sg13g2_IOPadIn           in         \-      \-          1069, 2330
-test_mode    sg13g2_IOPadIn           in         \-      \-          1159, 2330
-iovdd_n      sg13g2_IOPadIOVdd        supply     \-      \-          1249, 2330
-iovss_n      sg13g2_IOPadIOVss        supply     \-      \-          1339, 2330
-scan_en      sg13g2_IOPadIn           in         \-      \-          1429, 2330
-scan_out[0]  sg13g2_IOPadOut4mA       out        4 mA    10 pF       1519, 2330
-scan_out[1]  sg13g2_IOPadOut4mA       out        4 mA    10 pF       1609, 2330
-scan_out[2]  sg13g2_IOPadOut4mA       out        4 mA    10 pF       1699, 2330
-scan_out[3]  sg13g2_IOPadOut4mA       out        4 mA    10 pF       1789, 2330
-vss_n1       sg13g2_IOPadVss          supply     \-      \-          1879, 2330
-vdd_n1       sg13g2_IOPadVdd          supply     \-      \-          1969, 2330
+vdd_n0       sg13g2_IOPadVdd          supply     \-      \-          659, 2405
+vss_n0       sg13g2_IOPadVss          supply     \-      \-          749, 2405
+scan_in[0]   sg13g2_IOPadIn           in         \-      \-          839, 2405
+scan_in[1]   sg13g2_IOPadIn           in         \-      \-          929, 2405
+scan_in[2]   sg13g2_IOPadIn           in         \-      \-          1019, 2405
+scan_in[3]   sg13g2_IOPadIn           in         \-      \-          1109, 2405
+test_mode    sg13g2_IOPadIn           in         \-      \-          1199, 2405
+iovdd_n      sg13g2_IOPadIOVdd        supply     \-      \-          1289, 2405
+iovss_n      sg13g2_IOPadIOVss        supply     \-      \-          1379, 2405
+scan_en      sg13g2_IOPadIn           in         \-      \-          1469, 2405
+scan_out[0]  sg13g2_IOPadOut4mA       out        4 mA    10 pF       1559, 2405
+scan_out[1]  sg13g2_IOPadOut4mA       out        4 mA    10 pF       1649, 2405
+scan_out[2]  sg13g2_IOPadOut4mA       out        4 mA    10 pF       1739, 2405
+scan_out[3]  sg13g2_IOPadOut4mA       out        4 mA    10 pF       1829, 2405
+vss_n1       sg13g2_IOPadVss          supply     \-      \-          1919, 2405
+vdd_n1       sg13g2_IOPadVdd          supply     \-      \-          2009, 2405
 ===========  =======================  =========  ======  ==========  ============
 
 2.2 Supplies
@@ -144,19 +144,19 @@ edge carries two VDD, two VSS, one IOVDD and one IOVSS pad, and every supply
 pad feeds the core ring, from which the TopMetal1 and TopMetal2 grid runs.
 The timing corners take VDD from 1.08 to 1.32 V and IOVDD from 3.0 to 3.6 V.
 
-The static drop of r17 (commit 9450b14, release 1.2) is given in the
+The static drop of r23 (commit c4f95c2, release 1.3) is given in the
 following table. It was computed by the sign-off's ir check from the supply
-pads with the power of the bench's workload, 113.65 mW for the die, the
-pads' own current left out. Release 1.1's r09 read 1.19% on VDD and 0.92%
-on VSS at 181.5 mW.
+pads with the power of the bench's workload, 129.83 mW for the die, the
+pads' own current left out. Release 1.2's r17 read 0.696% on VDD at 113.65
+mW.
 
 ======  ====  ==========  ==========  ==============================  ===========  =======
 Rail    Pads  Worst (mV)  Worst (%)   Worst at                        Limit (%)    Verdict
 ======  ====  ==========  ==========  ==============================  ===========  =======
-VDD     8     8.35        0.696       a core_clk trunk buffer at      3            pass
-                                      (1792.28, 1871.55) um
-VSS     8     6.17        0.515       a line A echo register at       3            pass
-                                      (1168.26, 1519.86) um
+VDD     8     9.92        0.827       a core_clk tree buffer at       3            pass
+                                      (1091.48, 1424.61) um
+VSS     8     7.27        0.606       a gated clock buffer at         3            pass
+                                      (856.76, 1277.34) um
 ======  ====  ==========  ==========  ==============================  ===========  =======
 
 IOVDD and IOVSS feed only the pad cells and were not part of the drop
@@ -185,10 +185,10 @@ hold, and every input with a transition of 1.0 ns at its pad. The
 uncertainty stands for the source's jitter and the margin of the tree
 together, so a source whose cycle-to-cycle jitter approaches 225 ps leaves
 no margin for the rest. Insertion delay from each pad is at most 3.5 ns.
-In r17 (commit 9450b14, release 1.2) core_clk reached its sinks from 2.266
-to 2.841 ns at the slow corner (skew 0.575 ns) and from 0.975 to 1.244 ns
-at the fast corner (0.269 ns), and the other trees at most 1.810 ns at slow
-with skews of at most 0.232 ns. The windows of the AFE
+In r23 (commit c4f95c2, release 1.3) core_clk reached its sinks from 2.612
+to 3.019 ns at the slow corner (skew 0.407 ns) and from 1.115 to 1.306 ns
+at the fast corner (0.192 ns), and the other trees at most 1.978 ns at slow
+with skews of at most 0.314 ns. The windows of the AFE
 lanes against their clocks are given in the Arneb-SRU Lane Windows,
 section 3.
 
@@ -306,19 +306,17 @@ Since release 1.2 most core_clk registers are clocked through clock gates
 that synthesis infers from their enables, and scan_en holds every gate
 open, so a shift needs no other setting.
 
-The chains of r17 (commit 9450b14, release 1.2) are given in the following
+The chains of r23 (commit c4f95c2, release 1.3) are given in the following
 table. Each was shifted through on the routed netlist in simulation
-(``make check-scan``), with 257 or 258 bits a chain. The netlist holds 10
-lockup latches; their count per chain was not read in r17 (r09 had 3, 2, 2
-and 3).
+(``make check-scan``), with 257 or 258 bits a chain.
 
 =====  ==========  ===========  ======
 Chain  Input       Output       Flops
 =====  ==========  ===========  ======
-0      scan_in[0]  scan_out[0]  2,382
-1      scan_in[1]  scan_out[1]  2,383
-2      scan_in[2]  scan_out[2]  2,383
-3      scan_in[3]  scan_out[3]  2,383
+0      scan_in[0]  scan_out[0]  2,816
+1      scan_in[1]  scan_out[1]  2,816
+2      scan_in[2]  scan_out[2]  2,816
+3      scan_in[3]  scan_out[3]  2,817
 =====  ==========  ===========  ======
 
 8. Hand-off views
@@ -332,20 +330,20 @@ read-back fails. It is a read-back of the views, not a second sign-off.
 has moved off its bond pad and on constraints with a query that matches
 nothing, and requires the LEF, GDS and SDC read-backs to fail on them.
 
-The views of r17's final database (commit 9450b14, release 1.2, written by
+The views of r23's final database (commit c4f95c2, release 1.3, written by
 ``make handoff`` in the same checkout) and their read-back are given in the
 following table.
 
 =================================  ============================================  =======================================================
-View                               Written by                                    Read back on r17
+View                               Written by                                    Read back on r23
 =================================  ============================================  =======================================================
-arneb_sru.gds                      the flow's seal ring and metal fill stage     KLayout: one top cell, 2,587 x 2,435 um inside the
+arneb_sru.gds                      the flow's seal ring and metal fill stage     KLayout: one top cell, 2,668 x 2,510 um inside the
                                                                                  abstract's outline, 34 signal pins drawn on TopMetal2
                                                                                  and labelled at the abstract's shapes
-arneb_sru.v                        OpenROAD, without supply pins                 OpenROAD: linked, 88,808 instances as in the database
-arneb_sru.pg.v                     OpenROAD, with supply pins                    OpenROAD: linked, 38 ports, 177,574 of 177,574 supply
+arneb_sru.v                        OpenROAD, without supply pins                 OpenROAD: linked, 113,568 instances as in the database
+arneb_sru.pg.v                     OpenROAD, with supply pins                    OpenROAD: linked, 38 ports, 227,094 of 227,094 supply
                                                                                  pins connected
-arneb_sru.lef                      OpenROAD abstract                             OpenROAD: 2,587 x 2,435 um, 38 pins, 34 signal pins at
+arneb_sru.lef                      OpenROAD abstract                             OpenROAD: 2,668 x 2,510 um, 38 pins, 34 signal pins at
                                                                                  the database's shapes
 arneb_sru_slow_1p08V_125C.lib,     OpenSTA timing model, one session a corner    OpenSTA: cell arneb_sru with its 34 signal pins at
 typ_1p20V_25C, fast_1p32V_m40C                                                   the corner's voltage and temperature, no warning, and
@@ -357,8 +355,10 @@ func.sdc, shift.sdc                the project's constraints, unchanged         
                                                                                  every clock that each file creates
 =================================  ============================================  =======================================================
 
-Release 1.1's views (r15, commit c0907c0) read back the same way, with
-96,289 instances and 1,304 drivers without parasitics.
+Release 1.2's views (r17, commit 9450b14) read back the same way, with
+88,808 instances on a die of 2,587 x 2,435 um, and release 1.1's (r15,
+commit c0907c0) with 96,289 instances and 1,304 drivers without
+parasitics.
 
 The functional constraints create the forwarded clocks on the ports txa_clk
 and txb_clk, so OpenSTA's model writer relates those two pins to themselves,
@@ -381,45 +381,26 @@ receiving tool reads them as they are.
 9. Open items
 =============
 
-The design is not signed off. Release 1.2 (commit 9450b14, run r17) carries
-the views above. It reads 113.65 mW at the workload against release 1.1's
-182.65 mW, and its sign-off verdict is SIGNOFF FAIL: setup at slow misses
-by 0.038 ns at one endpoint, and the rtl check stopped on its own
-configuration, which the next commit mends. Release 1.1 (commit c0907c0,
-run r15) read SIGNOFF OPEN. The open items are given in the following
-table.
+The design is not signed off. Release 1.3 (commit c4f95c2, run r23)
+carries the views above. Its RTL mends five faults seen at the ports of
+release 1.2's design, and its sign-off verdict is SIGNOFF OPEN with only
+the routing check's top layer open: setup at slow +0.0581 ns, hold +0.1101
+ns, and 129.83 mW at the workload against the goal of at most 130 mW.
+Release 1.2 (commit 9450b14, run r17) read SIGNOFF FAIL and release 1.1
+(commit c0907c0, run r15) SIGNOFF OPEN. The open items are given in the
+following table.
 
 ===========================  ==============================================================
 Item                         State
 ===========================  ==============================================================
-Setup, func, slow            -0.03797 ns at line B's echo canceller far_acc[25] on r17,
-                             one of 20,066 endpoints, from a 0.655 ns hold buffer that the
-                             shift-mode ECO round put on the functional path; the flow of
-                             694ac9d keeps those buffers off such paths (run r18, stopped
-                             before its verdict)
-Line-fault mends             the RTL of commit f741387 mends five faults seen at the ports;
-                             it has no layout that reached sign-off (r20 stopped in its
-                             ECO stage), so these notes and their views are of the RTL
-                             before it
-Die area                     the mended RTL's outline at 52% is 2,668 x 2,510 um (6.697
-                             mm2), within the die-area goal of 6.70 mm2
-rtl check                    r17's own run stopped on 9450b14's [[retimed]] pattern; with
-                             the RTL names of commit 6e4ad01 it passes on r17's build, and
-                             302 of 30,448 compare points rest on 20,000 random cycles,
-                             not proved
 Routing check, top layer     the 34 ports' TopMetal2 terminals over their bond pads are
-                             counted as nets above Metal5, a fault of the check (r11 to r17)
+                             counted as nets above Metal5, a fault of the check (r11 to r23)
 Kit's extra DRC rule set     not run
-Antennas at SRAM inputs      a stricter antenna deck on r17's filled GDS marks B_ADDR[4] of
-                             both line B echo SRAMs (ratio 261.5, 183.1 of it on the shared
-                             net's Metal4 route), with no diode; the flow of the commit
-                             after the release places a diode in front of every SRAM input
-                             on a net over 150 um, and on r17's routed database the deck
-                             then marked no shape; not yet through a whole run
-core_clk skew                0.575 ns at slow on r17 against 0.6 ns; the earliest sink is
-                             line B's echo_ph0 SRAM clock, which took no balance stage
-Power recovery after         sized 793 cells on r16's database and 777 on r17's, then
-routing                      read -0.080 and -0.104 ns of setup and dropped itself
+Power at the workload        129.83 mW against at most 130 mW, after a power round that
+                             gives the clock balance chains' inner stages sg13g2_buf_4;
+                             the line-fault mends added 16.8 mW
+rtl check                    passes; 521 of 35,650 compare points rest on 64 random runs of
+                             20,000 cycles, not proved
 VCXO loop filter             values in section 5, for a VCXO whose control input (at least
                              100 kohm) and modulation bandwidth (at least 50 kHz) are
                              assumed, not specified

@@ -76,12 +76,12 @@ a port.
 3. Results
 ==========
 
-The tables below are from r17 at commit 9450b14, the release run of
-release 1.2 (``make signoff``), on the sign-off
-parasitics of that run (Arneb-SRU run record r17, release run). Every row
-passes at both corners, with receive margins of at least 0.691 ns and
-transmit margins of at least 0.695 ns. Release 1.1's run r15 read at least
-0.571 and 0.690 ns. Arrivals and differences are in ns.
+The tables below are from r23 at commit c4f95c2, the run of release 1.3
+(``make signoff``), on the sign-off parasitics of that run (Arneb-SRU run
+record r23, power round). Every row passes at both corners, with receive
+margins of at least 0.609 ns and transmit margins of at least 0.692 ns.
+Release 1.2's run r17 read at least 0.691 and 0.695 ns. Arrivals and
+differences are in ns.
 
 3.1 Slow corner
 ---------------
@@ -92,18 +92,18 @@ The slow corner's rows are given in the following table.
 Port  Lane   Data    Data    Clock   Clock   Credit  Diff.   Diff.   Margin  Verdict
              early   late    early   late            early   late
 ====  =====  ======  ======  ======  ======  ======  ======  ======  ======  =======
-rxa   data0  +0.762  +2.097  +1.333  +1.489  0.000   -0.727  +0.764  +0.736  pass
-rxa   data1  +0.800  +2.142  +1.333  +1.489  0.000   -0.688  +0.809  +0.691  pass
-rxa   frame  +0.775  +2.112  +1.333  +1.489  0.000   -0.714  +0.778  +0.722  pass
-rxb   data0  +0.848  +2.197  +1.389  +1.541  0.000   -0.693  +0.808  +0.692  pass
-rxb   data1  +0.819  +2.166  +1.390  +1.541  0.000   -0.722  +0.776  +0.724  pass
-rxb   frame  +0.842  +2.191  +1.390  +1.541  0.000   -0.700  +0.801  +0.699  pass
-txa   data0  +5.852  +6.876  +6.134  +6.811  0.166   -0.794  +0.577  +0.706  pass
-txa   data1  +5.846  +6.865  +6.134  +6.811  0.166   -0.800  +0.566  +0.700  pass
-txa   frame  +5.851  +6.874  +6.134  +6.811  0.166   -0.795  +0.575  +0.705  pass
-txb   data0  +5.802  +6.808  +6.096  +6.769  0.162   -0.805  +0.550  +0.695  pass
-txb   data1  +5.803  +6.810  +6.096  +6.769  0.162   -0.804  +0.552  +0.696  pass
-txb   frame  +5.810  +6.825  +6.096  +6.769  0.162   -0.797  +0.567  +0.703  pass
+rxa   data0  +0.767  +2.102  +1.322  +1.471  0.000   -0.704  +0.781  +0.719  pass
+rxa   data1  +0.805  +2.149  +1.322  +1.471  0.000   -0.665  +0.827  +0.673  pass
+rxa   frame  +0.847  +2.197  +1.322  +1.471  0.000   -0.624  +0.875  +0.625  pass
+rxb   data0  +0.809  +2.153  +1.412  +1.568  0.000   -0.759  +0.740  +0.741  pass
+rxb   data1  +0.868  +2.220  +1.413  +1.568  0.000   -0.701  +0.807  +0.693  pass
+rxb   frame  +0.946  +2.304  +1.413  +1.569  0.000   -0.623  +0.891  +0.609  pass
+txa   data0  +5.981  +7.021  +6.275  +6.981  0.195   -0.806  +0.551  +0.694  pass
+txa   data1  +5.990  +7.040  +6.275  +6.981  0.195   -0.797  +0.571  +0.703  pass
+txa   frame  +5.990  +7.040  +6.275  +6.981  0.195   -0.796  +0.570  +0.704  pass
+txb   data0  +5.980  +7.025  +6.271  +6.977  0.194   -0.803  +0.560  +0.697  pass
+txb   data1  +5.975  +7.014  +6.271  +6.977  0.194   -0.808  +0.550  +0.692  pass
+txb   frame  +5.976  +7.017  +6.271  +6.977  0.194   -0.806  +0.552  +0.694  pass
 ====  =====  ======  ======  ======  ======  ======  ======  ======  ======  =======
 
 3.2 Fast corner
@@ -115,18 +115,18 @@ The fast corner's rows are given in the following table.
 Port  Lane   Data    Data    Clock   Clock   Credit  Diff.   Diff.   Margin  Verdict
              early   late    early   late            early   late
 ====  =====  ======  ======  ======  ======  ======  ======  ======  ======  =======
-rxa   data0  +0.318  +1.290  +0.549  +0.610  0.000   -0.291  +0.741  +0.759  pass
-rxa   data1  +0.332  +1.307  +0.549  +0.610  0.000   -0.278  +0.758  +0.742  pass
-rxa   frame  +0.325  +1.298  +0.549  +0.610  0.000   -0.285  +0.749  +0.751  pass
-rxb   data0  +0.352  +1.331  +0.570  +0.632  0.000   -0.280  +0.761  +0.739  pass
-rxb   data1  +0.341  +1.318  +0.570  +0.633  0.000   -0.291  +0.748  +0.752  pass
-rxb   frame  +0.351  +1.328  +0.570  +0.633  0.000   -0.282  +0.758  +0.742  pass
-txa   data0  +2.252  +2.898  +2.375  +2.644  0.067   -0.324  +0.455  +1.045  pass
-txa   data1  +2.250  +2.894  +2.375  +2.644  0.067   -0.327  +0.452  +1.048  pass
-txa   frame  +2.252  +2.898  +2.375  +2.644  0.067   -0.324  +0.456  +1.044  pass
-txb   data0  +2.234  +2.874  +2.362  +2.629  0.066   -0.328  +0.447  +1.053  pass
-txb   data1  +2.234  +2.875  +2.362  +2.629  0.066   -0.328  +0.447  +1.053  pass
-txb   frame  +2.237  +2.880  +2.362  +2.629  0.066   -0.325  +0.453  +1.047  pass
+rxa   data0  +0.322  +1.294  +0.546  +0.606  0.000   -0.284  +0.748  +0.752  pass
+rxa   data1  +0.337  +1.313  +0.546  +0.606  0.000   -0.269  +0.766  +0.734  pass
+rxa   frame  +0.355  +1.334  +0.546  +0.606  0.000   -0.251  +0.787  +0.713  pass
+rxb   data0  +0.337  +1.313  +0.578  +0.642  0.000   -0.305  +0.735  +0.765  pass
+rxb   data1  +0.360  +1.341  +0.579  +0.642  0.000   -0.282  +0.762  +0.738  pass
+rxb   frame  +0.389  +1.377  +0.579  +0.642  0.000   -0.253  +0.798  +0.702  pass
+txa   data0  +2.307  +2.958  +2.435  +2.712  0.076   -0.329  +0.447  +1.053  pass
+txa   data1  +2.310  +2.964  +2.435  +2.712  0.076   -0.326  +0.453  +1.047  pass
+txa   frame  +2.311  +2.965  +2.435  +2.712  0.076   -0.325  +0.454  +1.046  pass
+txb   data0  +2.304  +2.956  +2.431  +2.707  0.076   -0.327  +0.450  +1.050  pass
+txb   data1  +2.302  +2.952  +2.431  +2.707  0.076   -0.330  +0.446  +1.054  pass
+txb   frame  +2.303  +2.953  +2.431  +2.707  0.076   -0.329  +0.447  +1.053  pass
 ====  =====  ======  ======  ======  ======  ======  ======  ======  ======  =======
 
 3.3 Spread between lanes
@@ -138,16 +138,16 @@ in ns, against 0.4 ns.
 ====  =============  =============  ============  =============  =============  ============
 Port  Slow early     Slow late      Slow margin   Fast early     Fast late      Fast margin
 ====  =============  =============  ============  =============  =============  ============
-rxa   0.038          0.045          +0.355        0.014          0.017          +0.383
-rxb   0.029          0.032          +0.368        0.011          0.013          +0.387
-txa   0.005          0.011          +0.389        0.002          0.004          +0.396
-txb   0.008          0.017          +0.383        0.003          0.006          +0.394
+rxa   0.080          0.094          +0.306        0.033          0.039          +0.361
+rxb   0.137          0.151          +0.249        0.052          0.063          +0.337
+txa   0.010          0.020          +0.380        0.004          0.007          +0.393
+txb   0.005          0.010          +0.390        0.002          0.004          +0.396
 ====  =============  =============  ============  =============  =============  ============
 
 The transmit lanes of r09 missed the window at slow by up to 0.394 ns
 (txb data0 at +1.894 ns), because their launch registers had drifted from
 their pads and the forwarded clocks' delay cells were gone (Arneb-SRU run
-record r10, lane windows). Since r10 every transmit row sits within 0.12 ns
+record r10, lane windows). Since r10 every transmit row sits within 0.13 ns
 of the window's centre.
 
 4. Check of the report

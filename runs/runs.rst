@@ -38,6 +38,9 @@ r17s   694ac9d   shift ECO (31)  n/r          n/r           n/r           n/a   
 r18    694ac9d   ECO, GDS (32)   +0.068 (33)  0.00 (33)     +0.143 (33)   0      n/r       n/r    die 2,587 x 2,435 um
 r19    6501aa0   route (34)      -0.314 (35)  -0.688 (35)   -0.084 (35)   0      0 (5)     59%    die 2,668 x 2,510 um
 r20    f741387   GDS (36)        +0.0585      0.000         +0.147        0      0 (5)     60%    die 2,668 x 2,510 um
+r21    c5e05b7   verdict (37)    +0.0585      0.000         +0.147        0      0 (5)     60%    die 2,668 x 2,510 um
+r22    8440e75   verdict (37)    +0.0585      0.000         +0.147        0      0 (5)     60%    die 2,668 x 2,510 um
+r23    c4f95c2   verdict (38)    +0.0581      0.000         +0.110        0      0 (5)     60.5%  die 2,668 x 2,510 um
 =====  ========  ==============  ===========  ============  ============  =====  ========  =====  ==================
 
 (1) core_clk register paths. (2) All groups, ports included; see r02.
@@ -141,7 +144,14 @@ flow's worst min slack, before any hold repair of the ECO stage.
 the echo lag mend from a clean clone: every stage to the sealed, filled GDS;
 slack and hold are the sign-off command's, whose run was stopped after its
 power check, so r20 has no verdict (r20_mended_run).
+(37) Sign-off of r20's final database in r20's build, with the testbench
+of the commit named: r21 failed gatesim (steadyword from a random start)
+and the power goal, r22 only the power goal, 130.44 mW against at most
+130 mW (r22_signoff).
+(38) ``make signoff NUM_CORES=12 SIGNOFF_ARGS=--record`` of release 1.3
+in a copy of r20's build, from the new power round on: SIGNOFF OPEN with
+28 checks passed and only the 'tool:' row open, 129.83 mW (r23_power_eco).
 
 runs/signoff.csv is written by the sign-off command (``signoff run
 signoff/arneb_sru.toml -D flow=BUILD --record``), here from the builds of
-r11, r12, r14, r15 and, for every figure, r17.
+r11, r12, r14, r15, r17 and, for every figure, r23.

@@ -10,37 +10,21 @@ equalizer, a modulo slicer, a 16-state trellis decoder, and a transmitter with
 a Tomlinson-Harashima precoder and an 8x shaping filter. The core runs at
 133.33 MHz, and the die holds six SRAMs and a pad ring.
 
-The design is **not signed off**. Release 1.2 is commit 9450b14 with the
-views of run r17, a `make signoff` from a clean clone of that commit,
-stopped once in its ECO stage and resumed in the same build
-(runs/r17_release_run.rst). It recovers power with the RTL frozen: 113.65
-mW at the workload against release 1.1's 182.65 mW (goal at most 130 mW).
-Its verdict is SIGNOFF FAIL with 26 checks passed: setup at slow misses by
-0.038 ns at one endpoint, the rtl check stopped on its own configuration
-(mended in the next commit), and the routing check's top layer and the
-record are open. The setup miss comes from a hold buffer of the shift-mode
-ECO round on a functional path; 694ac9d keeps those buffers off such paths,
-and its run r18 was stopped during its sign-off run, before a verdict. Hold
-+0.1456 ns, every electrical item, drc, lvs, ir, gatesim, equiv, clocks,
-power and all six project checks pass. Release 1.1
-is commit c0907c0 with the views of r15, whose verdict was SIGNOFF OPEN
-with only the routing check's top layer open, a fault of the check listed
-as 'tool:' in signoff/pending (runs/r15_clean_run.rst). Release 1.0 is
-fa31a27 with the views of r12 (runs/r12_release.rst). The design is flat,
-so its sign-off timing is already flat timing.
+The design is **not signed off**. Release 1.3 is commit c4f95c2 with the
+views of run r23, the RTL of every line-fault mend and of the echo lag mend
+laid out on a die of 2,668 x 2,510 um (section "Line-fault mends" below,
+runs/r23_power_eco.rst). Its verdict is SIGNOFF OPEN with 28 checks
+passed and only the routing check's top_layer item open, a fault of the
+check that stands as a 'tool:' row in signoff/pending: it counts the 34
+signal ports' TopMetal2 terminals over their bond pads as nets above
+Metal5. Setup at slow reads +0.0581 ns, hold +0.1101 ns, power at the
+workload 129.83 mW against the goal of at most 130 mW, and drc, lvs, ir,
+gatesim, equiv, rtl, clocks, crossings and all six project checks pass.
+Release 1.2 (9450b14, run r17) and release 1.1 (c0907c0, run r15) carry
+the RTL before the line-fault mends and are described below. The design is
+flat, so its sign-off timing is already flat timing.
 
-Since release 1.2 the RTL mends four faults shown at the ports (section
-"Line-fault mends" below, runs/line_fault_mends.rst): a ring word read ahead
-of the writer after a forced slip, an echo canceller that diverged on a
-repeated transmit word, a replica left frozen out of lock, and a first
-acquisition that never ended. Every bench run passes on the mended RTL.
-Its netlist is about 17,000 cells larger, so the outline was derived again
-at 52%, which gives the die of 2,668 x 2,510 um that the die-area goal of
-6.70 mm2 now follows. Run r20 laid the mended RTL out to its GDS, and its
-sign-off run was stopped before a verdict, so the layout figures below are
-r17's, of 9450b14's RTL, unless a row names r20.
-
-![Routed layout (r17, final database): SRAMs red, flip-flops dark blue, logic light blue, pad ring grey](runs/r17_routed.png)
+![Routed layout (r23, final database): SRAMs red, flip-flops dark blue, logic light blue, pad ring grey](runs/r23_routed.png)
 
 ## RTL freeze
 
@@ -77,37 +61,38 @@ The netlist then has 151,749 cells of 3,154,838 um2.
 The specification's targets and the measured results are given in the
 following table. The runs are listed in [runs/runs.rst](runs/runs.rst). Bench
 figures come from `signoff run signoff/arneb_sru.toml --only
-lock,design,bench,coverage,mutants`. Layout figures come from r17, `make
-signoff` on a clean clone of 9450b14, resumed once in its ECO stage
-(runs/r17_release_run.rst): the sign-off command's checks and the project's
-own checks on r17's final database. Release 1.1's figures (r15, c0907c0)
-are given where they differ in kind.
+lock,design,bench,coverage,mutants` and from the bench, coverage and
+mutants checks of r23's sign-off run. Layout figures come from r23, `make
+signoff` of c4f95c2 resumed from r20's build at the power round
+(runs/r23_power_eco.rst): the sign-off command's checks and the project's
+own checks on r23's final database. Release 1.2's figures (r17, 9450b14,
+the RTL before the line-fault mends) are given where they differ in kind.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Frame length (FIGURE symbol_cycles) | at most 172 core cycles | 171 | bench, 75250de |
-| Regeneration latency (FIGURE regen_symbols) | at most 36 symbols | 28.51 | bench, 75250de |
+| Frame length (FIGURE symbol_cycles) | at most 172 core cycles | 171 | bench, 75250de; r23, c4f95c2 |
+| Regeneration latency (FIGURE regen_symbols) | at most 36 symbols | 28.51 | bench, 75250de; r23, c4f95c2 |
 | DPLL loop latency | at most 344 core cycles | 157 by the frame schedule; the assertion at 344 holds in every bench run | bench, 75250de |
-| Coverage | 90% of lines and branches | 100% lines, 99.64% branches (one reasoned exclusion; not reached: FRAME_MAX's clear in a frame end, the equalizer step's saturation at 31, and a phase-move retrain with RETRAIN_LEN = 0) | bench, 75250de |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 in control on the mended RTL (survivors 11, 97 and 101); 28 of 30, 19 of 20 on r17's netlists before the mends | bench, 75250de; r17, 9450b14 |
-| Power at the workload, typical corner (power check) | at most 130 mW (release 1.2) | 113.65 mW: clock network 24.89, sequential 23.65, SRAMs 29.76, pads 26.12, combinational 9.23, leakage 0.08 (release 1.1: 182.65 mW, clock network 71.8, sequential 45.7, SRAMs 29.8, pads 26.1, combinational 9.2) | r17, 9450b14; r15, c0907c0 |
-| Setup, func, slow corner, OCV, 225 ps | slack >= 0 | met on the mended RTL: +0.0585 ns (sign-off's slack check, shift mode +1.451 ns); r17 missed by 0.03797 ns | r20, f741387; r17, 9450b14 |
-| Hold, func, fast corner, 50 ps | slack >= 0 | met on the mended RTL (worst hold +0.1470 ns over both modes); r17 +0.1456 ns | r20, f741387; r17, 9450b14 |
-| Setup and hold, shift, 25 MHz | slack >= 0 | met (shift setup +1.377 ns; shift hold -3.056 -> +0.146 ns in the flow's ECO, 1,371 delay cells at 1,165 endpoints, within the functional setup budget) | r17, 9450b14 |
-| Slew, capacitance, fanout | Liberty's and the SDC's | met (19 of 19 items); spi_miso within its pad's tables | r17, 9450b14 |
-| Clock pin slew at typical | 150 ps | met | r17, 9450b14 |
-| Port skew at port registers | the specification's skew | met (vcxo_ctrl budgeted at its pin, 2.0 to 9.5 ns after core_clk's edge) | r17, 9450b14 |
-| Routing on Metal1 to Metal5, no overflow | 0 overflow, 0 violations | no overflow, 0 router violations, no open; the check counts the 34 ports' TopMetal2 terminals over their bond pads above Metal5 (tool row) | r17, 9450b14 |
-| Per-lane windows (receive +-1.5 ns, 0.4 ns between lanes; transmit +-1.5 ns) | the specification's | transmit -0.805 to +0.577 ns at slow, -0.328 to +0.456 ns at fast (margins at least 0.695 ns); receive -0.727 to +0.809 ns at slow, -0.291 to +0.761 ns at fast (margins at least 0.691 ns); lanes of a port within 0.045 ns | r17, 9450b14 |
-| Insertion delay 3.5 ns, skew 0.6 ns core, 0.5 ns others | the specification's | insertion at most 2.841 ns (core_clk, slow); core_clk skew 0.575 ns at slow, 0.269 ns at fast; other clocks at most 0.232 ns | r17, 9450b14 |
-| Static IR drop | 3% per rail | passes (0.70%, 8.355 mV on VDD), fed from the supply pads, at 113.65 mW | r17, 9450b14 |
-| Utilization | 52% at the start | mended RTL: 52.12% by its outline derived again (56.5% on the old one); r17: 52.1% by the frozen outline, 56.1% after routing (fill and decap left out, `make report-utilization`) | outline, 15fe4d4; r17, 9450b14 |
-| Die area (goal) | at most 6.70 mm2 | mended RTL's outline: 6.697 mm2 (2,668 x 2,510 um), not yet measured on a layout; r17: 6.299 mm2 (2,587 x 2,435 um) | outline, 15fe4d4; r17, 9450b14 |
+| Coverage | 90% of lines and branches | 100% of 1,743 lines, 99.643% of 840 branches (one reasoned exclusion; not reached: FRAME_MAX's clear in a frame end, the equalizer step's saturation at 31, and a phase-move retrain with RETRAIN_LEN = 0) | r23, c4f95c2 |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 in control on the mended RTL (survivors 11, 97 and 101); 28 of 30, 19 of 20 on r17's netlists before the mends | r23, c4f95c2; r17, 9450b14 |
+| Power at the workload, typical corner (power check) | at most 130 mW (release 1.2) | 129.83 mW: clock network 30.29, sequential 28.66, SRAMs 29.82, pads 26.90, combinational 14.15, leakage 0.08 (r22 on r20's database without the power round: 130.44 mW; release 1.2: 113.65 mW before the mends) | r23, c4f95c2; r22, 8440e75; r17, 9450b14 |
+| Setup, func, slow corner, OCV, 225 ps | slack >= 0 | met: +0.0581 ns (sign-off's slack check, line B's echo engine z_oldest[1] to error[19]) | r23, c4f95c2 |
+| Hold, func, fast corner, 50 ps | slack >= 0 | met: +0.1101 ns at fast over both modes (line A's Viterbi metric[39] to metric[3]'s scan input) | r23, c4f95c2 |
+| Setup and hold, shift, 25 MHz | slack >= 0 | met (shift setup +16.29 ns at slow, shift output setup +1.451 ns, shift hold +0.1101 ns) | r23, c4f95c2 |
+| Slew, capacitance, fanout | Liberty's and the SDC's | met (19 of 19 items); spi_miso within its pad's tables | r23, c4f95c2 |
+| Clock pin slew at typical | 150 ps | met: 94.8 ps at most over 11,332 clock pins (clocks check, both modes) | r23, c4f95c2 |
+| Port skew at port registers | the specification's skew | met (vcxo_ctrl budgeted at its pin, 2.0 to 9.5 ns after core_clk's edge) | r23, c4f95c2 |
+| Routing on Metal1 to Metal5, no overflow | 0 overflow, 0 violations | no overflow, 0 router violations, no open; the check counts the 34 ports' TopMetal2 terminals over their bond pads above Metal5 (tool row) | r23, c4f95c2 (global route r20) |
+| Per-lane windows (receive +-1.5 ns, 0.4 ns between lanes; transmit +-1.5 ns) | the specification's | transmit -0.808 to +0.571 ns at slow, -0.330 to +0.454 ns at fast (margins at least 0.692 ns); receive -0.759 to +0.891 ns at slow, -0.305 to +0.798 ns at fast (margins at least 0.609 ns); lanes of a port within 0.151 ns | r23, c4f95c2 |
+| Insertion delay 3.5 ns, skew 0.6 ns core, 0.5 ns others | the specification's | insertion at most 3.019 ns (core_clk, slow); core_clk skew 0.407 ns at slow, 0.192 ns at fast; other clocks at most 0.314 ns | r23, c4f95c2 |
+| Static IR drop | 3% per rail | passes (0.827%, 9.92 mV on VDD; 0.606% on VSS), fed from the supply pads, at 129.83 mW | r23, c4f95c2 |
+| Utilization | 52% at the start | 52.12% by the outline derived from the mended RTL; 60.5% after routing (fill and decap left out, `make report-utilization`) | outline, 15fe4d4; r23, c4f95c2 |
+| Die area (goal) | at most 6.70 mm2 | 6.697 mm2 (2,668 x 2,510 um; goals check) | r23, c4f95c2 |
 | Cell count | about 33,000 (plan estimate) | 85,006 logic cells of 1,227,811 um2 at EQ_TAPS = 8, buffers aside (67,523 at 4d54816, counted the same way); the plan's size is corrected | synthesis, 15fe4d4 |
-| Scan chains | four, shifted through | four chains of 2,382 to 2,383 flops shift through on the routed netlist | r17, 9450b14 |
-| Gate-level simulation | every bench run on both netlists | 16 of 16 pass | r17, 9450b14 |
-| DRC, LVS | no error | drc passes (the kit's main rules and density; the extra rule set left out); every LVS item passes (27 of 27) | r17, 9450b14 |
-| Netlist against the RTL (rtl check) | every register | passes on r17's build with 6e4ad01's configuration (every item but the stale pending row); 302 of 30,448 compare points (298 undecided registers, among them the FSE, interpolator, transmit port and slicer products and the precoders' feedback, and the 4 registers fed by the slicer's constant d_ext[0]) are not proved but rest on 20,000 random cycles without a difference. r17's own run stopped on 9450b14's [[retimed]] pattern. Release 1.1: 222 of 30,586 points not proved | r17, 6e4ad01 |
+| Scan chains | four, shifted through | four chains of 2,816 to 2,817 flops shift through on the routed netlist | r23, c4f95c2 |
+| Gate-level simulation | every bench run on both netlists | 24 of 24 pass (12 runs on the synthesized and the final netlist) | r23, c4f95c2 |
+| DRC, LVS | no error | drc passes (the kit's main rules and density; the extra rule set left out); every LVS item passes (26 of 26) | r23, c4f95c2 |
+| Netlist against the RTL (rtl check) | every register | passes (7 of 7); 521 of 35,650 compare points (among them the DPLL's centre_symbols and d_now registers) are not proved but rest on 64 random runs of 20,000 cycles without a difference | r23, c4f95c2 |
 
 ## Release 1.1
 
@@ -283,16 +268,33 @@ clone.
 Run r20 is that run of f741387, the RTL with the echo lag mend. It routed
 with no overflow and no violation, every transmit lane window met at both
 corners, and 60% of the core used after routing, and it reached the sealed,
-filled GDS. Sign-off's slack check reads +0.0585 ns of setup at slow and
-+0.1470 ns of hold, and electrical, equiv, clocks, crossings, corners, sdc,
-grid, power and the other checks that ended pass. Its sign-off run was
-stopped after the power check, before drc, lvs, ir, gatesim and the goals,
-so r20 has no verdict; its bench ran the testbench of f741387, whose slips
-run predates the checks of the held retrain (runs/r20_mended_run.rst,
-runs/r20_routed.png). The instances of its power report sum to 130.44 mW
-against the goal of at most 130 mW, which the goals check has not judged.
-Its stages are kept by content, so the same run resumes at sign-off while
-its build folder survives.
+filled GDS; its sign-off run was stopped after the power check
+(runs/r20_mended_run.rst, runs/r20_routed.png). Two sign-off runs on r20's
+build then reached verdicts (runs/r22_signoff.rst). r21 failed gatesim,
+because the steadyword run gave line A less than the first-lock bound of
+640 symbols to show its payload after its reset (8440e75 waits for its
+lock), and the power goal. r22 failed only the power goal, at 130.44 mW.
+
+## Release 1.3
+
+Release 1.3 is commit c4f95c2 with the views that `make handoff` wrote from
+run r23's final database (runs/r23_power_eco.rst, runs/r23_routed.png).
+r23 adds a power round after the ECO stage (`make eco-power`,
+flow/eco_power.tcl): the 105 stages inside the clock balance chains become
+sg13g2_buf_4 in place of sg13g2_buf_8, since each drives only the next
+stage, and their nets are routed again. Power at the workload fell from
+130.44 to 129.83 mW, setup at slow read +0.0581 ns and hold +0.1101 ns, and
+the verdict is SIGNOFF OPEN with 28 checks passed and only the 'tool:' row
+open. Every read-back of the views passed. The lane window tables
+(doc/lane_windows.rst) and the integration notes (doc/integration.rst) give
+r23's figures.
+
+r23 resumed r20's build: its stages up to the ECO have the same inputs as
+c4f95c2's, so make began at the power round. Release 1.3 stays buildable
+from a clean clone of c4f95c2 with an empty `build/`, then `make signoff
+NUM_CORES=12` and `make handoff`; that whole run from an empty build folder
+was not made for this commit. `signoff run --release` was not run, since
+it allows nothing open. The die is not signed off.
 
 ## Status
 
@@ -326,7 +328,7 @@ Closed:
   windows, IR, drc and lvs still met (runs/r17_release_run.rst).
   Release 1.0 was fa31a27 with r12's views. Neither is signed off.
 - The misses of r09 and r10 by class, each with a run record: opens (none in
-  r11), the transmit lane windows (every lane within 0.12 ns of its window's
+  r11), the transmit lane windows (every lane within 0.13 ns of its window's
   centre), vcxo_ctrl's budget and port skew, spi_miso's load, the slew misses
   (a detour round line A's ring, and the shift-hold delay cells at SRAM
   pins), and the ECO rounds that made setup worse (now dropped).
@@ -359,18 +361,22 @@ Closed:
   one seed. A loop latency limit lowered to 120 cycles in a copy of the RTL
   still makes a_loop_latency fire after the first reset. No listed run starts
   this way.
+- The sign-off of the mended RTL (release 1.3, r23): SIGNOFF OPEN with 28
+  checks passed and only the 'tool:' row open, setup +0.0581 ns at slow,
+  hold +0.1101 ns, power 129.83 mW against the goal of 130 mW after the
+  power round, and all six own checks (runs/r23_power_eco.rst).
+- Setup at slow on r17's final database missed by 0.03797 ns behind a
+  delay cell of the shift-mode round's hold repair on a functional path.
+  694ac9d keeps those buffers off such paths, and r23 reads +0.0581 ns.
+- core_clk's skew on r17's final database was 0.575 ns at slow, with line
+  B's echo_ph0 SRAM clock the earliest sink. bc5c081 gives every early SRAM
+  clock pin its balance stage, and r23 reads 0.407 ns at slow.
 - The 1,201 drivers that the own reports read without parasitics in r08's
   sign-off SPEF are 1,007 clock tree dummy loads, 160 unused SRAM B_DOUT
   pins, 20 input ports and 14 output pad pins, none of which drives a routed
   wire. r09 read 1,283, of which 46 are the nets without wires below.
 
 Open:
-- The sign-off verdict of the mended RTL (commit f741387, section
-  "Line-fault mends"). r20 reached its GDS, and its sign-off run was
-  stopped after the power check, so drc, lvs, IR drop, gatesim, the goals
-  and the bench with the current testbench are not yet run on it. Its power
-  report's instances sum to 130.44 mW, at the goal of 130 mW. The table of
-  targets gives r20's setup and hold, and r17's figures elsewhere.
 - The echo retrain that a phase move starts is not rare in tracking: a
   line is at MU = 13 in 22% to 31% of its frames at nominal rates in the
   model, and always with the VCXO loop disabled and the VCXO 30 ppm from far
@@ -390,31 +396,23 @@ Open:
   first-lock bound of 640 symbols was exceeded by one start of the acquire
   run's search (seed 696, 654 symbols), which no listed run uses
   (runs/line_fault_mends.rst).
-- Sign-off of the frozen design. r17, release 1.2's run, reads SIGNOFF FAIL
-  (see Release 1.2 above), and release 1.1's r15 read SIGNOFF OPEN, so the
-  design is not signed off while the 'tool:' row below stands.
-- Setup at slow on r17's final database misses by 0.03797 ns at one
-  endpoint, behind a delay cell that the shift-mode round's hold repair put
-  on a functional path. 694ac9d keeps those buffers off such paths, and on
-  r20's final database of the mended RTL sign-off's slack check reads
-  +0.0585 ns at slow in func and +0.1470 ns of hold, so the pending row is
-  removed (runs/r17_release_run.rst, runs/r20_mended_run.rst). r20 has no
-  complete verdict yet (see the section "Line-fault mends").
-- The rtl check stopped on r17 on its own configuration: 9450b14 listed
-  the slicer's constant decision bit (d_ext[0], which synthesis ties off)
-  under a pattern that matches no RTL register. The next commit lists the
-  two RTL names, and the check then passes on r17's build with 302 of
-  30,448 compare points resting on random cycles, not proved (see Release
-  1.2 above).
-- core_clk's skew on r17's final database is 0.575 ns at slow against 0.6
-  ns. Its earliest sink is line B's echo_ph0 SRAM clock, which the tree
-  stage's rule for lacks under half a trunk stage left without its balance
-  stage. The commit after the release gives every early SRAM clock pin its
-  stage; that is not yet run.
+- Sign-off. r23, release 1.3's run, reads SIGNOFF OPEN, r17 (release 1.2)
+  read SIGNOFF FAIL and r15 (release 1.1) SIGNOFF OPEN, so the design is
+  not signed off while the 'tool:' row below stands.
+- The power goal is met by 0.17 mW (r23: 129.83 mW against 130 mW). The
+  line-fault mends added 16.8 mW, most of it in the echo canceller's 795
+  more flops a line and their clock tree (runs/r22_signoff.rst). Registers
+  that rarely load and have no clock gate remain the largest share that a
+  new layout could recover.
+- The rtl check passes on r23 (7 of 7), but 521 of its 35,650 compare
+  points (among them the DPLL's centre_symbols and d_now registers) rest
+  on 64 random runs of 20,000 cycles and are not proved. On r17 it stopped
+  on its own configuration, which the commit after release 1.2 mended.
 - Power recovery after routing: the last functional round's
   `repair_timing -recover_power` sized 793 cells on r16's database and 777
   on r17's, which then read -0.080 and -0.104 ns of setup, so the round
-  dropped itself both times. It needs a wider margin or a round of its own.
+  dropped itself both times, and again in r20 (-0.084 ns). r23's power
+  round after the ECO changes only the balance chains' inner stages.
 - Antennas at SRAM inputs: the stricter antenna deck on r16's GDS marked
   line B's echo SRAMs, B_DIN[8] of echo_ph0 (ratio 201.7 in the macro's own
   Metal2) and B_ADDR[4] of both phases (261.5, of which 183 on the shared
@@ -423,8 +421,8 @@ Open:
   route changed). The flow now places an antenna diode
   in front of every SRAM input whose net spans more than 150 um; on r17's
   routed database that gave 140 diodes and no marker of the deck
-  (runs/r17_antenna_trial.rst). The fix is not in r17 and has not been
-  through a whole run.
+  (runs/r17_antenna_trial.rst). The fix is not in r17; it is in r20 and
+  r23, whose filled GDS the stricter deck read as given in r23's record.
 - The gated units mix gated and plain registers, which the balance brings
   to the same median but not to the same arrival: in r16's routed database
   line B's echo engine register z[4] (plain tree) is clocked at 2.489 ns at
@@ -444,22 +442,20 @@ Open:
   a frame-to-frame swing of the VCXO of about 8 ppm rms in the reference
   model, which drives u to both ends of its range at the bench's offsets
   (specification, section 8.2). The board filter does not change this.
-- `signoff run --release` was not run on r15 or r17. It allows nothing open,
+- `signoff run --release` was not run on r15, r17 or r23. It allows nothing open,
   so it cannot pass while the 'tool:' row stands.
 - The routing check's top_layer item (`signoff/pending`, a 'tool:' row): it
   counts the 34 ports' TopMetal2 terminals over their bond pads as nets above
   Metal5 (runs/r10_top_layer.rst), and read the same on r11, r12, r14, r15,
-  r16 and r17 (signoff 1.6d). The check was run again with signoff 1.6d on
-  r14d's final database, and once more alone on r17's build (`signoff run
-  signoff/arneb_sru.toml --only routing`), each time with the same 34 nets
-  and every other routing item passing.
-- runs/signoff.csv holds r17's figures, written by a whole `signoff run
-  signoff/arneb_sru.toml -D flow=BUILD --record` on r17's build. Each later
-  sign-off run is held within the file's margins of them. That run's
-  verdict was SIGNOFF FAIL with 26 checks passed, failing only the rtl and
-  record pending rows, under which nothing failed any more (both are now
-  removed), with slack and the top_layer row open. The verdict with the
-  rows removed was not run.
+  r16, r17, r21, r22 and r23 (signoff 1.6d). The check was run again with
+  signoff 1.6d on r14d's final database, and alone on r17's build and on
+  r20's routed database (`signoff run signoff/arneb_sru.toml --only
+  routing`), each time with the same 34 nets and every other routing item
+  passing.
+- runs/signoff.csv holds r23's figures, written by its whole `signoff run
+  signoff/arneb_sru.toml -D flow=BUILD --record`. Each later sign-off run
+  is held within the file's margins of them. A sign-off run with the file
+  compared, rather than written, was not made on r23.
 - The review findings V2 and V3 (Arneb-SRU Design Review, section 5), which
   need echo coefficients that do not follow the DPLL's phase. A replica
   trained with ECHO_CTRL.TRAIN fits the echo only near the phase at which it
@@ -575,6 +571,7 @@ given. Physical runs use `NUM_CORES` threads (6 unless given; r07 to r09 used 12
 | `make place` | synthesis, floorplan and placement |
 | `make cts`, `make grt`, `make route` | the clock trees with repair against them, global route with its congestion picture, detailed route with fill cells |
 | `make eco` | the ECO rounds on the routed database: three functional rounds for setup, slew and capacitance (flow/eco_func.tcl: useful skew at failing registers, larger cells or buffers beside weak drivers, sizing), each dropped when it ends worse than its input, then shift-mode hold (flow/eco.tcl); the lane windows of each stage go to `build/flow/windows/` |
+| `make eco-power` | the power round after the ECO (flow/eco_power.tcl): the stages inside the clock balance chains become sg13g2_buf_4, and their nets are routed again |
 | `make final`, `make seal-fill` | the final database and GDS, then the kit's seal ring and the metal fill |
 | `make signoff` | everything above, then `signoff run signoff/arneb_sru.toml` and the project's own checks (`make own-signoff`: lane windows, clock trees, floorplan, scan shift, four-state, and the utilization after routing) |
 | `make tree-power TREE_ODB=DB ACTIVITY=FILE` | the power of a clock tree stage's database at the workload (typical corner, placement parasitics), with the activity file of an earlier sign-off run; gated registers take their gate's duty from that run's registers |
