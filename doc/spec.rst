@@ -1338,7 +1338,11 @@ core_clk registers. Scan lockup latches behind a gate count with its
 registers. A chain is placed at its pin, ends in one stage of the tree's own
 buffer, and takes a delay cell (sg13g2_dlygate4sd3_1) while more than one
 delay cell's step is missing. A gate whose registers already arrive after
-the median gets none.
+the median gets none. After the ECO, every sg13g2_buf_8 stage inside a chain
+becomes an sg13g2_buf_4, because it drives only the next stage and then
+draws half the internal power. The stage at the pin keeps its cell, and each
+pin's arrival moves by at most about 0.14 ns at slow, within the spread of
+the registers.
 
 The tree builder can hang a register straight on a branch net. Such a
 register joins the nearest leaf buffer of the same tree and under the same
