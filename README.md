@@ -422,7 +422,10 @@ Open:
   in front of every SRAM input whose net spans more than 150 um; on r17's
   routed database that gave 140 diodes and no marker of the deck
   (runs/r17_antenna_trial.rst). The fix is not in r17; it is in r20 and
-  r23, whose filled GDS the stricter deck read as given in r23's record.
+  r23. On r23's filled GDS the same deck marks no SRAM input, and one gate
+  elsewhere: the input of a shift-mode hold delay cell in front of line B's
+  equalizer register tap_held[0], at a ratio of 202.0 against 200
+  (runs/r23_power_eco.rst). It was not repaired.
 - The gated units mix gated and plain registers, which the balance brings
   to the same median but not to the same arrival: in r16's routed database
   line B's echo engine register z[4] (plain tree) is clocked at 2.489 ns at
