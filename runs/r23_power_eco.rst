@@ -104,7 +104,7 @@ The kit's antenna deck, made stricter so that it credits no diode that only
 a higher metal joins, ran on r23's filled GDS at 4 threads (31 minutes). It
 marked one gate, two poly shapes at (1609.0, 911.8 to 914.2) um, the input
 of hold_pin53786 (sg13g2_dlygate4sd1_1, a shift-mode hold cell in front of
-line B's equalizer register tap_held[0]), at a cumulative ratio of 202.0
+line B's equalizer register tap_held[0] at its scan input), at a cumulative ratio of 202.0
 against the limit of 200, 181.7 of it on Metal3. It was not repaired. The
 sign-off command's antenna check passes, and r17's GDS had four such marks
 at 261.5 on the SRAM inputs, which the diodes of bc5c081 now cover.

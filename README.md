@@ -424,7 +424,8 @@ Open:
   (runs/r17_antenna_trial.rst). The fix is not in r17; it is in r20 and
   r23. On r23's filled GDS the same deck marks no SRAM input, and one gate
   elsewhere: the input of a shift-mode hold delay cell in front of line B's
-  equalizer register tap_held[0], at a ratio of 202.0 against 200
+  equalizer register tap_held[0] at its scan input, at a ratio of 202.0
+  against 200
   (runs/r23_power_eco.rst). It was not repaired.
 - The gated units mix gated and plain registers, which the balance brings
   to the same median but not to the same arrival: in r16's routed database
