@@ -28,21 +28,24 @@ flat, so its sign-off timing is already flat timing.
 
 ## RTL freeze
 
-The RTL is frozen at commit 169bd26. Synthesis of that commit (r07) gives
-78,124 logic cells of 1,098,138 um2 (9,560 flip-flops before scan), 77,695
-buffers of 773,412 um2, six SRAM macros of 484,043 um2 and 58 pad cells of
-835,200 um2. A later RTL change needs a reason from a report, a review or a
-failing test.
+The RTL was frozen at commit 169bd26, which releases 1.1 and 1.2 carry.
+Release 1.3 carries the RTL of commit f741387, in which sru_dpll, sru_echo,
+sru_echo_engine, sru_fse, sru_interp and sru_line mend five faults that were
+shown at the ports of release 1.2 (section "Line-fault mends" below). The
+RTL has not changed since. Synthesis of 169bd26 (r07) gave 78,124 logic
+cells of 1,098,138 um2 (9,560 flip-flops before scan), 77,695 buffers of
+773,412 um2, six SRAM macros of 484,043 um2 and 58 pad cells of 835,200 um2.
+A later RTL change needs a reason from a report, a review or a failing test.
 
-The one change since is in the assertions. Each module with assertions
-(sru_dpll, sru_echo, sru_line) holds them off with a flag that its first
-reset sets, because from a random start without `+cold` they fired at 5 ns on
-state that no reset had set. Yosys reads sru_line, with its DPLL and echo
-canceller, as 1,769 generic cells before and after the change once `chformal
--remove` has taken out the assertions, as the synthesis script does. The
-mapped netlist still came out 3,620 um2 (0.3%) larger than r09's, as ABC's
-mapping moves with any change of its input, and the outline derived from it
-grew to 2,589 x 2,438 um, over the locked die area. The outline was
+The first change after the freeze was in the assertions. Each module with
+assertions (sru_dpll, sru_echo, sru_line) holds them off with a flag that
+its first reset sets, because from a random start without `+cold` they fired
+at 5 ns on state that no reset had set. Yosys reads sru_line, with its DPLL
+and echo canceller, as 1,769 generic cells before and after the change once
+`chformal -remove` has taken out the assertions, as the synthesis script
+does. The mapped netlist still came out 3,620 um2 (0.3%) larger than r09's,
+as ABC's mapping moves with any change of its input, and the outline derived
+from it grew to 2,589 x 2,438 um, over the locked die area. The outline was
 therefore frozen at the RTL freeze's 2,587 x 2,435 um (flow/outline.tcl),
 with a starting utilization of 52.09%, until the line-fault mends below
 added about 17,000 cells and the outline was derived again.
@@ -261,19 +264,18 @@ every transmit lane window met at both corners after the tree, global and
 detailed routing. Before the ECO stage the flow's own extraction read setup
 -0.314 ns and hold -0.084 ns at slow (r18 read -1.354 ns there). It was
 stopped in its first ECO round, so no sign-off figure exists for the
-mended RTL (runs/r19_mended_trial.rst, runs/r19_routed.png). The next
-release run is `make signoff NUM_CORES=14` of the mended RTL from a clean
-clone.
+mended RTL (runs/r19_mended_trial.rst, runs/r19_routed.png).
 
-Run r20 is that run of f741387, the RTL with the echo lag mend. It routed
-with no overflow and no violation, every transmit lane window met at both
-corners, and 60% of the core used after routing, and it reached the sealed,
-filled GDS; its sign-off run was stopped after the power check
-(runs/r20_mended_run.rst, runs/r20_routed.png). Two sign-off runs on r20's
-build then reached verdicts (runs/r22_signoff.rst). r21 failed gatesim,
-because the steadyword run gave line A less than the first-lock bound of
-640 symbols to show its payload after its reset (8440e75 waits for its
-lock), and the power goal. r22 failed only the power goal, at 130.44 mW.
+Run r20 is `make signoff NUM_CORES=14` of f741387, the RTL with the echo lag
+mend, from a clean clone. It routed with no overflow and no violation, every
+transmit lane window met at both corners, and 60% of the core used after
+routing, and it reached the sealed, filled GDS; its sign-off run was stopped
+after the power check (runs/r20_mended_run.rst, runs/r20_routed.png). Two
+sign-off runs on r20's build then reached verdicts (runs/r22_signoff.rst).
+r21 failed gatesim, because the steadyword run gave line A less than the
+first-lock bound of 640 symbols to show its payload after its reset (8440e75
+waits for its lock), and the power goal. r22 failed only the power goal, at
+130.44 mW.
 
 ## Release 1.3
 
@@ -302,10 +304,11 @@ Closed:
 - The specification (doc/spec.rst), the interface (doc/interface.rst) and the
   review table (doc/design_review.rst).
 - A bit-true reference model (model/) with its tests and generated cases.
-- Full-size RTL of every unit, frozen at 169bd26. EQ_TAPS is 8.
-- A self-checking testbench written from the specification: all eight runs
-  pass, and the Icarus four-state check passes. Coverage and mutants run in
-  CI.
+- Full-size RTL of every unit, as release 1.3 carries it (section "RTL
+  freeze"). EQ_TAPS is 8.
+- A self-checking testbench written from the specification: all twelve runs
+  pass on the RTL and on both netlists (r23), and the Icarus four-state
+  check passes. Coverage and mutants run in CI.
 - Constraints for both modes, and the flow through synthesis, floorplan, pad
   ring, power grid, scan insertion, placement, clock trees, global and
   detailed routing, the ECO rounds, the final database, the kit's seal ring
@@ -395,7 +398,8 @@ Open:
   too, the lookahead run judges few of its spaced FORCEs, and the bench's
   first-lock bound of 640 symbols was exceeded by one start of the acquire
   run's search (seed 696, 654 symbols), which no listed run uses
-  (runs/line_fault_mends.rst).
+  (runs/line_fault_mends.rst). In r23's bench and gate-level runs no wait for
+  lock took more than 511 symbols.
 - Sign-off. r23, release 1.3's run, reads SIGNOFF OPEN, r17 (release 1.2)
   read SIGNOFF FAIL and r15 (release 1.1) SIGNOFF OPEN, so the design is
   not signed off while the 'tool:' row below stands.
@@ -539,22 +543,13 @@ Open:
   to its bound. With LOCK_THR at 0xFFFF line B's DPLL_FREQ read -31 just
   after lock in the regmap run's twin block. The specification allows this,
   and no test judges how long the loop takes to recover from it.
-- Weaknesses found by probes and not yet mended. The first lock after reset
-  came within 392 of its 400 symbols in a sweep of line B's far-end delay.
-  With every lock wait split (line A first, as line B's re-acquisition
-  does), the resets run passes its transmit reset but then fails because
-  line A had not locked 400 symbols after the pad reset (MSE 988 against
-  LOCK_THR 4096, both retrain bits set).
 - At the bench's offsets (AFEs 30 ppm from line A's far end, VCXO 70 ppm from
-  it) the replica's lag after the first retrain exceeds the budget of 0.0078 T
-  in the model (0.0098 to 0.0143 T on line A, 0.0114 to 0.0215 T on line B),
-  because the VCXO's pull moves the sampling phase against the transmit frame.
-  No test checks the lag at these offsets. Line B stays in pull-in while the
-  VCXO pulls, in the lengthened offsets run for more than 2,432 frames after
-  lock. In that run and in the model, line A's integrator ended at 1,600 to
-  1,700 after 2,400 frames against a line offset of 1,999, and the equalizer
-  takes up the rest as a slow phase drift. Whether its taps stay in range
-  over hours is not run.
+  it) the replica's lag after the first retrain can exceed the budget of
+  0.0078 T, because the VCXO's pull moves the sampling phase against the
+  transmit frame. The model's lags and tracking frames at these offsets are
+  given in the specification's pull-in table (section 3.5). No test checks
+  the lag at these offsets, and no run checks whether the equalizer's taps
+  stay in range over hours of tracking there.
 
 ## Tools
 
