@@ -21,7 +21,8 @@ import sru_model as unit
 DEFAULT_DIR = os.path.join(os.path.dirname(HERE), 'tests', 'cases')
 FAR_END_SYMBOLS = 4096
 FAR_END_SEEDS = {'a': 0x1235, 'b': 0x5679}
-DPLL_ROWS = 4150
+DPLL_ROWS = 5350
+DPLL_FOLLOW = 4150
 ECHO_LINE_ROWS = 4020
 ECHO_LINE_QUIET = ((700, 200), (1377, 250))
 
@@ -136,12 +137,20 @@ def dpll_rows(rng):
     again from the loss of that lock and completes its 2,048 frames. Frames
     from 1200 draw from their own generator, so that the files written after
     this one keep their vectors.
+    From frame 4150 the noise is low again and W follows the position, so
+    the occupancy is 8.0 samples plus a slow random walk and a jitter of up
+    to 24/256 sample. Lock is gained at frame 4422. The windows of 128
+    frames that close 780, 527 and 516 from the reference set phase_moved,
+    and those that close 356 and 288 from it do not. A forced slip at frame
+    4700 drops the window and the reference, so the next window only becomes
+    the reference.
     """
     dpll = unit.Dpll()
     rows = []
     wr_index = 0
     acc = 0
     levels = [1, 1, 1]
+    wander = 0
     tail = random.Random(1200)
     for n in range(DPLL_ROWS):
         if n == 1200:
@@ -162,15 +171,21 @@ def dpll_rows(rng):
             index = (((wr_index << 8) + draw - wr_frac) >> 8) & 0xFF
         else:
             wr_frac = draw
+        if n >= DPLL_FOLLOW:
+            wander += rng.randint(-4, 4)
+            offset = (wander >> 2) + rng.randint(-24, 24)
+            writer = (dpll.position >> 16) + unit.OCC_NOMINAL + offset
+            index = (writer >> 8) & 0xFF
+            wr_frac = writer & 0xFF
         recentre = n in (0, 700, 1150)
-        force_fwd = n in (750, 840, 860, 861)
+        force_fwd = n in (750, 840, 860, 861, 4700)
         force_back = n in (750, 829, 858, 880, 921)
         train = 33 <= n <= 64
 
         levels = [rng.choice(range(-15, 16, 2))] + levels[:-1]
         if 100 <= n < 1000:
             noise = 30 if 370 <= n < 700 else 100
-        elif 1500 <= n < 1900:
+        elif 1500 <= n < 1900 or n >= DPLL_FOLLOW:
             noise = 30
         else:
             noise = 700
@@ -196,7 +211,8 @@ def dpll_rows(rng):
                    | reset << 4 | train << 5)
         rows.append([index, wr_frac, request, y, d, z0, z1, mse, occ, code,
                      pos_s0, pos_s1, dpll.position, dpll.frequency, int(dpll.lock),
-                     int(dpll.tracking), int(dpll.restart)])
+                     int(dpll.tracking), int(dpll.restart), int(dpll.pull_in),
+                     int(dpll.phase_moved)])
     return rows
 
 
@@ -390,7 +406,7 @@ def main(directory=DEFAULT_DIR):
                [('wr_index', 8), ('wr_frac', 11), ('request', 6), ('y', 18), ('d', 8),
                 ('z0', 16), ('z1', 16), ('mse', 16), ('occupancy', 16), ('decision', 2), ('pos_s0', 32),
                 ('pos_s1', 32), ('position_next', 32), ('freq', 16), ('lock', 1),
-                ('tracking', 1), ('restart', 1)],
+                ('tracking', 1), ('restart', 1), ('pull_in', 1), ('phase_moved', 1)],
                dpll_rows(rng))
     frames, words = echo_rows(rng)
     write_case(directory, 'echo_frames.hex',

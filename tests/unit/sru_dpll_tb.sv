@@ -6,25 +6,61 @@
 
 module sru_dpll_tb;
 
-  localparam int  FRAME     = 172;
-  localparam int  DECISION  = 20;
-  localparam int  PAIR      = 160;
-  localparam int  FIELDS    = 17;
-  localparam int  ROWS      = 4150;
-  localparam int  RESTART   = 2048;
-  localparam int  A0        = 66646044;
-  localparam int  TRACK     = A0 >> 18;
-  localparam int  PULL      = A0 >> 14;
-  localparam int  ACQUIRE   = A0 >> 8;
+  localparam int  FRAME      = 172;
+  localparam int  DECISION   = 20;
+  localparam int  PAIR       = 160;
+  localparam int  FIELDS     = 19;
+  localparam int  ROWS       = 5350;
+  localparam int  RESTART    = 2048;
+  localparam int  A0         = 66646044;
+  localparam int  TRACK      = A0 >> 18;
+  localparam int  PULL       = A0 >> 14;
+  localparam int  ACQUIRE    = A0 >> 8;
+  localparam int  GAIN       = 127;
+  localparam int  PULL_LAST  = 511;
+  localparam int  WINDOW     = 128;
+  localparam int  NOMINAL    = 2048;
 
   // +define+BREAK_BOUND expects the integrator one step past its bound,
   // +define+CLIP_FRACTION clips the write fraction at one sample as the ring
   // did before, and +define+NO_TRANSFER expects the integrator to start from
-  // zero at lock. Each must make the testbench fail.
+  // zero at lock. +define+EARLY_EVENTS expects every edge of pull_in, every
+  // phase move and the lock edges of the pull-in and phase move cases one
+  // frame early, +define+BREAK_MOVE_LIMIT expects a phase move at a gap of
+  // exactly MOVE_LIMIT, +define+KEEP_REFERENCE expects a retrain, a slip and
+  // a re-centring to leave the move reference in place,
+  // +define+SHIFT_OCCUPANCY expects the phase move case's occupancy 1/256
+  // sample high, and +define+INVERT_EVENTS reads pull_in and phase_moved
+  // inverted. Each must make the testbench fail.
 `ifdef BREAK_BOUND
-  localparam int  BOUND     = (A0 >> 13) + 1;
+  localparam int  BOUND      = (A0 >> 13) + 1;
 `else
-  localparam int  BOUND     = A0 >> 13;
+  localparam int  BOUND      = A0 >> 13;
+`endif
+`ifdef EARLY_EVENTS
+  localparam int  LEAD       = 1;
+`else
+  localparam int  LEAD       = 0;
+`endif
+`ifdef BREAK_MOVE_LIMIT
+  localparam int  MOVE_LIMIT = 383;
+`else
+  localparam int  MOVE_LIMIT = 384;
+`endif
+`ifdef KEEP_REFERENCE
+  localparam bit  KEEP       = 1'b1;
+`else
+  localparam bit  KEEP       = 1'b0;
+`endif
+`ifdef SHIFT_OCCUPANCY
+  localparam int  OCC_SHIFT  = 1;
+`else
+  localparam int  OCC_SHIFT  = 0;
+`endif
+`ifdef INVERT_EVENTS
+  localparam bit  INVERT     = 1'b1;
+`else
+  localparam bit  INVERT     = 1'b0;
 `endif
 
   // --------------------------------------------------------------------------
@@ -62,11 +98,16 @@ module sru_dpll_tb;
   logic               lock;
   logic               restart;
   logic               pull_in;
+  logic               pull_in_port;
   logic               phase_moved;
+  logic               phase_moved_port;
   logic [15:0]        freq;
   logic               dpll_done;
 
-  sru_dpll dut (.*);
+  sru_dpll dut (.*, .pull_in(pull_in_port), .phase_moved(phase_moved_port));
+
+  assign pull_in     = pull_in_port ^ INVERT;
+  assign phase_moved = phase_moved_port ^ INVERT;
 
   always #3.75 clk = ~clk;
 
@@ -76,12 +117,15 @@ module sru_dpll_tb;
   int errors = 0;
   int frame = 0;
   int cycle = 0;
+  bit failed [string];
 
+  // The first 20 failures are printed, and the first of every other check.
   task automatic check(string what, longint got, longint expected);
     if (got != expected) begin
       errors++;
-      if (errors <= 20)
+      if (errors <= 20 || !failed.exists(what))
         $display("FAIL frame %0d: %s is %0d, expected %0d", frame, what, got, expected);
+      failed[what] = 1'b1;
     end
   endtask
 
@@ -92,6 +136,7 @@ module sru_dpll_tb;
   // Frame events, sampled on the falling edge
   int  decision_seen;
   int  occupancy_seen;
+  int  moved_cycles;
   int  done_cycle;
   int  latency;
   int  latency_max = 0;
@@ -125,6 +170,8 @@ module sru_dpll_tb;
         decision_cycle_abs = -1;
       end
     end
+    if (phase_moved)
+      moved_cycles++;
     if (dec_valid)
       decision_cycle_abs = cycle_abs;
     if (dpll_done && !done_last)
@@ -153,6 +200,7 @@ module sru_dpll_tb;
                            input logic signed [15:0] z1_next,
                            input logic fwd_next, input logic back_next);
     decision_seen = 0;
+    moved_cycles = 0;
     occupancy_seen = 32'h7FFF_FFFF;
     done_cycle = -1;
     pos_cycle = -1;
@@ -222,8 +270,8 @@ module sru_dpll_tb;
   // Model vectors
   // --------------------------------------------------------------------------
   // Each row of the case file gives one frame's inputs and the model's
-  // occupancy, decision, positions, frequency, lock and tracking state
-  // (model/gen_cases.py).
+  // occupancy, decision, positions, frequency, lock, tracking, restart,
+  // pull-in and phase move (model/gen_cases.py).
   logic [31:0] vectors [ROWS * FIELDS];
 
   function automatic longint field_of(int row, int index);
@@ -234,6 +282,7 @@ module sru_dpll_tb;
     logic [5:0] request;
     logic [5:0] request_next;
     longint     expected_position;
+    int         event_row;
     $readmemh("tests/cases/dpll.hex", vectors);
     kp = 4'd2;
     ki = 4'd10;
@@ -243,6 +292,7 @@ module sru_dpll_tb;
                field_of(0, 2) >> 1 & 1, field_of(0, 2) >> 2 & 1);
     for (int row = 0; row < ROWS; row++) begin
       frame = row;
+      event_row = (row + LEAD < ROWS) ? row + LEAD : row;
       request = 6'(field_of(row, 2));
       train = request[5];
       if (request[4]) begin
@@ -269,6 +319,8 @@ module sru_dpll_tb;
       check("lock", lock, field_of(row, 14));
       check("tracking", dut.tracking, field_of(row, 15));
       check("restart", restart, field_of(row, 16));
+      check("pull_in", pull_in, field_of(event_row, 17));
+      check("phase_moved cycles", moved_cycles, field_of(event_row, 18));
     end
     train = 1'b0;
     $display("vectors: %0d frames, decision to position at most %0d cycles", ROWS, latency_max);
@@ -341,6 +393,7 @@ module sru_dpll_tb;
       step = (longint'(pos_s0) - position_before) & 64'hFFFF_FFFF;
       check("integrator out of lock", freq, 0);
       check("step out of lock within T/256", (step - A0 <= ACQUIRE) && (A0 - step <= ACQUIRE), 1);
+      check("no pull-in out of lock", pull_in, 0);
     end
 
     // Quiet pairs let the average decay. Then 128 frames below LOCK_THR,
@@ -350,6 +403,7 @@ module sru_dpll_tb;
     for (int k = 0; k < 60; k++) begin
       frame = 5030 + k;
       tracking_frame(k, 0, 16'hFFFF, 16'sd0, 16'sd0);
+      check("no pull-in out of lock", pull_in, 0);
     end
     sum = 0;
     for (int k = 0; k < 128; k++) begin
@@ -359,6 +413,7 @@ module sru_dpll_tb;
       step = (longint'(pos_s0) - position_before) & 64'hFFFF_FFFF;
       if (k < 127)
         sum += step - A0;
+      check("pull-in from the frame that gains lock", pull_in, k >= GAIN - LEAD);
     end
     check("lock after 128 frames", lock, 1);
 `ifdef NO_TRANSFER
@@ -376,6 +431,7 @@ module sru_dpll_tb;
     for (int k = 0; k < 12; k++) begin
       frame = 5300 + k;
       lock_frame(k, 100, tail_last, integral, ACQUIRE, PULL, "advance pulling in");
+      check("pull-in until the loop tracks", pull_in, 1);
     end
     check("DPLL_FREQ at the upper bound", signed_field(freq, 16), BOUND >>> 8);
     check("still pulling in", dut.tracking, 0);
@@ -387,6 +443,7 @@ module sru_dpll_tb;
       lock_frame(k, 0, tail_last, integral, ACQUIRE, PULL, "advance pulling in, quiet");
       if (k == 127)
         check("pulling in after a window with a large mean", dut.tracking, 0);
+      check("pull-in until the loop tracks", pull_in, k < 255 - LEAD);
     end
     check("tracking after a quiet window", dut.tracking, 1);
 
@@ -395,8 +452,156 @@ module sru_dpll_tb;
     for (int k = 256; k < 336; k++) begin
       frame = 5300 + k;
       lock_frame(k, -100, tail_last, integral, TRACK, TRACK, "advance tracking");
+      check("no pull-in while tracking", pull_in, 0);
     end
     check("DPLL_FREQ at the lower bound", signed_field(freq, 16), (-BOUND) >>> 8);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Pull-in phase
+  // --------------------------------------------------------------------------
+  // A steady Mueller and Muller error keeps every pull-in window's mean far
+  // outside the tracking limit, so only a loss of lock or the frame count
+  // ends the pull-in.
+  task automatic gain_lock(input string what);
+    for (int k = 0; k < 128; k++) begin
+      frame++;
+      tracking_frame(k, 0, 16'd0, 16'sd0, 16'sd0);
+      check("lock in the 128th frame below LOCK_THR", lock, k >= GAIN - LEAD);
+      check(what, pull_in, k >= GAIN - LEAD);
+    end
+  endtask
+
+  task automatic run_pull_in();
+    frame = 9000;
+    kp = 4'd2;
+    ki = 4'd10;
+    lock_thr = 16'h0400;
+    line_reset();
+    latch_pair(16'sd0, 16'sd0, 1'b0, 1'b0);
+    run_frame(8'd108, 11'd0, 1'b1, 1'b0, 18'sd0, 8'sd1, 16'hFFFF, 1'b1, 16'sd0, 16'sd0,
+              1'b0, 1'b0);
+    gain_lock("pull-in from the frame that gains lock");
+
+    for (int k = 0; k < 200; k++) begin
+      frame++;
+      tracking_frame(k, 100, 16'd0, 16'sd0, 16'sd0);
+      check("pull-in before the loss of lock", pull_in, 1);
+    end
+
+    // Loss of lock
+    for (int k = 0; k < 128; k++) begin
+      frame++;
+      tracking_frame(k, 100, 16'hFFFF, 16'sd0, 16'sd0);
+      check("lock until the 128th frame above LOCK_THR", lock, k < GAIN - LEAD);
+      check("pull-in until the loss of lock", pull_in, k < GAIN - LEAD);
+    end
+    for (int k = 0; k < 20; k++) begin
+      frame++;
+      tracking_frame(k, 100, 16'hFFFF, 16'sd0, 16'sd0);
+      check("no pull-in after a loss of lock", pull_in, 0);
+    end
+
+    // The second gain starts a full count of its own.
+    gain_lock("pull-in from a new gain of lock");
+    for (int k = 0; k < PULL_LAST + 16; k++) begin
+      frame++;
+      tracking_frame(k, 100, 16'd0, 16'sd0, 16'sd0);
+      check("pull-in for 512 frames from the gain", pull_in, k < PULL_LAST - LEAD);
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Phase move against the transmit frame
+  // --------------------------------------------------------------------------
+  // The write index follows the position, so the bench sets the occupancy of
+  // each frame exactly. A window spreads its offset from 8.0 samples evenly
+  // over its 128 frames, and its sum lies that offset from a quiet window's.
+  // Only the frame and the width of each pulse are checked, because the
+  // specification gives no cycle for it.
+  task automatic move_frame(input int k, input int offset, input logic centre,
+                            input logic [15:0] mse_in);
+    longint writer;
+    logic signed [7:0] d_now;
+    d_now = pattern[k % 4];
+    writer = (longint'(pos_s0) >> 16) + NOMINAL + offset;
+    run_frame(8'(writer >> 8), 11'(writer & 255), centre, 1'b0, 18'(1024 * d_now), d_now,
+              mse_in, 1'b1, 16'sd0, 16'sd0, 1'b0, 1'b0);
+    check("occupancy set by the bench", occupancy_seen, NOMINAL + offset + OCC_SHIFT);
+  endtask
+
+  task automatic move_window(input int total, input logic in_retrain, input logic moved,
+                             input string what, input logic [15:0] mse_in = 16'd0);
+    int offset;
+    retrain = in_retrain;
+    for (int k = 0; k < WINDOW; k++) begin
+      frame++;
+      offset = (total * (k + 1)) / WINDOW - (total * k) / WINDOW;
+      move_frame(k, offset, 1'b0, mse_in);
+      check(what, moved_cycles, (k == WINDOW - 1 - LEAD) ? moved : 1'b0);
+    end
+    retrain = 1'b0;
+  endtask
+
+  // Lock is gained in the last of these frames.
+  task automatic move_lock(input int frames);
+    for (int k = 0; k < frames; k++) begin
+      frame++;
+      move_frame(k, 0, 1'b0, 16'd0);
+      check("lock for the phase move windows", lock, k >= frames - 1 - LEAD);
+      check("no phase move out of lock", moved_cycles, 0);
+    end
+  endtask
+
+  // A window broken off in its 51st frame by a slip or a re-centring
+  task automatic broken_window(input int offset, input logic centre, input string what);
+    for (int k = 0; k <= 50; k++) begin
+      frame++;
+      move_frame(k, (k == 50) ? offset : 0, centre && k == 50, 16'd0);
+      check(what, moved_cycles, 0);
+    end
+  endtask
+
+  task automatic run_phase_move();
+    frame = 10000;
+    kp = 4'd2;
+    ki = 4'd10;
+    lock_thr = 16'h0400;
+    line_reset();
+    latch_pair(16'sd0, 16'sd0, 1'b0, 1'b0);
+    run_frame(8'd108, 11'd0, 1'b1, 1'b0, 18'sd0, 8'sd1, 16'hFFFF, 1'b1, 16'sd0, 16'sd0,
+              1'b0, 1'b0);
+    move_lock(128);
+
+    // Limit, both ways
+    move_window(0, 1'b0, 1'b0, "first window sets the reference");
+    move_window(384, 1'b0, 384 > MOVE_LIMIT, "no phase move at 384");
+    move_window(385, 1'b0, 1'b1, "phase move at 385");
+    move_window(1, 1'b0, 384 > MOVE_LIMIT, "no phase move at 384 from the new reference");
+    move_window(0, 1'b0, 1'b1, "phase move at -385");
+
+    // Retrain
+    move_window(1000, 1'b1, KEEP, "no phase move in a retrain");
+    move_window(1000, 1'b0, 1'b0, "retrain window is the reference");
+
+    // Forward slip
+    broken_window(700, 1'b0, "no phase move in a window with a slip");
+    move_window(0, 1'b0, KEEP, "no phase move in the first window after a slip");
+    move_window(385, 1'b0, 1'b1, "phase move from the reference after a slip");
+
+    // Re-centring, which also clears lock. Its frame's MSE already counts
+    // towards the new lock, so lock returns after 127 more frames.
+    broken_window(0, 1'b1, "no phase move in a window with a re-centring");
+    move_lock(127);
+    move_window(1000, 1'b0, KEEP, "no phase move in the first window after a re-centring");
+    move_window(1385, 1'b0, 1'b1, "phase move from the reference after a re-centring");
+
+    // Loss of lock. The 128 frames above LOCK_THR all start in lock, so they
+    // close a window of their own, which is held at the reference.
+    move_window(1385, 1'b0, 1'b0, "no phase move in the frames that lose lock", 16'hFFFF);
+    move_lock(128);
+    move_window(0, 1'b0, KEEP, "no phase move in the first window after a loss of lock");
+    move_window(385, 1'b0, 1'b1, "phase move from the reference after a loss of lock");
   endtask
 
   // --------------------------------------------------------------------------
@@ -540,6 +745,8 @@ module sru_dpll_tb;
     repeat (2) @(posedge clk);
     run_vectors();
     run_integrator();
+    run_pull_in();
+    run_phase_move();
     run_late_samples();
     run_hop_windows();
     run_restart();
