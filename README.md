@@ -400,6 +400,12 @@ Open:
   run's search (seed 696, 654 symbols), which no listed run uses
   (runs/line_fault_mends.rst). In r23's bench and gate-level runs no wait for
   lock took more than 511 symbols.
+- The DPLL unit bench checks pull_in and phase_moved with the occupancy
+  within about half a sample of 8.0, so the move sum near the re-centring
+  limit of 13.5 samples is not reached, and with the retrain held over a
+  whole window, not only at the frame that closes it. The specification
+  gives phase_moved's frame but not its cycle, so only the frame and the
+  one-cycle width are checked.
 - Sign-off. r23, release 1.3's run, reads SIGNOFF OPEN, r17 (release 1.2)
   read SIGNOFF FAIL and r15 (release 1.1) SIGNOFF OPEN, so the design is
   not signed off while the 'tool:' row below stands.
