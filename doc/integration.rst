@@ -386,16 +386,17 @@ carries the views above. Its RTL mends five faults seen at the ports of
 release 1.2's design, and its sign-off verdict is SIGNOFF OPEN with only
 the routing check's top layer open: setup at slow +0.0581 ns, hold +0.1101
 ns, and 129.83 mW at the workload against the goal of at most 130 mW.
-Release 1.2 (commit 9450b14, run r17) read SIGNOFF FAIL and release 1.1
-(commit c0907c0, run r15) SIGNOFF OPEN. The open items are given in the
-following table.
+The kit's extra DRC rule set, which the sign-off run leaves out, found no
+marker in release 1.3's filled GDS when run alone (r23d). Release 1.2
+(commit 9450b14, run r17) read SIGNOFF FAIL and release 1.1 (commit
+c0907c0, run r15) SIGNOFF OPEN. The open items are given in the following
+table.
 
 ===========================  ==============================================================
 Item                         State
 ===========================  ==============================================================
 Routing check, top layer     the 34 ports' TopMetal2 terminals over their bond pads are
                              counted as nets above Metal5, a fault of the check (r11 to r23)
-Kit's extra DRC rule set     not run
 Power at the workload        129.83 mW against at most 130 mW, after a power round that
                              gives the clock balance chains' inner stages sg13g2_buf_4;
                              the line-fault mends added 16.8 mW

@@ -94,7 +94,7 @@ the RTL before the line-fault mends) are given where they differ in kind.
 | Cell count | about 33,000 (plan estimate) | 85,006 logic cells of 1,227,811 um2 at EQ_TAPS = 8, buffers aside (67,523 at 4d54816, counted the same way); the plan's size is corrected | synthesis, 15fe4d4 |
 | Scan chains | four, shifted through | four chains of 2,816 to 2,817 flops shift through on the routed netlist | r23, c4f95c2 |
 | Gate-level simulation | every bench run on both netlists | 24 of 24 pass (12 runs on the synthesized and the final netlist) | r23, c4f95c2 |
-| DRC, LVS | no error | drc passes (the kit's main rules and density; the extra rule set left out); every LVS item passes (26 of 26) | r23, c4f95c2 |
+| DRC, LVS | no error | drc passes (the kit's main rules and density); the extra rule set, run alone on the same GDS, passes with no marker; every LVS item passes (26 of 26) | r23, r23d, c4f95c2 |
 | Netlist against the RTL (rtl check) | every register | passes (7 of 7); 521 of 35,650 compare points (among them the DPLL's centre_symbols and d_now registers) are not proved but rest on 64 random runs of 20,000 cycles without a difference | r23, c4f95c2 |
 
 ## Release 1.1
@@ -462,9 +462,9 @@ Open:
   counts the 34 ports' TopMetal2 terminals over their bond pads as nets above
   Metal5 (runs/r10_top_layer.rst), and read the same on r11, r12, r14, r15,
   r16, r17, r21, r22 and r23 (signoff 1.6d). The check was run again with
-  signoff 1.6d on r14d's final database, and alone on r17's build and on
-  r20's routed database (`signoff run signoff/arneb_sru.toml --only
-  routing`), each time with the same 34 nets and every other routing item
+  signoff 1.6d on r14d's final database, and alone on r17's build, on
+  r20's routed database and on r23's final database (`signoff run
+  signoff/arneb_sru.toml --only routing`), each time with the same 34 nets and every other routing item
   passing.
 - runs/signoff.csv holds r23's figures, written by its whole `signoff run
   signoff/arneb_sru.toml -D flow=BUILD --record`. Each later sign-off run
@@ -591,6 +591,8 @@ given. Physical runs use `NUM_CORES` threads (6 unless given; r07 to r09 used 12
 The sign-off run's drc runs the kit's main rule tables and its density
 rules. The kit's extra rule set is left out (`extra_rules = false`), as a
 release run of a design of this size does, because one of its six parts ran
-for 3.2 hours on r07's layout. On that layout the six parts found no marker.
+for 3.2 hours on r07's layout. On that layout the six parts found no marker,
+and on release 1.3's filled GDS the drc check with the extra rule set took
+1.6 hours at three threads and found none (runs/r23_extra_drc.rst).
 
 The test command is `make ci`.
