@@ -42,6 +42,7 @@ r21    c5e05b7   verdict (37)    +0.0585      0.000         +0.147        0     
 r22    8440e75   verdict (37)    +0.0585      0.000         +0.147        0      0 (5)     60%    die 2,668 x 2,510 um
 r23    c4f95c2   verdict (38)    +0.0581      0.000         +0.110        0      0 (5)     60.5%  die 2,668 x 2,510 um
 r23d   c4f95c2   drc (39)        n/r          n/r           n/r           n/a    0 (39)    n/r    die 2,668 x 2,510 um
+r24    958e59f   verdict (40)    +0.0581      0.000         +0.110        0      0 (5)     60.5%  die 2,668 x 2,510 um
 =====  ========  ==============  ===========  ============  ============  =====  ========  =====  ==================
 
 (1) core_clk register paths. (2) All groups, ports included; see r02.
@@ -155,6 +156,10 @@ in a copy of r20's build, from the new power round on: SIGNOFF OPEN with
 (39) The drc check alone on r23's filled GDS with the kit's extra rule set
 (863 rules): no marker; the routing check alone on the same database read
 the same 34 top_layer nets (r23_extra_drc).
+(40) ``make signoff NUM_CORES=12`` of release 1.3's design and flow from a
+clean clone with an empty build folder: the same final database as r23,
+byte for byte, and SIGNOFF OPEN with 29 checks passed, record included
+(r24_clean_run).
 
 runs/signoff.csv is written by the sign-off command (``signoff run
 signoff/arneb_sru.toml -D flow=BUILD --record``), here from the builds of

@@ -20,7 +20,8 @@ signal ports' TopMetal2 terminals over their bond pads as nets above
 Metal5. Setup at slow reads +0.0581 ns, hold +0.1101 ns, power at the
 workload 129.83 mW against the goal of at most 130 mW, and drc, lvs, ir,
 gatesim, equiv, rtl, clocks, crossings and all six project checks pass.
-Release 1.2 (9450b14, run r17) and release 1.1 (c0907c0, run r15) carry
+Run r24 rebuilt the same final database from an empty build folder
+(runs/r24_clean_run.rst). Release 1.2 (9450b14, run r17) and release 1.1 (c0907c0, run r15) carry
 the RTL before the line-fault mends and are described below. The design is
 flat, so its sign-off timing is already flat timing.
 
@@ -294,9 +295,13 @@ r23's figures.
 r23 resumed r20's build: its stages up to the ECO have the same inputs as
 c4f95c2's, so make began at the power round. Release 1.3 stays buildable
 from a clean clone of c4f95c2 with an empty `build/`, then `make signoff
-NUM_CORES=12` and `make handoff`; that whole run from an empty build folder
-was not made for this commit. `signoff run --release` was not run, since
-it allows nothing open. The die is not signed off.
+NUM_CORES=12` and `make handoff`. Run r24 is that `make signoff` from a
+clean clone of 958e59f (c4f95c2's design and flow) with an empty build
+folder. It rebuilt r23's final database byte for byte and a filled GDS of
+the same layout, and its sign-off read SIGNOFF OPEN with 29 checks passed,
+r23's figures and only the 'tool:' row open (runs/r24_clean_run.rst).
+`signoff run --release` was not run, since it allows nothing open. The die
+is not signed off.
 
 ## Status
 
@@ -464,12 +469,12 @@ Open:
   r16, r17, r21, r22 and r23 (signoff 1.6d). The check was run again with
   signoff 1.6d on r14d's final database, and alone on r17's build, on
   r20's routed database and on r23's final database (`signoff run
-  signoff/arneb_sru.toml --only routing`), each time with the same 34 nets and every other routing item
-  passing.
+  signoff/arneb_sru.toml --only routing`), each time with the same 34 nets
+  and every other routing item passing.
 - runs/signoff.csv holds r23's figures, written by its whole `signoff run
   signoff/arneb_sru.toml -D flow=BUILD --record`. Each later sign-off run
-  is held within the file's margins of them. A sign-off run with the file
-  compared, rather than written, was not made on r23.
+  is held within the file's margins of them, and r24's run, which compared
+  rather than wrote it, passed all 18 record items.
 - The review findings V2 and V3 (Arneb-SRU Design Review, section 5), which
   need echo coefficients that do not follow the DPLL's phase. A replica
   trained with ECHO_CTRL.TRAIN fits the echo only near the phase at which it
