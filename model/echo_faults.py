@@ -350,8 +350,11 @@ def print_phase(arguments):
                         help='echo at the AFE word spacing (WordSpacedEcho), plain '
                              f'raised-cosine far ends, TRAIN from frame {PORT_TRAIN_START} '
                              f'for {PORT_TRAIN_FRAMES} frames')
+    parser.add_argument('--eq-taps', type=int, default=unit.EQ_TAPS,
+                        help='equalizer taps (EQ_TAPS)')
     parser.add_argument('--jobs', type=int, default=6)
     options = parser.parse_args(arguments)
+    system.EQUALIZER_TAPS = options.eq_taps
     if options.far_phase is None:
         options.far_phase = PORT_FAR if options.port else PHASE_FAR
 

@@ -24,6 +24,7 @@ FAR_END_SEEDS = {'a': 0x1235, 'b': 0x5679}
 DPLL_ROWS = 5350
 DPLL_FOLLOW = 4150
 ECHO_LINE_ROWS = 4020
+ECHO_PHASE_ROWS = 1300
 ECHO_LINE_QUIET = ((700, 200), (1377, 250))
 
 
@@ -255,6 +256,10 @@ def echo_line_rows(rng, quiet=ECHO_LINE_QUIET):
     line is taken as silent from the frame due to clear. The line then
     trains, stays far from LOCK_THR for longer than the clear's 1,024
     frames, locks, and loses lock until the replica is cleared again.
+    Last it trains once more and stays out of lock while the occupancy
+    moves (echo_phase_plan), so that the replica is re-phased by shifts
+    of every whole and fractional T/2 part, once beyond the clamp, and
+    not for small, unsteady or unreferenced moves.
     Returns the rows and the frames of the clears.
     """
     path = [0] * unit.ECHO_TAPS
@@ -265,17 +270,28 @@ def echo_line_rows(rng, quiet=ECHO_LINE_QUIET):
     levels = [0] * 8
     pairs = [(0, 0)] * 5
     events = {260: 'fwd', 281: 'back', 320: 'recentre'}
+    occupancies, phase_events, phase_states = echo_phase_plan(random.Random(77))
+    events.update(phase_events)
     rows = []
     clears = []
-    for n in range(ECHO_LINE_ROWS):
+    for n in range(ECHO_LINE_ROWS + ECHO_PHASE_ROWS):
         lock = n < 320 or 2900 <= n < 2980
         train = 1740 <= n < 1800
+        occ = occupancies[n]
+        state = phase_states.get(n)
+        if state is not None:
+            lock = state == 'lock'
+            train = state == 'train'
         repeated = 240 <= n < 320
         silent = any(first <= n < first + frames for first, frames in quiet)
         mu = 14 if train else 13 if n < 120 or repeated else 15
         near = n < 480 or 600 <= n < 619
         if lock:
             mse = 600
+        elif state == 'near':
+            mse = 5000
+        elif state is not None:
+            mse = 20000
         elif n < 330:
             mse = 2000
         elif near:
@@ -295,16 +311,61 @@ def echo_line_rows(rng, quiet=ECHO_LINE_QUIET):
         slip = event if event in ('fwd', 'back') else None
         recentre = event == 'recentre'
         update, clear = echo.gate(lock, train, mse, threshold, recentre)
-        z0, z1 = echo.frame(x_new, s0, s1, mu, slip, recentre, update, clear)
+        z0, z1 = echo.frame(x_new, s0, s1, mu, slip, recentre, update, clear, occ)
         pairs = [(z0, z1)] + pairs[:-1]
         d = levels[3]
         echo.decide(d, *pairs[4], train=train)
         code = {None: 0, 'fwd': 1, 'back': 2, 'recentre': 3}[event]
         rows.append([x_new, s0, s1, mu, code, int(lock), int(train), mse, threshold, d, z0, z1,
-                     int(clear)])
+                     int(clear), occ, int(echo.rephased)])
         if clear:
             clears.append(n)
     return rows, clears
+
+
+def echo_phase_plan(rng):
+    """Occupancy (Q8.8) of every echo_line_rows frame, and the events and
+    line states of the frames after ECHO_LINE_ROWS.
+
+    The occupancy stays near 8.0 samples with a jitter of +-12 before
+    ECHO_LINE_ROWS. After it the line trains for 100 frames and then stays
+    far from LOCK_THR, except where stated, while the occupancy steps
+    through the targets below, each held for its frames, with a ramp of
+    six per frame where given and a slip or re-centring at a step.
+    """
+    first = ECHO_LINE_ROWS
+    steps = (
+        (100, 2048, None, 'train'),
+        (80, 2078, None, None),
+        (100, 1348, None, None),
+        (90, 1900, 'ramp', None),
+        (100, 1652, None, None),
+        (120, 3200, None, None),
+        (100, 2183, 'fwd', None),
+        (100, 3083, None, None),
+        (100, 3383, None, None),
+        (100, 2703, 'recentre', None),
+        (150, 2703, None, 'near'),
+        (100, 2200, None, None),
+        (60, 2200, None, 'lock'),
+    )
+    occupancies = [2048 + rng.randint(-12, 12) for _ in range(first)]
+    events = {}
+    states = {}
+    level = 2048
+    for frames, target, kind, state in steps:
+        start = len(occupancies)
+        if kind in ('fwd', 'recentre'):
+            events[start] = kind
+        for n in range(start, start + frames):
+            if kind == 'ramp':
+                level = level + max(-6, min(6, target - level))
+            elif n > start or kind not in ('fwd', 'recentre'):
+                level = target
+            occupancies.append(level + rng.randint(-12, 12))
+            states[n] = state or 'far'
+    assert len(occupancies) == first + ECHO_PHASE_ROWS
+    return occupancies, events, states
 
 
 def equalizer_rows(rng):
@@ -430,7 +491,7 @@ def main(directory=DEFAULT_DIR):
     write_case(directory, 'echo_line.hex',
                [('x_new', 10), ('s0', 16), ('s1', 16), ('mu', 4), ('event', 2), ('lock', 1),
                 ('train', 1), ('mse', 16), ('lock_thr', 16), ('d', 8), ('z0', 16), ('z1', 16),
-                ('clear', 1)],
+                ('clear', 1), ('occupancy', 16), ('rephased', 1)],
                echo_line_rows(random.Random(2026))[0])
 
 

@@ -469,6 +469,13 @@ FAR_END_TAPS = 4
 FAR_END_MU = 10
 FAR_END_RESET = ((0, 512, 512, 0), (0, 1024, 0, 0))
 
+# Re-phase of the replica out of lock, occupancies in Q8.8 samples
+REPHASE_FRAMES = 32
+REPHASE_MIN = 64
+REPHASE_STEADY = 32
+REPHASE_MAX = 1008
+HALF_SYMBOL_RATIO = 129
+
 
 def round_shift(value, shift):
     """value >>> shift, rounded to nearest (ties up)."""
@@ -524,6 +531,32 @@ def echo_frame(words, x_new, sample, error, mu, slip=None):
     updated = np.concatenate((updated, np.zeros(ECHO_WORDS - ECHO_TAPS, np.int64)))
     new_words = ((updated & 0x3FFFFF) << 10) | (x_cur & 0x3FF)
     return [int(word) for word in new_words], replica, z
+
+
+def rephase_coefficients(coefficients, shift):
+    """Coefficients of one interleaved T/2 response moved by shift.
+
+    coefficients is (c0, c1), each ECHO_TAPS long, so that h[2k + p] =
+    c_p[k]. shift is the occupancy the replica was fitted at less the
+    present one, Q8.8 samples within +-REPHASE_MAX. Returns (c0', c1') with
+    h'[j] = h[j + n] + f (h[j + n + 1] - h[j + n]), where n + f / 256 is the
+    shift in T/2 and h is zero outside the taps.
+    """
+    moved = (shift * HALF_SYMBOL_RATIO) >> 8
+    whole = moved >> 8
+    fraction = moved & 0xFF
+    response = [0] * 4 + [value for pair in zip(*coefficients) for value in pair] + [0] * 4
+
+    def at(index):
+        return response[index + 4]
+
+    result = []
+    for j in range(2 * ECHO_TAPS):
+        first = at(j + whole)
+        second = at(j + whole + 1)
+        value = first + round_shift(fraction * (second - first), 8)
+        result.append(sat(value, 22))
+    return result[0::2], result[1::2]
 
 
 def history_lags(x_new, words, tail):
@@ -598,6 +631,10 @@ class EchoCanceller:
         self.far_count = 0
         self.trained = False
         self.level = 0
+        self.reference = None
+        self.mark = None
+        self.window = REPHASE_FRAMES
+        self.rephased = False
 
     @property
     def silent(self):
@@ -639,11 +676,57 @@ class EchoCanceller:
             self.far_count = 0
         return update, clear
 
-    def frame(self, x_new, s0, s1, mu, slip=None, recentre=False, update=True, clear=False):
-        """Returns (z0, z1) of this frame. update and clear come from gate()."""
+    def follow_phase(self, occ, slip, recentre, clear, adapting):
+        """Re-phase shift of this frame's pass, or None.
+
+        The reference is the occupancy at which the replica fits. It follows
+        the occupancy in every frame whose pass may update, moves with the
+        coefficients in a slip frame and is dropped by a re-centring. Every
+        REPHASE_FRAMES frames the occupancy is compared with that of the
+        window before, and a window that closes steady out of an update,
+        REPHASE_MIN or more from the reference, re-phases the replica.
+        """
+        shift = None
+        self.window -= 1
+        closing = self.window == 0
+        if closing:
+            self.window = REPHASE_FRAMES
+        if recentre:
+            self.reference = None
+            self.mark = None
+            self.window = REPHASE_FRAMES
+            return None
+        if slip:
+            if self.reference is not None:
+                self.reference += -OCC_SYMBOL if slip == 'fwd' else OCC_SYMBOL
+            self.mark = None
+            self.window = REPHASE_FRAMES
+            return None
+        if adapting:
+            self.reference = occ
+        elif (closing and not clear and self.reference is not None and self.mark is not None
+              and abs(occ - self.mark) < REPHASE_STEADY
+              and abs(self.reference - occ) >= REPHASE_MIN):
+            shift = max(-REPHASE_MAX, min(REPHASE_MAX, self.reference - occ))
+            self.reference -= shift
+        if closing:
+            self.mark = occ
+        return shift
+
+    def frame(self, x_new, s0, s1, mu, slip=None, recentre=False, update=True, clear=False,
+              occ=None):
+        """Returns (z0, z1) of this frame. update and clear come from gate(),
+        occ is the occupancy at the tick (None leaves the replica's phase
+        alone)."""
         # Hold off updates in the event frame and the five after it, whose
         # errors belong to the old alignment.
         if slip or recentre or clear:
+            self.hold = 1 + SETTLE_FRAMES
+        shift = None
+        if occ is not None:
+            shift = self.follow_phase(occ, slip, recentre, clear, update and not self.hold)
+        self.rephased = shift is not None
+        if self.rephased:
             self.hold = 1 + SETTLE_FRAMES
         errors = self.errors if update and not self.hold else [None, None]
 
@@ -665,6 +748,13 @@ class EchoCanceller:
             self.words[phase] = words
             self.replica[phase] = replica
             z.append(error)
+
+        if self.rephased:
+            moved = rephase_coefficients((self.coefficients(0), self.coefficients(1)), shift)
+            for phase in range(2):
+                history = [word & 0x3FF for word in self.words[phase]]
+                self.words[phase] = [echo_word(value, x) for value, x in
+                                     zip(list(moved[phase]) + [0] * ECHO_LOOKAHEAD, history)]
 
         self.level += abs(z[1]) - (self.level >> LEVEL_SHIFT)
         self.lag_sums = history_lags(x_new, words_read, self.tail)

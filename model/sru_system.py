@@ -20,6 +20,7 @@ ROLL_OFF = 0.5
 PULSE_SPAN = 8
 CIC_DELAY_WORDS = 4.5
 LEVEL_LSB = 1024
+EQUALIZER_TAPS = unit.EQ_TAPS
 
 
 # ==============================================================================
@@ -205,7 +206,7 @@ class Line:
         self.last_pop_cycle = -1000
         self.dpll = unit.Dpll()
         self.echo = unit.EchoCanceller()
-        self.equalizer = unit.Equalizer()
+        self.equalizer = unit.Equalizer(EQUALIZER_TAPS)
         self.decoder = unit.TrellisDecoder()
         self.transmitter = unit.Transmitter()
         self.mse_acc = 0
@@ -294,7 +295,7 @@ class Line:
         mu = regs.echo_retrain if self.retrain and lock or train else regs.echo_track
         update, clear = self.echo.gate(lock, train, unit.mse_value(self.mse_acc),
                                        regs.lock_thr, recentre)
-        z_pair = self.echo.frame(self.x_prev, s0, s1, mu, slip, recentre, update, clear)
+        z_pair = self.echo.frame(self.x_prev, s0, s1, mu, slip, recentre, update, clear, occ)
         if self.retrain and (restarted or not self.dpll.pull_in):
             self.retrain -= 1
 
@@ -330,7 +331,7 @@ class Line:
                              restart=restart,
                              replica=tuple(self.echo.replica), echo=echo_true,
                              s=(s0, s1), errors=tuple(self.echo.errors), train=train,
-                             reset=False))
+                             rephased=self.echo.rephased, reset=False))
         return x
 
 

@@ -13,6 +13,7 @@ module sru_echo (
   input  logic               slip_fwd,
   input  logic               slip_back,
   input  logic               recentre,
+  input  logic signed [15:0] occupancy,
   input  logic [3:0]         mu,
   input  logic               lock,
   input  logic               train,
@@ -70,6 +71,13 @@ module sru_echo (
   localparam logic [7:0]  STREAM_END    = TAIL_FIRST + 8'd3;
   localparam logic [7:0]  CORR_FIRST    = SETUP + 8'd1;
   localparam logic [7:0]  CORR_LAST     = CORR_FIRST + 8'(2 * LAGS - 1);
+
+  // Re-phase window and limits, occupancies in Q8.8 samples
+  localparam logic [4:0]          REPHASE_LAST   = 5'd31;
+  localparam logic signed [16:0]  REPHASE_MIN    = 17'sd64;
+  localparam logic signed [16:0]  REPHASE_STEADY = 17'sd32;
+  localparam logic signed [16:0]  REPHASE_MAX    = 17'sd1008;
+  localparam logic signed [15:0]  OCC_SYMBOL     = 16'sd1017;
 
   typedef enum logic [2:0] {
     FAR_IDLE,
@@ -176,6 +184,37 @@ module sru_echo (
 
   logic signed [21:0] ph0_coef;
   logic signed [21:0] ph1_coef;
+  logic signed [21:0] ph0_ahead;
+  logic signed [21:0] ph0_here;
+  logic signed [21:0] ph0_behind;
+  logic signed [21:0] ph1_ahead;
+  logic signed [21:0] ph1_here;
+  logic signed [21:0] ph1_behind;
+
+  logic               centred;
+  logic signed [15:0] reference;
+  logic               reference_valid;
+  logic signed [15:0] mark;
+  logic               mark_valid;
+  logic [4:0]         window;
+  logic               closing;
+  logic signed [16:0] reference_gap;
+  logic signed [16:0] mark_gap;
+  logic               steady;
+  logic               rephase_now;
+  logic               rephasing;
+  logic signed [10:0] rephase_shift;
+  logic signed [18:0] shift_scaled;
+  logic signed [1:0]  whole;
+  logic [7:0]         fraction;
+  logic signed [21:0] response [6];
+  logic signed [21:0] pick [3];
+  logic signed [21:0] rephase_first [2];
+  logic signed [22:0] rephase_step [2];
+  logic signed [31:0] rephase_product [2];
+  logic signed [24:0] rephase_sum [2];
+  logic signed [21:0] rephase_coef [2];
+  logic               rephase_write;
 
   // Frame ticks are ignored while the clearing pass or a frame pass runs.
   assign start = frame_start && echo_done;
@@ -279,7 +318,7 @@ module sru_echo (
       end else if (start) begin
         shift_back <= 1'b0;
       end
-      if (slip_fwd || slip_back || recentre || clear_due) begin
+      if (slip_fwd || slip_back || recentre || clear_due || rephase_now) begin
         settle <= SETTLE;
       end else if (take_error && settle != '0) begin
         settle <= settle - 3'd1;
@@ -366,6 +405,139 @@ module sru_echo (
   // taken in cycle 5, so slips and re-centres must come by cycle 4.
   a_event_window: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(slip_fwd || slip_back || recentre) || (cycle <= 8'd4 && (cycle != '0 || start)));
+
+  // --------------------------------------------------------------------------
+  // Replica phase against the DPLL
+  // --------------------------------------------------------------------------
+  // The reference is the occupancy at which the replica fits. It follows the
+  // occupancy in every frame whose pass may update, moves by a symbol with
+  // the taps in a slip frame, and is lost at a re-centring, which moves the
+  // samples by whole symbols and leaves the taps. Out of lock the DPLL can
+  // move the phase far from the replica with no update to follow it, so
+  // each 32nd frame compares the occupancy with that of the 32nd frame
+  // before, and once it holds steady, 0.25 sample or more from the
+  // reference, the pass rewrites every coefficient at the new phase instead
+  // of updating it.
+  assign closing       = window == '0;
+  assign reference_gap = 17'(reference) - 17'(occupancy);
+  assign mark_gap      = 17'(occupancy) - 17'(mark);
+  assign steady        = mark_gap < REPHASE_STEADY && mark_gap > -REPHASE_STEADY;
+  assign rephase_now   = scale_error && closing && update_off && !clear_due
+                         && !centred && !shift_forward && !shift_back
+                         && reference_valid && mark_valid && steady
+                         && (17'(rephase_shift) >= REPHASE_MIN || 17'(rephase_shift) <= -REPHASE_MIN);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      centred         <= 1'b0;
+      reference       <= '0;
+      reference_valid <= 1'b0;
+      mark            <= '0;
+      mark_valid      <= 1'b0;
+      window          <= REPHASE_LAST;
+      rephasing       <= 1'b0;
+      rephase_shift   <= '0;
+      whole           <= '0;
+      fraction        <= '0;
+    end else begin
+      if (recentre) begin
+        centred <= 1'b1;
+      end else if (start) begin
+        centred <= 1'b0;
+      end
+
+      if (start) begin
+        rephasing <= 1'b0;
+      end else if (rephase_now) begin
+        rephasing <= 1'b1;
+      end
+
+      // The shift in T/2 is the sample shift x 129/256, which is within 0.1%
+      // of 256/508.47, so whole + fraction/256 T/2.
+      if (cycle == 8'd1) begin
+        if (reference_gap > REPHASE_MAX) begin
+          rephase_shift <= 11'(REPHASE_MAX);
+        end else if (reference_gap < -REPHASE_MAX) begin
+          rephase_shift <= 11'(-REPHASE_MAX);
+        end else begin
+          rephase_shift <= 11'(reference_gap);
+        end
+      end
+      if (cycle == 8'd2) begin
+        {whole, fraction} <= 10'(shift_scaled >>> 8);
+      end
+
+      if (scale_error) begin
+        if (centred) begin
+          reference_valid <= 1'b0;
+          mark_valid      <= 1'b0;
+          window          <= REPHASE_LAST;
+        end else if (shift_forward || shift_back) begin
+          reference  <= shift_forward ? reference - OCC_SYMBOL : reference + OCC_SYMBOL;
+          mark_valid <= 1'b0;
+          window     <= REPHASE_LAST;
+        end else begin
+          if (!update_off) begin
+            reference       <= occupancy;
+            reference_valid <= 1'b1;
+          end else if (rephase_now) begin
+            reference <= reference - 16'(rephase_shift);
+          end
+          if (closing) begin
+            mark       <= occupancy;
+            mark_valid <= 1'b1;
+          end
+          window <= closing ? REPHASE_LAST : window - 5'd1;
+        end
+      end
+    end
+  end
+
+  assign shift_scaled = (19'(rephase_shift) <<< 7) + 19'(rephase_shift);
+
+  // The T/2 response h[2k+p] = c_p[k] around word k, in cycle k+5. Word -1
+  // holds no coefficient.
+  assign response[0] = (cycle == SETUP) ? 22'sd0 : ph0_behind;
+  assign response[1] = (cycle == SETUP) ? 22'sd0 : ph1_behind;
+  assign response[2] = ph0_here;
+  assign response[3] = ph1_here;
+  assign response[4] = ph0_ahead;
+  assign response[5] = ph1_ahead;
+
+  always_comb begin
+    for (int i = 0; i < 3; i++) begin
+      pick[i] = response[3'(2 + int'(whole) + i)];
+    end
+  end
+
+  // c_p'[k] = h[2k+p+n] + f (h[2k+p+n+1] - h[2k+p+n]) / 256, rounded, with
+  // the selection in cycle k+5, the product in cycle k+6 and the write in
+  // cycle k+7
+  always_ff @(posedge clk) begin
+    if (rephase_now || rephasing) begin
+      for (int p = 0; p < 2; p++) begin
+        rephase_first[p] <= pick[p];
+        rephase_step[p]  <= 23'(pick[p + 1]) - 23'(pick[p]);
+        rephase_coef[p]  <= sat22(rephase_sum[p]);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      rephase_product[p] = 32'(rephase_step[p]) * $signed({1'b0, fraction});
+      rephase_sum[p]     = 25'(rephase_first[p]) + 25'((rephase_product[p] + 32'sd128) >>> 8);
+    end
+  end
+
+  function automatic logic signed [21:0] sat22(logic signed [24:0] value);
+    if (value[24:21] != {4{value[24]}}) begin
+      return {value[24], {21{!value[24]}}};
+    end
+    return value[21:0];
+  endfunction
+
+  assign rephase_write = rephasing && !coef_zero;
 
   // --------------------------------------------------------------------------
   // Transmit history
@@ -768,12 +940,12 @@ module sru_echo (
   assign ph0_rd_addr = rd_addr;
   assign ph0_wr_en   = wr_en;
   assign ph0_wr_addr = wr_addr;
-  assign ph0_wr_data = {ph0_coef, x_write};
+  assign ph0_wr_data = {rephase_write ? rephase_coef[0] : ph0_coef, x_write};
   assign ph1_rd_en   = rd_en;
   assign ph1_rd_addr = rd_addr;
   assign ph1_wr_en   = wr_en;
   assign ph1_wr_addr = wr_addr;
-  assign ph1_wr_data = {ph1_coef, x_write};
+  assign ph1_wr_data = {rephase_write ? rephase_coef[1] : ph1_coef, x_write};
 
   // --------------------------------------------------------------------------
   // Engines
@@ -796,6 +968,9 @@ module sru_echo (
     .sample_valid  (samp_valid),
     .coef_read     (ph0_rd_data[31:10]),
     .coef_write    (ph0_coef),
+    .coef_ahead    (ph0_ahead),
+    .coef_here     (ph0_here),
+    .coef_behind   (ph0_behind),
     .z             (z0),
     .z_oldest      (ph0_z_oldest),
     .far_error     (far_error),
@@ -822,6 +997,9 @@ module sru_echo (
     .sample_valid  (samp_valid),
     .coef_read     (ph1_rd_data[31:10]),
     .coef_write    (ph1_coef),
+    .coef_ahead    (ph1_ahead),
+    .coef_here     (ph1_here),
+    .coef_behind   (ph1_behind),
     .z             (z1),
     .z_oldest      (ph1_z_oldest),
     .far_error     (far_error),

@@ -20,6 +20,9 @@ module sru_echo_engine (
   input  logic               sample_valid,
   input  logic signed [21:0] coef_read,
   output logic signed [21:0] coef_write,
+  output logic signed [21:0] coef_ahead,
+  output logic signed [21:0] coef_here,
+  output logic signed [21:0] coef_behind,
   output logic signed [15:0] z,
   output logic signed [15:0] z_oldest,
   input  logic signed [15:0] far_error,
@@ -90,6 +93,11 @@ module sru_echo_engine (
     coef_line[2] <= coef_line[1];
     tap_base     <= 26'(coef_pick) + TAP_OFFSET;
   end
+
+  // Words k+1, k and k-1 in cycle k+5, for the re-phase
+  assign coef_ahead  = coef_line[0];
+  assign coef_here   = coef_line[1];
+  assign coef_behind = coef_line[2];
 
   // --------------------------------------------------------------------------
   // Replica multiply and accumulate

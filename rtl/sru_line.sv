@@ -292,6 +292,7 @@ module sru_line
     .slip_fwd    (ev_slip_fwd),
     .slip_back   (ev_slip_back),
     .recentre    (ev_recentre),
+    .occupancy   (occupancy),
     .mu          (echo_mu),
     .lock        (lock),
     .train       (echo_train),

@@ -9,8 +9,8 @@ module sru_echo_tb;
   localparam int FRAME    = 172;
   localparam int EVENT    = 2;
   localparam int DECISION = 20;
-  localparam int FIELDS   = 13;
-  localparam int ROWS     = 4020;
+  localparam int FIELDS   = 15;
+  localparam int ROWS     = 5320;
 
   // --------------------------------------------------------------------------
   // Design and SRAMs
@@ -25,6 +25,7 @@ module sru_echo_tb;
   logic               slip_fwd = 1'b0;
   logic               slip_back = 1'b0;
   logic               recentre = 1'b0;
+  logic signed [15:0] occupancy = 16'sd2048;
   logic [3:0]         mu = 4'd13;
   logic               lock = 1'b0;
   logic               train = 1'b0;
@@ -114,8 +115,8 @@ module sru_echo_tb;
   // Model vectors
   // --------------------------------------------------------------------------
   // Each row of the case file gives one frame's transmit word, samples, step,
-  // event, lock, TRAIN, MSE, LOCK_THR and decision, and the model's z0, z1
-  // and replica clear (model/gen_cases.py).
+  // event, lock, TRAIN, MSE, LOCK_THR, decision and occupancy, and the
+  // model's z0, z1, replica clear and re-phase (model/gen_cases.py).
   logic [31:0] vectors [ROWS * FIELDS];
 
   function automatic longint field_of(int row, int index);
@@ -131,6 +132,12 @@ module sru_echo_tb;
     train = field_of(row, 6) != 0;
     mse = 16'(field_of(row, 7));
     lock_thr = 16'(field_of(row, 8));
+`ifdef LAG_OCCUPANCY
+    // Bad input: the occupancy of the frame before
+    occupancy = 16'(field_of((row == 0) ? 0 : row - 1, 13));
+`else
+    occupancy = 16'(field_of(row, 13));
+`endif
     frame_start = 1'b1;
     for (int c = 0; c < FRAME; c++) begin
       if (c == 1)
@@ -168,6 +175,7 @@ module sru_echo_tb;
       check("z0", z0_seen, signed_field(field_of(row, 10), 16));
       check("z1", z1_seen, signed_field(field_of(row, 11), 16));
       check("clear", longint'(dut.wipe), field_of(row, 12));
+      check("rephase", longint'(dut.rephasing), field_of(row, 14));
     end
     $display("vectors: %0d frames", ROWS);
   endtask
