@@ -773,10 +773,35 @@ def test_diverged_replica_relocks_after_the_acquisition_restart():
 
 def test_trained_replica_survives_a_silent_far_end():
     # The echo keeps the MSE above 3 x LOCK_THR without the replica, and far
-    # end A starts 1,200 frames after TRAIN
-    clears, lock, trained_largest, largest = echo_faults.strong_echo_trained(1, 1200, 1300)
-    assert clears == [] and lock is None
-    assert trained_largest > 4096 and largest == trained_largest
+    # end A starts 1,200 frames after TRAIN. The hops of the silence re-phase
+    # the replica by whole T/2 steps.
+    clears, lock, trained_largest, largest = echo_faults.strong_echo_trained(1, 1200, 1700)
+    assert clears == []
+    assert lock is not None and 1200 < lock <= 1600
+    assert trained_largest > 4096 and largest > 4096
+
+
+def test_line_locks_after_train_and_a_move_of_over_half_a_symbol():
+    # Far end A 0.58 symbol from the trained phase, echo of 0.05 of the word
+    job = (1, -22.1, 0.0, 0.3, False, False, 1000)
+    _, _, _, _, early, moved, lock, _, _ = echo_faults.trained_at_phase(job)
+    assert 0.5 < moved < 0.7
+    assert lock is not None and lock <= 700
+
+
+def test_rephase_moves_whole_steps_exactly_and_interpolates_the_rest():
+    c0 = [0] * unit.ECHO_TAPS
+    c1 = [0] * unit.ECHO_TAPS
+    c0[10], c1[10], c0[11] = 1000, -600, 200
+    # One T/2 is 508.47 Q8.8 samples: 509 and -508 give a whole T/2 each way
+    moved = unit.rephase_coefficients((c0, c1), 509)
+    assert moved[0][10] == -600 and moved[1][10] == 200 and moved[1][9] == 1000
+    moved = unit.rephase_coefficients((c0, c1), -508)
+    assert moved[1][10] == 1000 and moved[0][11] == -600 and moved[1][11] == 200
+    # 254 gives 127/256 of a T/2: 1000 + (127 x -1600 + 128) >> 8 = 206
+    moved = unit.rephase_coefficients((c0, c1), 254)
+    assert moved[0][10] == 206 and moved[1][10] == -203 and moved[1][9] == 496
+    assert moved[0][11] == 101 and moved[0][:10] == [0] * 10
 
 
 def test_line_locks_after_train_at_a_stale_phase():
