@@ -24,7 +24,7 @@ FAR_END_SEEDS = {'a': 0x1235, 'b': 0x5679}
 DPLL_ROWS = 5350
 DPLL_FOLLOW = 4150
 ECHO_LINE_ROWS = 4020
-ECHO_PHASE_ROWS = 1300
+ECHO_PHASE_ROWS = 1400
 ECHO_LINE_QUIET = ((700, 200), (1377, 250))
 
 
@@ -331,7 +331,8 @@ def echo_phase_plan(rng):
     ECHO_LINE_ROWS. After it the line trains for 100 frames and then stays
     far from LOCK_THR, except where stated, while the occupancy steps
     through the targets below, each held for its frames, with a ramp of
-    six per frame where given and a slip or re-centring at a step.
+    six per frame where given and a slip or re-centring at a step. The
+    last move follows a lock, so it makes no re-phase.
     """
     first = ECHO_LINE_ROWS
     steps = (
@@ -348,6 +349,7 @@ def echo_phase_plan(rng):
         (150, 2703, None, 'near'),
         (100, 2200, None, None),
         (60, 2200, None, 'lock'),
+        (100, 1500, None, None),
     )
     occupancies = [2048 + rng.randint(-12, 12) for _ in range(first)]
     events = {}

@@ -684,7 +684,8 @@ class EchoCanceller:
         coefficients in a slip frame and is dropped by a re-centring. Every
         REPHASE_FRAMES frames the occupancy is compared with that of the
         window before, and a window that closes steady out of an update,
-        REPHASE_MIN or more from the reference, re-phases the replica.
+        REPHASE_MIN or more from the reference, re-phases the replica if
+        TRAIN fitted it and the line has not locked since.
         """
         shift = None
         self.window -= 1
@@ -704,7 +705,8 @@ class EchoCanceller:
             return None
         if adapting:
             self.reference = occ
-        elif (closing and not clear and self.reference is not None and self.mark is not None
+        elif (closing and not clear and self.trained
+              and self.reference is not None and self.mark is not None
               and abs(occ - self.mark) < REPHASE_STEADY
               and abs(self.reference - occ) >= REPHASE_MIN):
             shift = max(-REPHASE_MAX, min(REPHASE_MAX, self.reference - occ))

@@ -412,17 +412,18 @@ module sru_echo (
   // The reference is the occupancy at which the replica fits. It follows the
   // occupancy in every frame whose pass may update, moves by a symbol with
   // the taps in a slip frame, and is lost at a re-centring, which moves the
-  // samples by whole symbols and leaves the taps. Out of lock the DPLL can
-  // move the phase far from the replica with no update to follow it, so
-  // each 32nd frame compares the occupancy with that of the 32nd frame
-  // before, and once it holds steady, 0.25 sample or more from the
-  // reference, the pass rewrites every coefficient at the new phase instead
-  // of updating it.
+  // samples by whole symbols and leaves the taps. From TRAIN to the next
+  // lock the DPLL can move the phase far from the replica with no update to
+  // follow it, so each 32nd frame compares the occupancy with that of the
+  // 32nd frame before, and once it holds steady, 0.25 sample or more from
+  // the reference, the pass rewrites every coefficient at the new phase
+  // instead of updating it.
   assign closing       = window == '0;
   assign reference_gap = 17'(reference) - 17'(occupancy);
   assign mark_gap      = 17'(occupancy) - 17'(mark);
   assign steady        = mark_gap < REPHASE_STEADY && mark_gap > -REPHASE_STEADY;
   assign rephase_now   = scale_error && closing && update_off && !clear_due
+                         && (train || (trained && !lock))
                          && !centred && !shift_forward && !shift_back
                          && reference_valid && mark_valid && steady
                          && (17'(rephase_shift) >= REPHASE_MIN || 17'(rephase_shift) <= -REPHASE_MIN);

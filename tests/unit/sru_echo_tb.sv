@@ -10,7 +10,7 @@ module sru_echo_tb;
   localparam int EVENT    = 2;
   localparam int DECISION = 20;
   localparam int FIELDS   = 15;
-  localparam int ROWS     = 5320;
+  localparam int ROWS     = 5420;
 
   // --------------------------------------------------------------------------
   // Design and SRAMs
