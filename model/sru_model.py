@@ -538,13 +538,15 @@ def rephase_coefficients(coefficients, shift):
 
     coefficients is (c0, c1), each ECHO_TAPS long, so that h[2k + p] =
     c_p[k]. shift is the occupancy the replica was fitted at less the
-    present one, Q8.8 samples within +-REPHASE_MAX. Returns (c0', c1') with
-    h'[j] = h[j + n] + f (h[j + n + 1] - h[j + n]), where n + f / 256 is the
-    shift in T/2 and h is zero outside the taps.
+    present one, Q8.8 samples within +-REPHASE_MAX. With n + f / 256 the
+    shift in T/2 and a, b, c, d = h[j+n-1 .. j+n+2] (zero outside the
+    taps), h'[j] = b + f (c - b) + f (1 - f) / 4 ((b + c) - (a + d)), the
+    weight of the bend in 1/4096 and one rounding.
     """
     moved = (shift * HALF_SYMBOL_RATIO) >> 8
     whole = moved >> 8
     fraction = moved & 0xFF
+    weight = (fraction * (256 - fraction)) >> 6
     response = [0] * 4 + [value for pair in zip(*coefficients) for value in pair] + [0] * 4
 
     def at(index):
@@ -552,10 +554,9 @@ def rephase_coefficients(coefficients, shift):
 
     result = []
     for j in range(2 * ECHO_TAPS):
-        first = at(j + whole)
-        second = at(j + whole + 1)
-        value = first + round_shift(fraction * (second - first), 8)
-        result.append(sat(value, 22))
+        a, b, c, d = (at(j + whole + offset) for offset in (-1, 0, 1, 2))
+        total = 16 * fraction * (c - b) + weight * ((b + c) - (a + d)) + 2048
+        result.append(sat(b + (total >> 12), 22))
     return result[0::2], result[1::2]
 
 

@@ -187,9 +187,11 @@ module sru_echo (
   logic signed [21:0] ph0_ahead;
   logic signed [21:0] ph0_here;
   logic signed [21:0] ph0_behind;
+  logic signed [21:0] ph0_older;
   logic signed [21:0] ph1_ahead;
   logic signed [21:0] ph1_here;
   logic signed [21:0] ph1_behind;
+  logic signed [21:0] ph1_older;
 
   logic               centred;
   logic signed [15:0] reference;
@@ -207,12 +209,13 @@ module sru_echo (
   logic signed [18:0] shift_scaled;
   logic signed [1:0]  whole;
   logic [7:0]         fraction;
-  logic signed [21:0] response [6];
-  logic signed [21:0] pick [3];
-  logic signed [21:0] rephase_first [2];
+  logic [8:0]         bend_weight;
+  logic signed [21:0] response [8];
+  logic signed [21:0] pick [5];
+  logic signed [21:0] rephase_base [2];
   logic signed [22:0] rephase_step [2];
-  logic signed [31:0] rephase_product [2];
-  logic signed [24:0] rephase_sum [2];
+  logic signed [23:0] rephase_bend [2];
+  logic signed [35:0] rephase_sum [2];
   logic signed [21:0] rephase_coef [2];
   logic               rephase_write;
 
@@ -440,6 +443,7 @@ module sru_echo (
       rephase_shift   <= '0;
       whole           <= '0;
       fraction        <= '0;
+      bend_weight     <= '0;
     end else begin
       if (recentre) begin
         centred <= 1'b1;
@@ -466,6 +470,9 @@ module sru_echo (
       end
       if (cycle == 8'd2) begin
         {whole, fraction} <= 10'(shift_scaled >>> 8);
+      end
+      if (cycle == 8'd3) begin
+        bend_weight <= 9'((17'(fraction) * (17'd256 - 17'(fraction))) >> 6);
       end
 
       if (scale_error) begin
@@ -496,38 +503,45 @@ module sru_echo (
 
   assign shift_scaled = (19'(rephase_shift) <<< 7) + 19'(rephase_shift);
 
-  // The T/2 response h[2k+p] = c_p[k] around word k, in cycle k+5. Word -1
-  // holds no coefficient.
-  assign response[0] = (cycle == SETUP) ? 22'sd0 : ph0_behind;
-  assign response[1] = (cycle == SETUP) ? 22'sd0 : ph1_behind;
-  assign response[2] = ph0_here;
-  assign response[3] = ph1_here;
-  assign response[4] = ph0_ahead;
-  assign response[5] = ph1_ahead;
+  // The T/2 response h[2k-3..2k+4] around word k, in cycle k+5, with word
+  // k+2 straight from the SRAM register. Words -2 and -1 hold no coefficient.
+  assign response[0] = (cycle <= SETUP + 8'd1) ? 22'sd0 : ph1_older;
+  assign response[1] = (cycle == SETUP) ? 22'sd0 : ph0_behind;
+  assign response[2] = (cycle == SETUP) ? 22'sd0 : ph1_behind;
+  assign response[3] = ph0_here;
+  assign response[4] = ph1_here;
+  assign response[5] = ph0_ahead;
+  assign response[6] = ph1_ahead;
+  assign response[7] = ph0_rd_data[31:10];
 
   always_comb begin
-    for (int i = 0; i < 3; i++) begin
+    for (int i = 0; i < 5; i++) begin
       pick[i] = response[3'(2 + int'(whole) + i)];
     end
   end
 
-  // c_p'[k] = h[2k+p+n] + f (h[2k+p+n+1] - h[2k+p+n]) / 256, rounded, with
-  // the selection in cycle k+5, the product in cycle k+6 and the write in
-  // cycle k+7
+  // With a, b, c, d = h[2k+p+n-1 .. 2k+p+n+2], c_p'[k] is b + f (c - b) plus
+  // f (1 - f) / 4 of the bend (b + c) - (a + d), which takes the linear
+  // step's error at the band edge from about -18 dB of the echo to -28 dB.
+  // The selection is in cycle k+5, the products in cycle k+6 and the write
+  // in cycle k+7.
   always_ff @(posedge clk) begin
     if (rephase_now || rephasing) begin
       for (int p = 0; p < 2; p++) begin
-        rephase_first[p] <= pick[p];
-        rephase_step[p]  <= 23'(pick[p + 1]) - 23'(pick[p]);
-        rephase_coef[p]  <= sat22(rephase_sum[p]);
+        rephase_base[p] <= pick[p + 1];
+        rephase_step[p] <= 23'(pick[p + 2]) - 23'(pick[p + 1]);
+        rephase_bend[p] <= 24'(pick[p + 1]) + 24'(pick[p + 2]) - 24'(pick[p]) - 24'(pick[p + 3]);
+        rephase_coef[p] <= sat22(25'(rephase_sum[p] >>> 12));
       end
     end
   end
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin
-      rephase_product[p] = 32'(rephase_step[p]) * $signed({1'b0, fraction});
-      rephase_sum[p]     = 25'(rephase_first[p]) + 25'((rephase_product[p] + 32'sd128) >>> 8);
+      rephase_sum[p] = (36'(rephase_base[p]) <<< 12)
+                       + 36'(rephase_step[p]) * $signed({1'b0, fraction, 4'd0})
+                       + 36'(rephase_bend[p]) * $signed({1'b0, bend_weight})
+                       + 36'sd2048;
     end
   end
 
@@ -972,6 +986,7 @@ module sru_echo (
     .coef_ahead    (ph0_ahead),
     .coef_here     (ph0_here),
     .coef_behind   (ph0_behind),
+    .coef_older    (ph0_older),
     .z             (z0),
     .z_oldest      (ph0_z_oldest),
     .far_error     (far_error),
@@ -1001,6 +1016,7 @@ module sru_echo (
     .coef_ahead    (ph1_ahead),
     .coef_here     (ph1_here),
     .coef_behind   (ph1_behind),
+    .coef_older    (ph1_older),
     .z             (z1),
     .z_oldest      (ph1_z_oldest),
     .far_error     (far_error),

@@ -798,10 +798,11 @@ def test_rephase_moves_whole_steps_exactly_and_interpolates_the_rest():
     assert moved[0][10] == -600 and moved[1][10] == 200 and moved[1][9] == 1000
     moved = unit.rephase_coefficients((c0, c1), -508)
     assert moved[1][10] == 1000 and moved[0][11] == -600 and moved[1][11] == 200
-    # 254 gives 127/256 of a T/2: 1000 + (127 x -1600 + 128) >> 8 = 206
+    # 254 gives 127/256 of a T/2 and a bend weight of 255/4096:
+    # 1000 + (16 x 127 x -1600 + 255 x (400 - 200) + 2048) >> 12 = 219
     moved = unit.rephase_coefficients((c0, c1), 254)
-    assert moved[0][10] == 206 and moved[1][10] == -203 and moved[1][9] == 496
-    assert moved[0][11] == 101 and moved[0][:10] == [0] * 10
+    assert moved[0][10] == 219 and moved[1][10] == -290 and moved[1][9] == 596
+    assert moved[0][11] == 151 and moved[0][9] == -62 and moved[0][:9] == [0] * 9
 
 
 def test_line_locks_after_train_at_a_stale_phase():
