@@ -539,7 +539,7 @@ module sru_echo (
   always_comb begin
     for (int p = 0; p < 2; p++) begin
       rephase_sum[p] = (36'(rephase_base[p]) <<< 12)
-                       + 36'(rephase_step[p]) * $signed({1'b0, fraction, 4'd0})
+                       + ((36'(rephase_step[p]) * $signed({1'b0, fraction})) <<< 4)
                        + 36'(rephase_bend[p]) * $signed({1'b0, bend_weight})
                        + 36'sd2048;
     end
