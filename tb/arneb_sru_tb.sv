@@ -2541,6 +2541,267 @@ module arneb_sru_tb;
   endtask
 
   // ==========================================================================
+  // Lock after echo training at a moved far-end phase
+  // ==========================================================================
+
+  // Each line in turn is trained from frame 13 to frame 712 after the pad
+  // reset, with its own far end silent and the other sending. Its far end
+  // starts as TRAIN is cleared, 0.60 (line A) or 0.70 symbol (line B) later
+  // than the phase at which the replica was trained. The echo is 0.05 of the
+  // transmit word through tap_echo at the word spacing (-22.1 dB of the
+  // far-end power), which holds the MSE above 3 x LOCK_THR without a
+  // replica. The line must lock within 4,000 frames of the far end's start
+  // while the other keeps lock, and then regenerate the payload.
+  localparam int  PHASE_TRAIN_FRAME = 13;
+  localparam int  PHASE_START_FRAME = 712;
+  localparam int  PHASE_LOCK_FRAMES = 4000;
+  localparam int  PHASE_MEAN_FRAMES = 120;
+  localparam int  PHASE_MSE_FRAMES  = 500;
+  localparam int  PHASE_PAYLOAD     = 300;
+  localparam real PHASE_ECHO        = 0.05;
+  localparam real PHASE_MOVE_A      = 0.60;
+  localparam real PHASE_MOVE_B      = 0.70;
+  localparam real PHASE_TOLERANCE   = 0.05;
+  localparam real PHASE_CASE_NS     = (PHASE_START_FRAME + PHASE_LOCK_FRAMES + 800) * SYMBOL_NS;
+  localparam real WORD_NS           = SYMBOL_NS / 8.0;
+  localparam real SILENT_NS         = 1.0e15;
+
+  real phase_echo   = PHASE_ECHO;
+  real phase_move_a = PHASE_MOVE_A;
+  real phase_move_b = PHASE_MOVE_B;
+
+  function automatic real phase_near(real phase, real reference);
+    return phase - $floor(phase - reference + 0.5);
+  endfunction
+
+  // Mean phase of each line in symbols, unwrapped across slips
+  task automatic phase_means(int frames, output real phase_a, output real phase_b);
+    real start;
+    real samples;
+    real first_a;
+    real first_b;
+    real sum_a;
+    real sum_b;
+    int  reads;
+    start = $realtime;
+    sum_a = 0.0;
+    sum_b = 0.0;
+    reads = 0;
+    while (reads == 0 || $realtime - start < frames * SYMBOL_NS) begin
+      occupancy(LINE_A, samples);
+      if (reads == 0)
+        first_a = samples / SAMPLES_PER_SYMBOL;
+      sum_a += phase_near(samples / SAMPLES_PER_SYMBOL, first_a);
+      occupancy(LINE_B, samples);
+      if (reads == 0)
+        first_b = samples / SAMPLES_PER_SYMBOL;
+      sum_b += phase_near(samples / SAMPLES_PER_SYMBOL, first_b);
+      reads++;
+    end
+    phase_a = sum_a / reads;
+    phase_b = sum_b / reads;
+  endtask
+
+  // DPLL move between two OCCUPANCY reads in symbols, later positive
+  // Slips and re-centrings move the position by whole symbols, which are
+  // taken off, and a hop by half a symbol, forward from 8.0 samples up.
+  task automatic read_move(real previous, real current, output real move, output bit hop);
+    real step;
+    step = (previous - current) / SAMPLES_PER_SYMBOL;
+    hop = int'($floor(2.0 * step + 0.5)) % 2 != 0;
+    move = hop ? (previous >= 8.0 ? 0.5 : -0.5) : 0.0;
+    move += phase_near(step - move, 0.0);
+  endtask
+
+  task automatic phase_case(int line, real move);
+    string name;
+    string other;
+    int    own_lock;
+    int    other_lock;
+    int    status;
+    int    mse;
+    int    mse_low;
+    int    mse_high;
+    int    recentres;
+    int    hops;
+    bit    hop;
+    bit    other_lost;
+    real   release_ns;
+    real   start_ns;
+    real   lock_ns;
+    real   phase_a;
+    real   phase_b;
+    real   trained;
+    real   reference;
+    real   reference_peak_ns;
+    real   target_ns;
+    real   sent_ns;
+    real   delay_ns;
+    real   previous;
+    real   current;
+    real   step;
+    real   moved;
+    real   placed;
+    name = $sformatf("trainphase line %s", line == LINE_A ? "A" : "B");
+    other = line == LINE_A ? "B" : "A";
+    own_lock = line == LINE_A ? LOCK_A : LOCK_B;
+    other_lock = line == LINE_A ? LOCK_B : LOCK_A;
+
+    // Plain raised-cosine pulses of 1,024 LSB per level, noise, tx_clk nominal
+    vcxo.fixed = 1'b1;
+    vcxo.offset_ppm = 0.0;
+    line_a.emphasis = 0.0;
+    line_a.postcursor = 0.0;
+    line_b.emphasis = 0.0;
+    line_b.postcursor = 0.0;
+    line_a.shape_pulse();
+    line_b.shape_pulse();
+    line_a.level_gain = 1.0135;
+    line_b.level_gain = 1.0135;
+    line_a.echo_gain = 0.0;
+    line_b.echo_gain = 0.0;
+    line_a.noise_rms = 8.0;
+    line_b.noise_rms = 8.0;
+
+    // Echo on the trained line only, its far end silent
+    // The line model takes a word in at its eighth forwarded-clock edge,
+    // seven tx_clk periods after the first, so tap k reaches the word's
+    // value (2 + k) words after the word's first edge.
+    line_a.tap_echo_gain = line == LINE_A ? phase_echo : 0.0;
+    line_b.tap_echo_gain = line == LINE_B ? phase_echo : 0.0;
+    line_a.tap_echo_spacing_ns = WORD_NS;
+    line_b.tap_echo_spacing_ns = WORD_NS;
+    line_a.tap_echo_delay_ns = 2.0 * WORD_NS - 7.0 * vcxo.period_ns;
+    line_b.tap_echo_delay_ns = 2.0 * WORD_NS - 7.0 * vcxo.period_ns;
+    line_a.quiet_until_ns = line == LINE_A ? SILENT_NS : 0.0;
+    line_b.quiet_until_ns = line == LINE_B ? SILENT_NS : 0.0;
+    note($sformatf("%s: echo %0.4f of the word, TRAIN in frames %0d to %0d, far end %s then at %0.2f symbol from the trained phase",
+                   name, phase_echo, PHASE_TRAIN_FRAME, PHASE_START_FRAME,
+                   line == LINE_A ? "A" : "B", move));
+
+    power_up(1000.0);
+    release_ns = $realtime - 200.0;
+    #(release_ns + PHASE_TRAIN_FRAME * SYMBOL_NS - $realtime);
+    reg_write(line + ECHO_CTRL, 1);
+    #(release_ns + (PHASE_START_FRAME - PHASE_MEAN_FRAMES - 8) * SYMBOL_NS - $realtime);
+    phase_means(PHASE_MEAN_FRAMES, phase_a, phase_b);
+    reg_read(REG_STATUS, status);
+    if ((status & other_lock) == 0)
+      fail($sformatf("%s: line %s not in lock at the end of TRAIN, STATUS 0x%04h", name, other,
+                     status));
+
+    // Far end placed from the other line
+    // In lock OCCUPANCY gives the time from the far end's symbol peak to the
+    // frame tick, less a receive delay that both lines share, in samples
+    // modulo one symbol. The other line's lock occupancy and far-end peak
+    // therefore give the delay that puts the trained line's far end at the
+    // move from the phase that its DPLL held through TRAIN. Run with
+    // +trainecho=0, so that each line locks at once, this read the far ends
+    // in lock at 0.592 and 0.697 symbol from the trained phases on lines A
+    // and B, and with +trainmove=0.1 at 0.089 and 0.101.
+    trained = line == LINE_A ? phase_a : phase_b;
+    reference = line == LINE_A ? phase_b : phase_a;
+    reference_peak_ns = real'(line == LINE_A ? line_b.emit_peak_ps : line_a.emit_peak_ps) / 1000.0;
+    target_ns = reference_peak_ns - (trained - move - reference) * SYMBOL_NS;
+    if (line == LINE_A) begin
+      sent_ns = line_a.peak_ns[int'((line_a.count - 1) % 8192)] - line_a.far_delay_ns;
+      delay_ns = start_delay(sent_ns, target_ns);
+      line_a.far_delay_ns = delay_ns;
+    end else begin
+      sent_ns = line_b.peak_ns[int'((line_b.count - 1) % 8192)] - line_b.far_delay_ns;
+      delay_ns = start_delay(sent_ns, target_ns);
+      line_b.far_delay_ns = delay_ns;
+    end
+    note($sformatf("%s: TRAIN ends with phases %0.3f and %0.3f symbol, far-end delay %0.4f symbols",
+                   name, phase_a, phase_b, delay_ns / SYMBOL_NS));
+
+    // TRAIN cleared and the far end started in frame 712
+    if ($realtime < release_ns + PHASE_START_FRAME * SYMBOL_NS)
+      #(release_ns + PHASE_START_FRAME * SYMBOL_NS - $realtime);
+    reg_write(line + ECHO_CTRL, 0);
+    line_a.quiet_until_ns = 0.0;
+    line_b.quiet_until_ns = 0.0;
+    start_ns = $realtime;
+    reg_write(line + RECENTRE_COUNT, 0);
+
+    // Lock within PHASE_LOCK_FRAMES, the other line in lock throughout
+    occupancy(line, previous);
+    moved = 0.0;
+    hops = 0;
+    mse = 0;
+    mse_low = 'hFFFF;
+    mse_high = 0;
+    lock_ns = 0.0;
+    other_lost = 1'b0;
+    while (lock_ns == 0.0 && $realtime - start_ns < PHASE_LOCK_FRAMES * SYMBOL_NS) begin
+      reg_read(REG_STATUS, status);
+      if ((status & own_lock) != 0)
+        lock_ns = $realtime;
+      if ((status & other_lock) == 0 && !other_lost) begin
+        other_lost = 1'b1;
+        fail($sformatf("%s: line %s lost lock %0.0f frames after the far end started, STATUS 0x%04h",
+                       name, other, ($realtime - start_ns) / SYMBOL_NS, status));
+      end
+      reg_read(line + MSE, mse);
+      if ($realtime - start_ns >= PHASE_MSE_FRAMES * SYMBOL_NS) begin
+        if (mse < mse_low)
+          mse_low = mse;
+        if (mse > mse_high)
+          mse_high = mse;
+      end
+      occupancy(line, current);
+      read_move(previous, current, step, hop);
+      moved += step;
+      hops += int'(hop);
+      previous = current;
+    end
+    reg_read(line + RECENTRE_COUNT, recentres);
+    if (lock_ns == 0.0) begin
+      fail($sformatf("%s: no lock in the %0d frames after TRAIN (frames %0d to %0d), far end %0.2f symbol from the trained phase, MSE %0d to %0d from frame %0d on and %0d at the end, DPLL moved %0.2f symbol with %0d hops and %0d re-centrings",
+                     name, PHASE_LOCK_FRAMES, PHASE_TRAIN_FRAME, PHASE_START_FRAME, move,
+                     mse_low, mse_high, PHASE_MSE_FRAMES, mse, moved, hops, recentres));
+      line_states();
+      return;
+    end
+    note($sformatf("%s: lock %0.0f frames after TRAIN, DPLL moved %0.2f symbol with %0d hops and %0d re-centrings",
+                   name, (lock_ns - start_ns) / SYMBOL_NS, moved, hops, recentres));
+
+    // Far end's phase as placed
+    phase_means(64, phase_a, phase_b);
+    placed = phase_near(trained - (line == LINE_A ? phase_a : phase_b), move);
+    note($sformatf("%s: far end in lock at %0.3f symbol from the trained phase", name, placed));
+    if (placed < move - PHASE_TOLERANCE || placed > move + PHASE_TOLERANCE)
+      fail($sformatf("%s: far end placed at %0.3f symbol from the trained phase, not %0.2f",
+                     name, placed, move));
+
+    // Regenerated payload
+    realign_both(200, name);
+    clear_counts();
+    for (int chunk = 0; chunk < 6; chunk++) begin
+      symbols(PHASE_PAYLOAD / 6.0);
+      reg_read(REG_STATUS, status);
+      if ((status & (LOCK_A | LOCK_B)) != (LOCK_A | LOCK_B))
+        fail($sformatf("%s: STATUS 0x%04h in traffic after lock", name, status));
+    end
+    check_clean(name, PHASE_PAYLOAD - 60);
+  endtask
+
+  // Both cases, with the echo and the move open to +trainecho and
+  // +trainmove for probes
+  task automatic phase_cases();
+    void'($value$plusargs("trainecho=%f", phase_echo));
+    if ($value$plusargs("trainmove=%f", phase_move_a))
+      phase_move_b = phase_move_a;
+    phase_case(LINE_A, phase_move_a);
+    phase_case(LINE_B, phase_move_b);
+  endtask
+
+  task automatic run_train_phase();
+    watchdog_ns = 2.0 * PHASE_CASE_NS;
+    phase_cases();
+  endtask
+
+  // ==========================================================================
   // Relock after framing faults and after echo training
   // ==========================================================================
 
@@ -2594,7 +2855,7 @@ module arneb_sru_tb;
   task automatic run_relock();
     int value;
     int kind;
-    watchdog_ns = 8.0e6;
+    watchdog_ns = 8.0e6 + 2.0 * PHASE_CASE_NS;
 
     // Echo training on line B with its far end silent
     line_b.tap_echo_gain = TRAIN_ECHO;
@@ -2645,6 +2906,10 @@ module arneb_sru_tb;
     clear_counts();
     symbols(60);
     check_clean("after the framing faults", 30);
+
+    // The bench holds twelve runs at most, so the relock run ends with the
+    // trainphase cases.
+    phase_cases();
   endtask
 
   // ==========================================================================
@@ -2794,6 +3059,7 @@ module arneb_sru_tb;
       "lookahead":  run_lookahead();
       "steadyword": run_steadyword();
       "relock":     run_relock();
+      "trainphase": run_train_phase();
       default:      fail($sformatf("unknown test %s", test));
     endcase
     finish_run();

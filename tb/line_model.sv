@@ -54,9 +54,11 @@ module line_model #(
   real ghost_gain     = 0.0;
   real ghost_delay_ns = 1.5 * SYMBOL_NS;
 
-  // Echo through taps one symbol apart, added to echo_gain's
+  // Echo through tap_echo, added to echo_gain's, one symbol a tap by default
   real tap_echo_gain        = 0.0;
   real tap_echo [ECHO_TAPS] = '{0.0, 0.3, 1.0, 0.6, -0.2, 0.1, 0.05};
+  real tap_echo_spacing_ns  = SYMBOL_NS;
+  real tap_echo_delay_ns    = 0.0;
 
   // White Gaussian noise on every AFE word, in LSB rms
   real noise_rms      = 0.0;
@@ -169,7 +171,8 @@ module line_model #(
     if (tap_echo_gain != 0.0)
       for (int k = 0; k < ECHO_TAPS; k++)
         if (tap_echo[k] != 0.0)
-          acc += tap_echo_gain * tap_echo[k] * transmit_at(t_ns - k * SYMBOL_NS);
+          acc += tap_echo_gain * tap_echo[k]
+                 * transmit_at(t_ns - tap_echo_delay_ns - k * tap_echo_spacing_ns);
     return acc;
   endfunction
 
