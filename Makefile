@@ -313,6 +313,13 @@ check-bench:
 check-fourstate:
 	sh tests/run_fourstate.sh
 
+# The trainphase cases alone, on the RTL as it stands or, with EQ_TAPS=16,
+# on a copy of sru_pkg with that equalizer size
+EQ_TAPS ?=
+.PHONY: check-trainphase
+check-trainphase:
+	sh tests/run_trainphase.sh $(EQ_TAPS)
+
 # The checks run side by side, since the flow alone takes most of the time.
 # Each log is printed whole once all have ended.
 CI_LOGS := build/ci

@@ -313,7 +313,8 @@ Closed:
   freeze"). EQ_TAPS is 8.
 - A self-checking testbench written from the specification: all twelve runs
   pass on the RTL and on both netlists (r23), and the Icarus four-state
-  check passes. Coverage and mutants run in CI.
+  check passes. The trainphase cases, added to the relock run since, fail
+  (below). Coverage and mutants run in CI.
 - Constraints for both modes, and the flow through synthesis, floorplan, pad
   ring, power grid, scan insertion, placement, clock trees, global and
   detailed routing, the ECO rounds, the final database, the kit's seal ring
@@ -394,6 +395,17 @@ Open:
 - The replica's lag after a first lock at 100 ppm is measured at the ports
   at EQ_TAPS = 8 only; EQ_TAPS = 16 rests on the model (0.0072 T of the
   budget of 0.0078 T, runs/echo_lag_mend.rst).
+- The trainphase cases fail on the RTL of release 1.3 at EQ_TAPS = 8 and
+  16. After TRAIN in frames 13 to 712 on an echo of 0.05 of the transmit
+  word at the word spacing (-22.1 dB), a line whose far end starts 0.60
+  (line A) or 0.70 symbol (line B) from the trained phase stays out of lock
+  for the 4,000 frames after TRAIN, with an MSE of about 16,000 to 27,000,
+  because the replica fits the echo only near the phase at which TRAIN
+  fitted it (specification, section 4.2). The bench holds twelve runs at
+  most, so the relock run ends with these cases and fails with them.
+  `make check-trainphase`, with `EQ_TAPS=16` for the larger equalizer, runs
+  them alone, in 34 s of simulation. At a move of 0.1 symbol both lines
+  lock 410 to 457 frames after TRAIN.
 - The bench's twelve runs take 67 to 90 s together (over the 40 s that
   gate-level simulation and mutants assume). A step change or a slip inside
   the DPLL's pull-in phase makes no difference at the ports, because the
