@@ -12,7 +12,8 @@ failing case. The plan was then fixed, and the specification carries the
 fixes. The reference model then found faults in the revised arithmetic, and the
 specification as revised again was reviewed once more in the same way, and
 the change to the DPLL's acquisition was reviewed with the reference model,
-as were the mends of four faults seen at the ports (section 7).
+as were the mends of four faults seen at the ports (section 7), the
+replica's pull-in phase (section 8) and its re-phase after TRAIN (section 9).
 Every finding below names the test or run that covers it. A covering bench run that
 still fails stands in ``signoff/pending``; where no test is in place yet, the row
 says so.
@@ -111,10 +112,11 @@ M8    minor     During a sample gap the ring slipped back every frame.  No slip 
 
 The specification with the fixes above was reviewed from the requirements, the
 specification and the interface alone. The findings are given in the following
-table. V1, V4, V5, V6, V7 and V8 are fixed and V3 in part. V2 and the rest of
-V3 stay open, because each needs echo coefficients that do not follow the
-DPLL's phase, which changes the architecture again. Their rows give the model
-runs that show what the design does meanwhile.
+table. V1, V4, V5, V6, V7 and V8 are fixed, and V3 for the phase move. V3's
+fix, the re-phase of a trained replica (specification section 4.5), changed
+the architecture and was reviewed in turn (section 9). V2 stays open, because
+the re-phase does not act across a re-centring, and so does V3's training
+with both far ends silent (L1).
 
 ====  ========  ======================================================  ==========================================================  ==========================================
 Case  Severity  Failing case                                            Fix                                                         Covered by
@@ -124,8 +126,8 @@ V1    serious   A forced forward slip from 7.0 samples lands at 3.03,   A FORCE 
                 symbol while the coefficients stay one tap off, and     slip allowed from 7.97 samples can land a few hundredths    8.0 only)
                 the line never relocks.                                 below 4.0 in the next tick.
 V2    serious   A re-centring by whole symbols after a receive reset    Open. The line relocks after a receive reset, and the       bench run ``resets`` (relock after each
-                can leave the DPLL pulling to the far-end phase a       retrain from the relock rebuilds the replica, but the       receive reset); model/echo_phase.py
-                symbol away, with the coefficients unshifted.           coefficients are not shifted by the j symbols by which the  rx-reset (one-symbol move, residual echo
+                can leave the DPLL pulling to the far-end phase a       retrain from the relock rebuilds the replica, but the       receive reset); model/echo_phase.py rx-
+                symbol away, with the coefficients unshifted.           coefficients are not shifted by the j symbols by which the  reset (one-symbol move, residual echo
                                                                         relock lies from the old phase. The pass reads four words   until the retrain); no test of the
                                                                         ahead, which covers a shift of a few taps but not the j of  coefficient alignment yet
                                                                         a long stop, and the far-end phase after a receive reset
@@ -137,35 +139,38 @@ V2    serious   A re-centring by whole symbols after a receive reset    Open. Th
                                                                         relocked 296 frames after the re-centring. By reasoning,
                                                                         an echo within about 3 dB of the level that alone keeps
                                                                         the MSE above LOCK_THR (about -31 dB) would have held the
-                                                                        line out of lock while the canceller updated only in
-                                                                        lock. It now also updates out of lock while the MSE is
-                                                                        below 3 x LOCK_THR; that case has not been run again.
-V3    serious   TRAIN with a silent far end trains the replica at an    Partly fixed. No hop window runs while TRAIN is set (see    tests/test_model.py (no hop in 600 frames
-                arbitrary phase, which the DPLL then moves by up to     F3), so the DPLL no longer hops the phase at which the      of TRAIN with a silent far end); DPLL unit
-                T/2.                                                    replica trains. Open: the replica fits the echo only near   bench (window discarded under TRAIN, model
-                                                                        that phase, and when the far end starts the DPLL moves the  vectors); model/echo_faults.py phase
-                                                                        phase to the far end's, by up to about 0.7 symbol with a    --repeat and phase --port --repeat (lock
-                                                                        hop. After a move of about half a symbol an echo above      against the phase move);
-                                                                        about -24 dB can keep the MSE above 3 x LOCK_THR, and the   model/echo_phase.py train, with and
-                                                                        line can then stay out of lock until TRAIN is repeated      without --hold --prbs (no lock after
-                                                                        with the far end silent (specification section 4.2, which   TRAIN)
-                                                                        gives the moves that still lead to lock). An echo as
-                                                                        strong as the far-end signal is far beyond this. In the
-                                                                        model run with both far ends silent for 1,500 frames, the
-                                                                        replica reached only -6.2 dB of the echo, because each
-                                                                        line transmits the other line's payload, which decisions
-                                                                        on a silent line's samples turn into low levels (the echo
-                                                                        fell from 6,480 to about 1,500 rms). With the phase held
-                                                                        during TRAIN and an independent PRBS transmitted (changes
-                                                                        made in the model only), it reached -28.6 dB. In both runs
-                                                                        the DPLL moved the phase by 0.5 to 0.6 symbol when the far
-                                                                        ends started, the residual echo rose to -3.3 to -0.5 dB of
-                                                                        the echo, and line A did not lock in the next 1,000
-                                                                        frames. A fix needs a training transmit source, a DPLL and
-                                                                        VCXO hold during TRAIN, and a canceller whose phase does
-                                                                        not follow the DPLL (cancellation at a fixed phase against
-                                                                        the transmit frame, ahead of the interpolator), which
-                                                                        changes the architecture.
+                                                                        line out of lock while the canceller updated only in lock.
+                                                                        It now also updates out of lock while the MSE is below 3 x
+                                                                        LOCK_THR; that case has not been run again. The re-phase
+                                                                        of section 4.5 does not mend it: a re-centring drops the
+                                                                        replica's reference, and the re-phase acts only from TRAIN
+                                                                        to the next lock. Row E1 gives the case at an echo of
+                                                                        -22.1 dB, where the line does not relock, and a variant
+                                                                        that would.
+V3    serious   TRAIN with a silent far end trains the replica at an    Fixed for the phase move. No hop window runs while TRAIN    bench run trainphase (TRAIN on each line,
+                arbitrary phase, which the DPLL then moves by up to     is set (see F3), so the DPLL no longer hops the phase at    moves of 0.55 to 0.70 symbol, EQ_TAPS 8
+                T/2.                                                    which the replica trains. From TRAIN to the next lock the   and 16); echo unit bench (re-phase frames
+                                                                        canceller keeps the occupancy at which the replica fits     and shifts, model vectors);
+                                                                        and, once the DPLL holds a phase a quarter of a sample or   tests/test_model.py (lock after TRAIN and
+                                                                        more away from it for 32 frames, rewrites every             a 0.58 symbol move, whole and fractional
+                                                                        coefficient at the new phase: whole T/2 steps exactly and   shifts, no hop in 600 frames of TRAIN with
+                                                                        the fraction by linear interpolation of the T/2 response    a silent far end); DPLL unit bench (window
+                                                                        (specification section 4.5). In the model every line        discarded under TRAIN);
+                                                                        locked after TRAIN at -22.1 and -24 dB over eight echo      model/echo_faults.py phase, --port and
+                                                                        delays, on the table's path and at the word spacing and at  --eq-taps 16
+                                                                        both EQ_TAPS values, for moves of 0.48 to 0.71 symbol, and
+                                                                        up to -12 dB, the strongest echo that locks at the trained
+                                                                        phase (specification section 4.2). Before, an echo above
+                                                                        about -24 dB kept the line out of lock after a move of
+                                                                        half a symbol or more. An echo as strong as the far-end
+                                                                        signal is beyond TRAIN itself: in the model run with both
+                                                                        far ends silent for 1,500 frames the replica reached only
+                                                                        -6.2 dB of the echo, because each line transmits the other
+                                                                        line's payload, which decisions on a silent line's samples
+                                                                        turn into low levels (the echo fell from 6,480 to about
+                                                                        1,500 rms). That leaves a residual of about -6 dB of the
+                                                                        far-end signal's power, which keeps a line out of lock at
+                                                                        any phase. That part stays open as L1.
 V4    serious   The VCXO target does not follow a slip of line A, so u  The target moves by the slip, and that tick's error drives  controller unit bench (target moved by
                 rails for about 9,600 frames and drags the phase at 19  neither term.                                               1017 in ten slips, IV unchanged by a slip
                 times the tracking limit.                                                                                           step)
@@ -311,3 +316,57 @@ RETRAIN_LEN = 0; an ECHO_STEP write during the pull-in phase; the step's
 saturation at 31; and the lag budget over seeds 21 to 26 and over runs of
 4,800 frames. The DPLL unit bench does not check the pull-in phase or the
 phase move.
+
+9. Review of the replica re-phase
+=================================
+
+The re-phase of a trained replica (specification section 4.5) was reviewed
+once from the requirements, the specification, the interface and the RTL,
+with the reference model to work cases, on the rule of commit d904add
+(linear step). The bend term that followed changes only the step's accuracy.
+The findings are given in the following table, and the review's model
+scripts are not kept in the repository.
+
+====  ========  ======================================================  ==========================================================  ==========================================
+Case  Severity  Failing case                                            Fix                                                         Covered by
+====  ========  ======================================================  ==========================================================  ==========================================
+E1    serious   Line A in lock at an echo of -22.1 dB (seed 1, far end  Open, as V2. In seeds 2 to 5 the DPLL returned to the old   model runs of the review only
+                0.30) has its receive port reset for 40 frames, 1,000   phase and the line relocked after 199 to 350 frames. A
+                frames after lock. The DPLL settles one symbol from     variant that keeps O_R through every re-centring but the
+                the old phase (O 1,568 before, 2,589 after), the re-    first after a reset of the line, lets the re-phase act
+                centring has dropped O_R, the MSE stays at 10,000 to    from such a re-centring to the next lock, and holds O_R
+                25,000 so no update is made, and the replica is         while a sample is missing relocked seed 1 after 379
+                cleared every 1,024 frames. No relock in 5,000 frames.  frames. It widens the re-phase beyond TRAIN and is not
+                                                                        made.
+E2    minor     A receive reset of 40 frames 20 frames after TRAIN,     Open, as E1. The variant of E1 relocked after 457 frames.   model runs of the review only
+                before the first lock: with O_R dropped no re-phase is
+                made, and the line relocks 1,285 frames after the
+                reset ends.
+E3    serious   TRAIN with both far ends silent at -22.1 dB (seeds 1    Open, as L1: TRAIN needs the other line's far end to be     model runs of the review only
+                to 3) and -24 dB (seed 1) leaves a residual of -0.2 to  sending. Section 4.2 says so.
+                -0.6 dB of the echo, because line A's transmit word
+                takes only four values (rms 37.1, seed 1). The re-
+                phase has nothing to move, and the line does not lock
+                in 3,000 frames.
+E4    minor     The specification gave no echo level up to which TRAIN  Section 4.2 gives the range: up to -12 dB in seed 1, which  model/echo_faults.py phase --db -12 -10
+                and the re-phase bring a line into lock. At -9 and -6   also locks at the trained phase; -10 dB does not lock at
+                dB no line locks in 4,000 frames, because TRAIN's fit   the trained phase.
+                leaves -14.6 dB of the echo at -9 dB.
+E5    minor     Fractional re-phases add their errors: six linear       The bend term takes one step's error from about -18.5 to    model/echo_faults.py step
+                steps in a row leave -9.2 dB of the echo and twenty     -28 dB (model/echo_faults.py step). A long run of
+                -3.5 dB, worked offline. A silent far end makes re-     fractional re-phases has not been seen in any model run.
+                phases, but those follow hops and are near whole T/2
+                steps (14 in 8,000 silent frames, shifts of 503 to
+                514), and the line locked after the silence.
+====  ========  ======================================================  ==========================================================  ==========================================
+
+The review also worked these cases without a failure: after TRAIN at
+-22.1 dB, seeds 1 to 3, delays 0 and 0.5 and far end 0.30 and 0.41, lock 388
+to 534 frames after TRAIN with one or two re-phases and no loss of lock in
+2,500 frames; AFE +50 ppm and VCXO -50 ppm, lock 429 frames after TRAIN and
+no slip after; 8,000 silent frames after TRAIN, lock 704 frames after the
+far end started; the framing disturbances of seed 4 with the variant of E1,
+864 and 783 frames as before the re-phase; and in the RTL, the occupancy
+taken at the tick, the slip and re-centre flags seen by cycle 5, whole steps
+of -2 to 1 covering the clamp, and no re-phase in a slip or clear frame.
+Line B, the testbench and EQ_TAPS = 16 were not worked.

@@ -154,7 +154,9 @@ Address  Name            Type  Reset    Fields
 0x1A     PAYLOAD         RO L  0x0000   [2:0] last decoded payload symbol, [15] valid
 0x1B     ECHO_CTRL       RW L  0x0000   [0] TRAIN: update the echo canceller from z alone, for
                                         activation while the far end is silent (the DPLL makes no
-                                        half-symbol hop and no acquisition restart while it is set)
+                                        half-symbol hop and no acquisition restart while it is set);
+                                        from TRAIN to the next lock the replica is moved to the
+                                        DPLL's phase (specification, section 4.5)
 0x20+k   PRECODER k      RW L  0x0000   k = 1..8 at 0x21..0x28: [11:0] p[k], signed Q3.8
 =======  ==============  ====  =======  ===============================================================
 

@@ -666,7 +666,8 @@ decisions with a time constant of 64 frames. After a reset it starts from
 zero, and after a re-centring it holds its value from lock, so for about 90
 frames it reads low while the decisions are random, and the 128 frames cover
 that. Out of lock these updates repair a replica that went wrong while the line
-was in lock, or one that TRAIN fitted at another phase, until the MSE falls
+was in lock, or one that TRAIN fitted at another phase and the re-phase has
+moved to the new one (section 4.5), until the MSE falls
 below LOCK_THR and the line locks again.
 
 A replica that keeps the decisions random cannot be repaired that way, and
@@ -680,9 +681,9 @@ below the threshold keeps its replica.
 
 Lock and TRAIN hold the count at zero, and it stays at zero from the frame in
 which TRAIN is cleared until the line next gains lock. A line that needs TRAIN
-(below) keeps the MSE above 3 x LOCK_THR until the trained replica has brought
-it into lock, which can take several thousand frames and happens only near the
-phase at which the replica was trained. Without that replica it cannot lock at
+(below) keeps the MSE above 3 x LOCK_THR until the trained replica, re-phased
+to the far end's phase (section 4.5), has brought it into lock, which takes a
+few hundred frames. Without that replica it cannot lock at
 all. A replica that TRAIN itself spoils, for example with
 the far end sending, is therefore kept until the next lock, and such a line
 needs TRAIN again or a reset of the line. The count also holds, neither rising nor falling, in
@@ -722,29 +723,38 @@ far-end estimate is not updated.
 
 The replica fits the echo only near the phase at which it was trained, and when
 the far end starts the DPLL moves the phase to the far end's, by up to about
-0.7 symbol with a hop. After a move of about half a symbol an echo above about
--24 dB can keep the MSE above 3 x LOCK_THR, so the canceller makes no update
-and the line can stay out of lock until TRAIN is repeated with the far end
-silent. At -24 dB a move of up to 0.55 symbol still leads to lock, and at
--27 dB every move up to 0.7 symbol does.
+0.7 symbol with a hop. Left at the trained phase, the replica would then keep
+an echo above about -24 dB from being cancelled, and the MSE above 3 x
+LOCK_THR. The canceller therefore re-phases the replica to the DPLL's phase
+(section 4.5) as soon as the phase holds still, the MSE falls below 3 x
+LOCK_THR, and the updates take over.
 
-These limits are the worst over eight echo delays T/8 apart, for the echo path
-of the table below and for an echo at the AFE word spacing, in seed 1
-(model/echo_faults.py phase --repeat, and the same with --port). Echo levels
-are in dB of the far-end signal's power, because the largest tap that gives a
-level depends on the path (0.041 of the word is -22.6 dB at the word spacing
-and -23.8 dB on the table's path). In these runs a line held out of lock stayed
-out for the 8,000 frames after TRAIN, or locked after 6,600 frames or more when
-hops after the acquisition restarts had moved the phase a whole symbol back.
-TRAIN repeated for 830 frames with far end A silent brought every line still
-out of lock into lock within 2,400 frames of its end.
+The following table gives the frames from the end of TRAIN to lock in runs of
+the reference model (model/echo_faults.py phase, seed 1, TRAIN from frame 0
+for 830 frames or, with --port, from frame 13 for 700 frames). Each row covers
+eight echo delays T/8 apart, or four with --eq-taps 16. Echo levels are in dB
+of the far-end signal's power, because the largest tap that gives a level
+depends on the path (0.041 of the word is -22.6 dB at the word spacing and
+-23.8 dB on the table's path).
+
+=====================  ==================  =================  ================  ==============
+Echo                   Levels              Far end A          Move after TRAIN  Frames to lock
+=====================  ==================  =================  ================  ==============
+table's path           -22.1 dB, -24.0 dB  0.20, 0.30, 0.41   0.48 to 0.69      389 to 657
+word spacing (--port)  -22.1 dB, -24.0 dB  0.28 to 0.48       0.50 to 0.71      364 to 671
+table's path, EQ 16    -22.1 dB, -24.0 dB  0.20, 0.30, 0.41   0.48 to 0.69      390 to 660
+=====================  ==================  =================  ================  ==============
+
+A move is given in symbols from the trained phase. In three runs a hop took
+the phase to -0.30 symbol instead, and those lines locked after 618 to 660
+frames. Before the re-phase, an echo of -22.1 dB with far end A at 0.30 or
+0.41 kept the line out of lock for the 3,000 frames of the run.
 
 The recovery out of lock is given in the following table, from runs of the
 reference model with no echo path and noise of 8 LSB rms unless stated, for
 seeds 1 to 4 (model/echo_faults.py). In the TRAIN rows far end A starts at the
 model's default phase, 0.58 to 0.59 symbol from the phase at which line A's
-replica was trained (model/echo_faults.py phase, far-end phase 0.30), and their
-frames to lock hold for that move and for the path's own delay only.
+replica was trained (model/echo_faults.py phase, far-end phase 0.30).
 
 ================  ============================================================
 Frames to lock    Case
@@ -752,24 +762,24 @@ Frames to lock    Case
 448 to 1,110      60 framing disturbances in 300 frames, each losing one or two
                   receive words on a random line, then clean input, counted
                   from the end of the disturbances on both lines
-1,078 to 1,241    TRAIN for 830 frames with both far ends silent and an echo
+1,077 to 1,241    TRAIN for 830 frames with both far ends silent and an echo
                   path of 0, 0.3, 1.0, 0.6, -0.2, 0.1, 0.05 at -27 dB (largest
                   tap 0.028 of the word), then the far ends started, counted
                   from the end of TRAIN
-2,998 and 4,017   TRAIN for 830 frames on line A with the same path at -24 dB,
+387 and 421       TRAIN for 830 frames on line A with the same path at -24 dB,
                   which keeps the MSE above 3 x LOCK_THR without a replica,
                   far end B sending throughout and far end A from the end of
                   TRAIN, seeds 1 and 2, counted from the end of TRAIN
-2,468             The same with far end A started 1,200 frames after the end
+366               The same with far end A started 1,200 frames after the end
                   of TRAIN, seed 1, counted from its start
-306               The first of these, seed 1, with far end A silent for 1,500
+320               The first of these, seed 1, with far end A silent for 1,500
                   frames from 1,000 frames after lock, counted from the end of
                   the silence
 ================  ============================================================
 
 None of the runs at -24 dB clears the replica. In the last, line A loses lock
-145 frames into the silence, and its z1 level (Z >>> 6) reads 9,081 before
-the silence and 183 to 593 from its 200th frame on.
+145 frames into the silence, and its z1 level (Z >>> 6) reads 8,591 before
+the silence and 239 to 660 from its 200th frame on.
 
 A replica that has diverged is dropped by the clear. With every coefficient
 of line B set to 1,792 for s0 and -1,100 for s1 30 frames after lock, the
@@ -859,6 +869,90 @@ The ring pops nothing during its pass, so samples that arrive meanwhile wait
 in the receive FIFO. When the pass ends they are popped and dropped, without
 being counted, until the FIFO first runs empty. Counted, they would arrive as
 a burst just after the first re-centring and slip the line forward.
+
+4.5 Replica phase
+-----------------
+
+The replica fits the echo at the sampling phase of the passes that updated
+it. Out of lock no update is made while the MSE is at or above 3 x LOCK_THR
+(section 4.2), and the DPLL can then move the phase far from the replica, as
+it does when the far end starts after TRAIN. The canceller therefore keeps
+the occupancy O_R at which the replica fits, in Q8.8 samples like O, and
+from TRAIN to the next lock re-phases the coefficients once the DPLL has
+moved away from O_R and holds still. O_R is taken in cycle 5 of every pass,
+as the following table gives.
+
+=========================================================  ====================================
+Frame                                                      O_R after the frame
+=========================================================  ====================================
+Reset                                                      none
+Re-centring                                                none
+Forward slip / back slip                                   O_R - 1,017 / O_R + 1,017
+Update gate open and no hold (a pass that may update)      O of the frame
+Re-phase                                                   O_R - S
+Any other                                                  unchanged
+=========================================================  ====================================
+
+A slip moves the coefficients by one tap (section 4.4) and the phase by one
+symbol, 1,017 in Q8.8 samples, so the replica keeps its fit. A re-centring
+follows a reset or a break in the sample stream and moves the phase by an
+arbitrary fraction of a sample, after which O no longer tells where the
+replica fits.
+
+Every 32nd frame closes a window, counted from the reset, the last slip and
+the last re-centring, and its O becomes the mark M of the next window. A
+slip or a re-centring drops M. The pass of a closing frame re-phases the
+replica when all of the following hold:
+
+* the replica is TRAIN's: ECHO_CTRL.TRAIN is set in this pass, or was set
+  in an earlier pass and no pass since has been taken in lock;
+* the update gate is closed or a hold is running (no update may be made);
+* the frame makes no slip, re-centring or clear;
+* O_R and M are both set;
+* abs(O - M) < 32, so the phase has held within 1/8 sample for 32 frames;
+* abs(O_R - O) >= 64, a quarter of a sample.
+
+The shift and its parts in T/2 (1.986 samples) are ::
+
+    S = clamp(O_R - O, 1008)              (Q8.8 samples, taken in cycle 1)
+    D = (S * 129) >>> 8                   (1/256 of T/2, taken in cycle 2)
+    n = D >>> 8                           (-2 .. 1)
+    f = D & 255
+    w = (f * (256 - f)) >>> 6             (taken in cycle 3)
+
+T/2 is 1.9862 samples, and 129/256 lies within 0.1% of its inverse. With
+h[2k + p] = c_p[k] for k = 0..159 and h = 0 elsewhere, and for each word k
+and phase p ::
+
+    a, b, c, d = h[2k+p+n-1], h[2k+p+n], h[2k+p+n+1], h[2k+p+n+2]
+    c_p'[k] = sat22(b + ((16 * f * (c - b) + w * ((b + c) - (a + d)) + 2048) >>> 12))
+
+the pass writes c_p'[k] to word k of SRAM ph<p> in place of the update.
+This is the linear step b + f (c - b) / 256 with f (1 - f) / 4 of the
+bend of the four neighbours added, which for a raised-cosine echo comes
+within 1 dB of a cubic Lagrange step. Whole T/2 steps move the taps
+exactly, as a hop does, and only the fraction is interpolated. A move beyond
+the clamp of 3.94 samples is completed by the next window. The replica of the
+re-phase frame is formed from the old coefficients, x moves as in every
+frame, and the frame and the five after it make no update. The pass takes
+words k-2 to k+2 of both SRAMs in cycle k + 5, word k+2 from the SRAM's
+read register and the others from the engines' coefficient delay, forms the
+products in cycle k + 6 and writes in cycle k + 7, so its length is
+unchanged.
+
+Elsewhere out of lock the replica was last updated in lock, and the clear
+(section 4.2) drops one that no longer fits. Updates in lock on disturbed
+samples can also build a replica that fits nothing, and moving it delays the
+relock. In the model's framing disturbances of section 4.2, seed 4, a
+re-phase out of every loss of lock took line A 1,960 frames to lock instead
+of 864.
+
+A silent far end after TRAIN gives the DPLL no timing, and its hop windows and Gardner's
+detector then move the phase at random. The replica follows those moves as
+well, mostly by whole T/2 steps. In the model run of section 4.2 with far end
+A starting 1,200 frames after TRAIN, the silence made six re-phases, each of about
+one T/2 after a hop, and the line locked 366 frames after the far end
+started.
 
 5. Equalizer, slicer and decoder
 ================================
@@ -1216,20 +1310,23 @@ output cell's resistance and the difference between the pad's rise and fall.
 The core is sized from the synthesized area at a starting utilization of 52%,
 counting cells and macros over the core. Each flop counts at the area of its
 scan flop, because scan replacement follows, and the buffers that synthesis
-leaves are not counted, because placement buffers the nets anew. The RTL of
-the line-fault mends (commit 8fae7db) gives 1.405 mm2 of cells (11,156
-flops), and the six SRAMs take 0.484 mm2, so the core needs 3.632 mm2. At an
-aspect ratio of 0.92 (height over width), rounded up to the site width and
-the row height, the core is 1,987.20 x 1,829.52 um, from 340.32 to
-2,327.52 um in x and from 340.20 to 2,169.72 um in y. Each side of the die
-adds 340 um: the seal ring and the 70 x 70 um bond pads in a 140 um band,
-the 180 um I/O cells and a 20 um core ring. The die is therefore
-2,668 x 2,510 um (6.697 mm2), rounded up to the micron, within the goal of
-at most 6.70 mm2. The frozen RTL's 1.254 mm2 of cells (9,560 flops) had
-given a die of 2,587 x 2,435 um at the same 52% (r09, commit 971b110). The
-outline is frozen from one netlist, so that small changes of synthesis do
-not move the die. The first synthesis, before the RTL freeze, had given
-2,548 x 2,401 um.
+leaves are not counted, because placement buffers the nets anew. The RTL with
+the echo replica's re-phase (commit b97aef1) gives 1.596 mm2 of cells
+(11,872 flops), and the six SRAMs take 0.484 mm2, so the core needs
+4.000 mm2. At an aspect ratio of 0.92 (height over width), rounded up to the
+site width and the row height, the core is 2,085.60 x 1,920.24 um, from
+340.32 to 2,425.92 um in x and from 340.20 to 2,260.44 um in y. Each side of
+the die adds 340 um: the seal ring and the 70 x 70 um bond pads in a 140 um
+band, the 180 um I/O cells and a 20 um core ring. The die is therefore
+2,766 x 2,601 um (7.194 mm2), rounded up to the micron, over the goal of at
+most 6.70 mm2. The goal is the outline of the RTL before the re-phase
+(2,668 x 2,510 um, from 1.405 mm2 of cells and 11,156 flops at commit
+8fae7db). The re-phase added 550 flops and 0.170 mm2 of cells, against the
+1.427 mm2 that synthesis gives today for the RTL before it (commit 369d6bc).
+The frozen RTL's 1.254 mm2 of cells (9,560 flops) had given a die of
+2,587 x 2,435 um at the same 52% (r09, commit 971b110). The outline is frozen
+from one netlist, so that small changes of synthesis do not move the die.
+The first synthesis, before the RTL freeze, had given 2,548 x 2,401 um.
 
 The plan's estimate of 33,000 cells proved low. The first synthesis gave 71,162
 logic cells (8,931 flops) with EQ_TAPS = 12, mostly in the echo engines'

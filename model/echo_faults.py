@@ -45,6 +45,7 @@ PORT_TRAIN_START = 13
 PORT_TRAIN_FRAMES = 700
 DIVERGED = (1792, -1100)
 DIVERGED_RUN = 5000
+STEP_MOVES = (0.05, 0.1, 0.15, 0.2, 0.25)
 PAYLOADS = {
     'payload 0': ((0,), (0,) * 8),
     'payload 5': ((5,), (0,) * 8),
@@ -378,6 +379,52 @@ def print_phase(arguments):
     return 0
 
 
+def step_errors(moves=STEP_MOVES, offsets=8):
+    """Worst error power, in dB of the echo, of the re-phase step against an
+    echo response moved exactly, for a raised-cosine pulse (ROLL_OFF)
+    through TRAIN_SHAPE at T/8 spacing, two words late, sampled at T/2 from
+    offsets starting phases over half a symbol. Rows give each move in
+    symbols: left alone, the linear step and the linear step with the bend
+    (section 4.5), and a cubic Lagrange step for reference."""
+    def pulse(t):
+        t = np.asarray(t, dtype=float)
+        with np.errstate(divide='ignore', invalid='ignore'):
+            shaped = np.sinc(t) * np.cos(np.pi * system.ROLL_OFF * t) / (1 - (2 * system.ROLL_OFF * t) ** 2)
+        edge = np.isclose(np.abs(t), 1 / (2 * system.ROLL_OFF))
+        return np.where(edge, np.pi / 4 * np.sinc(1 / (2 * system.ROLL_OFF)), shaped)
+
+    def response(t):
+        return sum(tap * pulse(t - (index + 2) / 8) for index, tap in enumerate(TRAIN_SHAPE))
+
+    rows = []
+    for move in moves:
+        worst = [0.0] * 4
+        for start in np.linspace(0.0, 0.5, offsets, endpoint=False):
+            j = np.arange(-40, 360)
+            old = response(start + j / 2)
+            new = response(start + move + j / 2)
+            f = 2 * move
+            a, b, c, d = (np.roll(old, -shift) for shift in (-1, 0, 1, 2))
+            linear = b + f * (c - b)
+            bend = linear + f * (1 - f) / 4 * ((b + c) - (a + d))
+            lagrange = (-f * (f - 1) * (f - 2) / 6 * a + (f + 1) * (f - 1) * (f - 2) / 2 * b
+                        - (f + 1) * f * (f - 2) / 2 * c + (f + 1) * f * (f - 1) / 6 * d)
+            window = slice(20, 300)
+            power = np.sum(new[window] ** 2)
+            for k, moved in enumerate((old, linear, bend, lagrange)):
+                worst[k] = max(worst[k], np.sum((moved - new)[window] ** 2) / power)
+        rows.append((move, [10 * math.log10(value) for value in worst]))
+    return rows
+
+
+def print_steps():
+    print('Re-phase step error in dB of the echo, worst over 8 starting phases')
+    print('move (symbols)  left alone  linear  linear + bend  cubic Lagrange')
+    for move, errors in step_errors():
+        print(f'{move:14.3f}  ' + '  '.join(f'{value:{width}.1f}' for value, width in
+                                            zip(errors, (10, 6, 13, 14))))
+
+
 def diverged(seed, frames=DIVERGED_RUN):
     """Line B after every coefficient of each phase is set to DIVERGED, the
     common mode that a diverging update on a repeated word builds, with random
@@ -467,4 +514,7 @@ if __name__ == '__main__':
         sys.exit(0)
     if sys.argv[1:2] == ['phase']:
         sys.exit(print_phase(sys.argv[2:]))
+    if sys.argv[1:2] == ['step']:
+        print_steps()
+        sys.exit(0)
     sys.exit(main())

@@ -43,6 +43,8 @@ r22    8440e75   verdict (37)    +0.0585      0.000         +0.147        0     
 r23    c4f95c2   verdict (38)    +0.0581      0.000         +0.110        0      0 (5)     60.5%  die 2,668 x 2,510 um
 r23d   c4f95c2   drc (39)        n/r          n/r           n/r           n/a    0 (39)    n/r    die 2,668 x 2,510 um
 r24    958e59f   verdict (40)    +0.0581      0.000         +0.110        0      0 (5)     60.5%  die 2,668 x 2,510 um
+r25    067700f   outline (41)    n/r          n/r           n/r           n/a    n/a       55.0%  die 2,668 x 2,510 um
+r26    d904add   placement (42)  n/r          n/r           n/r           n/a    n/a       52%    die 2,725 x 2,563 um
 =====  ========  ==============  ===========  ============  ============  =====  ========  =====  ==================
 
 (1) core_clk register paths. (2) All groups, ports included; see r02.
@@ -160,6 +162,13 @@ the same 34 top_layer nets (r23_extra_drc).
 clean clone with an empty build folder: the same final database as r23,
 byte for byte, and SIGNOFF OPEN with 29 checks passed, record included
 (r24_clean_run).
+(41) ``make signoff NUM_CORES=12`` of the first RTL with the echo re-phase:
+the frozen outline put its netlist (1,515,092 um2 of cells, 11,714 flops at
+scan area) at a starting utilization of 55.0%, and the run was stopped in
+global placement; the outline was derived again at 52%.
+(42) The same with the outline of r25's netlist and the re-phase limited to
+a trained replica; stopped in placement when the bend term was added to
+the re-phase step, which changed the RTL again (echo_rephase_mend).
 
 runs/signoff.csv is written by the sign-off command (``signoff run
 signoff/arneb_sru.toml -D flow=BUILD --record``), here from the builds of

@@ -10,7 +10,16 @@ equalizer, a modulo slicer, a 16-state trellis decoder, and a transmitter with
 a Tomlinson-Harashima precoder and an 8x shaping filter. The core runs at
 133.33 MHz, and the die holds six SRAMs and a pad ring.
 
-The design is **not signed off**. Release 1.3 is commit c4f95c2 with the
+The design is **not signed off**. The RTL of this commit adds the echo
+replica's re-phase after TRAIN (section "Echo re-phase" below), which mends
+a line that stayed out of lock when its far end's phase lay about half a
+symbol from the phase at which TRAIN had fitted the replica. The
+mended RTL has not been laid out to the end: run r27 (`make signoff` of
+8eaa61e from an empty build folder) was still running at this commit, so
+the layout figures below are release 1.3's, and release 1.3 (c4f95c2, the
+RTL of f741387) is the last finished layout.
+
+Release 1.3 is commit c4f95c2 with the
 views of run r23, the RTL of every line-fault mend and of the echo lag mend
 laid out on a die of 2,668 x 2,510 um (section "Line-fault mends" below,
 runs/r23_power_eco.rst). Its verdict is SIGNOFF OPEN with 28 checks
@@ -33,7 +42,9 @@ The RTL was frozen at commit 169bd26, which releases 1.1 and 1.2 carry.
 Release 1.3 carries the RTL of commit f741387, in which sru_dpll, sru_echo,
 sru_echo_engine, sru_fse, sru_interp and sru_line mend five faults that were
 shown at the ports of release 1.2 (section "Line-fault mends" below). The
-RTL has not changed since. Synthesis of 169bd26 (r07) gave 78,124 logic
+RTL then stayed unchanged until the echo re-phase (commits 067700f,
+d904add, 652fec6 and b97aef1, section "Echo re-phase"), which release 1.3
+does not carry. Synthesis of 169bd26 (r07) gave 78,124 logic
 cells of 1,098,138 um2 (9,560 flip-flops before scan), 77,695 buffers of
 773,412 um2, six SRAM macros of 484,043 um2 and 58 pad cells of 835,200 um2.
 A later RTL change needs a reason from a report, a review or a failing test.
@@ -303,18 +314,53 @@ r23's figures and only the 'tool:' row open (runs/r24_clean_run.rst).
 `signoff run --release` was not run, since it allows nothing open. The die
 is not signed off.
 
+## Echo re-phase
+
+A line whose echo keeps the MSE at or above 3 x LOCK_THR is trained with
+ECHO_CTRL.TRAIN while its far end is silent (specification, section 4.2).
+The replica that TRAIN fits cancels the echo only near the sampling phase at
+which it was fitted, and when the far end starts the DPLL moves the phase to
+the far end's, by up to about 0.7 symbol. Up to release 1.3 nothing brought
+the replica to the new phase: at an echo of 0.041 of the word on the
+recovery table's path and a move of 0.60 symbol the line did not lock in
+8,380 frames. The canceller now keeps the occupancy at which its replica
+fits and, from TRAIN to the next lock, rewrites every coefficient at the
+DPLL's phase once the phase holds still a quarter of a sample or more away
+(specification, section 4.5; review finding V3, and the review of the
+change in section 9 of the design review). The step moves whole T/2 steps
+exactly and interpolates the fraction with a linear step and a bend term.
+
+In the reference model every line with TRAIN and a move of 0.48 to 0.71
+symbol now locks 364 to 595 frames after TRAIN, at -22.1 and -24 dB, over
+eight echo delays, on the recovery table's path and at the word spacing,
+and at both EQ_TAPS values, and up to -12 dB, the strongest echo that locks
+at the trained phase (runs/echo_rephase_mend.rst). The bench's trainphase cases, at the end of the relock run, train each
+line in turn with an echo of 0.05 of the word and start its far end 0.60
+(line A) or 0.70 symbol (line B) from the trained phase. On the RTL of
+release 1.3 neither line locks in the 4,000 frames after TRAIN; on the
+mended RTL line A locks 465 and line B 546 frames after TRAIN, and 478 and
+508 at EQ_TAPS = 16 (`make check-trainphase`, with `EQ_TAPS=16`).
+
+The re-phase added 550 flops and its datapath: synthesis gives cells of
+1,596,367 um2 against 1,426,882 um2 for the RTL before it. The outline
+derived from that netlist at 52% is a core of 2,085.60 x 1,920.24 um and a
+die of 2,766 x 2,601 um (7.19 mm2), over the die-area goal of 6.70 mm2,
+which is the outline of the RTL before the re-phase. The die-area goal
+stands in signoff/pending with that figure.
+
 ## Status
 
 Closed:
 - The specification (doc/spec.rst), the interface (doc/interface.rst) and the
   review table (doc/design_review.rst).
 - A bit-true reference model (model/) with its tests and generated cases.
-- Full-size RTL of every unit, as release 1.3 carries it (section "RTL
-  freeze"). EQ_TAPS is 8.
+- Full-size RTL of every unit, with the echo re-phase that release 1.3 does
+  not carry (sections "RTL freeze" and "Echo re-phase"). EQ_TAPS is 8.
 - A self-checking testbench written from the specification: all twelve runs
   pass on the RTL and on both netlists (r23), and the Icarus four-state
-  check passes. The trainphase cases, added to the relock run since, fail
-  (below). Coverage and mutants run in CI.
+  check passes. The trainphase cases, added to the relock run since, pass on
+  the RTL at EQ_TAPS 8 and 16 and were not run on a netlist. Coverage and
+  mutants run in CI.
 - Constraints for both modes, and the flow through synthesis, floorplan, pad
   ring, power grid, scan insertion, placement, clock trees, global and
   detailed routing, the ECO rounds, the final database, the kit's seal ring
@@ -395,17 +441,9 @@ Open:
 - The replica's lag after a first lock at 100 ppm is measured at the ports
   at EQ_TAPS = 8 only; EQ_TAPS = 16 rests on the model (0.0072 T of the
   budget of 0.0078 T, runs/echo_lag_mend.rst).
-- The trainphase cases fail on the RTL of release 1.3 at EQ_TAPS = 8 and
-  16. After TRAIN in frames 13 to 712 on an echo of 0.05 of the transmit
-  word at the word spacing (-22.1 dB), a line whose far end starts 0.60
-  (line A) or 0.70 symbol (line B) from the trained phase stays out of lock
-  for the 4,000 frames after TRAIN, with an MSE of about 16,000 to 27,000,
-  because the replica fits the echo only near the phase at which TRAIN
-  fitted it (specification, section 4.2). The bench holds twelve runs at
-  most, so the relock run ends with these cases and fails with them.
-  `make check-trainphase`, with `EQ_TAPS=16` for the larger equalizer, runs
-  them alone, in 34 s of simulation. At a move of 0.1 symbol both lines
-  lock 410 to 457 frames after TRAIN.
+- The sign-off command allows at most twelve bench runs, so the trainphase
+  cases end the relock run and lengthen it (17 s of simulation for the
+  cases alone on the mended RTL). `make check-trainphase` runs them alone.
 - The bench's twelve runs take 67 to 90 s together (over the 40 s that
   gate-level simulation and mutants assume). A step change or a slip inside
   the DPLL's pull-in phase makes no difference at the ports, because the
@@ -487,12 +525,19 @@ Open:
   signoff/arneb_sru.toml -D flow=BUILD --record`. Each later sign-off run
   is held within the file's margins of them, and r24's run, which compared
   rather than wrote it, passed all 18 record items.
-- The review findings V2 and V3 (Arneb-SRU Design Review, section 5), which
-  need echo coefficients that do not follow the DPLL's phase. A replica
-  trained with ECHO_CTRL.TRAIN fits the echo only near the phase at which it
-  was trained. When the far end starts, the DPLL can move the phase by half a
-  symbol or more, and an echo above about -24 dB then keeps a line out of lock
-  until TRAIN is repeated with the far end silent (specification, section 4.2).
+- Review finding V2 (Arneb-SRU Design Review, section 5): a re-centring
+  after a receive reset can leave the DPLL a symbol from the replica's
+  phase, and the re-phase drops its reference at a re-centring and acts only
+  from TRAIN to the next lock. At an echo of -22.1 dB one of five model seeds
+  did not relock after a receive reset of 40 frames in lock, and a receive
+  reset after TRAIN delayed the lock to 1,285 frames (review rows E1 and E2,
+  model runs of the review only). The rest of V3, TRAIN with both far ends
+  silent, stays open as L1: TRAIN then fits almost nothing, because the
+  transmitter sends the silent line's few decision levels.
+- Repeated fractional re-phases add their errors (review row E5). The model
+  runs made them only by near whole T/2 steps after hops.
+- The die-area goal: the outline of the RTL with the re-phase is 7.19 mm2
+  against 6.70 mm2 (signoff/pending).
 - Three mutant survivors on the mended RTL (75250de): 11 and 101 (99 before
   the mends), described below, which change no output, and 97, which
   inverts `err_valid` as the load condition of sru_fse's restart_held. By
