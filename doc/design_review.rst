@@ -147,18 +147,18 @@ V2    serious   A re-centring by whole symbols after a receive reset    Open. Th
                                                                         to the next lock. Row E1 gives the case at an echo of
                                                                         -22.1 dB, where the line does not relock, and a variant
                                                                         that would.
-V3    serious   TRAIN with a silent far end trains the replica at an    Fixed for the phase move. No hop window runs while TRAIN    bench run trainphase (TRAIN on each line,
-                arbitrary phase, which the DPLL then moves by up to     is set (see F3), so the DPLL no longer hops the phase at    moves of 0.55 to 0.70 symbol, EQ_TAPS 8
-                T/2.                                                    which the replica trains. From TRAIN to the next lock the   and 16); echo unit bench (re-phase frames
-                                                                        canceller keeps the occupancy at which the replica fits     and shifts, model vectors);
-                                                                        and, once the DPLL holds a phase a quarter of a sample or   tests/test_model.py (lock after TRAIN and
-                                                                        more away from it for 32 frames, rewrites every             a 0.58 symbol move, whole and fractional
-                                                                        coefficient at the new phase: whole T/2 steps exactly and   shifts, no hop in 600 frames of TRAIN with
-                                                                        the fraction by linear interpolation of the T/2 response    a silent far end); DPLL unit bench (window
-                                                                        (specification section 4.5). In the model every line        discarded under TRAIN);
-                                                                        locked after TRAIN at -22.1 and -24 dB over eight echo      model/echo_faults.py phase, --port and
-                                                                        delays, on the table's path and at the word spacing and at  --eq-taps 16
-                                                                        both EQ_TAPS values, for moves of 0.48 to 0.71 symbol, and
+V3    serious   TRAIN with a silent far end trains the replica at an    Fixed for the phase move. No hop window runs while TRAIN    bench run relock (trainphase cases: TRAIN
+                arbitrary phase, which the DPLL then moves by up to     is set (see F3), so the DPLL no longer hops the phase at    on each line, moves of 0.60 and 0.70
+                T/2.                                                    which the replica trains. From TRAIN to the next lock the   symbol; EQ_TAPS 16 by make check-
+                                                                        canceller keeps the occupancy at which the replica fits     trainphase EQ_TAPS=16); echo unit bench
+                                                                        and, once the DPLL holds a phase a quarter of a sample or   (re-phase frames and shifts, model
+                                                                        more away from it for 32 frames, rewrites every             vectors); tests/test_model.py (lock after
+                                                                        coefficient at the new phase: whole T/2 steps exactly and   TRAIN and a 0.58 symbol move, whole and
+                                                                        the fraction by linear interpolation of the T/2 response    fractional shifts, no hop in 600 frames of
+                                                                        (specification section 4.5). In the model every line        TRAIN with a silent far end); DPLL unit
+                                                                        locked after TRAIN at -22.1 and -24 dB over eight echo      bench (window discarded under TRAIN);
+                                                                        delays, on the table's path and at the word spacing and at  model/echo_faults.py phase, --port and
+                                                                        both EQ_TAPS values, for moves of 0.48 to 0.71 symbol, and  --eq-taps 16
                                                                         up to -12 dB, the strongest echo that locks at the trained
                                                                         phase (specification section 4.2). Before, an echo above
                                                                         about -24 dB kept the line out of lock after a move of

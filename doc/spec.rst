@@ -740,15 +740,24 @@ depends on the path (0.041 of the word is -22.6 dB at the word spacing and
 =====================  ==================  =================  ================  ==============
 Echo                   Levels              Far end A          Move after TRAIN  Frames to lock
 =====================  ==================  =================  ================  ==============
-table's path           -22.1 dB, -24.0 dB  0.20, 0.30, 0.41   0.48 to 0.69      389 to 657
-word spacing (--port)  -22.1 dB, -24.0 dB  0.28 to 0.48       0.50 to 0.71      364 to 671
-table's path, EQ 16    -22.1 dB, -24.0 dB  0.20, 0.30, 0.41   0.48 to 0.69      390 to 660
+table's path           -22.1 dB, -24.0 dB  0.20, 0.30, 0.41   0.48 to 0.69      387 to 530
+word spacing (--port)  -22.1 dB, -24.0 dB  0.28 to 0.48       0.50 to 0.71      364 to 595
+table's path, EQ 16    -22.1 dB, -24.0 dB  0.20, 0.30, 0.41   0.48 to 0.69      389 to 544
+table's path, delay 0  -20 to -16 dB       -0.26              0.03              379 to 462
+table's path, delay 0  -20 to -16 dB       0.30, 0.41         0.59 to 0.70      434 to 752
+table's path, delay 0  -12 dB              -0.26, 0.30, 0.41  0.04 to 0.60      1,189 to 1,932
 =====================  ==================  =================  ================  ==============
 
-A move is given in symbols from the trained phase. In three runs a hop took
-the phase to -0.30 symbol instead, and those lines locked after 618 to 660
-frames. Before the re-phase, an echo of -22.1 dB with far end A at 0.30 or
-0.41 kept the line out of lock for the 3,000 frames of the run.
+A move is given in symbols from the trained phase. In four runs, three at
+-22.1 dB and one at -12 dB, a hop took the phase to -0.29 or -0.30 symbol
+instead, and those lines locked after 529 to 1,932 frames. At -10 dB the line does not lock in 4,000 frames at the
+trained phase, so -12 dB is about the strongest echo that TRAIN fits well
+enough for lock. Before the re-phase, an echo of -22.1 dB with far end A at
+0.30 or 0.41 kept the line out of lock for the 3,000 frames of the run.
+TRAIN needs the other line's far end to be sending, because the transmitter
+sends that line's payload. With both far ends silent it sends a few low
+levels, TRAIN then fits almost none of the echo, and the line does not lock
+at any phase (review row L1).
 
 The recovery out of lock is given in the following table, from runs of the
 reference model with no echo path and noise of 8 LSB rms unless stated, for
