@@ -648,6 +648,8 @@ given. Physical runs use `NUM_CORES` threads (6 unless given; r07 to r09 used 12
 | `make handoff` | GDS, netlists with and without supplies, LEF, Liberty and SPEF of each corner, and both SDCs, in `build/flow/handoff/`, each read back by the tool that consumes it (`make check-handoff`) |
 | `make test-own-signoff` | each project check run on its bad input, which it must fail |
 | `make check-bench` | `signoff run signoff/arneb_sru.toml --only lock,design,bench,coverage,mutants` |
+| `make check-trainphase` (`EQ_TAPS=16` for the larger equalizer) | the bench's trainphase cases alone, lock after TRAIN and a far-end phase 0.60 and 0.70 symbol away, from a copy of sru_pkg at the EQ_TAPS given |
+| `python3 model/echo_faults.py phase` (`--port`, `--eq-taps 16`, `--db`, `--far-phase`) and `python3 model/echo_faults.py step` | the model's frames to lock after TRAIN against the far end's phase, and the re-phase step's error (specification, sections 4.2 and 4.5) |
 | `openroad -python -exit flow/layout_picture.py DB PNG` | the layout picture of a saved database |
 
 The sign-off run's drc runs the kit's main rule tables and its density
