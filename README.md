@@ -538,6 +538,14 @@ Open:
   runs made them only by near whole T/2 steps after hops.
 - The die-area goal: the outline of the RTL with the re-phase is 7.19 mm2
   against 6.70 mm2 (signoff/pending).
+- A fourth mutant survivor with the echo re-phase: 100, the re-phase's
+  steadiness condition stuck at 1, which lets a re-phase fall while the
+  DPLL is still moving. The trainphase cases still lock with it, and no
+  register shows a re-phase, so no bench run catches it. The echo unit
+  bench does (its ramp, frame 4,224), but the mutants check runs only the
+  bench. In the make ci run on 24ebe60 the mutants check caught 29 of 30,
+  17 of 20 in the control draw, with survivors 11, 98, 100 and 103 (98 and
+  103 are 97 and 101 below, numbered anew).
 - Three mutant survivors on the mended RTL (75250de): 11 and 101 (99 before
   the mends), described below, which change no output, and 97, which
   inverts `err_valid` as the load condition of sru_fse's restart_held. By
