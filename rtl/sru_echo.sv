@@ -215,6 +215,9 @@ module sru_echo (
   logic signed [21:0] rephase_base [2];
   logic signed [22:0] rephase_step [2];
   logic signed [23:0] rephase_bend [2];
+  logic signed [21:0] rephase_held [2];
+  logic signed [30:0] step_product [2];
+  logic signed [33:0] bend_product [2];
   logic signed [35:0] rephase_sum [2];
   logic signed [21:0] rephase_coef [2];
   logic               rephase_write;
@@ -266,8 +269,18 @@ module sru_echo (
   // --------------------------------------------------------------------------
   // The write enable resets to one, so the clearing pass starts by itself when
   // the reset releases. echo_done rises with the last write, because the next
-  // pass reads nothing before cycle 1 of its frame.
-  assign write_lead = shift_back ? SETUP : SETUP + 8'd1;
+  // pass reads nothing before cycle 1 of its frame. A re-phase pass writes one
+  // cycle later than an update pass, in cycles 8 to 171, since its step takes
+  // three cycles.
+  always_comb begin
+    if (shift_back) begin
+      write_lead = SETUP;
+    end else if (rephasing) begin
+      write_lead = SETUP + 8'd2;
+    end else begin
+      write_lead = SETUP + 8'd1;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -523,14 +536,17 @@ module sru_echo (
   // With a, b, c, d = h[2k+p+n-1 .. 2k+p+n+2], c_p'[k] is b + f (c - b) plus
   // f (1 - f) / 4 of the bend (b + c) - (a + d), which takes the linear
   // step's error at the band edge from about -18 dB of the echo to -28 dB.
-  // The selection is in cycle k+5, the products in cycle k+6 and the write
-  // in cycle k+7.
+  // The selection is in cycle k+5, the products in cycle k+6, the sum in
+  // cycle k+7 and the write in cycle k+8.
   always_ff @(posedge clk) begin
     if (rephase_now || rephasing) begin
       for (int p = 0; p < 2; p++) begin
         rephase_base[p] <= pick[p + 1];
         rephase_step[p] <= 23'(pick[p + 2]) - 23'(pick[p + 1]);
         rephase_bend[p] <= 24'(pick[p + 1]) + 24'(pick[p + 2]) - 24'(pick[p]) - 24'(pick[p + 3]);
+        rephase_held[p] <= rephase_base[p];
+        step_product[p] <= 31'(rephase_step[p]) * 31'($signed({1'b0, fraction}));
+        bend_product[p] <= 34'(rephase_bend[p]) * 34'($signed({1'b0, bend_weight}));
         rephase_coef[p] <= sat22(25'(rephase_sum[p] >>> 12));
       end
     end
@@ -538,10 +554,8 @@ module sru_echo (
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin
-      rephase_sum[p] = (36'(rephase_base[p]) <<< 12)
-                       + ((36'(rephase_step[p]) * $signed({1'b0, fraction})) <<< 4)
-                       + 36'(rephase_bend[p]) * $signed({1'b0, bend_weight})
-                       + 36'sd2048;
+      rephase_sum[p] = (36'(rephase_held[p]) <<< 12) + (36'(step_product[p]) <<< 4)
+                       + 36'(bend_product[p]) + 36'sd2048;
     end
   end
 
@@ -593,6 +607,8 @@ module sru_echo (
       x_write = '0;
     end else if (shift_back) begin
       x_write = x_line[2];
+    end else if (rephasing) begin
+      x_write = x_line[4];
     end else begin
       x_write = x_line[3];
     end
