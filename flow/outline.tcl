@@ -57,10 +57,10 @@ foreach inst [$block getInsts] {
 # updates out of lock added about 17,000 cells, which put that core at 56.5%,
 # so the outline was derived again from the netlist of the mended RTL: a core
 # of 1,987.20 x 1,829.52 um at 52% and a die of 2,668 x 2,510 um. The
-# echo replica's re-phase added 550 flops and its datapath, which put that
-# core at 57.2%, so the outline was derived again from the netlist of
-# b97aef1: a core of 2,085.60 x 1,920.24 um at 52% and a die of 2,766 x
-# 2,601 um. The derivation from the netlist is kept beside it for the record.
+# echo replica's re-phase added 878 flops and its datapath, which put that
+# core at 58.2%, so the outline was derived again from the netlist of
+# 3730224: a core of 2,104.32 x 1,935.36 um at 52% and a die of 2,785 x
+# 2,616 um. The derivation from the netlist is kept beside it for the record.
 set site_width  0.48
 set row_height  3.78
 set sram_width  [[$db findMaster RM_IHPSG13_2P_256x32_c2_bm_bist] getWidth]
@@ -69,8 +69,8 @@ set core_area   [expr {($cell_area + $macro_area) / $utilization}]
 set derived_width  [expr {max(sqrt($core_area / $aspect), $row_width)}]
 set derived_width  [expr {ceil($derived_width / $site_width) * $site_width}]
 set derived_height [expr {ceil($core_area / $derived_width / $row_height) * $row_height}]
-set core_width  2085.60
-set core_height 1920.24
+set core_width  2104.32
+set core_height 1935.36
 set core_left   [expr {ceil($edge_band / $site_width) * $site_width}]
 set core_bottom [expr {ceil($edge_band / $row_height) * $row_height}]
 set core_right  [expr {$core_left + $core_width}]
