@@ -10,7 +10,7 @@ die carries 58 pad cells in a ring, each with its 70 x 70 um bond pad outside
 it, and the kit's seal ring around the edge. The figures below are read
 from the final database of r23 (commit c4f95c2, release 1.3). The RTL with
 the echo replica's re-phase (specification section 4.5) has its outline
-derived again at 52%, a die of 2,766 x 2,601 um with the same pad ring
+derived again at 52%, a die of 2,785 x 2,616 um with the same pad ring
 arrangement, and its final database is not yet read here.
 
 The outline is given in the following table.

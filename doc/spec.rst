@@ -96,7 +96,9 @@ The units form a frame pipeline. In frame n:
 
 Every unit reports done, and the frame ends when the last unit is done. The echo
 pass is the longest: 164 reads in cycles 1 to 164 and the last write in cycle
-170, so the pass reports done in cycle 170 and FRAME_MAX reads at most 171. The
+170, so the pass reports done in cycle 170 and FRAME_MAX reads 171. A re-phase
+pass (section 4.5) writes one cycle later, ends in cycle 171, and makes a
+frame of 172 cycles, the frame's limit. The
 controller records the longest frame (cycles from frame_start to the last done,
 inclusive of cycle 0) in FRAME_MAX. A frame tick that arrives before the
 previous frame has ended sets the line's overrun event, and the new frame is
@@ -946,8 +948,9 @@ re-phase frame is formed from the old coefficients, x moves as in every
 frame, and the frame and the five after it make no update. The pass takes
 words k-2 to k+2 of both SRAMs in cycle k + 5, word k+2 from the SRAM's
 read register and the others from the engines' coefficient delay, forms the
-products in cycle k + 6 and writes in cycle k + 7, so its length is
-unchanged.
+products in cycle k + 6 and their sum in cycle k + 7, and writes word k in
+cycle k + 8, one cycle later than an update pass. Its last write falls in
+cycle 171, and its frame is 172 cycles long (section 2.2).
 
 Elsewhere out of lock the replica was last updated in lock, and the clear
 (section 4.2) drops one that no longer fits. Updates in lock on disturbed
@@ -1320,17 +1323,17 @@ The core is sized from the synthesized area at a starting utilization of 52%,
 counting cells and macros over the core. Each flop counts at the area of its
 scan flop, because scan replacement follows, and the buffers that synthesis
 leaves are not counted, because placement buffers the nets anew. The RTL with
-the echo replica's re-phase (commit b97aef1) gives 1.596 mm2 of cells
-(11,872 flops), and the six SRAMs take 0.484 mm2, so the core needs
-4.000 mm2. At an aspect ratio of 0.92 (height over width), rounded up to the
-site width and the row height, the core is 2,085.60 x 1,920.24 um, from
-340.32 to 2,425.92 um in x and from 340.20 to 2,260.44 um in y. Each side of
+the echo replica's re-phase (commit 3730224) gives 1.634 mm2 of cells
+(12,200 flops), and the six SRAMs take 0.484 mm2, so the core needs
+4.072 mm2. At an aspect ratio of 0.92 (height over width), rounded up to the
+site width and the row height, the core is 2,104.32 x 1,935.36 um, from
+340.32 to 2,444.64 um in x and from 340.20 to 2,275.56 um in y. Each side of
 the die adds 340 um: the seal ring and the 70 x 70 um bond pads in a 140 um
 band, the 180 um I/O cells and a 20 um core ring. The die is therefore
-2,766 x 2,601 um (7.194 mm2), rounded up to the micron, over the goal of at
+2,785 x 2,616 um (7.286 mm2), rounded up to the micron, over the goal of at
 most 6.70 mm2. The goal is the outline of the RTL before the re-phase
 (2,668 x 2,510 um, from 1.405 mm2 of cells and 11,156 flops at commit
-8fae7db). The re-phase added 550 flops and 0.170 mm2 of cells, against the
+8fae7db). The re-phase added 878 flops and 0.207 mm2 of cells, against the
 1.427 mm2 that synthesis gives today for the RTL before it (commit 369d6bc).
 The frozen RTL's 1.254 mm2 of cells (9,560 flops) had given a die of
 2,587 x 2,435 um at the same 52% (r09, commit 971b110). The outline is frozen

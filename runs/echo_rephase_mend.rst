@@ -5,8 +5,8 @@ Echo replica phase after TRAIN: mend
 After TRAIN with the far end silent, a line whose echo needs TRAIN stayed
 out of lock when the far end's phase lay about half a symbol from the phase
 at which the replica was trained. The RTL before the mend is commit 369d6bc
-(release 1.3's RTL, f741387). The mend is commits 067700f, d904add, 652fec6
-and b97aef1, and run r27 lays it out (runs/runs.rst).
+(release 1.3's RTL, f741387). The mend is commits 067700f, d904add, 652fec6,
+b97aef1 and 3730224, and run r28 lays it out (runs/runs.rst).
 
 Cause
 =====
@@ -81,6 +81,13 @@ Three steps were taken on the way:
 
   b97aef1 multiplies by the 8-bit fraction and shifts after, with the same
   sum.
+- Run r27 (8eaa61e) read -2.453 ns at slow after the tree stage's repair,
+  with 1,254 failing endpoints and the worst at line A's rephase_coef: the
+  two products and their sum with the base and the rounding did not fit
+  one cycle. 3730224 takes the products in cycle k+6 and the sum in cycle
+  k+7, and a re-phase pass writes word k in cycle k+8, so its last write
+  falls in cycle 171 and its frame is 172 cycles long, the limit. The
+  arithmetic, and so every figure below, is unchanged.
 
 Results
 =======
@@ -119,10 +126,10 @@ Its bad input LAG_OCCUPANCY fails at frame 4,449, and so do copies of the RTL wi
 rounding constant of 127 for 128 (linear step, frame 4,266), without the
 TRAIN condition (frame 5,358) and without d in the bend (frame 4,257).
 
-The re-phase added 550 flops and its datapath. The netlist of b97aef1 has
-cells of 1,596,367 um2 against 1,426,882 um2 for 369d6bc, which would start
-at 57.2% in release 1.3's outline. The outline was derived again at 52%: a
-die of 2,766 x 2,601 um, over the die-area goal (signoff/pending).
+The re-phase added 878 flops and its datapath. The netlist of 3730224 has
+cells of 1,633,568 um2 against 1,426,882 um2 for 369d6bc, which would start
+at 58.2% in release 1.3's outline. The outline was derived again at 52%: a
+die of 2,785 x 2,616 um, over the die-area goal (signoff/pending).
 
 Not run or not changed
 ======================

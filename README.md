@@ -14,8 +14,8 @@ The design is **not signed off**. The RTL of this commit adds the echo
 replica's re-phase after TRAIN (section "Echo re-phase" below), which mends
 a line that stayed out of lock when its far end's phase lay about half a
 symbol from the phase at which TRAIN had fitted the replica. The
-mended RTL has not been laid out to the end: run r27 (`make signoff` of
-8eaa61e from an empty build folder) was still running at this commit, so
+mended RTL has not been laid out to the end: run r28 (`make signoff` of
+adf199d from an empty build folder) was still running at this commit, so
 the layout figures below are release 1.3's, and release 1.3 (c4f95c2, the
 RTL of f741387) is the last finished layout.
 
@@ -43,8 +43,8 @@ Release 1.3 carries the RTL of commit f741387, in which sru_dpll, sru_echo,
 sru_echo_engine, sru_fse, sru_interp and sru_line mend five faults that were
 shown at the ports of release 1.2 (section "Line-fault mends" below). The
 RTL then stayed unchanged until the echo re-phase (commits 067700f,
-d904add, 652fec6 and b97aef1, section "Echo re-phase"), which release 1.3
-does not carry. Synthesis of 169bd26 (r07) gave 78,124 logic
+d904add, 652fec6, b97aef1 and 3730224, section "Echo re-phase"), which
+release 1.3 does not carry. Synthesis of 169bd26 (r07) gave 78,124 logic
 cells of 1,098,138 um2 (9,560 flip-flops before scan), 77,695 buffers of
 773,412 um2, six SRAM macros of 484,043 um2 and 58 pad cells of 835,200 um2.
 A later RTL change needs a reason from a report, a review or a failing test.
@@ -341,10 +341,10 @@ release 1.3 neither line locks in the 4,000 frames after TRAIN; on the
 mended RTL line A locks 465 and line B 546 frames after TRAIN, and 478 and
 508 at EQ_TAPS = 16 (`make check-trainphase`, with `EQ_TAPS=16`).
 
-The re-phase added 550 flops and its datapath: synthesis gives cells of
-1,596,367 um2 against 1,426,882 um2 for the RTL before it. The outline
-derived from that netlist at 52% is a core of 2,085.60 x 1,920.24 um and a
-die of 2,766 x 2,601 um (7.19 mm2), over the die-area goal of 6.70 mm2,
+The re-phase added 878 flops and its datapath: synthesis gives cells of
+1,633,568 um2 against 1,426,882 um2 for the RTL before it. The outline
+derived from that netlist at 52% is a core of 2,104.32 x 1,935.36 um and a
+die of 2,785 x 2,616 um (7.29 mm2), over the die-area goal of 6.70 mm2,
 which is the outline of the RTL before the re-phase. The die-area goal
 stands in signoff/pending with that figure.
 
@@ -536,7 +536,7 @@ Open:
   transmitter sends the silent line's few decision levels.
 - Repeated fractional re-phases add their errors (review row E5). The model
   runs made them only by near whole T/2 steps after hops.
-- The die-area goal: the outline of the RTL with the re-phase is 7.19 mm2
+- The die-area goal: the outline of the RTL with the re-phase is 7.29 mm2
   against 6.70 mm2 (signoff/pending).
 - A fourth mutant survivor with the echo re-phase: 100, the re-phase's
   steadiness condition stuck at 1, which lets a re-phase fall while the
