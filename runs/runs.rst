@@ -45,7 +45,7 @@ r23d   c4f95c2   drc (39)        n/r          n/r           n/r           n/a   
 r24    958e59f   verdict (40)    +0.0581      0.000         +0.110        0      0 (5)     60.5%  die 2,668 x 2,510 um
 r25    067700f   outline (41)    n/r          n/r           n/r           n/a    n/a       55.0%  die 2,668 x 2,510 um
 r26    d904add   placement (42)  n/r          n/r           n/r           n/a    n/a       52%    die 2,725 x 2,563 um
-r27    8eaa61e   tree (43)       -2.453 (3)   -710.9 (3)    n/r           n/a    n/a       52%    die 2,766 x 2,601 um
+r27    8eaa61e   tree (43)       -2.453 (43)  -581.5 (43)   n/r           n/a    n/a       52%    die 2,766 x 2,601 um
 =====  ========  ==============  ===========  ============  ============  =====  ========  =====  ==================
 
 (1) core_clk register paths. (2) All groups, ports included; see r02.
@@ -171,7 +171,8 @@ global placement; the outline was derived again at 52%.
 a trained replica; stopped in placement when the bend term was added to
 the re-phase step, which changed the RTL again (echo_rephase_mend).
 (43) The same of the RTL with the bend term, stopped after the tree stage:
-its repair left -2.453 ns at slow, 1,254 endpoints failing, the worst at
+the flow's repair_timing report after the tree read -2.453 ns at slow and an
+endpoint TNS of -581.5 ns, 1,254 endpoints failing, the worst at
 rephase_coef, which 3730224 pipelines (echo_rephase_mend).
 
 runs/signoff.csv is written by the sign-off command (``signoff run
