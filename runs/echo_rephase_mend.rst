@@ -92,7 +92,7 @@ Three steps were taken on the way:
 Results
 =======
 
-The trainphase cases on b97aef1 pass: line A locks 465 and line B 546
+The trainphase cases on b97aef1 and on 3730224 pass alike: line A locks 465 and line B 546
 frames after TRAIN, with the far ends found 0.596 and 0.705 symbol from the
 trained phase, and at EQ_TAPS = 16 after 478 and 508 frames (`make
 check-trainphase`, with `EQ_TAPS=16`).
