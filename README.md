@@ -85,11 +85,11 @@ the RTL before the line-fault mends) are given where they differ in kind.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Frame length (FIGURE symbol_cycles) | at most 172 core cycles | 171 | bench, 75250de; r23, c4f95c2 |
-| Regeneration latency (FIGURE regen_symbols) | at most 36 symbols | 28.51 | bench, 75250de; r23, c4f95c2 |
+| Frame length (FIGURE symbol_cycles) | at most 172 core cycles | 171 in the workload run; a frame with a re-phase pass is 172 by the pass schedule (specification, section 2.2) | make ci, bebf13c; bench, 75250de; r23, c4f95c2 |
+| Regeneration latency (FIGURE regen_symbols) | at most 36 symbols | 28.51 | make ci, bebf13c; bench, 75250de; r23, c4f95c2 |
 | DPLL loop latency | at most 344 core cycles | 157 by the frame schedule; the assertion at 344 holds in every bench run | bench, 75250de |
-| Coverage | 90% of lines and branches | 100% of 1,743 lines, 99.643% of 840 branches (one reasoned exclusion; not reached: FRAME_MAX's clear in a frame end, the equalizer step's saturation at 31, and a phase-move retrain with RETRAIN_LEN = 0) | r23, c4f95c2 |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 in control on the mended RTL (survivors 11, 97 and 101); 28 of 30, 19 of 20 on r17's netlists before the mends | r23, c4f95c2; r17, 9450b14 |
+| Coverage | 90% of lines and branches | 100% of 1,826 lines, 99.660% of 882 branches on the RTL with the echo re-phase (one reasoned exclusion; not reached: FRAME_MAX's clear in a frame end, the equalizer step's saturation at 31, and a phase-move retrain with RETRAIN_LEN = 0); release 1.3: 100% of 1,743 lines, 99.643% of 840 branches | make ci, bebf13c; r23, c4f95c2 |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 in control on the RTL with the echo re-phase (survivors 11, 98, 100 and 103); 29 of 30, 18 of 20 on release 1.3's RTL (survivors 11, 97 and 101); 28 of 30, 19 of 20 on r17's netlists before the mends | make ci, bebf13c; r23, c4f95c2; r17, 9450b14 |
 | Power at the workload, typical corner (power check) | at most 130 mW (release 1.2) | 129.83 mW: clock network 30.29, sequential 28.66, SRAMs 29.82, pads 26.90, combinational 14.15, leakage 0.08 (r22 on r20's database without the power round: 130.44 mW; release 1.2: 113.65 mW before the mends) | r23, c4f95c2; r22, 8440e75; r17, 9450b14 |
 | Setup, func, slow corner, OCV, 225 ps | slack >= 0 | met: +0.0581 ns (sign-off's slack check, line B's echo engine z_oldest[1] to error[19]) | r23, c4f95c2 |
 | Hold, func, fast corner, 50 ps | slack >= 0 | met: +0.1101 ns at fast over both modes (line A's Viterbi metric[39] to metric[3]'s scan input) | r23, c4f95c2 |
@@ -543,7 +543,7 @@ Open:
   DPLL is still moving. The trainphase cases still lock with it, and no
   register shows a re-phase, so no bench run catches it. The echo unit
   bench does (its ramp, frame 4,224), but the mutants check runs only the
-  bench. In the make ci run on 24ebe60 the mutants check caught 29 of 30,
+  bench. In the make ci run on bebf13c the mutants check caught 29 of 30,
   17 of 20 in the control draw, with survivors 11, 98, 100 and 103 (98 and
   103 are 97 and 101 below, numbered anew).
 - Three mutant survivors on the mended RTL (75250de): 11 and 101 (99 before
