@@ -85,7 +85,7 @@ the RTL before the line-fault mends) are given where they differ in kind.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Frame length (FIGURE symbol_cycles) | at most 172 core cycles | 171 in the workload run; a frame with a re-phase pass is 172 by the pass schedule (specification, section 2.2) | make ci, bebf13c; bench, 75250de; r23, c4f95c2 |
+| Frame length (FIGURE symbol_cycles) | at most 172 core cycles | 171 in the workload run; a frame with a re-phase pass is 172 by the pass schedule (specification, section 2.2), not read from FRAME_MAX | make ci, bebf13c; bench, 75250de; r23, c4f95c2 |
 | Regeneration latency (FIGURE regen_symbols) | at most 36 symbols | 28.51 | make ci, bebf13c; bench, 75250de; r23, c4f95c2 |
 | DPLL loop latency | at most 344 core cycles | 157 by the frame schedule; the assertion at 344 holds in every bench run | bench, 75250de |
 | Coverage | 90% of lines and branches | 100% of 1,826 lines, 99.660% of 882 branches on the RTL with the echo re-phase (one reasoned exclusion; not reached: FRAME_MAX's clear in a frame end, the equalizer step's saturation at 31, and a phase-move retrain with RETRAIN_LEN = 0); release 1.3: 100% of 1,743 lines, 99.643% of 840 branches | make ci, bebf13c; r23, c4f95c2 |
