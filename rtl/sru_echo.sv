@@ -219,6 +219,12 @@ module sru_echo (
   logic signed [30:0] step_product [2];
   logic signed [33:0] bend_product [2];
   logic signed [35:0] rephase_sum [2];
+  logic [23:0]        bend_sum [2];
+  logic [23:0]        bend_carry [2];
+  logic [35:0]        total_sum [2];
+  logic [35:0]        total_carry [2];
+  logic               first_word;
+  logic               early_word;
   logic signed [21:0] rephase_coef [2];
   logic               rephase_write;
 
@@ -518,9 +524,15 @@ module sru_echo (
 
   // The T/2 response h[2k-3..2k+4] around word k, in cycle k+5, with word
   // k+2 straight from the SRAM register. Words -2 and -1 hold no coefficient.
-  assign response[0] = (cycle <= SETUP + 8'd1) ? 22'sd0 : ph1_older;
-  assign response[1] = (cycle == SETUP) ? 22'sd0 : ph0_behind;
-  assign response[2] = (cycle == SETUP) ? 22'sd0 : ph1_behind;
+  // The word flags are registered a cycle ahead, off the selection path.
+  always_ff @(posedge clk) begin
+    first_word <= cycle == SETUP - 8'd1;
+    early_word <= cycle == SETUP - 8'd1 || cycle == SETUP;
+  end
+
+  assign response[0] = early_word ? 22'sd0 : ph1_older;
+  assign response[1] = first_word ? 22'sd0 : ph0_behind;
+  assign response[2] = first_word ? 22'sd0 : ph1_behind;
   assign response[3] = ph0_here;
   assign response[4] = ph1_here;
   assign response[5] = ph0_ahead;
@@ -543,7 +555,7 @@ module sru_echo (
       for (int p = 0; p < 2; p++) begin
         rephase_base[p] <= pick[p + 1];
         rephase_step[p] <= 23'(pick[p + 2]) - 23'(pick[p + 1]);
-        rephase_bend[p] <= 24'(pick[p + 1]) + 24'(pick[p + 2]) - 24'(pick[p]) - 24'(pick[p + 3]);
+        rephase_bend[p] <= 24'(bend_sum[p] + bend_carry[p] + 24'd2);
         rephase_held[p] <= rephase_base[p];
         step_product[p] <= 31'(rephase_step[p]) * 31'($signed({1'b0, fraction}));
         bend_product[p] <= 34'(rephase_bend[p]) * 34'($signed({1'b0, bend_weight}));
@@ -554,10 +566,29 @@ module sru_echo (
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin
-      rephase_sum[p] = (36'(rephase_held[p]) <<< 12) + (36'(step_product[p]) <<< 4)
-                       + 36'(bend_product[p]) + 36'sd2048;
+      {total_carry[p], total_sum[p]} = compress36((36'(rephase_held[p]) <<< 12) | 36'd2048,
+                                                  36'(step_product[p]) <<< 4, 36'(bend_product[p]));
+      rephase_sum[p] = 36'(total_sum[p] + total_carry[p]);
     end
   end
+
+  // b + c - a - d as b + c + ~a + ~d + 2, carry-saved ahead of one adder
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      logic [23:0] first_sum;
+      logic [23:0] first_carry;
+      {first_carry, first_sum} = compress24(24'(pick[p + 1]), 24'(pick[p + 2]), ~24'(pick[p]));
+      {bend_carry[p], bend_sum[p]} = compress24(first_sum, first_carry, ~24'(pick[p + 3]));
+    end
+  end
+
+  function automatic logic [47:0] compress24(logic [23:0] a, logic [23:0] b, logic [23:0] c);
+    return {24'((a & b) | (a & c) | (b & c)) << 1, a ^ b ^ c};
+  endfunction
+
+  function automatic logic [71:0] compress36(logic [35:0] a, logic [35:0] b, logic [35:0] c);
+    return {36'((a & b) | (a & c) | (b & c)) << 1, a ^ b ^ c};
+  endfunction
 
   function automatic logic signed [21:0] sat22(logic signed [24:0] value);
     if (value[24:21] != {4{value[24]}}) begin
