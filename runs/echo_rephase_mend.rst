@@ -6,7 +6,7 @@ After TRAIN with the far end silent, a line whose echo needs TRAIN stayed
 out of lock when the far end's phase lay about half a symbol from the phase
 at which the replica was trained. The RTL before the mend is commit 369d6bc
 (release 1.3's RTL, f741387). The mend is commits 067700f, d904add, 652fec6,
-b97aef1 and 3730224, and run r28 lays it out (runs/runs.rst).
+b97aef1, 3730224 and 9c09f87, and run r29 lays it out (runs/runs.rst).
 
 Cause
 =====
@@ -88,6 +88,11 @@ Three steps were taken on the way:
   k+7, and a re-phase pass writes word k in cycle k+8, so its last write
   falls in cycle 171 and its frame is 172 cycles long, the limit. The
   arithmetic, and so every figure below, is unchanged.
+- Run r28 (adf199d) read -0.597 ns after the tree stage's repair, the worst
+  path ending at line A's rephase_bend: two cycle comparisons, the
+  selection and three adders in series. 9c09f87 registers the word flags a
+  cycle ahead and carry-saves the bend and the step's final sum ahead of
+  one adder each, again with the same arithmetic.
 
 Results
 =======

@@ -46,6 +46,7 @@ r24    958e59f   verdict (40)    +0.0581      0.000         +0.110        0     
 r25    067700f   outline (41)    n/r          n/r           n/r           n/a    n/a       55.0%  die 2,668 x 2,510 um
 r26    d904add   placement (42)  n/r          n/r           n/r           n/a    n/a       52%    die 2,725 x 2,563 um
 r27    8eaa61e   tree (43)       -2.453 (43)  -581.5 (43)   n/r           n/a    n/a       52%    die 2,766 x 2,601 um
+r28    adf199d   tree (44)       -0.597 (43)  -5.9 (43)     n/r           n/a    n/a       52%    die 2,785 x 2,616 um
 =====  ========  ==============  ===========  ============  ============  =====  ========  =====  ==================
 
 (1) core_clk register paths. (2) All groups, ports included; see r02.
@@ -174,6 +175,9 @@ the re-phase step, which changed the RTL again (echo_rephase_mend).
 the flow's repair_timing report after the tree read -2.453 ns at slow and an
 endpoint TNS of -581.5 ns, 1,254 endpoints failing, the worst at
 rephase_coef, which 3730224 pipelines (echo_rephase_mend).
+(44) The same of the three-cycle step, stopped after the tree stage: -0.597
+ns and an endpoint TNS of -5.9 ns, 982 endpoints failing, the worst at
+rephase_bend, whose adders 9c09f87 carry-saves (echo_rephase_mend).
 
 runs/signoff.csv is written by the sign-off command (``signoff run
 signoff/arneb_sru.toml -D flow=BUILD --record``), here from the builds of

@@ -14,8 +14,9 @@ The design is **not signed off**. The RTL of this commit adds the echo
 replica's re-phase after TRAIN (section "Echo re-phase" below), which mends
 a line that stayed out of lock when its far end's phase lay about half a
 symbol from the phase at which TRAIN had fitted the replica. The
-mended RTL has not been laid out to the end: run r28 (`make signoff` of
-adf199d from an empty build folder) was still running at this commit, so
+mended RTL has not been laid out to the end: run r29 (`make signoff
+NUM_CORES=14` of 9c09f87 from an empty build folder) was still running at
+this commit, so
 the layout figures below are release 1.3's, and release 1.3 (c4f95c2, the
 RTL of f741387) is the last finished layout.
 
@@ -43,8 +44,8 @@ Release 1.3 carries the RTL of commit f741387, in which sru_dpll, sru_echo,
 sru_echo_engine, sru_fse, sru_interp and sru_line mend five faults that were
 shown at the ports of release 1.2 (section "Line-fault mends" below). The
 RTL then stayed unchanged until the echo re-phase (commits 067700f,
-d904add, 652fec6, b97aef1 and 3730224, section "Echo re-phase"), which
-release 1.3 does not carry. Synthesis of 169bd26 (r07) gave 78,124 logic
+d904add, 652fec6, b97aef1, 3730224 and 9c09f87, section "Echo re-phase"),
+which release 1.3 does not carry. Synthesis of 169bd26 (r07) gave 78,124 logic
 cells of 1,098,138 um2 (9,560 flip-flops before scan), 77,695 buffers of
 773,412 um2, six SRAM macros of 484,043 um2 and 58 pad cells of 835,200 um2.
 A later RTL change needs a reason from a report, a review or a failing test.
