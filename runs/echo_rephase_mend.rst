@@ -93,6 +93,12 @@ Three steps were taken on the way:
   selection and three adders in series. 9c09f87 registers the word flags a
   cycle ahead and carry-saves the bend and the step's final sum ahead of
   one adder each, again with the same arithmetic.
+- Run r29 (9c09f87) read -0.467 ns after the tree stage's repair, 853
+  endpoints failing, the worst still at line A's rephase_bend, whose path
+  starts at the SRAM read register of word k+2 and the engines'
+  coefficient delay and runs through the selection, the carry-save stage
+  and one 24-bit adder. r29 had not passed its ECO stage when this record
+  was written, so whether the ECO closes the path is not known.
 
 Results
 =======
@@ -146,4 +152,5 @@ Not run or not changed
 - The model runs use seed 1 only. The disturbance, repeated-word and
   diverged-replica tables were not run again on d904add or later, whose rule
   leaves them to 369d6bc's behaviour.
-- The trainphase cases were not run on a netlist.
+- The trainphase cases were not run on a netlist, and the mended RTL has
+  no finished layout: r29's figures stop at the tree stage.

@@ -47,6 +47,7 @@ r25    067700f   outline (41)    n/r          n/r           n/r           n/a   
 r26    d904add   placement (42)  n/r          n/r           n/r           n/a    n/a       52%    die 2,725 x 2,563 um
 r27    8eaa61e   tree (43)       -2.453 (43)  -581.5 (43)   n/r           n/a    n/a       52%    die 2,766 x 2,601 um
 r28    adf199d   tree (44)       -0.597 (43)  -5.9 (43)     n/r           n/a    n/a       52%    die 2,785 x 2,616 um
+r29    9c09f87   tree (45)       -0.467 (43)  -4.2 (43)     n/r           n/a    n/a       52%    die 2,785 x 2,616 um
 =====  ========  ==============  ===========  ============  ============  =====  ========  =====  ==================
 
 (1) core_clk register paths. (2) All groups, ports included; see r02.
@@ -178,6 +179,10 @@ rephase_coef, which 3730224 pipelines (echo_rephase_mend).
 (44) The same of the three-cycle step, stopped after the tree stage: -0.597
 ns and an endpoint TNS of -5.9 ns, 982 endpoints failing, the worst at
 rephase_bend, whose adders 9c09f87 carry-saves (echo_rephase_mend).
+(45) ``make signoff NUM_CORES=14`` of 9c09f87 from a clean clone with an
+empty build folder, in global routing when this table was last written:
+-0.467 ns and an endpoint TNS of -4.2 ns after the tree stage, 853
+endpoints failing, the worst still at rephase_bend (echo_rephase_mend).
 
 runs/signoff.csv is written by the sign-off command (``signoff run
 signoff/arneb_sru.toml -D flow=BUILD --record``), here from the builds of

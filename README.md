@@ -13,15 +13,16 @@ a Tomlinson-Harashima precoder and an 8x shaping filter. The core runs at
 The design is **not signed off**. The RTL of this commit adds the echo
 replica's re-phase after TRAIN (section "Echo re-phase" below), which mends
 a line that stayed out of lock when its far end's phase lay about half a
-symbol from the phase at which TRAIN had fitted the replica. The
-mended RTL has not been laid out to the end: run r29 (`make signoff
-NUM_CORES=14` of 9c09f87 from an empty build folder) was still running at
-this commit, so
-the layout figures below are release 1.3's, and release 1.3 (c4f95c2, the
-RTL of f741387) is the last finished layout.
+symbol from the phase at which TRAIN had fitted the replica. The mended RTL
+has not been laid out to the end. Run r29 (`make signoff NUM_CORES=14` of
+9c09f87 from an empty build folder) was in global routing at this commit,
+and after its clock tree the repair read -0.467 ns of setup at slow, the
+worst path ending at the re-phase's bend register, so the timing closure of
+the mended RTL is open. The layout figures below are therefore release
+1.3's, and release 1.3 (c4f95c2, the RTL of f741387) is the last finished
+layout.
 
-Release 1.3 is commit c4f95c2 with the
-views of run r23, the RTL of every line-fault mend and of the echo lag mend
+Release 1.3 is commit c4f95c2 with the views of run r23, the RTL of every line-fault mend and of the echo lag mend
 laid out on a die of 2,668 x 2,510 um (section "Line-fault mends" below,
 runs/r23_power_eco.rst). Its verdict is SIGNOFF OPEN with 28 checks
 passed and only the routing check's top_layer item open, a fault of the
@@ -86,11 +87,11 @@ the RTL before the line-fault mends) are given where they differ in kind.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Frame length (FIGURE symbol_cycles) | at most 172 core cycles | 171 in the workload run; a frame with a re-phase pass is 172 by the pass schedule (specification, section 2.2), not read from FRAME_MAX | make ci, bebf13c; bench, 75250de; r23, c4f95c2 |
-| Regeneration latency (FIGURE regen_symbols) | at most 36 symbols | 28.51 | make ci, bebf13c; bench, 75250de; r23, c4f95c2 |
+| Frame length (FIGURE symbol_cycles) | at most 172 core cycles | 171 in the workload run; a frame with a re-phase pass is 172 by the pass schedule (specification, section 2.2), not read from FRAME_MAX | make ci, 5754254; bench, 75250de; r23, c4f95c2 |
+| Regeneration latency (FIGURE regen_symbols) | at most 36 symbols | 28.51 | make ci, 5754254; bench, 75250de; r23, c4f95c2 |
 | DPLL loop latency | at most 344 core cycles | 157 by the frame schedule; the assertion at 344 holds in every bench run | bench, 75250de |
-| Coverage | 90% of lines and branches | 100% of 1,826 lines, 99.660% of 882 branches on the RTL with the echo re-phase (one reasoned exclusion; not reached: FRAME_MAX's clear in a frame end, the equalizer step's saturation at 31, and a phase-move retrain with RETRAIN_LEN = 0); release 1.3: 100% of 1,743 lines, 99.643% of 840 branches | make ci, bebf13c; r23, c4f95c2 |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 in control on the RTL with the echo re-phase (survivors 11, 98, 100 and 103); 29 of 30, 18 of 20 on release 1.3's RTL (survivors 11, 97 and 101); 28 of 30, 19 of 20 on r17's netlists before the mends | make ci, bebf13c; r23, c4f95c2; r17, 9450b14 |
+| Coverage | 90% of lines and branches | 100% of 1,840 lines, 99.660% of 882 branches on the RTL with the echo re-phase (one reasoned exclusion; not reached: FRAME_MAX's clear in a frame end, the equalizer step's saturation at 31, and a phase-move retrain with RETRAIN_LEN = 0); release 1.3: 100% of 1,743 lines, 99.643% of 840 branches | make ci, 5754254; r23, c4f95c2 |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 in control on the RTL with the echo re-phase (survivors 0, 11, 98, 100 and 103); 29 of 30, 18 of 20 on release 1.3's RTL (survivors 11, 97 and 101); 28 of 30, 19 of 20 on r17's netlists before the mends | make ci, 5754254; r23, c4f95c2; r17, 9450b14 |
 | Power at the workload, typical corner (power check) | at most 130 mW (release 1.2) | 129.83 mW: clock network 30.29, sequential 28.66, SRAMs 29.82, pads 26.90, combinational 14.15, leakage 0.08 (r22 on r20's database without the power round: 130.44 mW; release 1.2: 113.65 mW before the mends) | r23, c4f95c2; r22, 8440e75; r17, 9450b14 |
 | Setup, func, slow corner, OCV, 225 ps | slack >= 0 | met: +0.0581 ns (sign-off's slack check, line B's echo engine z_oldest[1] to error[19]) | r23, c4f95c2 |
 | Hold, func, fast corner, 50 ps | slack >= 0 | met: +0.1101 ns at fast over both modes (line A's Viterbi metric[39] to metric[3]'s scan input) | r23, c4f95c2 |
@@ -539,14 +540,20 @@ Open:
   runs made them only by near whole T/2 steps after hops.
 - The die-area goal: the outline of the RTL with the re-phase is 7.29 mm2
   against 6.70 mm2 (signoff/pending).
-- A fourth mutant survivor with the echo re-phase: 100, the re-phase's
-  steadiness condition stuck at 1, which lets a re-phase fall while the
-  DPLL is still moving. The trainphase cases still lock with it, and no
-  register shows a re-phase, so no bench run catches it. The echo unit
-  bench does (its ramp, frame 4,224), but the mutants check runs only the
-  bench. In the make ci run on bebf13c the mutants check caught 29 of 30,
-  17 of 20 in the control draw, with survivors 11, 98, 100 and 103 (98 and
-  103 are 97 and 101 below, numbered anew).
+- Two mutant survivors in the echo re-phase. 100 holds the steadiness
+  condition at 1, which lets a re-phase fall while the DPLL is still
+  moving, and 0 sets bit 16 of the zero that stands for word -1's phase-0
+  coefficient in the first word's step. The trainphase cases still lock
+  with either, and no register shows a re-phase, so no bench run catches
+  them. The echo unit bench does (100 at frame 4,224 of its ramp, 0 at
+  frame 4,449), but the mutants check runs only the bench. In the make ci
+  run on 5754254 the mutants check caught 28 of 30, 17 of 20 in the control
+  draw, with survivors 0, 11, 98, 100 and 103 (98 and 103 are 97 and 101
+  below, numbered anew).
+- Timing of the re-phase step: r29's tree stage left -0.467 ns at slow on
+  the path from word k+2's SRAM read register and the engines' coefficient
+  delay through the selection and the bend's adder (runs/runs.rst). The
+  ECO stage had not run when this commit was made.
 - Three mutant survivors on the mended RTL (75250de): 11 and 101 (99 before
   the mends), described below, which change no output, and 97, which
   inverts `err_valid` as the load condition of sru_fse's restart_held. By
