@@ -103,7 +103,7 @@ the RTL before the line-fault mends) are given where they differ in kind.
 | Per-lane windows (receive +-1.5 ns, 0.4 ns between lanes; transmit +-1.5 ns) | the specification's | transmit -0.808 to +0.571 ns at slow, -0.330 to +0.454 ns at fast (margins at least 0.692 ns); receive -0.759 to +0.891 ns at slow, -0.305 to +0.798 ns at fast (margins at least 0.609 ns); lanes of a port within 0.151 ns | r23, c4f95c2 |
 | Insertion delay 3.5 ns, skew 0.6 ns core, 0.5 ns others | the specification's | insertion at most 3.019 ns (core_clk, slow); core_clk skew 0.407 ns at slow, 0.192 ns at fast; other clocks at most 0.314 ns | r23, c4f95c2 |
 | Static IR drop | 3% per rail | passes (0.827%, 9.92 mV on VDD; 0.606% on VSS), fed from the supply pads, at 129.83 mW | r23, c4f95c2 |
-| Utilization | 52% at the start | 52% by the outline derived from the netlist of the RTL with the echo re-phase (3730224); release 1.3: 52.12% at the start, 60.5% after routing (fill and decap left out, `make report-utilization`) | outline, adf199d; outline, 15fe4d4; r23, c4f95c2 |
+| Utilization | 52% at the start | 51.96% at the start of r29 (9c09f87) by the outline derived from the netlist of 3730224; release 1.3: 52.12% at the start, 60.5% after routing (fill and decap left out, `make report-utilization`) | r29, 9c09f87; outline, 15fe4d4; r23, c4f95c2 |
 | Die area (goal) | at most 6.70 mm2 | missed by the RTL with the echo re-phase: 7.286 mm2 (2,785 x 2,616 um) by its outline at 52%, listed in signoff/pending; release 1.3: 6.697 mm2 (2,668 x 2,510 um; goals check) | outline, adf199d; r23, c4f95c2 |
 | Cell count | about 33,000 (plan estimate) | 85,006 logic cells of 1,227,811 um2 at EQ_TAPS = 8, buffers aside (67,523 at 4d54816, counted the same way); the plan's size is corrected | synthesis, 15fe4d4 |
 | Scan chains | four, shifted through | four chains of 2,816 to 2,817 flops shift through on the routed netlist | r23, c4f95c2 |
