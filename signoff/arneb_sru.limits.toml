@@ -114,10 +114,10 @@ max = 172
 figure = "bench_regen_symbols"
 max = 36
 
-# Outline of the RTL with the line-fault repairs: its netlist's cells (flops at
-# scan area) and the six SRAMs over a core at 52% utilization, plus 340 um a side
-# for the seal ring, bond pads, I/O cells and core ring, gives a die of
-# 2,668 x 2,510 um.
+# Outline of the RTL with the echo replica's re-phase: its netlist's cells (flops
+# at scan area) and the six SRAMs over a core at 52% utilization, plus 340 um a
+# side for the seal ring, bond pads, I/O cells and core ring, gives a die of
+# 2,785 x 2,616 um.
 [[goal]]
 figure = "die_area_um2"
-max = 6.70e6
+max = 7.29e6
