@@ -210,7 +210,8 @@ module sru_echo (
   logic signed [1:0]  whole;
   logic [7:0]         fraction;
   logic [8:0]         bend_weight;
-  logic signed [21:0] response [8];
+  logic signed [21:0] upcoming [8];
+  logic signed [21:0] staged [5];
   logic signed [21:0] pick [5];
   logic signed [21:0] rephase_base [2];
   logic signed [22:0] rephase_step [2];
@@ -223,8 +224,8 @@ module sru_echo (
   logic [23:0]        bend_carry [2];
   logic [35:0]        total_sum [2];
   logic [35:0]        total_carry [2];
-  logic               first_word;
-  logic               early_word;
+  logic               first_ahead;
+  logic               early_ahead;
   logic signed [21:0] rephase_coef [2];
   logic               rephase_write;
 
@@ -522,34 +523,44 @@ module sru_echo (
 
   assign shift_scaled = (19'(rephase_shift) <<< 7) + 19'(rephase_shift);
 
-  // The T/2 response h[2k-3..2k+4] around word k, in cycle k+5, with word
-  // k+2 straight from the SRAM register. Words -2 and -1 hold no coefficient.
-  // The word flags are registered a cycle ahead, off the selection path.
+  // The T/2 response h[2k-3..2k+3] around word k is selected in cycle k+4,
+  // from the registers that hold it one cycle later, and staged. Word k+2,
+  // h[2k+4], reaches the SRAM register only in cycle k+5 and is picked there.
+  // Words -2 and -1 hold no coefficient.
   always_ff @(posedge clk) begin
-    first_word <= cycle == SETUP - 8'd1;
-    early_word <= cycle == SETUP - 8'd1 || cycle == SETUP;
+    first_ahead <= cycle == SETUP - 8'd2;
+    early_ahead <= cycle == SETUP - 8'd2 || cycle == SETUP - 8'd1;
   end
 
-  assign response[0] = early_word ? 22'sd0 : ph1_older;
-  assign response[1] = first_word ? 22'sd0 : ph0_behind;
-  assign response[2] = first_word ? 22'sd0 : ph1_behind;
-  assign response[3] = ph0_here;
-  assign response[4] = ph1_here;
-  assign response[5] = ph0_ahead;
-  assign response[6] = ph1_ahead;
-  assign response[7] = ph0_rd_data[31:10];
+  assign upcoming[0] = early_ahead ? 22'sd0 : ph1_behind;
+  assign upcoming[1] = first_ahead ? 22'sd0 : ph0_here;
+  assign upcoming[2] = first_ahead ? 22'sd0 : ph1_here;
+  assign upcoming[3] = ph0_ahead;
+  assign upcoming[4] = ph1_ahead;
+  assign upcoming[5] = ph0_rd_data[31:10];
+  assign upcoming[6] = ph1_rd_data[31:10];
+  assign upcoming[7] = 22'sd0;
+
+  always_ff @(posedge clk) begin
+    if (first_ahead || rephase_now || rephasing) begin
+      for (int i = 0; i < 5; i++) begin
+        staged[i] <= upcoming[3'(2 + int'(whole) + i)];
+      end
+    end
+  end
 
   always_comb begin
-    for (int i = 0; i < 5; i++) begin
-      pick[i] = response[3'(2 + int'(whole) + i)];
+    for (int i = 0; i < 4; i++) begin
+      pick[i] = staged[i];
     end
+    pick[4] = whole == 2'sd1 ? ph0_rd_data[31:10] : staged[4];
   end
 
   // With a, b, c, d = h[2k+p+n-1 .. 2k+p+n+2], c_p'[k] is b + f (c - b) plus
   // f (1 - f) / 4 of the bend (b + c) - (a + d), which takes the linear
   // step's error at the band edge from about -18 dB of the echo to -28 dB.
-  // The selection is in cycle k+5, the products in cycle k+6, the sum in
-  // cycle k+7 and the write in cycle k+8.
+  // The step and bend are in cycle k+5, the products in cycle k+6, the sum
+  // in cycle k+7 and the write in cycle k+8.
   always_ff @(posedge clk) begin
     if (rephase_now || rephasing) begin
       for (int p = 0; p < 2; p++) begin
