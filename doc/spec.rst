@@ -945,11 +945,13 @@ within 1 dB of a cubic Lagrange step. Whole T/2 steps move the taps
 exactly, as a hop does, and only the fraction is interpolated. A move beyond
 the clamp of 3.94 samples is completed by the next window. The replica of the
 re-phase frame is formed from the old coefficients, x moves as in every
-frame, and the frame and the five after it make no update. The pass takes
-words k-2 to k+2 of both SRAMs in cycle k + 5, word k+2 from the SRAM's
-read register and the others from the engines' coefficient delay, forms the
-products in cycle k + 6 and their sum in cycle k + 7, and writes word k in
-cycle k + 8, one cycle later than an update pass. Its last write falls in
+frame, and the frame and the five after it make no update. The pass
+selects words k-2 to k+1 of both SRAMs in cycle k + 4, from the engines'
+coefficient delay and the SRAM read registers, and holds them in staging
+registers. Word k+2 of ph0 reaches its read register only in cycle k + 5
+and joins them there. The step and the bend are formed in cycle k + 5, the
+products in cycle k + 6 and their sum in cycle k + 7, and word k is written
+in cycle k + 8, one cycle later than an update pass. Its last write falls in
 cycle 171, and its frame is 172 cycles long (section 2.2).
 
 Elsewhere out of lock the replica was last updated in lock, and the clear
