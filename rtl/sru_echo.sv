@@ -187,11 +187,9 @@ module sru_echo (
   logic signed [21:0] ph0_ahead;
   logic signed [21:0] ph0_here;
   logic signed [21:0] ph0_behind;
-  logic signed [21:0] ph0_older;
   logic signed [21:0] ph1_ahead;
   logic signed [21:0] ph1_here;
   logic signed [21:0] ph1_behind;
-  logic signed [21:0] ph1_older;
 
   logic               centred;
   logic signed [15:0] reference;
@@ -1044,7 +1042,6 @@ module sru_echo (
     .coef_ahead    (ph0_ahead),
     .coef_here     (ph0_here),
     .coef_behind   (ph0_behind),
-    .coef_older    (ph0_older),
     .z             (z0),
     .z_oldest      (ph0_z_oldest),
     .far_error     (far_error),
@@ -1074,7 +1071,6 @@ module sru_echo (
     .coef_ahead    (ph1_ahead),
     .coef_here     (ph1_here),
     .coef_behind   (ph1_behind),
-    .coef_older    (ph1_older),
     .z             (z1),
     .z_oldest      (ph1_z_oldest),
     .far_error     (far_error),

@@ -23,7 +23,6 @@ module sru_echo_engine (
   output logic signed [21:0] coef_ahead,
   output logic signed [21:0] coef_here,
   output logic signed [21:0] coef_behind,
-  output logic signed [21:0] coef_older,
   output logic signed [15:0] z,
   output logic signed [15:0] z_oldest,
   input  logic signed [15:0] far_error,
@@ -36,7 +35,7 @@ module sru_echo_engine (
   localparam logic [40:0] PAIR_OFFSET = 41'(-((1 << 22) + (1 << 24) + (1 << 26) + (1 << 28) + (1 << 30)));
   localparam logic [25:0] TAP_OFFSET  = 26'(-((1 << 16) + (1 << 18) + (1 << 20) + (1 << 22) + (1 << 24)));
 
-  logic signed [21:0] coef_line [4];
+  logic signed [21:0] coef_line [3];
   logic signed [21:0] coef_pick;
   logic [25:0]        tap_base;
 
@@ -92,15 +91,13 @@ module sru_echo_engine (
     coef_line[0] <= coef_read;
     coef_line[1] <= coef_line[0];
     coef_line[2] <= coef_line[1];
-    coef_line[3] <= coef_line[2];
     tap_base     <= 26'(coef_pick) + TAP_OFFSET;
   end
 
-  // Words k+1 to k-2 in cycle k+5, for the re-phase
+  // Words k+1, k and k-1 in cycle k+5, for the re-phase
   assign coef_ahead  = coef_line[0];
   assign coef_here   = coef_line[1];
   assign coef_behind = coef_line[2];
-  assign coef_older  = coef_line[3];
 
   // --------------------------------------------------------------------------
   // Replica multiply and accumulate
