@@ -208,6 +208,7 @@ module sru_echo (
   logic signed [1:0]  whole;
   logic [7:0]         fraction;
   logic [8:0]         bend_weight;
+  logic               late_word;
   logic signed [21:0] upcoming [8];
   logic signed [21:0] staged [5];
   logic signed [21:0] pick [5];
@@ -462,6 +463,7 @@ module sru_echo (
       whole           <= '0;
       fraction        <= '0;
       bend_weight     <= '0;
+      late_word       <= 1'b0;
     end else begin
       if (recentre) begin
         centred <= 1'b1;
@@ -491,6 +493,7 @@ module sru_echo (
       end
       if (cycle == 8'd3) begin
         bend_weight <= 9'((17'(fraction) * (17'd256 - 17'(fraction))) >> 6);
+        late_word   <= whole == 2'sd1;
       end
 
       if (scale_error) begin
@@ -539,8 +542,12 @@ module sru_echo (
   assign upcoming[6] = ph1_rd_data[31:10];
   assign upcoming[7] = 22'sd0;
 
+  // The staging and step registers also load in cycles 4 and 5 of every
+  // pass, so that their enable comes from registers and not from the
+  // re-phase decision in cycle 5. Those loads are flushed before the first
+  // write in cycle 8.
   always_ff @(posedge clk) begin
-    if (first_ahead || rephase_now || rephasing) begin
+    if (early_ahead || rephasing) begin
       for (int i = 0; i < 5; i++) begin
         staged[i] <= upcoming[3'(2 + int'(whole) + i)];
       end
@@ -551,7 +558,7 @@ module sru_echo (
     for (int i = 0; i < 4; i++) begin
       pick[i] = staged[i];
     end
-    pick[4] = whole == 2'sd1 ? ph0_rd_data[31:10] : staged[4];
+    pick[4] = late_word ? ph0_rd_data[31:10] : staged[4];
   end
 
   // With a, b, c, d = h[2k+p+n-1 .. 2k+p+n+2], c_p'[k] is b + f (c - b) plus
@@ -560,7 +567,7 @@ module sru_echo (
   // The step and bend are in cycle k+5, the products in cycle k+6, the sum
   // in cycle k+7 and the write in cycle k+8.
   always_ff @(posedge clk) begin
-    if (rephase_now || rephasing) begin
+    if (early_ahead || rephasing) begin
       for (int p = 0; p < 2; p++) begin
         rephase_base[p] <= pick[p + 1];
         rephase_step[p] <= 23'(pick[p + 2]) - 23'(pick[p + 1]);
