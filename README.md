@@ -12,7 +12,7 @@ a Tomlinson-Harashima precoder and an 8x shaping filter. The core runs at
 
 The design is **not signed off**. The RTL at HEAD re-phases the echo replica
 after TRAIN (specification, section 4.5), and no finished layout carries the
-re-phase yet. Run r30, `make signoff NUM_CORES=14` of commit 0941c61 from an
+re-phase yet. Run r30, `make signoff NUM_CORES=14` of commit 172e4cd from an
 empty build folder, lays it out and is under way. The last finished layout
 is release 1.3 (commit c4f95c2, run r23, RTL of f741387), which lacks the
 re-phase. On release 1.3 a line trained with ECHO_CTRL.TRAIN can stay out
@@ -26,7 +26,7 @@ trained phase.
 The specification's targets and the measured results are given in the
 following table, with the runs listed in [runs/runs.rst](runs/runs.rst).
 Bench figures come from `signoff run signoff/arneb_sru.toml --only
-lock,design,bench,coverage,mutants` on commit 0941c61 (bench, 0941c61).
+lock,design,bench,coverage,mutants` on commit 172e4cd (bench, 172e4cd).
 Layout figures are release 1.3's, from the sign-off and own checks of r23,
 `make signoff` of c4f95c2 resumed from r20's build at the power round
 (runs/r23_power_eco.rst). EQ_TAPS is 8. The design is flat, so its sign-off
@@ -34,13 +34,13 @@ timing is flat timing.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Bench (bench check) | every item passes | 19 of 19 items pass | bench, 0941c61 |
-| Frame length (FIGURE symbol_cycles) | at most 172 core cycles | 171 in the workload run. A frame with a re-phase pass is 172 cycles by the pass schedule (specification, section 2.2), not read from FRAME_MAX | bench, 0941c61 |
-| Regeneration latency (FIGURE regen_symbols) | at most 36 symbols | 28.51 | bench, 0941c61 |
+| Bench (bench check) | every item passes | 19 of 19 items pass | bench, 172e4cd |
+| Frame length (FIGURE symbol_cycles) | at most 172 core cycles | 171 in the workload run. A frame with a re-phase pass is 172 cycles by the pass schedule (specification, section 2.2), not read from FRAME_MAX | bench, 172e4cd |
+| Regeneration latency (FIGURE regen_symbols) | at most 36 symbols | 28.51 | bench, 172e4cd |
 | DPLL loop latency | at most 344 core cycles | 157 by the frame schedule, and the assertion at 344 holds in every bench run | bench, 75250de |
-| Lock after TRAIN with the far end 0.60 (line A) or 0.70 symbol (line B) from the trained phase (trainphase cases) | lock within 4,000 frames of the end of TRAIN | line A 465 and line B 546 frames at EQ_TAPS 8, and 478 and 508 frames at EQ_TAPS 16 | bench, 0941c61; `make check-trainphase EQ_TAPS=16`, 3730224 |
-| Coverage | 90% of lines and branches | 100% of lines, 99.66% of branches, with one reasoned exclusion | bench, 0941c61 |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30 (96.7%), 17 of 20 in the control draw (85%), survivors 11, 98, 100 and 103 | bench, 0941c61 |
+| Lock after TRAIN with the far end 0.60 (line A) or 0.70 symbol (line B) from the trained phase (trainphase cases) | lock within 4,000 frames of the end of TRAIN | line A 465 and line B 546 frames at EQ_TAPS 8, and 478 and 508 frames at EQ_TAPS 16 | bench and `make check-trainphase EQ_TAPS=16`, 172e4cd |
+| Coverage | 90% of lines and branches | 100% of lines, 99.66% of branches, with one reasoned exclusion | bench, 172e4cd |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30 (96.7%), 17 of 20 in the control draw (85%), survivors 11, 98, 100 and 103 | bench, 172e4cd |
 | Power at the workload, typical corner (power check) | at most 130 mW | 129.83 mW (clock network 30.29, sequential 28.66, SRAMs 29.82, pads 26.90, combinational 14.15, leakage 0.08) | r23, c4f95c2 |
 | Setup, func, slow corner, OCV, 225 ps | slack >= 0 | met, +0.0581 ns (sign-off's slack check, line B's echo engine z_oldest[1] to error[19]) | r23, c4f95c2 |
 | Hold, func, fast corner, 50 ps | slack >= 0 | met, +0.1101 ns at fast over both modes (line A's Viterbi metric[39] to metric[3]'s scan input) | r23, c4f95c2 |
@@ -52,7 +52,7 @@ timing is flat timing.
 | Per-lane windows (receive +-1.5 ns, 0.4 ns between lanes, transmit +-1.5 ns) | the specification's | transmit -0.808 to +0.571 ns at slow and -0.330 to +0.454 ns at fast (margins at least 0.692 ns), receive -0.759 to +0.891 ns at slow and -0.305 to +0.798 ns at fast (margins at least 0.609 ns), lanes of a port within 0.151 ns | r23, c4f95c2 |
 | Insertion delay 3.5 ns, skew 0.6 ns core, 0.5 ns others | the specification's | insertion at most 3.019 ns (core_clk, slow), core_clk skew 0.407 ns at slow and 0.192 ns at fast, other clocks at most 0.314 ns | r23, c4f95c2 |
 | Static IR drop | 3% per rail | passes (0.827%, 9.92 mV on VDD, 0.606% on VSS), fed from the supply pads, at 129.83 mW | r23, c4f95c2 |
-| Utilization | 52% at the start | 52.43% at the start for the netlist of 0941c61 (cells 1,651,326 um2 and SRAMs 484,040 um2 over a core of 2,104.32 x 1,935.36 um). Release 1.3 uses 60.5% after routing (fill and decap left out, `make report-utilization`) | r30's outline stage, 0941c61; r23, c4f95c2 |
+| Utilization | 52% at the start | 52.33% at the start for the netlist of 172e4cd (cells 1,647,353 um2 and SRAMs 484,040 um2 over a core of 2,104.32 x 1,935.36 um). Release 1.3 uses 60.5% after routing (fill and decap left out, `make report-utilization`) | r30's outline stage, 172e4cd; r23, c4f95c2 |
 | Die area (goal) | at most 7.29 mm2 | met, 7.286 mm2 (2,785 x 2,616 um), the outline of the RTL with the re-phase at 52% | outline, adf199d |
 | Cell count | about 33,000 (plan estimate) | 85,006 logic cells of 1,227,811 um2 at EQ_TAPS = 8, buffers aside, on the RTL without the echo lag mend and the re-phase. The plan's size is corrected | synthesis, 15fe4d4 |
 | Scan chains | four, shifted through | four chains of 2,816 to 2,817 flops shift through on the routed netlist | r23, c4f95c2 |
