@@ -94,16 +94,25 @@ Three steps were taken on the way:
   cycle ahead and carry-saves the bend and the step's final sum ahead of
   one adder each, again with the same arithmetic.
 - Run r29 (9c09f87) read -0.467 ns after the tree stage's repair, 853
-  endpoints failing, the worst still at line A's rephase_bend, whose path
-  starts at the SRAM read register of word k+2 and the engines'
-  coefficient delay and runs through the selection, the carry-save stage
-  and one 24-bit adder. r29 had not passed its ECO stage when this record
-  was written, so whether the ECO closes the path is not known.
+  endpoints failing, the worst still at line A's rephase_bend. It stopped in
+  global routing and its build was lost, so its paths were never reported
+  in full.
+- 19bb934 and 0941c61 select the words from the coefficient delay a cycle
+  ahead into staging registers, so that only word k+2 comes straight from
+  the SRAM read register, and drop the fourth delay stage. Run r30 of
+  0941c61 still read -0.658 ns at rephase_bend after placement. The path
+  report showed the cause: the path starts at the whole register and
+  decodes whole == 1 ahead of the fan-out to the late word's 22 choices.
+  The enables of the re-phase registers also ran from the DPLL's occupancy
+  through the re-phase decision (-0.34 ns at rephase_base). 172e4cd
+  registers the choice (late_word) and loads the pipeline in cycles 4 and
+  5 of every pass and then while the pass re-phases, so its enable comes
+  from registers (runs/r30_rephase_timing.rst).
 
 Results
 =======
 
-The trainphase cases on b97aef1 and on 3730224 pass alike: line A locks 465 and line B 546
+The trainphase cases on b97aef1, 3730224 and 172e4cd pass alike: line A locks 465 and line B 546
 frames after TRAIN, with the far ends found 0.596 and 0.705 symbol from the
 trained phase, and at EQ_TAPS = 16 after 478 and 508 frames (`make
 check-trainphase`, with `EQ_TAPS=16`).

@@ -47,7 +47,10 @@ r25    067700f   outline (41)    n/r          n/r           n/r           n/a   
 r26    d904add   placement (42)  n/r          n/r           n/r           n/a    n/a       52%    die 2,725 x 2,563 um
 r27    8eaa61e   tree (43)       -2.453 (43)  -581.5 (43)   n/r           n/a    n/a       52%    die 2,766 x 2,601 um
 r28    adf199d   tree (44)       -0.597 (43)  -5.9 (43)     n/r           n/a    n/a       52%    die 2,785 x 2,616 um
-r29    9c09f87   tree (45)       -0.467 (43)  -4.2 (43)     n/r           n/a    n/a       52%    die 2,785 x 2,616 um
+r29    9c09f87   global route    -0.467 (43)  -4.2 (43)     n/r           n/a    n/a       52%    die 2,785 x 2,616 um
+                 (45)
+r30    0941c61   tree (46)       -0.658 (47)  n/r           n/r           n/a    n/a       52.4%  die 2,785 x 2,616 um
+r31    172e4cd   running (48)    +0.179 (47)  n/r           n/r           n/a    n/a       52.3%  die 2,785 x 2,616 um
 =====  ========  ==============  ===========  ============  ============  =====  ========  =====  ==================
 
 (1) core_clk register paths. (2) All groups, ports included; see r02.
@@ -180,9 +183,15 @@ rephase_coef, which 3730224 pipelines (echo_rephase_mend).
 ns and an endpoint TNS of -5.9 ns, 982 endpoints failing, the worst at
 rephase_bend, whose adders 9c09f87 carry-saves (echo_rephase_mend).
 (45) ``make signoff NUM_CORES=14`` of 9c09f87 from a clean clone with an
-empty build folder, in global routing when this table was last written:
--0.467 ns and an endpoint TNS of -4.2 ns after the tree stage, 853
-endpoints failing, the worst still at rephase_bend (echo_rephase_mend).
+empty build folder: -0.467 ns and an endpoint TNS of -4.2 ns after the tree
+stage, 853 endpoints failing, the worst still at rephase_bend. It stopped
+in global routing, and its build was lost (echo_rephase_mend).
+(46) The same of 0941c61, stopped in the tree stage's repair at -0.677 ns
+(r30_rephase_timing).
+(47) The re-phase's bend registers at placement, timed alone with
+placement parasitics and ideal clocks (r30_rephase_timing).
+(48) ``make signoff NUM_CORES=14`` of 172e4cd from a clean clone with an
+empty build folder, under way when this table was last written.
 
 runs/signoff.csv is written by the sign-off command (``signoff run
 signoff/arneb_sru.toml -D flow=BUILD --record``), here from the builds of
