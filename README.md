@@ -52,7 +52,7 @@ timing is flat timing.
 | Per-lane windows (receive +-1.5 ns, 0.4 ns between lanes, transmit +-1.5 ns) | the specification's | transmit -0.808 to +0.571 ns at slow and -0.330 to +0.454 ns at fast (margins at least 0.692 ns), receive -0.759 to +0.891 ns at slow and -0.305 to +0.798 ns at fast (margins at least 0.609 ns), lanes of a port within 0.151 ns | r23, c4f95c2 |
 | Insertion delay 3.5 ns, skew 0.6 ns core, 0.5 ns others | the specification's | insertion at most 3.019 ns (core_clk, slow), core_clk skew 0.407 ns at slow and 0.192 ns at fast, other clocks at most 0.314 ns | r23, c4f95c2 |
 | Static IR drop | 3% per rail | passes (0.827%, 9.92 mV on VDD, 0.606% on VSS), fed from the supply pads, at 129.83 mW | r23, c4f95c2 |
-| Utilization | 52% at the start | 52.33% at the start for the netlist of 172e4cd (cells 1,647,353 um2 and SRAMs 484,040 um2 over a core of 2,104.32 x 1,935.36 um). Release 1.3 uses 60.5% after routing (fill and decap left out, `make report-utilization`) | r31's outline stage, 172e4cd; r23, c4f95c2 |
+| Utilization | 52% at the start | 52.33% at the start by the outline's count for the netlist of 172e4cd (cells 1,647,353 um2 with 12,382 flops at scan area, and SRAMs 484,040 um2, over a core of 2,104.32 x 1,935.36 um), 53.1% by check-floorplan on the floorplan database (tap and tie cells included), 56.2% placed. Release 1.3 uses 60.5% after routing (fill and decap left out, `make report-utilization`) | r31's outline stage and make ci, 172e4cd; r23, c4f95c2 |
 | Die area (goal) | at most 7.29 mm2 | met, 7.286 mm2 (2,785 x 2,616 um), the outline of the RTL with the re-phase at 52% | outline, adf199d |
 | Cell count | about 33,000 (plan estimate) | 85,006 logic cells of 1,227,811 um2 at EQ_TAPS = 8, buffers aside, on the RTL without the echo lag mend and the re-phase. The plan's size is corrected | synthesis, 15fe4d4 |
 | Scan chains | four, shifted through | four chains of 2,816 to 2,817 flops shift through on the routed netlist | r23, c4f95c2 |
