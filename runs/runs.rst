@@ -50,8 +50,7 @@ r28    adf199d   tree (44)       -0.597 (43)  -5.9 (43)     n/r           n/a   
 r29    9c09f87   global route    -0.467 (43)  -4.2 (43)     n/r           n/a    n/a       52%    die 2,785 x 2,616 um
                  (45)
 r30    0941c61   tree (46)       -0.658 (47)  n/r           n/r           n/a    n/a       52.4%  die 2,785 x 2,616 um
-r31    172e4cd   global route    -1.241 (49)  -121.9 (49)   n/r           0      n/a       52.3%  die 2,785 x 2,616 um
-                 (48)
+r31    172e4cd   ECO (48)        -0.781 (49)  -14.107 (49)  -0.144 (49)   0      0 (5)     60%    die 2,785 x 2,616 um
 =====  ========  ==============  ===========  ============  ============  =====  ========  =====  ==================
 
 (1) core_clk register paths. (2) All groups, ports included; see r02.
@@ -192,13 +191,12 @@ in global routing, and its build was lost (echo_rephase_mend).
 (47) The re-phase's bend registers at placement, timed alone with
 placement parasitics and ideal clocks (r30_rephase_timing).
 (48) ``make signoff NUM_CORES=14`` of 172e4cd from a clean clone with an
-empty build folder, in detailed routing when this table was last written.
-Its re-phase registers pass at placement: +0.179 ns at rephase_bend (47).
-(49) The flow's repair at global route, on global-route parasitics, 601
-endpoints failing; after the tree stage -0.524 ns and -6.9 ns over 783.
-With placement parasitics the global-route database reads -0.594 ns over
-34 endpoints, all in line A's echo engines and its phase-0 SRAM's write
-data.
+empty build folder, in its ECO stage when this table was last written
+(r31_rephase_layout). Its re-phase registers pass at placement: +0.179 ns
+at rephase_bend (47).
+(49) The routed database before the ECO, on the flow's extraction; hold
+before the shift-mode round. The repair at global route read -1.241 ns
+and -121.9 ns on global-route parasitics, after the tree stage -0.524 ns.
 
 runs/signoff.csv is written by the sign-off command (``signoff run
 signoff/arneb_sru.toml -D flow=BUILD --record``), here from the builds of

@@ -74,13 +74,12 @@ listed below.
   r12, r14 to r17 and r21 to r23 (runs/r10_top_layer.rst). `signoff run
   --release` allows nothing open, so it was not run on r23.
 - No layout of the RTL at HEAD has finished, so its timing, power, IR drop,
-  lane windows and clock trees are not measured. In r31 (172e4cd) the
-  re-phase's own registers pass at placement (runs/r30_rephase_timing.rst).
-  Global routing ended with no overflow and its repair at -1.241 ns on
-  global-route parasitics, 601 endpoints failing. With placement parasitics
-  the same database reads -0.594 ns over 34 endpoints, all in line A's echo
-  engines (mac_product) and the write data of line A's phase-0 SRAM, the
-  paths that the ECO stage closed in release 1.3.
+  lane windows and clock trees are not measured by the sign-off command.
+  r31 (172e4cd) routed it with no overflow and no router violation, with
+  the lane windows inside their budgets at both corners, and read -0.781
+  ns of setup at slow before its ECO stage, all in line A's echo engines
+  and its phase-0 SRAM's write data (runs/r31_rephase_layout.rst). The
+  re-phase's own registers pass (runs/r30_rephase_timing.rst).
 - The sign-off drc leaves the kit's extra rule set out (`extra_rules =
   false`), because one of its six parts ran for 3.2 hours on r07's layout,
   where the six parts found no marker. Run alone on release 1.3's filled
