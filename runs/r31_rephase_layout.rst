@@ -36,15 +36,58 @@ route      3302 s  0 violations, 60% of the core; lane windows pass at both
                    corners (12 of 12 lanes each)
 =========  ======  ================================================================
 
-Before the ECO the routed database read -0.781 ns of setup at slow on the
-flow's extraction, with a TNS of -14.107 ns, and -0.144 ns of hold before
-the shift-mode round. The failing endpoints are line A's echo engines
-(mac_product of both phases), line A's SRAM read registers, and the write
-data and enable of line A's phase-0 SRAM. Line B's engines, which are the
-same RTL, pass. In the global-routed database line A's phase-1 engine
-spreads over 831 x 1,194 um, down past its SRAM, against 529 x 571 um for
-line B's (cell origins of the instances named after the engine). The first
-functional ECO round took the worst to -0.124 ns on its own estimate.
+ECO
+===
+
+The functional ECO rounds read as follows, on the flow's extraction at slow
+(hold before the shift-mode round).
+
+================  ===========  ==========  ==========  ==================================
+Point             Setup (ns)   TNS (ns)    Hold (ns)   Note
+================  ===========  ==========  ==========  ==================================
+before the ECO    -0.781       -14.107     -0.144      release 1.3 (r20) read -0.349
+after round 1     -0.733       -13.387     -0.101      the repair's own estimate -0.124
+after round 2     -0.796       -11.507     -0.120      worse, so the flow kept round 1
+after round 3     -0.786       -75.167     -0.074      worse, so the flow kept round 1
+================  ===========  ==========  ==========  ==================================
+
+The ECO does not close setup, so r31 cannot sign off. Of the 32 endpoints
+that round 1's useful-skew step took up, 29 are line A's echo engines
+(mac_product of both phases, 14), its SRAM read registers (14) and phase-0
+write enable, two are the enables of one clock gate and its copy, and one
+is line B's bend_product[0][26] of the re-phase.
+Line B's engines, which are the same RTL, do not appear.
+
+Cause
+=====
+
+The worst path of the routed database, timed with placement parasitics,
+ends at line A's phase-1 mac_product[30] at -0.404 ns. It starts at the
+pair_digits register at (826, 1387) um, below the phase-1 SRAM, crosses
+that SRAM to the multiplier rows in the channel at about (500, 1860), and
+crosses it again to mac_product at (818, 1410): two hops of about 500 um,
+each with its buffers. The same path of line B stays within (1611..1845,
+1459..1622) um and passes at +0.310 ns. In the global-routed database line
+A's phase-1 engine (its named registers) spreads over 831 x 1,194 um,
+against 529 x 571 um for line B's. The global placer keeps the replica's
+multiplier in the channel but pulls its input and output registers below
+the SRAM, towards the accumulator and the equalizer, so line A's update
+and replica paths cross the macro twice. The paths that release 1.3
+closed from -0.349 ns now start at -0.781 ns. The re-phase adds logic to
+the channel that both lines share alike, so it explains the crowding but
+not the difference between the lines, which comes from where the global
+placer put line A's registers.
+
+Not done
+========
+
+A placement of the echo engines' registers in their own channel, by a
+region that also takes their logic cone (flat synthesis names only the
+registers), would be the next step. It was not tried in this run. The
+shift-mode round, the power round, the final database, the seal ring and
+fill, and the sign-off command had not ended when this record was
+written, so r31 has no power, IR drop, DRC, LVS, clock tree or gate-level
+figures.
 
 The routed layout is shown in r31_routed.png (``flow/layout_picture.py`` on
 5_route.odb).

@@ -10,14 +10,18 @@ equalizer, a modulo slicer, a 16-state trellis decoder, and a transmitter with
 a Tomlinson-Harashima precoder and an 8x shaping filter. The core runs at
 133.33 MHz, and the die holds six SRAMs and a pad ring.
 
-The design is **not signed off**. The RTL at HEAD re-phases the echo replica
-after TRAIN (specification, section 4.5), and no finished layout carries the
-re-phase yet. Run r31, `make signoff NUM_CORES=14` of commit 172e4cd from an
-empty build folder, lays it out and is under way. The last finished layout
-is release 1.3 (commit c4f95c2, run r23, RTL of f741387), which lacks the
-re-phase. On release 1.3 a line trained with ECHO_CTRL.TRAIN can stay out
-of lock when its far end's phase lies about half a symbol or more from the
-trained phase.
+The design is **not signed off**. The RTL at HEAD re-phases the echo
+replica after TRAIN (specification, section 4.5), and no finished layout
+carries the re-phase. Run r31, `make signoff NUM_CORES=14` of commit 172e4cd
+from an empty build folder, routed it with no overflow, no router
+violation and every lane window inside its budget, but its ECO stage left
+-0.733 ns of setup at slow, all but one path in line A's echo engines,
+whose registers the placer put on the far side of the phase-1 SRAM from
+their multiplier (runs/r31_rephase_layout.rst). Timing closure of the RTL
+at HEAD is therefore open. The last finished layout is release 1.3 (commit
+c4f95c2, run r23, RTL of f741387), which lacks the re-phase. On release
+1.3 a line trained with ECHO_CTRL.TRAIN can stay out of lock when its far
+end's phase lies about half a symbol or more from the trained phase.
 
 ![Routed layout (r23, final database): SRAMs red, flip-flops dark blue, logic light blue, pad ring grey](runs/r23_routed.png)
 
@@ -74,12 +78,19 @@ listed below.
   r12, r14 to r17 and r21 to r23 (runs/r10_top_layer.rst). `signoff run
   --release` allows nothing open, so it was not run on r23.
 - No layout of the RTL at HEAD has finished, so its timing, power, IR drop,
-  lane windows and clock trees are not measured by the sign-off command.
-  r31 (172e4cd) routed it with no overflow and no router violation, with
-  the lane windows inside their budgets at both corners, and read -0.781
-  ns of setup at slow before its ECO stage, all in line A's echo engines
-  and its phase-0 SRAM's write data (runs/r31_rephase_layout.rst). The
-  re-phase's own registers pass (runs/r30_rephase_timing.rst).
+  clock trees, DRC, LVS and gate-level runs are not measured by the
+  sign-off command. r31 (172e4cd) routed it with no overflow and no router
+  violation, with the lane windows inside their budgets at both corners,
+  and read -0.781 ns of setup at slow before its ECO stage and -0.733 ns
+  after it. The failing paths are line A's echo engines and its phase-0
+  SRAM's write enable, and one product register of line B's re-phase. The
+  placer split line A's replica multiplier (in the channel) from its input
+  and output registers (below the phase-1 SRAM), so its paths cross the
+  macro twice. Keeping the engines' registers in their channel is the next
+  step, not yet tried (runs/r31_rephase_layout.rst). The re-phase's step
+  itself passes at placement (runs/r30_rephase_timing.rst).
+- The power goal (at most 130 mW) is unmeasured on the RTL at HEAD, whose
+  re-phase adds registers, most of them behind inferred clock gates.
 - The sign-off drc leaves the kit's extra rule set out (`extra_rules =
   false`), because one of its six parts ran for 3.2 hours on r07's layout,
   where the six parts found no marker. Run alone on release 1.3's filled
@@ -91,7 +102,7 @@ listed below.
   r23's filled GDS at a ratio of 202.0 against 200, the input of the
   shift-mode hold cell before line B's tap_held[0] scan input. It is not
   repaired.
-- The power goal is met by 0.17 mW (r23). Registers that rarely load and
+- Release 1.3 meets the power goal by 0.17 mW (r23). Registers that rarely load and
   have no clock gate are the largest share left. `repair_timing
   -recover_power` in the last functional round drops itself on its setup
   loss (r16 -0.080 ns, r17 -0.104 ns, r20 -0.084 ns).
