@@ -46,14 +46,14 @@ timing is flat timing.
 | Coverage | 90% of lines and branches | 100% of lines, 99.66% of branches, with one reasoned exclusion | bench, 172e4cd |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30 (96.7%), 17 of 20 in the control draw (85%), survivors 11, 98, 100 and 103 | bench, 172e4cd |
 | Power at the workload, typical corner (power check) | at most 130 mW | 129.83 mW (clock network 30.29, sequential 28.66, SRAMs 29.82, pads 26.90, combinational 14.15, leakage 0.08) | r23, c4f95c2 |
-| Setup, func, slow corner, OCV, 225 ps | slack >= 0 | met, +0.0581 ns (sign-off's slack check, line B's echo engine z_oldest[1] to error[19]) | r23, c4f95c2 |
+| Setup, func, slow corner, OCV, 225 ps | slack >= 0 | release 1.3 met, +0.0581 ns (sign-off's slack check, line B's echo engine z_oldest[1] to error[19]). RTL at HEAD not met, -0.733 ns after the ECO stage on the flow's extraction, line A's echo engines (not a sign-off figure) | r23, c4f95c2; r31, 172e4cd |
 | Hold, func, fast corner, 50 ps | slack >= 0 | met, +0.1101 ns at fast over both modes (line A's Viterbi metric[39] to metric[3]'s scan input) | r23, c4f95c2 |
 | Setup and hold, shift, 25 MHz | slack >= 0 | met (shift setup +16.29 ns at slow, shift output setup +1.451 ns, shift hold +0.1101 ns) | r23, c4f95c2 |
 | Slew, capacitance, fanout | Liberty's and the SDC's | met (19 of 19 items), spi_miso within its pad's tables | r23, c4f95c2 |
 | Clock pin slew at typical | 150 ps | met, 94.8 ps at most over 11,332 clock pins (clocks check, both modes) | r23, c4f95c2 |
 | Port skew at port registers | the specification's skew | met (vcxo_ctrl budgeted at its pin, 2.0 to 9.5 ns after core_clk's edge) | r23, c4f95c2 |
-| Routing on Metal1 to Metal5, no overflow | 0 overflow, 0 violations | no overflow, 0 router violations, no open. The routing check's top_layer item stays open on a 'tool:' row | r23, c4f95c2 (global route r20) |
-| Per-lane windows (receive +-1.5 ns, 0.4 ns between lanes, transmit +-1.5 ns) | the specification's | transmit -0.808 to +0.571 ns at slow and -0.330 to +0.454 ns at fast (margins at least 0.692 ns), receive -0.759 to +0.891 ns at slow and -0.305 to +0.798 ns at fast (margins at least 0.609 ns), lanes of a port within 0.151 ns | r23, c4f95c2 |
+| Routing on Metal1 to Metal5, no overflow | 0 overflow, 0 violations | no overflow, 0 router violations, no open. The routing check's top_layer item stays open on a 'tool:' row. RTL at HEAD: no overflow (Metal2 45.2%), 0 router violations | r23, c4f95c2 (global route r20); r31, 172e4cd |
+| Per-lane windows (receive +-1.5 ns, 0.4 ns between lanes, transmit +-1.5 ns) | the specification's | transmit -0.808 to +0.571 ns at slow and -0.330 to +0.454 ns at fast (margins at least 0.692 ns), receive -0.759 to +0.891 ns at slow and -0.305 to +0.798 ns at fast (margins at least 0.609 ns), lanes of a port within 0.151 ns. RTL at HEAD after routing (before the ECO): every lane passes at both corners, margins at least 0.509 ns, lanes of a port within 0.157 ns | r23, c4f95c2; r31, 172e4cd |
 | Insertion delay 3.5 ns, skew 0.6 ns core, 0.5 ns others | the specification's | insertion at most 3.019 ns (core_clk, slow), core_clk skew 0.407 ns at slow and 0.192 ns at fast, other clocks at most 0.314 ns | r23, c4f95c2 |
 | Static IR drop | 3% per rail | passes (0.827%, 9.92 mV on VDD, 0.606% on VSS), fed from the supply pads, at 129.83 mW | r23, c4f95c2 |
 | Utilization | 52% at the start | 52.33% at the start by the outline's count for the netlist of 172e4cd (cells 1,647,353 um2 with 12,382 flops at scan area, and SRAMs 484,040 um2, over a core of 2,104.32 x 1,935.36 um), 53.1% by check-floorplan on the floorplan database (tap and tie cells included), 56.2% placed. Release 1.3 uses 60.5% after routing (fill and decap left out, `make report-utilization`) | r31's outline stage and make ci, 172e4cd; r23, c4f95c2 |
