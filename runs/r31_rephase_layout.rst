@@ -78,6 +78,27 @@ the channel that both lines share alike, so it explains the crowding but
 not the difference between the lines, which comes from where the global
 placer put line A's registers.
 
+The mean position of each register group after placement (3_place.odb,
+cell origins in um) is given in the following table. Line B's engines sit
+in the open core between the two lines' SRAM stacks, beside their SRAMs'
+inner ends, and line A's straddle its phase-1 SRAM at the west edge.
+
+===============================  ======  =============  =============
+Registers                        Bits    Line A         Line B
+===============================  ======  =============  =============
+u_echo.pair_digits               28      (571, 1805)    (1588, 1610)
+u_engine_ph0.mac_product         64      (717, 1525)    (1715, 1430)
+u_engine_ph1.mac_product         64      (728, 1398)    (1860, 1457)
+u_engine_ph0.coef_line           132     (790, 1889)    (1577, 1831)
+u_echo_ph0.rd_data               64      (758, 1883)    (1692, 1781)
+u_echo_ph1.rd_data               64      (752, 1743)    (1667, 1648)
+u_echo.x_line                    100     (545, 1266)    (1397, 1820)
+u_echo.staged                    220     (810, 1964)    (1661, 1885)
+===============================  ======  =============  =============
+
+The phase-1 SRAMs span y = 1,625 to 1,762 um (line A x = 340 to 1,043,
+line B x = 1,741 to 2,444), and the channels y = 1,762 to 2,136 um.
+
 Not done
 ========
 
