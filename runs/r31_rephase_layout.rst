@@ -84,7 +84,7 @@ in the open core between the two lines' SRAM stacks, beside their SRAMs'
 inner ends, and line A's straddle its phase-1 SRAM at the west edge.
 
 ===============================  ======  =============  =============
-Registers                        Bits    Line A         Line B
+Registers                        Cells   Line A         Line B
 ===============================  ======  =============  =============
 u_echo.pair_digits               28      (571, 1805)    (1588, 1610)
 u_engine_ph0.mac_product         64      (717, 1525)    (1715, 1430)
