@@ -159,9 +159,10 @@ listed below.
 
 - The echo unit bench still passes with the re-phase's zero gate on word
   k-2 of phase 1 (upcoming[0] in sru_echo) taken out in a copy of the RTL.
-  At the start of a pass that word comes from the coefficient delay, which
-  then holds words 161 to 163 of the previous pass, and those hold no
-  coefficient, so no listed case reaches a non-zero value there.
+  By reading the RTL, at the start of a pass that word comes from the
+  coefficient delay, which then holds what the previous pass read last,
+  words 160 to 163, and those hold no coefficient. No listed case reaches a
+  non-zero value there.
 - Survivor 100 holds sru_echo's steadiness condition at 1, so a re-phase can
   fall while the DPLL still moves. The trainphase cases lock with it and no
   register shows a re-phase, so no bench run catches it. The echo unit bench
