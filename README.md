@@ -15,10 +15,8 @@ replica after TRAIN (specification, section 4.5), and no finished layout
 carries the re-phase. Run r31, `make signoff NUM_CORES=14` of commit 172e4cd
 from an empty build folder, routed it with no overflow, no router
 violation and every lane window inside its budget, but its ECO stage left
--0.733 ns of setup at slow, all but one path in line A's echo engines,
-whose registers the placer put on the far side of the phase-1 SRAM from
-their multiplier (runs/r31_rephase_layout.rst). Timing closure of the RTL
-at HEAD is therefore open. The last finished layout is release 1.3 (commit
+-0.733 ns of setup at slow (see "Open items"), so timing closure of the RTL
+at HEAD is open. The last finished layout is release 1.3 (commit
 c4f95c2, run r23, RTL of f741387), which lacks the re-phase. On release
 1.3 a line trained with ECHO_CTRL.TRAIN can stay out of lock when its far
 end's phase lies about half a symbol or more from the trained phase.
