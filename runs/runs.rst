@@ -50,7 +50,7 @@ r28    adf199d   tree (44)       -0.597 (43)  -5.9 (43)     n/r           n/a   
 r29    9c09f87   global route    -0.467 (43)  -4.2 (43)     n/r           n/a    n/a       52%    die 2,785 x 2,616 um
                  (45)
 r30    0941c61   tree (46)       -0.658 (47)  n/r           n/r           n/a    n/a       52.4%  die 2,785 x 2,616 um
-r31    172e4cd   ECO (48)        -0.733 (49)  -13.387 (49)  -0.101 (49)   0      0 (5)     60%    die 2,785 x 2,616 um
+r31    172e4cd   ECO (48)        -0.717 (49)  -13.021 (49)  +0.148 (49)   0      0 (5)     60%    die 2,785 x 2,616 um
 =====  ========  ==============  ===========  ============  ============  =====  ========  =====  ==================
 
 (1) core_clk register paths. (2) All groups, ports included; see r02.
@@ -191,11 +191,11 @@ in global routing, and its build was lost (echo_rephase_mend).
 (47) The re-phase's bend registers at placement, timed alone with
 placement parasitics and ideal clocks (r30_rephase_timing).
 (48) ``make signoff NUM_CORES=14`` of 172e4cd from a clean clone with an
-empty build folder, past its functional ECO rounds when this table was
-last written (r31_rephase_layout). Its re-phase registers pass at
+empty build folder, in its power round when this table was last
+written (r31_rephase_layout). Its re-phase registers pass at
 placement: +0.179 ns at rephase_bend (47).
-(49) After the first functional ECO round, which the flow kept, on the
-flow's extraction; hold before the shift-mode round. Before the ECO -0.781
+(49) At the end of the ECO stage, on the flow's extraction, hold over both
+modes. Before the ECO -0.781
 ns, -14.107 ns and -0.144 ns, at global route -1.241 ns on global-route
 parasitics. The failing paths are line A's echo engines, whose registers
 the placer put below the phase-1 SRAM with their multiplier in the channel.

@@ -15,7 +15,7 @@ replica after TRAIN (specification, section 4.5), and no finished layout
 carries the re-phase. Run r31, `make signoff NUM_CORES=14` of commit 172e4cd
 from an empty build folder, routed it with no overflow, no router
 violation and every lane window inside its budget, but its ECO stage left
--0.733 ns of setup at slow (see "Open items"), so timing closure of the RTL
+-0.717 ns of setup at slow (see "Open items"), so timing closure of the RTL
 at HEAD is open. The last finished layout is release 1.3 (commit
 c4f95c2, run r23, RTL of f741387), which lacks the re-phase. On release
 1.3 a line trained with ECHO_CTRL.TRAIN can stay out of lock when its far
@@ -44,7 +44,7 @@ timing is flat timing.
 | Coverage | 90% of lines and branches | 100% of lines, 99.66% of branches, with one reasoned exclusion | bench, 172e4cd |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30 (96.7%), 17 of 20 in the control draw (85%), survivors 11, 98, 100 and 103 | bench, 172e4cd |
 | Power at the workload, typical corner (power check) | at most 130 mW | 129.83 mW (clock network 30.29, sequential 28.66, SRAMs 29.82, pads 26.90, combinational 14.15, leakage 0.08) | r23, c4f95c2 |
-| Setup, func, slow corner, OCV, 225 ps | slack >= 0 | release 1.3 met, +0.0581 ns (sign-off's slack check, line B's echo engine z_oldest[1] to error[19]). RTL at HEAD not met, -0.733 ns after the ECO stage on the flow's extraction, line A's echo engines (not a sign-off figure) | r23, c4f95c2; r31, 172e4cd |
+| Setup, func, slow corner, OCV, 225 ps | slack >= 0 | release 1.3 met, +0.0581 ns (sign-off's slack check, line B's echo engine z_oldest[1] to error[19]). RTL at HEAD not met, -0.717 ns after the ECO stage on the flow's extraction, line A's echo engines (not a sign-off figure) | r23, c4f95c2; r31, 172e4cd |
 | Hold, func, fast corner, 50 ps | slack >= 0 | met, +0.1101 ns at fast over both modes (line A's Viterbi metric[39] to metric[3]'s scan input) | r23, c4f95c2 |
 | Setup and hold, shift, 25 MHz | slack >= 0 | met (shift setup +16.29 ns at slow, shift output setup +1.451 ns, shift hold +0.1101 ns) | r23, c4f95c2 |
 | Slew, capacitance, fanout | Liberty's and the SDC's | met (19 of 19 items), spi_miso within its pad's tables | r23, c4f95c2 |
@@ -79,8 +79,8 @@ listed below.
   clock trees, DRC, LVS and gate-level runs are not measured by the
   sign-off command. r31 (172e4cd) routed it with no overflow and no router
   violation, with the lane windows inside their budgets at both corners,
-  and read -0.781 ns of setup at slow before its ECO stage and -0.733 ns
-  after it. The failing paths are line A's echo engines and its phase-0
+  and read -0.781 ns of setup at slow before its ECO stage and -0.717 ns
+  after it, with hold at +0.148 ns over both modes (flow's extraction). The failing paths are line A's echo engines and its phase-0
   SRAM's write enable, and one product register of line B's re-phase. The
   placer split line A's replica multiplier (in the channel) from its input
   and output registers (below the phase-1 SRAM), so its paths cross the
