@@ -49,7 +49,12 @@ before the ECO    -0.781       -14.107     -0.144      release 1.3 (r20) read -0
 after round 1     -0.733       -13.387     -0.101      the repair's own estimate -0.124
 after round 2     -0.796       -11.507     -0.120      worse, so the flow kept round 1
 after round 3     -0.786       -75.167     -0.074      worse, so the flow kept round 1
+after shift hold  -0.717       -13.021     +0.148      1,680 delay cells, shift mode
+after round 4     -0.778       -11.507     +0.148      worse, so the flow kept its input
 ================  ===========  ==========  ==========  ==================================
+
+The ECO stage (6,518 s) ends at -0.717 ns of setup and +0.148 ns of hold
+over both modes, on the flow's extraction.
 
 The ECO does not close setup, so r31 cannot sign off. Of the 32 endpoints
 that round 1's useful-skew step took up, 29 are line A's echo engines
@@ -104,11 +109,13 @@ Not done
 
 A placement of the echo engines' registers in their own channel, by a
 region that also takes their logic cone (flat synthesis names only the
-registers), would be the next step. It was not tried in this run. The
-shift-mode round, the power round, the final database, the seal ring and
-fill, and the sign-off command had not ended when this record was
-written, so r31 has no power, IR drop, DRC, LVS, clock tree or gate-level
-figures.
+registers), would be the next step. It was not tried in this run.
+
+The power round then stopped the run by design: its new chain stages read
+setup -0.717 -> -0.706 ns and hold 0.148 -> 0.103 ns, and it ends in an
+error while any timing miss is left (FLW-0993). The final database, the
+seal ring and fill, and the sign-off command did not run, so r31 has no
+power, IR drop, DRC, LVS, clock tree or gate-level figures.
 
 The routed layout is shown in r31_routed.png (``flow/layout_picture.py`` on
 5_route.odb).

@@ -191,8 +191,8 @@ in global routing, and its build was lost (echo_rephase_mend).
 (47) The re-phase's bend registers at placement, timed alone with
 placement parasitics and ideal clocks (r30_rephase_timing).
 (48) ``make signoff NUM_CORES=14`` of 172e4cd from a clean clone with an
-empty build folder, in its power round when this table was last
-written (r31_rephase_layout). Its re-phase registers pass at
+empty build folder, stopped by the power round's error on the setup miss
+(r31_rephase_layout). Its re-phase registers pass at
 placement: +0.179 ns at rephase_bend (47).
 (49) At the end of the ECO stage, on the flow's extraction, hold over both
 modes. Before the ECO -0.781
